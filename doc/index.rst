@@ -1,0 +1,758 @@
+Pauillac-FRE
+============
+
+Pauillac-FRE reassembles fragmented IPv4 datagrams on the hairpin path of a
+1.6 Tb/s security gateway. The parser sends the fragments of tunneled packets
+on a 256-bit AXI4-Stream. The block rebuilds each datagram in one of eight
+identical slices and returns it on a second 256-bit stream for the parser to
+classify by its inner header. A reentry sequencer at the centre of the block
+holds the descriptors of flows that have a reassembly pending and releases
+them to the queue manager in the order of each flow. Configuration, counters
+and memory BIST are reached over APB3 on a clock of their own.
+
+The block is built in ASAP7 and runs at 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C). The behaviour at the ports and registers is specified in
+*Interface*, and the ports between units in *Units and their interfaces*.
+Figures marked as estimates hold until the first synthesis of both levels.
+
+.. list-table:: Levels, clocks and modes
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``pauillac_fre``
+   * - slice partition, hardened once
+     - ``fre_slice``, placed as ``u_slice_0`` to ``u_slice_7``
+   * - core clock
+     - ``core_clk``, 1.0 ns in ``func`` and 10 ns in ``shift``
+   * - APB clock
+     - ``apb_pclk``, 10 ns, asynchronous to ``core_clk``
+   * - resets
+     - ``core_rst_n`` and ``apb_presetn``, active low
+   * - modes
+     - ``func`` and ``shift`` (scan shift at 100 MHz)
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+The first beat of a fragment is registered next to its pins, and its key is
+hashed to select one of the eight slices. In the cycle after the beat enters
+the port register, its flow hash and identification are looked up in the
+pending table of the sequencer, whether or not the beat can move on. The beat
+is then launched, with its pending entry, on the broadcast bus towards the
+slices, and a one-hot valid selects the slice that takes it. The bus is
+repeated in the channels between the slices and has no register between the
+centre and any slice. Later beats of a packet follow its first beat to the
+same slice, one per cycle.
+
+The ingress keeps a credit counter for each slice. It lowers ``frag_tready``
+only when the selected slice has no credit, when the pending table is short
+of free entries, or in reset. The fragments of one datagram are then accepted
+back to back.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Each slice has eight contexts. A context holds the key, four hole descriptors
+(first and last 8-byte unit), a timer, the header of the first fragment to
+arrive (replaced by that of the fragment at offset 0), the total length once
+the last fragment has been seen, its pending entry and a fragment count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1 input
+     - beat registered at the slice edge, header fields decoded
+   * - S2 match
+     - eight-way 104-bit key compare against the contexts as S3 leaves them
+       in the same cycle
+   * - S3 update
+     - one-cycle hole update of the matched context, or opening of a free
+       context, with completion and overflow detection
+   * - S4 write
+     - payload realigned from byte 20 to 8-byte units, up to four bank writes
+       into the per-bank write queues
+   * - S5 to S9 egress
+     - completion queue, bank reads, header rebuild (total length, checksum,
+       fragment fields), realignment behind the header, egress FIFO and
+       output register
+
+The hole registers are read and written within S3. Because S2 compares
+against the state that S3 is writing, the next fragment of the same datagram,
+one cycle behind, sees the holes and contexts as updated. The outcome of each
+fragment is given in *Interface*, section *Outcome of a fragment*.
+
+Payload storage
+~~~~~~~~~~~~~~~
+
+A slice stores payload in eight single-port banks of 256 words by 64 bits
+(``fakeram_256x64`` behind ``fre_sram_sp``), 16 KB in all. Each bank word
+holds one 8-byte unit, because the macros have no write mask. Context
+``c`` owns addresses ``32c`` to ``32c + 31`` of every bank, which is eight
+cells of 256 bytes, or 2 KB. Unit ``u`` of its datagram is in bank
+``u mod 8`` at address ``32c + u div 8``. A context cannot run out
+of cells, and a datagram over 2 KB is returned unassembled because of its
+length.
+
+A beat writes at most four consecutive banks. The egress reads four new units
+for each output beat and keeps the unit that straddles the beat boundary in a
+register, which limits a read to four banks as well. Reads win. A write that finds its
+bank being read waits in a two-entry queue for that bank, and S4 stops the
+slice through its credits when a queue is full. A bank's read data is
+captured in the cycle after the read, and its chip enable is asserted only in
+a cycle in which it is read or written.
+
+Egress
+~~~~~~
+
+A slice asks for the egress only when it can fill every slot after the grant.
+Its request carries the packet length in beats, and the arbiter at the centre
+grants one packet at a time in round robin over the requesting slices. A
+packet of known length is followed by the next grant as soon as its last slot
+has been issued, and packets leave back to back. Only a bypassed fragment that
+is longer than the slice's four-beat bypass buffer has an unknown length, and
+the arbiter then waits for its last beat to reach the centre register. The
+slot protocol is given in *Units and their interfaces*, section *Egress
+slots*.
+
+Each half of the strip has a collection bus of AND-OR stages in the channels.
+A slice that is not sending drives zeros. The centre register takes the bus
+of the granted slice, and a skid FIFO between it and the port register passes
+beats straight through when it is empty and absorbs ``dgram_tready`` going
+low.
+
+Reentry sequencer
+~~~~~~~~~~~~~~~~~
+
+The sequencer ``fre_seq`` keeps a pending table of 64 entries, one for each
+datagram that is in a slice or on its way back through the parser. An entry
+is opened by the first fragment of a datagram and records the flow hash, the
+identification and the sequence number of that fragment (its opening number).
+Each descriptor passes a three-stage match on the flow hash, and each update
+of the table (an opening, a completion, a list change, a release) is
+forwarded into the three stages. A descriptor thus sees the table as it
+stands in its own cycle.
+
+A descriptor that must wait is kept in the hold memory, a 64 by 64 two-port
+register file (``fakeregfile_64x64`` behind ``fre_sram_tp``). The lists that
+chain it, and its free list, are flops. Each entry has a list of REENTRY
+descriptors and a list of PLAIN descriptors, both in arrival order. The
+release rules seen at the ports are in *Interface*, sections *Pending
+entries* and *Release order*.
+
+The slices post a completion for each packet that they return and each
+fragment that they drop, with the count of fragments covered and packets
+returned. The descriptor input never waits on a condition that only a later
+descriptor can clear. If the hold memory is full, a descriptor that should be
+held is released at once with its order-break bit set.
+
+Registers and APB
+~~~~~~~~~~~~~~~~~
+
+``fre_apb`` is the APB3 slave on ``apb_pclk``. Each access crosses to the core
+domain by a four-phase request and acknowledge through ``fre_sync``, with
+address, write flag and data held stable while the request is high.
+``fre_regs`` answers in the core domain, holds the block registers and
+counters, and reaches the slice registers over a register bus.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - ``fre_ingress``
+     - top
+     - port and skid registers, key hash, slice select, credits, fragment
+       lookup, broadcast bus launch
+   * - ``fre_egress``
+     - top
+     - egress arbiter, collection buses, centre register, skid FIFO, port
+       register
+   * - ``fre_seq``
+     - top
+     - pending table with its lookup and match ports, hold memory, release
+       queue, ageing and early expiry
+   * - ``fre_apb``, ``fre_regs``
+     - top
+     - APB3 slave, clock-domain handshake, registers, counters, register bus
+   * - ``slice_match``, ``slice_holes``
+     - slice
+     - key compare, context state, hole update
+   * - ``slice_store``, ``slice_read``
+     - slice
+     - realignment, write queues, bank arbitration, header rebuild, egress
+       FIFO
+   * - ``slice_regs``, ``fre_mbist``
+     - slice
+     - counters, timers, memory BIST (March C-) over the eight banks
+   * - wrappers
+     - both
+     - ``fre_sram_sp``, ``fre_sram_tp``, ``fre_clock_gate``, ``fre_sync``,
+       ``fre_reset_sync``
+
+Rates and margins
+-----------------
+
+Stream rate
+~~~~~~~~~~~
+
+Fragmented traffic is 15% of the 1.6 Tb/s line rate, or 240 Gb/s each way.
+At 256 bits per word and 1 GHz that is 240 / 256 = 0.9375 words per cycle, so
+the ingress must accept a beat in 15 of every 16 cycles and the egress must
+send one at the same rate. Because all fragments of a datagram go to
+one slice, a slice must take one beat per cycle.
+
+The descriptor port carries one descriptor per cycle, PLAIN and REENTRY
+together. Fragments carry no descriptor of their own. Their entries are opened
+by the first beats at the ingress, which keeps the descriptor load within the
+port even with minimum-size fragments.
+
+Bank bandwidth
+~~~~~~~~~~~~~~
+
+A beat of payload is 32 bytes, or four units. A slice that takes one beat per
+cycle writes four of its eight banks per cycle, and an egress that sends one
+beat per cycle reads four. At full rate in both directions each bank sees 0.5
+reads and 0.5 writes per cycle, the one access per cycle that a single-port
+bank allows. The reads move to the other four banks in the next cycle,
+where a write that lost to a read drains from its queue. A two-entry queue
+is therefore enough. At the required 0.9375 words per cycle the banks keep
+6.25% in hand.
+
+Credit loop
+~~~~~~~~~~~
+
+A credit is spent when a beat is launched and returns when the beat leaves
+the slice's input buffer. The loop runs through the launch register, the
+slice input register, the slice's credit register and the top's credit
+counter, four cycles in all (estimate until the RTL is measured). Four credits
+would just sustain one beat per cycle. Each slice is given six
+(``SLICE_CREDITS``), which leaves two beats of margin for one more register on
+either path, and the slice can always absorb six beats at its edge.
+
+Latency
+~~~~~~~
+
+The reentry latency is counted from the cycle in which the last beat of the
+last fragment is accepted to the cycle in which the first beat of the datagram
+is valid on ``dgram_tdata``, with no other traffic. The requirement is at most
+18 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - unit
+   * - 1
+     - port register
+     - ``fre_ingress``
+   * - 2
+     - hash and launch register
+     - ``fre_ingress``
+   * - 3
+     - S1 input register
+     - slice
+   * - 4
+     - S2 match
+     - slice
+   * - 5
+     - S3 update, completion known
+     - slice
+   * - 6
+     - S4, last bank write
+     - slice
+   * - 7 to 10
+     - egress request, read issue, read data captured, header rebuild and
+       realignment into the egress FIFO
+     - slice
+   * - 11
+     - slice output register
+     - slice
+   * - 12
+     - centre register, after the collection bus
+     - ``fre_egress``
+   * - 13
+     - port register, skid FIFO empty
+     - ``fre_egress``
+
+The grant round trip takes three cycles (the slice's request register, the
+arbiter register, and the grant register at the slice edge). It runs in
+cycles 7 to 9, while the reads are under way. Because reads win at every
+bank, their latency is fixed, and the first beats are in the egress FIFO by
+the time the grant arrives. This gives 13 cycles and leaves 5 of the 18. If a
+slice raises its request only after its first beats have reached the FIFO,
+the round trip no longer overlaps the reads, and the latency becomes 16
+cycles with 2 in hand. The ``latency`` run of the testbench prints the
+measured figure.
+
+Hazards and their handling
+--------------------------
+
+A second reading of the plan worked six more cases through it. Each is listed
+here with the rule that the design follows. They are also rows RC-1 to RC-6
+of *Design review*.
+
+RC-1, incomplete datagrams filling the pending table
+   If 64 datagrams each wait for a lost fragment, all pending entries are
+   taken, and a new first beat would stop the fragment stream until the first
+   timeout. To avoid this, while fewer than eight entries are free the
+   sequencer asks the slice that holds the oldest incomplete entry to expire
+   it early, as on a timeout. The ingress stops only while fewer than four
+   entries are free. The four kept in reserve cover the first beats that are
+   accepted while the registered room signal catches up, and no accepted
+   first beat goes without an entry.
+
+RC-2, a PLAIN queued behind a later datagram
+   Parser rule 1 lets a PLAIN descriptor arrive after the first beat of a
+   fragment that the parser numbered after it. If the PLAIN joined the
+   youngest entry of its flow, it would wait for a datagram that came after
+   it. Each entry therefore stores its opening number, and a PLAIN joins the
+   youngest live entry of its flow whose opening number is lower than its own
+   (compared modulo 2^16 as serial numbers). If there is none, it is released
+   at once.
+
+RC-3, a first beat held in the port skid register
+   A first beat can wait in the skid register for a slice credit while the
+   parser, already allowed by rule 1, sends a later PLAIN of the same flow.
+   If the lookup waited for the beat to be launched, the PLAIN could pass the
+   match before the entry existed and leave ahead of the datagram. The lookup
+   is therefore made at a fixed delay after the beat is accepted, independent
+   of slice credits, and its result is forwarded into the match stages.
+
+RC-4, REENTRY descriptors overtaken or held for good
+   An entry that is not the oldest of its flow can receive several REENTRY
+   descriptors, one for each piece it returns. Held as a single descriptor at
+   the head of the entry's list, a second one had no defined place, and a
+   REENTRY held until the entry completed could never be released, because
+   completion waits for the REENTRY descriptors. Each entry therefore keeps
+   its REENTRY descriptors in arrival order and releases them as soon as it is
+   the oldest live entry of its flow, ahead of its PLAIN descriptors and
+   without waiting for completion.
+
+RC-5, one-beat packets and the grant round trip
+   With the grant held until ``tlast`` and an end signal raised a fixed number
+   of beats early, a one-beat packet cannot announce its end in time, and each
+   one costs the three-cycle grant round trip. A stream of minimum-size
+   bypassed fragments would then leave at a third of a word per cycle.
+   Requests therefore carry the packet length, and the arbiter schedules the
+   next grant from the lengths it has granted. It waits for the last beat only
+   for a bypassed fragment of unknown length.
+
+RC-6, a core reset in the middle of a packet
+   After a core reset the block cannot tell the remaining beats of a packet
+   cut by the reset from a new packet, and a REENTRY for a packet returned
+   before the reset names an entry that no longer exists or now belongs to
+   another datagram. Parser rule 3 settles both. The parser abandons every
+   packet cut by the reset, restarts ``frag_*`` at a first beat, and sends no
+   REENTRY for a packet returned before the reset. A stray REENTRY that still
+   arrives for an entry that is not live is released at once with its
+   order-break bit set.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps in ``func``, 300 ps in ``shift``
+     - 8 ps
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The clocks in the constraints are named after their ports, and there are no
+virtual or generated clocks. Hold uncertainty is 8 ps on both clocks, also in
+``shift``, because a 300 ps hold margin on each of about 50,000 chain links
+would cost several hold buffers on each. Scan shift runs both clocks at 10 ns,
+and no chain mixes the two domains.
+
+The only crossings are between ``apb_pclk`` and ``core_clk``. They pass
+through ``fre_sync`` in the APB handshake, and the asynchronous reset inputs
+pass through ``fre_reset_sync``. Each crossing is bounded by a maximum delay
+of 1.0 ns without clock latency and has no hold check.
+
+Each port is registered next to its pin, and its registers sit on one leaf
+of the clock tree, within 30 ps of their mean arrival. Each slice has its own
+tree behind its root gate. The top's tree must reach each slice's clock pin
+early by that tree's insertion delay. The slice registers at the ends of the
+broadcast and collection buses then see the same clock arrival as the top
+registers at the other ends. A short script of the project times the two
+levels flat, because sign-off times the top against the slice's timing view.
+
+The far slice sits about 300 um from the centre registers, and repeated wire
+on M6 with the AND-OR stages in the channels covers that in about 530 ps
+(estimate). The 1,000 ps cycle of each bus is shared between the levels as
+below, and the slice constraints give the top's part as input and output
+delay at the slice pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - top part
+     - slice part
+   * - broadcast, from the launch register to S1
+     - 600 ps (clock-to-output 60, wire 530, margin 10)
+     - 400 ps for the edge buffer and the S1 register
+   * - collection, from the slice output register to the centre register
+     - 600 ps (wire 530, setup 20, margin 50)
+     - 400 ps for the clock-to-output and the edge buffer
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating is hierarchical. Each slice has one gate at its clock root. It
+is enabled while the slice holds a context, has a beat in flight, has a packet
+or a completion waiting, is granted the egress, serves a register or BIST
+access, sees ``ing_wake`` from the top, or is in reset. Below the root each
+pipeline stage and each context register group has a gate of its own. The
+top gates its stages and the rows of the pending table in the same way. At
+least 95% of all flops must sit behind a gate.
+
+Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. Its
+enable ORs in the synchronized reset to avoid a flop keeping its state behind
+a closed gate through a reset. Its test enable is ``scan_en``, and shift
+clocks all flops. An SRAM is enabled only in the cycles in which it is
+accessed, which makes its enable duty equal to its access duty.
+
+Reset
+-----
+
+Each reset is asserted asynchronously and released through ``fre_reset_sync``
+in its own domain. Core flops use a synchronous reset, because no scan
+flop in ASAP7 has an asynchronous one. The synchronized core reset goes to
+each top unit and to each slice's ``rst_n`` pin, and each slice registers it
+once before use to keep its reset tree inside the slice.
+
+A core reset on its own clears the contexts, the pending table, the lists of
+held descriptors and the counters, and whatever was in flight is lost. The
+banks and the hold memory keep their contents, but nothing points to them
+after the reset, because the context states, list pointers and free list
+are flops. While the core is in reset, no core
+port accepts a transfer, and the core side of the APB handshake stays active
+and answers each request with an error, touching no register. The APB side
+therefore never waits on a core in reset, and an APB access during a core
+reset completes with ``apb_pslverr``.
+
+A reset of the APB domain alone returns the APB slave to idle and leaves the
+core domain untouched. The APB side never abandons a handshake. After its
+reset it waits until the acknowledge of any request that the reset cut has
+fallen, and only then starts the next access. A late acknowledge cannot
+complete the wrong access. While ``apb_presetn`` is low, ``apb_pready`` is
+held at 0 and no APB access completes.
+
+The reset lengths, the first cycle in which each port accepts a transfer, and
+the outcome of an access in the first cycle after each reset are given in
+*Interface*, sections *Clocks and resets* and *APB3*.
+
+Power
+-----
+
+Full load is minimum-size fragments on all slices while datagrams drain, as
+run by the testbench's ``workload`` run. Idle (clocks running, no traffic) and
+25% offered load are two more runs. The three are measured on the final
+netlist with the activity of those runs, by the project's power script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - run
+     - target
+     - result
+   * - standard-cell power at full load
+     - ``workload``
+     - reference for the two below
+     - not yet measured
+   * - standard-cell power at idle
+     - ``idle``
+     - at most 15% of full load
+     - not yet measured
+   * - standard-cell power at 25% offered load
+     - ``load25``
+     - at most 45% of full load
+     - not yet measured
+   * - flops behind a clock gate
+     - final netlist
+     - at least 95%
+     - not yet measured
+
+For the IR analysis an SRAM draws 3 mW at full access rate and 0.1 mW when
+disabled, and in between its power is linear in the access duty measured in
+the ``workload`` run. The SRAM models are abstract and have only a typical
+view, so timing through them is derated by 10% and every figure that rests
+on them is an estimate.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - level
+     - use
+   * - M1, M2
+     - both
+     - standard-cell rails
+   * - M5
+     - slice
+     - straps over the slice, which are also its supply pins, joined to the
+       M4 supply pins of the SRAMs
+   * - M6, M7
+     - top
+     - straps over the strip, joined to the slices' M5 straps in a macro grid
+   * - M8, M9
+     - top
+     - straps fed from the bumps
+
+Each rail has a bump every 50 um in both directions, with the VSS bumps
+offset by 25 um from the VDD bumps. Over the 856 by 171 um outline that is
+about 50 bumps per rail, and no cell is more than about 35 um from a bump of
+each rail in plan. The bumps are the sources of the IR analysis.
+
+Static drop is linear in current. The requirement of at most 3% at 1.25 times
+full-load power is therefore 3 / 1.25 = 2.4% at full-load power. The drops of
+the two levels add, and the budget is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - drop at full load
+     - result
+   * - top
+     - bumps through M9 to M6, to the slices' M5 pins and the top's rails
+     - at most 1.8%
+     - not yet measured
+   * - slice
+     - from its M5 straps to its M1 rails
+     - at most 0.6%
+     - not yet measured
+
+The slice is given the smaller share because its path is short, from straps
+over the whole slice down to the rails, while the top carries the
+current of all eight slices from the bumps.
+
+Floorplan
+---------
+
+The block is a strip in a 5:1 ratio. The parser lies to its north and the
+queue manager to its south, and APB and scan enter from the west. Slices 0 to
+3 are placed west of the centre in R0 and slices 4 to 7 east of it mirrored
+about the y axis (MY). The pins of all slices face the centre.
+
+.. list-table:: Regions (estimates until the first synthesis)
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - slice
+     - 92 by 171 um
+     - eight SRAMs in a north row and a south row of four, logic in the
+       middle band
+   * - centre
+     - 60 by 171 um
+     - ingress, egress, sequencer with its register file, APB, registers
+   * - channel
+     - 10 by 171 um, between neighbouring slices
+     - the top's repeaters and AND-OR stages
+
+Outline
+~~~~~~~
+
+The strip is 8 x 92 + 60 + 6 x 10 = 856 um wide, with six channels because
+the two innermost slices abut the centre. At a 5:1 ratio its height is
+856 / 5 = 171 um. Utilization is counted as standard-cell area over core area
+less macro area, and the outline is fixed at RTL freeze from the synthesized
+areas at 53%.
+
+The slice width is set by its SRAM rows. A ``fakeram_256x64`` is 16.72 by
+42.0 um. In each row the macros are paired with their pin edges facing a
+10 um access channel. A row is 4 x 16.72 + 2 x 10 = 86.9 um wide, and the
+slice adds about 2.5 um on each side for the keep-out and the boundary.
+
+.. list-table:: Area at 53% utilization
+   :header-rows: 1
+
+   * - item
+     - slice
+     - centre
+   * - core area
+     - 92 x 171 = 15,732 um2
+     - 60 x 171 = 10,260 um2
+   * - macros
+     - 8 x 702.2 = 5,618 um2
+     - one ``fakeregfile_64x64``, 234 um2
+   * - free area
+     - 10,114 um2
+     - 10,026 um2
+   * - cells that fit at 53%
+     - 5,360 um2
+     - 5,314 um2
+   * - cells estimated
+     - 4,800 um2 (27,000 instances)
+     - 3,200 to 3,900 um2 (18,000 to 22,000 instances)
+   * - utilization at the estimate
+     - 47%
+     - 32% to 39%
+   * - cells after first synthesis
+     - not yet measured
+     - not yet measured
+
+The slice is below 53% because its width follows the SRAM rows, and it can
+grow to about 30,000 instances at its mean cell area of 0.18 um2. Note that
+the cells crowd into the middle band, 92 by 87 um between the rows, since the
+access channels and the strips beside the rows hold only the SRAM hold
+buffers. The estimate fills 60% of that band.
+
+The centre's estimate applies the slice's mean cell area to the top's
+instance count. Its flops alone,
+about 4,900 in the pending table and about 2,600 in the port, skid, launch,
+centre and egress registers, take about 2,700 um2 as ``SDFHx1_ASAP7_75t_R``
+(0.3645 um2). The centre is 60 um wide for its pins as well as its cells (see
+below).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+   * - north, centre
+     - ``frag_*``, ``dgram_*``, ``desc_*``, ``core_clk``, ``core_rst_n``
+     - 778
+   * - south, centre
+     - ``rel_*``
+     - 66
+   * - west
+     - APB3 and scan
+     - 157
+
+The north pins are on M5 (48 nm pitch) and M7 (64 nm pitch), at every second
+track across the 60 um centre. That gives 625 + 468 = 1,093 slots for 778
+pins, a fill of 71%, and the pins alone would need a centre of at least 43 um.
+
+Slice pins are on M4 along the slice's centre-facing edge, in the 87 um middle
+band between the SRAM rows. The slice has 863 signal pins. At the M4 pitch of
+48 nm the band offers 1,812 tracks, or 906 at every second track, and the
+pins fill 95% of the band at that spacing. This is the tightest pin margin of
+the design, and the pin placement check in the floorplan script reports it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+A slice routes on M1 to M5, and the top on M1 to M7. The top's broadcast and
+collection buses run on M6 over the slices, with their repeaters and AND-OR
+stages in the channels. M8 and M9 carry only the power grid.
+
+Over an SRAM, M1 to M4 are blocked. The nets of the two macros that face an
+access channel leave along it on M3 (36 nm pitch) and M5 (48 nm pitch).
+Each macro has 139 such nets (64 read data, 64 write data, 8 address, write
+enable, chip enable and clock), 278 per channel. A 10 um channel has 277 M3
+and 208 M5 tracks, 485 in all. The nets take 57% of them and leave
+room for the straps and the hold buffers of the SRAM inputs.
+
+Test
+----
+
+Scan flops are ``SDFHx1_ASAP7_75t_R``. A script of the project swaps them
+in for the functional flops after synthesis and stitches the chains by
+location after global placement. Each slice has 4 chains and the top has 4 of its own,
+so the block has 36 chains, with ``scan_in`` and ``scan_out`` on the west
+edge. The chains invert, because the scan flop has only an inverted output.
+The synchronizer flops and the reset synchronizers stay off the chains. The
+numbering of the chains and the levels of ``scan_en`` and ``test_mode`` are
+given in *Interface*, section *Scan*. A simulation of the project shifts a
+pattern through each chain of the final netlist.
+
+Each slice has its own memory BIST in RTL (``fre_mbist``), which runs March C-
+over the eight banks. It is started and read over APB, and the testbench's
+``mbist`` run exercises it on the final netlist.
+
+Model checking
+--------------
+
+The ordering protocol and the descriptor match pipeline are model-checked in
+Murphi with ``make model``, outside CI. The protocol model exchanges the
+messages between the parser, the ingress, the slices and the sequencer, and
+treats any message that a state does not expect as an error. The pipeline
+model follows the three match stages, the fragment lookup, the forwarding of
+table updates and the list walk cycle by cycle. Both check ownership of
+entries and list slots, that each descriptor is released once, the per-flow
+order, and freedom from deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time
+     - result
+   * - protocol
+     - not yet run
+     - not yet measured
+     - not yet measured
+     - not yet run
+   * - pipeline
+     - not yet run
+     - not yet measured
+     - not yet measured
+     - not yet run
+
+Sizes set after the first synthesis
+-----------------------------------
+
+The number of contexts per slice is planned at eight and may be set from six
+to ten after the first synthesis, to bring the slice nearest its instance
+estimate. With more than eight contexts, each owns fewer cells, and a datagram longer than its cells can hold is
+returned unassembled. The outline follows at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - after first synthesis
+   * - contexts per slice
+     - 8 (6 to 10 allowed)
+     - not yet measured
+   * - slice instances, placed
+     - about 27,000
+     - not yet measured
+   * - top instances of its own logic
+     - about 18,000, up to 22,000
+     - not yet measured
+   * - SLVT cells
+     - at most 28% of cells
+     - not yet measured
+   * - outline
+     - 856 by 171 um
+     - not yet measured

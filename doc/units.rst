@@ -1,0 +1,281 @@
+Units and their interfaces
+==========================
+
+This page gives the ports between the units of Pauillac-FRE, so that each
+unit can be built and tested on its own terms. All signals are on
+``core_clk`` unless stated. Every unit resets synchronously from its level's
+synchronized reset, active low (``rst_n``). Package ``fre_pkg`` holds the
+shared sizes and field positions.
+
+Shared sizes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``NUM_SLICES``
+     - 8
+     - slices
+   * - ``NUM_CONTEXTS``
+     - 8
+     - contexts per slice
+   * - ``NUM_ENTRIES``
+     - 64
+     - pending entries, and descriptors in the hold memory
+   * - ``SLICE_CREDITS``
+     - 6
+     - beats that a slice can always take at its edge
+   * - ``TICK_CYCLES``
+     - 256
+     - cycles per timer tick
+
+Slice partition ``fre_slice``
+-----------------------------
+
+The slice is placed eight times, as ``u_slice_0`` to ``u_slice_7``, with no
+parameter. Its number comes in on ``slice_id`` (tied at the top) and is used
+only for register decoding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock (the port keeps the top's name, so both levels time one
+       clock named ``core_clk``)
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset from the top; the slice registers it once
+       before use
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls; ``scan_en`` drives every clock gate's test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains; ``scan_out`` is tied to 0 in RTL
+   * - ``slice_id``
+     - in
+     - 3
+     - slice number
+   * - ``timer_tick``
+     - in
+     - 1
+     - one-cycle pulse every ``TICK_CYCLES``
+   * - ``cfg_timeout``
+     - in
+     - 16
+     - ``TIMEOUT`` register, static between writes
+   * - ``ing_valid``
+     - in
+     - 1
+     - a beat for this slice (one-hot across slices)
+   * - ``ing_data``, ``ing_keep``, ``ing_last``
+     - in
+     - 256, 32, 1
+     - the beat
+   * - ``ing_first``
+     - in
+     - 1
+     - first beat of a packet
+   * - ``ing_user``
+     - in
+     - 64
+     - ``frag_tuser`` of the packet (valid with ``ing_first``)
+   * - ``ing_entry``
+     - in
+     - 6
+     - pending entry of the packet (valid with ``ing_first``)
+   * - ``ing_wake``
+     - in
+     - 1
+     - a beat for this slice is on its way; asserted no later than the cycle
+       of its ``ing_valid``
+   * - ``ing_credit``
+     - out
+     - 1
+     - one beat has left the slice's input buffer; the top holds
+       ``SLICE_CREDITS`` credits per slice after reset
+   * - ``eg_req``
+     - out
+     - 1
+     - a packet is ready to send (level)
+   * - ``eg_len``
+     - out
+     - 7
+     - its length in beats, or 0 if not known (a bypassed fragment longer
+       than the slice's bypass buffer)
+   * - ``eg_grant``
+     - in
+     - 1
+     - one-cycle pulse from the top register: send the packet
+   * - ``eg_slot``
+     - in
+     - 1
+     - the collection bus advances this cycle (same register depth as
+       ``eg_grant``)
+   * - ``eg_valid``, ``eg_data``, ``eg_keep``, ``eg_last``, ``eg_user``
+     - out
+     - 1, 256, 32, 1, 64
+     - output register; all zero when the slice is not sending
+   * - ``cmp_valid``, ``cmp_ready``
+     - out, in
+     - 1
+     - completion handshake
+   * - ``cmp_entry``, ``cmp_frags``, ``cmp_pkts``
+     - out
+     - 6, 9, 9
+     - completion: pending entry, fragments covered, packets returned
+   * - ``evict_valid``, ``evict_entry``
+     - in
+     - 1, 6
+     - expire the context that holds this entry early (broadcast)
+   * - ``rb_sel``, ``rb_write``, ``rb_addr``, ``rb_wdata``
+     - in
+     - 1, 1, 4, 32
+     - register bus request, one cycle; ``rb_addr`` is the word offset in the
+       slice's register page
+   * - ``rb_ack``, ``rb_rdata``
+     - out
+     - 1, 32
+     - register bus answer, 1 to 4 cycles after ``rb_sel``
+
+Egress slots
+~~~~~~~~~~~~
+
+The top registers ``eg_grant`` and ``eg_slot`` in one stage and the slice
+registers both again at its edge. A slice that sees its grant becomes active
+in that same cycle. In every cycle in which an active slice sees ``eg_slot``,
+it loads its next beat into its output register with ``eg_valid`` 1; after
+the beat with ``eg_last`` it goes idle. A packet of known length ``L`` fills
+exactly the next ``L`` slots, so the top grants the next packet in the cycle
+after the ``L``-th slot of the current one, as counted at the top's registers,
+and packets follow back to back. For a packet of unknown length, the slice
+may leave a slot empty (``eg_valid`` 0) while its next beat has not arrived,
+and the top grants the next packet only when the ``eg_last`` beat has reached
+the centre register. ``eg_user`` is valid on every beat.
+
+``eg_len`` is valid whenever ``eg_req`` is 1. Within two cycles after a
+slice sees its grant, it shows either ``eg_req`` 0 or the next packet's
+``eg_len``; the top does not grant the same slice again for four cycles after
+a grant.
+
+A slice raises ``eg_req`` for an assembled datagram or unassembled piece
+only once every unit is written and its first beats are in the egress FIFO,
+so it can fill every slot that follows the grant. A completion is posted no
+later than the cycle of the ``eg_req`` for the first packet that it covers.
+
+Completions
+~~~~~~~~~~~
+
+Every fragment that enters a slice is covered by exactly one completion: a
+datagram or set of pieces covers all the fragments absorbed into the context;
+a bypassed fragment is a completion of one fragment and one packet; a dropped
+fragment one fragment and no packet. Completions of one entry may be merged.
+
+Pending table ``fre_seq``
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``fl_valid``
+     - in
+     - 1
+     - fragment lookup: the first beat of a fragment was accepted
+   * - ``fl_hash``, ``fl_ident``, ``fl_seq``
+     - in
+     - 32, 16, 16
+     - its flow hash, identification and sequence number
+   * - ``fl_entry_valid``, ``fl_entry``
+     - out
+     - 1, 6
+     - the entry of the lookup, a fixed ``FL_LATENCY`` cycles after
+       ``fl_valid``
+   * - ``fl_room``
+     - out
+     - 1
+     - registered; at least four entries are free, so the ingress may accept
+       a beat
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 64
+     - from the port register
+   * - ``rel_valid``, ``rel_ready``, ``rel_data``
+     - out, in, out
+     - 1, 1, 64
+     - to the port register
+   * - ``cmp_valid``, ``cmp_ready``
+     - in, out
+     - 8 each
+     - one completion port per slice
+   * - ``cmp_entry``, ``cmp_frags``, ``cmp_pkts``
+     - in
+     - 8 x 6, 8 x 9, 8 x 9
+     - completions
+   * - ``evict_valid``, ``evict_entry``
+     - out
+     - 1, 6
+     - early expiry request to the slices
+   * - ``timer_tick``, ``cfg_timeout``
+     - in
+     - 1, 16
+     - entry ageing
+   * - ``status_free``, ``status_held``
+     - out
+     - 7, 7
+     - for ``STATUS``
+   * - ``cnt_order_break``, ``cnt_aged_out``, ``cnt_evict``, ``cnt_release``
+     - out
+     - 1 each
+     - one-cycle pulses for the counters
+
+A lookup is made in the cycle after the first beat is accepted into the port
+register, whether or not the beat can move on. The entry opened or counted by
+it is visible to every descriptor that enters the match in the same cycle or
+later, through forwarding into the three match stages.
+
+Register bus
+------------
+
+``fre_regs`` decodes APB requests that reach the core domain. Addresses from
+0x100 go to slice ``(addr - 0x100) / 0x40`` on ``rb_sel`` with
+``rb_addr = addr[5:2]``. A slice that does not answer within 8 cycles is an
+error, and the access ends with ``apb_pslverr``.
+
+SRAM and cell wrappers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contents
+   * - ``fre_sram_sp``
+     - ``fakeram_256x64``: ``clk``, ``ce``, ``we``, ``addr[7:0]``,
+       ``wdata[63:0]``, ``rdata[63:0]``; read data one cycle after the read
+   * - ``fre_sram_tp``
+     - ``fakeregfile_64x64``: ``clk``, write port ``wen``, ``waddr[5:0]``,
+       ``wdata[63:0]``, read port ``ren``, ``raddr[5:0]``, ``rdata[63:0]``;
+       read data one cycle after the read; write mask tied to all ones
+   * - ``fre_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``: ``clk``, ``enable``, ``test_enable``,
+       ``gated_clk``
+   * - ``fre_sync``
+     - two flip-flops in series, named so that scan stitching leaves them out
+   * - ``fre_reset_sync``
+     - asynchronous assertion, two-stage synchronized release

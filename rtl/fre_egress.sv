@@ -1,0 +1,339 @@
+// Datagram egress
+module fre_egress
+  import fre_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // slot protocol
+  input  logic [NUM_SLICES-1:0]               eg_req,
+  input  logic [NUM_SLICES-1:0][LEN_W-1:0]    eg_len,
+  output logic [NUM_SLICES-1:0]               eg_grant,
+  output logic                                eg_slot,
+
+  // slice output registers
+  input  logic [NUM_SLICES-1:0]               eg_valid,
+  input  logic [NUM_SLICES-1:0][DATA_W-1:0]   eg_data,
+  input  logic [NUM_SLICES-1:0][KEEP_W-1:0]   eg_keep,
+  input  logic [NUM_SLICES-1:0]               eg_last,
+  input  logic [NUM_SLICES-1:0][USER_W-1:0]   eg_user,
+
+  // datagram port
+  output logic                                dgram_tvalid,
+  input  logic                                dgram_tready,
+  output logic [DATA_W-1:0]                   dgram_tdata,
+  output logic [KEEP_W-1:0]                   dgram_tkeep,
+  output logic                                dgram_tlast,
+  output logic [USER_W-1:0]                   dgram_tuser
+);
+
+  localparam int BEAT_W       = DATA_W + KEEP_W + 1 + USER_W;
+  localparam int BUFFER_DEPTH = 4;
+  localparam int POINTER_W    = $clog2(BUFFER_DEPTH);
+  localparam int FILL_W      = $clog2(BUFFER_DEPTH + 1);
+  localparam int SLICE_W      = $clog2(NUM_SLICES);
+
+  // A slice needs up to two cycles after it sees its grant to drop eg_req
+  // or present its next length, and eg_req is registered here, so a
+  // granted slice is ignored for four cycles to avoid a second grant for
+  // the same packet.
+  localparam int HOLDOFF_CYCLES = 4;
+
+  // Beats committed to the port: slots in flight (three register stages),
+  // the centre register, the skid buffer and the port register. A slot is
+  // issued only when all of them fit.
+  localparam int CAPACITY = BUFFER_DEPTH + 1;
+
+  // request registers
+  logic [NUM_SLICES-1:0]            request_q;
+  logic [NUM_SLICES-1:0][LEN_W-1:0] length_q;
+
+  // arbiter
+  logic [NUM_SLICES-1:0] grant_q;
+  logic [NUM_SLICES-1:0] holdoff_q [HOLDOFF_CYCLES-1];
+  logic [NUM_SLICES-1:0] last_grant_q;
+  logic                  busy_q;
+  logic                  unknown_q;
+  logic                  armed_q;
+  logic [1:0]            arm_delay_q;
+  logic [LEN_W-1:0]      slots_left_q;
+
+  // slot pipeline
+  logic slot_q;
+  logic slot_slice_q;
+  logic slot_arrive_q;
+
+  // centre register
+  logic              centre_valid_q;
+  logic [BEAT_W-1:0] centre_beat_q;
+
+  // skid buffer
+  logic [BEAT_W-1:0]       buffer_beat [BUFFER_DEPTH];
+  logic [POINTER_W-1:0]    write_pointer_q;
+  logic [POINTER_W-1:0]    read_pointer_q;
+  logic [FILL_W-1:0]      buffer_count_q;
+
+  // port register
+  logic              port_valid_q;
+  logic [BEAT_W-1:0] port_beat_q;
+
+  // collect the slices' output registers
+  logic              collect_valid;
+  logic [BEAT_W-1:0] collect_beat;
+
+  always_comb begin
+    collect_valid = 1'b0;
+    collect_beat  = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      collect_valid = collect_valid | eg_valid[slice];
+      collect_beat  = collect_beat | {eg_user[slice], eg_last[slice], eg_keep[slice], eg_data[slice]};
+    end
+  end
+
+  // end of the current packet
+  logic centre_last;
+  logic last_slot_now;
+  logic unknown_done;
+  logic arbiter_free;
+
+  assign centre_last   = centre_beat_q[DATA_W + KEEP_W];
+  assign last_slot_now = !unknown_q && slot_q && slots_left_q == LEN_W'(1);
+  assign unknown_done  = unknown_q && armed_q && centre_valid_q && centre_last;
+  assign arbiter_free  = !busy_q || last_slot_now || unknown_done;
+
+  // round robin after the last grant
+  logic [NUM_SLICES-1:0] holdoff_mask;
+  logic [NUM_SLICES-1:0] eligible;
+  logic [NUM_SLICES-1:0] eligible_after;
+  logic [NUM_SLICES-1:0] after_last;
+  logic [NUM_SLICES-1:0] pick;
+  logic [NUM_SLICES-1:0] grant_d;
+  logic [LEN_W-1:0]      grant_length;
+
+  always_comb begin
+    holdoff_mask = grant_q;
+    for (int stage = 0; stage < HOLDOFF_CYCLES - 1; stage++) begin
+      holdoff_mask = holdoff_mask | holdoff_q[stage];
+    end
+  end
+
+  assign eligible       = request_q & ~holdoff_mask;
+  assign after_last     = ~((last_grant_q << 1) - NUM_SLICES'(1)) & ~last_grant_q;
+  assign eligible_after = eligible & after_last;
+  assign pick           = (eligible_after != '0) ? (eligible_after & (~eligible_after + NUM_SLICES'(1)))
+                                                 : (eligible & (~eligible + NUM_SLICES'(1)));
+  assign grant_d        = arbiter_free ? pick : '0;
+
+  always_comb begin
+    grant_length = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (pick[slice]) begin
+        grant_length = grant_length | length_q[slice];
+      end
+    end
+  end
+
+  // count slots of the packet in progress
+  logic             granting;
+  logic             busy_d;
+  logic [LEN_W-1:0] slots_left_d;
+
+  assign granting     = grant_d != '0;
+  assign busy_d       = granting || (busy_q && !arbiter_free);
+  assign slots_left_d = granting ? grant_length : slots_left_q - LEN_W'(slot_q);
+
+  // issue a slot when every committed beat still fits
+  logic               port_leave;
+  logic [FILL_W+1:0] committed;
+  logic               slot_d;
+
+  assign port_leave = port_valid_q && dgram_tready;
+  assign committed  = (FILL_W+2)'(slot_q) + (FILL_W+2)'(slot_slice_q) + (FILL_W+2)'(slot_arrive_q) +
+                      (FILL_W+2)'(centre_valid_q) + (FILL_W+2)'(buffer_count_q) + (FILL_W+2)'(port_valid_q);
+  assign slot_d     = busy_d && (committed + (FILL_W+2)'(1) - (FILL_W+2)'(port_leave) <= (FILL_W+2)'(CAPACITY));
+
+  // move beats through the skid buffer
+  logic buffer_empty;
+  logic port_free;
+  logic port_load;
+  logic pass_through;
+  logic buffer_write;
+  logic buffer_read;
+
+  assign buffer_empty = buffer_count_q == '0;
+  assign port_free    = !port_valid_q || dgram_tready;
+  assign pass_through = centre_valid_q && buffer_empty && port_free;
+  assign buffer_read  = !buffer_empty && port_free;
+  assign buffer_write = centre_valid_q && !pass_through;
+  assign port_load    = pass_through || buffer_read;
+
+  // clock gates
+  logic arbiter_clk;
+  logic centre_clk;
+  logic port_clk;
+  logic port_valid_clk;
+
+  fre_clock_gate u_arbiter_gate (
+    .clk         (clk),
+    .enable      (request_q != '0 || busy_q || holdoff_mask != '0 || slot_q || slot_slice_q ||
+                  slot_arrive_q || centre_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arbiter_clk)
+  );
+
+  fre_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (slot_arrive_q || centre_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (centre_clk)
+  );
+
+  fre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  fre_clock_gate u_port_valid_gate (
+    .clk         (clk),
+    .enable      (port_valid_q || centre_valid_q || !buffer_empty || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_valid_clk)
+  );
+
+  // Requests and lengths are sampled on the free-running clock because a
+  // slice can change them in any cycle, and a gate enable taken from the
+  // far slices would not meet timing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      length_q  <= '0;
+    end else begin
+      request_q <= eg_req;
+      length_q  <= eg_len;
+    end
+  end
+
+  // arbiter state
+  always_ff @(posedge arbiter_clk) begin
+    if (!rst_n) begin
+      grant_q       <= '0;
+      last_grant_q  <= NUM_SLICES'(1) << (NUM_SLICES - 1);
+      busy_q        <= 1'b0;
+      unknown_q     <= 1'b0;
+      armed_q       <= 1'b0;
+      arm_delay_q   <= '0;
+      slots_left_q  <= '0;
+      slot_q        <= 1'b0;
+      slot_slice_q  <= 1'b0;
+      slot_arrive_q <= 1'b0;
+      for (int stage = 0; stage < HOLDOFF_CYCLES - 1; stage++) begin
+        holdoff_q[stage] <= '0;
+      end
+    end else begin
+      grant_q       <= grant_d;
+      busy_q        <= busy_d;
+      slots_left_q  <= slots_left_d;
+      slot_q        <= slot_d;
+      slot_slice_q  <= slot_q;
+      slot_arrive_q <= slot_slice_q;
+      holdoff_q[0]  <= grant_q;
+      for (int stage = 1; stage < HOLDOFF_CYCLES - 1; stage++) begin
+        holdoff_q[stage] <= holdoff_q[stage-1];
+      end
+      if (granting) begin
+        last_grant_q <= grant_d;
+        unknown_q    <= grant_length == '0;
+      end
+
+      // An unknown-length packet ends on its own eg_last at the centre
+      // register. Beats of the packet before it can still arrive in the
+      // first three cycles after the grant, so the check waits for them.
+      if (granting) begin
+        armed_q     <= 1'b0;
+        arm_delay_q <= 2'd3;
+      end else if (arm_delay_q != '0) begin
+        arm_delay_q <= arm_delay_q - 2'd1;
+        armed_q     <= arm_delay_q == 2'd1;
+      end
+    end
+  end
+
+  // centre register
+  always_ff @(posedge centre_clk) begin
+    if (!rst_n) begin
+      centre_valid_q <= 1'b0;
+      centre_beat_q  <= '0;
+    end else begin
+      centre_valid_q <= slot_arrive_q && collect_valid;
+      centre_beat_q  <= collect_beat;
+    end
+  end
+
+  // skid buffer entries
+  for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer
+    logic entry_clk;
+
+    fre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((buffer_write && write_pointer_q == POINTER_W'(index)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [BEAT_W-1:0] beat_q;
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        beat_q <= '0;
+      end else begin
+        beat_q <= centre_beat_q;
+      end
+    end
+
+    assign buffer_beat[index] = beat_q;
+  end
+
+  // skid buffer pointers and port valid
+  always_ff @(posedge port_valid_clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      buffer_count_q  <= '0;
+      port_valid_q    <= 1'b0;
+    end else begin
+      if (buffer_write) begin
+        write_pointer_q <= write_pointer_q + POINTER_W'(1);
+      end
+      if (buffer_read) begin
+        read_pointer_q <= read_pointer_q + POINTER_W'(1);
+      end
+      buffer_count_q <= buffer_count_q + FILL_W'(buffer_write) - FILL_W'(buffer_read);
+      if (port_free) begin
+        port_valid_q <= port_load;
+      end
+    end
+  end
+
+  // port register, from the buffer first to keep order
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      port_beat_q <= '0;
+    end else if (buffer_empty) begin
+      port_beat_q <= centre_beat_q;
+    end else begin
+      port_beat_q <= buffer_beat[read_pointer_q];
+    end
+  end
+
+  assign eg_grant     = grant_q;
+  assign eg_slot      = slot_q;
+  assign dgram_tvalid = port_valid_q;
+  assign dgram_tdata  = port_beat_q[0 +: DATA_W];
+  assign dgram_tkeep  = port_beat_q[DATA_W +: KEEP_W];
+  assign dgram_tlast  = port_beat_q[DATA_W + KEEP_W];
+  assign dgram_tuser  = port_beat_q[DATA_W + KEEP_W + 1 +: USER_W];
+
+endmodule

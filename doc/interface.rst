@@ -102,8 +102,11 @@ byte order (lane 2 holds the high byte of the total length).
 
 The reassembly key is 104 bits: source address, destination address,
 identification, protocol and the tunnel identifier from ``frag_tuser``. The
-payload length of a fragment is the stream's byte count less 20. The header's
-total length and checksum are not checked on input.
+payload length of a fragment is the header's total length less 20, because the
+slice must place the fragment when its first beat arrives. The parser must send
+exactly total length bytes; a fragment whose stream is longer has the excess
+ignored, and one whose stream is shorter leaves the missing bytes of the
+datagram undefined. The header checksum is not checked on input.
 
 The block stalls ``frag_tready`` only when the slice of the next beat has no
 credit, when its pending table is nearly full (see `Ordering`_), or in reset.
@@ -125,7 +128,8 @@ the slice number. Within the slice the fragment meets one of the following.
      - outcome
    * - version is not 4 or IHL is not 5
      - the fragment is bypassed
-   * - MF is 1 and the payload is empty or not a multiple of 8 bytes
+   * - the payload is empty (total length 20 or less), or MF is 1 and the
+       payload is not a multiple of 8 bytes
      - the fragment is bypassed; no context changes
    * - no context has the key, and a context is free
      - a context opens, with one hole covering units 0 to 255; the fragment
@@ -135,8 +139,11 @@ the slice number. Within the slice the fragment meets one of the following.
    * - the context is collecting and the fragment lies within one hole
      - the data is stored, and the hole is cut; completion when no hole is
        left and the last fragment (MF 0) has been seen
-   * - the fragment lies entirely in data already received
+   * - the fragment lies entirely in data already received, whatever its MF
      - duplicate: dropped
+   * - MF is 0, the end is not yet known, and the fragment lies in a hole that
+       is not the last one (so data already lies past its end)
+     - the context turns unassembled, as below
    * - the fragment overlaps received data in part, ends past a known end,
        gives a second, different end, ends past unit 255 (over 2 KB of
        payload), or would leave a fifth hole
@@ -150,7 +157,9 @@ the slice number. Within the slice the fragment meets one of the following.
      - the context returns what it holds as pieces, then frees
 
 A context's timer counts ticks of 256 ``core_clk`` cycles from the context's
-opening. It expires when it reaches ``TIMEOUT``. An unassembled context stays
+opening. It expires when it reaches ``TIMEOUT``. An expiry, timed or early,
+takes effect between two packets of the slice's egress. A context that turns
+unassembled before it has stored any data returns nothing. An unassembled context stays
 allocated until its timer expires, so that later fragments of the same key
 are bypassed rather than opening a new context.
 

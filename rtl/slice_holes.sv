@@ -1,0 +1,460 @@
+// Slice contexts and hole update
+module slice_holes
+  import fre_pkg::*;
+#(
+  localparam int CTX_W    = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
+  localparam int MAX_UNIT = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) - 1
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  hold,
+  input  logic                                  timer_tick,
+  input  logic [15:0]                           cfg_timeout,
+  input  logic                                  evict_valid,
+  input  logic [ENTRY_W-1:0]                    evict_entry,
+
+  // S3 register
+  input  logic                                  s3_valid,
+  input  logic                                  s3_op,
+  input  logic                                  s3_first,
+  input  logic [7:0]                            s3_tos,
+  input  logic [7:0]                            s3_ttl,
+  input  logic [1:0]                            s3_flags,
+  input  logic [31:0]                           s3_hash,
+  input  logic [ENTRY_W-1:0]                    s3_entry,
+  input  logic [103:0]                          s3_key,
+  input  logic                                  s3_route,
+  input  logic                                  s3_alloc,
+  input  logic [CTX_W-1:0]                      s3_ctx,
+  input  logic [NUM_CONTEXTS-1:0]               s3_ctx_onehot,
+  input  logic [7:0]                            s3_frag_first,
+  input  logic [7:0]                            s3_frag_last,
+  input  logic [7:0]                            s3_first_m1,
+  input  logic [7:0]                            s3_last_p1,
+  input  logic                                  s3_past_limit,
+  input  logic                                  s3_mf,
+  input  logic [2:0]                            s3_frag_tail,
+  input  logic [3:0]                            s3_hole_valid,
+  input  logic [3:0][7:0]                       s3_hole_first,
+  input  logic [3:0][7:0]                       s3_hole_last,
+  input  logic                                  s3_end_known,
+  input  logic [7:0]                            s3_end,
+  input  logic [2:0]                            s3_tail,
+  input  logic [COUNT_W-1:0]                    s3_frags,
+
+  // outcome towards S4
+  output logic [1:0]                            s3_action,
+  output logic                                  s3_job,
+  output logic [CTX_W-1:0]                      s3_job_ctx,
+  output logic                                  s3_expired,
+
+  // hole update, forwarded to S2
+  output logic                                  upd_valid,
+  output logic [3:0]                            upd_hole_valid,
+  output logic [3:0][7:0]                       upd_hole_first,
+  output logic [3:0][7:0]                       upd_hole_last,
+  output logic                                  upd_end_known,
+  output logic [7:0]                            upd_end,
+  output logic [2:0]                            upd_tail,
+  output logic [COUNT_W-1:0]                    upd_frags,
+
+  // end of a context's egress
+  input  logic                                  job_done,
+  input  logic [CTX_W-1:0]                      job_done_ctx,
+
+  // context registers
+  output logic [NUM_CONTEXTS-1:0]               ctx_valid,
+  output logic [NUM_CONTEXTS-1:0]               ctx_done,
+  output logic [NUM_CONTEXTS-1:0][103:0]        ctx_key,
+  output logic [NUM_CONTEXTS-1:0][31:0]         ctx_hash,
+  output logic [NUM_CONTEXTS-1:0][ENTRY_W-1:0]  ctx_entry,
+  output logic [NUM_CONTEXTS-1:0][7:0]          ctx_tos,
+  output logic [NUM_CONTEXTS-1:0][7:0]          ctx_ttl,
+  output logic [NUM_CONTEXTS-1:0][1:0]          ctx_flags,
+  output logic [NUM_CONTEXTS-1:0][3:0]          ctx_hole_valid,
+  output logic [NUM_CONTEXTS-1:0][3:0][7:0]     ctx_hole_first,
+  output logic [NUM_CONTEXTS-1:0][3:0][7:0]     ctx_hole_last,
+  output logic [NUM_CONTEXTS-1:0]               ctx_end_known,
+  output logic [NUM_CONTEXTS-1:0][7:0]          ctx_end,
+  output logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail,
+  output logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags,
+  output logic [NUM_CONTEXTS-1:0]               expire_req,
+  output logic [3:0]                            contexts_used,
+  output logic                                  busy
+);
+
+  // context states
+  localparam logic [2:0] ST_FREE       = 3'd0;
+  localparam logic [2:0] ST_COLLECT    = 3'd1;
+  localparam logic [2:0] ST_DONE       = 3'd2;
+  localparam logic [2:0] ST_UNASM_SEND = 3'd3;
+  localparam logic [2:0] ST_UNASM_IDLE = 3'd4;
+  localparam logic [2:0] ST_EXPIRED    = 3'd5;
+
+  // actions towards S4
+  localparam logic [1:0] ACT_NONE   = 2'd0;
+  localparam logic [1:0] ACT_STORE  = 2'd1;
+  localparam logic [1:0] ACT_DROP   = 2'd2;
+  localparam logic [1:0] ACT_BYPASS = 2'd3;
+
+  logic [NUM_CONTEXTS-1:0][2:0] state_q;
+
+  // read the state of the S3 context
+  logic [2:0] state_sel;
+  logic [2:0] state_cur;
+
+  always_comb begin
+    state_sel = '0;
+    for (int index = 0; index < NUM_CONTEXTS; index++) begin
+      if (s3_ctx_onehot[index]) begin
+        state_sel = state_sel | state_q[index];
+      end
+    end
+  end
+
+  assign state_cur = s3_alloc ? ST_COLLECT : state_sel;
+
+  // classify the fragment against the holes
+  logic       frag;
+  logic       use_ctx;
+  logic       collect;
+  logic [3:0] fits_hole;
+  logic [3:0] overlap;
+  logic [3:0] cut_head_at;
+  logic [3:0] cut_tail_at;
+  logic [3:0] top_at;
+  logic       in_hole;
+  logic       cut_head;
+  logic       cut_tail;
+  logic       at_top;
+  logic       end_error;
+  logic       beyond_data;
+  logic       fifth_hole;
+  logic       fits;
+  logic       store;
+  logic       duplicate;
+  logic       unassembled;
+  logic       drop;
+
+  assign frag    = s3_valid & !s3_op & s3_first;
+  assign use_ctx = frag & s3_route;
+  assign collect = use_ctx & (state_cur == ST_COLLECT);
+
+  for (genvar hole = 0; hole < 4; hole++) begin : g_hole_test
+    assign fits_hole[hole]      = s3_hole_valid[hole]
+                             & (s3_hole_first[hole] <= s3_frag_first)
+                             & (s3_frag_last <= s3_hole_last[hole]);
+    assign overlap[hole]     = s3_hole_valid[hole]
+                             & (s3_frag_first <= s3_hole_last[hole])
+                             & (s3_hole_first[hole] <= s3_frag_last);
+    assign cut_head_at[hole] = (s3_frag_first != s3_hole_first[hole]);
+    assign cut_tail_at[hole] = s3_mf & (s3_frag_last != s3_hole_last[hole]);
+    assign top_at[hole]      = (s3_hole_last[hole] == 8'(MAX_UNIT));
+  end
+
+  assign in_hole     = |fits_hole;
+  assign cut_head    = |(fits_hole & cut_head_at);
+  assign cut_tail    = |(fits_hole & cut_tail_at);
+  assign at_top      = |(fits_hole & top_at);
+  assign end_error   = s3_end_known & ((s3_frag_last > s3_end) | (!s3_mf & (s3_frag_last != s3_end)));
+  assign beyond_data = !s3_mf & !s3_end_known & !at_top;
+  assign fifth_hole  = cut_head & cut_tail & (&s3_hole_valid);
+  assign fits        = !s3_past_limit & !end_error;
+  assign store       = collect & fits & in_hole & !beyond_data & !fifth_hole;
+  assign duplicate   = collect & fits & !(|overlap);
+  assign unassembled = collect & !store & !duplicate;
+  assign drop        = duplicate | (use_ctx & (state_cur == ST_DONE));
+
+  // cut the hole
+  logic [3:0] spare;
+  logic [7:0] hole_last_sel;
+  logic       complete;
+
+  assign spare = ~s3_hole_valid & (s3_hole_valid + 1'b1);
+
+  always_comb begin
+    hole_last_sel = '0;
+    for (int hole = 0; hole < 4; hole++) begin
+      if (fits_hole[hole]) begin
+        hole_last_sel = hole_last_sel | s3_hole_last[hole];
+      end
+    end
+  end
+
+  always_comb begin
+    upd_hole_valid = s3_hole_valid;
+    upd_hole_first = s3_hole_first;
+    upd_hole_last  = s3_hole_last;
+    upd_end_known  = s3_end_known;
+    upd_end        = s3_end;
+    upd_tail       = s3_tail;
+    upd_frags      = s3_frags;
+    if (store) begin
+      for (int hole = 0; hole < 4; hole++) begin
+        if (fits_hole[hole]) begin
+          upd_hole_valid[hole] = cut_head | cut_tail;
+          upd_hole_first[hole] = cut_head ? s3_hole_first[hole] : s3_last_p1;
+          upd_hole_last[hole]  = cut_head ? s3_first_m1 : s3_hole_last[hole];
+        end else if (spare[hole] & cut_head & cut_tail) begin
+          upd_hole_valid[hole] = 1'b1;
+          upd_hole_first[hole] = s3_last_p1;
+          upd_hole_last[hole]  = hole_last_sel;
+        end
+      end
+      if (!s3_mf) begin
+        upd_end_known = 1'b1;
+        upd_end       = s3_frag_last;
+        upd_tail      = s3_frag_tail;
+      end
+      upd_frags = s3_frags + 1'b1;
+    end
+  end
+
+  assign upd_valid = collect;
+  assign complete  = !(|upd_hole_valid) & upd_end_known;
+
+  // next state of the S3 context
+  logic       op;
+  logic       op_acts;
+  logic [2:0] state_new;
+  logic       state_write;
+
+  assign op      = s3_valid & s3_op;
+  assign op_acts = op & ((state_sel == ST_COLLECT) | (state_sel == ST_UNASM_SEND)
+                       | (state_sel == ST_UNASM_IDLE));
+
+  always_comb begin
+    state_new = state_sel;
+    if (op) begin
+      case (state_sel)
+        ST_COLLECT:    state_new = ST_EXPIRED;
+        ST_UNASM_SEND: state_new = ST_EXPIRED;
+        ST_UNASM_IDLE: state_new = ST_FREE;
+        default:       state_new = state_sel;
+      endcase
+    end else if (store) begin
+      state_new = complete ? ST_DONE : ST_COLLECT;
+    end else if (unassembled) begin
+      state_new = (s3_frags != '0) ? ST_UNASM_SEND : ST_UNASM_IDLE;
+    end else begin
+      state_new = ST_COLLECT;
+    end
+  end
+
+  assign state_write = !hold & (collect | op);
+
+  // outcome
+  always_comb begin
+    s3_action = ACT_NONE;
+    if (frag) begin
+      if (store) begin
+        s3_action = ACT_STORE;
+      end else if (drop) begin
+        s3_action = ACT_DROP;
+      end else begin
+        s3_action = ACT_BYPASS;
+      end
+    end
+  end
+
+  assign s3_job     = (store & complete) | (unassembled & (s3_frags != '0))
+                    | (op & (state_sel == ST_COLLECT));
+  assign s3_job_ctx = s3_ctx;
+  assign s3_expired = !hold & op_acts;
+
+  // per-context registers
+  logic [15:0] timeout;
+
+  assign timeout = (cfg_timeout == '0) ? 16'd1 : cfg_timeout;
+
+  for (genvar index = 0; index < NUM_CONTEXTS; index++) begin : g_ctx
+    logic               hit;
+    logic               alloc_here;
+    logic               header_here;
+    logic               dyn_here;
+    logic               done_here;
+    logic               evict_here;
+    logic               expirable;
+    logic [15:0]        timer_q;
+    logic               evict_pending_q;
+    logic [2:0]         state_next;
+    logic               clk_key;
+    logic               clk_header;
+    logic               clk_dyn;
+    logic               clk_state;
+    logic               clk_timer;
+    logic [103:0]       key_q;
+    logic [31:0]        hash_q;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [7:0]         tos_q;
+    logic [7:0]         ttl_q;
+    logic [1:0]         flags_q;
+    logic [3:0]         hole_valid_q;
+    logic [3:0][7:0]    hole_first_q;
+    logic [3:0][7:0]    hole_last_q;
+    logic               end_known_q;
+    logic [7:0]         end_q;
+    logic [2:0]         tail_q;
+    logic [COUNT_W-1:0] frags_q;
+    logic [2:0]         ctx_state_q;
+
+    assign hit         = s3_ctx_onehot[index];
+    assign alloc_here  = !hold & hit & frag & s3_alloc;
+    assign header_here = alloc_here | (!hold & hit & store & (s3_frag_first == 8'd0));
+    assign dyn_here    = !hold & hit & collect;
+    assign done_here   = job_done & (job_done_ctx == CTX_W'(index));
+    assign expirable   = (state_q[index] == ST_COLLECT) | (state_q[index] == ST_UNASM_SEND)
+                       | (state_q[index] == ST_UNASM_IDLE);
+    assign evict_here  = evict_valid & expirable & (ctx_entry[index] == evict_entry);
+
+    assign ctx_valid[index]  = (state_q[index] != ST_FREE);
+    assign ctx_done[index]   = (state_q[index] == ST_DONE);
+    assign expire_req[index] = expirable & ((timer_q >= timeout) | evict_pending_q);
+
+    // key, flow hash and entry
+    fre_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (alloc_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_key)
+    );
+
+    always_ff @(posedge clk_key) begin
+      if (!rst_n) begin
+        key_q   <= '0;
+        hash_q  <= '0;
+        entry_q <= '0;
+      end else begin
+        key_q   <= s3_key;
+        hash_q  <= s3_hash;
+        entry_q <= s3_entry;
+      end
+    end
+
+    // stored header fields
+    fre_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_header)
+    );
+
+    always_ff @(posedge clk_header) begin
+      if (!rst_n) begin
+        tos_q   <= '0;
+        ttl_q   <= '0;
+        flags_q <= '0;
+      end else begin
+        tos_q   <= s3_tos;
+        ttl_q   <= s3_ttl;
+        flags_q <= s3_flags;
+      end
+    end
+
+    // holes, end and fragment count
+    fre_clock_gate u_dyn_gate (
+      .clk         (clk),
+      .enable      (dyn_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_dyn)
+    );
+
+    always_ff @(posedge clk_dyn) begin
+      if (!rst_n) begin
+        hole_valid_q <= '0;
+        hole_first_q <= '0;
+        hole_last_q  <= '0;
+        end_known_q  <= 1'b0;
+        end_q        <= '0;
+        tail_q       <= '0;
+        frags_q      <= '0;
+      end else begin
+        hole_valid_q <= upd_hole_valid;
+        hole_first_q <= upd_hole_first;
+        hole_last_q  <= upd_hole_last;
+        end_known_q  <= upd_end_known;
+        end_q        <= upd_end;
+        tail_q       <= upd_tail;
+        frags_q      <= upd_frags;
+      end
+    end
+
+    // state and pending early expiry
+    always_comb begin
+      state_next = state_q[index];
+      if (state_write & hit) begin
+        state_next = state_new;
+      end
+      if (done_here) begin
+        case (state_next)
+          ST_DONE:       state_next = ST_FREE;
+          ST_EXPIRED:    state_next = ST_FREE;
+          ST_UNASM_SEND: state_next = ST_UNASM_IDLE;
+          default:       state_next = state_next;
+        endcase
+      end
+    end
+
+    fre_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      ((state_write & hit) | done_here | evict_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_state)
+    );
+
+    always_ff @(posedge clk_state) begin
+      if (!rst_n) begin
+        ctx_state_q     <= ST_FREE;
+        evict_pending_q <= 1'b0;
+      end else begin
+        ctx_state_q     <= state_next;
+        evict_pending_q <= evict_here | (evict_pending_q & !(state_write & hit & (op | s3_alloc)));
+      end
+    end
+
+    assign state_q[index]        = ctx_state_q;
+    assign ctx_key[index]        = key_q;
+    assign ctx_hash[index]       = hash_q;
+    assign ctx_entry[index]      = entry_q;
+    assign ctx_tos[index]        = tos_q;
+    assign ctx_ttl[index]        = ttl_q;
+    assign ctx_flags[index]      = flags_q;
+    assign ctx_hole_valid[index] = hole_valid_q;
+    assign ctx_hole_first[index] = hole_first_q;
+    assign ctx_hole_last[index]  = hole_last_q;
+    assign ctx_end_known[index]  = end_known_q;
+    assign ctx_end[index]        = end_q;
+    assign ctx_tail[index]       = tail_q;
+    assign ctx_frags[index]      = frags_q;
+
+    // ticks since opening
+    fre_clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      ((timer_tick & ctx_valid[index]) | alloc_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_timer)
+    );
+
+    always_ff @(posedge clk_timer) begin
+      if (!rst_n) begin
+        timer_q <= '0;
+      end else if (alloc_here) begin
+        timer_q <= '0;
+      end else if (timer_q != 16'hFFFF) begin
+        timer_q <= timer_q + 1'b1;
+      end
+    end
+  end
+
+  // contexts in use
+  always_comb begin
+    contexts_used = '0;
+    for (int index = 0; index < NUM_CONTEXTS; index++) begin
+      contexts_used = contexts_used + {3'd0, ctx_valid[index]};
+    end
+  end
+
+  assign busy = |ctx_valid;
+
+endmodule

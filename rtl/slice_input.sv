@@ -1,0 +1,184 @@
+// Slice input buffer
+module slice_input
+  import fre_pkg::*;
+(
+  input  logic               clk,
+  input  logic               clk_root,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               ing_valid,
+  input  logic [DATA_W-1:0]  ing_data,
+  input  logic [KEEP_W-1:0]  ing_keep,
+  input  logic               ing_last,
+  input  logic               ing_first,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [USER_W-1:0]  ing_user,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [ENTRY_W-1:0] ing_entry,
+  input  logic               take,
+  output logic               head_valid,
+  output logic [DATA_W-1:0]  head_data,
+  output logic [5:0]         head_bytes,
+  output logic               head_last,
+  output logic               head_first,
+  output logic [31:0]        head_hash,
+  output logic [15:0]        head_tunnel,
+  output logic [ENTRY_W-1:0] head_entry,
+  output logic               head_hdr_ok,
+  output logic [12:0]        head_span,
+  output logic [2:0]         head_tail,
+  output logic               ing_credit,
+  output logic               busy
+);
+
+  // The landing register is the sixth slot of the credit buffer, so the
+  // queue behind it holds one beat less than the credits.
+  localparam int DEPTH = SLICE_CREDITS - 1;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int SLOT_W = DATA_W + 6 + 2 + 32 + 16 + ENTRY_W + 1 + 13 + 3;
+
+  logic                clk_land;
+  logic                land_valid_q;
+  logic [DATA_W-1:0]   land_data_q;
+  logic [KEEP_W-1:0]   land_keep_q;
+  logic                land_last_q;
+  logic                land_first_q;
+  logic [31:0]         land_hash_q;
+  logic [15:0]         land_tunnel_q;
+  logic [ENTRY_W-1:0]  land_entry_q;
+
+  // land the beat
+  fre_clock_gate u_land_gate (
+    .clk         (clk),
+    .enable      (ing_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_land)
+  );
+
+  always_ff @(posedge clk_land) begin
+    if (!rst_n) begin
+      land_data_q   <= '0;
+      land_keep_q   <= '0;
+      land_last_q   <= 1'b0;
+      land_first_q  <= 1'b0;
+      land_hash_q   <= '0;
+      land_tunnel_q <= '0;
+      land_entry_q  <= '0;
+    end else begin
+      land_data_q   <= ing_data;
+      land_keep_q   <= ing_keep;
+      land_last_q   <= ing_last;
+      land_first_q  <= ing_first;
+      land_hash_q   <= ing_user[USER_HASH_LSB +: 32];
+      land_tunnel_q <= ing_user[USER_TUNNEL_LSB +: 16];
+      land_entry_q  <= ing_entry;
+    end
+  end
+
+  // decode the header fields
+  logic [15:0] total_len;
+  logic        more_fragments;
+  logic [15:0] payload_m1;
+  logic        land_hdr_ok;
+  logic [5:0]  land_bytes;
+
+  assign total_len  = {land_data_q[23:16], land_data_q[31:24]};
+  assign more_fragments = land_data_q[53];
+  assign payload_m1 = total_len - 16'd21;
+
+  // An empty payload is bypassed with either MF value, because a fragment
+  // that carries no unit cannot be placed in the hole list.
+  assign land_hdr_ok = (land_data_q[7:0] == 8'h45)
+                     & (total_len > 16'd20)
+                     & (!more_fragments | (payload_m1[2:0] == 3'd7));
+
+  // count the valid bytes of a contiguous keep
+  always_comb begin
+    land_bytes = '0;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      for (int step = 1; step * (1 << bit_index) <= KEEP_W; step++) begin
+        land_bytes[bit_index] = land_bytes[bit_index] ^ land_keep_q[step * (1 << bit_index) - 1];
+      end
+    end
+  end
+
+  // queue behind the landing register
+  logic [SLOT_W-1:0]    land_slot;
+  logic [SLOT_W-1:0]    queue_slot_q [DEPTH];
+  logic [SLOT_W-1:0]    head_slot;
+  logic [PTR_W-1:0]     wr_ptr_q;
+  logic [PTR_W-1:0]     rd_ptr_q;
+  logic [PTR_W:0]       count_q;
+  logic                 queue_empty;
+  logic                 queue_full;
+  logic                 push;
+  logic                 pop;
+  logic                 land_used;
+  logic                 credit_q;
+
+  assign land_slot = {land_data_q, land_bytes, land_last_q, land_first_q, land_hash_q,
+                      land_tunnel_q, land_entry_q, land_hdr_ok, payload_m1[15:3],
+                      payload_m1[2:0] + 3'd1};
+
+  assign queue_empty = (count_q == '0);
+  assign queue_full  = (count_q == (PTR_W + 1)'(DEPTH));
+  assign head_valid  = !queue_empty | land_valid_q;
+  assign head_slot   = queue_empty ? land_slot : queue_slot_q[rd_ptr_q];
+  assign pop         = take & !queue_empty;
+  assign push        = land_valid_q & !(queue_empty & take) & (!queue_full | pop);
+  assign land_used   = push | (take & queue_empty);
+
+  assign {head_data, head_bytes, head_last, head_first, head_hash, head_tunnel, head_entry,
+          head_hdr_ok, head_span, head_tail} = head_slot;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic              clk_slot;
+    logic [SLOT_W-1:0] slot_q;
+
+    fre_clock_gate u_slot_gate (
+      .clk         (clk_root),
+      .enable      ((push & (wr_ptr_q == PTR_W'(slot))) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (!rst_n) begin
+        slot_q <= '0;
+      end else begin
+        slot_q <= land_slot;
+      end
+    end
+
+    assign queue_slot_q[slot] = slot_q;
+  end
+
+  // pointers, occupancy and credit return
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
+      land_valid_q <= 1'b0;
+      wr_ptr_q     <= '0;
+      rd_ptr_q     <= '0;
+      count_q      <= '0;
+      credit_q     <= 1'b0;
+    end else begin
+      land_valid_q <= ing_valid | (land_valid_q & !land_used);
+      credit_q     <= take;
+      if (push) begin
+        wr_ptr_q <= (wr_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
+      end
+      if (pop) begin
+        rd_ptr_q <= (rd_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
+      end
+      if (push & !pop) begin
+        count_q <= count_q + 1'b1;
+      end else if (pop & !push) begin
+        count_q <= count_q - 1'b1;
+      end
+    end
+  end
+
+  assign ing_credit = credit_q;
+  assign busy       = land_valid_q | !queue_empty | credit_q;
+
+endmodule

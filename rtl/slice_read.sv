@@ -1,0 +1,980 @@
+// Slice egress
+module slice_read
+  import fre_pkg::*;
+#(
+  localparam int CTX_W         = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
+  localparam int MAX_UNIT      = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) - 1,
+  localparam int CONTEXT_WORDS = (MAX_UNIT + 1) / 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // egress jobs
+  input  logic                                  job_push,
+  input  logic                                  job_has_ctx,
+  input  logic [CTX_W-1:0]                      job_ctx,
+  input  logic                                  job_has_bypass,
+  output logic                                  job_full,
+
+  // bypassed beats
+  input  logic                                  bypass_push,
+  input  logic [DATA_W-1:0]                     bypass_data,
+  input  logic [5:0]                            bypass_bytes,
+  input  logic                                  bypass_last,
+  input  logic [31:0]                           bypass_hash,
+  input  logic [15:0]                           bypass_tunnel,
+  input  logic [ENTRY_W-1:0]                    bypass_entry,
+  output logic                                  bypass_full,
+
+  // dropped fragments
+  input  logic                                  drop_push,
+  input  logic [ENTRY_W-1:0]                    drop_entry,
+  output logic                                  drop_full,
+
+  // context registers
+  input  logic [NUM_CONTEXTS-1:0]               ctx_done,
+  input  logic [NUM_CONTEXTS-1:0][103:0]        ctx_key,
+  input  logic [NUM_CONTEXTS-1:0][31:0]         ctx_hash,
+  input  logic [NUM_CONTEXTS-1:0][ENTRY_W-1:0]  ctx_entry,
+  input  logic [NUM_CONTEXTS-1:0][7:0]          ctx_tos,
+  input  logic [NUM_CONTEXTS-1:0][7:0]          ctx_ttl,
+  input  logic [NUM_CONTEXTS-1:0][1:0]          ctx_flags,
+  input  logic [NUM_CONTEXTS-1:0][3:0]          ctx_hole_valid,
+  input  logic [NUM_CONTEXTS-1:0][3:0][7:0]     ctx_hole_first,
+  input  logic [NUM_CONTEXTS-1:0][3:0][7:0]     ctx_hole_last,
+  input  logic [NUM_CONTEXTS-1:0]               ctx_end_known,
+  input  logic [NUM_CONTEXTS-1:0][7:0]          ctx_end,
+  input  logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail,
+  input  logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags,
+  output logic                                  job_done,
+  output logic [CTX_W-1:0]                      job_done_ctx,
+
+  // bank reads
+  output logic [NUM_BANKS-1:0]                  read_valid,
+  output logic [NUM_BANKS-1:0][7:0]             read_addr,
+  input  logic [NUM_BANKS-1:0][63:0]            read_data,
+
+  // egress slots
+  input  logic                                  eg_grant,
+  input  logic                                  eg_slot,
+  output logic                                  eg_req,
+  output logic [LEN_W-1:0]                      eg_len,
+  output logic                                  eg_valid,
+  output logic [DATA_W-1:0]                     eg_data,
+  output logic [KEEP_W-1:0]                     eg_keep,
+  output logic                                  eg_last,
+  output logic [USER_W-1:0]                     eg_user,
+
+  // completions
+  output logic                                  cmp_valid,
+  input  logic                                  cmp_ready,
+  output logic [ENTRY_W-1:0]                    cmp_entry,
+  output logic [COUNT_W-1:0]                    cmp_frags,
+  output logic [COUNT_W-1:0]                    cmp_pkts,
+
+  // counter events
+  output logic                                  sent_assembled,
+  output logic                                  sent_piece,
+  output logic                                  sent_bypass,
+  output logic                                  busy
+);
+
+  localparam int JOB_DEPTH    = 8;
+  localparam int BYPASS_DEPTH = 4;
+  localparam int FIFO_DEPTH   = 4;
+  localparam int DROP_DEPTH   = 4;
+  localparam int PKT_DEPTH    = 2;
+
+  // job queue
+  logic [JOB_DEPTH-1:0]              job_has_ctx_q;
+  logic [JOB_DEPTH-1:0][CTX_W-1:0]   job_ctx_q;
+  logic [JOB_DEPTH-1:0]              job_has_bypass_q;
+  logic [2:0]                        job_wr_q;
+  logic [2:0]                        job_rd_q;
+  logic [3:0]                        job_count_q;
+  logic                              job_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_has_ctx_q    <= '0;
+      job_ctx_q        <= '0;
+      job_has_bypass_q <= '0;
+      job_wr_q         <= '0;
+      job_rd_q         <= '0;
+      job_count_q      <= '0;
+    end else begin
+      if (job_push) begin
+        job_has_ctx_q[job_wr_q]    <= job_has_ctx;
+        job_ctx_q[job_wr_q]        <= job_ctx;
+        job_has_bypass_q[job_wr_q] <= job_has_bypass;
+        job_wr_q                   <= job_wr_q + 3'd1;
+      end
+      if (job_pop) begin
+        job_rd_q <= job_rd_q + 3'd1;
+      end
+      if (job_push & !job_pop) begin
+        job_count_q <= job_count_q + 4'd1;
+      end else if (job_pop & !job_push) begin
+        job_count_q <= job_count_q - 4'd1;
+      end
+    end
+  end
+
+  assign job_full = (job_count_q == 4'(JOB_DEPTH));
+
+  // bypass buffer
+  logic [BYPASS_DEPTH-1:0][DATA_W-1:0]   bp_data_q;
+  logic [BYPASS_DEPTH-1:0][5:0]          bp_bytes_q;
+  logic [BYPASS_DEPTH-1:0]               bp_last_q;
+  logic [BYPASS_DEPTH-1:0][31:0]         bp_hash_q;
+  logic [BYPASS_DEPTH-1:0][15:0]         bp_tunnel_q;
+  logic [BYPASS_DEPTH-1:0][ENTRY_W-1:0]  bp_entry_q;
+  logic [1:0]                            bp_wr_q;
+  logic [1:0]                            bp_rd_q;
+  logic [2:0]                            bp_count_q;
+  logic                                  bp_pop;
+
+  for (genvar slot = 0; slot < BYPASS_DEPTH; slot++) begin : g_bypass
+    logic               clk_slot;
+    logic [DATA_W-1:0]  data_q;
+    logic [5:0]         bytes_q;
+    logic               last_q;
+    logic [31:0]        hash_q;
+    logic [15:0]        tunnel_q;
+    logic [ENTRY_W-1:0] entry_q;
+
+    fre_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((bypass_push & (bp_wr_q == 2'(slot))) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (!rst_n) begin
+        data_q   <= '0;
+        bytes_q  <= '0;
+        last_q   <= 1'b0;
+        hash_q   <= '0;
+        tunnel_q <= '0;
+        entry_q  <= '0;
+      end else begin
+        data_q   <= bypass_data;
+        bytes_q  <= bypass_bytes;
+        last_q   <= bypass_last;
+        hash_q   <= bypass_hash;
+        tunnel_q <= bypass_tunnel;
+        entry_q  <= bypass_entry;
+      end
+    end
+
+    assign bp_data_q[slot]   = data_q;
+    assign bp_bytes_q[slot]  = bytes_q;
+    assign bp_last_q[slot]   = last_q;
+    assign bp_hash_q[slot]   = hash_q;
+    assign bp_tunnel_q[slot] = tunnel_q;
+    assign bp_entry_q[slot]  = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bp_wr_q    <= '0;
+      bp_rd_q    <= '0;
+      bp_count_q <= '0;
+    end else begin
+      if (bypass_push) begin
+        bp_wr_q <= bp_wr_q + 2'd1;
+      end
+      if (bp_pop) begin
+        bp_rd_q <= bp_rd_q + 2'd1;
+      end
+      if (bypass_push & !bp_pop) begin
+        bp_count_q <= bp_count_q + 3'd1;
+      end else if (bp_pop & !bypass_push) begin
+        bp_count_q <= bp_count_q - 3'd1;
+      end
+    end
+  end
+
+  assign bypass_full = (bp_count_q == 3'(BYPASS_DEPTH));
+
+  // drop queue
+  logic [DROP_DEPTH-1:0][ENTRY_W-1:0] drop_entry_q;
+  logic [1:0]                         drop_wr_q;
+  logic [1:0]                         drop_rd_q;
+  logic [2:0]                         drop_count_q;
+  logic                               drop_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_entry_q <= '0;
+      drop_wr_q    <= '0;
+      drop_rd_q    <= '0;
+      drop_count_q <= '0;
+    end else begin
+      if (drop_push) begin
+        drop_entry_q[drop_wr_q] <= drop_entry;
+        drop_wr_q               <= drop_wr_q + 2'd1;
+      end
+      if (drop_pop) begin
+        drop_rd_q <= drop_rd_q + 2'd1;
+      end
+      if (drop_push & !drop_pop) begin
+        drop_count_q <= drop_count_q + 3'd1;
+      end else if (drop_pop & !drop_push) begin
+        drop_count_q <= drop_count_q - 3'd1;
+      end
+    end
+  end
+
+  assign drop_full = (drop_count_q == 3'(DROP_DEPTH));
+
+  // planner states
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_STEP,
+    P_SIZE,
+    P_READ,
+    P_DRAIN,
+    P_BYPASS
+  } plan_state_t;
+
+  plan_state_t         plan_q;
+  logic [CTX_W-1:0]    plan_ctx_q;
+  logic [7:0]          limit_q;
+  logic [COUNT_W-1:0]  pieces_q;
+  logic                assembled_q;
+  logic [18:0]         const_sum_q;
+  logic                first_piece_q;
+  logic [8:0]          position_q;
+  logic [7:0]          piece_first_q;
+  logic [7:0]          piece_last_q;
+  logic [11:0]         total_len_q;
+  logic [LEN_W-1:0]    beats_q;
+  logic [5:0]          tail_bytes_q;
+  logic [15:0]         frag_word_q;
+  logic [19:0]         sum_q;
+  logic [LEN_W-1:0]    read_beat_q;
+  logic                clk_plan;
+
+  // packet queue towards the egress port
+  logic [PKT_DEPTH-1:0]                pq_bypass_q;
+  logic [PKT_DEPTH-1:0][LEN_W-1:0]     pq_len_q;
+  logic [PKT_DEPTH-1:0][USER_W-1:0]    pq_user_q;
+  logic [PKT_DEPTH-1:0]                pq_cmp_q;
+  logic [PKT_DEPTH-1:0][COUNT_W-1:0]   pq_frags_q;
+  logic [PKT_DEPTH-1:0][COUNT_W-1:0]   pq_pkts_q;
+  logic                                pq_wr_q;
+  logic                                pq_rd_q;
+  logic [1:0]                          pq_count_q;
+  logic                                pq_push;
+  logic                                pq_push_bypass;
+  logic [LEN_W-1:0]                    pq_push_len;
+  logic [USER_W-1:0]                   pq_push_user;
+  logic                                pq_pop;
+  logic                                pq_room;
+
+  assign pq_room = (pq_count_q != 2'(PKT_DEPTH));
+
+  // read pipeline and egress FIFO occupancy
+  logic                   a_valid_q;
+  logic                   b_valid_q;
+  logic [2:0]             fifo_count_q;
+  logic                   read_room;
+  logic                   read_issue;
+
+  assign read_room = ({1'b0, fifo_count_q} + {3'd0, a_valid_q} + {3'd0, b_valid_q}) < 4'(FIFO_DEPTH);
+
+  // live view of the planned context
+  logic [3:0]          hole_valid;
+  logic [3:0][7:0]     hole_first;
+  logic [3:0][7:0]     hole_last;
+  logic                end_known;
+  logic [7:0]          end_unit;
+  logic [2:0]          end_tail;
+  logic [103:0]        key;
+  logic [7:0]          tos;
+  logic [7:0]          ttl;
+  logic [1:0]          flags;
+
+  logic [CTX_W-1:0] view_ctx;
+
+  assign view_ctx   = (plan_q == P_IDLE) ? job_ctx_q[job_rd_q] : plan_ctx_q;
+  assign hole_valid = ctx_hole_valid[view_ctx];
+  assign hole_first = ctx_hole_first[view_ctx];
+  assign hole_last  = ctx_hole_last[view_ctx];
+  assign end_known  = ctx_end_known[view_ctx];
+  assign end_unit   = ctx_end[view_ctx];
+  assign end_tail   = ctx_tail[view_ctx];
+  assign key        = ctx_key[view_ctx];
+  assign tos        = ctx_tos[view_ctx];
+  assign ttl        = ctx_ttl[view_ctx];
+  assign flags      = ctx_flags[view_ctx];
+
+  // count the pieces and sum the fixed header words
+  logic [7:0]          limit;
+  logic [COUNT_W-1:0]  pieces;
+  logic                last_received;
+  logic [18:0]         const_sum;
+
+  assign limit = end_known ? end_unit : 8'(MAX_UNIT);
+
+  always_comb begin
+    pieces        = '0;
+    last_received = 1'b1;
+    for (int hole = 0; hole < 4; hole++) begin
+      if (hole_valid[hole] & (hole_first[hole] != 8'd0)) begin
+        pieces = pieces + 1'b1;
+      end
+      if (hole_valid[hole] & (hole_last[hole] == limit)) begin
+        last_received = 1'b0;
+      end
+    end
+    pieces = pieces + {8'd0, last_received};
+  end
+
+  assign const_sum = 19'({8'h45, tos})
+                   + 19'({key[7:0], key[15:8]})
+                   + 19'({ttl, key[23:16]})
+                   + 19'({key[31:24], key[39:32]})
+                   + 19'({key[47:40], key[55:48]})
+                   + 19'({key[63:56], key[71:64]})
+                   + 19'({key[79:72], key[87:80]});
+
+  // find the next received range from the position, which is 0 while idle
+  logic       in_hole;
+  logic [7:0] skip_to;
+  logic [7:0] range_end;
+
+  always_comb begin
+    in_hole   = 1'b0;
+    skip_to   = '0;
+    range_end = limit;
+    for (int hole = 0; hole < 4; hole++) begin
+      if (hole_valid[hole] & ({1'b0, hole_first[hole]} <= position_q)
+          & (position_q <= {1'b0, hole_last[hole]})) begin
+        in_hole = 1'b1;
+        skip_to = skip_to | hole_last[hole];
+      end
+      if (hole_valid[hole] & ({1'b0, hole_first[hole]} > position_q)
+          & ((hole_first[hole] - 8'd1) < range_end)) begin
+        range_end = hole_first[hole] - 8'd1;
+      end
+    end
+  end
+
+  // size the piece
+  logic        at_end;
+  logic [3:0]  last_unit_bytes;
+  logic [11:0] total_len;
+  logic [15:0] frag_word;
+
+  assign at_end          = end_known & (piece_last_q == end_unit);
+  assign last_unit_bytes = at_end ? ((end_tail == 3'd0) ? 4'd8 : {1'b0, end_tail}) : 4'd8;
+  assign total_len       = {1'b0, piece_last_q - piece_first_q, 3'b000} + 12'(last_unit_bytes) + 12'd20;
+  assign frag_word       = assembled_q ? {1'b0, flags[0], 14'd0}
+                                       : {flags, !at_end, 5'd0, piece_first_q};
+
+  // fold the header checksum
+  logic [16:0] fold_once;
+  logic [15:0] fold_twice;
+  logic [15:0] checksum;
+
+  assign fold_once  = {1'b0, sum_q[15:0]} + {13'd0, sum_q[19:16]};
+  assign fold_twice = fold_once[15:0] + {15'd0, fold_once[16]};
+  assign checksum   = ~fold_twice;
+
+  // planner
+  logic [USER_W-1:0] context_user;
+  logic              job_head_ctx;
+  logic              job_head_bypass;
+  logic              last_read;
+
+  logic [LEN_W-1:0] beats;
+
+  assign beats           = total_len[11:5] + {6'd0, (total_len[4:0] != 5'd0)};
+  assign job_head_ctx    = job_has_ctx_q[job_rd_q];
+  assign job_head_bypass = job_has_bypass_q[job_rd_q];
+  assign last_read       = (read_beat_q == beats_q - 1'b1);
+  assign read_issue      = (plan_q == P_READ) & read_room;
+  assign job_done        = (plan_q == P_DRAIN) & !a_valid_q & !b_valid_q;
+  assign job_done_ctx    = plan_ctx_q;
+  assign context_user    = {key[103:88], 8'd0, assembled_q ? OUTCOME_ASSEMBLED : OUTCOME_PIECE,
+                            ctx_entry[plan_ctx_q], ctx_hash[plan_ctx_q]};
+
+  always_comb begin
+    job_pop        = 1'b0;
+    pq_push        = 1'b0;
+    pq_push_bypass = 1'b0;
+    pq_push_len    = beats;
+    pq_push_user   = context_user;
+    case (plan_q)
+      P_SIZE: begin
+        pq_push = pq_room;
+      end
+      P_DRAIN: begin
+        job_pop = job_done & !job_head_bypass;
+      end
+      P_BYPASS: begin
+        pq_push        = pq_room;
+        pq_push_bypass = 1'b1;
+        job_pop        = pq_room;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  fre_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      ((plan_q != P_IDLE) | (job_count_q != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_plan)
+  );
+
+  always_ff @(posedge clk_plan) begin
+    if (!rst_n) begin
+      plan_q        <= P_IDLE;
+      plan_ctx_q    <= '0;
+      limit_q       <= '0;
+      pieces_q      <= '0;
+      assembled_q   <= 1'b0;
+      first_piece_q <= 1'b0;
+      position_q    <= '0;
+      piece_first_q <= '0;
+      piece_last_q  <= '0;
+      total_len_q   <= '0;
+      beats_q       <= '0;
+      tail_bytes_q  <= '0;
+      frag_word_q   <= '0;
+      read_beat_q   <= '0;
+    end else begin
+      case (plan_q)
+        P_IDLE: begin
+          if (job_count_q != '0) begin
+            plan_ctx_q    <= view_ctx;
+            limit_q       <= limit;
+            pieces_q      <= pieces;
+            assembled_q   <= ctx_done[view_ctx];
+            first_piece_q <= 1'b1;
+            if (!job_head_ctx) begin
+              plan_q <= P_BYPASS;
+            end else if (in_hole) begin
+              position_q <= {1'b0, skip_to} + 9'd1;
+              plan_q     <= P_STEP;
+            end else begin
+              piece_first_q <= '0;
+              piece_last_q  <= range_end;
+              position_q    <= {1'b0, range_end} + 9'd1;
+              plan_q        <= P_SIZE;
+            end
+          end
+        end
+        P_STEP: begin
+          if (position_q > {1'b0, limit_q}) begin
+            plan_q <= P_DRAIN;
+          end else if (in_hole) begin
+            position_q <= {1'b0, skip_to} + 9'd1;
+          end else begin
+            piece_first_q <= position_q[7:0];
+            piece_last_q  <= range_end;
+            position_q    <= {1'b0, range_end} + 9'd1;
+            plan_q        <= P_SIZE;
+          end
+        end
+        P_SIZE: begin
+          total_len_q  <= total_len;
+          beats_q      <= beats;
+          tail_bytes_q <= (total_len[4:0] == 5'd0) ? 6'd32 : {1'b0, total_len[4:0]};
+          frag_word_q  <= frag_word;
+          read_beat_q  <= '0;
+          if (pq_room) begin
+            plan_q <= P_READ;
+          end
+        end
+        P_READ: begin
+          first_piece_q <= 1'b0;
+          if (read_room) begin
+            read_beat_q <= read_beat_q + 1'b1;
+            if (last_read) begin
+              plan_q <= P_STEP;
+            end
+          end
+        end
+        P_DRAIN: begin
+          position_q <= '0;
+          if (job_done) begin
+            plan_q <= job_head_bypass ? P_BYPASS : P_IDLE;
+          end
+        end
+        P_BYPASS: begin
+          position_q <= '0;
+          if (pq_room) begin
+            plan_q <= P_IDLE;
+          end
+        end
+        default: begin
+          plan_q <= P_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // sum the header behind the sizing; the checksum is ready when the first
+  // beat reaches the realignment, two cycles after its read is issued
+  logic [15:0] checksum_q;
+
+  always_ff @(posedge clk_plan) begin
+    if (!rst_n) begin
+      const_sum_q <= '0;
+      sum_q       <= '0;
+      checksum_q  <= '0;
+    end else begin
+      const_sum_q <= const_sum;
+      sum_q       <= {1'b0, const_sum_q} + {8'd0, total_len_q} + {4'd0, frag_word_q};
+      checksum_q  <= checksum;
+    end
+  end
+
+  // issue four bank reads per beat; position i holds unit 4k-2+i
+  logic signed [9:0]          rel_base;
+  logic [3:0]                 pos_valid;
+  logic [3:0][7:0]            pos_abs;
+  logic [NUM_BANKS-1:0]       issue_banks;
+  logic [NUM_BANKS-1:0][7:0]  issue_addr;
+  logic [7:0]                 ctx_base;
+  logic [7:0]                 span;
+
+  assign rel_base = $signed({1'b0, read_beat_q, 2'b00}) - 10'sd2;
+  assign ctx_base = 8'(plan_ctx_q * CONTEXT_WORDS);
+  assign span     = piece_last_q - piece_first_q;
+
+  for (genvar position = 0; position < 4; position++) begin : g_pos
+    logic signed [9:0] rel;
+
+    assign rel                 = rel_base + 10'(position);
+    assign pos_abs[position]   = piece_first_q + rel[7:0];
+    assign pos_valid[position] = (rel >= 0) & (rel <= $signed({2'b00, span}));
+  end
+
+  always_comb begin
+    issue_banks = '0;
+    issue_addr  = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (pos_valid[position] & (pos_abs[position][2:0] == 3'(bank))) begin
+          issue_banks[bank] = 1'b1;
+          issue_addr[bank]  = issue_addr[bank] | (ctx_base + 8'(pos_abs[position][7:3]));
+        end
+      end
+    end
+  end
+
+  // read stages: A drives the banks, B realigns the data
+  logic [NUM_BANKS-1:0]       a_banks_q;
+  logic [NUM_BANKS-1:0][7:0]  a_addr_q;
+  logic [2:0]                 a_base_q;
+  logic                       a_first_q;
+  logic                       a_last_q;
+  logic [5:0]                 a_bytes_q;
+  logic [2:0]                 b_base_q;
+  logic                       b_first_q;
+  logic                       b_last_q;
+  logic [5:0]                 b_bytes_q;
+  logic [31:0]                carry_q;
+  logic                       clk_read;
+
+  fre_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issue | a_valid_q | b_valid_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    if (!rst_n) begin
+      a_valid_q <= 1'b0;
+      a_banks_q <= '0;
+      a_addr_q  <= '0;
+      a_base_q  <= '0;
+      a_first_q <= 1'b0;
+      a_last_q  <= 1'b0;
+      a_bytes_q <= '0;
+      b_valid_q <= 1'b0;
+      b_base_q  <= '0;
+      b_first_q <= 1'b0;
+      b_last_q  <= 1'b0;
+      b_bytes_q <= '0;
+    end else begin
+      a_valid_q <= read_issue;
+      a_banks_q <= read_issue ? issue_banks : '0;
+      a_addr_q  <= issue_addr;
+      a_base_q  <= piece_first_q[2:0] + rel_base[2:0];
+      a_first_q <= (read_beat_q == '0);
+      a_last_q  <= last_read;
+      a_bytes_q <= last_read ? tail_bytes_q : 6'd32;
+      b_valid_q <= a_valid_q;
+      b_base_q  <= a_base_q;
+      b_first_q <= a_first_q;
+      b_last_q  <= a_last_q;
+      b_bytes_q <= a_bytes_q;
+    end
+  end
+
+  assign read_valid = a_banks_q;
+  assign read_addr  = a_addr_q;
+
+  // realign behind the rebuilt header
+  logic [3:0][63:0]   unit;
+  logic [159:0]       header;
+  logic [DATA_W-1:0]  beat_raw;
+  logic [DATA_W-1:0]  beat;
+
+  for (genvar position = 0; position < 4; position++) begin : g_unit
+    assign unit[position] = read_data[3'(b_base_q + 3'(position))];
+  end
+
+  assign header = {key[87:24], checksum_q[7:0], checksum_q[15:8], key[23:16], ttl,
+                   frag_word_q[7:0], frag_word_q[15:8], key[15:0],
+                   total_len_q[7:0], 4'd0, total_len_q[11:8], tos, 8'h45};
+
+  assign beat_raw = {unit[3][31:0], unit[2], b_first_q ? header : {unit[1], unit[0], carry_q}};
+
+  for (genvar lane = 0; lane < KEEP_W; lane++) begin : g_mask
+    assign beat[8*lane +: 8] = (lane < b_bytes_q) ? beat_raw[8*lane +: 8] : 8'd0;
+  end
+
+  always_ff @(posedge clk_read) begin
+    if (!rst_n) begin
+      carry_q <= '0;
+    end else if (b_valid_q) begin
+      carry_q <= unit[3][63:32];
+    end
+  end
+
+  // egress FIFO
+  logic [FIFO_DEPTH-1:0][DATA_W-1:0]  fifo_data_q;
+  logic [FIFO_DEPTH-1:0][5:0]         fifo_bytes_q;
+  logic [FIFO_DEPTH-1:0]              fifo_last_q;
+  logic [1:0]                         fifo_wr_q;
+  logic [1:0]                         fifo_rd_q;
+  logic                               fifo_pop;
+
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo
+    logic              clk_slot;
+    logic [DATA_W-1:0] data_q;
+    logic [5:0]        bytes_q;
+    logic              last_q;
+
+    fre_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((b_valid_q & (fifo_wr_q == 2'(slot))) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (!rst_n) begin
+        data_q  <= '0;
+        bytes_q <= '0;
+        last_q  <= 1'b0;
+      end else begin
+        data_q  <= beat;
+        bytes_q <= b_bytes_q;
+        last_q  <= b_last_q;
+      end
+    end
+
+    assign fifo_data_q[slot]  = data_q;
+    assign fifo_bytes_q[slot] = bytes_q;
+    assign fifo_last_q[slot]  = last_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_wr_q    <= '0;
+      fifo_rd_q    <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (b_valid_q) begin
+        fifo_wr_q <= fifo_wr_q + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_rd_q <= fifo_rd_q + 2'd1;
+      end
+      if (b_valid_q & !fifo_pop) begin
+        fifo_count_q <= fifo_count_q + 3'd1;
+      end else if (fifo_pop & !b_valid_q) begin
+        fifo_count_q <= fifo_count_q - 3'd1;
+      end
+    end
+  end
+
+  // packet queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pq_bypass_q <= '0;
+      pq_len_q    <= '0;
+      pq_user_q   <= '0;
+      pq_cmp_q    <= '0;
+      pq_frags_q  <= '0;
+      pq_pkts_q   <= '0;
+      pq_wr_q     <= 1'b0;
+      pq_rd_q     <= 1'b0;
+      pq_count_q  <= '0;
+    end else begin
+      if (pq_push) begin
+        pq_bypass_q[pq_wr_q] <= pq_push_bypass;
+        pq_len_q[pq_wr_q]    <= pq_push_len;
+        pq_user_q[pq_wr_q]   <= pq_push_user;
+        pq_cmp_q[pq_wr_q]    <= !pq_push_bypass & first_piece_q;
+        pq_frags_q[pq_wr_q]  <= ctx_frags[plan_ctx_q];
+        pq_pkts_q[pq_wr_q]   <= pieces_q;
+        pq_wr_q              <= !pq_wr_q;
+      end
+      if (pq_pop) begin
+        pq_rd_q <= !pq_rd_q;
+      end
+      if (pq_push & !pq_pop) begin
+        pq_count_q <= pq_count_q + 2'd1;
+      end else if (pq_pop & !pq_push) begin
+        pq_count_q <= pq_count_q - 2'd1;
+      end
+    end
+  end
+
+  // egress controller
+  typedef enum logic [1:0] {
+    E_IDLE,
+    E_POST,
+    E_REQ,
+    E_SEND
+  } egress_state_t;
+
+  egress_state_t      egress_q;
+  egress_state_t      egress_next;
+  logic               grant_q;
+  logic               slot_q;
+  logic               cur_bypass_q;
+  logic [LEN_W-1:0]   cur_len_q;
+  logic [USER_W-1:0]  cur_user_q;
+  logic               cur_cmp_q;
+  logic [ENTRY_W-1:0] cur_cmp_entry_q;
+  logic [COUNT_W-1:0] cur_cmp_frags_q;
+  logic [COUNT_W-1:0] cur_cmp_pkts_q;
+  logic               eg_req_q;
+  logic [LEN_W-1:0]   eg_len_q;
+
+  // length of the bypassed packet at the head of the buffer
+  logic             bp_known;
+  logic [LEN_W-1:0] bp_len;
+
+  always_comb begin
+    bp_known = 1'b0;
+    bp_len   = '0;
+    for (int step = BYPASS_DEPTH - 1; step >= 0; step--) begin
+      if ((3'(step) < bp_count_q) & bp_last_q[2'(bp_rd_q + 2'(step))]) begin
+        bp_known = 1'b1;
+        bp_len   = LEN_W'(step + 1);
+      end
+    end
+  end
+
+  logic             head_bypass;
+  logic             head_cmp;
+  logic [ENTRY_W-1:0] head_cmp_entry;
+  logic [COUNT_W-1:0] head_cmp_frags;
+  logic [COUNT_W-1:0] head_cmp_pkts;
+  logic [LEN_W-1:0] head_len;
+  logic [LEN_W-1:0] head_len_eff;
+  logic             head_ready;
+  logic             cmp_free;
+  logic             post;
+  logic             active;
+  logic             beat_ready;
+  logic             load;
+  logic             load_last;
+
+  assign head_bypass = pq_bypass_q[pq_rd_q];
+  assign head_len    = pq_len_q[pq_rd_q];
+  assign head_len_eff = head_bypass ? (bp_known ? bp_len : '0) : head_len;
+  assign head_cmp    = head_bypass | pq_cmp_q[pq_rd_q];
+  assign head_cmp_entry = head_bypass ? bp_entry_q[bp_rd_q] : pq_user_q[pq_rd_q][USER_ENTRY_LSB +: ENTRY_W];
+  assign head_cmp_frags = head_bypass ? COUNT_W'(1) : pq_frags_q[pq_rd_q];
+  assign head_cmp_pkts  = head_bypass ? COUNT_W'(1) : pq_pkts_q[pq_rd_q];
+  // The first read of the head packet is enough: the grant comes back no
+  // sooner than two cycles after eg_req, and the reads then stay ahead.
+  assign head_ready  = head_bypass ? (bp_known | (bp_count_q == 3'(BYPASS_DEPTH)))
+                                   : ((fifo_count_q != '0) | a_valid_q | b_valid_q | read_issue);
+  assign cmp_free    = !cmp_valid | cmp_ready;
+  assign post        = (((egress_q == E_IDLE) & (pq_count_q != '0) & head_ready & head_cmp)
+                       | ((egress_q == E_POST) & cur_cmp_q)) & cmp_free;
+  assign active      = ((egress_q == E_REQ) & grant_q) | (egress_q == E_SEND);
+  assign beat_ready  = cur_bypass_q ? (bp_count_q != '0) : (fifo_count_q != '0);
+  assign load        = active & slot_q & beat_ready;
+  assign load_last   = cur_bypass_q ? bp_last_q[bp_rd_q] : fifo_last_q[fifo_rd_q];
+  assign bp_pop      = load & cur_bypass_q;
+  assign fifo_pop    = load & !cur_bypass_q;
+  assign pq_pop      = load & load_last;
+
+  always_comb begin
+    egress_next = egress_q;
+    case (egress_q)
+      E_IDLE: begin
+        if ((pq_count_q != '0) & head_ready) begin
+          egress_next = (!head_cmp | cmp_free) ? E_REQ : E_POST;
+        end
+      end
+      E_POST: begin
+        if (cmp_free) begin
+          egress_next = E_REQ;
+        end
+      end
+      E_REQ: begin
+        if (grant_q) begin
+          egress_next = (load & load_last) ? E_IDLE : E_SEND;
+        end
+      end
+      E_SEND: begin
+        if (load & load_last) begin
+          egress_next = E_IDLE;
+        end
+      end
+      default: begin
+        egress_next = E_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_q        <= E_IDLE;
+      grant_q         <= 1'b0;
+      slot_q          <= 1'b0;
+      cur_bypass_q    <= 1'b0;
+      cur_len_q       <= '0;
+      cur_user_q      <= '0;
+      cur_cmp_q       <= 1'b0;
+      cur_cmp_entry_q <= '0;
+      cur_cmp_frags_q <= '0;
+      cur_cmp_pkts_q  <= '0;
+      eg_req_q        <= 1'b0;
+      eg_len_q        <= '0;
+    end else begin
+      egress_q <= egress_next;
+      grant_q  <= eg_grant;
+      slot_q   <= eg_slot;
+      eg_req_q <= (egress_next == E_REQ);
+      eg_len_q <= (egress_next != E_REQ) ? '0 : ((egress_q == E_IDLE) ? head_len_eff : cur_len_q);
+      if ((egress_q == E_IDLE) & (egress_next != E_IDLE)) begin
+        cur_bypass_q    <= head_bypass;
+        cur_len_q       <= head_len_eff;
+        cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
+                                          bp_hash_q[bp_rd_q]}
+                                       : pq_user_q[pq_rd_q];
+        cur_cmp_q       <= head_cmp;
+        cur_cmp_entry_q <= head_cmp_entry;
+        cur_cmp_frags_q <= head_cmp_frags;
+        cur_cmp_pkts_q  <= head_cmp_pkts;
+      end
+    end
+  end
+
+  assign eg_req = eg_req_q;
+  assign eg_len = eg_len_q;
+
+  // output register, cleared between beats
+  logic [DATA_W-1:0] load_data;
+  logic [5:0]        load_bytes;
+  logic              clk_out;
+  logic              eg_valid_q;
+  logic [DATA_W-1:0] eg_data_q;
+  logic [KEEP_W-1:0] eg_keep_q;
+  logic              eg_last_q;
+  logic [USER_W-1:0] eg_user_q;
+
+  assign load_data  = cur_bypass_q ? bp_data_q[bp_rd_q] : fifo_data_q[fifo_rd_q];
+  assign load_bytes = cur_bypass_q ? bp_bytes_q[bp_rd_q] : fifo_bytes_q[fifo_rd_q];
+
+  fre_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load | eg_valid_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    if (!rst_n) begin
+      eg_valid_q <= 1'b0;
+      eg_data_q  <= '0;
+      eg_keep_q  <= '0;
+      eg_last_q  <= 1'b0;
+      eg_user_q  <= '0;
+    end else begin
+      eg_valid_q <= load;
+      eg_data_q  <= load ? load_data : '0;
+      eg_last_q  <= load & load_last;
+      eg_user_q  <= load ? cur_user_q : '0;
+      for (int lane = 0; lane < KEEP_W; lane++) begin
+        eg_keep_q[lane] <= load & (lane < load_bytes);
+      end
+    end
+  end
+
+  assign eg_valid = eg_valid_q;
+  assign eg_data  = eg_data_q;
+  assign eg_keep  = eg_keep_q;
+  assign eg_last  = eg_last_q;
+  assign eg_user  = eg_user_q;
+
+  // completion register; the egress post goes ahead of drops
+  logic               cmp_valid_q;
+  logic [ENTRY_W-1:0] cmp_entry_q;
+  logic [COUNT_W-1:0] cmp_frags_q;
+  logic [COUNT_W-1:0] cmp_pkts_q;
+
+  assign drop_pop = !post & cmp_free & (drop_count_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_valid_q <= 1'b0;
+      cmp_entry_q <= '0;
+      cmp_frags_q <= '0;
+      cmp_pkts_q  <= '0;
+    end else begin
+      if (post) begin
+        cmp_valid_q <= 1'b1;
+        cmp_entry_q <= (egress_q == E_IDLE) ? head_cmp_entry : cur_cmp_entry_q;
+        cmp_frags_q <= (egress_q == E_IDLE) ? head_cmp_frags : cur_cmp_frags_q;
+        cmp_pkts_q  <= (egress_q == E_IDLE) ? head_cmp_pkts : cur_cmp_pkts_q;
+      end else if (drop_pop) begin
+        cmp_valid_q <= 1'b1;
+        cmp_entry_q <= drop_entry_q[drop_rd_q];
+        cmp_frags_q <= COUNT_W'(1);
+        cmp_pkts_q  <= '0;
+      end else if (cmp_ready) begin
+        cmp_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign cmp_valid = cmp_valid_q;
+  assign cmp_entry = cmp_entry_q;
+  assign cmp_frags = cmp_frags_q;
+  assign cmp_pkts  = cmp_pkts_q;
+
+  // counter events at the last beat
+  logic [1:0] cur_outcome;
+
+  assign cur_outcome    = cur_user_q[USER_OUTCOME_LSB +: 2];
+  assign sent_assembled = load & load_last & (cur_outcome == OUTCOME_ASSEMBLED);
+  assign sent_piece     = load & load_last & (cur_outcome == OUTCOME_PIECE);
+  assign sent_bypass    = load & load_last & (cur_outcome == OUTCOME_BYPASS);
+
+  assign busy = (plan_q != P_IDLE) | (job_count_q != '0) | (pq_count_q != '0)
+              | (fifo_count_q != '0) | (bp_count_q != '0) | (drop_count_q != '0)
+              | (egress_q != E_IDLE) | eg_valid_q | cmp_valid_q | a_valid_q | b_valid_q
+              | grant_q;
+
+endmodule

@@ -440,8 +440,13 @@ Reset
 -----
 
 Each reset is asserted asynchronously and released through ``fre_reset_sync``
-in its own domain. Core flops use a synchronous reset, because no scan
-flop in ASAP7 has an asynchronous one. The synchronized core reset goes to
+in its own domain. Control flops use a synchronous reset, because no scan
+flop in ASAP7 has an asynchronous one. These are every valid bit, state,
+pointer, counter, credit and timer, and every register that reaches an output
+while that output is idle. Data registers (payload pipelines, queue and FIFO
+storage, stored keys and headers) have no reset, since they are read only
+while a control flop with a reset says that they hold something. This saves
+one gate on each of several thousand flops per slice. The synchronized core reset goes to
 each top unit and to each slice's ``rst_n`` pin, and each slice registers it
 once before use to keep its reset tree inside the slice.
 

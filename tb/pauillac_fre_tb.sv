@@ -1,0 +1,2027 @@
+// Pauillac-FRE top-level testbench
+module pauillac_fre_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fre_packet::*;
+  import fre_ref_model::*;
+
+  // register map
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_TIMEOUT      = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_SCRATCH      = 12'h00C;
+  localparam logic [11:0] ADDR_FRAGMENTS    = 12'h010;
+  localparam logic [11:0] ADDR_DESCRIPTORS  = 12'h014;
+  localparam logic [11:0] ADDR_RELEASED     = 12'h018;
+  localparam logic [11:0] ADDR_ORDER_BREAKS = 12'h01C;
+  localparam logic [11:0] ADDR_AGED_OUT     = 12'h020;
+  localparam logic [11:0] ADDR_EVICTIONS    = 12'h024;
+  localparam int          SLICE_ASSEMBLED   = 'h00;
+  localparam int          SLICE_PIECES      = 'h04;
+  localparam int          SLICE_BYPASSED    = 'h08;
+  localparam int          SLICE_DROPPED     = 'h0C;
+  localparam int          SLICE_EXPIRED     = 'h10;
+  localparam int          SLICE_BIST_CTRL   = 'h14;
+  localparam int          SLICE_BIST_STATUS = 'h18;
+  localparam int          SLICE_CONTEXTS    = 'h1C;
+  localparam logic [31:0] ID_VALUE          = 32'h4652_4501;
+  localparam int          TIMEOUT_DEFAULT   = 'h100;
+
+  // figures that the runs must reach
+  localparam int          LATENCY_LIMIT     = 18;
+  localparam real         RATE_LIMIT_GBPS   = 240.0;
+
+  // design ports
+
+  logic         core_clk     = 1'b0;
+  logic         core_rst_n   = 1'b1;
+  logic         apb_pclk     = 1'b0;
+  logic         apb_presetn  = 1'b1;
+  logic         frag_tvalid  = 1'b0;
+  logic         frag_tready;
+  logic [255:0] frag_tdata   = '0;
+  logic [31:0]  frag_tkeep   = '0;
+  logic         frag_tlast   = 1'b0;
+  logic [63:0]  frag_tuser   = '0;
+  logic         dgram_tvalid;
+  logic         dgram_tready = 1'b0;
+  logic [255:0] dgram_tdata;
+  logic [31:0]  dgram_tkeep;
+  logic         dgram_tlast;
+  logic [63:0]  dgram_tuser;
+  logic         desc_valid   = 1'b0;
+  logic         desc_ready;
+  logic [63:0]  desc_data    = '0;
+  logic         rel_valid;
+  logic         rel_ready    = 1'b0;
+  logic [63:0]  rel_data;
+  logic         apb_psel     = 1'b0;
+  logic         apb_penable  = 1'b0;
+  logic         apb_pwrite   = 1'b0;
+  logic [11:0]  apb_paddr    = '0;
+  logic [31:0]  apb_pwdata   = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en      = 1'b0;
+  logic         test_mode    = 1'b0;
+  logic [35:0]  scan_in      = '0;
+  logic [35:0]  scan_out;
+
+  pauillac_fre dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_pclk     (apb_pclk),
+    .apb_presetn  (apb_presetn),
+    .frag_tvalid  (frag_tvalid),
+    .frag_tready  (frag_tready),
+    .frag_tdata   (frag_tdata),
+    .frag_tkeep   (frag_tkeep),
+    .frag_tlast   (frag_tlast),
+    .frag_tuser   (frag_tuser),
+    .dgram_tvalid (dgram_tvalid),
+    .dgram_tready (dgram_tready),
+    .dgram_tdata  (dgram_tdata),
+    .dgram_tkeep  (dgram_tkeep),
+    .dgram_tlast  (dgram_tlast),
+    .dgram_tuser  (dgram_tuser),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .rel_valid    (rel_valid),
+    .rel_ready    (rel_ready),
+    .rel_data     (rel_data),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // bench state
+  string        test_name       = "smoke";
+  real          period_ns       = 1.0;
+  longint       cycle           = 0;
+  longint       watchdog_cycles = 100000;
+  bit           failed          = 1'b0;
+  bit           trace           = 1'b0;
+  fre_random    rng             = null;
+  fre_model     model           = null;
+  logic [15:0]  next_seq        = 16'hFF00;
+  int           log_start       = 0;
+
+  // fragment driver
+  fre_fragment  frag_queue[$];
+  fre_fragment  frag_current        = null;
+  int           frag_beat           = 0;
+  int           frag_idle           = 0;
+  bit           frag_idle_set       = 1'b0;
+  int           frag_gap_percent    = 0;
+  bit           frag_pause          = 1'b0;
+  bit           frag_ready_watch    = 1'b0;
+  longint       frag_beats_accepted = 0;
+  int           opening[NUM_SLICES];
+  int           entry_openers       = 0;
+  logic         frag_valid_next     = 1'b0;
+  logic [255:0] frag_data_next      = '0;
+  logic [31:0]  frag_keep_next      = '0;
+  logic         frag_last_next      = 1'b0;
+  logic [63:0]  frag_user_next      = '0;
+
+  // descriptor driver
+  fre_desc      plain_queue[$];
+  fre_desc      reentry_queue[$];
+  fre_desc      withheld_queue[$];
+  fre_desc      release_log[$];
+  fre_desc      desc_current        = null;
+  int           desc_idle           = 0;
+  int           desc_gap_percent    = 0;
+  bit           desc_pause          = 1'b0;
+  int           reentry_delay_max   = 0;
+  string        withhold_label      = "";
+  string        withhold_prefix     = "";
+  bit           accepted_labels[string];
+  logic         desc_valid_next     = 1'b0;
+  logic [63:0]  desc_data_next      = '0;
+
+  // output stalls
+  int           dgram_stall_percent = 0;
+  int           rel_stall_percent   = 0;
+  bit           dgram_hold          = 1'b0;
+
+  // dgram monitor
+  byte unsigned dgram_bytes[$];
+  logic [63:0]  dgram_user          = '0;
+  int           dgram_beats         = 0;
+  int           dgram_gaps          = 0;
+  bit           dgram_open          = 1'b0;
+  longint       dgram_valid_cycle   = -1;
+  bit           dgram_stalled       = 1'b0;
+  logic [255:0] stalled_tdata       = '0;
+  logic [31:0]  stalled_tkeep       = '0;
+  logic         stalled_tlast       = 1'b0;
+  logic [63:0]  stalled_tuser       = '0;
+
+  // packets seen, for figures
+  typedef struct {
+    longint first_valid;
+    longint last;
+    int     beats;
+    string  label;
+  } packet_record_t;
+  packet_record_t packet_log[$];
+
+  // rel monitor
+  bit           rel_stalled         = 1'b0;
+  logic [63:0]  stalled_rel_data    = '0;
+
+  // random traffic settings
+  fre_flow      flows[$];
+  fre_flow      plain_flows[$];
+  int           traffic_size_min       = 8;
+  int           traffic_size_max       = 512;
+  int           traffic_unit_min       = 1;
+  int           traffic_unit_max       = 16;
+  int           traffic_out_of_order   = 30;
+  int           traffic_plain_percent  = 30;
+  int           traffic_fresh_percent  = 50;
+  int           traffic_bypass_percent = 5;
+  int           traffic_active         = 4;
+  int           traffic_context_limit  = 7;
+  int           traffic_entry_limit    = 40;
+  int           traffic_held_limit     = 40;
+  int           traffic_queue_limit    = 24;
+  bit           traffic_stop           = 1'b0;
+  int           traffic_count          = 0;
+
+  // reset observation
+  int           core_low_edges      = 0;
+  int           core_high_edges     = 100;
+  bit           core_checks_on      = 1'b0;
+  bit           expect_first_access = 1'b0;
+  bit           first_access_seen   = 1'b0;
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The APB clock starts at an odd phase, so its edges never meet the core's.
+  initial begin
+    #3.37;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // reporting
+
+  function automatic void fail(string why);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s", why);
+    $error("%s", why);
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic void check_model();
+    if (model.errors.size() > 0)
+      fail(model.errors[0]);
+  endfunction
+
+  // fragment driver
+
+  function automatic int random_idle(int percent);
+    int idle;
+    idle = 0;
+    while (idle < 24 && rng.chance(percent))
+      idle++;
+    return idle;
+  endfunction
+
+  // count openers for the throttles
+  function automatic void fragment_finished(fre_fragment frag);
+    if (frag.opens_slice >= 0 && opening[frag.opens_slice] > 0)
+      opening[frag.opens_slice]--;
+  endfunction
+
+  function automatic void frag_handshake();
+    fre_fragment frag;
+    if (!(frag_tvalid && frag_tready))
+      return;
+    frag = frag_current;
+    frag_beats_accepted++;
+    if (frag_beat == 0) begin
+      if (trace)
+        $display("[%0d] trace: first beat of %s, seq %04x, flow %08x, ident %04x", cycle, frag.label,
+                 frag.seq, frag.tuser[31:0], frag.ident());
+      frag.first_cycle    = cycle;
+      frag.first_accepted = 1'b1;
+      model.first_beat(frag, cycle);
+      model.fragment_arrived(frag, cycle);
+      if (trace)
+        $display("[%0d] trace: %s %s", cycle, frag.label, model.decision);
+      if (frag.opens_entry && entry_openers > 0)
+        entry_openers--;
+    end
+    if (frag_beat == frag.beats() - 1) begin
+      frag.last_cycle = cycle;
+      fragment_finished(frag);
+      frag_current = null;
+      frag_beat    = 0;
+    end else begin
+      frag_beat++;
+    end
+    frag_idle_set = 1'b0;
+  endfunction
+
+  function automatic void frag_drive(bit allowed);
+    int index;
+    if (!allowed) begin
+      frag_valid_next = 1'b0;
+      return;
+    end
+    if (frag_tvalid && !frag_tready)
+      return;
+    frag_valid_next = 1'b0;
+    if (frag_current == null) begin
+      if (frag_pause || frag_queue.size() == 0)
+        return;
+      frag_current  = frag_queue.pop_front();
+      frag_beat     = 0;
+      frag_idle_set = 1'b0;
+    end
+    if (!frag_idle_set) begin
+      if (frag_beat < frag_current.idle_before.size())
+        frag_idle = frag_current.idle_before[frag_beat];
+      else
+        frag_idle = random_idle(frag_gap_percent);
+      frag_idle_set = 1'b1;
+    end
+    if (frag_idle > 0) begin
+      frag_idle--;
+      return;
+    end
+
+    // present the beat, junk in unkept lanes
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      index = BEAT_BYTES * frag_beat + lane;
+      if (index < frag_current.bytes.size()) begin
+        frag_data_next[8*lane +: 8] = frag_current.bytes[index];
+        frag_keep_next[lane]        = 1'b1;
+      end else begin
+        frag_data_next[8*lane +: 8] = 8'(rng.next());
+        frag_keep_next[lane]        = 1'b0;
+      end
+    end
+    frag_last_next  = (frag_beat == frag_current.beats() - 1);
+    frag_user_next  = (frag_beat == 0) ? frag_current.tuser : {rng.next(), rng.next()};
+    frag_valid_next = 1'b1;
+  endfunction
+
+  // descriptor driver
+
+  // A PLAIN waits for the first beat of every fragment numbered before it.
+  function automatic bit plain_allowed(fre_desc desc);
+    fre_fragment oldest;
+    oldest = null;
+    if (frag_current != null && !frag_current.first_accepted)
+      oldest = frag_current;
+    else if (frag_queue.size() > 0)
+      oldest = frag_queue[0];
+    return (oldest == null) || serial_lt(desc.seq, oldest.seq);
+  endfunction
+
+  function automatic void desc_handshake();
+    if (!(desc_valid && desc_ready))
+      return;
+    if (trace)
+      $display("[%0d] trace: accepted %s seq %04x flow %08x %s", cycle, desc_current.reentry ? "REENTRY" : "PLAIN",
+               desc_current.seq, desc_current.hash, desc_current.label);
+    model.desc_accepted(desc_current, cycle);
+    if (desc_current.label.len() > 0)
+      accepted_labels[desc_current.label] = 1'b1;
+    desc_current = null;
+  endfunction
+
+  function automatic void desc_drive(bit allowed);
+    fre_desc reentry;
+    fre_desc plain;
+    fre_desc chosen;
+    if (!allowed) begin
+      desc_valid_next = 1'b0;
+      return;
+    end
+    if (desc_valid && !desc_ready)
+      return;
+    desc_valid_next = 1'b0;
+    if (desc_idle > 0) begin
+      desc_idle--;
+      return;
+    end
+    reentry = null;
+    plain   = null;
+    if (reentry_queue.size() > 0 && reentry_queue[0].not_before <= cycle)
+      reentry = reentry_queue[0];
+    if (!desc_pause && plain_queue.size() > 0 && plain_allowed(plain_queue[0]))
+      plain = plain_queue[0];
+    if (reentry != null && plain != null)
+      chosen = rng.chance(50) ? reentry : plain;
+    else
+      chosen = (reentry != null) ? reentry : plain;
+    if (chosen == null)
+      return;
+    if (chosen == reentry)
+      void'(reentry_queue.pop_front());
+    else
+      void'(plain_queue.pop_front());
+    desc_current    = chosen;
+    desc_valid_next = 1'b1;
+    desc_data_next  = chosen.data;
+    desc_idle       = random_idle(desc_gap_percent);
+  endfunction
+
+  // Bit 62 and the pass-through bits of every descriptor are random, because
+  // the block must ignore bit 62 on input and pass the others through.
+  function automatic void make_reentry(fre_expect item, logic [63:0] tuser);
+    fre_desc     desc;
+    logic [63:0] data;
+    logic [31:0] bits;
+    bits = rng.next();
+    data = {1'b1, bits[0], bits[15:8], tuser[37:32], next_seq, tuser[31:0]};
+    next_seq++;
+    desc = new(data);
+    desc.entry      = model.entry_by_id[item.entry_id];
+    desc.label      = {"R(", item.label, ")"};
+    desc.not_before = cycle + rng.range(0, reentry_delay_max);
+    if ((withhold_label.len() > 0 && item.label == withhold_label)
+        || (withhold_prefix.len() > 0 && item.label.substr(0, withhold_prefix.len() - 1) == withhold_prefix))
+      withheld_queue.push_back(desc);
+    else
+      reentry_queue.push_back(desc);
+  endfunction
+
+  // output monitors
+
+  function automatic bit keep_is_valid(logic [31:0] keep, logic last);
+    if (!last)
+      return keep == 32'hFFFF_FFFF;
+    return (keep != 0) && ((keep & (keep + 32'h1)) == 0);
+  endfunction
+
+  function automatic void dgram_monitor();
+    fre_expect item;
+    packet_record_t record;
+    if (dgram_stalled && (dgram_tvalid !== 1'b1 || dgram_tdata !== stalled_tdata || dgram_tkeep !== stalled_tkeep
+                          || dgram_tlast !== stalled_tlast || dgram_tuser !== stalled_tuser))
+      model.error($sformatf("cycle %0d: dgram_* changed while dgram_tready was low", cycle));
+    dgram_stalled = (dgram_tvalid === 1'b1) && !dgram_tready;
+    stalled_tdata = dgram_tdata;
+    stalled_tkeep = dgram_tkeep;
+    stalled_tlast = dgram_tlast;
+    stalled_tuser = dgram_tuser;
+
+    if (dgram_tvalid === 1'b1 && !dgram_open && dgram_valid_cycle < 0)
+      dgram_valid_cycle = cycle;
+    if (dgram_tvalid === 1'b1 && dgram_tready) begin
+      if (!dgram_open) begin
+        dgram_open  = 1'b1;
+        dgram_user  = dgram_tuser;
+        dgram_bytes = {};
+        dgram_beats = 0;
+        dgram_gaps  = 0;
+      end else if (dgram_tuser !== dgram_user) begin
+        model.error($sformatf("cycle %0d: dgram_tuser changed inside a packet", cycle));
+      end
+      if (!keep_is_valid(dgram_tkeep, dgram_tlast))
+        model.error($sformatf("cycle %0d: dgram_tkeep %08x with tlast %0b", cycle, dgram_tkeep, dgram_tlast));
+      for (int lane = 0; lane < BEAT_BYTES; lane++)
+        if (dgram_tkeep[lane])
+          dgram_bytes.push_back(dgram_tdata[8*lane +: 8]);
+      dgram_beats++;
+      if (dgram_tlast) begin
+        item = model.packet_seen(dgram_bytes, dgram_user, dgram_beats, dgram_gaps, cycle);
+        if (trace)
+          $display("[%0d] trace: packet %s, outcome %0d, entry %0d, %0d beats, first valid %0d", cycle,
+                   (item != null) ? item.what : "?", dgram_user[39:38], dgram_user[37:32], dgram_beats,
+                   dgram_valid_cycle);
+        record.first_valid = dgram_valid_cycle;
+        record.last        = cycle;
+        record.beats       = dgram_beats;
+        record.label       = (item != null) ? item.label : "";
+        packet_log.push_back(record);
+        if (item != null)
+          make_reentry(item, dgram_user);
+        dgram_open        = 1'b0;
+        dgram_valid_cycle = -1;
+      end
+    end else if (dgram_open && dgram_tvalid !== 1'b1) begin
+      dgram_gaps++;
+    end
+  endfunction
+
+  function automatic void rel_monitor();
+    fre_desc desc;
+    if (rel_stalled && (rel_valid !== 1'b1 || rel_data !== stalled_rel_data))
+      model.error($sformatf("cycle %0d: rel_* changed while rel_ready was low", cycle));
+    rel_stalled      = (rel_valid === 1'b1) && !rel_ready;
+    stalled_rel_data = rel_data;
+    if (rel_valid === 1'b1 && rel_ready) begin
+      desc = model.desc_released(rel_data, cycle);
+      if (trace && desc != null)
+        $display("[%0d] trace: released %s seq %04x flow %08x %s%s", cycle, desc.reentry ? "REENTRY" : "PLAIN",
+                 desc.seq, desc.hash, desc.label, desc.flagged ? " flagged" : "");
+      if (desc != null)
+        release_log.push_back(desc);
+    end
+  endfunction
+
+  // core reset
+
+  function automatic void abandon_core_traffic();
+    frag_current  = null;
+    frag_queue.delete();
+    frag_beat     = 0;
+    frag_idle_set = 1'b0;
+    plain_queue.delete();
+    reentry_queue.delete();
+    withheld_queue.delete();
+    desc_current  = null;
+    desc_idle     = 0;
+    dgram_open    = 1'b0;
+    dgram_valid_cycle = -1;
+    dgram_stalled = 1'b0;
+    rel_stalled   = 1'b0;
+    foreach (opening[s])
+      opening[s] = 0;
+    entry_openers = 0;
+    model.reset();
+  endfunction
+
+  function automatic void reset_monitor();
+    if (core_rst_n !== 1'b1) begin
+      if (core_low_edges == 0)
+        abandon_core_traffic();
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_checks_on && core_low_edges >= 2
+          && (frag_tready !== 1'b0 || desc_ready !== 1'b0 || dgram_tvalid !== 1'b0 || rel_valid !== 1'b0))
+        model.error($sformatf("cycle %0d: in core reset, frag_tready %b desc_ready %b dgram_tvalid %b rel_valid %b",
+                              cycle, frag_tready, desc_ready, dgram_tvalid, rel_valid));
+      return;
+    end
+    core_low_edges = 0;
+    if (core_high_edges < 100)
+      core_high_edges++;
+    if (!core_checks_on)
+      return;
+    if (trace && core_high_edges <= 6)
+      $display("[%0d] trace: edge %0d after core reset release, frag %b/%b desc %b/%b dgram_tvalid %b rel_valid %b",
+               cycle, core_high_edges, frag_tvalid, frag_tready, desc_valid, desc_ready, dgram_tvalid, rel_valid);
+
+    // check quiet ports after the release
+    if (core_high_edges <= 3
+        && (frag_tready !== 1'b0 || desc_ready !== 1'b0 || dgram_tvalid !== 1'b0 || rel_valid !== 1'b0))
+      model.error($sformatf("cycle %0d: edge %0d after core reset release, frag_tready %b desc_ready %b dgram_tvalid %b rel_valid %b",
+                            cycle, core_high_edges, frag_tready, desc_ready, dgram_tvalid, rel_valid));
+
+    // check the first transfers
+    if (core_high_edges == 4 && expect_first_access) begin
+      if (!(frag_tvalid && frag_tready))
+        model.error($sformatf("cycle %0d: first beat after core reset not accepted four cycles after the release", cycle));
+      if (!(desc_valid && desc_ready))
+        model.error($sformatf("cycle %0d: first descriptor after core reset not accepted four cycles after the release", cycle));
+      first_access_seen   = 1'b1;
+      expect_first_access = 1'b0;
+    end
+  endfunction
+
+  // core clock process
+
+  always @(posedge core_clk) begin
+    bit drive_allowed;
+    cycle++;
+    reset_monitor();
+    drive_allowed = (core_rst_n === 1'b1) && (core_high_edges >= 3);
+    if (core_rst_n === 1'b1) begin
+      if (frag_ready_watch && frag_tvalid && frag_tready !== 1'b1)
+        model.error($sformatf("cycle %0d: frag_tready low inside a datagram with credits to spare", cycle));
+      frag_handshake();
+      desc_handshake();
+      dgram_monitor();
+      rel_monitor();
+      model.advance(cycle);
+    end
+    check_model();
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog at cycle %0d: %s", cycle, model.pending_summary()));
+
+    desc_drive(drive_allowed);
+    frag_drive(drive_allowed);
+    frag_tvalid  <= frag_valid_next;
+    frag_tdata   <= frag_data_next;
+    frag_tkeep   <= frag_keep_next;
+    frag_tlast   <= frag_last_next;
+    frag_tuser   <= frag_user_next;
+    desc_valid   <= desc_valid_next;
+    desc_data    <= desc_data_next;
+    dgram_tready <= !dgram_hold && !rng.chance(dgram_stall_percent);
+    rel_ready    <= !rng.chance(rel_stall_percent);
+  end
+
+  // APB master
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    rdata   = '0;
+    error   = 1'b0;
+    aborted = 1'b0;
+    @(posedge apb_pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= addr;
+    apb_pwdata  <= wdata;
+    @(posedge apb_pclk);
+    if (apb_presetn !== 1'b1) begin
+      aborted = 1'b1;
+    end else begin
+      apb_penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge apb_pclk);
+        if (apb_presetn !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > 200)
+          fail($sformatf("APB access to %03x never completed", addr));
+      end
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("APB read of %03x: pslverr %0b, cut %0b", addr, error, aborted));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, addr, data, unused, error, aborted);
+    if (error || aborted)
+      fail($sformatf("APB write of %03x: pslverr %0b, cut %0b", addr, error, aborted));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] want,
+                            input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s reads %08x, expected %08x (mask %08x)", name, data, want, mask));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr, input string name);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(write, addr, 32'hDEAD_BEEF, data, error, aborted);
+    if (!error)
+      fail($sformatf("%s: access to %03x completed without pslverr", name, addr));
+    if (!write && data !== 32'h0)
+      fail($sformatf("%s: read of %03x with pslverr returned %08x", name, addr, data));
+  endtask
+
+  function automatic logic [11:0] slice_addr(int slice, int offset);
+    return 12'h100 + 12'(slice * 'h40) + 12'(offset);
+  endfunction
+
+  // With rel_ready never low, a descriptor with nothing to wait for leaves within this many cycles.
+  localparam int PROMPT_CYCLES = 16;
+
+  function automatic void set_rel_stalls(int percent);
+    rel_stall_percent  = percent;
+    model.prompt_limit = (percent == 0) ? PROMPT_CYCLES : 0;
+  endfunction
+
+  task automatic set_timeout(int ticks);
+    apb_write(ADDR_TIMEOUT, ticks);
+    model.set_timeout(ticks);
+  endtask
+
+  // stimulus helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void send_fragment(fre_fragment frag);
+    frag.seq        = next_seq;
+    frag.tuser[47:32] = next_seq;
+    next_seq++;
+    frag_queue.push_back(frag);
+  endfunction
+
+  function automatic fre_desc send_plain(logic [31:0] hash, string label = "");
+    fre_desc     desc;
+    logic [31:0] bits;
+    bits = rng.next();
+    desc = new({1'b0, bits[0], bits[15:8], bits[21:16], next_seq, hash});
+    desc.label = label;
+    next_seq++;
+    plain_queue.push_back(desc);
+    return desc;
+  endfunction
+
+  // cut a datagram in offset order
+  function automatic void cut(fre_datagram datagram, int sizes[$], ref fre_fragment list[$]);
+    int offset;
+    list   = {};
+    offset = 0;
+    foreach (sizes[i]) begin
+      fre_fragment frag;
+      frag = datagram.fragment(offset, sizes[i], (i != sizes.size() - 1), rng);
+      frag.label = $sformatf("%s/%0d", datagram.label, i);
+      list.push_back(frag);
+      offset += sizes[i];
+    end
+  endfunction
+
+  // draw fragment sizes
+  function automatic void random_sizes(int length, int unit_min, int unit_max, ref int sizes[$]);
+    int left;
+    int size;
+    sizes = {};
+    left  = length;
+    while (left > 0) begin
+      size = 8 * rng.range(unit_min, unit_max);
+      if (size >= left)
+        size = left;
+      sizes.push_back(size);
+      left -= size;
+    end
+  endfunction
+
+  // reorder, never past two holes
+  function automatic void shuffle_fragments(ref fre_fragment list[$], input int order);
+    fre_fragment result[$];
+    case (order)
+      1: begin
+        for (int i = list.size() - 1; i >= 0; i--)
+          result.push_back(list[i]);
+      end
+      2: begin
+        result.push_back(list[list.size() - 1]);
+        for (int i = 0; i < list.size() - 1; i++)
+          result.push_back(list[i]);
+      end
+      3: begin
+        int i;
+        i = 0;
+        while (i < list.size()) begin
+          if (i + 1 < list.size() && rng.chance(50)) begin
+            result.push_back(list[i + 1]);
+            result.push_back(list[i]);
+            i += 2;
+          end else begin
+            result.push_back(list[i]);
+            i++;
+          end
+        end
+      end
+      default: result = list;
+    endcase
+    list = result;
+  endfunction
+
+  // mark an opening fragment
+  function automatic void mark_opener(fre_fragment frag, int slice, bit needs_context);
+    frag.opens_entry = 1'b1;
+    entry_openers++;
+    if (needs_context) begin
+      frag.opens_slice = slice;
+      opening[slice]++;
+    end
+  endfunction
+
+  function automatic fre_datagram datagram_in_slice(fre_flow flow, int length, int slice, string label);
+    fre_datagram datagram;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      datagram = new(flow, length, rng);
+      if (datagram.slice == slice)
+        break;
+    end
+    if (datagram.slice != slice)
+      fail($sformatf("no identification of the flow maps to slice %0d", slice));
+    datagram.label = label;
+    return datagram;
+  endfunction
+
+  function automatic fre_datagram make_datagram(fre_flow flow, int length, string label);
+    fre_datagram datagram;
+    datagram = new(flow, length, rng);
+    datagram.label = label;
+    return datagram;
+  endfunction
+
+  function automatic void send_all(fre_fragment list[$]);
+    foreach (list[i])
+      send_fragment(list[i]);
+  endfunction
+
+  // fragment with IP options
+  function automatic fre_fragment options_fragment(fre_flow flow, int size, string label);
+    fre_datagram datagram;
+    fre_fragment frag;
+    datagram = make_datagram(flow, size, label);
+    frag = datagram.fragment(0, size, 1'b1, rng, 6);
+    frag.label = label;
+    return frag;
+  endfunction
+
+  // One-beat fragment with IP options of a given flow hash and identification,
+  // steered to a slice through its tunnel identifier
+  function automatic fre_fragment spread_fragment(fre_flow flow, logic [15:0] ident, int slice, string label);
+    fre_flow     twin;
+    fre_datagram datagram;
+    fre_fragment frag;
+    twin = new(rng);
+    twin.source      = flow.source;
+    twin.destination = flow.destination;
+    twin.protocol    = flow.protocol;
+    twin.hash        = flow.hash;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      twin.tunnel = rng.next();
+      if (slice_of(twin.key(ident)) == slice)
+        break;
+    end
+    twin.next_ident = ident;
+    datagram = make_datagram(twin, 8, label);
+    frag = datagram.fragment(0, 8, 1'b1, rng, 6);
+    frag.label = label;
+    return frag;
+  endfunction
+
+  task automatic wait_first_beat(fre_fragment frag, int limit);
+    int waited;
+    waited = 0;
+    while (!frag.first_accepted) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("first beat of %s not accepted within %0d cycles", frag.label, limit));
+    end
+  endtask
+
+  function automatic bit returned(string label);
+    foreach (packet_log[i])
+      if (packet_log[i].label == label)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic fre_desc find_release(string label);
+    foreach (release_log[i])
+      if (release_log[i].label == label)
+        return release_log[i];
+    return null;
+  endfunction
+
+  task automatic wait_release(string label, int limit);
+    int waited;
+    waited = 0;
+    while (find_release(label) == null) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s not released within %0d cycles", label, limit));
+    end
+  endtask
+
+  task automatic wait_accepted_reentry(string label, int limit);
+    int waited;
+    bit pending;
+    waited = 0;
+    forever begin
+      pending = (desc_current != null && desc_current.label == label);
+      foreach (reentry_queue[i])
+        if (reentry_queue[i].label == label)
+          pending = 1'b1;
+      foreach (withheld_queue[i])
+        if (withheld_queue[i].label == label)
+          pending = 1'b1;
+      if (!pending && accepted_labels.exists(label))
+        break;
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s not accepted within %0d cycles", label, limit));
+    end
+  endtask
+
+  // compare the release order of a flow
+  function automatic void check_flow_order(logic [31:0] hash, string want[$], string name,
+                                           int from, bit skip_flagged = 1'b0);
+    string seen[$];
+    for (int i = from; i < release_log.size(); i++)
+      if (release_log[i].hash == hash && !(skip_flagged && release_log[i].flagged))
+        seen.push_back(release_log[i].label);
+    if (seen.size() != want.size()) begin
+      fail($sformatf("%s: %0d releases of the flow, expected %0d", name, seen.size(), want.size()));
+      return;
+    end
+    foreach (want[i])
+      if (seen[i] != want[i]) begin
+        fail($sformatf("%s: release %0d of the flow is %s, expected %s", name, i, seen[i], want[i]));
+        return;
+      end
+  endfunction
+
+  function automatic void release_withheld(string label = "");
+    fre_desc keep[$];
+    foreach (withheld_queue[i]) begin
+      if (label.len() == 0 || withheld_queue[i].label == label) begin
+        withheld_queue[i].not_before = cycle;
+        reentry_queue.push_back(withheld_queue[i]);
+      end else begin
+        keep.push_back(withheld_queue[i]);
+      end
+    end
+    withheld_queue = keep;
+  endfunction
+
+  // random traffic
+
+  function automatic void make_flows(int count, int plain_count);
+    flows.delete();
+    plain_flows.delete();
+    for (int i = 0; i < count; i++) begin
+      fre_flow flow;
+      flow = new(rng);
+      flows.push_back(flow);
+    end
+    for (int i = 0; i < plain_count; i++) begin
+      fre_flow flow;
+      flow = new(rng);
+      plain_flows.push_back(flow);
+    end
+  endfunction
+
+  function automatic bit room_for_entry();
+    return model.possible_entries(cycle) + entry_openers < traffic_entry_limit;
+  endfunction
+
+  function automatic bit room_in_slice(int slice);
+    return model.busy_contexts(slice, cycle) + opening[slice] < traffic_context_limit;
+  endfunction
+
+  function automatic void random_plain();
+    fre_flow flow;
+    if (flows.size() > 0 && !rng.chance(traffic_fresh_percent)
+        && model.held_now() + plain_queue.size() < traffic_held_limit)
+      flow = flows[rng.range(0, flows.size() - 1)];
+    else
+      flow = plain_flows[rng.range(0, plain_flows.size() - 1)];
+    void'(send_plain(flow.hash, $sformatf("P%0d", traffic_count)));
+  endfunction
+
+  // start a datagram where a context is free
+  function automatic fre_datagram start_datagram(int index);
+    fre_datagram datagram;
+    fre_flow     flow;
+    int          length;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      flow   = flows[rng.range(0, flows.size() - 1)];
+      length = rng.range(traffic_size_min, traffic_size_max);
+      datagram = make_datagram(flow, length, $sformatf("D%0d", index));
+      if (room_in_slice(datagram.slice))
+        return datagram;
+    end
+    return null;
+  endfunction
+
+  task automatic run_traffic(int datagrams, longint until_cycle);
+    fre_fragment active[$][$];
+    fre_fragment list[$];
+    fre_fragment frag;
+    fre_datagram datagram;
+    int          sizes[$];
+    int          started;
+    int          pick;
+    traffic_stop = 1'b0;
+    started = 0;
+    forever begin
+      if (traffic_stop || failed)
+        break;
+      if (started >= datagrams && active.size() == 0)
+        break;
+      if (until_cycle > 0 && cycle >= until_cycle && active.size() == 0)
+        break;
+      if (frag_queue.size() >= traffic_queue_limit) begin
+        @(posedge core_clk);
+        continue;
+      end
+
+      // open new datagrams
+      while (active.size() < traffic_active && started < datagrams
+             && !(until_cycle > 0 && cycle >= until_cycle) && room_for_entry()) begin
+        datagram = start_datagram(traffic_count);
+        if (datagram == null)
+          break;
+        traffic_count++;
+        started++;
+        random_sizes(datagram.length, traffic_unit_min, traffic_unit_max, sizes);
+        cut(datagram, sizes, list);
+        if (rng.chance(traffic_out_of_order))
+          shuffle_fragments(list, rng.range(1, 3));
+        mark_opener(list[0], datagram.slice, 1'b1);
+        active.push_back(list);
+      end
+      if (active.size() == 0) begin
+        @(posedge core_clk);
+        continue;
+      end
+
+      // send a fragment of an open datagram
+      pick = rng.range(0, active.size() - 1);
+      frag = active[pick].pop_front();
+      send_fragment(frag);
+      if (active[pick].size() == 0)
+        active.delete(pick);
+      if (rng.chance(traffic_plain_percent))
+        random_plain();
+      if (rng.chance(traffic_bypass_percent) && room_for_entry()) begin
+        fre_fragment extra;
+        extra = options_fragment(flows[rng.range(0, flows.size() - 1)], rng.range(1, 90),
+                                 $sformatf("O%0d", traffic_count));
+        mark_opener(extra, 0, 1'b0);
+        send_fragment(extra);
+        traffic_count++;
+      end
+    end
+  endtask
+
+  // end of run
+
+  function automatic bit traffic_drained();
+    return frag_queue.size() == 0 && frag_current == null && plain_queue.size() == 0
+           && reentry_queue.size() == 0 && withheld_queue.size() == 0 && desc_current == null
+           && model.expected_count == 0 && model.outstanding.size() == 0 && model.live_entries() == 0
+           && model.collecting_contexts() == 0 && model.contexts_settled(cycle) && !dgram_open;
+  endfunction
+
+  task automatic wait_quiet(longint limit);
+    longint start;
+    start = cycle;
+    while (!traffic_drained()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        fail($sformatf("traffic did not drain in %0d cycles: %s", limit, model.pending_summary()));
+    end
+    wait_cycles(ENTRY_SLACK + 8);
+  endtask
+
+  task automatic expect_count(logic [11:0] addr, fre_count count, string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (!count.holds(data))
+      fail($sformatf("%s reads %0d, expected %s", name, data, count.text()));
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] data;
+    note("counters and status over APB");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_read(ADDR_STATUS, data);
+    if (data[6:0] != NUM_ENTRIES || data[14:8] != 0)
+      fail($sformatf("STATUS reads %0d free entries and %0d held descriptors after the run",
+                     data[6:0], data[14:8]));
+    expect_count(ADDR_FRAGMENTS,    model.fragments,    "FRAGMENTS");
+    expect_count(ADDR_DESCRIPTORS,  model.descriptors,  "DESCRIPTORS");
+    expect_count(ADDR_RELEASED,     model.released,     "RELEASED");
+    expect_count(ADDR_ORDER_BREAKS, model.order_breaks, "ORDER_BREAKS");
+    expect_count(ADDR_AGED_OUT,     model.aged_out,     "AGED_OUT");
+    expect_count(ADDR_EVICTIONS,    model.evictions,    "EVICTIONS");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      expect_count(slice_addr(s, SLICE_ASSEMBLED), model.assembled[s], $sformatf("slice %0d ASSEMBLED", s));
+      expect_count(slice_addr(s, SLICE_PIECES),    model.pieces[s],    $sformatf("slice %0d PIECES", s));
+      expect_count(slice_addr(s, SLICE_BYPASSED),  model.bypassed[s],  $sformatf("slice %0d BYPASSED", s));
+      expect_count(slice_addr(s, SLICE_DROPPED),   model.dropped[s],   $sformatf("slice %0d DROPPED", s));
+      expect_count(slice_addr(s, SLICE_EXPIRED),   model.expired[s],   $sformatf("slice %0d EXPIRED", s));
+      apb_expect(slice_addr(s, SLICE_CONTEXTS), 32'h0, 32'hF, $sformatf("slice %0d CONTEXTS", s));
+      apb_expect(slice_addr(s, SLICE_BIST_STATUS), 32'h0, 32'hFF01, $sformatf("slice %0d BIST_STATUS", s));
+    end
+  endtask
+
+  task automatic finish_run();
+    note("draining");
+    wait_quiet(20000);
+    check_registers();
+    check_model();
+    if (failed)
+      return;
+    note($sformatf("%0d fragments in, %0d packets out, %0d descriptors released",
+                   model.fragments.low, model.packets_seen, model.released.low));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    #0.2;
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge core_clk);
+    core_checks_on = 1'b1;
+    repeat (20) @(posedge core_clk);
+    #(0.37 * period_ns);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(posedge apb_pclk);
+  endtask
+
+  // pulse the core reset between edges
+  task automatic core_reset(int length);
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(0.45 * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // smoke
+
+  task automatic test_smoke();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    make_flows(3, 2);
+    note("identification and scratch registers");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(ADDR_TIMEOUT, TIMEOUT_DEFAULT, 32'hFFFF, "TIMEOUT after reset");
+    apb_write(ADDR_SCRATCH, 32'h5A5A_0F0F);
+    apb_expect(ADDR_SCRATCH, 32'h5A5A_0F0F, 32'hFFFF_FFFF, "SCRATCH");
+
+    note("unmapped addresses and writes to read-only registers");
+    apb_expect_error(1'b0, 12'h028, "read above the top registers");
+    apb_expect_error(1'b0, 12'h0FC, "read below the slice pages");
+    apb_expect_error(1'b0, slice_addr(2, 'h20), "read past the slice registers");
+    apb_expect_error(1'b0, 12'h300, "read past the last slice");
+    apb_expect_error(1'b1, 12'hFFC, "write to an unmapped address");
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_FRAGMENTS, 32'h1234);
+    apb_write(slice_addr(5, SLICE_ASSEMBLED), 32'h55);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(ADDR_FRAGMENTS, 32'h0, 32'hFFFF_FFFF, "FRAGMENTS after a write");
+    apb_expect(slice_addr(5, SLICE_ASSEMBLED), 32'h0, 32'hFFFF_FFFF, "ASSEMBLED after a write");
+    apb_write(ADDR_TIMEOUT, 32'hFFFF_0123);
+    apb_expect(ADDR_TIMEOUT, 32'h0123, 32'hFFFF, "TIMEOUT");
+    set_timeout(TIMEOUT_DEFAULT);
+
+    note("two fragments in order, then a PLAIN of the flow");
+    frag_ready_watch = 1'b1;
+    datagram = make_datagram(flows[0], 100, "D1");
+    cut(datagram, '{48, 52}, list);
+    send_all(list);
+    void'(send_plain(flows[0].hash, "P1"));
+
+    note("three fragments in reverse order");
+    datagram = make_datagram(flows[1], 200, "D2");
+    cut(datagram, '{64, 64, 72}, list);
+    shuffle_fragments(list, 1);
+    send_all(list);
+
+    note("an unfragmented datagram and a PLAIN of another flow");
+    datagram = make_datagram(flows[1], 40, "D3");
+    cut(datagram, '{40}, list);
+    send_all(list);
+    void'(send_plain(plain_flows[0].hash, "P2"));
+    wait_quiet(4000);
+    frag_ready_watch = 1'b0;
+
+    note("a short burst of random datagrams");
+    traffic_size_max = 300;
+    run_traffic(12, 0);
+  endtask
+
+  // order
+
+  // D1 pending, P2, D3 completes first
+  task automatic order_overtake();
+    fre_fragment first[$];
+    fre_fragment third[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    note("DR-3: REENTRY of a later datagram waits behind a PLAIN");
+    log_start = release_log.size();
+    flow = flows[0];
+    datagram = make_datagram(flow, 64, "D1");
+    cut(datagram, '{32, 32}, first);
+    send_fragment(first[0]);
+    wait_first_beat(first[0], 200);
+    void'(send_plain(flow.hash, "P2"));
+    datagram = make_datagram(flow, 48, "D3");
+    cut(datagram, '{48}, third);
+    send_all(third);
+    wait_accepted_reentry("R(D3/0)", 400);
+    wait_cycles(40);
+    if (find_release("P2") != null || find_release("R(D3/0)") != null)
+      fail("DR-3: P2 or the REENTRY of D3 left while D1 was pending");
+    send_fragment(first[1]);
+    wait_quiet(4000);
+    check_flow_order(flow.hash, '{"R(D1/0)", "P2", "R(D3/0)"}, "DR-3", log_start);
+  endtask
+
+  // PLAINs during a list drain
+  task automatic order_drain_tail();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       want[$];
+    note("DR-4: PLAINs join the tail of a draining entry");
+    log_start = release_log.size();
+    flow = flows[1];
+    datagram = make_datagram(flow, 96, "D4");
+    cut(datagram, '{48, 48}, list);
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    want.push_back("R(D4/0)");
+    for (int i = 0; i < 12; i++) begin
+      void'(send_plain(flow.hash, $sformatf("Q%0d", i)));
+      want.push_back($sformatf("Q%0d", i));
+    end
+    wait_cycles(30);
+    send_fragment(list[1]);
+    wait_accepted_reentry("R(D4/0)", 400);
+    for (int i = 12; i < 24; i++) begin
+      void'(send_plain(flow.hash, $sformatf("Q%0d", i)));
+      want.push_back($sformatf("Q%0d", i));
+    end
+    wait_quiet(4000);
+    check_flow_order(flow.hash, want, "DR-4", log_start);
+  endtask
+
+  // PLAIN numbered before an accepted fragment
+  task automatic order_plain_first();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    note("PLAIN numbered before an accepted fragment is released at once");
+    log_start = release_log.size();
+    flow = flows[2];
+    desc_pause = 1'b1;
+    void'(send_plain(flow.hash, "P5"));
+    datagram = make_datagram(flow, 80, "D6");
+    cut(datagram, '{40, 40}, list);
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    wait_cycles(3);
+    desc_pause = 1'b0;
+    wait_release("P5", 100);
+    send_fragment(list[1]);
+    wait_quiet(4000);
+    check_flow_order(flow.hash, '{"P5", "R(D6/0)"}, "PLAIN before fragment", log_start);
+  endtask
+
+  // first beat waiting for a credit
+  task automatic order_credit_wait();
+    fre_fragment frag;
+    fre_fragment list[$];
+    fre_fragment pending[$];
+    fre_datagram datagrams[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    int          slice;
+    bit          stalled;
+    int          waited;
+    note("first beat waiting for a slice credit while a later PLAIN passes");
+    flow    = flows[3];
+    slice   = rng.range(0, NUM_SLICES - 1);
+    stalled = 1'b0;
+    dgram_hold = 1'b1;
+    for (int i = 0; i < 44 && !stalled; i++) begin
+      datagram = datagram_in_slice(flow, 64, slice, $sformatf("C%0d", i));
+      cut(datagram, '{8, 56}, list);
+      datagrams.push_back(datagram);
+      pending.push_back(list[1]);
+      frag = list[0];
+      send_fragment(frag);
+      waited = 0;
+      while (!frag.first_accepted && waited < 64) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (frag.first_accepted)
+        void'(send_plain(flow.hash, $sformatf("CP%0d", i)));
+      else
+        stalled = 1'b1;
+    end
+    if (!stalled)
+      fail("slice never ran out of credits with 44 fragments waiting on a held dgram_tready");
+    note($sformatf("slice %0d stalled after %0d fragments", slice, datagrams.size() - 1));
+    wait_cycles(20);
+    dgram_hold = 1'b0;
+
+    // complete the datagrams that hold a context
+    for (int i = 0; i < NUM_CONTEXTS && i < pending.size(); i++)
+      send_fragment(pending[i]);
+    wait_quiet(8000);
+  endtask
+
+  // second REENTRY after an older entry closes
+  task automatic order_late_second();
+    fre_fragment list[$];
+    fre_fragment b1;
+    fre_fragment b2;
+    fre_datagram datagram;
+    fre_flow     flow;
+    note("two REENTRYs of one entry around the close of an older entry");
+    log_start = release_log.size();
+    flow = flows[4];
+    datagram = make_datagram(flow, 64, "D7");
+    cut(datagram, '{32, 32}, list);
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    datagram = make_datagram(flow, 40, "B");
+    b1 = datagram.fragment(0, 24, 1'b1, rng, 6);
+    b1.label = "b1";
+    b2 = datagram.fragment(24, 16, 1'b0, rng, 6);
+    b2.label = "b2";
+    withhold_label = "b2";
+    send_fragment(b1);
+    send_fragment(b2);
+    wait_accepted_reentry("R(b1)", 400);
+    wait_cycles(30);
+    if (find_release("R(b1)") != null)
+      fail("REENTRY of b1 left while the older entry was live");
+    send_fragment(list[1]);
+    wait_release("R(b1)", 400);
+    wait_cycles(10);
+    withhold_label = "";
+    release_withheld("R(b2)");
+    wait_quiet(4000);
+    check_flow_order(flow.hash, '{"R(D7/0)", "R(b1)", "R(b2)"}, "late second REENTRY", log_start);
+  endtask
+
+  // full hold memory
+  task automatic order_hold_full();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    logic [31:0] status;
+    string       want[$];
+    note("hold memory full: descriptors past 64 leave at once with bit 62");
+    log_start = release_log.size();
+    flow = flows[5];
+    datagram = make_datagram(flow, 64, "D8");
+    cut(datagram, '{32, 32}, list);
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    want.push_back("R(D8/0)");
+    for (int i = 0; i < HOLD_DEPTH + 4; i++) begin
+      void'(send_plain(flow.hash, $sformatf("H%0d", i)));
+      if (i < HOLD_DEPTH)
+        want.push_back($sformatf("H%0d", i));
+    end
+    wait_cycles(200);
+    apb_read(ADDR_STATUS, status);
+    if (status[14:8] != HOLD_DEPTH)
+      fail($sformatf("STATUS shows %0d held descriptors, expected %0d", status[14:8], HOLD_DEPTH));
+    for (int i = HOLD_DEPTH; i < HOLD_DEPTH + 4; i++) begin
+      fre_desc desc;
+      desc = find_release($sformatf("H%0d", i));
+      if (desc == null || !desc.flagged)
+        fail($sformatf("H%0d was not released at once with bit 62 set", i));
+    end
+    for (int i = 0; i < HOLD_DEPTH; i++)
+      if (find_release($sformatf("H%0d", i)) != null)
+        fail($sformatf("H%0d left while its entry was pending", i));
+    send_fragment(list[1]);
+    wait_quiet(4000);
+    check_flow_order(flow.hash, want, "hold memory full", log_start, 1'b1);
+  endtask
+
+  // full pending table
+  task automatic order_table_full();
+    fre_fragment frag;
+    fre_fragment fillers[$];
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    logic [31:0] status;
+    int          accepted;
+    note("DR-8: fill the pending table behind an incomplete datagram, then a 65th datagram");
+    log_start = release_log.size();
+    datagram = make_datagram(flows[7], 96, "DOLD");
+    cut(datagram, '{64, 32}, list);
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    withhold_prefix = "F";
+    for (int i = 0; i < NUM_ENTRIES + 2; i++) begin
+      frag = options_fragment(flows[i % 6], 8 + 8 * (i % 3), $sformatf("F%0d", i));
+      fillers.push_back(frag);
+      send_fragment(frag);
+    end
+    flow = flows[6];
+    datagram = make_datagram(flow, 40, "D65");
+    cut(datagram, '{40}, list);
+    send_all(list);
+    void'(send_plain(flow.hash, "P65"));
+    wait_cycles(400);
+    accepted = 0;
+    foreach (fillers[i])
+      if (fillers[i].first_accepted)
+        accepted++;
+    note($sformatf("%0d first beats accepted with every REENTRY held back", accepted));
+    if (accepted < NUM_ENTRIES - 3 || accepted > NUM_ENTRIES)
+      fail($sformatf("DR-8: %0d first beats accepted with no entry freed, expected %0d to %0d",
+                     accepted, NUM_ENTRIES - 3, NUM_ENTRIES));
+    if (list[0].first_accepted)
+      fail("DR-8: the 65th datagram was accepted with the table full");
+    apb_read(ADDR_STATUS, status);
+    if (status[6:0] != NUM_ENTRIES - accepted)
+      fail($sformatf("STATUS shows %0d free entries, expected %0d", status[6:0], NUM_ENTRIES - accepted));
+    if (!returned("DOLD/0"))
+      fail("the oldest incomplete datagram was not expired early while the table was nearly full");
+    apb_read(ADDR_EVICTIONS, status);
+    if (status == 0)
+      fail("EVICTIONS is 0 after an early expiry");
+    withhold_prefix = "";
+    release_withheld();
+    wait_quiet(8000);
+    check_flow_order(flow.hash, '{"R(D65/0)", "P65"}, "DR-8", log_start);
+  endtask
+
+  task automatic test_order();
+    make_flows(8, 4);
+    reentry_delay_max = 0;
+    order_overtake();
+    order_drain_tail();
+    order_plain_first();
+    order_late_second();
+    order_hold_full();
+    order_credit_wait();
+    order_table_full();
+
+    // Counterexamples of the Murphi models of the ordering protocol follow here.
+
+    note("random ordering traffic with stalls");
+    reentry_delay_max   = 30;
+    set_rel_stalls(30);
+    dgram_stall_percent = 20;
+    frag_gap_percent    = 10;
+    desc_gap_percent    = 10;
+    traffic_plain_percent   = 60;
+    traffic_fresh_percent   = 20;
+    traffic_size_max        = 256;
+    traffic_unit_max        = 6;
+    traffic_out_of_order    = 50;
+    traffic_active          = 6;
+    make_flows(4, 2);
+    run_traffic(60, 0);
+  endtask
+
+  // errors
+
+  task automatic test_errors();
+    fre_fragment list[$];
+    fre_fragment second[$];
+    fre_fragment frag;
+    fre_fragment bad;
+    fre_datagram datagram;
+    fre_datagram datagrams[$];
+    int          slice;
+    make_flows(6, 2);
+    set_timeout(4);
+    frag_gap_percent    = 15;
+    dgram_stall_percent = 10;
+    set_rel_stalls(10);
+
+    note("no free context: nine datagrams into one slice");
+    slice = rng.range(0, NUM_SLICES - 1);
+    for (int i = 0; i < NUM_CONTEXTS + 1; i++) begin
+      datagram = datagram_in_slice(flows[i % 3], 96, slice, $sformatf("N%0d", i));
+      datagrams.push_back(datagram);
+      cut(datagram, '{64, 32}, list);
+      send_fragment(list[0]);
+      second.push_back(list[1]);
+    end
+    send_fragment(second[NUM_CONTEXTS]);
+    wait_cycles(100);
+    for (int i = 0; i < NUM_CONTEXTS; i++)
+      send_fragment(second[i]);
+    wait_quiet(4000);
+
+    note("duplicate fragment");
+    datagram = make_datagram(flows[0], 192, "E1");
+    cut(datagram, '{64, 64, 64}, list);
+    send_fragment(list[0]);
+    send_fragment(list[0].duplicate());
+    send_fragment(list[1]);
+    send_fragment(list[2]);
+
+    note("DR-7: duplicate one cycle behind the completing fragment");
+    frag_gap_percent = 0;
+    datagram = make_datagram(flows[1], 36, "E2");
+    cut(datagram, '{24, 12}, list);
+    send_fragment(list[0]);
+    send_fragment(list[1]);
+    send_fragment(list[1].duplicate());
+    void'(send_plain(flows[1].hash, "E2P"));
+    wait_quiet(4000);
+    frag_gap_percent = 15;
+
+    note("partial overlap, then a later fragment of the unassembled datagram");
+    datagram = make_datagram(flows[2], 128, "E3");
+    send_fragment(datagram.fragment(0, 64, 1'b1, rng));
+    bad = datagram.fragment(32, 64, 1'b1, rng);
+    bad.label = "E3/overlap";
+    send_fragment(bad);
+    frag = datagram.fragment(96, 32, 1'b0, rng);
+    frag.label = "E3/late";
+    send_fragment(frag);
+
+    note("datagram over 2 KB");
+    datagram = make_datagram(flows[3], 2100, "E4");
+    cut(datagram, '{1600, 500}, list);
+    send_all(list);
+
+    note("fifth hole");
+    datagram = make_datagram(flows[4], 256, "E5");
+    for (int i = 0; i < 4; i++) begin
+      frag = datagram.fragment(16 + 32 * i, 16, 1'b1, rng);
+      frag.label = $sformatf("E5/%0d", i);
+      send_fragment(frag);
+    end
+
+    note("second end and an end passed");
+    datagram = make_datagram(flows[5], 160, "E6");
+    send_fragment(datagram.fragment(0, 64, 1'b1, rng));
+    send_fragment(datagram.fragment(128, 32, 1'b0, rng));
+    frag = datagram.fragment(64, 36, 1'b0, rng);
+    frag.label = "E6/end";
+    send_fragment(frag);
+    datagram = make_datagram(flows[0], 128, "E7");
+    send_fragment(datagram.fragment(64, 32, 1'b0, rng));
+    frag = datagram.fragment(96, 32, 1'b1, rng);
+    frag.label = "E7/past";
+    send_fragment(frag);
+
+    note("MF with a partial unit and with no payload leave the context alone");
+    datagram = make_datagram(flows[1], 120, "E8");
+    cut(datagram, '{64, 56}, list);
+    send_fragment(list[0]);
+    bad = datagram.fragment(64, 12, 1'b1, rng);
+    bad.label = "E8/partial";
+    send_fragment(bad);
+    bad = datagram.fragment(64, 0, 1'b1, rng);
+    bad.label = "E8/empty";
+    send_fragment(bad);
+    send_fragment(list[1]);
+
+    note("IP options and another version pass unchanged, with frag_tvalid gaps (DR-6)");
+    frag = options_fragment(flows[2], 300, "E9");
+    frag.idle_before = '{0, 0, 0, 3, 0, 2, 0, 5, 1, 0};
+    send_fragment(frag);
+    datagram = make_datagram(flows[3], 200, "E10");
+    frag = datagram.fragment(0, 200, 1'b0, rng, 5, 6);
+    frag.label = "E10";
+    frag.idle_before = '{0, 4, 0, 0, 7, 0, 1};
+    send_fragment(frag);
+
+    note("timeout of an incomplete datagram");
+    datagram = make_datagram(flows[4], 96, "E11");
+    cut(datagram, '{48, 48}, list);
+    send_fragment(list[0]);
+
+    note("random traffic with gaps while the timers run");
+    traffic_size_max = 400;
+    traffic_bypass_percent = 10;
+    run_traffic(20, 0);
+    wait_quiet(6000);
+
+    note("TIMEOUT 0 acts as 1");
+    set_timeout(0);
+    datagram = make_datagram(flows[0], 96, "E12");
+    cut(datagram, '{48, 48}, list);
+    send_fragment(list[0]);
+    wait_quiet(2000);
+
+    note("entry aged out at twice TIMEOUT, with PLAINs held and a late REENTRY");
+    log_start = release_log.size();
+    withhold_label = "AGE";
+    frag = options_fragment(flows[5], 16, "AGE");
+    send_fragment(frag);
+    while (!returned("AGE"))
+      @(posedge core_clk);
+    for (int i = 0; i < 3; i++)
+      void'(send_plain(flows[5].hash, $sformatf("AP%0d", i)));
+    for (int i = 0; i < 3; i++)
+      wait_release($sformatf("AP%0d", i), 1200);
+    for (int i = 0; i < 3; i++)
+      if (!find_release($sformatf("AP%0d", i)).flagged)
+        fail($sformatf("AP%0d left an aged entry without bit 62", i));
+    apb_expect(ADDR_AGED_OUT, 32'h1, 32'hFFFF_FFFF, "AGED_OUT");
+    withhold_label = "";
+    release_withheld("R(AGE)");
+    wait_release("R(AGE)", 200);
+    if (!find_release("R(AGE)").flagged)
+      fail("REENTRY of an aged entry left without bit 62");
+    wait_quiet(2000);
+  endtask
+
+  // reset_core
+
+  task automatic test_reset_core();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    make_flows(6, 3);
+    set_rel_stalls(20);
+    dgram_stall_percent = 20;
+    reentry_delay_max   = 10;
+    apb_write(ADDR_SCRATCH, 32'hC0DE_0001);
+    set_timeout('h300);
+
+    note("traffic, then a core reset of 16 cycles in mid-traffic");
+    fork
+      run_traffic(1000, 0);
+      begin
+        wait_cycles(1500);
+        traffic_stop = 1'b1;
+      end
+    join
+    core_reset(16);
+    model.set_timeout(TIMEOUT_DEFAULT);
+
+    // access every core port at the first chance
+    void'(send_plain(flows[1].hash, "A2"));
+    datagram = make_datagram(flows[0], 24, "A1");
+    cut(datagram, '{24}, list);
+    send_all(list);
+    expect_first_access = 1'b1;
+    wait_cycles(6);
+    if (!first_access_seen)
+      fail("first accesses after the core reset were not observed");
+    wait_quiet(4000);
+
+    note("registers after the core reset");
+    apb_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after core reset");
+    apb_expect(ADDR_TIMEOUT, TIMEOUT_DEFAULT, 32'hFFFF, "TIMEOUT after core reset");
+    apb_write(ADDR_SCRATCH, 32'hC0DE_0002);
+
+    note("traffic, then a long core reset with APB accesses across and during it");
+    fork
+      run_traffic(1000, 0);
+      begin
+        wait_cycles(1200);
+        traffic_stop = 1'b1;
+      end
+    join
+    fork
+      begin
+        logic [31:0] cut_data;
+        bit          cut_error;
+        bit          cut_aborted;
+        // this access straddles the assertion, so either answer is accepted
+        apb_access(1'b0, ADDR_SCRATCH, '0, cut_data, cut_error, cut_aborted);
+        if (!cut_error && cut_data !== 32'hC0DE_0002)
+          fail($sformatf("SCRATCH read across the core reset returned %08x without pslverr", cut_data));
+      end
+      begin
+        repeat (3) @(posedge apb_pclk);
+        core_reset(600);
+      end
+      begin
+        repeat (16) @(posedge apb_pclk);
+        note("APB accesses while the core is in reset");
+        apb_access(1'b0, ADDR_ID, '0, data, error, aborted);
+        if (!error || data !== 32'h0)
+          fail($sformatf("ID read during core reset: pslverr %0b, data %08x", error, data));
+        apb_access(1'b1, ADDR_SCRATCH, 32'h1234_5678, data, error, aborted);
+        if (!error)
+          fail("SCRATCH write during core reset completed without pslverr");
+        apb_access(1'b0, slice_addr(3, SLICE_ASSEMBLED), '0, data, error, aborted);
+        if (!error || data !== 32'h0)
+          fail($sformatf("slice register read during core reset: pslverr %0b, data %08x", error, data));
+      end
+    join
+    model.set_timeout(TIMEOUT_DEFAULT);
+
+    // access APB right after the synchronizer
+    wait_cycles(2);
+    apb_access(1'b0, ADDR_SCRATCH, '0, data, error, aborted);
+    if (error || data !== 32'h0)
+      fail($sformatf("first SCRATCH read after core reset: pslverr %0b, data %08x", error, data));
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after core reset");
+
+    note("traffic after the core reset");
+    run_traffic(40, 0);
+  endtask
+
+  // reset_apb
+
+  task automatic apb_reset_pulse(int cycles);
+    #(1.3);
+    apb_presetn = 1'b0;
+    repeat (cycles) @(posedge apb_pclk);
+    #(4.1);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    make_flows(6, 3);
+    set_rel_stalls(10);
+    dgram_stall_percent = 10;
+    apb_write(ADDR_SCRATCH, 32'hAAAA_0001);
+    set_timeout('h280);
+
+    fork
+      begin
+        note("traffic runs through every APB reset");
+        run_traffic(100000, cycle + 6000);
+      end
+      begin
+        wait_cycles(500);
+        note("APB reset in the middle of a write");
+        fork
+          apb_access(1'b1, ADDR_SCRATCH, 32'hBBBB_0002, data, error, aborted);
+          begin
+            repeat (3) @(posedge apb_pclk);
+            apb_reset_pulse(4);
+          end
+        join
+        apb_access(1'b0, ADDR_SCRATCH, '0, data, error, aborted);
+        if (error || aborted)
+          fail("first APB read after the APB reset failed");
+        // the cut write may or may not have taken effect
+        if (data !== 32'hAAAA_0001 && data !== 32'hBBBB_0002)
+          fail($sformatf("SCRATCH reads %08x after a write cut by the APB reset", data));
+        apb_write(ADDR_SCRATCH, 32'hCCCC_0003);
+        apb_expect(ADDR_SCRATCH, 32'hCCCC_0003, 32'hFFFF_FFFF, "SCRATCH after the APB reset");
+        apb_expect(ADDR_TIMEOUT, 'h280, 32'hFFFF, "TIMEOUT after the APB reset");
+
+        wait_cycles(500);
+        note("APB reset in the middle of a read");
+        fork
+          apb_access(1'b0, ADDR_FRAGMENTS, '0, data, error, aborted);
+          begin
+            repeat (4) @(posedge apb_pclk);
+            apb_reset_pulse(3);
+          end
+        join
+        apb_access(1'b0, ADDR_ID, '0, data, error, aborted);
+        if (error || aborted || data !== ID_VALUE)
+          fail($sformatf("first ID read after the APB reset: pslverr %0b, data %08x", error, data));
+
+        wait_cycles(500);
+        note("APB reset while idle");
+        apb_reset_pulse(5);
+        apb_access(1'b0, ADDR_SCRATCH, '0, data, error, aborted);
+        if (error || aborted || data !== 32'hCCCC_0003)
+          fail($sformatf("SCRATCH after an idle APB reset: pslverr %0b, data %08x", error, data));
+        apb_expect(ADDR_TIMEOUT, 'h280, 32'hFFFF, "TIMEOUT after the idle APB reset");
+      end
+    join
+  endtask
+
+  // mbist
+
+  task automatic test_mbist();
+    logic [31:0] data;
+    fre_fragment list[$];
+    fre_datagram datagram;
+    bit          busy;
+    make_flows(6, 2);
+    note("start March C- on every slice");
+    for (int s = 0; s < NUM_SLICES; s++)
+      apb_write(slice_addr(s, SLICE_BIST_CTRL), 32'h1);
+    apb_expect(slice_addr(0, SLICE_BIST_CTRL), 32'h0, 32'h1, "BIST_CTRL");
+
+    note("a datagram arrives while the slices test their banks");
+    datagram = make_datagram(flows[0], 40, "M1");
+    cut(datagram, '{40}, list);
+    send_all(list);
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int polls;
+      polls = 0;
+      busy  = 1'b1;
+      while (busy) begin
+        apb_read(slice_addr(s, SLICE_BIST_STATUS), data);
+        busy = data[0] || !data[1];
+        polls++;
+        if (polls > 400)
+          fail($sformatf("slice %0d BIST still busy, status %08x", s, data));
+      end
+      if (data[15:8] != 0)
+        fail($sformatf("slice %0d BIST reports failing banks %02x", s, data[15:8]));
+      note($sformatf("slice %0d BIST done, status %08x", s, data));
+    end
+    wait_quiet(4000);
+
+    note("traffic after BIST");
+    run_traffic(30, 0);
+    wait_quiet(8000);
+    for (int s = 0; s < NUM_SLICES; s++)
+      apb_expect(slice_addr(s, SLICE_BIST_STATUS), 32'h2, 32'hFF03, $sformatf("slice %0d BIST_STATUS", s));
+  endtask
+
+  // latency
+
+  task automatic test_latency();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    longint      latency;
+    make_flows(1, 1);
+    note("one datagram of two fragments, nothing else");
+    datagram = make_datagram(flows[0], 2000, "L1");
+    cut(datagram, '{1480, 520}, list);
+    frag_ready_watch = 1'b1;
+    send_all(list);
+    while (packet_log.size() == 0) begin
+      @(posedge core_clk);
+      if (cycle > 4000)
+        fail("latency: the datagram never came back");
+    end
+    frag_ready_watch = 1'b0;
+    latency = packet_log[0].first_valid - list[1].last_cycle;
+    $display("FIGURE reentry_latency_cycles %0d", latency);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("reentry latency %0d cycles, limit %0d", latency, LATENCY_LIMIT));
+  endtask
+
+  // throughput
+
+  task automatic test_throughput();
+    fre_datagram datagrams[$];
+    fre_fragment lists[$][$];
+    fre_fragment lasts[$];
+    fre_fragment list[$];
+    fre_fragment frag;
+    fre_datagram datagram;
+    int          sizes[$];
+    int          fragments;
+    longint      window_start;
+    longint      window_beats;
+    real         ingress;
+    real         egress;
+    longint      first;
+    longint      last;
+    longint      beats;
+    int          held_plains;
+    make_flows(24, 16);
+    for (int i = 0; i < 127; i++)
+      sizes.push_back(8);
+    sizes.push_back(8);
+
+    note("24 datagrams of 1 KB in 8-byte fragments over every slice, PLAINs alongside");
+    for (int i = 0; i < 24; i++) begin
+      datagram = datagram_in_slice(flows[i], 1024, i % NUM_SLICES, $sformatf("T%0d", i));
+      datagrams.push_back(datagram);
+      cut(datagram, sizes, list);
+      lasts.push_back(list.pop_back());
+      lists.push_back(list);
+    end
+    fragments   = 0;
+    held_plains = 0;
+    for (int k = 0; k < 127; k++) begin
+      for (int i = 0; i < 24; i++) begin
+        send_fragment(lists[i][k]);
+        fragments++;
+        if (rng.chance(50)) begin
+          if (held_plains < 30 && rng.chance(10)) begin
+            void'(send_plain(flows[rng.range(0, 23)].hash, $sformatf("TP%0d", fragments)));
+            held_plains++;
+          end else begin
+            void'(send_plain(plain_flows[rng.range(0, 15)].hash, $sformatf("TP%0d", fragments)));
+          end
+        end
+      end
+    end
+
+    // measure the steady ingress
+    wait_cycles(300);
+    frag_ready_watch = 1'b1;
+    window_start = cycle;
+    window_beats = frag_beats_accepted;
+    wait_cycles(2000);
+    frag_ready_watch = 1'b0;
+    ingress = 256.0 * real'(frag_beats_accepted - window_beats) / (real'(cycle - window_start) * period_ns);
+    $display("FIGURE throughput_gbps %0.1f", ingress);
+    if (ingress < RATE_LIMIT_GBPS)
+      fail($sformatf("ingress %0.1f Gb/s, below %0.1f", ingress, RATE_LIMIT_GBPS));
+
+    note("last fragments, a long fragment into a draining slice (DR-1), one-beat bypasses");
+    foreach (lasts[i])
+      send_fragment(lasts[i]);
+    datagram = make_datagram(flows[0], 2000, "X");
+    cut(datagram, '{1480, 520}, list);
+    send_fragment(list[0]);
+    // Eight groups share flow hash and identification, so the 128 bypasses hold
+    // only eight pending entries. The tunnel identifier spreads them over the slices.
+    for (int i = 0; i < 128; i++) begin
+      frag = spread_fragment(flows[i % 8], flows[i % 8].next_ident, i % NUM_SLICES, $sformatf("B%0d", i));
+      send_fragment(frag);
+    end
+    while (frag_queue.size() > 0 || model.expected_count > 0) begin
+      @(posedge core_clk);
+      if (cycle > 30000)
+        fail("throughput: drain did not finish");
+    end
+
+    // measure the egress over the drain
+    first = -1;
+    last  = -1;
+    beats = 0;
+    foreach (packet_log[i]) begin
+      string label;
+      label = packet_log[i].label;
+      if (label.len() > 0 && (label.getc(0) == "T" || label.getc(0) == "B")) begin
+        if (first < 0 || packet_log[i].first_valid < first)
+          first = packet_log[i].first_valid;
+        if (packet_log[i].last > last)
+          last = packet_log[i].last;
+      end
+    end
+    foreach (packet_log[i])
+      if (packet_log[i].first_valid >= first && packet_log[i].last <= last)
+        beats += packet_log[i].beats;
+    egress = 256.0 * real'(beats) / (real'(last - first + 1) * period_ns);
+    $display("FIGURE egress_gbps %0.1f", egress);
+    if (egress < RATE_LIMIT_GBPS)
+      fail($sformatf("egress %0.1f Gb/s, below %0.1f", egress, RATE_LIMIT_GBPS));
+    send_fragment(list[1]);
+  endtask
+
+  // workload, load25 and idle
+
+  // Mark the steady part of a power run, so that warm-up and the register
+  // reads at the end stay out of the power window.
+  task automatic power_window(longint length);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(int'(length));
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+  endtask
+
+  task automatic full_load(int gap_percent, longint length);
+    make_flows(32, 16);
+    frag_gap_percent   = gap_percent;
+    traffic_size_min       = 256;
+    traffic_size_max       = 512;
+    traffic_unit_min       = 1;
+    traffic_unit_max       = 1;
+    traffic_out_of_order   = 0;
+    traffic_plain_percent  = 50;
+    traffic_fresh_percent  = 80;
+    traffic_bypass_percent = 2;
+    traffic_active         = 40;
+    traffic_entry_limit    = 44;
+    traffic_queue_limit    = 32;
+    fork
+      run_traffic(100000, cycle + length);
+      begin
+        wait_cycles(1000);
+        power_window(length - 1000);
+      end
+    join
+  endtask
+
+  task automatic test_workload();
+    note("minimum-size fragments on every slice while datagrams drain, 10 us");
+    full_load(0, longint'(10000.0 / period_ns));
+  endtask
+
+  task automatic test_load25();
+    note("the same traffic offered on one cycle in four, 8 us");
+    full_load(75, longint'(8000.0 / period_ns));
+  endtask
+
+  task automatic test_idle();
+    note("configuration, then no traffic");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    set_timeout('h100);
+    apb_write(ADDR_SCRATCH, 32'h0000_1D1E);
+    power_window(longint'(4000.0 / period_ns));
+    if (model.packets_seen != 0 || release_log.size() != 0)
+      fail("output seen with no traffic");
+  endtask
+
+  // run selection
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + test_name.getc(i);
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    rng   = new(seed);
+    model = new();
+    set_rel_stalls(0);
+    foreach (opening[s])
+      opening[s] = 0;
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "mbist":    watchdog_cycles = 200000;
+      default:    watchdog_cycles = 60000;
+    endcase
+    note($sformatf("seed %0d, core period %0.3f ns", seed, period_ns));
+    power_on_reset();
+    note("out of reset");
+    case (test_name)
+      "smoke":      test_smoke();
+      "order":      test_order();
+      "errors":     test_errors();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "mbist":      test_mbist();
+      "latency":    test_latency();
+      "throughput": test_throughput();
+      "workload":   test_workload();
+      "load25":     test_load25();
+      "idle":       test_idle();
+      default:      fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

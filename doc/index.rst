@@ -719,18 +719,21 @@ order, and freedom from deadlock.
    * - model
      - size
      - states
-     - run time
+     - run time (4 threads)
      - result
    * - protocol
-     - not yet run
-     - not yet measured
-     - not yet measured
-     - not yet run
+     - 1 flow, 2 datagrams of 2 fragments, 2 PLAIN, 2 entries, 2 hold slots
+     - 549,995
+     - 11 to 13 s
+     - no error; every descriptor released (liveness)
    * - pipeline
-     - not yet run
-     - not yet measured
-     - not yet measured
-     - not yet run
+     - the same, cycle by cycle
+     - 867,334
+     - 60 to 72 s
+     - no error; progress checked by an invariant
+
+The sizes, the decisions the models forced, each counterexample and what the
+models leave out are given in *Model checking of the reentry ordering*.
 
 Sizes set after the first synthesis
 -----------------------------------

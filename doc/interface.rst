@@ -239,14 +239,22 @@ relies on the following parser rules.
 3. After a core reset the parser abandons every packet cut by the reset on
    both streams, starts ``frag_*`` at a first beat, and sends no REENTRY for a
    packet returned before the reset.
+4. Descriptors are presented in sequence order, except that a REENTRY may
+   pass a PLAIN that rule 1 still holds back. Without this rule a PLAIN
+   numbered before a datagram, but presented after that datagram's REENTRY,
+   would be released after the datagram.
 
 Pending entries
 ~~~~~~~~~~~~~~~
 
 The pending table has 64 entries. The first beat of every fragment is matched
-against it on the flow hash and identification. A match counts the fragment
-into that entry; otherwise a free entry opens with the fragment's flow hash,
-identification and sequence number (its opening number). The entry number
+against it on the flow hash and identification. A match with an entry that
+is not yet complete counts the fragment into that entry; otherwise a free
+entry opens with the fragment's flow hash, identification and sequence number
+(its opening number). A fragment of a datagram whose entry is already complete
+therefore opens a new entry, because the complete entry may already have
+released PLAIN descriptors numbered before the fragment. Two live entries can
+then hold the same flow hash and identification. The entry number
 travels with the fragment and comes back in ``dgram_tuser``.
 
 An entry is complete when every fragment counted into it has been returned or

@@ -1,0 +1,411 @@
+Model checking of the reentry ordering
+======================================
+
+The ordering rules of the reentry sequencer were model-checked in Murphi
+(Rumur) before ``fre_seq`` was written. Two models are kept in ``model/``:
+
+``protocol.m``
+   The messages between the parser, the ingress lookup, the slices, the
+   parser's answers and the sequencer. Each step is one message taken in
+   whole, in any order the rules allow. A message that the receiving state
+   does not expect is an error.
+
+``pipeline.m``
+   ``fre_seq`` cycle by cycle: the two-stage fragment lookup, the three match
+   stages with their forwarding, the pending table, the hold memory with its
+   one-cycle read latency, the list walk, completions in any cycle, and a
+   full release queue in any cycle.
+
+You run both with ``make model`` (or ``make -C model``), outside CI. Each run
+prints its state count and time and fails on any error or after 300 s.
+``make -C model counterexamples`` runs every model once with each rule below
+removed, and fails if any of those runs finds no counterexample.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - ownership
+     - an entry is freed only with no fragment in a slice, no completion or
+       returned packet in flight and no descriptor held; a REENTRY must find
+       its entry live with the same opening number; every used slot of the
+       hold memory is reached from exactly one list
+   * - data
+     - every descriptor is released exactly once; a second release, a
+       REENTRY released for a free entry and an entry freed with held
+       descriptors are errors
+   * - order
+     - per flow, every release without bit 62 has a higher key than the last
+       one: a PLAIN stands at its sequence number, a REENTRY at its entry's
+       opening number and then its arrival index; it is also an error to
+       release a descriptor while a lower-numbered one of the flow is held
+   * - deadlock
+     - ``protocol``: from every reachable state a state with every
+       descriptor released and every entry free can be reached (a Rumur
+       liveness property). ``pipeline``: once the parser and the slices have
+       nothing left to send and the pipeline is empty, some live entry can
+       still drain or free (an invariant)
+
+Sizes and results
+-----------------
+
+Both models use one flow, the smallest size at which datagrams and PLAIN
+descriptors collide: two datagrams of two fragments each, two PLAIN
+descriptors, two pending entries and two hold slots, so eight sequence
+numbers at most. Completions may cover one fragment (drop), or all the
+fragments that a slice holds for the entry as one to two packets
+(assembled, pieces, bypass or timeout). The runs below use four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``protocol``
+     - 549,995
+     - 1,697,940
+     - 13 s
+     - no error
+   * - ``pipeline``
+     - 867,334
+     - 5,905,576
+     - 72 s
+     - no error
+
+A two-flow run of ``protocol`` (three datagrams, three PLAIN descriptors,
+three entries) passed 47 million states without an error, but did not finish
+in seven minutes and was stopped, so independence of flows is shown only by
+the rules, which never compare descriptors of different flows.
+
+Assumed timing of ``fre_seq``
+-----------------------------
+
+The pipeline model assumes the stage timing below, with cycle ``a`` the cycle
+in which a first beat is accepted at ``frag_tready``. Compare
+``rtl/fre_seq.sv`` against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - fragment lookup
+     - descriptor
+   * - a
+     - first beat accepted into the port register
+     - a PLAIN numbered after the fragment is not yet presented
+   * - a+1
+     - compare: match on flow hash and identification against the table
+       (``fl_valid``)
+     - earliest cycle at the ``desc_*`` pins (parser rule 1)
+   * - a+2
+     - allocate: count into the matched entry or open the lowest free one;
+       table written at the end of the cycle (``FL_LATENCY`` = 2)
+     - match stage 1: flow compare against the table, from the port register
+   * - a+3
+     - entry visible in the table
+     - match stage 2
+   * - a+4
+     -
+     - match stage 3: release at once, or write the hold memory and link
+       the slot
+
+The entry opened in cycle a+2 is not seen by the table read of match stage
+1 in that cycle, so it is forwarded into the registers of match stages 1
+and 2 and into a held match stage 3, and into the compare stage of a first
+beat that follows one cycle behind. Frees are forwarded the same way.
+
+Counting the reserve
+~~~~~~~~~~~~~~~~~~~~
+
+``fl_room`` is a register computed from the free count at the start of the
+cycle before acceptance. A beat accepted at the end of cycle ``c`` opens its
+entry at the end of ``c + 2``. Three earlier beats can still take an entry
+after the count was sampled (those accepted at the end of ``c - 3``,
+``c - 2`` and ``c - 1``), so the beat needs four free entries. This is the
+reserve of four in the interface. The model uses the exact condition (free
+entries more than the beats still in the lookup) and asserts that every
+lookup finds an entry.
+
+Decisions
+---------
+
+The models needed these choices. The first three close gaps in the contract
+and must go into the interface and unit descriptions.
+
+1. **Parser rule for REENTRY descriptors.** A REENTRY may pass only a PLAIN
+   descriptor that rule 1 still holds back. Otherwise a PLAIN numbered
+   before a datagram's first fragment, but presented late, is released after
+   that datagram's REENTRY (counterexample P7). The rule cannot deadlock: a
+   REENTRY that must wait answers a fragment numbered above the PLAIN, and
+   that fragment was accepted after every fragment the PLAIN waits for.
+2. **A first beat counts only into an entry that is not complete.** If the
+   entry of its datagram is complete (draining or waiting to become the
+   oldest), the beat opens a new entry with its own opening number. A
+   complete entry may already have released PLAIN descriptors numbered
+   before the fragment (counterexample P8). Two live entries can then have
+   the same flow hash and identification, and the lookup matches only the
+   one that is not complete.
+3. **Completeness is taken from the start of the cycle.** The allocate stage
+   and the list walk both use the complete flag as registered at the start
+   of the cycle. A walk that saw an entry complete in the cycle in which a
+   REENTRY completed it would start draining PLAIN descriptors while the
+   allocate stage counts a new fragment into the same entry (counterexample
+   Q8).
+4. Each entry keeps two lists in the hold memory, REENTRY descriptors in
+   arrival order and PLAIN descriptors in sequence order, with head and tail
+   pointers per list in flip-flops and the next pointers in flip-flops
+   beside the 64x64 SRAM, which holds only the descriptors. The walk drains
+   the REENTRY list whenever the entry is the oldest of its flow, and the
+   PLAIN list only when the entry is also complete.
+5. When the walk unlinks the last slot of a list in the cycle in which match
+   stage 3 appends to that list, the append links to the new head, not to
+   the freed slot (counterexample Q7).
+6. The walk never reads a slot that is written in the same cycle. It reads
+   one head per cycle and releases the data in the next cycle, unless a
+   descriptor from match stage 3 takes the release queue in that cycle, in
+   which case the walk keeps the data and issues no new read.
+7. An entry frees in a cycle in which it is the oldest of its flow, complete
+   at the start of the cycle, both lists are empty, and no append or count
+   is made to it.
+8. The whole descriptor pipeline stalls while the release queue is full,
+   and ``desc_ready`` is 0. The lookup and completions go on, and their
+   updates are forwarded into the stalled stages.
+
+Counterexamples
+---------------
+
+Each counterexample below comes from a run with one rule removed (``WEAKEN``
+in the model). Sequence numbers are given as ``#n``. All descriptors and
+datagrams are of one flow hash. Every case must pass on the RTL as a bench
+test, with the outcome given last.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+P1. REENTRY released on arrival overtakes a held PLAIN (DR-3).
+   1. First beat of datagram D0 #1 accepted, entry E0 opens at #1.
+   2. PLAIN #2 arrives and is held in the list of E0.
+   3. First beat of D1 #3 accepted, entry E1 opens at #3.
+   4. The slice returns that fragment as a piece, and its REENTRY arrives
+      while E0 is still waiting for the second fragment of D0.
+
+   Without the rule, the REENTRY of D1 is released ahead of PLAIN #2. The
+   correct release order is D0's packets, PLAIN #2, then D1.
+
+P2. Entry freed at the start of its list walk (DR-4).
+   1. First beat of D0 #1 accepted, E0 opens. PLAIN #2 and PLAIN #3 are
+      numbered.
+   2. PLAIN #2 arrives and is held in E0. The slice drops the fragment and
+      completes it, so E0 is complete with PLAIN #2 in its list.
+   3. E0 is freed as its walk starts, and PLAIN #3 then arrives.
+
+   Without the rule, PLAIN #3 finds no live entry and is released ahead of
+   PLAIN #2. Correct: #2 then #3.
+
+P3. PLAIN numbered before a fragment but accepted after it (opening number).
+   1. PLAIN #1 is numbered, then the first beat of D0 #2.
+   2. The first beat is accepted and E0 opens at #2 before PLAIN #1 is
+      matched (``desc_ready`` low, or PLAIN presented late).
+   3. D0 is returned and its REENTRY arrives.
+
+   Without the opening-number compare, PLAIN #1 is held behind E0 and D0 is
+   released first. Correct: PLAIN #1 is released at once, then D0.
+
+P4. Lookup made later than at its fixed delay.
+   1. First beat of D0 #1 accepted, but its lookup is delayed.
+   2. PLAIN #2 is presented (rule 1 is met) and matched before the lookup,
+      finds no entry and is released.
+   3. The lookup opens E0 at #1, D0 is returned and its REENTRY released.
+
+   Correct: D0, then PLAIN #2.
+
+P5. REENTRY descriptors of one entry out of arrival order.
+   1. D0 #1 opens E0, D1 #2 opens E1, and the second fragment of D1 #3 is
+      numbered.
+   2. D1's first fragment returns as a piece. Its REENTRY (first of E1)
+      arrives while E0 is live and is held in E1.
+   3. D0's fragment is dropped, E0 completes and frees, so E1 is the
+      oldest.
+   4. D1's second fragment returns as a piece, and its REENTRY (second of
+      E1) arrives.
+
+   Without the arrival-order rule, the second REENTRY is released at once,
+   ahead of the first that E1 still holds. Correct: the first, then the
+   second.
+
+P6. Held REENTRY descriptors drained only on arrival.
+   A REENTRY held in an entry that is not the oldest is never released once
+   the older entry frees, and the entry never frees (the liveness property
+   fails after 24 steps). Correct: the held REENTRY is released as soon as
+   its entry becomes the oldest.
+
+P7. REENTRY presented ahead of a presentable PLAIN (decision 1).
+   1. PLAIN #1 is numbered, then the first beat of D0 #2, which is accepted
+      and opens E0 at #2.
+   2. D0 is returned, and its REENTRY is presented and released before the
+      parser presents PLAIN #1.
+   3. PLAIN #1 is then released.
+
+   This breaks order with every rule of the block in place, so the parser
+   must not do it. A bench must present PLAIN #1 first.
+
+P8. First beat counted into a complete entry (decision 2).
+   1. First beat of D0 #1 opens E0. PLAIN #2 is numbered, then the second
+      first beat of D0 #3.
+   2. PLAIN #2 arrives and is held in E0. The slice drops fragment #1, so E0
+      is complete, drains PLAIN #2 and is about to free.
+   3. The first beat of #3 is accepted and counted into E0. It returns as a
+      piece and its REENTRY stands at #1, behind PLAIN #2 already released.
+
+   Correct: #3 opens a new entry at #3, and its REENTRY follows PLAIN #2.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model removes the same rules at cycle level, plus two of its
+own (Q7 and Q8). Q1 to Q4 repeat P1 to P4 with cycle timing. The rule of P5
+gives no counterexample at this size: the walk drains a held REENTRY within
+two cycles of its entry becoming the oldest, and a second REENTRY of the same
+entry needs a further first beat, which waits for a free entry. P5 is
+therefore left to the protocol model. Their
+traces are in ``build/model`` after ``make -C model counterexamples``, which
+takes about five minutes for each pipeline variant because it searches with
+one thread to get the shortest trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule removed
+     - protocol steps
+     - pipeline cycles
+     - check that fails
+   * - P1, Q1
+     - REENTRY waits while an older entry of its flow is live
+     - 10
+     - 12
+     - release ahead of a held lower number
+   * - P2, Q2
+     - entry stays live until its list is empty
+     - 11
+     - 9
+     - release ahead of a held lower number
+   * - P3, Q3
+     - opening-number compare
+     - 8
+     - 10
+     - release ahead of a held lower number
+   * - P4, Q4
+     - lookup at a fixed delay after acceptance
+     - 9
+     - 13
+     - sequence order
+   * - Q5
+     - forwarding of openings into the match stages
+     -
+     - 15
+     - release ahead of a held lower number
+   * - P5
+     - REENTRY behind held REENTRY descriptors of its entry
+     - 16
+     - none
+     - sequence order
+   * - P6
+     - held REENTRY descriptors drain when the entry is the oldest
+     - 24
+     -
+     - liveness
+   * - P7
+     - parser rule of decision 1
+     - 8
+     -
+     - sequence order
+   * - P8
+     - first beat counts only into an incomplete entry
+     - 13
+     -
+     - sequence order
+   * - Q7
+     - append in the cycle of the last read links to the new head
+     -
+     - 9
+     - slot ownership (descriptor lost)
+   * - Q8
+     - completeness from the start of the cycle
+     -
+     - 16
+     - sequence order
+
+Three pipeline cases give bench timing that the protocol cases do not:
+
+Q5. Entry opening not forwarded into match stage 1.
+   1. The first beats of D0 #1 and #2 are accepted, and E0 opens at #1.
+   2. Cycle a: the first beat of D1 #3 is accepted.
+   3. Cycle a+1: PLAIN #4 is at the ``desc_*`` pins and is accepted.
+   4. Cycle a+2: match stage 1 reads the table, which does not yet hold E1.
+      The allocate stage opens E1 at #3 at the end of this cycle.
+   5. Without forwarding, PLAIN #4 is held in E0 in cycle a+4, the youngest
+      entry that it saw.
+   6. D1 returns as one packet, and its REENTRY is held in E1 behind E0.
+      Both fragments of D0 are dropped, E0 completes and releases PLAIN #4
+      ahead of D1.
+
+   Correct: PLAIN #4 is held in E1 and leaves after the REENTRY of D1. The
+   bench must present the PLAIN in exactly the cycle after the handshake of
+   the first beat.
+
+Q7. Append in the cycle of the last read.
+   1. First beat of D0 #1 opens E0. PLAIN #2 and PLAIN #3 are presented in
+      consecutive cycles, and #2 is held in E0.
+   2. The slice drops the fragment, so E0 is complete, and the walk reads
+      #2 in the cycle in which #3 is in match stage 3.
+   3. In the next cycle the walk releases #2 and unlinks it while match
+      stage 3 appends #3 behind it.
+
+   Without the forwarding, the head of E0 takes the old next pointer of #2
+   (none), and #3 is lost in a slot that no list reaches. Correct: #3 becomes
+   the head and is released after #2. This is the bench test of
+   back-to-back PLAIN descriptors during a drain.
+
+Q8. Completion and count in the same cycle.
+   1. First beat of D0 #1 opens E0. PLAIN #2 is held in E0, and D0's first
+      fragment is returned as a piece.
+   2. Cycle a-1: the REENTRY of that piece is accepted at the ``desc_*``
+      pins. Cycle a: the first beat of D0 #3 is accepted.
+   3. Cycle a+2: the REENTRY is in match stage 3 and completes E0, while the
+      allocate stage counts #3 into E0. With same-cycle completeness the
+      walk reads PLAIN #2 in this cycle and releases it in cycle a+3.
+   4. #3 returns as a piece, and its REENTRY stands at #1, behind PLAIN #2.
+
+   Correct: E0 stays incomplete and PLAIN #2 waits for the packet of #3.
+
+What the models leave out
+-------------------------
+
+- Ageing of entries at twice ``TIMEOUT`` and early expiry. A slice may
+  return what it holds at any time, which covers the effect of a timeout on
+  the slice side, but an entry is never freed by age. Note that an entry
+  freed by age can be reopened while a late REENTRY for its old datagram is
+  still on its way; the contract relies on twice ``TIMEOUT`` being long
+  enough for that never to happen.
+- Sequence-number wrap. Numbers are small integers, not serial numbers
+  modulo 2^16.
+- More than one flow in the pipeline model, and more than one flow in a run
+  of the protocol model that finishes (see above).
+- Several completions in one cycle. The pipeline model takes at most one
+  completion per cycle, and completions and their packets reach the parser
+  together, so a REENTRY never arrives before its completion there. The
+  protocol model allows that order.
+- Hold memory full. With two slots, the flagged release is reached in the
+  protocol model, but no case checks the ``ORDER_BREAKS`` count.
+- Core reset.
+- The pipeline model proves deadlock freedom only through the invariant
+  above, not through a liveness property, because Rumur's liveness proof
+  did not finish within five minutes at this size.

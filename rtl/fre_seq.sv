@@ -1,0 +1,974 @@
+// Reentry sequencer
+module fre_seq
+  import fre_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // fragment lookup
+  input  logic                               fl_valid,
+  input  logic [31:0]                        fl_hash,
+  input  logic [15:0]                        fl_ident,
+  input  logic [15:0]                        fl_seq,
+  output logic                               fl_entry_valid,
+  output logic [ENTRY_W-1:0]                 fl_entry,
+  output logic                               fl_room,
+
+  // descriptors in, release out
+  input  logic                               desc_valid,
+  output logic                               desc_ready,
+  input  logic [DESC_W-1:0]                  desc_data,
+  output logic                               rel_valid,
+  input  logic                               rel_ready,
+  output logic [DESC_W-1:0]                  rel_data,
+
+  // completions from the slices
+  input  logic [NUM_SLICES-1:0]              cmp_valid,
+  output logic [NUM_SLICES-1:0]              cmp_ready,
+  input  logic [NUM_SLICES-1:0][ENTRY_W-1:0] cmp_entry,
+  input  logic [NUM_SLICES-1:0][COUNT_W-1:0] cmp_frags,
+  input  logic [NUM_SLICES-1:0][COUNT_W-1:0] cmp_pkts,
+
+  // early expiry
+  output logic                               evict_valid,
+  output logic [ENTRY_W-1:0]                 evict_entry,
+
+  // ageing
+  input  logic                               timer_tick,
+  input  logic [15:0]                        cfg_timeout,
+
+  // status and counter pulses
+  output logic [6:0]                         status_free,
+  output logic [6:0]                         status_held,
+  output logic                               cnt_order_break,
+  output logic                               cnt_aged_out,
+  output logic                               cnt_evict,
+  output logic                               cnt_release
+);
+
+  // lookup result two cycles after fl_valid
+  localparam int FL_LATENCY = 2;
+
+  // Eight places cover the five cycles from acceptance to release, with room for drains.
+  localparam int RELEASE_DEPTH = 8;
+
+  localparam int STAMP_W       = 17;
+  localparam int ROOM_ENTRIES  = 4;
+  localparam int EVICT_ENTRIES = 8;
+
+  typedef logic [NUM_ENTRIES-1:0] entry_vector_t;
+  typedef logic [ENTRY_W-1:0]     entry_index_t;
+
+  // find the lowest set bit by a tree of two-way choices
+  function automatic logic [ENTRY_W:0] lowest_one(input entry_vector_t vector);
+    logic [NUM_ENTRIES-1:0]            level_valid;
+    logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] level_index;
+    level_valid = vector;
+    level_index = '0;
+    for (int level = 0; level < ENTRY_W; level++) begin
+      for (int pair = 0; pair < (NUM_ENTRIES >> (level + 1)); pair++) begin
+        if (level_valid[2*pair]) begin
+          level_index[pair] = level_index[2*pair];
+        end else begin
+          level_index[pair] = level_index[2*pair+1] | ENTRY_W'(1 << level);
+        end
+        level_valid[pair] = level_valid[2*pair] | level_valid[2*pair+1];
+      end
+    end
+    lowest_one = {level_valid[0], level_index[0]};
+  endfunction
+
+  // encode a one-hot vector
+  function automatic entry_index_t encode(input entry_vector_t onehot);
+    encode = '0;
+    for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
+      if (onehot[entry]) begin
+        encode = encode | entry_index_t'(entry);
+      end
+    end
+  endfunction
+
+  // decode an index
+  function automatic entry_vector_t decode(input entry_index_t index);
+    decode = '0;
+    decode[index] = 1'b1;
+  endfunction
+
+  // select one field by a one-hot vector
+  function automatic entry_index_t select_index(input entry_vector_t onehot,
+                                                input logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] field);
+    select_index = '0;
+    for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
+      if (onehot[entry]) begin
+        select_index = select_index | field[entry];
+      end
+    end
+  endfunction
+
+  function automatic logic serial_less(input logic [15:0] low, input logic [15:0] high);
+    logic [15:0] distance;
+    distance = high - low;
+    serial_less = (distance != 16'd0) && !distance[15];
+  endfunction
+
+  // table rows
+  entry_vector_t                         row_live;
+  entry_vector_t                         row_aged;
+  entry_vector_t                         row_evicted;
+  entry_vector_t                         row_oldest;
+  entry_vector_t                         row_youngest;
+  entry_vector_t                         row_frags_pending;
+  entry_vector_t                         row_complete;
+  entry_vector_t                         row_reentry_held;
+  entry_vector_t                         row_plain_held;
+  entry_vector_t                         row_lookup_key_equal;
+  entry_vector_t                         row_lookup_hash_equal;
+  entry_vector_t                         row_match_hash_equal;
+  entry_vector_t                         row_match_open_lower;
+  entry_vector_t                         row_match_next_lower;
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_next_entry;
+  logic [NUM_ENTRIES-1:0][STAMP_W-1:0]   row_stamp;
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_reentry_head;
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_reentry_tail;
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_plain_head;
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_plain_tail;
+
+  // row updates
+  entry_vector_t open_vector;
+  entry_vector_t link_vector;
+  entry_vector_t free_vector;
+  entry_vector_t promote_vector;
+  entry_vector_t hit_vector;
+  entry_vector_t completion_vector;
+  entry_vector_t reentry_vector;
+  entry_vector_t append_vector;
+  entry_vector_t pop_vector;
+  entry_vector_t age_vector;
+  entry_vector_t evict_vector;
+
+  logic [STAMP_W-1:0] now;
+  logic [6:0]         free_count;
+  logic [6:0]         held_count;
+  entry_index_t       free_head;
+
+  // fragment lookup
+
+  logic               look_clk;
+  logic               look_valid;
+  logic [31:0]        look_hash;
+  logic [15:0]        look_ident;
+  logic [15:0]        look_seq;
+  entry_vector_t      look_key_vector;
+  entry_vector_t      look_hash_vector;
+  logic               look_same_key;
+  logic               look_same_hash;
+  logic               last_open_valid;
+  entry_index_t       last_open_entry;
+  entry_vector_t      last_open_onehot;
+  entry_vector_t      key_vector;
+  entry_vector_t      flow_vector;
+  entry_vector_t      tail_vector;
+  logic               lookup_hit;
+  entry_index_t       hit_entry;
+  logic               pick_valid;
+  entry_index_t       pick;
+  entry_vector_t      pick_onehot;
+  logic [ENTRY_W:0]   pick_first;
+  logic [ENTRY_W:0]   pick_second;
+  logic               open_now;
+  entry_vector_t      open_onehot;
+  logic               open_oldest;
+  logic               tail_freed;
+  logic               free_valid;
+  entry_vector_t      free_onehot;
+
+  // capture the lookup and compare it with the one being resolved
+  fre_clock_gate u_look_gate (
+    .clk         (clk),
+    .enable      (fl_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    if (!rst_n) begin
+      look_hash        <= '0;
+      look_ident       <= '0;
+      look_seq         <= '0;
+      look_key_vector  <= '0;
+      look_hash_vector <= '0;
+      look_same_key    <= 1'b0;
+      look_same_hash   <= 1'b0;
+    end else begin
+      look_hash        <= fl_hash;
+      look_ident       <= fl_ident;
+      look_seq         <= fl_seq;
+      look_key_vector  <= row_lookup_key_equal;
+      look_hash_vector <= row_lookup_hash_equal;
+      look_same_hash   <= look_valid && (look_hash == fl_hash);
+      look_same_key    <= look_valid && (look_hash == fl_hash) && (look_ident == fl_ident);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid      <= 1'b0;
+      last_open_valid <= 1'b0;
+      last_open_entry <= '0;
+    end else begin
+      look_valid      <= fl_valid;
+      last_open_valid <= open_now;
+      last_open_entry <= pick;
+    end
+  end
+
+  // forward the entry that the previous lookup opened
+  assign last_open_onehot = last_open_valid ? decode(last_open_entry) : '0;
+  assign key_vector  = (look_key_vector & ~last_open_onehot) | (last_open_onehot & {NUM_ENTRIES{look_same_key}});
+  assign flow_vector = (look_hash_vector & ~last_open_onehot) | (last_open_onehot & {NUM_ENTRIES{look_same_hash}});
+
+  // Count a hit into an entry that is neither complete nor aged, or else open the picked free
+  // entry. A complete entry may already have released PLAIN descriptors numbered after the
+  // fragment, so the fragment must stand at its own opening number.
+  assign hit_vector  = {NUM_ENTRIES{look_valid}} & key_vector & row_live & ~row_aged & ~row_complete;
+  assign lookup_hit  = |hit_vector;
+  assign hit_entry   = encode(hit_vector);
+  assign open_now    = look_valid && !lookup_hit && pick_valid;
+  assign pick_onehot = decode(pick);
+  assign open_onehot = open_now ? pick_onehot : '0;
+
+  // link the new entry behind the youngest one of its flow
+  assign tail_vector = flow_vector & row_live & row_youngest;
+  assign tail_freed  = free_valid && |(tail_vector & free_onehot);
+  assign open_oldest = !(|tail_vector) || tail_freed;
+  assign link_vector = (open_now && !tail_freed) ? tail_vector : '0;
+
+  // pick a free entry ahead of the lookup that needs it
+  assign pick_first  = lowest_one(~row_live);
+  assign pick_second = lowest_one(~row_live & ~pick_onehot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid     <= 1'b0;
+      pick           <= '0;
+      fl_entry_valid <= 1'b0;
+      fl_entry       <= '0;
+    end else begin
+      {pick_valid, pick} <= open_now ? pick_second : pick_first;
+      fl_entry_valid     <= look_valid && (lookup_hit || pick_valid);
+      fl_entry           <= lookup_hit ? hit_entry : pick;
+    end
+  end
+
+  // entry release and drain
+
+  logic          free_candidate_valid;
+  entry_index_t  free_candidate;
+  entry_vector_t free_ready_vector;
+  logic [ENTRY_W:0] free_next;
+  logic          free_youngest;
+  entry_index_t  free_successor;
+
+  logic          inflight_clk;
+  logic          inflight_valid;
+  entry_index_t  inflight_entry;
+  entry_index_t  inflight_slot;
+  logic          inflight_reentry;
+  logic          inflight_flag;
+
+  logic          drain_valid;
+  entry_index_t  drain_entry;
+  entry_vector_t drain_onehot;
+  entry_vector_t drain_ready_vector;
+  entry_vector_t drain_above;
+  logic [ENTRY_W:0] drain_first_above;
+  logic [ENTRY_W:0] drain_first;
+  logic          drain_want;
+  logic          drain_wait;
+  logic          pop_room;
+  logic          pop;
+  logic          pop_reentry;
+  logic          pop_flag;
+  entry_index_t  pop_slot;
+  entry_index_t  pop_next;
+
+  logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] next_slot;
+
+  // Free an entry once it is oldest, empty, and complete or aged. The candidate is picked a
+  // cycle ahead, so the last descriptor drained from it is already in the release queue.
+  assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
+                           & ~row_plain_held & ~hit_vector;
+  assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
+  assign free_valid     = |(free_ready_vector & free_onehot);
+  assign free_vector    = free_valid ? free_onehot : '0;
+  assign free_next      = lowest_one(free_ready_vector & ~free_onehot);
+  assign free_youngest  = |(row_youngest & free_onehot);
+  assign free_successor = select_index(free_onehot, row_next_entry);
+  assign promote_vector = (free_valid && !free_youngest) ? decode(free_successor) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_candidate_valid <= 1'b0;
+      free_candidate       <= '0;
+    end else begin
+      {free_candidate_valid, free_candidate} <= free_next;
+    end
+  end
+
+  // drain the oldest entries round robin, REENTRY list first
+  assign drain_ready_vector = row_live & row_oldest
+                            & (row_reentry_held | (row_plain_held & (row_complete | row_aged)));
+  assign drain_onehot       = drain_valid ? decode(drain_entry) : '0;
+  assign drain_want         = |(drain_ready_vector & drain_onehot);
+  assign drain_above        = ~((entry_vector_t'(2) << drain_entry) - entry_vector_t'(1));
+  assign drain_first_above  = lowest_one(drain_ready_vector & drain_above);
+  assign drain_first        = lowest_one(drain_ready_vector);
+
+  assign pop          = drain_want && pop_room;
+  assign pop_reentry  = |(row_reentry_held & drain_onehot);
+  assign pop_flag     = |(row_aged & drain_onehot);
+  assign pop_slot     = pop_reentry ? select_index(drain_onehot, row_reentry_head)
+                                    : select_index(drain_onehot, row_plain_head);
+  assign pop_next     = next_slot[pop_slot];
+  assign pop_vector   = pop ? drain_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid    <= 1'b0;
+      drain_entry    <= '0;
+      drain_wait     <= 1'b0;
+      inflight_valid <= 1'b0;
+    end else begin
+      {drain_valid, drain_entry} <= drain_first_above[ENTRY_W] ? drain_first_above : drain_first;
+      drain_wait     <= drain_want && !pop;
+      inflight_valid <= pop;
+    end
+  end
+
+  fre_clock_gate u_inflight_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inflight_clk)
+  );
+
+  always_ff @(posedge inflight_clk) begin
+    if (!rst_n) begin
+      inflight_entry   <= '0;
+      inflight_slot    <= '0;
+      inflight_reentry <= 1'b0;
+      inflight_flag    <= 1'b0;
+    end else begin
+      inflight_entry   <= drain_entry;
+      inflight_slot    <= pop_slot;
+      inflight_reentry <= pop_reentry;
+      inflight_flag    <= pop_flag;
+    end
+  end
+
+  // descriptor match, three stages
+
+  logic              desc_accept;
+  logic              match1_clk;
+  logic              match1_valid;
+  logic [DESC_W-1:0] match1_desc;
+  logic [31:0]       match1_hash;
+  logic [15:0]       match1_seq;
+  logic              match1_open_flow;
+  logic              match1_open_lower;
+  entry_vector_t     match1_flow;
+  entry_vector_t     match1_lower;
+  entry_vector_t     match1_next_lower;
+
+  logic              match2_clk;
+  logic              match2_valid;
+  logic [DESC_W-1:0] match2_desc;
+  entry_vector_t     match2_flow;
+  entry_vector_t     match2_lower;
+  entry_vector_t     match2_next_lower;
+  logic              match2_reentry;
+  logic              match2_open_flow;
+  logic              match2_open_lower;
+  entry_vector_t     match2_entry_onehot;
+  entry_vector_t     match2_target;
+  entry_vector_t     match2_plain_select;
+  logic              match2_reentry_live;
+  entry_vector_t     match2_select;
+
+  logic              match3_clk;
+  logic              match3_valid;
+  logic [DESC_W-1:0] match3_desc;
+  entry_vector_t     match3_select;
+  logic              match3_reentry;
+  entry_index_t      match3_entry;
+  entry_vector_t     match3_select_live;
+  logic              match3_selected;
+  logic              select_oldest;
+  logic              select_reentry_held;
+  logic              select_plain_held;
+  entry_index_t      select_reentry_tail;
+  entry_index_t      select_plain_tail;
+  logic              entry_busy;
+  logic              hold;
+  logic              slot_ready;
+  entry_index_t      slot;
+  logic              append;
+  logic              list_held;
+  entry_index_t      list_tail;
+  logic              match3_release;
+  logic              match3_flag;
+  logic [DESC_W-1:0] match3_release_data;
+
+  localparam int RESERVED_W = $clog2(RELEASE_DEPTH) + 1;
+
+  logic [RESERVED_W-1:0] reserved;
+  logic [RESERVED_W-1:0] reserved_after_accept;
+  logic              rel_pop;
+  logic [DESC_W-1:0] hold_rdata;
+  logic [DESC_W-1:0] drain_release_data;
+
+  // Accept while the release queue has a place that is neither taken nor promised. A drain
+  // that waited a cycle gets the last place, so held descriptors always make progress.
+  assign desc_ready  = rst_n && (reserved < RESERVED_W'(RELEASE_DEPTH))
+                    && !(drain_wait && (reserved == RESERVED_W'(RELEASE_DEPTH - 1)));
+  assign desc_accept = desc_valid && desc_ready;
+  assign reserved_after_accept = reserved + RESERVED_W'(desc_accept);
+  assign pop_room    = (reserved_after_accept < RESERVED_W'(RELEASE_DEPTH));
+
+  // stage 1, compare flow hash and opening numbers
+  fre_clock_gate u_match1_gate (
+    .clk         (clk),
+    .enable      (desc_accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (match1_clk)
+  );
+
+  // clear bit 62, which is ignored on input
+  always_ff @(posedge match1_clk) begin
+    if (!rst_n) begin
+      match1_desc <= '0;
+    end else begin
+      match1_desc <= desc_data & ~(DESC_W'(1) << DESC_FLAG_BIT);
+    end
+  end
+
+  assign match1_hash       = match1_desc[DESC_HASH_LSB +: 32];
+  assign match1_seq        = match1_desc[DESC_SEQ_LSB +: 16];
+  assign match1_open_flow  = (look_hash == match1_hash);
+  assign match1_open_lower = serial_less(look_seq, match1_seq);
+
+  // forward this cycle's opening and freeing into the compare results
+  assign match1_flow = (row_live & row_match_hash_equal & ~open_onehot & ~free_vector)
+                     | (open_onehot & {NUM_ENTRIES{match1_open_flow}});
+  assign match1_lower = (row_match_open_lower & ~open_onehot)
+                      | (open_onehot & {NUM_ENTRIES{match1_open_lower}});
+  assign match1_next_lower = (row_match_next_lower & ~link_vector)
+                           | (link_vector & {NUM_ENTRIES{match1_open_lower}});
+
+  // stage 2, find the youngest lower entry of the flow
+  fre_clock_gate u_match2_gate (
+    .clk         (clk),
+    .enable      (match1_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (match2_clk)
+  );
+
+  always_ff @(posedge match2_clk) begin
+    if (!rst_n) begin
+      match2_desc       <= '0;
+      match2_flow       <= '0;
+      match2_lower      <= '0;
+      match2_next_lower <= '0;
+    end else begin
+      match2_desc       <= match1_desc;
+      match2_flow       <= match1_flow;
+      match2_lower      <= match1_lower;
+      match2_next_lower <= match1_next_lower;
+    end
+  end
+
+  assign match2_reentry      = match2_desc[DESC_KIND_BIT];
+  assign match2_open_flow    = (look_hash == match2_desc[DESC_HASH_LSB +: 32]);
+  assign match2_open_lower   = serial_less(look_seq, match2_desc[DESC_SEQ_LSB +: 16]);
+  assign match2_entry_onehot = decode(match2_desc[DESC_ENTRY_LSB +: ENTRY_W]);
+
+  // An entry opened in this cycle with a lower number is the youngest such entry, because
+  // entries open in sequence order.
+  assign match2_target       = match2_flow & match2_lower & (row_youngest | ~match2_next_lower) & ~free_vector;
+  assign match2_plain_select = (open_now && match2_open_flow && match2_open_lower) ? open_onehot : match2_target;
+  assign match2_reentry_live = |(match2_flow & match2_entry_onehot & ~free_vector);
+  assign match2_select       = match2_reentry ? (match2_reentry_live ? match2_entry_onehot : '0)
+                                              : match2_plain_select;
+
+  // stage 3, hold or release and update the entry
+  fre_clock_gate u_match3_gate (
+    .clk         (clk),
+    .enable      (match2_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (match3_clk)
+  );
+
+  always_ff @(posedge match3_clk) begin
+    if (!rst_n) begin
+      match3_desc   <= '0;
+      match3_select <= '0;
+    end else begin
+      match3_desc   <= match2_desc;
+      match3_select <= match2_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match1_valid <= 1'b0;
+      match2_valid <= 1'b0;
+      match3_valid <= 1'b0;
+    end else begin
+      match1_valid <= desc_accept;
+      match2_valid <= match1_valid;
+      match3_valid <= match2_valid;
+    end
+  end
+
+  assign match3_reentry  = match3_desc[DESC_KIND_BIT];
+  assign match3_entry    = match3_desc[DESC_ENTRY_LSB +: ENTRY_W];
+  assign match3_select_live = match3_select & ~free_vector;
+  assign match3_selected    = |match3_select_live;
+
+  // read the selected entry
+  assign select_oldest       = |(row_oldest & match3_select);
+  assign select_reentry_held = |(row_reentry_held & match3_select);
+  assign select_plain_held   = |(row_plain_held & match3_select);
+  assign select_reentry_tail = select_index(match3_select, row_reentry_tail);
+  assign select_plain_tail   = select_index(match3_select, row_plain_tail);
+
+  // hold a REENTRY behind an earlier one still held or in flight
+  assign entry_busy = select_reentry_held
+                   || (inflight_valid && inflight_reentry && (inflight_entry == match3_entry));
+  assign hold       = match3_selected && (!match3_reentry || !select_oldest || entry_busy);
+
+  // reuse at once a slot that returns to the free list
+  assign slot_ready = inflight_valid || (held_count != 7'(NUM_ENTRIES));
+  assign slot       = inflight_valid ? inflight_slot : free_head;
+  assign append     = match3_valid && hold && slot_ready;
+
+  assign match3_release      = match3_valid && !append;
+  assign match3_flag         = (match3_reentry && !match3_selected) || (hold && !slot_ready);
+  assign match3_release_data = match3_desc | (DESC_W'(match3_flag) << DESC_FLAG_BIT);
+
+  assign append_vector  = append ? match3_select_live : '0;
+  assign reentry_vector = (match3_valid && match3_reentry) ? match3_select_live : '0;
+  assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
+  assign list_tail      = match3_reentry ? select_reentry_tail : select_plain_tail;
+
+  // hold memory and its free list
+
+  logic [NUM_ENTRIES/8-1:0] next_group_clk;
+  logic         link_write;
+  logic         push_write;
+  logic [NUM_ENTRIES-1:0] next_write;
+
+  fre_sram_tp u_hold (
+    .clk   (clk),
+    .wen   (append),
+    .waddr (slot),
+    .wdata (match3_desc),
+    .ren   (pop),
+    .raddr (pop_slot),
+    .rdata (hold_rdata)
+  );
+
+  // link the appended slot, or return the drained one
+  assign link_write = append && list_held;
+  assign push_write = inflight_valid && !append;
+
+  for (genvar entry = 0; entry < NUM_ENTRIES; entry++) begin : g_next_write
+    assign next_write[entry] = (link_write && (list_tail == ENTRY_W'(entry)))
+                            || (push_write && (inflight_slot == ENTRY_W'(entry)));
+  end
+
+  for (genvar group = 0; group < NUM_ENTRIES/8; group++) begin : g_next_group
+    fre_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (|next_write[8*group +: 8] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (next_group_clk[group])
+    );
+
+    // chain every slot into the free list at reset
+    for (genvar member = 0; member < 8; member++) begin : g_member
+      entry_index_t next_q;
+
+      always_ff @(posedge next_group_clk[group]) begin
+        if (!rst_n) begin
+          next_q <= ENTRY_W'(8*group + member + 1);
+        end else if (next_write[8*group+member]) begin
+          next_q <= (link_write && (list_tail == ENTRY_W'(8*group + member))) ? slot : free_head;
+        end
+      end
+
+      assign next_slot[8*group+member] = next_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_head  <= '0;
+      held_count <= '0;
+    end else begin
+      if (append && !inflight_valid) begin
+        free_head <= next_slot[free_head];
+      end else if (push_write) begin
+        free_head <= inflight_slot;
+      end
+      held_count <= held_count + 7'(append) - 7'(inflight_valid);
+    end
+  end
+
+  // release queue
+
+  assign drain_release_data = hold_rdata | (DESC_W'(inflight_flag) << DESC_FLAG_BIT);
+  assign rel_pop            = rel_valid && rel_ready;
+
+  seq_release_queue #(
+    .DEPTH (RELEASE_DEPTH)
+  ) u_release (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .first_valid  (match3_release),
+    .first_data   (match3_release_data),
+    .second_valid (inflight_valid),
+    .second_data  (drain_release_data),
+    .out_valid    (rel_valid),
+    .out_ready    (rel_ready),
+    .out_data     (rel_data)
+  );
+
+  // count places taken or promised
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_after_accept + RESERVED_W'(pop) - RESERVED_W'(append) - RESERVED_W'(rel_pop);
+    end
+  end
+
+  // completions
+
+  logic [NUM_SLICES-1:0]              buffer_valid;
+  logic [NUM_SLICES-1:0][ENTRY_W-1:0] buffer_entry;
+  logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_frags;
+  logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_pkts;
+  logic [NUM_SLICES-1:0]              buffer_clk;
+  logic [NUM_SLICES-1:0]              buffer_load;
+  logic [NUM_SLICES-1:0]              grant;
+  logic [NUM_SLICES-1:0]              grant_above;
+  logic [NUM_SLICES-1:0]              grant_mask;
+  logic [$clog2(NUM_SLICES)-1:0]      grant_last;
+  logic                               apply_clk;
+  logic                               apply_valid;
+  entry_index_t                       apply_entry;
+  logic [COUNT_W-1:0]                 apply_frags;
+  logic [COUNT_W-1:0]                 apply_pkts;
+  entry_index_t                       grant_entry;
+  logic [COUNT_W-1:0]                 grant_frags;
+  logic [COUNT_W-1:0]                 grant_pkts;
+
+  // grant one buffered completion per cycle, round robin
+  assign grant_mask  = ~((NUM_SLICES'(2) << grant_last) - NUM_SLICES'(1));
+  assign grant_above = buffer_valid & grant_mask;
+  assign grant       = (|grant_above) ? (grant_above & (~grant_above + 1'b1))
+                                      : (buffer_valid & (~buffer_valid + 1'b1));
+
+  // refill a buffer in the cycle it is granted
+  assign cmp_ready   = {NUM_SLICES{rst_n}} & (~buffer_valid | grant);
+  assign buffer_load = cmp_valid & cmp_ready;
+
+  for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
+    fre_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_load[port] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[port])
+    );
+
+    entry_index_t       entry_q;
+    logic [COUNT_W-1:0] frags_q;
+    logic [COUNT_W-1:0] pkts_q;
+
+    always_ff @(posedge buffer_clk[port]) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+        frags_q <= '0;
+        pkts_q  <= '0;
+      end else begin
+        entry_q <= cmp_entry[port];
+        frags_q <= cmp_frags[port];
+        pkts_q  <= cmp_pkts[port];
+      end
+    end
+
+    assign buffer_entry[port] = entry_q;
+    assign buffer_frags[port] = frags_q;
+    assign buffer_pkts[port]  = pkts_q;
+  end
+
+  always_comb begin
+    grant_entry = '0;
+    grant_frags = '0;
+    grant_pkts  = '0;
+    for (int port = 0; port < NUM_SLICES; port++) begin
+      if (grant[port]) begin
+        grant_entry = grant_entry | buffer_entry[port];
+        grant_frags = grant_frags | buffer_frags[port];
+        grant_pkts  = grant_pkts | buffer_pkts[port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      grant_last   <= '0;
+      apply_valid  <= 1'b0;
+    end else begin
+      buffer_valid <= buffer_load | (buffer_valid & ~grant);
+      if (|grant) begin
+        for (int port = 0; port < NUM_SLICES; port++) begin
+          if (grant[port]) begin
+            grant_last <= ($clog2(NUM_SLICES))'(port);
+          end
+        end
+      end
+      apply_valid <= |grant;
+    end
+  end
+
+  fre_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (|grant || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    if (!rst_n) begin
+      apply_entry <= '0;
+      apply_frags <= '0;
+      apply_pkts  <= '0;
+    end else begin
+      apply_entry <= grant_entry;
+      apply_frags <= grant_frags;
+      apply_pkts  <= grant_pkts;
+    end
+  end
+
+  // drop completions to an entry that is not live
+  assign completion_vector = apply_valid ? (decode(apply_entry) & row_live) : '0;
+
+  // ageing and early expiry
+
+  logic               scan_clk;
+  logic               scan_active;
+  entry_index_t       scan_index;
+  logic               scan_valid;
+  entry_index_t       scan_entry;
+  logic [STAMP_W-1:0] scan_stamp;
+  logic               scan_live;
+  logic               scan_aged;
+  logic               scan_evicted;
+  logic               scan_pending;
+  logic               scan_cancel;
+  logic [STAMP_W-1:0] scan_age;
+  logic [STAMP_W-1:0] age_limit;
+  logic               scan_ok;
+  logic               age_out;
+  logic               evict_eligible;
+  logic               evict_better;
+  logic               sweep_end;
+  logic               candidate_valid;
+  entry_index_t       candidate;
+  logic [STAMP_W-1:0] candidate_age;
+  entry_vector_t      candidate_onehot;
+  logic               candidate_lost;
+  logic               final_valid;
+  entry_index_t       final_entry;
+  logic               evict_allowed;
+  logic               evict_issue;
+
+  // age from the tick count at opening, TIMEOUT 0 acting as 1
+  assign age_limit   = {((cfg_timeout == 16'd0) ? 16'd1 : cfg_timeout), 1'b0};
+  assign scan_active = (free_count != 7'(NUM_ENTRIES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now        <= '0;
+      scan_index <= '0;
+      scan_valid <= 1'b0;
+    end else begin
+      now        <= now + STAMP_W'(timer_tick);
+      scan_index <= scan_index + ENTRY_W'(1);
+      scan_valid <= scan_active;
+    end
+  end
+
+  // read one entry per cycle
+  fre_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (scan_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (!rst_n) begin
+      scan_entry   <= '0;
+      scan_stamp   <= '0;
+      scan_live    <= 1'b0;
+      scan_aged    <= 1'b0;
+      scan_evicted <= 1'b0;
+      scan_pending <= 1'b0;
+      scan_cancel  <= 1'b0;
+    end else begin
+      scan_entry   <= scan_index;
+      scan_stamp   <= row_stamp[scan_index];
+      scan_live    <= row_live[scan_index];
+      scan_aged    <= row_aged[scan_index];
+      scan_evicted <= row_evicted[scan_index] || evict_vector[scan_index];
+      scan_pending <= row_frags_pending[scan_index];
+      scan_cancel  <= open_onehot[scan_index] || free_vector[scan_index];
+    end
+  end
+
+  // judge it a cycle later, unless freed or opened meanwhile
+  assign scan_age       = now - scan_stamp;
+  assign scan_ok        = scan_valid && scan_live && !scan_cancel
+                       && !free_vector[scan_entry] && !open_onehot[scan_entry];
+  assign age_out        = scan_ok && !scan_aged && (scan_age >= age_limit);
+  assign age_vector     = age_out ? decode(scan_entry) : '0;
+
+  // track the oldest entry still in a slice
+  assign evict_eligible = scan_ok && scan_pending && !scan_evicted && !scan_aged && !age_out;
+  assign evict_better   = evict_eligible && (!candidate_valid || (scan_age > candidate_age));
+  assign sweep_end      = scan_valid && (scan_entry == ENTRY_W'(NUM_ENTRIES - 1));
+  assign candidate_onehot = decode(candidate);
+  assign candidate_lost = |(candidate_onehot & (open_onehot | free_vector));
+  assign final_valid    = evict_better || (candidate_valid && !candidate_lost);
+  assign final_entry    = evict_better ? scan_entry : candidate;
+  assign evict_issue    = sweep_end && final_valid && evict_allowed
+                       && (free_count < 7'(EVICT_ENTRIES));
+  assign evict_vector   = evict_issue ? decode(final_entry) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate       <= '0;
+      candidate_age   <= '0;
+      evict_allowed   <= 1'b0;
+      evict_valid     <= 1'b0;
+      evict_entry     <= '0;
+    end else begin
+      if (sweep_end) begin
+        candidate_valid <= 1'b0;
+      end else if (evict_better) begin
+        candidate_valid <= 1'b1;
+        candidate       <= scan_entry;
+        candidate_age   <= scan_age;
+      end else if (candidate_lost) begin
+        candidate_valid <= 1'b0;
+      end
+      evict_allowed <= timer_tick || (evict_allowed && !evict_issue);
+      evict_valid   <= evict_issue;
+      evict_entry   <= final_entry;
+    end
+  end
+
+  // table rows
+
+  for (genvar entry = 0; entry < NUM_ENTRIES; entry++) begin : g_entry
+    seq_entry u_entry (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .lookup_hash       (fl_hash),
+      .lookup_ident      (fl_ident),
+      .lookup_key_equal  (row_lookup_key_equal[entry]),
+      .lookup_hash_equal (row_lookup_hash_equal[entry]),
+      .match_hash        (match1_hash),
+      .match_seq         (match1_seq),
+      .match_hash_equal  (row_match_hash_equal[entry]),
+      .match_open_lower  (row_match_open_lower[entry]),
+      .match_next_lower  (row_match_next_lower[entry]),
+      .open_en           (open_vector[entry]),
+      .open_hash         (look_hash),
+      .open_ident        (look_ident),
+      .open_seq          (look_seq),
+      .open_stamp        (now),
+      .open_oldest       (open_oldest),
+      .link_en           (link_vector[entry]),
+      .link_entry        (pick),
+      .free_en           (free_vector[entry]),
+      .promote_en        (promote_vector[entry]),
+      .hit_en            (hit_vector[entry]),
+      .completion_en     (completion_vector[entry]),
+      .completion_frags  (apply_frags),
+      .completion_pkts   (apply_pkts),
+      .reentry_en        (reentry_vector[entry]),
+      .append_en         (append_vector[entry]),
+      .append_reentry    (match3_reentry),
+      .append_slot       (slot),
+      .pop_en            (pop_vector[entry]),
+      .pop_reentry       (pop_reentry),
+      .pop_next          (pop_next),
+      .age_en            (age_vector[entry]),
+      .evict_en          (evict_vector[entry]),
+      .live              (row_live[entry]),
+      .aged              (row_aged[entry]),
+      .evicted           (row_evicted[entry]),
+      .oldest            (row_oldest[entry]),
+      .youngest          (row_youngest[entry]),
+      .next_entry        (row_next_entry[entry]),
+      .stamp             (row_stamp[entry]),
+      .frags_pending     (row_frags_pending[entry]),
+      .complete          (row_complete[entry]),
+      .reentry_held      (row_reentry_held[entry]),
+      .reentry_head      (row_reentry_head[entry]),
+      .reentry_tail      (row_reentry_tail[entry]),
+      .plain_held        (row_plain_held[entry]),
+      .plain_head        (row_plain_head[entry]),
+      .plain_tail        (row_plain_tail[entry])
+    );
+  end
+
+  assign open_vector = open_onehot;
+
+  // status and counters
+
+  logic [6:0] free_count_next;
+
+  assign free_count_next = free_count + 7'(free_valid) - 7'(open_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count      <= 7'(NUM_ENTRIES);
+      fl_room         <= 1'b1;
+      cnt_release     <= 1'b0;
+      cnt_order_break <= 1'b0;
+      cnt_aged_out    <= 1'b0;
+      cnt_evict       <= 1'b0;
+    end else begin
+      free_count      <= free_count_next;
+      fl_room         <= (free_count_next >= 7'(ROOM_ENTRIES));
+      cnt_release     <= rel_pop;
+      cnt_order_break <= rel_pop && rel_data[DESC_FLAG_BIT];
+      cnt_aged_out    <= age_out;
+      cnt_evict       <= evict_issue;
+    end
+  end
+
+  assign status_free = free_count;
+  assign status_held = held_count;
+
+endmodule

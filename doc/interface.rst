@@ -265,8 +265,10 @@ releases what it holds (below), and frees when nothing is held.
 every accepted first beat finds an entry. To keep the table from filling with
 incomplete datagrams, while fewer than eight entries are free the oldest
 entry whose datagram is still in a slice is expired early: its slice returns
-what it holds as pieces, as on a timeout. An entry still live at twice
-``TIMEOUT`` releases everything it holds with bit 62 set, and frees.
+what it holds as pieces, as on a timeout. An entry still live after twice
+``TIMEOUT`` (and at most two and a half times ``TIMEOUT``, since entry ages
+are kept in steps of half a ``TIMEOUT``) releases everything it holds with
+bit 62 set, once it is the oldest entry of its flow, and frees.
 
 Release order
 ~~~~~~~~~~~~~
@@ -394,7 +396,7 @@ wrap, and clear on a core reset.
      - ``AGED_OUT``
      - RO
      - 0
-     - entries released at twice ``TIMEOUT``
+     - entries aged out after twice ``TIMEOUT``
    * - 0x024
      - ``EVICTIONS``
      - RO

@@ -3,8 +3,9 @@ Units and their interfaces
 
 This page gives the ports between the units of Pauillac-FRE, so that each
 unit can be built and tested on its own terms. All signals are on
-``core_clk`` unless stated. Every unit resets synchronously from its level's
-synchronized reset, active low (``rst_n``). Package ``fre_pkg`` holds the
+``core_clk`` unless stated. Every unit resets its control registers synchronously from its level's
+synchronized reset, active low (``rst_n``); data registers have no reset
+(see the specification, section *Reset*). Package ``fre_pkg`` holds the
 shared sizes and field positions.
 
 Shared sizes

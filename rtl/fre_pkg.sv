@@ -10,6 +10,17 @@ package fre_pkg;
   localparam int TICK_CYCLES   = 256;
   localparam int SCAN_CHAINS   = 4;
 
+  // context sizes
+  // Eight contexts or fewer take eight cells each, and more contexts share
+  // the 64 cells of the slice equally.
+  localparam int SLICE_CELLS   = 64;
+  localparam int CELL_UNITS    = 32;
+  localparam int CONTEXT_CELLS = (NUM_CONTEXTS <= 8) ? 8 : SLICE_CELLS / NUM_CONTEXTS;
+  localparam int CONTEXT_UNITS = CONTEXT_CELLS * CELL_UNITS;
+  localparam int CONTEXT_WORDS = CONTEXT_UNITS / NUM_BANKS;
+  localparam int MAX_UNIT      = CONTEXT_UNITS - 1;
+  localparam int CTX_W         = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1;
+
   // stream widths
   localparam int DATA_W  = 256;
   localparam int KEEP_W  = 32;
@@ -30,6 +41,12 @@ package fre_pkg;
   localparam logic [1:0] OUTCOME_ASSEMBLED = 2'd0;
   localparam logic [1:0] OUTCOME_PIECE     = 2'd1;
   localparam logic [1:0] OUTCOME_BYPASS    = 2'd2;
+
+  // fragment actions of the slice S3 stage
+  localparam logic [1:0] ACT_NONE   = 2'd0;
+  localparam logic [1:0] ACT_STORE  = 2'd1;
+  localparam logic [1:0] ACT_DROP   = 2'd2;
+  localparam logic [1:0] ACT_BYPASS = 2'd3;
 
   // descriptor fields
   localparam int DESC_HASH_LSB  = 0;

@@ -48,8 +48,6 @@ module fre_slice
   output logic [31:0]             rb_rdata
 );
 
-  localparam int CTX_W = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1;
-
   // register the reset once at the slice edge
   logic slice_rst_n;
 

@@ -1,10 +1,7 @@
 // Slice contexts and hole update
 module slice_holes
   import fre_pkg::*;
-#(
-  localparam int CTX_W    = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
-  localparam int MAX_UNIT = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) - 1
-) (
+(
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
@@ -91,12 +88,6 @@ module slice_holes
   localparam logic [2:0] ST_UNASM_SEND = 3'd3;
   localparam logic [2:0] ST_UNASM_IDLE = 3'd4;
   localparam logic [2:0] ST_EXPIRED    = 3'd5;
-
-  // actions towards S4
-  localparam logic [1:0] ACT_NONE   = 2'd0;
-  localparam logic [1:0] ACT_STORE  = 2'd1;
-  localparam logic [1:0] ACT_DROP   = 2'd2;
-  localparam logic [1:0] ACT_BYPASS = 2'd3;
 
   logic [NUM_CONTEXTS-1:0][2:0] state_q;
 
@@ -315,41 +306,29 @@ module slice_holes
     // key, flow hash and entry
     fre_clock_gate u_key_gate (
       .clk         (clk),
-      .enable      (alloc_here | !rst_n),
+      .enable      (alloc_here),
       .test_enable (scan_en),
       .gated_clk   (clk_key)
     );
 
     always_ff @(posedge clk_key) begin
-      if (!rst_n) begin
-        key_q   <= '0;
-        hash_q  <= '0;
-        entry_q <= '0;
-      end else begin
-        key_q   <= s3_key;
-        hash_q  <= s3_hash;
-        entry_q <= s3_entry;
-      end
+      key_q   <= s3_key;
+      hash_q  <= s3_hash;
+      entry_q <= s3_entry;
     end
 
     // stored header fields
     fre_clock_gate u_header_gate (
       .clk         (clk),
-      .enable      (header_here | !rst_n),
+      .enable      (header_here),
       .test_enable (scan_en),
       .gated_clk   (clk_header)
     );
 
     always_ff @(posedge clk_header) begin
-      if (!rst_n) begin
-        tos_q   <= '0;
-        ttl_q   <= '0;
-        flags_q <= '0;
-      end else begin
-        tos_q   <= s3_tos;
-        ttl_q   <= s3_ttl;
-        flags_q <= s3_flags;
-      end
+      tos_q   <= s3_tos;
+      ttl_q   <= s3_ttl;
+      flags_q <= s3_flags;
     end
 
     // holes, end and fragment count
@@ -363,21 +342,20 @@ module slice_holes
     always_ff @(posedge clk_dyn) begin
       if (!rst_n) begin
         hole_valid_q <= '0;
-        hole_first_q <= '0;
-        hole_last_q  <= '0;
         end_known_q  <= 1'b0;
-        end_q        <= '0;
-        tail_q       <= '0;
         frags_q      <= '0;
       end else begin
         hole_valid_q <= upd_hole_valid;
-        hole_first_q <= upd_hole_first;
-        hole_last_q  <= upd_hole_last;
         end_known_q  <= upd_end_known;
-        end_q        <= upd_end;
-        tail_q       <= upd_tail;
         frags_q      <= upd_frags;
       end
+    end
+
+    always_ff @(posedge clk_dyn) begin
+      hole_first_q <= upd_hole_first;
+      hole_last_q  <= upd_hole_last;
+      end_q        <= upd_end;
+      tail_q       <= upd_tail;
     end
 
     // state and pending early expiry

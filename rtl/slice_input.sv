@@ -50,29 +50,19 @@ module slice_input
   // land the beat
   fre_clock_gate u_land_gate (
     .clk         (clk),
-    .enable      (ing_valid | !rst_n),
+    .enable      (ing_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_land)
   );
 
   always_ff @(posedge clk_land) begin
-    if (!rst_n) begin
-      land_data_q   <= '0;
-      land_keep_q   <= '0;
-      land_last_q   <= 1'b0;
-      land_first_q  <= 1'b0;
-      land_hash_q   <= '0;
-      land_tunnel_q <= '0;
-      land_entry_q  <= '0;
-    end else begin
-      land_data_q   <= ing_data;
-      land_keep_q   <= ing_keep;
-      land_last_q   <= ing_last;
-      land_first_q  <= ing_first;
-      land_hash_q   <= ing_user[USER_HASH_LSB +: 32];
-      land_tunnel_q <= ing_user[USER_TUNNEL_LSB +: 16];
-      land_entry_q  <= ing_entry;
-    end
+    land_data_q   <= ing_data;
+    land_keep_q   <= ing_keep;
+    land_last_q   <= ing_last;
+    land_first_q  <= ing_first;
+    land_hash_q   <= ing_user[USER_HASH_LSB +: 32];
+    land_tunnel_q <= ing_user[USER_TUNNEL_LSB +: 16];
+    land_entry_q  <= ing_entry;
   end
 
   // decode the header fields
@@ -137,17 +127,13 @@ module slice_input
 
     fre_clock_gate u_slot_gate (
       .clk         (clk_root),
-      .enable      ((push & (wr_ptr_q == PTR_W'(slot))) | !rst_n),
+      .enable      (push & (wr_ptr_q == PTR_W'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
 
     always_ff @(posedge clk_slot) begin
-      if (!rst_n) begin
-        slot_q <= '0;
-      end else begin
-        slot_q <= land_slot;
-      end
+      slot_q <= land_slot;
     end
 
     assign queue_slot_q[slot] = slot_q;

@@ -1,10 +1,7 @@
 // Slice key match
 module slice_match
   import fre_pkg::*;
-#(
-  localparam int CTX_W    = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
-  localparam int MAX_UNIT = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) - 1
-) (
+(
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
@@ -125,36 +122,28 @@ module slice_match
     if (!rst_n) begin
       s2_valid_q  <= 1'b0;
       s2_op_q     <= 1'b0;
-      s2_op_ctx_q <= '0;
-      s2_data_q   <= '0;
-      s2_bytes_q  <= '0;
-      s2_last_q   <= 1'b0;
-      s2_first_q  <= 1'b0;
-      s2_hash_q   <= '0;
-      s2_tunnel_q <= '0;
-      s2_entry_q  <= '0;
-      s2_hdr_ok_q <= 1'b0;
-      s2_span_q   <= '0;
-      s2_tail_q   <= '0;
       in_packet_q <= 1'b0;
     end else begin
-      s2_valid_q  <= take | op_go;
-      s2_op_q     <= op_go;
-      s2_op_ctx_q <= op_ctx;
-      s2_data_q   <= head_data;
-      s2_bytes_q  <= head_bytes;
-      s2_last_q   <= head_last;
-      s2_first_q  <= head_first;
-      s2_hash_q   <= head_hash;
-      s2_tunnel_q <= head_tunnel;
-      s2_entry_q  <= head_entry;
-      s2_hdr_ok_q <= head_hdr_ok;
-      s2_span_q   <= head_span;
-      s2_tail_q   <= head_tail;
+      s2_valid_q <= take | op_go;
+      s2_op_q    <= op_go;
       if (take) begin
         in_packet_q <= !head_last;
       end
     end
+  end
+
+  always_ff @(posedge clk_s2) begin
+    s2_op_ctx_q <= op_ctx;
+    s2_data_q   <= head_data;
+    s2_bytes_q  <= head_bytes;
+    s2_last_q   <= head_last;
+    s2_first_q  <= head_first;
+    s2_hash_q   <= head_hash;
+    s2_tunnel_q <= head_tunnel;
+    s2_entry_q  <= head_entry;
+    s2_hdr_ok_q <= head_hdr_ok;
+    s2_span_q   <= head_span;
+    s2_tail_q   <= head_tail;
   end
 
   // extract the key and fragment extent
@@ -268,64 +257,41 @@ module slice_match
 
   always_ff @(posedge clk_s3) begin
     if (!rst_n) begin
-      s3_valid      <= 1'b0;
-      s3_op         <= 1'b0;
-      s3_first      <= 1'b0;
-      s3_last       <= 1'b0;
-      s3_data       <= '0;
-      s3_bytes      <= '0;
-      s3_hash       <= '0;
-      s3_tunnel     <= '0;
-      s3_entry      <= '0;
-      s3_key        <= '0;
-      s3_route      <= 1'b0;
-      s3_alloc      <= 1'b0;
-      s3_ctx        <= '0;
-      s3_ctx_onehot <= '0;
-      s3_frag_first <= '0;
-      s3_frag_last  <= '0;
-      s3_first_m1   <= '0;
-      s3_last_p1    <= '0;
-      s3_past_limit <= 1'b0;
-      s3_mf         <= 1'b0;
-      s3_frag_tail  <= '0;
-      s3_hole_valid <= '0;
-      s3_hole_first <= '0;
-      s3_hole_last  <= '0;
-      s3_end_known  <= 1'b0;
-      s3_end        <= '0;
-      s3_tail       <= '0;
-      s3_frags      <= '0;
+      s3_valid <= 1'b0;
+      s3_op    <= 1'b0;
     end else begin
-      s3_valid      <= s2_valid_q;
-      s3_op         <= s2_op_q;
-      s3_first      <= s2_first_q & !s2_op_q;
-      s3_last       <= s2_last_q;
-      s3_data       <= s2_data_q;
-      s3_bytes      <= s2_bytes_q;
-      s3_hash       <= s2_hash_q;
-      s3_tunnel     <= s2_tunnel_q;
-      s3_entry      <= s2_entry_q;
-      s3_key        <= s2_key;
-      s3_route      <= s2_route & !s2_op_q;
-      s3_alloc      <= s2_alloc & s2_first_q & !s2_op_q;
-      s3_ctx        <= s2_op_q ? s2_op_ctx_q : target_index;
-      s3_ctx_onehot <= s2_op_q ? NUM_CONTEXTS'(1) << s2_op_ctx_q : target;
-      s3_frag_first <= offset[7:0];
-      s3_frag_last  <= frag_last_wide[7:0];
-      s3_first_m1   <= offset[7:0] - 8'd1;
-      s3_last_p1    <= frag_last_wide[7:0] + 8'd1;
-      s3_past_limit <= (frag_last_wide > 14'(MAX_UNIT));
-      s3_mf         <= more_fragments;
-      s3_frag_tail  <= s2_tail_q;
-      s3_hole_valid <= sel_hole_valid;
-      s3_hole_first <= sel_hole_first;
-      s3_hole_last  <= sel_hole_last;
-      s3_end_known  <= sel_end_known;
-      s3_end        <= sel_end;
-      s3_tail       <= sel_tail;
-      s3_frags      <= sel_frags;
+      s3_valid <= s2_valid_q;
+      s3_op    <= s2_op_q;
     end
+  end
+
+  always_ff @(posedge clk_s3) begin
+    s3_first      <= s2_first_q & !s2_op_q;
+    s3_last       <= s2_last_q;
+    s3_data       <= s2_data_q;
+    s3_bytes      <= s2_bytes_q;
+    s3_hash       <= s2_hash_q;
+    s3_tunnel     <= s2_tunnel_q;
+    s3_entry      <= s2_entry_q;
+    s3_key        <= s2_key;
+    s3_route      <= s2_route & !s2_op_q;
+    s3_alloc      <= s2_alloc & s2_first_q & !s2_op_q;
+    s3_ctx        <= s2_op_q ? s2_op_ctx_q : target_index;
+    s3_ctx_onehot <= s2_op_q ? NUM_CONTEXTS'(1) << s2_op_ctx_q : target;
+    s3_frag_first <= offset[7:0];
+    s3_frag_last  <= frag_last_wide[7:0];
+    s3_first_m1   <= offset[7:0] - 8'd1;
+    s3_last_p1    <= frag_last_wide[7:0] + 8'd1;
+    s3_past_limit <= (frag_last_wide > 14'(MAX_UNIT));
+    s3_mf         <= more_fragments;
+    s3_frag_tail  <= s2_tail_q;
+    s3_hole_valid <= sel_hole_valid;
+    s3_hole_first <= sel_hole_first;
+    s3_hole_last  <= sel_hole_last;
+    s3_end_known  <= sel_end_known;
+    s3_end        <= sel_end;
+    s3_tail       <= sel_tail;
+    s3_frags      <= sel_frags;
   end
 
   assign busy = s2_valid_q | s3_valid;

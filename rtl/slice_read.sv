@@ -1,11 +1,7 @@
 // Slice egress
 module slice_read
   import fre_pkg::*;
-#(
-  localparam int CTX_W         = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
-  localparam int MAX_UNIT      = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) - 1,
-  localparam int CONTEXT_WORDS = (MAX_UNIT + 1) / 8
-) (
+(
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
@@ -96,19 +92,21 @@ module slice_read
   logic                              job_pop;
 
   always_ff @(posedge clk) begin
+    if (job_push) begin
+      job_has_ctx_q[job_wr_q]    <= job_has_ctx;
+      job_ctx_q[job_wr_q]        <= job_ctx;
+      job_has_bypass_q[job_wr_q] <= job_has_bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_has_ctx_q    <= '0;
-      job_ctx_q        <= '0;
-      job_has_bypass_q <= '0;
-      job_wr_q         <= '0;
-      job_rd_q         <= '0;
-      job_count_q      <= '0;
+      job_wr_q    <= '0;
+      job_rd_q    <= '0;
+      job_count_q <= '0;
     end else begin
       if (job_push) begin
-        job_has_ctx_q[job_wr_q]    <= job_has_ctx;
-        job_ctx_q[job_wr_q]        <= job_ctx;
-        job_has_bypass_q[job_wr_q] <= job_has_bypass;
-        job_wr_q                   <= job_wr_q + 3'd1;
+        job_wr_q <= job_wr_q + 3'd1;
       end
       if (job_pop) begin
         job_rd_q <= job_rd_q + 3'd1;
@@ -146,27 +144,18 @@ module slice_read
 
     fre_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((bypass_push & (bp_wr_q == 2'(slot))) | !rst_n),
+      .enable      (bypass_push & (bp_wr_q == 2'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
 
     always_ff @(posedge clk_slot) begin
-      if (!rst_n) begin
-        data_q   <= '0;
-        bytes_q  <= '0;
-        last_q   <= 1'b0;
-        hash_q   <= '0;
-        tunnel_q <= '0;
-        entry_q  <= '0;
-      end else begin
-        data_q   <= bypass_data;
-        bytes_q  <= bypass_bytes;
-        last_q   <= bypass_last;
-        hash_q   <= bypass_hash;
-        tunnel_q <= bypass_tunnel;
-        entry_q  <= bypass_entry;
-      end
+      data_q   <= bypass_data;
+      bytes_q  <= bypass_bytes;
+      last_q   <= bypass_last;
+      hash_q   <= bypass_hash;
+      tunnel_q <= bypass_tunnel;
+      entry_q  <= bypass_entry;
     end
 
     assign bp_data_q[slot]   = data_q;
@@ -207,15 +196,19 @@ module slice_read
   logic                               drop_pop;
 
   always_ff @(posedge clk) begin
+    if (drop_push) begin
+      drop_entry_q[drop_wr_q] <= drop_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_entry_q <= '0;
       drop_wr_q    <= '0;
       drop_rd_q    <= '0;
       drop_count_q <= '0;
     end else begin
       if (drop_push) begin
-        drop_entry_q[drop_wr_q] <= drop_entry;
-        drop_wr_q               <= drop_wr_q + 2'd1;
+        drop_wr_q <= drop_wr_q + 2'd1;
       end
       if (drop_pop) begin
         drop_rd_q <= drop_rd_q + 2'd1;
@@ -435,39 +428,21 @@ module slice_read
 
   always_ff @(posedge clk_plan) begin
     if (!rst_n) begin
-      plan_q        <= P_IDLE;
-      plan_ctx_q    <= '0;
-      limit_q       <= '0;
-      pieces_q      <= '0;
-      assembled_q   <= 1'b0;
-      first_piece_q <= 1'b0;
-      position_q    <= '0;
-      piece_first_q <= '0;
-      piece_last_q  <= '0;
-      total_len_q   <= '0;
-      beats_q       <= '0;
-      tail_bytes_q  <= '0;
-      frag_word_q   <= '0;
-      read_beat_q   <= '0;
+      plan_q      <= P_IDLE;
+      position_q  <= '0;
+      read_beat_q <= '0;
     end else begin
       case (plan_q)
         P_IDLE: begin
           if (job_count_q != '0) begin
-            plan_ctx_q    <= view_ctx;
-            limit_q       <= limit;
-            pieces_q      <= pieces;
-            assembled_q   <= ctx_done[view_ctx];
-            first_piece_q <= 1'b1;
             if (!job_head_ctx) begin
               plan_q <= P_BYPASS;
             end else if (in_hole) begin
               position_q <= {1'b0, skip_to} + 9'd1;
               plan_q     <= P_STEP;
             end else begin
-              piece_first_q <= '0;
-              piece_last_q  <= range_end;
-              position_q    <= {1'b0, range_end} + 9'd1;
-              plan_q        <= P_SIZE;
+              position_q <= {1'b0, range_end} + 9'd1;
+              plan_q     <= P_SIZE;
             end
           end
         end
@@ -477,24 +452,17 @@ module slice_read
           end else if (in_hole) begin
             position_q <= {1'b0, skip_to} + 9'd1;
           end else begin
-            piece_first_q <= position_q[7:0];
-            piece_last_q  <= range_end;
-            position_q    <= {1'b0, range_end} + 9'd1;
-            plan_q        <= P_SIZE;
+            position_q <= {1'b0, range_end} + 9'd1;
+            plan_q     <= P_SIZE;
           end
         end
         P_SIZE: begin
-          total_len_q  <= total_len;
-          beats_q      <= beats;
-          tail_bytes_q <= (total_len[4:0] == 5'd0) ? 6'd32 : {1'b0, total_len[4:0]};
-          frag_word_q  <= frag_word;
-          read_beat_q  <= '0;
+          read_beat_q <= '0;
           if (pq_room) begin
             plan_q <= P_READ;
           end
         end
         P_READ: begin
-          first_piece_q <= 1'b0;
           if (read_room) begin
             read_beat_q <= read_beat_q + 1'b1;
             if (last_read) begin
@@ -521,20 +489,46 @@ module slice_read
     end
   end
 
+  // capture the job and the piece being planned
+  always_ff @(posedge clk_plan) begin
+    case (plan_q)
+      P_IDLE: begin
+        if (job_count_q != '0) begin
+          plan_ctx_q    <= view_ctx;
+          limit_q       <= limit;
+          pieces_q      <= pieces;
+          assembled_q   <= ctx_done[view_ctx];
+          first_piece_q <= 1'b1;
+          piece_first_q <= '0;
+          piece_last_q  <= range_end;
+        end
+      end
+      P_STEP: begin
+        piece_first_q <= position_q[7:0];
+        piece_last_q  <= range_end;
+      end
+      P_SIZE: begin
+        total_len_q  <= total_len;
+        beats_q      <= beats;
+        tail_bytes_q <= (total_len[4:0] == 5'd0) ? 6'd32 : {1'b0, total_len[4:0]};
+        frag_word_q  <= frag_word;
+      end
+      P_READ: begin
+        first_piece_q <= 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // sum the header behind the sizing; the checksum is ready when the first
   // beat reaches the realignment, two cycles after its read is issued
   logic [15:0] checksum_q;
 
   always_ff @(posedge clk_plan) begin
-    if (!rst_n) begin
-      const_sum_q <= '0;
-      sum_q       <= '0;
-      checksum_q  <= '0;
-    end else begin
-      const_sum_q <= const_sum;
-      sum_q       <= {1'b0, const_sum_q} + {8'd0, total_len_q} + {4'd0, frag_word_q};
-      checksum_q  <= checksum;
-    end
+    const_sum_q <= const_sum;
+    sum_q       <= {1'b0, const_sum_q} + {8'd0, total_len_q} + {4'd0, frag_word_q};
+    checksum_q  <= checksum;
   end
 
   // issue four bank reads per beat; position i holds unit 4k-2+i
@@ -596,30 +590,24 @@ module slice_read
     if (!rst_n) begin
       a_valid_q <= 1'b0;
       a_banks_q <= '0;
-      a_addr_q  <= '0;
-      a_base_q  <= '0;
-      a_first_q <= 1'b0;
-      a_last_q  <= 1'b0;
-      a_bytes_q <= '0;
       b_valid_q <= 1'b0;
-      b_base_q  <= '0;
-      b_first_q <= 1'b0;
-      b_last_q  <= 1'b0;
-      b_bytes_q <= '0;
     end else begin
       a_valid_q <= read_issue;
       a_banks_q <= read_issue ? issue_banks : '0;
-      a_addr_q  <= issue_addr;
-      a_base_q  <= piece_first_q[2:0] + rel_base[2:0];
-      a_first_q <= (read_beat_q == '0);
-      a_last_q  <= last_read;
-      a_bytes_q <= last_read ? tail_bytes_q : 6'd32;
       b_valid_q <= a_valid_q;
-      b_base_q  <= a_base_q;
-      b_first_q <= a_first_q;
-      b_last_q  <= a_last_q;
-      b_bytes_q <= a_bytes_q;
     end
+  end
+
+  always_ff @(posedge clk_read) begin
+    a_addr_q  <= issue_addr;
+    a_base_q  <= piece_first_q[2:0] + rel_base[2:0];
+    a_first_q <= (read_beat_q == '0);
+    a_last_q  <= last_read;
+    a_bytes_q <= last_read ? tail_bytes_q : 6'd32;
+    b_base_q  <= a_base_q;
+    b_first_q <= a_first_q;
+    b_last_q  <= a_last_q;
+    b_bytes_q <= a_bytes_q;
   end
 
   assign read_valid = a_banks_q;
@@ -646,9 +634,7 @@ module slice_read
   end
 
   always_ff @(posedge clk_read) begin
-    if (!rst_n) begin
-      carry_q <= '0;
-    end else if (b_valid_q) begin
+    if (b_valid_q) begin
       carry_q <= unit[3][63:32];
     end
   end
@@ -669,21 +655,15 @@ module slice_read
 
     fre_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((b_valid_q & (fifo_wr_q == 2'(slot))) | !rst_n),
+      .enable      (b_valid_q & (fifo_wr_q == 2'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
 
     always_ff @(posedge clk_slot) begin
-      if (!rst_n) begin
-        data_q  <= '0;
-        bytes_q <= '0;
-        last_q  <= 1'b0;
-      end else begin
-        data_q  <= beat;
-        bytes_q <= b_bytes_q;
-        last_q  <= b_last_q;
-      end
+      data_q  <= beat;
+      bytes_q <= b_bytes_q;
+      last_q  <= b_last_q;
     end
 
     assign fifo_data_q[slot]  = data_q;
@@ -713,25 +693,24 @@ module slice_read
 
   // packet queue
   always_ff @(posedge clk) begin
+    if (pq_push) begin
+      pq_bypass_q[pq_wr_q] <= pq_push_bypass;
+      pq_len_q[pq_wr_q]    <= pq_push_len;
+      pq_user_q[pq_wr_q]   <= pq_push_user;
+      pq_cmp_q[pq_wr_q]    <= !pq_push_bypass & first_piece_q;
+      pq_frags_q[pq_wr_q]  <= ctx_frags[plan_ctx_q];
+      pq_pkts_q[pq_wr_q]   <= pieces_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pq_bypass_q <= '0;
-      pq_len_q    <= '0;
-      pq_user_q   <= '0;
-      pq_cmp_q    <= '0;
-      pq_frags_q  <= '0;
-      pq_pkts_q   <= '0;
-      pq_wr_q     <= 1'b0;
-      pq_rd_q     <= 1'b0;
-      pq_count_q  <= '0;
+      pq_wr_q    <= 1'b0;
+      pq_rd_q    <= 1'b0;
+      pq_count_q <= '0;
     end else begin
       if (pq_push) begin
-        pq_bypass_q[pq_wr_q] <= pq_push_bypass;
-        pq_len_q[pq_wr_q]    <= pq_push_len;
-        pq_user_q[pq_wr_q]   <= pq_push_user;
-        pq_cmp_q[pq_wr_q]    <= !pq_push_bypass & first_piece_q;
-        pq_frags_q[pq_wr_q]  <= ctx_frags[plan_ctx_q];
-        pq_pkts_q[pq_wr_q]   <= pieces_q;
-        pq_wr_q              <= !pq_wr_q;
+        pq_wr_q <= !pq_wr_q;
       end
       if (pq_pop) begin
         pq_rd_q <= !pq_rd_q;
@@ -849,18 +828,13 @@ module slice_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egress_q        <= E_IDLE;
-      grant_q         <= 1'b0;
-      slot_q          <= 1'b0;
-      cur_bypass_q    <= 1'b0;
-      cur_len_q       <= '0;
-      cur_user_q      <= '0;
-      cur_cmp_q       <= 1'b0;
-      cur_cmp_entry_q <= '0;
-      cur_cmp_frags_q <= '0;
-      cur_cmp_pkts_q  <= '0;
-      eg_req_q        <= 1'b0;
-      eg_len_q        <= '0;
+      egress_q     <= E_IDLE;
+      grant_q      <= 1'b0;
+      slot_q       <= 1'b0;
+      cur_bypass_q <= 1'b0;
+      cur_cmp_q    <= 1'b0;
+      eg_req_q     <= 1'b0;
+      eg_len_q     <= '0;
     end else begin
       egress_q <= egress_next;
       grant_q  <= eg_grant;
@@ -868,16 +842,22 @@ module slice_read
       eg_req_q <= (egress_next == E_REQ);
       eg_len_q <= (egress_next != E_REQ) ? '0 : ((egress_q == E_IDLE) ? head_len_eff : cur_len_q);
       if ((egress_q == E_IDLE) & (egress_next != E_IDLE)) begin
-        cur_bypass_q    <= head_bypass;
-        cur_len_q       <= head_len_eff;
-        cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
-                                          bp_hash_q[bp_rd_q]}
-                                       : pq_user_q[pq_rd_q];
-        cur_cmp_q       <= head_cmp;
-        cur_cmp_entry_q <= head_cmp_entry;
-        cur_cmp_frags_q <= head_cmp_frags;
-        cur_cmp_pkts_q  <= head_cmp_pkts;
+        cur_bypass_q <= head_bypass;
+        cur_cmp_q    <= head_cmp;
       end
+    end
+  end
+
+  // hold the head packet while it is sent
+  always_ff @(posedge clk) begin
+    if ((egress_q == E_IDLE) & (egress_next != E_IDLE)) begin
+      cur_len_q       <= head_len_eff;
+      cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
+                                        bp_hash_q[bp_rd_q]}
+                                     : pq_user_q[pq_rd_q];
+      cur_cmp_entry_q <= head_cmp_entry;
+      cur_cmp_frags_q <= head_cmp_frags;
+      cur_cmp_pkts_q  <= head_cmp_pkts;
     end
   end
 

@@ -37,15 +37,15 @@ module slice_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
-      req_write_q <= 1'b0;
-      req_addr_q  <= '0;
-      req_start_q <= 1'b0;
     end else begin
       req_valid_q <= rb_sel;
-      req_write_q <= rb_write;
-      req_addr_q  <= rb_addr;
-      req_start_q <= rb_wdata[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    req_write_q <= rb_write;
+    req_addr_q  <= rb_addr;
+    req_start_q <= rb_wdata[0];
   end
 
   // event counters

@@ -1,10 +1,7 @@
 // Slice store and banks
 module slice_store
   import fre_pkg::*;
-#(
-  localparam int CTX_W         = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1,
-  localparam int CONTEXT_WORDS = ((NUM_CONTEXTS <= 8) ? 256 : (64 / NUM_CONTEXTS) * 32) / 8
-) (
+(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
@@ -61,10 +58,6 @@ module slice_store
   output logic                         busy
 );
 
-  localparam logic [1:0] ACT_STORE  = 2'd1;
-  localparam logic [1:0] ACT_DROP   = 2'd2;
-  localparam logic [1:0] ACT_BYPASS = 2'd3;
-
   // S4 register
   logic                 s4_valid_q;
   logic                 s4_op_q;
@@ -92,38 +85,29 @@ module slice_store
 
   always_ff @(posedge clk_s4) begin
     if (!rst_n) begin
-      s4_valid_q      <= 1'b0;
-      s4_op_q         <= 1'b0;
-      s4_first_q      <= 1'b0;
-      s4_last_q       <= 1'b0;
-      s4_data_q       <= '0;
-      s4_bytes_q      <= '0;
-      s4_hash_q       <= '0;
-      s4_tunnel_q     <= '0;
-      s4_entry_q      <= '0;
-      s4_ctx_q        <= '0;
-      s4_frag_first_q <= '0;
-      s4_span_q       <= '0;
-      s4_action_q     <= '0;
-      s4_job_q        <= 1'b0;
-      s4_job_ctx_q    <= '0;
+      s4_valid_q <= 1'b0;
+      s4_op_q    <= 1'b0;
+      s4_job_q   <= 1'b0;
     end else begin
-      s4_valid_q      <= s3_valid;
-      s4_op_q         <= s3_op;
-      s4_first_q      <= s3_first;
-      s4_last_q       <= s3_last;
-      s4_data_q       <= s3_data;
-      s4_bytes_q      <= s3_bytes;
-      s4_hash_q       <= s3_hash;
-      s4_tunnel_q     <= s3_tunnel;
-      s4_entry_q      <= s3_entry;
-      s4_ctx_q        <= s3_ctx;
-      s4_frag_first_q <= s3_frag_first;
-      s4_span_q       <= s3_frag_last - s3_frag_first;
-      s4_action_q     <= s3_action;
-      s4_job_q        <= s3_job & s3_valid;
-      s4_job_ctx_q    <= s3_job_ctx;
+      s4_valid_q <= s3_valid;
+      s4_op_q    <= s3_op;
+      s4_job_q   <= s3_job & s3_valid;
     end
+  end
+
+  always_ff @(posedge clk_s4) begin
+    s4_first_q      <= s3_first;
+    s4_last_q       <= s3_last;
+    s4_data_q       <= s3_data;
+    s4_bytes_q      <= s3_bytes;
+    s4_hash_q       <= s3_hash;
+    s4_tunnel_q     <= s3_tunnel;
+    s4_entry_q      <= s3_entry;
+    s4_ctx_q        <= s3_ctx;
+    s4_frag_first_q <= s3_frag_first;
+    s4_span_q       <= s3_frag_last - s3_frag_first;
+    s4_action_q     <= s3_action;
+    s4_job_ctx_q    <= s3_job_ctx;
   end
 
   // packet state for the beats after the first
@@ -229,19 +213,14 @@ module slice_store
 
       fre_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      ((queue_push[bank] & (queue_wr_q[bank] == 1'(slot))) | !rst_n),
+        .enable      (queue_push[bank] & (queue_wr_q[bank] == 1'(slot))),
         .test_enable (scan_en),
         .gated_clk   (clk_slot)
       );
 
       always_ff @(posedge clk_slot) begin
-        if (!rst_n) begin
-          addr_q <= '0;
-          data_q <= '0;
-        end else begin
-          addr_q <= bank_addr[bank];
-          data_q <= bank_data[bank];
-        end
+        addr_q <= bank_addr[bank];
+        data_q <= bank_data[bank];
       end
 
       assign queue_addr_q[bank][slot] = addr_q;
@@ -325,28 +304,30 @@ module slice_store
   // advance the packet state
   always_ff @(posedge clk_s4) begin
     if (!rst_n) begin
-      pkt_store_q      <= 1'b0;
-      pkt_bypass_q     <= 1'b0;
-      pkt_ctx_q        <= '0;
-      pkt_frag_first_q <= '0;
-      pkt_span_q       <= '0;
-      pkt_beat_q       <= '0;
-      carry_q          <= '0;
-      job_wait_q       <= 1'b0;
-      job_wait_ctx_q   <= '0;
+      pkt_store_q  <= 1'b0;
+      pkt_bypass_q <= 1'b0;
+      pkt_beat_q   <= '0;
+      job_wait_q   <= 1'b0;
     end else if (go & beat) begin
-      pkt_store_q      <= store_now;
-      pkt_bypass_q     <= bypass_now;
+      pkt_store_q  <= store_now;
+      pkt_bypass_q <= bypass_now;
+      pkt_beat_q   <= (beat_now == 7'h7F) ? beat_now : beat_now + 7'd1;
+      if (job_defer) begin
+        job_wait_q <= 1'b1;
+      end else if (job_release) begin
+        job_wait_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_s4) begin
+    if (go & beat) begin
       pkt_ctx_q        <= ctx_now;
       pkt_frag_first_q <= frag_first_now;
       pkt_span_q       <= span_now;
-      pkt_beat_q       <= (beat_now == 7'h7F) ? beat_now : beat_now + 7'd1;
       carry_q          <= s4_data_q[255:224];
       if (job_defer) begin
-        job_wait_q     <= 1'b1;
         job_wait_ctx_q <= s4_job_ctx_q;
-      end else if (job_release) begin
-        job_wait_q     <= 1'b0;
       end
     end
   end

@@ -1,0 +1,37 @@
+# Pauillac-FRE build entry points
+
+SIGNOFF ?= signoff
+JOBS ?= 4
+OUT = build/signoff-runs
+
+include flow/Makefile
+
+.PHONY: ci bench bench-slice bench-top early early-slice early-top model floorplan-check
+
+# checks run on every landing
+ci: bench early floorplan-check
+
+# bench runs on the RTL, at both levels
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/fre_slice.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/fre_slice.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/pauillac_fre.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/pauillac_fre.bench
+
+# constraints and taps before routing
+early: early-slice early-top
+
+early-slice: slice-ci
+	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out $(OUT)/fre_slice.early
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_synth.v -j $(JOBS) --out $(OUT)/pauillac_fre.early
+
+# floorplan and scan targets, and the check's own bad-input case
+floorplan-check: slice-ci flow-test
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model

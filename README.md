@@ -1,0 +1,55 @@
+# Pauillac-FRE
+
+Pauillac-FRE reassembles fragmented IPv4 datagrams on the hairpin path of a
+1.6 Tb/s security gateway. Fragments arrive on a 256-bit AXI4-Stream, are
+rebuilt in one of eight identical slices (eight contexts and eight 256x64
+SRAMs each), and leave on a second 256-bit stream; a reentry sequencer with a
+64-entry pending table and a 64x64 hold memory releases the parser's
+descriptors to the queue manager in per-flow order. It is built in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C) as a top level `pauillac_fre` with the hardened
+slice `fre_slice` placed eight times.
+
+The design is not signed off. It is at the trial-netlist stage: RTL, bench,
+models and constraints are complete, and both levels are taken through
+placement; routing, GDS and the full sign-off run are not done yet.
+
+## Targets and results
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| clock, SS 0.63 V 100 C | 1.0 GHz | see runs/ (placement only) | runs/index.rst |
+| fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
+| egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
+| reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
+| SLVT share of cells | at most 28% | not yet measured | |
+| static IR drop at 1.25x full load | at most 3% per rail | not yet measured | |
+| idle standard-cell power | at most 15% of full load | not yet measured | |
+| 25% load standard-cell power | at most 45% of full load | not yet measured | |
+| flops behind a clock gate | at least 95% | not yet measured | |
+| SRAM enable duty | equals access duty | by design; not yet measured | |
+
+Every miss and every check not yet run stands in `signoff/pending` with its
+reason.
+
+## Using the repository
+
+The tools come with the machine image: `signoff`, Verilator, Yosys,
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Icarus Verilog and
+KLayout. `make model` also needs Debian's `rumur`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design and bench checks at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, and the floorplan check with its bad-input case |
+| `make bench` | the bench runs on the RTL at both levels |
+| `make model` | the Murphi models of the reentry ordering (outside CI) |
+| `make slice-place`, `make top-place` | each level through placement |
+
+`build/` holds every generated file and is never committed.
+
+## Documents
+
+The specification is in `doc/`: the design (`doc/index.rst`), the ports and
+registers (`doc/interface.rst`), the unit interfaces (`doc/units.rst`), the
+model-checking results (`doc/model_checking.rst`), the design review table
+(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+The runs that decided something are recorded in `runs/`.

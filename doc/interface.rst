@@ -264,10 +264,12 @@ releases what it holds (below), and frees when nothing is held.
 ``frag_tready`` is held at 0 while fewer than four entries are free, so that
 every accepted first beat finds an entry. To keep the table from filling with
 incomplete datagrams, while fewer than eight entries are free the oldest
-entry whose datagram is still in a slice is expired early: its slice returns
+entry (to within half a ``TIMEOUT``) whose datagram is still in a slice is
+expired early: its slice returns
 what it holds as pieces, as on a timeout. An entry still live after twice
-``TIMEOUT`` (and at most two and a half times ``TIMEOUT``, since entry ages
-are kept in steps of half a ``TIMEOUT``) releases everything it holds with
+``TIMEOUT`` (and at most two and a half times ``TIMEOUT`` and 64 cycles,
+since entry ages are kept in steps of half a ``TIMEOUT`` and checked one
+entry per cycle) releases everything it holds with
 bit 62 set, once it is the oldest entry of its flow, and frees.
 
 Release order

@@ -53,7 +53,7 @@ module fre_seq
   // Eight places cover the five cycles from acceptance to release, with room for drains.
   localparam int RELEASE_DEPTH = 8;
 
-  localparam int STAMP_W       = 17;
+  localparam int EPOCH_W       = 3;
   localparam int ROOM_ENTRIES  = 4;
   localparam int EVICT_ENTRIES = 8;
 
@@ -106,10 +106,9 @@ module fre_seq
     end
   endfunction
 
+  // compare serial numbers modulo 2^16, never equal
   function automatic logic serial_less(input logic [15:0] low, input logic [15:0] high);
-    logic [15:0] distance;
-    distance = high - low;
-    serial_less = (distance != 16'd0) && !distance[15];
+    serial_less = !(high[15] ^ low[15] ^ (high[14:0] < low[14:0]));
   endfunction
 
   // table rows
@@ -128,7 +127,7 @@ module fre_seq
   entry_vector_t                         row_match_open_lower;
   entry_vector_t                         row_match_next_lower;
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_next_entry;
-  logic [NUM_ENTRIES-1:0][STAMP_W-1:0]   row_stamp;
+  logic [NUM_ENTRIES-1:0][EPOCH_W-1:0]   row_epoch;
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_reentry_head;
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_reentry_tail;
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0]   row_plain_head;
@@ -147,7 +146,7 @@ module fre_seq
   entry_vector_t age_vector;
   entry_vector_t evict_vector;
 
-  logic [STAMP_W-1:0] now;
+  logic [EPOCH_W-1:0] epoch;
   logic [6:0]         free_count;
   logic [6:0]         held_count;
   entry_index_t       free_head;
@@ -186,41 +185,33 @@ module fre_seq
   // capture the lookup and compare it with the one being resolved
   fre_clock_gate u_look_gate (
     .clk         (clk),
-    .enable      (fl_valid || !rst_n),
+    .enable      (fl_valid),
     .test_enable (scan_en),
     .gated_clk   (look_clk)
   );
 
   always_ff @(posedge look_clk) begin
-    if (!rst_n) begin
-      look_hash        <= '0;
-      look_ident       <= '0;
-      look_seq         <= '0;
-      look_key_vector  <= '0;
-      look_hash_vector <= '0;
-      look_same_key    <= 1'b0;
-      look_same_hash   <= 1'b0;
-    end else begin
-      look_hash        <= fl_hash;
-      look_ident       <= fl_ident;
-      look_seq         <= fl_seq;
-      look_key_vector  <= row_lookup_key_equal;
-      look_hash_vector <= row_lookup_hash_equal;
-      look_same_hash   <= look_valid && (look_hash == fl_hash);
-      look_same_key    <= look_valid && (look_hash == fl_hash) && (look_ident == fl_ident);
-    end
+    look_hash        <= fl_hash;
+    look_ident       <= fl_ident;
+    look_seq         <= fl_seq;
+    look_key_vector  <= row_lookup_key_equal;
+    look_hash_vector <= row_lookup_hash_equal;
+    look_same_hash   <= look_valid && (look_hash == fl_hash);
+    look_same_key    <= look_valid && (look_hash == fl_hash) && (look_ident == fl_ident);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_valid      <= 1'b0;
       last_open_valid <= 1'b0;
-      last_open_entry <= '0;
     end else begin
       look_valid      <= fl_valid;
       last_open_valid <= open_now;
-      last_open_entry <= pick;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_open_entry <= pick;
   end
 
   // forward the entry that the previous lookup opened
@@ -297,8 +288,9 @@ module fre_seq
 
   // Free an entry once it is oldest, empty, and complete or aged. The candidate is picked a
   // cycle ahead, so the last descriptor drained from it is already in the release queue.
+  // A lookup never counts into a complete or aged entry, so no count meets a free.
   assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
-                           & ~row_plain_held & ~hit_vector;
+                           & ~row_plain_held;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
   assign free_valid     = |(free_ready_vector & free_onehot);
   assign free_vector    = free_valid ? free_onehot : '0;
@@ -328,8 +320,8 @@ module fre_seq
   assign pop          = drain_want && pop_room;
   assign pop_reentry  = |(row_reentry_held & drain_onehot);
   assign pop_flag     = |(row_aged & drain_onehot);
-  assign pop_slot     = pop_reentry ? select_index(drain_onehot, row_reentry_head)
-                                    : select_index(drain_onehot, row_plain_head);
+  assign pop_slot     = select_index(drain_onehot & {NUM_ENTRIES{pop_reentry}}, row_reentry_head)
+                      | select_index(drain_onehot & {NUM_ENTRIES{!pop_reentry}}, row_plain_head);
   assign pop_next     = next_slot[pop_slot];
   assign pop_vector   = pop ? drain_onehot : '0;
 
@@ -348,23 +340,16 @@ module fre_seq
 
   fre_clock_gate u_inflight_gate (
     .clk         (clk),
-    .enable      (pop || !rst_n),
+    .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (inflight_clk)
   );
 
   always_ff @(posedge inflight_clk) begin
-    if (!rst_n) begin
-      inflight_entry   <= '0;
-      inflight_slot    <= '0;
-      inflight_reentry <= 1'b0;
-      inflight_flag    <= 1'b0;
-    end else begin
-      inflight_entry   <= drain_entry;
-      inflight_slot    <= pop_slot;
-      inflight_reentry <= pop_reentry;
-      inflight_flag    <= pop_flag;
-    end
+    inflight_entry   <= drain_entry;
+    inflight_slot    <= pop_slot;
+    inflight_reentry <= pop_reentry;
+    inflight_flag    <= pop_flag;
   end
 
   // descriptor match, three stages
@@ -407,8 +392,6 @@ module fre_seq
   logic              select_oldest;
   logic              select_reentry_held;
   logic              select_plain_held;
-  entry_index_t      select_reentry_tail;
-  entry_index_t      select_plain_tail;
   logic              entry_busy;
   logic              hold;
   logic              slot_ready;
@@ -439,18 +422,14 @@ module fre_seq
   // stage 1, compare flow hash and opening numbers
   fre_clock_gate u_match1_gate (
     .clk         (clk),
-    .enable      (desc_accept || !rst_n),
+    .enable      (desc_accept),
     .test_enable (scan_en),
     .gated_clk   (match1_clk)
   );
 
   // clear bit 62, which is ignored on input
   always_ff @(posedge match1_clk) begin
-    if (!rst_n) begin
-      match1_desc <= '0;
-    end else begin
-      match1_desc <= desc_data & ~(DESC_W'(1) << DESC_FLAG_BIT);
-    end
+    match1_desc <= desc_data & ~(DESC_W'(1) << DESC_FLAG_BIT);
   end
 
   assign match1_hash       = match1_desc[DESC_HASH_LSB +: 32];
@@ -469,23 +448,16 @@ module fre_seq
   // stage 2, find the youngest lower entry of the flow
   fre_clock_gate u_match2_gate (
     .clk         (clk),
-    .enable      (match1_valid || !rst_n),
+    .enable      (match1_valid),
     .test_enable (scan_en),
     .gated_clk   (match2_clk)
   );
 
   always_ff @(posedge match2_clk) begin
-    if (!rst_n) begin
-      match2_desc       <= '0;
-      match2_flow       <= '0;
-      match2_lower      <= '0;
-      match2_next_lower <= '0;
-    end else begin
-      match2_desc       <= match1_desc;
-      match2_flow       <= match1_flow;
-      match2_lower      <= match1_lower;
-      match2_next_lower <= match1_next_lower;
-    end
+    match2_desc       <= match1_desc;
+    match2_flow       <= match1_flow;
+    match2_lower      <= match1_lower;
+    match2_next_lower <= match1_next_lower;
   end
 
   assign match2_reentry      = match2_desc[DESC_KIND_BIT];
@@ -504,19 +476,14 @@ module fre_seq
   // stage 3, hold or release and update the entry
   fre_clock_gate u_match3_gate (
     .clk         (clk),
-    .enable      (match2_valid || !rst_n),
+    .enable      (match2_valid),
     .test_enable (scan_en),
     .gated_clk   (match3_clk)
   );
 
   always_ff @(posedge match3_clk) begin
-    if (!rst_n) begin
-      match3_desc   <= '0;
-      match3_select <= '0;
-    end else begin
-      match3_desc   <= match2_desc;
-      match3_select <= match2_select;
-    end
+    match3_desc   <= match2_desc;
+    match3_select <= match2_select;
   end
 
   always_ff @(posedge clk) begin
@@ -540,8 +507,6 @@ module fre_seq
   assign select_oldest       = |(row_oldest & match3_select);
   assign select_reentry_held = |(row_reentry_held & match3_select);
   assign select_plain_held   = |(row_plain_held & match3_select);
-  assign select_reentry_tail = select_index(match3_select, row_reentry_tail);
-  assign select_plain_tail   = select_index(match3_select, row_plain_tail);
 
   // hold a REENTRY behind an earlier one still held or in flight
   assign entry_busy = select_reentry_held
@@ -560,7 +525,8 @@ module fre_seq
   assign append_vector  = append ? match3_select_live : '0;
   assign reentry_vector = (match3_valid && match3_reentry) ? match3_select_live : '0;
   assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
-  assign list_tail      = match3_reentry ? select_reentry_tail : select_plain_tail;
+  assign list_tail      = select_index(match3_select & {NUM_ENTRIES{match3_reentry}}, row_reentry_tail)
+                        | select_index(match3_select & {NUM_ENTRIES{!match3_reentry}}, row_plain_tail);
 
   // hold memory and its free list
 
@@ -670,8 +636,8 @@ module fre_seq
   logic                               apply_clk;
   logic                               apply_valid;
   entry_index_t                       apply_entry;
-  logic [COUNT_W-1:0]                 apply_frags;
-  logic [COUNT_W-1:0]                 apply_pkts;
+  logic [COUNT_W-1:0]                 apply_frags_negated;
+  logic [COUNT_W-1:0]                 apply_pkts_negated;
   entry_index_t                       grant_entry;
   logic [COUNT_W-1:0]                 grant_frags;
   logic [COUNT_W-1:0]                 grant_pkts;
@@ -689,7 +655,7 @@ module fre_seq
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
     fre_clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (buffer_load[port] || !rst_n),
+      .enable      (buffer_load[port]),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[port])
     );
@@ -699,15 +665,9 @@ module fre_seq
     logic [COUNT_W-1:0] pkts_q;
 
     always_ff @(posedge buffer_clk[port]) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-        frags_q <= '0;
-        pkts_q  <= '0;
-      end else begin
-        entry_q <= cmp_entry[port];
-        frags_q <= cmp_frags[port];
-        pkts_q  <= cmp_pkts[port];
-      end
+      entry_q <= cmp_entry[port];
+      frags_q <= cmp_frags[port];
+      pkts_q  <= cmp_pkts[port];
     end
 
     assign buffer_entry[port] = entry_q;
@@ -748,21 +708,16 @@ module fre_seq
 
   fre_clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (|grant || !rst_n),
+    .enable      (|grant),
     .test_enable (scan_en),
     .gated_clk   (apply_clk)
   );
 
+  // negate the amounts once here rather than in every entry
   always_ff @(posedge apply_clk) begin
-    if (!rst_n) begin
-      apply_entry <= '0;
-      apply_frags <= '0;
-      apply_pkts  <= '0;
-    end else begin
-      apply_entry <= grant_entry;
-      apply_frags <= grant_frags;
-      apply_pkts  <= grant_pkts;
-    end
+    apply_entry         <= grant_entry;
+    apply_frags_negated <= -grant_frags;
+    apply_pkts_negated  <= -grant_pkts;
   end
 
   // drop completions to an entry that is not live
@@ -775,14 +730,16 @@ module fre_seq
   entry_index_t       scan_index;
   logic               scan_valid;
   entry_index_t       scan_entry;
-  logic [STAMP_W-1:0] scan_stamp;
+  logic [EPOCH_W-1:0] scan_epoch;
   logic               scan_live;
   logic               scan_aged;
   logic               scan_evicted;
   logic               scan_pending;
   logic               scan_cancel;
-  logic [STAMP_W-1:0] scan_age;
-  logic [STAMP_W-1:0] age_limit;
+  logic [EPOCH_W-1:0] scan_age;
+  logic [15:0]        epoch_phase;
+  logic [16:0]        phase_next;
+  logic [15:0]        half_timeout;
   logic               scan_ok;
   logic               age_out;
   logic               evict_eligible;
@@ -790,7 +747,7 @@ module fre_seq
   logic               sweep_end;
   logic               candidate_valid;
   entry_index_t       candidate;
-  logic [STAMP_W-1:0] candidate_age;
+  logic [EPOCH_W-1:0] candidate_age;
   entry_vector_t      candidate_onehot;
   logic               candidate_lost;
   logic               final_valid;
@@ -798,17 +755,27 @@ module fre_seq
   logic               evict_allowed;
   logic               evict_issue;
 
-  // age from the tick count at opening, TIMEOUT 0 acting as 1
-  assign age_limit   = {((cfg_timeout == 16'd0) ? 16'd1 : cfg_timeout), 1'b0};
-  assign scan_active = (free_count != 7'(NUM_ENTRIES));
+  // Advance the epoch every half TIMEOUT, by two half ticks per tick, and at most once a
+  // tick. TIMEOUT 0 and 1 therefore give epochs of one tick.
+  assign half_timeout = (cfg_timeout < 16'd2) ? 16'd2 : cfg_timeout;
+  assign phase_next   = {1'b0, epoch_phase} + 17'd2;
+  assign scan_active  = (free_count != 7'(NUM_ENTRIES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now        <= '0;
-      scan_index <= '0;
-      scan_valid <= 1'b0;
+      epoch       <= '0;
+      epoch_phase <= '0;
+      scan_index  <= '0;
+      scan_valid  <= 1'b0;
     end else begin
-      now        <= now + STAMP_W'(timer_tick);
+      if (timer_tick) begin
+        if (phase_next >= {1'b0, half_timeout}) begin
+          epoch       <= epoch + EPOCH_W'(1);
+          epoch_phase <= 16'(phase_next - {1'b0, half_timeout});
+        end else begin
+          epoch_phase <= phase_next[15:0];
+        end
+      end
       scan_index <= scan_index + ENTRY_W'(1);
       scan_valid <= scan_active;
     end
@@ -817,44 +784,39 @@ module fre_seq
   // read one entry per cycle
   fre_clock_gate u_scan_gate (
     .clk         (clk),
-    .enable      (scan_active || !rst_n),
+    .enable      (scan_active),
     .test_enable (scan_en),
     .gated_clk   (scan_clk)
   );
 
   always_ff @(posedge scan_clk) begin
-    if (!rst_n) begin
-      scan_entry   <= '0;
-      scan_stamp   <= '0;
-      scan_live    <= 1'b0;
-      scan_aged    <= 1'b0;
-      scan_evicted <= 1'b0;
-      scan_pending <= 1'b0;
-      scan_cancel  <= 1'b0;
-    end else begin
-      scan_entry   <= scan_index;
-      scan_stamp   <= row_stamp[scan_index];
-      scan_live    <= row_live[scan_index];
-      scan_aged    <= row_aged[scan_index];
-      scan_evicted <= row_evicted[scan_index] || evict_vector[scan_index];
-      scan_pending <= row_frags_pending[scan_index];
-      scan_cancel  <= open_onehot[scan_index] || free_vector[scan_index];
-    end
+    scan_entry   <= scan_index;
+    scan_epoch   <= row_epoch[scan_index];
+    scan_live    <= row_live[scan_index];
+    scan_aged    <= row_aged[scan_index];
+    scan_evicted <= row_evicted[scan_index];
+    scan_pending <= row_frags_pending[scan_index];
+    scan_cancel  <= free_vector[scan_index];
   end
 
-  // judge it a cycle later, unless freed or opened meanwhile
-  assign scan_age       = now - scan_stamp;
-  assign scan_ok        = scan_valid && scan_live && !scan_cancel
-                       && !free_vector[scan_entry] && !open_onehot[scan_entry];
-  assign age_out        = scan_ok && !scan_aged && (scan_age >= age_limit);
+  // Judge it a cycle later, unless freed meanwhile or evicted in the cycle of the read. An
+  // entry freed in one cycle can open again two cycles later at the earliest, so an opening
+  // never meets the scan or the candidate.
+  // Five epoch steps mean that four whole epochs have passed since the opening. The scan
+  // returns to an entry every 64 cycles and the epoch moves at most once per 256-cycle tick,
+  // so the three-bit difference never wraps.
+  assign scan_age       = epoch - scan_epoch;
+  assign scan_ok        = scan_valid && scan_live && !scan_cancel && !free_vector[scan_entry];
+  assign age_out        = scan_ok && !scan_aged && (scan_age >= EPOCH_W'(5));
   assign age_vector     = age_out ? decode(scan_entry) : '0;
 
   // track the oldest entry still in a slice
-  assign evict_eligible = scan_ok && scan_pending && !scan_evicted && !scan_aged && !age_out;
+  assign evict_eligible = scan_ok && scan_pending && !scan_evicted && !scan_aged && !age_out
+                       && !(evict_valid && (evict_entry == scan_entry));
   assign evict_better   = evict_eligible && (!candidate_valid || (scan_age > candidate_age));
   assign sweep_end      = scan_valid && (scan_entry == ENTRY_W'(NUM_ENTRIES - 1));
   assign candidate_onehot = decode(candidate);
-  assign candidate_lost = |(candidate_onehot & (open_onehot | free_vector));
+  assign candidate_lost = |(candidate_onehot & free_vector);
   assign final_valid    = evict_better || (candidate_valid && !candidate_lost);
   assign final_entry    = evict_better ? scan_entry : candidate;
   assign evict_issue    = sweep_end && final_valid && evict_allowed
@@ -905,17 +867,17 @@ module fre_seq
       .open_hash         (look_hash),
       .open_ident        (look_ident),
       .open_seq          (look_seq),
-      .open_stamp        (now),
+      .open_epoch        (epoch),
       .open_oldest       (open_oldest),
       .link_en           (link_vector[entry]),
       .link_entry        (pick),
       .free_en           (free_vector[entry]),
       .promote_en        (promote_vector[entry]),
       .hit_en            (hit_vector[entry]),
-      .completion_en     (completion_vector[entry]),
-      .completion_frags  (apply_frags),
-      .completion_pkts   (apply_pkts),
       .reentry_en        (reentry_vector[entry]),
+      .completion_en     (completion_vector[entry]),
+      .completion_frags_negated (apply_frags_negated),
+      .completion_pkts_negated  (apply_pkts_negated),
       .append_en         (append_vector[entry]),
       .append_reentry    (match3_reentry),
       .append_slot       (slot),
@@ -930,7 +892,7 @@ module fre_seq
       .oldest            (row_oldest[entry]),
       .youngest          (row_youngest[entry]),
       .next_entry        (row_next_entry[entry]),
-      .stamp             (row_stamp[entry]),
+      .epoch             (row_epoch[entry]),
       .frags_pending     (row_frags_pending[entry]),
       .complete          (row_complete[entry]),
       .reentry_held      (row_reentry_held[entry]),

@@ -19,12 +19,12 @@ module seq_entry
   output logic               match_open_lower,
   output logic               match_next_lower,
 
-  // opening
+  // opening, from the shared write bus
   input  logic               open_en,
   input  logic [31:0]        open_hash,
   input  logic [15:0]        open_ident,
   input  logic [15:0]        open_seq,
-  input  logic [16:0]        open_stamp,
+  input  logic [2:0]         open_epoch,
   input  logic               open_oldest,
 
   // order within the flow
@@ -33,12 +33,12 @@ module seq_entry
   input  logic               free_en,
   input  logic               promote_en,
 
-  // fragment and packet counts
+  // fragment and packet differences
   input  logic               hit_en,
-  input  logic               completion_en,
-  input  logic [COUNT_W-1:0] completion_frags,
-  input  logic [COUNT_W-1:0] completion_pkts,
   input  logic               reentry_en,
+  input  logic               completion_en,
+  input  logic [COUNT_W-1:0] completion_frags_negated,
+  input  logic [COUNT_W-1:0] completion_pkts_negated,
 
   // held descriptor lists
   input  logic               append_en,
@@ -58,7 +58,7 @@ module seq_entry
   output logic               oldest,
   output logic               youngest,
   output logic [ENTRY_W-1:0] next_entry,
-  output logic [16:0]        stamp,
+  output logic [2:0]         epoch,
   output logic               frags_pending,
   output logic               complete,
   output logic               reentry_held,
@@ -70,19 +70,26 @@ module seq_entry
 );
 
   logic               key_clk;
+  logic               link_clk;
+  logic               reentry_head_clk;
+  logic               reentry_tail_clk;
+  logic               plain_head_clk;
+  logic               plain_tail_clk;
+  logic               reentry_head_load;
+  logic               plain_head_load;
   logic               state_clk;
   logic               state_update;
   logic [31:0]        hash_q;
   logic [15:0]        ident_q;
   logic [15:0]        open_seq_q;
-  logic [16:0]        stamp_q;
   logic [15:0]        next_seq_q;
   logic [COUNT_W-1:0] frags_q;
-  logic [COUNT_W-1:0] pkts_q;
-  logic [COUNT_W-1:0] frags_in;
-  logic [COUNT_W-1:0] frags_out;
-  logic [COUNT_W-1:0] pkts_in;
-  logic [COUNT_W-1:0] pkts_out;
+  logic [COUNT_W-1:0] reentries_q;
+  // bit 0 of each sum only carries the increment into bit 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COUNT_W:0]   frags_sum;
+  logic [COUNT_W:0]   reentries_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               reentry_append;
   logic               reentry_pop;
   logic               reentry_last;
@@ -90,11 +97,10 @@ module seq_entry
   logic               plain_pop;
   logic               plain_last;
 
-  // compare serial numbers modulo 2^16
+  // Compare serial numbers modulo 2^16 by the sign of high - low alone. The two numbers
+  // never match, because the parser numbers every packet once.
   function automatic logic serial_less(input logic [15:0] low, input logic [15:0] high);
-    logic [15:0] distance;
-    distance = high - low;
-    serial_less = (distance != 16'd0) && !distance[15];
+    serial_less = !(high[15] ^ low[15] ^ (high[14:0] < low[14:0]));
   endfunction
 
   // compare with the lookup and the first match stage
@@ -104,26 +110,33 @@ module seq_entry
   assign match_open_lower  = serial_less(open_seq_q, match_seq);
   assign match_next_lower  = serial_less(next_seq_q, match_seq);
 
-  // gate key fields, written only on opening
+  // Load the key from the shared write bus on opening. These fields have no reset because
+  // they are read only while the entry is live.
   fre_clock_gate u_key_gate (
     .clk         (clk),
-    .enable      (open_en || !rst_n),
+    .enable      (open_en),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
-    if (!rst_n) begin
-      hash_q     <= '0;
-      ident_q    <= '0;
-      open_seq_q <= '0;
-      stamp_q    <= '0;
-    end else begin
-      hash_q     <= open_hash;
-      ident_q    <= open_ident;
-      open_seq_q <= open_seq;
-      stamp_q    <= open_stamp;
-    end
+    hash_q     <= open_hash;
+    ident_q    <= open_ident;
+    open_seq_q <= open_seq;
+    epoch      <= open_epoch;
+  end
+
+  // load the younger entry of the flow, read only while this one is not the youngest
+  fre_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_en),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    next_entry <= link_entry;
+    next_seq_q <= open_seq;
   end
 
   // gate state fields on any update
@@ -137,11 +150,12 @@ module seq_entry
     .gated_clk   (state_clk)
   );
 
-  // count fragments in and out, packets out and back
-  assign frags_in  = {{(COUNT_W-1){1'b0}}, hit_en};
-  assign frags_out = completion_en ? completion_frags : '0;
-  assign pkts_in   = completion_en ? completion_pkts : '0;
-  assign pkts_out  = {{(COUNT_W-1){1'b0}}, reentry_en};
+  // Count fragments not yet covered, and REENTRY descriptors less packets returned. The
+  // completion amounts come negated, and the single increments enter as carry in.
+  assign frags_sum     = {frags_q, hit_en}
+                       + {(completion_en ? completion_frags_negated : COUNT_W'(0)), hit_en};
+  assign reentries_sum = {reentries_q, reentry_en}
+                       + {(completion_en ? completion_pkts_negated : COUNT_W'(0)), reentry_en};
 
   // A pop of the last element together with an append leaves the appended one.
   assign reentry_append = append_en && append_reentry;
@@ -158,65 +172,84 @@ module seq_entry
       evicted      <= 1'b0;
       oldest       <= 1'b0;
       youngest     <= 1'b0;
-      next_entry   <= '0;
-      next_seq_q   <= '0;
       frags_q      <= '0;
-      pkts_q       <= '0;
+      reentries_q  <= '0;
       reentry_held <= 1'b0;
-      reentry_head <= '0;
-      reentry_tail <= '0;
       plain_held   <= 1'b0;
-      plain_head   <= '0;
-      plain_tail   <= '0;
     end else if (open_en) begin
       live         <= 1'b1;
       aged         <= 1'b0;
       evicted      <= 1'b0;
       oldest       <= open_oldest;
       youngest     <= 1'b1;
-      frags_q      <= {{(COUNT_W-1){1'b0}}, 1'b1};
-      pkts_q       <= '0;
+      frags_q      <= COUNT_W'(1);
+      reentries_q  <= '0;
       reentry_held <= 1'b0;
       plain_held   <= 1'b0;
     end else begin
-      live     <= live && !free_en;
-      aged     <= aged || age_en;
-      evicted  <= evicted || evict_en;
-      oldest   <= oldest || promote_en;
-      youngest <= youngest && !link_en;
-      if (link_en) begin
-        next_entry <= link_entry;
-        next_seq_q <= open_seq;
-      end
-      frags_q <= frags_q + frags_in - frags_out;
-      pkts_q  <= pkts_q + pkts_in - pkts_out;
-
-      // update the REENTRY list
+      live         <= live && !free_en;
+      aged         <= aged || age_en;
+      evicted      <= evicted || evict_en;
+      oldest       <= oldest || promote_en;
+      youngest     <= youngest && !link_en;
+      frags_q      <= frags_sum[COUNT_W:1];
+      reentries_q  <= reentries_sum[COUNT_W:1];
       reentry_held <= reentry_append || (reentry_held && !reentry_last);
-      if (reentry_append && (!reentry_held || reentry_last)) begin
-        reentry_head <= append_slot;
-      end else if (reentry_pop) begin
-        reentry_head <= pop_next;
-      end
-      if (reentry_append) begin
-        reentry_tail <= append_slot;
-      end
-
-      // update the PLAIN list
-      plain_held <= plain_append || (plain_held && !plain_last);
-      if (plain_append && (!plain_held || plain_last)) begin
-        plain_head <= append_slot;
-      end else if (plain_pop) begin
-        plain_head <= pop_next;
-      end
-      if (plain_append) begin
-        plain_tail <= append_slot;
-      end
+      plain_held   <= plain_append || (plain_held && !plain_last);
     end
   end
 
-  assign stamp         = stamp_q;
+  // List pointers sit behind their own gates and have no reset, because they are read only
+  // while the held flag of their list is set. An append to an empty list, or in the cycle
+  // that pops the last element, sets the head.
+  assign reentry_head_load = reentry_append && (!reentry_held || reentry_last);
+  assign plain_head_load   = plain_append && (!plain_held || plain_last);
+
+  fre_clock_gate u_reentry_head_gate (
+    .clk         (clk),
+    .enable      (reentry_head_load || reentry_pop),
+    .test_enable (scan_en),
+    .gated_clk   (reentry_head_clk)
+  );
+
+  always_ff @(posedge reentry_head_clk) begin
+    reentry_head <= reentry_head_load ? append_slot : pop_next;
+  end
+
+  fre_clock_gate u_reentry_tail_gate (
+    .clk         (clk),
+    .enable      (reentry_append),
+    .test_enable (scan_en),
+    .gated_clk   (reentry_tail_clk)
+  );
+
+  always_ff @(posedge reentry_tail_clk) begin
+    reentry_tail <= append_slot;
+  end
+
+  fre_clock_gate u_plain_head_gate (
+    .clk         (clk),
+    .enable      (plain_head_load || plain_pop),
+    .test_enable (scan_en),
+    .gated_clk   (plain_head_clk)
+  );
+
+  always_ff @(posedge plain_head_clk) begin
+    plain_head <= plain_head_load ? append_slot : pop_next;
+  end
+
+  fre_clock_gate u_plain_tail_gate (
+    .clk         (clk),
+    .enable      (plain_append),
+    .test_enable (scan_en),
+    .gated_clk   (plain_tail_clk)
+  );
+
+  always_ff @(posedge plain_tail_clk) begin
+    plain_tail <= append_slot;
+  end
+
   assign frags_pending = (frags_q != '0);
-  assign complete      = (frags_q == '0) && (pkts_q == '0);
+  assign complete      = (frags_q == '0) && (reentries_q == '0);
 
 endmodule

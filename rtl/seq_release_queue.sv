@@ -42,7 +42,7 @@ module seq_release_queue
 
     fre_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (load_first[slot] || load_second[slot] || !rst_n),
+      .enable      (load_first[slot] || load_second[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[slot])
     );
@@ -50,11 +50,7 @@ module seq_release_queue
     logic [DESC_W-1:0] data_q;
 
     always_ff @(posedge slot_clk[slot]) begin
-      if (!rst_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= load_first[slot] ? first_data : second_data;
-      end
+      data_q <= load_first[slot] ? first_data : second_data;
     end
 
     assign slot_data[slot] = data_q;

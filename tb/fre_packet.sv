@@ -135,8 +135,10 @@ package fre_packet;
     string        label;
     int           opens_slice;
     bit           opens_entry;
+    longint       not_before;
 
     function new();
+      not_before     = 0;
       first_cycle    = -1;
       last_cycle     = -1;
       first_accepted = 0;

@@ -19,8 +19,10 @@ package fre_ref_model;
   localparam int FREE_SLACK = 16;
 
   // A timer expires between TIMEOUT-1 and TIMEOUT ticks after its context
-  // opens, because the tick phase is free. The slice pipeline adds a few cycles.
-  localparam int TIMER_SLACK = 24;
+  // opens, because the tick phase is free. The expiry waits for the end of the
+  // packet that the slice is sending, which for a 2 KB packet with egress
+  // stalls takes up to about 160 cycles.
+  localparam int TIMER_SLACK = 160;
 
   // A fragment accepted this many cycles or fewer after the completing
   // fragment still finds the context complete, so it is dropped.
@@ -28,6 +30,17 @@ package fre_ref_model;
 
   // An entry is taken as freed this many cycles after it is done and drained.
   localparam int ENTRY_SLACK = 32;
+
+  // The model counts an entry complete when its last REENTRY is accepted or
+  // its last fragment is dropped. The design sees it some cycles later, so a
+  // first beat of the same datagram within this window may still be counted
+  // into the entry, and the model then settles it from the returned packet.
+  localparam int COMPLETE_WINDOW = 24;
+
+  // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out after
+  // twice TIMEOUT and at most two and a half TIMEOUT, with one tick of phase
+  // and this many cycles of pipeline on top.
+  localparam int AGE_SLACK = 64;
 
   // A descriptor may carry the order-break flag for a full hold memory once
   // the predicted number of held descriptors is within this many of full.
@@ -56,35 +69,46 @@ package fre_ref_model;
     int          fragments;
     int          resolved;
     int          returned;
-    int          reentries_released;
+    int          reentries_arrived;
     int          held;
+    int          plains_released;
+    longint      complete_cycle;
     longint      quiet_cycle;
+    fre_entry    twin;
     bit          evict_counted;
     bit          age_counted;
+    bit          age_certain;
     bit          aged;
+    bit          aged_forced;
 
     function new(int id_in, logic [31:0] hash_in, logic [15:0] ident_in,
                  logic [15:0] seq_in, longint cycle);
-      id                 = id_in;
-      hash               = hash_in;
-      ident              = ident_in;
-      open_seq           = seq_in;
-      open_cycle         = cycle;
-      number             = -1;
-      fragments          = 0;
-      resolved           = 0;
-      returned           = 0;
-      reentries_released = 0;
-      held               = 0;
-      quiet_cycle        = -1;
-      evict_counted      = 0;
-      age_counted        = 0;
-      aged               = 0;
+      id                = id_in;
+      hash              = hash_in;
+      ident             = ident_in;
+      open_seq          = seq_in;
+      open_cycle        = cycle;
+      number            = -1;
+      fragments         = 0;
+      resolved          = 0;
+      returned          = 0;
+      reentries_arrived = 0;
+      held              = 0;
+      plains_released   = 0;
+      complete_cycle    = -1;
+      quiet_cycle       = -1;
+      twin              = null;
+      evict_counted     = 0;
+      age_counted       = 0;
+      age_certain       = 0;
+      aged              = 0;
+      aged_forced       = 0;
     endfunction
 
-    // all fragments returned or dropped, all REENTRYs released
+    // Complete: every fragment returned or dropped, and a REENTRY arrived for
+    // every packet returned. An aged entry counts as complete.
     function bit done();
-      return aged || ((resolved == fragments) && (reentries_released == returned));
+      return aged || ((resolved == fragments) && (reentries_arrived == returned));
     endfunction
 
     function bit in_slice();
@@ -198,9 +222,13 @@ package fre_ref_model;
     longint      port_index;
     longint      accept_cycle;
     bit          released;
+    longint      release_cycle;
     bit          flagged;
     string       label;
     longint      not_before;
+    bit          withheld;
+    fre_fragment after;
+    int          after_delay;
 
     function new(logic [63:0] data_in);
       data           = data_in;
@@ -216,6 +244,9 @@ package fre_ref_model;
       flagged        = 0;
       label          = "";
       not_before     = 0;
+      withheld       = 0;
+      after          = null;
+      after_delay    = 0;
     endfunction
   endclass
 
@@ -335,12 +366,34 @@ package fre_ref_model;
 
     // Pending entries
 
-    // An entry ages out at twice TIMEOUT ticks from its opening, at a free tick phase.
+    // An entry may age out from twice TIMEOUT ticks after its opening, less
+    // one tick for the free tick phase.
     function bit old_enough(fre_entry entry, longint cycle);
       return cycle - entry.open_cycle >= (2 * longint'(timeout_ticks) - 1) * TICK_CYCLES;
     endfunction
 
+    // Past this age an entry that is the oldest of its flow has aged out.
+    function bit past_age_limit(fre_entry entry, longint cycle);
+      longint half_steps;
+      half_steps = (5 * longint'(timeout_ticks) + 1) / 2;
+      return cycle - entry.open_cycle > (half_steps + 1) * TICK_CYCLES + AGE_SLACK;
+    endfunction
+
+    function bit oldest_of_flow(fre_entry entry, longint cycle);
+      foreach (entries[i])
+        if (entries[i] != entry && entries[i].hash == entry.hash && !surely_freed(entries[i], cycle)
+            && serial_lt(entries[i].open_seq, entry.open_seq))
+          return 0;
+      return 1;
+    endfunction
+
     function void update_quiet(fre_entry entry, longint cycle);
+      if (entry.done()) begin
+        if (entry.complete_cycle < 0)
+          entry.complete_cycle = cycle;
+      end else begin
+        entry.complete_cycle = -1;
+      end
       if (entry.done() && entry.held == 0) begin
         if (entry.quiet_cycle < 0)
           entry.quiet_cycle = cycle;
@@ -372,32 +425,35 @@ package fre_ref_model;
       return count;
     endfunction
 
-    // match a first beat to an entry
+    // Match a first beat to an entry. A complete entry takes no more
+    // fragments, so the beat opens a new entry, unless the design may not yet
+    // have seen the entry complete.
     function void first_beat(fre_fragment frag, longint cycle);
       logic [31:0] hash;
       logic [15:0] ident;
       fre_entry    found;
+      fre_entry    twin;
       hash  = frag.tuser[31:0];
       ident = get16(frag.bytes, 4);
       found = null;
+      twin  = null;
       foreach (entries[i]) begin
-        if (entries[i].hash == hash && entries[i].ident == ident) begin
-          if (!entries[i].done()) begin
-            found = entries[i];
-            break;
-          end
-          if (!surely_freed(entries[i], cycle)) begin
-            undefined($sformatf("fragment %s matches entry %0d while it drains", frag.label, entries[i].id));
-            found = entries[i];
-            break;
-          end
+        if (entries[i].hash != hash || entries[i].ident != ident)
+          continue;
+        if (!entries[i].done()) begin
+          found = entries[i];
+          break;
         end
+        if (!entries[i].aged && entries[i].complete_cycle >= 0
+            && cycle - entries[i].complete_cycle <= COMPLETE_WINDOW)
+          twin = entries[i];
       end
       if (found == null) begin
         if (live_entries() >= NUM_ENTRIES)
           error($sformatf("cycle %0d: first beat of %s accepted while all %0d pending entries are live",
                           cycle, frag.label, NUM_ENTRIES));
         found = new(next_entry_id, hash, ident, frag.tuser[47:32], cycle);
+        found.twin = twin;
         next_entry_id++;
         entries.push_back(found);
         entry_by_id[found.id] = found;
@@ -405,6 +461,32 @@ package fre_ref_model;
       found.fragments++;
       update_quiet(found, cycle);
       frag.entry_id = found.id;
+    endfunction
+
+    // The design counted the fragments of an ambiguous entry into its
+    // complete twin, which therefore must not have released a PLAIN yet.
+    function void merge_entry(fre_entry entry, fre_entry twin, longint cycle);
+      if (twin.plains_released > 0)
+        error($sformatf("cycle %0d: a fragment was counted into entry %0d after that entry had released %0d PLAIN descriptors",
+                        cycle, twin.number, twin.plains_released));
+      twin.fragments         += entry.fragments;
+      twin.resolved          += entry.resolved;
+      twin.returned          += entry.returned;
+      twin.reentries_arrived += entry.reentries_arrived;
+      twin.held              += entry.held;
+      foreach (outstanding[k]) begin
+        if (outstanding[k].entry == entry)
+          outstanding[k].entry = twin;
+        if (outstanding[k].held_in == entry)
+          outstanding[k].held_in = twin;
+      end
+      entry_by_id[entry.id] = twin;
+      foreach (entries[i])
+        if (entries[i] == entry) begin
+          entries.delete(i);
+          break;
+        end
+      update_quiet(twin, cycle);
     endfunction
 
     function void resolve(fre_fragment frag, longint cycle);
@@ -640,8 +722,10 @@ package fre_ref_model;
         unassemble(ctx, frag, key, cycle, "overlap");
         return;
       end
-      if (!more && ctx.received_after(last))
-        undefined($sformatf("last fragment %s ends before data already received", frag.label));
+      if (!more && ctx.end_byte < 0 && ctx.received_after(last)) begin
+        unassemble(ctx, frag, key, cycle, "end before received data");
+        return;
+      end
 
       // cut the hole
       foreach (ctx.holes_first[h]) begin
@@ -709,18 +793,22 @@ package fre_ref_model;
       flags  = get16(frag.bytes, 6);
       more   = flags[13];
       offset = flags[12:0];
-      size   = frag.bytes.size() - HEADER_BYTES;
+      size   = int'(get16(frag.bytes, 2)) - HEADER_BYTES;
 
       if (frag.bytes[0] != 8'h45) begin
         bypass(frag, key, slice, cycle, "version or IHL");
         return;
       end
-      if (more && (size == 0 || size % 8 != 0)) begin
+      if (size <= 0) begin
+        bypass(frag, key, slice, cycle, "empty payload");
+        return;
+      end
+      if (more && size % 8 != 0) begin
         bypass(frag, key, slice, cycle, "MF with a partial unit");
         return;
       end
-      if (!more && size == 0)
-        undefined($sformatf("last fragment %s has no payload", frag.label));
+      if (HEADER_BYTES + size > frag.bytes.size())
+        undefined($sformatf("fragment %s is shorter than its total length", frag.label));
 
       ctx = find_context(slice, key, frag.first_cycle);
       if (ctx != null) begin
@@ -880,8 +968,18 @@ package fre_ref_model;
       if (gaps > 0 && !(outcome == OUTCOME_BYPASS && beats > 4))
         error($sformatf("cycle %0d: %s has %0d dgram_tvalid gaps", cycle, item.what, gaps));
 
-      // check the entry number
+      // settle an entry opened next to a complete twin by the number it carries
       entry = entry_by_id[item.entry_id];
+      if (entry.number < 0 && entry.twin != null && entry.twin.number >= 0) begin
+        if (number == entry.twin.number) begin
+          merge_entry(entry, entry.twin, cycle);
+          entry = entry.twin;
+        end else begin
+          entry.twin = null;
+        end
+      end
+
+      // check the entry number
       if (entry.number < 0) begin
         foreach (entries[i])
           if (entries[i] != entry && entries[i].number == number && !entries[i].done())
@@ -967,7 +1065,8 @@ package fre_ref_model;
           desc.flag_allowed = 1;
           desc.stand = desc.seq;
         end else begin
-          desc.stand = desc.entry.open_seq;
+          // an entry not yet settled against its twin may stand at either opening
+          desc.stand = (desc.entry.twin != null) ? desc.entry.twin.open_seq : desc.entry.open_seq;
           foreach (entries[i])
             if (entries[i] != desc.entry && entries[i].hash == desc.hash && !entries[i].done()
                 && serial_lt(entries[i].open_seq, desc.entry.open_seq))
@@ -978,6 +1077,8 @@ package fre_ref_model;
                 desc.predicted_held = 1;
           if (desc.predicted_held)
             desc.held_in = desc.entry;
+          desc.entry.reentries_arrived++;
+          update_quiet(desc.entry, cycle);
         end
       end
 
@@ -987,6 +1088,10 @@ package fre_ref_model;
         if (entries[i].hash == desc.hash && !surely_freed(entries[i], cycle)
             && serial_lt(entries[i].open_seq, desc.stand) && entries[i] != desc.entry)
           desc.maybe_held = 1;
+      if (flow_descs.exists(desc.hash))
+        foreach (flow_descs[desc.hash][i])
+          if (!flow_descs[desc.hash][i].flag_allowed && serial_lt(flow_descs[desc.hash][i].stand, desc.stand))
+            desc.maybe_held = 1;
       if (desc.reentry && flow_descs.exists(desc.hash))
         foreach (flow_descs[desc.hash][i])
           if (flow_descs[desc.hash][i].entry == desc.entry)
@@ -1021,17 +1126,24 @@ package fre_ref_model;
       if (desc.flagged) begin
         order_breaks.add();
         if (!desc.flag_allowed && desc.held_in != null && old_enough(desc.held_in, cycle)) begin
-          desc.flag_allowed   = 1;
-          desc.held_in.aged   = 1;
+          desc.flag_allowed = 1;
+          desc.held_in.aged = 1;
+          count_aged(desc.held_in);
+          update_quiet(desc.held_in, cycle);
         end
         if (!desc.flag_allowed)
           error($sformatf("cycle %0d: %s %s released with bit 62 set, not expected", cycle,
                           desc.reentry ? "REENTRY" : "PLAIN", desc.label));
       end else begin
+        if (desc.held_in != null && desc.held_in.aged_forced)
+          error($sformatf("cycle %0d: %s left without bit 62, although its entry was older than two and a half TIMEOUT",
+                          cycle, desc_name(desc)));
         check_precedence(desc, cycle);
         if (prompt_limit > 0 && !desc.maybe_held && cycle - desc.accept_cycle > prompt_limit)
           error($sformatf("cycle %0d: %s released %0d cycles after acceptance with nothing to wait for",
                           cycle, desc_name(desc), cycle - desc.accept_cycle));
+        if (!desc.reentry && desc.held_in != null)
+          desc.held_in.plains_released++;
       end
 
       outstanding.delete(key);
@@ -1043,38 +1155,47 @@ package fre_ref_model;
       end
       if (flow_descs[desc.hash].size() == 0)
         flow_descs.delete(desc.hash);
-      desc.released = 1;
+      desc.released      = 1;
+      desc.release_cycle = cycle;
       if (desc.held_in != null) begin
         desc.held_in.held--;
         update_quiet(desc.held_in, cycle);
       end
-      if (desc.reentry && desc.entry != null) begin
-        desc.entry.reentries_released++;
-        update_quiet(desc.entry, cycle);
-      end
       return desc;
     endfunction
 
+    function void count_aged(fre_entry entry);
+      if (entry.age_certain)
+        return;
+      entry.age_certain = 1;
+      aged_out.low++;
+      if (!entry.age_counted) begin
+        entry.age_counted = 1;
+        aged_out.high++;
+      end
+    endfunction
+
     function string entry_state(fre_entry entry);
-      return $sformatf("entry %0d: %0d fragments, %0d returned or dropped, %0d packets, %0d REENTRY released",
-                       entry.number, entry.fragments, entry.resolved, entry.returned, entry.reentries_released);
+      return $sformatf("entry %0d: %0d fragments, %0d returned or dropped, %0d packets, %0d REENTRY arrived",
+                       entry.number, entry.fragments, entry.resolved, entry.returned, entry.reentries_arrived);
     endfunction
 
     function string desc_name(fre_desc desc);
       return $sformatf("%s seq %04x %s", desc.reentry ? "REENTRY" : "PLAIN", desc.seq, desc.label);
     endfunction
 
+    // A descriptor accepted earlier that stands lower in the flow order must
+    // leave first, and so must earlier REENTRY descriptors of the same entry.
     function void check_precedence(fre_desc desc, longint cycle);
-      // earlier descriptors standing before it
       foreach (flow_descs[desc.hash][i]) begin
         fre_desc other;
         other = flow_descs[desc.hash][i];
-        if (other == desc || other.port_index > desc.port_index)
+        if (other == desc || other.port_index > desc.port_index || other.flag_allowed)
           continue;
-        if (!other.reentry && serial_lt(other.seq, desc.stand))
+        if (serial_lt(other.stand, desc.stand))
           error($sformatf("cycle %0d: flow %08x: %s released before %s", cycle, desc.hash,
                           desc_name(desc), desc_name(other)));
-        if (desc.reentry && other.reentry && other.entry == desc.entry)
+        else if (desc.reentry && other.reentry && other.entry == desc.entry)
           error($sformatf("cycle %0d: flow %08x: %s released before the earlier %s of its entry",
                           cycle, desc.hash, desc_name(desc), desc_name(other)));
       end
@@ -1089,7 +1210,7 @@ package fre_ref_model;
           if (serial_lt(entry.open_seq, desc.seq) && entry.open_cycle < desc.accept_cycle)
             error($sformatf("cycle %0d: flow %08x: %s released while the datagram opened at %04x is pending (%s)",
                             cycle, desc.hash, desc_name(desc), entry.open_seq, entry_state(entry)));
-        end else if (desc.entry != null && entry != desc.entry
+        end else if (desc.entry != null && entry != desc.entry && !desc.flag_allowed
                      && serial_lt(entry.open_seq, desc.entry.open_seq)) begin
           error($sformatf("cycle %0d: flow %08x: %s (opened at %04x) released while the older datagram opened at %04x is pending (%s)",
                           cycle, desc.hash, desc_name(desc), desc.entry.open_seq, entry.open_seq, entry_state(entry)));
@@ -1133,12 +1254,19 @@ package fre_ref_model;
           end
       end
 
-      // allow ageing out
-      foreach (entries[i])
+      // allow ageing out, and force it past the limit
+      foreach (entries[i]) begin
         if (!entries[i].done() && !entries[i].age_counted && old_enough(entries[i], cycle)) begin
           entries[i].age_counted = 1;
           aged_out.maybe();
         end
+        if (!entries[i].done() && past_age_limit(entries[i], cycle) && oldest_of_flow(entries[i], cycle)) begin
+          entries[i].aged        = 1;
+          entries[i].aged_forced = 1;
+          count_aged(entries[i]);
+          update_quiet(entries[i], cycle);
+        end
+      end
 
       // forget freed entries
       for (int i = entries.size() - 1; i >= 0; i--)

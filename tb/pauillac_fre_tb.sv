@@ -138,17 +138,14 @@ module pauillac_fre_tb;
   logic [63:0]  frag_user_next      = '0;
 
   // descriptor driver
-  fre_desc      plain_queue[$];
-  fre_desc      reentry_queue[$];
-  fre_desc      withheld_queue[$];
+  fre_desc      desc_order[$];
   fre_desc      release_log[$];
   fre_desc      desc_current        = null;
   int           desc_idle           = 0;
   int           desc_gap_percent    = 0;
   bit           desc_pause          = 1'b0;
   int           reentry_delay_max   = 0;
-  string        withhold_label      = "";
-  string        withhold_prefix     = "";
+  string        withhold_prefixes[$];
   bit           accepted_labels[string];
   logic         desc_valid_next     = 1'b0;
   logic [63:0]  desc_data_next      = '0;
@@ -300,7 +297,7 @@ module pauillac_fre_tb;
       return;
     frag_valid_next = 1'b0;
     if (frag_current == null) begin
-      if (frag_pause || frag_queue.size() == 0)
+      if (frag_pause || frag_queue.size() == 0 || frag_queue[0].not_before > cycle)
         return;
       frag_current  = frag_queue.pop_front();
       frag_beat     = 0;
@@ -359,10 +356,38 @@ module pauillac_fre_tb;
     desc_current = null;
   endfunction
 
+  function automatic bit plain_due(fre_desc desc);
+    if (desc_pause || desc.not_before > cycle)
+      return 1'b0;
+    if (desc.after == null)
+      return 1'b1;
+    return desc.after.first_accepted && cycle >= desc.after.first_cycle + desc.after_delay - 1;
+  endfunction
+
+  // Take descriptors in sequence order. A REENTRY may pass a PLAIN that rule 1
+  // still holds back, and nothing else passes.
+  function automatic int next_desc();
+    bit passing;
+    passing = 1'b0;
+    foreach (desc_order[i]) begin
+      if (desc_order[i].reentry) begin
+        if (desc_order[i].withheld || desc_order[i].not_before > cycle)
+          return -1;
+        return i;
+      end
+      if (passing || !plain_allowed(desc_order[i])) begin
+        passing = 1'b1;
+        continue;
+      end
+      if (!plain_due(desc_order[i]))
+        return -1;
+      return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void desc_drive(bit allowed);
-    fre_desc reentry;
-    fre_desc plain;
-    fre_desc chosen;
+    int index;
     if (!allowed) begin
       desc_valid_next = 1'b0;
       return;
@@ -374,25 +399,13 @@ module pauillac_fre_tb;
       desc_idle--;
       return;
     end
-    reentry = null;
-    plain   = null;
-    if (reentry_queue.size() > 0 && reentry_queue[0].not_before <= cycle)
-      reentry = reentry_queue[0];
-    if (!desc_pause && plain_queue.size() > 0 && plain_allowed(plain_queue[0]))
-      plain = plain_queue[0];
-    if (reentry != null && plain != null)
-      chosen = rng.chance(50) ? reentry : plain;
-    else
-      chosen = (reentry != null) ? reentry : plain;
-    if (chosen == null)
+    index = next_desc();
+    if (index < 0)
       return;
-    if (chosen == reentry)
-      void'(reentry_queue.pop_front());
-    else
-      void'(plain_queue.pop_front());
-    desc_current    = chosen;
+    desc_current    = desc_order[index];
+    desc_order.delete(index);
     desc_valid_next = 1'b1;
-    desc_data_next  = chosen.data;
+    desc_data_next  = desc_current.data;
     desc_idle       = random_idle(desc_gap_percent);
   endfunction
 
@@ -409,11 +422,12 @@ module pauillac_fre_tb;
     desc.entry      = model.entry_by_id[item.entry_id];
     desc.label      = {"R(", item.label, ")"};
     desc.not_before = cycle + rng.range(0, reentry_delay_max);
-    if ((withhold_label.len() > 0 && item.label == withhold_label)
-        || (withhold_prefix.len() > 0 && item.label.substr(0, withhold_prefix.len() - 1) == withhold_prefix))
-      withheld_queue.push_back(desc);
-    else
-      reentry_queue.push_back(desc);
+    desc.withheld   = 1'b0;
+    foreach (withhold_prefixes[i])
+      if (item.label.len() >= withhold_prefixes[i].len()
+          && item.label.substr(0, withhold_prefixes[i].len() - 1) == withhold_prefixes[i])
+        desc.withheld = 1'b1;
+    desc_order.push_back(desc);
   endfunction
 
   // output monitors
@@ -498,9 +512,7 @@ module pauillac_fre_tb;
     frag_queue.delete();
     frag_beat     = 0;
     frag_idle_set = 1'b0;
-    plain_queue.delete();
-    reentry_queue.delete();
-    withheld_queue.delete();
+    desc_order.delete();
     desc_current  = null;
     desc_idle     = 0;
     dgram_open    = 1'b0;
@@ -697,7 +709,7 @@ module pauillac_fre_tb;
     desc = new({1'b0, bits[0], bits[15:8], bits[21:16], next_seq, hash});
     desc.label = label;
     next_seq++;
-    plain_queue.push_back(desc);
+    desc_order.push_back(desc);
     return desc;
   endfunction
 
@@ -809,7 +821,8 @@ module pauillac_fre_tb;
 
   // One-beat fragment with IP options of a given flow hash and identification,
   // steered to a slice through its tunnel identifier
-  function automatic fre_fragment spread_fragment(fre_flow flow, logic [15:0] ident, int slice, string label);
+  function automatic fre_fragment spread_fragment(fre_flow flow, logic [15:0] ident, int slice, string label,
+                                                  int size = 8);
     fre_flow     twin;
     fre_datagram datagram;
     fre_fragment frag;
@@ -824,8 +837,8 @@ module pauillac_fre_tb;
         break;
     end
     twin.next_ident = ident;
-    datagram = make_datagram(twin, 8, label);
-    frag = datagram.fragment(0, 8, 1'b1, rng, 6);
+    datagram = make_datagram(twin, size, label);
+    frag = datagram.fragment(0, size, 1'b1, rng, 6);
     frag.label = label;
     return frag;
   endfunction
@@ -872,11 +885,8 @@ module pauillac_fre_tb;
     waited = 0;
     forever begin
       pending = (desc_current != null && desc_current.label == label);
-      foreach (reentry_queue[i])
-        if (reentry_queue[i].label == label)
-          pending = 1'b1;
-      foreach (withheld_queue[i])
-        if (withheld_queue[i].label == label)
+      foreach (desc_order[i])
+        if (desc_order[i].label == label)
           pending = 1'b1;
       if (!pending && accepted_labels.exists(label))
         break;
@@ -886,6 +896,17 @@ module pauillac_fre_tb;
         fail($sformatf("%s not accepted within %0d cycles", label, limit));
     end
   endtask
+
+  // A wanted label that ends in "*" matches any label with that start.
+  function automatic bit label_matches(string seen, string want);
+    int length;
+    length = want.len();
+    if (length == 0 || want.getc(length - 1) != "*")
+      return seen == want;
+    if (seen.len() < length - 1)
+      return 1'b0;
+    return length == 1 || seen.substr(0, length - 2) == want.substr(0, length - 2);
+  endfunction
 
   // compare the release order of a flow
   function automatic void check_flow_order(logic [31:0] hash, string want[$], string name,
@@ -899,23 +920,19 @@ module pauillac_fre_tb;
       return;
     end
     foreach (want[i])
-      if (seen[i] != want[i]) begin
+      if (!label_matches(seen[i], want[i])) begin
         fail($sformatf("%s: release %0d of the flow is %s, expected %s", name, i, seen[i], want[i]));
         return;
       end
   endfunction
 
-  function automatic void release_withheld(string label = "");
-    fre_desc keep[$];
-    foreach (withheld_queue[i]) begin
-      if (label.len() == 0 || withheld_queue[i].label == label) begin
-        withheld_queue[i].not_before = cycle;
-        reentry_queue.push_back(withheld_queue[i]);
-      end else begin
-        keep.push_back(withheld_queue[i]);
+  // let withheld REENTRY descriptors go from a given cycle
+  function automatic void release_withheld(string label = "", longint at = -1);
+    foreach (desc_order[i])
+      if (desc_order[i].withheld && (label.len() == 0 || desc_order[i].label == label)) begin
+        desc_order[i].withheld   = 1'b0;
+        desc_order[i].not_before = (at < 0) ? cycle : at;
       end
-    end
-    withheld_queue = keep;
   endfunction
 
   // random traffic
@@ -946,7 +963,7 @@ module pauillac_fre_tb;
   function automatic void random_plain();
     fre_flow flow;
     if (flows.size() > 0 && !rng.chance(traffic_fresh_percent)
-        && model.held_now() + plain_queue.size() < traffic_held_limit)
+        && model.held_now() + desc_order.size() < traffic_held_limit)
       flow = flows[rng.range(0, flows.size() - 1)];
     else
       flow = plain_flows[rng.range(0, plain_flows.size() - 1)];
@@ -1031,17 +1048,17 @@ module pauillac_fre_tb;
 
   // end of run
 
-  function automatic bit traffic_drained();
-    return frag_queue.size() == 0 && frag_current == null && plain_queue.size() == 0
-           && reentry_queue.size() == 0 && withheld_queue.size() == 0 && desc_current == null
+  // With settle clear, unassembled contexts may still wait for their timers.
+  function automatic bit traffic_drained(bit settle);
+    return frag_queue.size() == 0 && frag_current == null && desc_order.size() == 0 && desc_current == null
            && model.expected_count == 0 && model.outstanding.size() == 0 && model.live_entries() == 0
-           && model.collecting_contexts() == 0 && model.contexts_settled(cycle) && !dgram_open;
+           && model.collecting_contexts() == 0 && (!settle || model.contexts_settled(cycle)) && !dgram_open;
   endfunction
 
-  task automatic wait_quiet(longint limit);
+  task automatic wait_quiet(longint limit, bit settle = 1'b1);
     longint start;
     start = cycle;
-    while (!traffic_drained()) begin
+    while (!traffic_drained(settle)) begin
       @(posedge core_clk);
       if (cycle - start > limit)
         fail($sformatf("traffic did not drain in %0d cycles: %s", limit, model.pending_summary()));
@@ -1178,30 +1195,416 @@ module pauillac_fre_tb;
 
   // order
 
-  // D1 pending, P2, D3 completes first
-  task automatic order_overtake();
+  // one-beat fragment with IP options, so bypassed, of a flow and identification
+  function automatic fre_fragment bypass_fragment(fre_flow flow, logic [15:0] ident, string label);
+    fre_datagram datagram;
+    fre_fragment frag;
+    logic [15:0] saved;
+    saved = flow.next_ident;
+    flow.next_ident = ident;
+    datagram = make_datagram(flow, 8, label);
+    flow.next_ident = saved;
+    frag = datagram.fragment(0, 8, 1'b1, rng, 6);
+    frag.label = label;
+    return frag;
+  endfunction
+
+  // PLAIN accepted a given number of cycles after the first beat of a fragment
+  function automatic fre_desc plain_after(logic [31:0] hash, string label, fre_fragment frag, int delay);
+    fre_desc desc;
+    desc = send_plain(hash, label);
+    desc.after       = frag;
+    desc.after_delay = delay;
+    return desc;
+  endfunction
+
+  task automatic wait_returned(string label, int limit);
+    int waited;
+    waited = 0;
+    while (!returned(label)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s not returned within %0d cycles", label, limit));
+    end
+  endtask
+
+  function automatic longint release_cycle(fre_desc desc);
+    return (desc == null) ? 64'sh7FFF_FFFF_FFFF : desc.release_cycle;
+  endfunction
+
+  function automatic void expect_unflagged(string labels[$], string name);
+    foreach (labels[i]) begin
+      fre_desc desc;
+      desc = find_release(labels[i]);
+      if (desc == null)
+        fail($sformatf("%s: %s was not released", name, labels[i]));
+      else if (desc.flagged)
+        fail($sformatf("%s: %s was released with bit 62 set", name, labels[i]));
+    end
+  endfunction
+
+  // D1 pending, P2, then D3 returns as a piece and a bypass
+  task automatic order_p1();
     fre_fragment first[$];
-    fre_fragment third[$];
+    fre_fragment piece;
+    fre_fragment overlap;
     fre_datagram datagram;
     fre_flow     flow;
-    note("DR-3: REENTRY of a later datagram waits behind a PLAIN");
+    note("P1 REENTRY of a later datagram waits behind a held PLAIN (DR-3)");
     log_start = release_log.size();
-    flow = flows[0];
+    flow = new(rng);
     datagram = make_datagram(flow, 64, "D1");
     cut(datagram, '{32, 32}, first);
     send_fragment(first[0]);
-    wait_first_beat(first[0], 200);
-    void'(send_plain(flow.hash, "P2"));
+    void'(plain_after(flow.hash, "P2", first[0], 1));
     datagram = make_datagram(flow, 48, "D3");
-    cut(datagram, '{48}, third);
-    send_all(third);
-    wait_accepted_reentry("R(D3/0)", 400);
+    piece = datagram.fragment(0, 32, 1'b1, rng);
+    piece.label = "D3/a";
+    overlap = datagram.fragment(16, 32, 1'b1, rng);
+    overlap.label = "D3/b";
+    send_fragment(piece);
+    send_fragment(overlap);
+    wait_accepted_reentry("R(D3/a)", 400);
+    wait_accepted_reentry("R(D3/b)", 400);
     wait_cycles(40);
-    if (find_release("P2") != null || find_release("R(D3/0)") != null)
-      fail("DR-3: P2 or the REENTRY of D3 left while D1 was pending");
+    if (find_release("P2") != null || find_release("R(D3/a)") != null || find_release("R(D3/b)") != null)
+      fail("P1: P2 or a REENTRY of D3 left while D1 was pending");
     send_fragment(first[1]);
-    wait_quiet(4000);
-    check_flow_order(flow.hash, '{"R(D1/0)", "P2", "R(D3/0)"}, "DR-3", log_start);
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(D1/0)", "P2", "R(D3/*", "R(D3/*"}, "P1", log_start);
+  endtask
+
+  // REENTRY held behind an older entry leaves as soon as that entry frees
+  task automatic order_p6();
+    fre_fragment list[$];
+    fre_fragment later;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_desc     older;
+    fre_desc     held;
+    note("P6 held REENTRY leaves once its entry becomes the oldest");
+    log_start = release_log.size();
+    flow = new(rng);
+    datagram = make_datagram(flow, 80, "P6d");
+    cut(datagram, '{40, 40}, list);
+    send_fragment(list[0]);
+    later = bypass_fragment(flow, flow.next_ident, "P6b");
+    send_fragment(later);
+    wait_accepted_reentry("R(P6b)", 400);
+    wait_cycles(20);
+    send_fragment(list[1]);
+    wait_release("R(P6b)", 400);
+    older = find_release("R(P6d/0)");
+    held  = find_release("R(P6b)");
+    if (older == null)
+      fail("P6: REENTRY of the held entry left before the older entry's");
+    else if (release_cycle(held) - release_cycle(older) > 16)
+      fail($sformatf("P6: held REENTRY left %0d cycles after the older entry's", release_cycle(held) - release_cycle(older)));
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(P6d/0)", "R(P6b)"}, "P6", log_start);
+  endtask
+
+  // Entry completed by a dropped fragment. The drop is made with a duplicate
+  // of a stored fragment that carries another flow hash, so that the entry
+  // holds that one fragment only.
+  task automatic order_p2_p8();
+    fre_fragment held[$];
+    fre_fragment dropped;
+    fre_fragment later;
+    fre_datagram datagram;
+    fre_flow     owner;
+    fre_flow     flow;
+    fre_desc     first;
+    fre_desc     second;
+    string       name;
+    owner = new(rng);
+    flow  = new(rng);
+    datagram = make_datagram(owner, 64, "K");
+    cut(datagram, '{32, 32}, held);
+    send_fragment(held[0]);
+    wait_first_beat(held[0], 200);
+
+    // The walk starts a few cycles after the drop completes, at a time that
+    // only the design knows, so the second PLAIN is swept across it.
+    note("P2 PLAINs behind an entry completed by a dropped fragment, swept over 8 cycles");
+    for (int k = 1; k <= 8; k++) begin
+      log_start = release_log.size();
+      name = $sformatf("P2 %0d", k);
+      dropped = held[0].duplicate();
+      dropped.tuser[31:0] = flow.hash;
+      dropped.label = {name, " drop"};
+      send_fragment(dropped);
+      void'(plain_after(flow.hash, {name, " a"}, dropped, 1));
+      void'(plain_after(flow.hash, {name, " b"}, dropped, 1 + k));
+      wait_release({name, " b"}, 400);
+      check_flow_order(flow.hash, '{{name, " a"}, {name, " b"}}, name, log_start);
+      expect_unflagged('{{name, " a"}, {name, " b"}}, name);
+      wait_cycles(COMPLETE_WINDOW + 8);
+    end
+
+    // Either outcome is correct, depending on whether the design had seen the
+    // entry complete. The model settles it from the release order.
+    note("P8 first beat of the datagram after its entry completed by a drop, swept over 14 cycles");
+    for (int k = 1; k <= 14; k++) begin
+      log_start = release_log.size();
+      name = $sformatf("P8 %0d", k);
+      dropped = held[0].duplicate();
+      dropped.tuser[31:0] = flow.hash;
+      dropped.label = {name, " drop"};
+      later = bypass_fragment(flow, datagram.ident, {name, " late"});
+      dropped.not_before = cycle + 2;
+      later.not_before   = cycle + 2 + k;
+      send_fragment(dropped);
+      first = plain_after(flow.hash, {name, " a"}, dropped, 1);
+      send_fragment(later);
+      second = plain_after(flow.hash, {name, " b"}, later, 1);
+      wait_release({name, " b"}, 600);
+      expect_unflagged('{{name, " a"}, {name, " b"}, {"R(", name, " late)"}}, name);
+      check_flow_order(flow.hash, '{"*", "*", {name, " b"}}, name, log_start);
+      wait_cycles(COMPLETE_WINDOW + 8);
+    end
+    send_fragment(held[1]);
+    wait_quiet(4000, 1'b0);
+  endtask
+
+  // PLAIN numbered before an accepted fragment, accepted around its opening
+  task automatic order_p3();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_desc     plain;
+    string       name;
+    note("P3 PLAIN numbered before a fragment, accepted around the opening of its entry, swept over 6 cycles");
+    flow = new(rng);
+    for (int k = -1; k <= 4; k++) begin
+      log_start = release_log.size();
+      name = $sformatf("P3 %0d", k);
+      plain = send_plain(flow.hash, {name, " p"});
+      datagram = make_datagram(flow, 40, name);
+      cut(datagram, '{40}, list);
+      list[0].not_before = cycle + 2;
+      plain.not_before   = cycle + 2 + k;
+      send_fragment(list[0]);
+      wait_release({"R(", name, "/0)"}, 400);
+      check_flow_order(flow.hash, '{{name, " p"}, {"R(", name, "/0)"}}, name, log_start);
+      expect_unflagged('{{name, " p"}}, name);
+    end
+    wait_quiet(4000, 1'b0);
+  endtask
+
+  // first beat accepted while its slice has no credit
+  task automatic order_credit_wait();
+    fre_fragment frag;
+    fre_fragment list[$];
+    fre_fragment pending[$];
+    fre_datagram datagrams[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    int          slice;
+    bit          stalled;
+    int          waited;
+    note("P4 PLAIN in the cycle after a first beat that waits for a slice credit");
+    flow    = flows[3];
+    slice   = rng.range(0, NUM_SLICES - 1);
+    stalled = 1'b0;
+    dgram_hold = 1'b1;
+    for (int i = 0; i < 44 && !stalled; i++) begin
+      datagram = datagram_in_slice(flow, 64, slice, $sformatf("C%0d", i));
+      cut(datagram, '{8, 56}, list);
+      datagrams.push_back(datagram);
+      pending.push_back(list[1]);
+      frag = list[0];
+      send_fragment(frag);
+      void'(plain_after(flow.hash, $sformatf("CP%0d", i), frag, 1));
+      waited = 0;
+      while (!frag.first_accepted && waited < 64) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      stalled = !frag.first_accepted;
+    end
+    if (!stalled)
+      fail("slice never ran out of credits with 44 fragments waiting on a held dgram_tready");
+    note($sformatf("slice %0d stalled after %0d fragments", slice, datagrams.size() - 1));
+    wait_cycles(20);
+    dgram_hold = 1'b0;
+
+    // complete the datagrams that hold a context
+    for (int i = 0; i < NUM_CONTEXTS && i < pending.size(); i++)
+      send_fragment(pending[i]);
+    wait_quiet(8000, 1'b0);
+  endtask
+
+  // Second REENTRY of an entry arrives as the entry becomes the oldest. The
+  // entry holds a bypassed fragment and a stored one, and the stored one
+  // returns as a piece when an overlapping fragment ends the reassembly.
+  task automatic order_p5();
+    fre_fragment list[$];
+    fre_fragment bypassed;
+    fre_fragment stored;
+    fre_fragment overlap;
+    fre_datagram older;
+    fre_datagram younger;
+    fre_flow     flow;
+    string       name;
+    note("P5 second REENTRY of an entry arrives as the entry becomes the oldest, swept over 8 cycles");
+    flow = new(rng);
+    for (int k = 1; k <= 8; k++) begin
+      log_start = release_log.size();
+      name  = $sformatf("P5 %0d", k);
+      older = make_datagram(flow, 64, {name, " d"});
+      cut(older, '{32, 32}, list);
+      younger  = make_datagram(flow, 64, {name, " y"});
+      bypassed = bypass_fragment(flow, younger.ident, {name, " b"});
+      stored   = younger.fragment(0, 32, 1'b1, rng);
+      stored.label  = {name, " y/x"};
+      overlap  = younger.fragment(16, 32, 1'b1, rng);
+      overlap.label = {name, " y/z"};
+      send_fragment(list[0]);
+      send_fragment(bypassed);
+      send_fragment(stored);
+      wait_accepted_reentry({"R(", name, " b)"}, 400);
+      withhold_prefixes = '{{name, " d"}, {name, " y"}};
+      send_fragment(list[1]);
+      wait_returned({name, " d/0"}, 400);
+      send_fragment(overlap);
+      wait_returned({name, " y/x"}, 400);
+      wait_returned({name, " y/z"}, 400);
+      withhold_prefixes = {};
+      wait_cycles(2);
+      release_withheld({"R(", name, " d/0)"}, cycle + 2);
+      release_withheld({"R(", name, " y/x)"}, cycle + 2 + k);
+      release_withheld({"R(", name, " y/z)"}, cycle + 2 + k);
+      wait_quiet(4000, 1'b0);
+      check_flow_order(flow.hash, '{{"R(", name, " d/0)"}, {"R(", name, " b)"}, {"R(", name, " y/*"},
+                                    {"R(", name, " y/*"}}, name, log_start);
+    end
+  endtask
+
+  // A REENTRY waits for a PLAIN numbered before its datagram, however late
+  task automatic order_p7();
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_desc     plain;
+    fre_desc     reentry;
+    note("P7 the bench presents a late PLAIN before the REENTRY of a later datagram");
+    log_start = release_log.size();
+    flow  = new(rng);
+    plain = send_plain(flow.hash, "P7p");
+    plain.not_before = cycle + 80;
+    datagram = make_datagram(flow, 40, "P7d");
+    cut(datagram, '{40}, list);
+    send_fragment(list[0]);
+    wait_returned("P7d/0", 400);
+    if (accepted_labels.exists("P7p"))
+      fail("P7: the late PLAIN was accepted before the datagram returned");
+    wait_release("R(P7d/0)", 400);
+    reentry = find_release("R(P7d/0)");
+    if (reentry.accept_cycle <= plain.accept_cycle)
+      fail("P7: the bench presented the REENTRY ahead of a PLAIN numbered before it");
+    check_flow_order(flow.hash, '{"P7p", "R(P7d/0)"}, "P7", log_start);
+    expect_unflagged('{"P7p", "R(P7d/0)"}, "P7");
+  endtask
+
+  // PLAIN in the cycle after the first beat of a new datagram
+  task automatic order_q5();
+    fre_fragment list[$];
+    fre_fragment younger;
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       name;
+    note("Q5 PLAIN right behind the first beat of a new datagram joins its entry, swept over 4 cycles");
+    flow = new(rng);
+    for (int k = 1; k <= 4; k++) begin
+      log_start = release_log.size();
+      name = $sformatf("Q5 %0d", k);
+      datagram = make_datagram(flow, 64, {name, " d"});
+      cut(datagram, '{32, 32}, list);
+      send_fragment(list[0]);
+      younger = bypass_fragment(flow, flow.next_ident, {name, " b"});
+      flow.next_ident++;
+      send_fragment(younger);
+      void'(plain_after(flow.hash, {name, " p"}, younger, k));
+      wait_accepted_reentry({"R(", name, " b)"}, 400);
+      wait_cycles(20);
+      if (find_release({name, " p"}) != null)
+        fail({name, ": PLAIN left while its datagram was pending"});
+      send_fragment(list[1]);
+      wait_quiet(4000, 1'b0);
+      check_flow_order(flow.hash, '{{"R(", name, " d/0)"}, {"R(", name, " b)"}, {name, " p"}}, name, log_start);
+    end
+  endtask
+
+  // PLAIN appended while the walk reads the last held PLAIN
+  task automatic order_q7();
+    fre_fragment frag;
+    fre_flow     flow;
+    fre_desc     last;
+    string       name;
+    note("Q7 PLAIN appended while the walk reads the last held PLAIN, swept over 8 cycles");
+    flow = new(rng);
+    for (int k = 1; k <= 8; k++) begin
+      log_start = release_log.size();
+      name = $sformatf("Q7 %0d", k);
+      frag = bypass_fragment(flow, flow.next_ident, name);
+      flow.next_ident++;
+      withhold_prefixes = '{name};
+      send_fragment(frag);
+      void'(plain_after(flow.hash, {name, " a"}, frag, 1));
+      wait_returned(name, 400);
+      wait_accepted_reentry({name, " a"}, 100);
+      withhold_prefixes = {};
+      last = send_plain(flow.hash, {name, " b"});
+      wait_cycles(2);
+      release_withheld({"R(", name, ")"}, cycle + 2);
+      last.not_before = cycle + 2 + k;
+      wait_release({name, " b"}, 400);
+      check_flow_order(flow.hash, '{{"R(", name, ")"}, {name, " a"}, {name, " b"}}, name, log_start);
+      expect_unflagged('{{"R(", name, ")"}, {name, " a"}, {name, " b"}}, name);
+    end
+  endtask
+
+  // First beat of a datagram around the REENTRY that completes its entry
+  task automatic order_q8();
+    fre_fragment first;
+    fre_fragment later;
+    fre_flow     flow;
+    logic [15:0] ident;
+    string       name;
+    int          counted;
+    fre_desc     plain;
+    fre_desc     reentry;
+    note("Q8 first beat of a datagram around the REENTRY that completes its entry, swept over 7 cycles");
+    flow    = new(rng);
+    counted = 0;
+    for (int k = -2; k <= 4; k++) begin
+      log_start = release_log.size();
+      name  = $sformatf("Q8 %0d", k);
+      ident = flow.next_ident;
+      flow.next_ident++;
+      first = bypass_fragment(flow, ident, {name, " a"});
+      later = bypass_fragment(flow, ident, {name, " b"});
+      later.not_before = cycle + 100000;
+      withhold_prefixes = '{{name, " a"}};
+      send_fragment(first);
+      void'(plain_after(flow.hash, {name, " p"}, first, 1));
+      send_fragment(later);
+      wait_returned({name, " a"}, 400);
+      wait_accepted_reentry({name, " p"}, 100);
+      withhold_prefixes = {};
+      wait_cycles(2);
+      release_withheld({"R(", name, " a)"}, cycle + 2);
+      later.not_before = cycle + 2 + k;
+      wait_quiet(4000, 1'b0);
+      expect_unflagged('{{"R(", name, " a)"}, {name, " p"}, {"R(", name, " b)"}}, name);
+      plain   = find_release({name, " p"});
+      reentry = find_release({"R(", name, " b)"});
+      if (release_cycle(reentry) < release_cycle(plain))
+        counted++;
+    end
+    note($sformatf("Q8: the later first beat was counted into the completing entry in %0d of 7 cases", counted));
   endtask
 
   // PLAINs during a list drain
@@ -1210,7 +1613,7 @@ module pauillac_fre_tb;
     fre_datagram datagram;
     fre_flow     flow;
     string       want[$];
-    note("DR-4: PLAINs join the tail of a draining entry");
+    note("DR-4 PLAINs join the tail of a draining entry");
     log_start = release_log.size();
     flow = flows[1];
     datagram = make_datagram(flow, 96, "D4");
@@ -1229,110 +1632,8 @@ module pauillac_fre_tb;
       void'(send_plain(flow.hash, $sformatf("Q%0d", i)));
       want.push_back($sformatf("Q%0d", i));
     end
-    wait_quiet(4000);
+    wait_quiet(4000, 1'b0);
     check_flow_order(flow.hash, want, "DR-4", log_start);
-  endtask
-
-  // PLAIN numbered before an accepted fragment
-  task automatic order_plain_first();
-    fre_fragment list[$];
-    fre_datagram datagram;
-    fre_flow     flow;
-    note("PLAIN numbered before an accepted fragment is released at once");
-    log_start = release_log.size();
-    flow = flows[2];
-    desc_pause = 1'b1;
-    void'(send_plain(flow.hash, "P5"));
-    datagram = make_datagram(flow, 80, "D6");
-    cut(datagram, '{40, 40}, list);
-    send_fragment(list[0]);
-    wait_first_beat(list[0], 200);
-    wait_cycles(3);
-    desc_pause = 1'b0;
-    wait_release("P5", 100);
-    send_fragment(list[1]);
-    wait_quiet(4000);
-    check_flow_order(flow.hash, '{"P5", "R(D6/0)"}, "PLAIN before fragment", log_start);
-  endtask
-
-  // first beat waiting for a credit
-  task automatic order_credit_wait();
-    fre_fragment frag;
-    fre_fragment list[$];
-    fre_fragment pending[$];
-    fre_datagram datagrams[$];
-    fre_datagram datagram;
-    fre_flow     flow;
-    int          slice;
-    bit          stalled;
-    int          waited;
-    note("first beat waiting for a slice credit while a later PLAIN passes");
-    flow    = flows[3];
-    slice   = rng.range(0, NUM_SLICES - 1);
-    stalled = 1'b0;
-    dgram_hold = 1'b1;
-    for (int i = 0; i < 44 && !stalled; i++) begin
-      datagram = datagram_in_slice(flow, 64, slice, $sformatf("C%0d", i));
-      cut(datagram, '{8, 56}, list);
-      datagrams.push_back(datagram);
-      pending.push_back(list[1]);
-      frag = list[0];
-      send_fragment(frag);
-      waited = 0;
-      while (!frag.first_accepted && waited < 64) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      if (frag.first_accepted)
-        void'(send_plain(flow.hash, $sformatf("CP%0d", i)));
-      else
-        stalled = 1'b1;
-    end
-    if (!stalled)
-      fail("slice never ran out of credits with 44 fragments waiting on a held dgram_tready");
-    note($sformatf("slice %0d stalled after %0d fragments", slice, datagrams.size() - 1));
-    wait_cycles(20);
-    dgram_hold = 1'b0;
-
-    // complete the datagrams that hold a context
-    for (int i = 0; i < NUM_CONTEXTS && i < pending.size(); i++)
-      send_fragment(pending[i]);
-    wait_quiet(8000);
-  endtask
-
-  // second REENTRY after an older entry closes
-  task automatic order_late_second();
-    fre_fragment list[$];
-    fre_fragment b1;
-    fre_fragment b2;
-    fre_datagram datagram;
-    fre_flow     flow;
-    note("two REENTRYs of one entry around the close of an older entry");
-    log_start = release_log.size();
-    flow = flows[4];
-    datagram = make_datagram(flow, 64, "D7");
-    cut(datagram, '{32, 32}, list);
-    send_fragment(list[0]);
-    wait_first_beat(list[0], 200);
-    datagram = make_datagram(flow, 40, "B");
-    b1 = datagram.fragment(0, 24, 1'b1, rng, 6);
-    b1.label = "b1";
-    b2 = datagram.fragment(24, 16, 1'b0, rng, 6);
-    b2.label = "b2";
-    withhold_label = "b2";
-    send_fragment(b1);
-    send_fragment(b2);
-    wait_accepted_reentry("R(b1)", 400);
-    wait_cycles(30);
-    if (find_release("R(b1)") != null)
-      fail("REENTRY of b1 left while the older entry was live");
-    send_fragment(list[1]);
-    wait_release("R(b1)", 400);
-    wait_cycles(10);
-    withhold_label = "";
-    release_withheld("R(b2)");
-    wait_quiet(4000);
-    check_flow_order(flow.hash, '{"R(D7/0)", "R(b1)", "R(b2)"}, "late second REENTRY", log_start);
   endtask
 
   // full hold memory
@@ -1342,7 +1643,7 @@ module pauillac_fre_tb;
     fre_flow     flow;
     logic [31:0] status;
     string       want[$];
-    note("hold memory full: descriptors past 64 leave at once with bit 62");
+    note("hold memory full, descriptors past 64 leave at once with bit 62");
     log_start = release_log.size();
     flow = flows[5];
     datagram = make_datagram(flow, 64, "D8");
@@ -1369,7 +1670,7 @@ module pauillac_fre_tb;
       if (find_release($sformatf("H%0d", i)) != null)
         fail($sformatf("H%0d left while its entry was pending", i));
     send_fragment(list[1]);
-    wait_quiet(4000);
+    wait_quiet(4000, 1'b0);
     check_flow_order(flow.hash, want, "hold memory full", log_start, 1'b1);
   endtask
 
@@ -1382,13 +1683,13 @@ module pauillac_fre_tb;
     fre_flow     flow;
     logic [31:0] status;
     int          accepted;
-    note("DR-8: fill the pending table behind an incomplete datagram, then a 65th datagram");
+    note("DR-8 fill the pending table behind an incomplete datagram, then a 65th datagram");
     log_start = release_log.size();
     datagram = make_datagram(flows[7], 96, "DOLD");
     cut(datagram, '{64, 32}, list);
     send_fragment(list[0]);
     wait_first_beat(list[0], 200);
-    withhold_prefix = "F";
+    withhold_prefixes = '{"F"};
     for (int i = 0; i < NUM_ENTRIES + 2; i++) begin
       frag = options_fragment(flows[i % 6], 8 + 8 * (i % 3), $sformatf("F%0d", i));
       fillers.push_back(frag);
@@ -1410,6 +1711,10 @@ module pauillac_fre_tb;
                      accepted, NUM_ENTRIES - 3, NUM_ENTRIES));
     if (list[0].first_accepted)
       fail("DR-8: the 65th datagram was accepted with the table full");
+    // The REENTRY of the expired datagram is numbered behind the held ones,
+    // so its entry stays live as well.
+    if (!accepted_labels.exists("R(DOLD/0)"))
+      accepted++;
     apb_read(ADDR_STATUS, status);
     if (status[6:0] != NUM_ENTRIES - accepted)
       fail($sformatf("STATUS shows %0d free entries, expected %0d", status[6:0], NUM_ENTRIES - accepted));
@@ -1418,24 +1723,32 @@ module pauillac_fre_tb;
     apb_read(ADDR_EVICTIONS, status);
     if (status == 0)
       fail("EVICTIONS is 0 after an early expiry");
-    withhold_prefix = "";
+    withhold_prefixes = {};
     release_withheld();
-    wait_quiet(8000);
+    wait_quiet(8000, 1'b0);
     check_flow_order(flow.hash, '{"R(D65/0)", "P65"}, "DR-8", log_start);
   endtask
 
   task automatic test_order();
     make_flows(8, 4);
     reentry_delay_max = 0;
-    order_overtake();
-    order_drain_tail();
-    order_plain_first();
-    order_late_second();
-    order_hold_full();
-    order_credit_wait();
-    order_table_full();
 
-    // Counterexamples of the Murphi models of the ordering protocol follow here.
+    // Unassembled contexts stay allocated until their timers expire, so the
+    // run uses a short TIMEOUT that still outlasts every case.
+    set_timeout(16);
+    order_p1();
+    order_p6();
+    order_p2_p8();
+    order_p3();
+    order_credit_wait();
+    order_p5();
+    order_p7();
+    order_q5();
+    order_q7();
+    order_q8();
+    order_drain_tail();
+    order_hold_full();
+    order_table_full();
 
     note("random ordering traffic with stalls");
     reentry_delay_max   = 30;
@@ -1472,9 +1785,9 @@ module pauillac_fre_tb;
     note("no free context: nine datagrams into one slice");
     slice = rng.range(0, NUM_SLICES - 1);
     for (int i = 0; i < NUM_CONTEXTS + 1; i++) begin
-      datagram = datagram_in_slice(flows[i % 3], 96, slice, $sformatf("N%0d", i));
+      datagram = datagram_in_slice(flows[i % 3], 96 + i, slice, $sformatf("N%0d", i));
       datagrams.push_back(datagram);
-      cut(datagram, '{64, 32}, list);
+      cut(datagram, '{64, 32 + i}, list);
       send_fragment(list[0]);
       second.push_back(list[1]);
     end
@@ -1483,6 +1796,24 @@ module pauillac_fre_tb;
     for (int i = 0; i < NUM_CONTEXTS; i++)
       send_fragment(second[i]);
     wait_quiet(4000);
+
+    // Contexts opened within one tick expire together, so each slice queues
+    // 24 pieces at once.
+    note("every context of every slice times out holding three pieces");
+    set_timeout(2);
+    for (int half = 0; half < 2; half++) begin
+      for (int s = 4 * half; s < 4 * half + 4; s++)
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          datagram = datagram_in_slice(flows[c % 6], 96 + (c ^ 2), s, $sformatf("X%0d.%0d", s, c));
+          for (int piece = 0; piece < 3; piece++) begin
+            frag = datagram.fragment(16 + 32 * piece, (piece == 2) ? 16 + (c ^ 2) : 16, piece != 2, rng);
+            frag.label = $sformatf("X%0d.%0d/%0d", s, c, piece);
+            send_fragment(frag);
+          end
+        end
+      wait_quiet(3000);
+    end
+    set_timeout(4);
 
     note("duplicate fragment");
     datagram = make_datagram(flows[0], 192, "E1");
@@ -1549,7 +1880,30 @@ module pauillac_fre_tb;
     bad = datagram.fragment(64, 0, 1'b1, rng);
     bad.label = "E8/empty";
     send_fragment(bad);
+    bad = datagram.fragment(64, 0, 1'b0, rng);
+    bad.label = "E8/empty last";
+    send_fragment(bad);
+
+    // bytes past the total length are ignored
+    repeat (8)
+      list[1].bytes.push_back(8'(rng.next()));
     send_fragment(list[1]);
+
+    note("last fragment in a hole before received data, and a first fragment past 2 KB");
+    datagram = make_datagram(flows[2], 128, "E14");
+    frag = datagram.fragment(64, 32, 1'b1, rng);
+    frag.label = "E14/stored";
+    send_fragment(frag);
+    bad = datagram.fragment(0, 32, 1'b0, rng);
+    bad.label = "E14/early end";
+    send_fragment(bad);
+    datagram = make_datagram(flows[3], 2100, "E15");
+    bad = datagram.fragment(2040, 16, 1'b1, rng);
+    bad.label = "E15/past";
+    send_fragment(bad);
+    frag = datagram.fragment(0, 32, 1'b1, rng);
+    frag.label = "E15/later";
+    send_fragment(frag);
 
     note("IP options and another version pass unchanged, with frag_tvalid gaps (DR-6)");
     frag = options_fragment(flows[2], 300, "E9");
@@ -1579,22 +1933,29 @@ module pauillac_fre_tb;
     send_fragment(list[0]);
     wait_quiet(2000);
 
-    note("entry aged out at twice TIMEOUT, with PLAINs held and a late REENTRY");
+    note("entry aged out after twice TIMEOUT, with PLAINs held and a late REENTRY");
+    set_timeout(4);
     log_start = release_log.size();
-    withhold_label = "AGE";
+    withhold_prefixes = '{"AGE"};
     frag = options_fragment(flows[5], 16, "AGE");
     send_fragment(frag);
-    while (!returned("AGE"))
-      @(posedge core_clk);
     for (int i = 0; i < 3; i++)
-      void'(send_plain(flows[5].hash, $sformatf("AP%0d", i)));
+      void'(plain_after(flows[5].hash, $sformatf("AP%0d", i), frag, 1 + i));
+    wait_returned("AGE", 400);
     for (int i = 0; i < 3; i++)
-      wait_release($sformatf("AP%0d", i), 1200);
+      wait_release($sformatf("AP%0d", i), 4 * TICK_CYCLES * 4);
+    begin
+      longint age;
+      age = release_cycle(find_release("AP0")) - frag.first_cycle;
+      note($sformatf("entry aged out %0d cycles after its opening", age));
+      if (age < (2 * 4 - 1) * TICK_CYCLES || age > (10 + 1) * TICK_CYCLES + AGE_SLACK)
+        fail($sformatf("entry aged out %0d cycles after its opening, TIMEOUT 4", age));
+    end
     for (int i = 0; i < 3; i++)
       if (!find_release($sformatf("AP%0d", i)).flagged)
         fail($sformatf("AP%0d left an aged entry without bit 62", i));
     apb_expect(ADDR_AGED_OUT, 32'h1, 32'hFFFF_FFFF, "AGED_OUT");
-    withhold_label = "";
+    withhold_prefixes = {};
     release_withheld("R(AGE)");
     wait_release("R(AGE)", 200);
     if (!find_release("R(AGE)").flagged)
@@ -1929,6 +2290,31 @@ module pauillac_fre_tb;
     if (egress < RATE_LIMIT_GBPS)
       fail($sformatf("egress %0.1f Gb/s, below %0.1f", egress, RATE_LIMIT_GBPS));
     send_fragment(list[1]);
+
+    note("a long fragment into every slice while it sends a 2 KB datagram (DR-1)");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      fre_fragment later[$];
+      datagram = datagram_in_slice(flows[s], 2000, s, $sformatf("W%0d", s));
+      cut(datagram, '{1480, 520}, list);
+      send_all(list);
+      datagram = datagram_in_slice(flows[s + 8], 1600, s, $sformatf("V%0d", s));
+      cut(datagram, '{1480, 120}, later);
+      send_fragment(later[0]);
+      for (int i = 0; i < 6; i++)
+        send_fragment(spread_fragment(flows[i], flows[i].next_ident, s, $sformatf("S%0d.%0d", s, i), 8 + 13 * i));
+      send_fragment(later[1]);
+    end
+
+    note("every slice backed up behind a held dgram_tready");
+    wait_cycles(600);
+    dgram_hold = 1'b1;
+    for (int i = 0; i < 96; i++) begin
+      frag = spread_fragment(flows[i % 8], flows[i % 8].next_ident, i % NUM_SLICES, $sformatf("U%0d", i),
+                             40 + 9 * (i % 7));
+      send_fragment(frag);
+    end
+    wait_cycles(400);
+    dgram_hold = 1'b0;
   endtask
 
   // workload, load25 and idle

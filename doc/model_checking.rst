@@ -121,6 +121,18 @@ The entry opened in cycle a+2 is not seen by the table read of match stage
 and 2 and into a held match stage 3, and into the compare stage of a first
 beat that follows one cycle behind. Frees are forwarded the same way.
 
+In the RTL, ``fre_seq`` has an input register of its own on the descriptor
+path, so a PLAIN presented at the pins in cycle a+1 reaches match stage 1 in
+a+3, and a descriptor leaves four cycles after it is accepted. Being matched
+later is the same as being presented later, which the protocol model allows,
+and the opening of a+2 is then read from the table instead of forwarded. The
+RTL also reserves a release-queue place for each descriptor in the match
+stages and lowers ``desc_ready`` in place of stalling the pipeline (decision
+8), and its list walk never keeps read data (decision 6), because the release
+queue takes two writes per cycle, the match stage first. The unit regression
+of ``fre_seq`` and the bench's cases P1 to P8, Q5, Q7 and Q8 were run on the
+RTL as it stands.
+
 Counting the reserve
 ~~~~~~~~~~~~~~~~~~~~
 

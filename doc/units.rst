@@ -47,11 +47,11 @@ only for register decoding.
      - dir
      - width
      - description
-   * - ``core_clk``
+   * - ``clk``
      - in
      - 1
-     - core clock (the port keeps the top's name, so both levels time one
-       clock named ``core_clk``)
+     - ``core_clk``; the slice's constraints name its clock ``core_clk`` on
+       this port, so both levels time one clock of one name
    * - ``rst_n``
      - in
      - 1

@@ -15,6 +15,26 @@ sdc = ["constraints/fre_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fre_slice_shift.sdc"]
 
+# Port budgets of the slice, derived from the top's period: the broadcast bus
+# from the top's launch register and the collection bus to its centre register
+# take 600 ps of the 1000 ps, leaving 400 ps inside the slice.
+# Scan ports in shift mode first, since they are looser than the rest.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -22,7 +22,9 @@ module fre_slice
   input  logic                    ing_first,
   input  logic [USER_W-1:0]       ing_user,
   input  logic [ENTRY_W-1:0]      ing_entry,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    ing_wake,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    ing_credit,
   output logic                    eg_req,
   output logic [LEN_W-1:0]        eg_len,
@@ -67,8 +69,8 @@ module fre_slice
 
   fre_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (ing_wake | ing_valid | rb_sel | input_busy | match_busy | holes_busy
-                  | store_busy | read_busy | regs_busy | bist_busy | !slice_rst_n),
+    .enable      (input_busy | match_busy | holes_busy | store_busy | read_busy | regs_busy
+                  | bist_busy | !slice_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );
@@ -131,7 +133,8 @@ module fre_slice
   logic [NUM_CONTEXTS-1:0][7:0]          ctx_end;
   logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail;
   logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags;
-  logic [NUM_CONTEXTS-1:0]               expire_req;
+  logic                                  expire_valid;
+  logic [CTX_W-1:0]                      expire_ctx;
   logic [3:0]                            contexts_used;
 
   // S2 match and S3 register
@@ -200,7 +203,8 @@ module fre_slice
     .ctx_end        (ctx_end),
     .ctx_tail       (ctx_tail),
     .ctx_frags      (ctx_frags),
-    .expire_req     (expire_req),
+    .expire_valid   (expire_valid),
+    .expire_ctx     (expire_ctx),
     .upd_valid      (upd_valid),
     .upd_hole_valid (upd_hole_valid),
     .upd_hole_first (upd_hole_first),
@@ -313,12 +317,14 @@ module fre_slice
     .ctx_end        (ctx_end),
     .ctx_tail       (ctx_tail),
     .ctx_frags      (ctx_frags),
-    .expire_req     (expire_req),
+    .expire_valid   (expire_valid),
+    .expire_ctx     (expire_ctx),
     .contexts_used  (contexts_used),
     .busy           (holes_busy)
   );
 
   // S4 realignment, write queues and banks
+  logic                              job_offer;
   logic                              job_push;
   logic                              job_has_ctx;
   logic [CTX_W-1:0]                  job_ctx;
@@ -363,6 +369,7 @@ module fre_slice
     .s3_job         (s3_job),
     .s3_job_ctx     (s3_job_ctx),
     .hold           (hold),
+    .job_offer      (job_offer),
     .job_push       (job_push),
     .job_has_ctx    (job_has_ctx),
     .job_ctx        (job_ctx),
@@ -399,6 +406,7 @@ module fre_slice
     .clk            (clk_root),
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
+    .job_offer      (job_offer),
     .job_push       (job_push),
     .job_has_ctx    (job_has_ctx),
     .job_ctx        (job_ctx),
@@ -460,7 +468,8 @@ module fre_slice
   logic [NUM_BANKS-1:0] bist_fail;
 
   slice_regs u_regs (
-    .clk             (clk_root),
+    .clk             (clk),
+    .clk_root        (clk_root),
     .rst_n           (slice_rst_n),
     .scan_en         (scan_en),
     .rb_sel          (rb_sel),

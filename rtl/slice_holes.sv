@@ -76,7 +76,8 @@ module slice_holes
   output logic [NUM_CONTEXTS-1:0][7:0]          ctx_end,
   output logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail,
   output logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags,
-  output logic [NUM_CONTEXTS-1:0]               expire_req,
+  output logic                                  expire_valid,
+  output logic [CTX_W-1:0]                      expire_ctx,
   output logic [3:0]                            contexts_used,
   output logic                                  busy
 );
@@ -90,6 +91,44 @@ module slice_holes
   localparam logic [2:0] ST_EXPIRED    = 3'd5;
 
   logic [NUM_CONTEXTS-1:0][2:0] state_q;
+  logic [NUM_CONTEXTS-1:0]      expire_req;
+
+  // register the strip inputs at the slice edge
+  logic               tick_q;
+  logic               evict_valid_q;
+  logic [ENTRY_W-1:0] evict_entry_q;
+  logic [15:0]        timeout_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q        <= 1'b0;
+      evict_valid_q <= 1'b0;
+    end else begin
+      tick_q        <= timer_tick;
+      evict_valid_q <= evict_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    evict_entry_q <= evict_entry;
+    timeout_q     <= (cfg_timeout == '0) ? 16'd1 : cfg_timeout;
+  end
+
+  // The compares below are written as trees: a plain <= maps to a ripple of
+  // majority cells, which is too slow for the one-cycle hole update.
+  function automatic logic at_most(input logic [15:0] low, input logic [15:0] high);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = low & ~high;
+    equal   = ~(low ^ high);
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 2 * width) begin
+        greater[bit_index] = greater[bit_index + width] | (equal[bit_index + width] & greater[bit_index]);
+        equal[bit_index]   = equal[bit_index + width] & equal[bit_index];
+      end
+    end
+    return !greater[0];
+  endfunction
 
   // read the state of the S3 context
   logic [2:0] state_sel;
@@ -133,12 +172,12 @@ module slice_holes
   assign collect = use_ctx & (state_cur == ST_COLLECT);
 
   for (genvar hole = 0; hole < 4; hole++) begin : g_hole_test
-    assign fits_hole[hole]      = s3_hole_valid[hole]
-                             & (s3_hole_first[hole] <= s3_frag_first)
-                             & (s3_frag_last <= s3_hole_last[hole]);
+    assign fits_hole[hole]   = s3_hole_valid[hole]
+                             & at_most(16'(s3_hole_first[hole]), 16'(s3_frag_first))
+                             & at_most(16'(s3_frag_last), 16'(s3_hole_last[hole]));
     assign overlap[hole]     = s3_hole_valid[hole]
-                             & (s3_frag_first <= s3_hole_last[hole])
-                             & (s3_hole_first[hole] <= s3_frag_last);
+                             & at_most(16'(s3_frag_first), 16'(s3_hole_last[hole]))
+                             & at_most(16'(s3_hole_first[hole]), 16'(s3_frag_last));
     assign cut_head_at[hole] = (s3_frag_first != s3_hole_first[hole]);
     assign cut_tail_at[hole] = s3_mf & (s3_frag_last != s3_hole_last[hole]);
     assign top_at[hole]      = (s3_hole_last[hole] == 8'(MAX_UNIT));
@@ -148,7 +187,8 @@ module slice_holes
   assign cut_head    = |(fits_hole & cut_head_at);
   assign cut_tail    = |(fits_hole & cut_tail_at);
   assign at_top      = |(fits_hole & top_at);
-  assign end_error   = s3_end_known & ((s3_frag_last > s3_end) | (!s3_mf & (s3_frag_last != s3_end)));
+  assign end_error   = s3_end_known & (!at_most(16'(s3_frag_last), 16'(s3_end))
+                                     | (!s3_mf & (s3_frag_last != s3_end)));
   assign beyond_data = !s3_mf & !s3_end_known & !at_top;
   assign fifth_hole  = cut_head & cut_tail & (&s3_hole_valid);
   assign fits        = !s3_past_limit & !end_error;
@@ -255,10 +295,6 @@ module slice_holes
   assign s3_expired = !hold & op_acts;
 
   // per-context registers
-  logic [15:0] timeout;
-
-  assign timeout = (cfg_timeout == '0) ? 16'd1 : cfg_timeout;
-
   for (genvar index = 0; index < NUM_CONTEXTS; index++) begin : g_ctx
     logic               hit;
     logic               alloc_here;
@@ -268,6 +304,7 @@ module slice_holes
     logic               evict_here;
     logic               expirable;
     logic [15:0]        timer_q;
+    logic               due_q;
     logic               evict_pending_q;
     logic [2:0]         state_next;
     logic               clk_key;
@@ -297,11 +334,11 @@ module slice_holes
     assign done_here   = job_done & (job_done_ctx == CTX_W'(index));
     assign expirable   = (state_q[index] == ST_COLLECT) | (state_q[index] == ST_UNASM_SEND)
                        | (state_q[index] == ST_UNASM_IDLE);
-    assign evict_here  = evict_valid & expirable & (ctx_entry[index] == evict_entry);
+    assign evict_here  = evict_valid_q & expirable & (ctx_entry[index] == evict_entry_q);
 
     assign ctx_valid[index]  = (state_q[index] != ST_FREE);
     assign ctx_done[index]   = (state_q[index] == ST_DONE);
-    assign expire_req[index] = expirable & ((timer_q >= timeout) | evict_pending_q);
+    assign expire_req[index] = expirable & (due_q | evict_pending_q);
 
     // key, flow hash and entry
     fre_clock_gate u_key_gate (
@@ -409,7 +446,7 @@ module slice_holes
     // ticks since opening
     fre_clock_gate u_timer_gate (
       .clk         (clk),
-      .enable      ((timer_tick & ctx_valid[index]) | alloc_here | !rst_n),
+      .enable      ((tick_q & ctx_valid[index]) | alloc_here | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_timer)
     );
@@ -423,6 +460,46 @@ module slice_holes
         timer_q <= timer_q + 1'b1;
       end
     end
+
+    // The timeout compare is registered, one cycle behind the timer, so the
+    // expiry request starts from a flop. Opening clears it at once, because
+    // the flop still holds the previous occupant's result.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        due_q <= 1'b0;
+      end else begin
+        due_q <= !alloc_here & at_most(timeout_q, timer_q);
+      end
+    end
+  end
+
+  // pick the next expiry a cycle ahead
+  // The context of an expiry in S3 is left out, since its state changes at
+  // the end of the cycle and the request would otherwise repeat.
+  logic [NUM_CONTEXTS-1:0] expire_next;
+  logic [CTX_W-1:0]        expire_pick;
+
+  assign expire_next = expire_req & ~((s3_valid & s3_op) ? s3_ctx_onehot : '0);
+
+  always_comb begin
+    expire_pick = '0;
+    for (int index = NUM_CONTEXTS - 1; index >= 0; index--) begin
+      if (expire_next[index]) begin
+        expire_pick = CTX_W'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expire_valid <= 1'b0;
+    end else begin
+      expire_valid <= |expire_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expire_ctx <= expire_pick;
   end
 
   // contexts in use
@@ -433,6 +510,6 @@ module slice_holes
     end
   end
 
-  assign busy = |ctx_valid;
+  assign busy = (|ctx_valid) | evict_valid_q;
 
 endmodule

@@ -139,16 +139,24 @@ module slice_input
     assign queue_slot_q[slot] = slot_q;
   end
 
+  // The landing flag runs on the free clock, so the root gate need not see
+  // ing_valid. The root opens in the cycle after the beat lands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid_q <= 1'b0;
+    end else begin
+      land_valid_q <= ing_valid | (land_valid_q & !land_used);
+    end
+  end
+
   // pointers, occupancy and credit return
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
-      land_valid_q <= 1'b0;
       wr_ptr_q     <= '0;
       rd_ptr_q     <= '0;
       count_q      <= '0;
       credit_q     <= 1'b0;
     end else begin
-      land_valid_q <= ing_valid | (land_valid_q & !land_used);
       credit_q     <= take;
       if (push) begin
         wr_ptr_q <= (wr_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;

@@ -32,7 +32,8 @@ module slice_match
   input  logic [NUM_CONTEXTS-1:0][7:0]         ctx_end,
   input  logic [NUM_CONTEXTS-1:0][2:0]         ctx_tail,
   input  logic [NUM_CONTEXTS-1:0][COUNT_W-1:0] ctx_frags,
-  input  logic [NUM_CONTEXTS-1:0]              expire_req,
+  input  logic                                 expire_valid,
+  input  logic [CTX_W-1:0]                     expire_ctx,
 
   // hole update of S3, forwarded
   input  logic                                 upd_valid,
@@ -93,22 +94,12 @@ module slice_match
   logic                 in_packet_q;
   logic                 op_go;
   logic                 op_busy;
-  logic [CTX_W-1:0]     op_ctx;
   logic                 clk_s2;
   logic                 clk_s3;
 
   // insert an expiry between packets
-  always_comb begin
-    op_ctx = '0;
-    for (int index = NUM_CONTEXTS - 1; index >= 0; index--) begin
-      if (expire_req[index]) begin
-        op_ctx = CTX_W'(index);
-      end
-    end
-  end
-
   assign op_busy = (s2_valid_q & s2_op_q) | (s3_valid & s3_op);
-  assign op_go   = !hold & !bist_busy & (|expire_req) & !in_packet_q & !op_busy;
+  assign op_go   = !hold & !bist_busy & expire_valid & !in_packet_q & !op_busy;
   assign take    = !hold & !bist_busy & head_valid & !op_go;
 
   fre_clock_gate u_s2_gate (
@@ -133,7 +124,7 @@ module slice_match
   end
 
   always_ff @(posedge clk_s2) begin
-    s2_op_ctx_q <= op_ctx;
+    s2_op_ctx_q <= expire_ctx;
     s2_data_q   <= head_data;
     s2_bytes_q  <= head_bytes;
     s2_last_q   <= head_last;

@@ -7,6 +7,7 @@ module slice_read
   input  logic                                  scan_en,
 
   // egress jobs
+  input  logic                                  job_offer,
   input  logic                                  job_push,
   input  logic                                  job_has_ctx,
   input  logic [CTX_W-1:0]                      job_ctx,
@@ -82,6 +83,32 @@ module slice_read
   localparam int DROP_DEPTH   = 4;
   localparam int PKT_DEPTH    = 2;
 
+  // Magnitude compares are written as trees: a plain <= maps to a ripple of
+  // majority cells, which is too slow here.
+  function automatic logic at_most(input logic [15:0] low, input logic [15:0] high);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = low & ~high;
+    equal   = ~(low ^ high);
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 2 * width) begin
+        greater[bit_index] = greater[bit_index + width] | (equal[bit_index + width] & greater[bit_index]);
+        equal[bit_index]   = equal[bit_index + width] & equal[bit_index];
+      end
+    end
+    return !greater[0];
+  endfunction
+
+  // three-to-two carry-save adder, carry in the upper half
+  function automatic logic [1:0][18:0] compress(input logic [18:0] first, input logic [18:0] second,
+                                                input logic [18:0] third);
+    logic [18:0] sum;
+    logic [18:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
   // job queue
   logic [JOB_DEPTH-1:0]              job_has_ctx_q;
   logic [JOB_DEPTH-1:0][CTX_W-1:0]   job_ctx_q;
@@ -90,6 +117,9 @@ module slice_read
   logic [2:0]                        job_rd_q;
   logic [3:0]                        job_count_q;
   logic                              job_pop;
+  logic                              job_head_ctx_q;
+  logic [CTX_W-1:0]                  job_head_index_q;
+  logic                              job_head_bypass_q;
 
   always_ff @(posedge clk) begin
     if (job_push) begin
@@ -120,6 +150,61 @@ module slice_read
   end
 
   assign job_full = (job_count_q == 4'(JOB_DEPTH));
+
+  // Keep a copy of the head job in flops, so the planner reads the context
+  // registers through a registered select in its first step. The copy is
+  // loaded from the offered job even while S4 stalls, which keeps the stall
+  // off its enable. The offer only lands while the queue is empty or about to
+  // be, where the copy has no meaning until the push.
+  logic [2:0] job_next_rd;
+  logic       job_head_from_queue;
+  logic       job_head_from_push;
+
+  assign job_next_rd         = job_rd_q + 3'd1;
+  assign job_head_from_queue = job_pop & (job_count_q > 4'd1);
+  assign job_head_from_push  = job_offer & ((job_count_q == '0) | (job_pop & (job_count_q == 4'd1)));
+
+  always_ff @(posedge clk) begin
+    if (job_head_from_queue) begin
+      job_head_ctx_q    <= job_has_ctx_q[job_next_rd];
+      job_head_index_q  <= job_ctx_q[job_next_rd];
+      job_head_bypass_q <= job_has_bypass_q[job_next_rd];
+    end else if (job_head_from_push) begin
+      job_head_ctx_q    <= job_has_ctx;
+      job_head_index_q  <= job_ctx;
+      job_head_bypass_q <= job_has_bypass;
+    end
+  end
+
+  // Copy the holes and end of the head job's context as well. A context
+  // with a job no longer collects, so the copy stays exact until the job
+  // leaves the queue.
+  logic [CTX_W-1:0]    copy_ctx;
+  logic [3:0]          hole_valid;
+  logic [3:0][7:0]     hole_first;
+  logic [3:0][7:0]     hole_last;
+  logic                end_known;
+  logic [7:0]          end_unit;
+  logic [2:0]          end_tail;
+  logic [1:0]          flags;
+  logic                done;
+  logic [COUNT_W-1:0]  frags;
+
+  assign copy_ctx = job_head_from_queue ? job_ctx_q[job_next_rd] : job_ctx;
+
+  always_ff @(posedge clk) begin
+    if (job_head_from_queue | job_head_from_push) begin
+      hole_valid <= ctx_hole_valid[copy_ctx];
+      hole_first <= ctx_hole_first[copy_ctx];
+      hole_last  <= ctx_hole_last[copy_ctx];
+      end_known  <= ctx_end_known[copy_ctx];
+      end_unit   <= ctx_end[copy_ctx];
+      end_tail   <= ctx_tail[copy_ctx];
+      flags      <= ctx_flags[copy_ctx];
+      done       <= ctx_done[copy_ctx];
+      frags      <= ctx_frags[copy_ctx];
+    end
+  end
 
   // bypass buffer
   logic [BYPASS_DEPTH-1:0][DATA_W-1:0]   bp_data_q;
@@ -234,7 +319,6 @@ module slice_read
   } plan_state_t;
 
   plan_state_t         plan_q;
-  logic [CTX_W-1:0]    plan_ctx_q;
   logic [7:0]          limit_q;
   logic [COUNT_W-1:0]  pieces_q;
   logic                assembled_q;
@@ -249,6 +333,8 @@ module slice_read
   logic [15:0]         frag_word_q;
   logic [19:0]         sum_q;
   logic [LEN_W-1:0]    read_beat_q;
+  logic [7:0]          read_unit_q;
+  logic [8:0]          read_span_q;
   logic                clk_plan;
 
   // packet queue towards the egress port
@@ -279,31 +365,16 @@ module slice_read
 
   assign read_room = ({1'b0, fifo_count_q} + {3'd0, a_valid_q} + {3'd0, b_valid_q}) < 4'(FIFO_DEPTH);
 
-  // live view of the planned context
-  logic [3:0]          hole_valid;
-  logic [3:0][7:0]     hole_first;
-  logic [3:0][7:0]     hole_last;
-  logic                end_known;
-  logic [7:0]          end_unit;
-  logic [2:0]          end_tail;
-  logic [103:0]        key;
-  logic [7:0]          tos;
-  logic [7:0]          ttl;
-  logic [1:0]          flags;
-
+  // header fields of the planned context, which is the head job's
   logic [CTX_W-1:0] view_ctx;
+  logic [103:0]     key;
+  logic [7:0]       tos;
+  logic [7:0]       ttl;
 
-  assign view_ctx   = (plan_q == P_IDLE) ? job_ctx_q[job_rd_q] : plan_ctx_q;
-  assign hole_valid = ctx_hole_valid[view_ctx];
-  assign hole_first = ctx_hole_first[view_ctx];
-  assign hole_last  = ctx_hole_last[view_ctx];
-  assign end_known  = ctx_end_known[view_ctx];
-  assign end_unit   = ctx_end[view_ctx];
-  assign end_tail   = ctx_tail[view_ctx];
-  assign key        = ctx_key[view_ctx];
-  assign tos        = ctx_tos[view_ctx];
-  assign ttl        = ctx_ttl[view_ctx];
-  assign flags      = ctx_flags[view_ctx];
+  assign view_ctx = job_head_index_q;
+  assign key      = ctx_key[view_ctx];
+  assign tos      = ctx_tos[view_ctx];
+  assign ttl      = ctx_ttl[view_ctx];
 
   // count the pieces and sum the fixed header words
   logic [7:0]          limit;
@@ -327,35 +398,74 @@ module slice_read
     pieces = pieces + {8'd0, last_received};
   end
 
-  assign const_sum = 19'({8'h45, tos})
-                   + 19'({key[7:0], key[15:8]})
-                   + 19'({ttl, key[23:16]})
-                   + 19'({key[31:24], key[39:32]})
-                   + 19'({key[47:40], key[55:48]})
-                   + 19'({key[63:56], key[71:64]})
-                   + 19'({key[79:72], key[87:80]});
+  // The sum takes two steps. The seven words are first reduced to two in
+  // carry-save form, because the planner needs the sum only once a piece is
+  // sized, two cycles after the head job is registered.
+  logic [6:0][18:0] const_word;
+  logic [3:0][18:0] save_sum;
+  logic [3:0][18:0] save_carry;
+  logic [1:0][18:0] const_save_q;
+
+  assign const_word[0] = 19'({8'h45, tos});
+  assign const_word[1] = 19'({key[7:0], key[15:8]});
+  assign const_word[2] = 19'({ttl, key[23:16]});
+  assign const_word[3] = 19'({key[31:24], key[39:32]});
+  assign const_word[4] = 19'({key[47:40], key[55:48]});
+  assign const_word[5] = 19'({key[63:56], key[71:64]});
+  assign const_word[6] = 19'({key[79:72], key[87:80]});
+
+  assign {save_carry[0], save_sum[0]} = compress(const_word[0], const_word[1], const_word[2]);
+  assign {save_carry[1], save_sum[1]} = compress(const_word[3], const_word[4], const_word[5]);
+  assign {save_carry[2], save_sum[2]} = compress(save_sum[0], save_carry[0], save_sum[1]);
+  assign {save_carry[3], save_sum[3]} = compress(save_sum[2], save_carry[2], save_carry[1]);
+
+  assign const_sum = const_save_q[0] + const_save_q[1];
 
   // find the next received range from the position, which is 0 while idle
-  logic       in_hole;
-  logic [7:0] skip_to;
-  logic [7:0] range_end;
+  // Holes never overlap and lie below the limit, so the range ends just
+  // before the lowest hole that starts past the position.
+  logic [3:0]       covers;
+  logic [3:0]       starts_after;
+  logic [3:0]       nearest;
+  logic             in_hole;
+  logic [8:0]       skip_to;
+  logic [7:0]       range_end;
+  logic [8:0]       range_next;
+
+  for (genvar hole = 0; hole < 4; hole++) begin : g_range
+    assign covers[hole]       = hole_valid[hole] & at_most(16'(hole_first[hole]), 16'(position_q))
+                              & at_most(16'(position_q), 16'(hole_last[hole]));
+    assign starts_after[hole] = hole_valid[hole] & !at_most(16'(hole_first[hole]), 16'(position_q));
+  end
 
   always_comb begin
-    in_hole   = 1'b0;
-    skip_to   = '0;
-    range_end = limit;
     for (int hole = 0; hole < 4; hole++) begin
-      if (hole_valid[hole] & ({1'b0, hole_first[hole]} <= position_q)
-          & (position_q <= {1'b0, hole_last[hole]})) begin
-        in_hole = 1'b1;
-        skip_to = skip_to | hole_last[hole];
-      end
-      if (hole_valid[hole] & ({1'b0, hole_first[hole]} > position_q)
-          & ((hole_first[hole] - 8'd1) < range_end)) begin
-        range_end = hole_first[hole] - 8'd1;
+      nearest[hole] = starts_after[hole];
+      for (int other = 0; other < 4; other++) begin
+        if ((other != hole) & starts_after[other]
+            & !at_most(16'(hole_first[hole]), 16'(hole_first[other]))) begin
+          nearest[hole] = 1'b0;
+        end
       end
     end
   end
+
+  always_comb begin
+    skip_to    = '0;
+    range_end  = (|starts_after) ? '0 : limit;
+    range_next = (|starts_after) ? '0 : {1'b0, limit} + 9'd1;
+    for (int hole = 0; hole < 4; hole++) begin
+      if (covers[hole]) begin
+        skip_to = skip_to | ({1'b0, hole_last[hole]} + 9'd1);
+      end
+      if (nearest[hole]) begin
+        range_end  = range_end | (hole_first[hole] - 8'd1);
+        range_next = range_next | {1'b0, hole_first[hole]};
+      end
+    end
+  end
+
+  assign in_hole = |covers;
 
   // size the piece
   logic        at_end;
@@ -387,14 +497,14 @@ module slice_read
   logic [LEN_W-1:0] beats;
 
   assign beats           = total_len[11:5] + {6'd0, (total_len[4:0] != 5'd0)};
-  assign job_head_ctx    = job_has_ctx_q[job_rd_q];
-  assign job_head_bypass = job_has_bypass_q[job_rd_q];
+  assign job_head_ctx    = job_head_ctx_q;
+  assign job_head_bypass = job_head_bypass_q;
   assign last_read       = (read_beat_q == beats_q - 1'b1);
   assign read_issue      = (plan_q == P_READ) & read_room;
   assign job_done        = (plan_q == P_DRAIN) & !a_valid_q & !b_valid_q;
-  assign job_done_ctx    = plan_ctx_q;
+  assign job_done_ctx    = view_ctx;
   assign context_user    = {key[103:88], 8'd0, assembled_q ? OUTCOME_ASSEMBLED : OUTCOME_PIECE,
-                            ctx_entry[plan_ctx_q], ctx_hash[plan_ctx_q]};
+                            ctx_entry[view_ctx], ctx_hash[view_ctx]};
 
   always_comb begin
     job_pop        = 1'b0;
@@ -438,21 +548,21 @@ module slice_read
             if (!job_head_ctx) begin
               plan_q <= P_BYPASS;
             end else if (in_hole) begin
-              position_q <= {1'b0, skip_to} + 9'd1;
+              position_q <= skip_to;
               plan_q     <= P_STEP;
             end else begin
-              position_q <= {1'b0, range_end} + 9'd1;
+              position_q <= range_next;
               plan_q     <= P_SIZE;
             end
           end
         end
         P_STEP: begin
-          if (position_q > {1'b0, limit_q}) begin
+          if (!at_most(16'(position_q), 16'(limit_q))) begin
             plan_q <= P_DRAIN;
           end else if (in_hole) begin
-            position_q <= {1'b0, skip_to} + 9'd1;
+            position_q <= skip_to;
           end else begin
-            position_q <= {1'b0, range_end} + 9'd1;
+            position_q <= range_next;
             plan_q     <= P_SIZE;
           end
         end
@@ -494,10 +604,9 @@ module slice_read
     case (plan_q)
       P_IDLE: begin
         if (job_count_q != '0) begin
-          plan_ctx_q    <= view_ctx;
           limit_q       <= limit;
           pieces_q      <= pieces;
-          assembled_q   <= ctx_done[view_ctx];
+          assembled_q   <= done;
           first_piece_q <= 1'b1;
           piece_first_q <= '0;
           piece_last_q  <= range_end;
@@ -512,9 +621,14 @@ module slice_read
         beats_q      <= beats;
         tail_bytes_q <= (total_len[4:0] == 5'd0) ? 6'd32 : {1'b0, total_len[4:0]};
         frag_word_q  <= frag_word;
+        read_unit_q  <= piece_first_q - 8'd2;
+        read_span_q  <= {1'b0, piece_last_q - piece_first_q} + 9'd2;
       end
       P_READ: begin
         first_piece_q <= 1'b0;
+        if (read_room) begin
+          read_unit_q <= read_unit_q + 8'd4;
+        end
       end
       default: begin
       end
@@ -526,30 +640,27 @@ module slice_read
   logic [15:0] checksum_q;
 
   always_ff @(posedge clk_plan) begin
-    const_sum_q <= const_sum;
-    sum_q       <= {1'b0, const_sum_q} + {8'd0, total_len_q} + {4'd0, frag_word_q};
-    checksum_q  <= checksum;
+    const_save_q <= compress(save_sum[3], save_carry[3], const_word[6]);
+    const_sum_q  <= const_sum;
+    sum_q        <= {1'b0, const_sum_q} + {8'd0, total_len_q} + {4'd0, frag_word_q};
+    checksum_q   <= checksum;
   end
 
   // issue four bank reads per beat; position i holds unit 4k-2+i
-  logic signed [9:0]          rel_base;
+  // The first unit of the beat and the piece's span plus two are kept in
+  // flops, so no subtraction sits in front of the bank select.
   logic [3:0]                 pos_valid;
   logic [3:0][7:0]            pos_abs;
   logic [NUM_BANKS-1:0]       issue_banks;
   logic [NUM_BANKS-1:0][7:0]  issue_addr;
   logic [7:0]                 ctx_base;
-  logic [7:0]                 span;
 
-  assign rel_base = $signed({1'b0, read_beat_q, 2'b00}) - 10'sd2;
-  assign ctx_base = 8'(plan_ctx_q * CONTEXT_WORDS);
-  assign span     = piece_last_q - piece_first_q;
+  assign ctx_base = 8'(view_ctx * CONTEXT_WORDS);
 
   for (genvar position = 0; position < 4; position++) begin : g_pos
-    logic signed [9:0] rel;
-
-    assign rel                 = rel_base + 10'(position);
-    assign pos_abs[position]   = piece_first_q + rel[7:0];
-    assign pos_valid[position] = (rel >= 0) & (rel <= $signed({2'b00, span}));
+    assign pos_abs[position]   = read_unit_q + 8'(position);
+    assign pos_valid[position] = ((read_beat_q != '0) | (position >= 2))
+                               & at_most(16'({read_beat_q, 2'(position)}), 16'(read_span_q));
   end
 
   always_comb begin
@@ -600,7 +711,7 @@ module slice_read
 
   always_ff @(posedge clk_read) begin
     a_addr_q  <= issue_addr;
-    a_base_q  <= piece_first_q[2:0] + rel_base[2:0];
+    a_base_q  <= read_unit_q[2:0];
     a_first_q <= (read_beat_q == '0);
     a_last_q  <= last_read;
     a_bytes_q <= last_read ? tail_bytes_q : 6'd32;
@@ -698,7 +809,7 @@ module slice_read
       pq_len_q[pq_wr_q]    <= pq_push_len;
       pq_user_q[pq_wr_q]   <= pq_push_user;
       pq_cmp_q[pq_wr_q]    <= !pq_push_bypass & first_piece_q;
-      pq_frags_q[pq_wr_q]  <= ctx_frags[plan_ctx_q];
+      pq_frags_q[pq_wr_q]  <= frags;
       pq_pkts_q[pq_wr_q]   <= pieces_q;
     end
   end
@@ -769,7 +880,8 @@ module slice_read
   logic [LEN_W-1:0] head_len_eff;
   logic             head_ready;
   logic             cmp_free;
-  logic             post;
+  logic             start;
+  logic             post_want;
   logic             active;
   logic             beat_ready;
   logic             load;
@@ -786,9 +898,11 @@ module slice_read
   // sooner than two cycles after eg_req, and the reads then stay ahead.
   assign head_ready  = head_bypass ? (bp_known | (bp_count_q == 3'(BYPASS_DEPTH)))
                                    : ((fifo_count_q != '0) | a_valid_q | b_valid_q | read_issue);
+  // cmp_ready arrives late from the strip, so it only gates what is
+  // decided without it.
   assign cmp_free    = !cmp_valid | cmp_ready;
-  assign post        = (((egress_q == E_IDLE) & (pq_count_q != '0) & head_ready & head_cmp)
-                       | ((egress_q == E_POST) & cur_cmp_q)) & cmp_free;
+  assign start       = (egress_q == E_IDLE) & (pq_count_q != '0) & head_ready;
+  assign post_want   = (start & head_cmp) | ((egress_q == E_POST) & cur_cmp_q);
   assign active      = ((egress_q == E_REQ) & grant_q) | (egress_q == E_SEND);
   assign beat_ready  = cur_bypass_q ? (bp_count_q != '0) : (fifo_count_q != '0);
   assign load        = active & slot_q & beat_ready;
@@ -801,7 +915,7 @@ module slice_read
     egress_next = egress_q;
     case (egress_q)
       E_IDLE: begin
-        if ((pq_count_q != '0) & head_ready) begin
+        if (start) begin
           egress_next = (!head_cmp | cmp_free) ? E_REQ : E_POST;
         end
       end
@@ -841,7 +955,7 @@ module slice_read
       slot_q   <= eg_slot;
       eg_req_q <= (egress_next == E_REQ);
       eg_len_q <= (egress_next != E_REQ) ? '0 : ((egress_q == E_IDLE) ? head_len_eff : cur_len_q);
-      if ((egress_q == E_IDLE) & (egress_next != E_IDLE)) begin
+      if (start) begin
         cur_bypass_q <= head_bypass;
         cur_cmp_q    <= head_cmp;
       end
@@ -850,7 +964,7 @@ module slice_read
 
   // hold the head packet while it is sent
   always_ff @(posedge clk) begin
-    if ((egress_q == E_IDLE) & (egress_next != E_IDLE)) begin
+    if (start) begin
       cur_len_q       <= head_len_eff;
       cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
                                         bp_hash_q[bp_rd_q]}
@@ -914,28 +1028,45 @@ module slice_read
   logic [COUNT_W-1:0] cmp_frags_q;
   logic [COUNT_W-1:0] cmp_pkts_q;
 
-  assign drop_pop = !post & cmp_free & (drop_count_q != '0);
+  logic               drop_want;
+  logic               cmp_load;
+  logic [ENTRY_W-1:0] cmp_entry_next;
+  logic [COUNT_W-1:0] cmp_frags_next;
+  logic [COUNT_W-1:0] cmp_pkts_next;
+
+  assign drop_want = !post_want & (drop_count_q != '0);
+  assign drop_pop  = drop_want & cmp_free;
+  assign cmp_load  = post_want | drop_want;
+
+  always_comb begin
+    if (!post_want) begin
+      cmp_entry_next = drop_entry_q[drop_rd_q];
+      cmp_frags_next = COUNT_W'(1);
+      cmp_pkts_next  = '0;
+    end else if (egress_q == E_IDLE) begin
+      cmp_entry_next = head_cmp_entry;
+      cmp_frags_next = head_cmp_frags;
+      cmp_pkts_next  = head_cmp_pkts;
+    end else begin
+      cmp_entry_next = cur_cmp_entry_q;
+      cmp_frags_next = cur_cmp_frags_q;
+      cmp_pkts_next  = cur_cmp_pkts_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_valid_q <= 1'b0;
-      cmp_entry_q <= '0;
-      cmp_frags_q <= '0;
-      cmp_pkts_q  <= '0;
-    end else begin
-      if (post) begin
-        cmp_valid_q <= 1'b1;
-        cmp_entry_q <= (egress_q == E_IDLE) ? head_cmp_entry : cur_cmp_entry_q;
-        cmp_frags_q <= (egress_q == E_IDLE) ? head_cmp_frags : cur_cmp_frags_q;
-        cmp_pkts_q  <= (egress_q == E_IDLE) ? head_cmp_pkts : cur_cmp_pkts_q;
-      end else if (drop_pop) begin
-        cmp_valid_q <= 1'b1;
-        cmp_entry_q <= drop_entry_q[drop_rd_q];
-        cmp_frags_q <= COUNT_W'(1);
-        cmp_pkts_q  <= '0;
-      end else if (cmp_ready) begin
-        cmp_valid_q <= 1'b0;
-      end
+    end else if (cmp_free) begin
+      cmp_valid_q <= cmp_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmp_free & cmp_load) begin
+      cmp_entry_q <= cmp_entry_next;
+      cmp_frags_q <= cmp_frags_next;
+      cmp_pkts_q  <= cmp_pkts_next;
     end
   end
 

@@ -3,6 +3,7 @@ module slice_regs
   import fre_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 clk_root,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 rb_sel,
@@ -27,12 +28,15 @@ module slice_regs
 );
 
   // request register
+  // The request lands on the free clock, so the root gate need not see
+  // rb_sel. The root opens in the cycle after it.
   logic        req_valid_q;
   logic        req_write_q;
   logic [3:0]  req_addr_q;
   logic        req_start_q;
   logic        ack_q;
   logic [31:0] rdata_q;
+  logic        clk_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +46,14 @@ module slice_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  fre_clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (rb_sel),
+    .test_enable (scan_en),
+    .gated_clk   (clk_req)
+  );
+
+  always_ff @(posedge clk_req) begin
     req_write_q <= rb_write;
     req_addr_q  <= rb_addr;
     req_start_q <= rb_wdata[0];
@@ -58,7 +69,7 @@ module slice_regs
     logic clk_counter;
 
     fre_clock_gate u_counter_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (events[index] | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_counter)
@@ -94,7 +105,7 @@ module slice_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       ack_q   <= 1'b0;
       rdata_q <= '0;

@@ -25,6 +25,7 @@ module slice_store
   output logic                         hold,
 
   // egress jobs
+  output logic                         job_offer,
   output logic                         job_push,
   output logic                         job_has_ctx,
   output logic [CTX_W-1:0]             job_ctx,
@@ -74,7 +75,17 @@ module slice_store
   logic [1:0]           s4_action_q;
   logic                 s4_job_q;
   logic [CTX_W-1:0]     s4_job_ctx_q;
+  logic [NUM_BANKS-1:0] s4_touch_q;
   logic                 clk_s4;
+
+  // The stall looks at a conservative set of five banks per beat, from the
+  // first unit position on. It is kept as a mask that turns by four banks a
+  // beat, so that no adder sits on the stall path.
+  logic [NUM_BANKS-1:0] touch_first;
+  logic [2:0]           touch_base;
+
+  assign touch_base  = s3_frag_first[2:0] - 3'd3;
+  assign touch_first = NUM_BANKS'({2{8'h1F}} >> (4'd8 - {1'b0, touch_base}));
 
   fre_clock_gate u_s4_gate (
     .clk         (clk),
@@ -108,6 +119,7 @@ module slice_store
     s4_span_q       <= s3_frag_last - s3_frag_first;
     s4_action_q     <= s3_action;
     s4_job_ctx_q    <= s3_job_ctx;
+    s4_touch_q      <= touch_first;
   end
 
   // packet state for the beats after the first
@@ -118,6 +130,7 @@ module slice_store
   logic [7:0]         pkt_span_q;
   logic [6:0]         pkt_beat_q;
   logic [31:0]        carry_q;
+  logic [NUM_BANKS-1:0] pkt_touch_q;
   logic               job_wait_q;
   logic [CTX_W-1:0]   job_wait_ctx_q;
 
@@ -167,17 +180,15 @@ module slice_store
   logic [NUM_BANKS-1:0][7:0]   bank_addr;
   logic [NUM_BANKS-1:0][63:0]  bank_data;
   logic [NUM_BANKS-1:0]        bank_touch;
-  logic [2:0]                  bank_base;
   logic [7:0]                  ctx_base;
 
-  assign bank_base = frag_first_now[2:0] + rel_base[2:0];
-  assign ctx_base  = 8'(ctx_now * CONTEXT_WORDS);
+  assign bank_touch = store_now ? (s4_first_q ? s4_touch_q : pkt_touch_q) : '0;
+  assign ctx_base   = 8'(ctx_now * CONTEXT_WORDS);
 
   always_comb begin
     bank_push  = '0;
     bank_addr  = '0;
     bank_data  = '0;
-    bank_touch = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int position = 0; position < 5; position++) begin
         if (unit_valid[position] & (unit_abs[position][2:0] == 3'(bank))) begin
@@ -186,8 +197,6 @@ module slice_store
           bank_data[bank] = bank_data[bank] | unit_data[position];
         end
       end
-      // conservative set of banks for the stall, from the first position alone
-      bank_touch[bank] = store_now & (3'(bank - int'(bank_base)) <= 3'd4);
     end
   end
 
@@ -201,8 +210,11 @@ module slice_store
   logic [NUM_BANKS-1:0]        queue_stuck;
   logic [NUM_BANKS-1:0]        queue_push;
 
+  // The queues drain even while BIST holds the banks, so that its wide
+  // select stays off the queue counts. BIST runs with the slice idle and
+  // overwrites every word anyway.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_queue
-    assign queue_pop[bank]   = (queue_count_q[bank] != 2'd0) & !read_valid[bank] & !bist_active;
+    assign queue_pop[bank]   = (queue_count_q[bank] != 2'd0) & !read_valid[bank];
     assign queue_stuck[bank] = (queue_count_q[bank] == 2'd2) & !queue_pop[bank];
     assign queue_push[bank]  = go & bank_push[bank];
 
@@ -285,6 +297,7 @@ module slice_store
                             | (drop_now & drop_full)
                             | (job_now & job_full));
 
+  assign job_offer      = job_now;
   assign job_push       = go & job_now;
   assign job_has_ctx    = (s4_job_q & !job_defer) | job_release;
   assign job_ctx        = job_release ? job_wait_ctx_q : s4_job_ctx_q;
@@ -326,6 +339,8 @@ module slice_store
       pkt_frag_first_q <= frag_first_now;
       pkt_span_q       <= span_now;
       carry_q          <= s4_data_q[255:224];
+      pkt_touch_q      <= s4_first_q ? {s4_touch_q[3:0], s4_touch_q[7:4]}
+                                     : {pkt_touch_q[3:0], pkt_touch_q[7:4]};
       if (job_defer) begin
         job_wait_ctx_q <= s4_job_ctx_q;
       end

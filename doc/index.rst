@@ -425,14 +425,17 @@ Clock gating
 Clock gating is hierarchical. Each slice has one gate at its clock root. It
 is enabled while the slice holds a context, has a beat in flight, has a packet
 or a completion waiting, is granted the egress, serves a register or BIST
-access, sees ``ing_wake`` from the top, or is in reset. Below the root each
+access, or is in reset. The landing register of the slice's input and the
+register-bus request flag sit on gates of their own, opened by ``ing_valid``
+and ``rb_sel``, so the root gate opens in the cycle after a beat or request
+lands and the top needs no wake signal ahead of the beat. Below the root each
 pipeline stage and each context register group has a gate of its own. The
 top gates its stages and the rows of the pending table in the same way. At
 least 95% of all flops must sit behind a gate.
 
-Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. Its
-enable ORs in the synchronized reset to avoid a flop keeping its state behind
-a closed gate through a reset. Its test enable is ``scan_en``, and shift
+Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
+enable of a gate in front of flops with a reset ORs in the synchronized reset,
+to avoid a flop keeping its state behind a closed gate through a reset. Its test enable is ``scan_en``, and shift
 clocks all flops. An SRAM is enabled only in the cycles in which it is
 accessed, which makes its enable duty equal to its access duty.
 

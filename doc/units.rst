@@ -97,11 +97,6 @@ only for register decoding.
      - in
      - 6
      - pending entry of the packet (valid with ``ing_first``)
-   * - ``ing_wake``
-     - in
-     - 1
-     - a beat for this slice is on its way; asserted no later than the cycle
-       of its ``ing_valid``
    * - ``ing_credit``
      - out
      - 1

@@ -31,7 +31,6 @@ module fre_ingress
   output logic                          ing_first,
   output logic [USER_W-1:0]             ing_user,
   output logic [ENTRY_W-1:0]            ing_entry,
-  output logic [NUM_SLICES-1:0]         ing_wake,
   input  logic [NUM_SLICES-1:0]         ing_credit
 );
 
@@ -123,7 +122,6 @@ module fre_ingress
   logic                  launch_first_q;
   logic [USER_W-1:0]     launch_user_q;
   logic [ENTRY_W-1:0]    launch_entry_q;
-  logic [NUM_SLICES-1:0] wake_q;
 
   // accept at the pin
   logic frag_accept;
@@ -210,7 +208,7 @@ module fre_ingress
     .clk         (clk),
     .enable      (frag_tvalid || !frag_tready_q || port_valid_q || buffer_count_q != '0 ||
                   entry_count_q != '0 || fl_entry_valid || launch_valid_q != '0 ||
-                  wake_q != '0 || credit_full != '1 || !rst_n),
+                  credit_full != '1 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -359,20 +357,13 @@ module fre_ingress
     end
   end
 
-  // launch valid and wake
+  // launch valid
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       launch_valid_q <= '0;
-      wake_q         <= '0;
     end else begin
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         launch_valid_q[slice] <= launch && head_slice == SLICE_W'(slice);
-        wake_q[slice]         <= port_valid_q && port_slice == SLICE_W'(slice);
-        for (int index = 0; index < BUFFER_DEPTH; index++) begin
-          if (buffer_valid_q[index] && buffer_beat[index][BEAT_W-1 -: SLICE_W] == SLICE_W'(slice)) begin
-            wake_q[slice] <= 1'b1;
-          end
-        end
       end
     end
   end
@@ -410,6 +401,5 @@ module fre_ingress
   assign ing_first   = launch_first_q;
   assign ing_user    = launch_user_q;
   assign ing_entry   = launch_entry_q;
-  assign ing_wake    = wake_q;
 
 endmodule

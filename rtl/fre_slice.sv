@@ -22,9 +22,6 @@ module fre_slice
   input  logic                    ing_first,
   input  logic [USER_W-1:0]       ing_user,
   input  logic [ENTRY_W-1:0]      ing_entry,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    ing_wake,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    ing_credit,
   output logic                    eg_req,
   output logic [LEN_W-1:0]        eg_len,

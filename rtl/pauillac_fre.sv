@@ -71,7 +71,6 @@ module pauillac_fre
   logic                  ing_first;
   logic [USER_W-1:0]     ing_user;
   logic [ENTRY_W-1:0]    ing_entry;
-  logic [NUM_SLICES-1:0] ing_wake;
   logic [NUM_SLICES-1:0] ing_credit;
 
   // egress slots and collection
@@ -163,7 +162,6 @@ module pauillac_fre
     .ing_first      (ing_first),
     .ing_user       (ing_user),
     .ing_entry      (ing_entry),
-    .ing_wake       (ing_wake),
     .ing_credit     (ing_credit)
   );
 
@@ -330,7 +328,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[0]),
     .ing_credit  (ing_credit[0]),
     .eg_req      (eg_req[0]),
     .eg_len      (eg_len[0]),
@@ -374,7 +371,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[1]),
     .ing_credit  (ing_credit[1]),
     .eg_req      (eg_req[1]),
     .eg_len      (eg_len[1]),
@@ -418,7 +414,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[2]),
     .ing_credit  (ing_credit[2]),
     .eg_req      (eg_req[2]),
     .eg_len      (eg_len[2]),
@@ -462,7 +457,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[3]),
     .ing_credit  (ing_credit[3]),
     .eg_req      (eg_req[3]),
     .eg_len      (eg_len[3]),
@@ -506,7 +500,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[4]),
     .ing_credit  (ing_credit[4]),
     .eg_req      (eg_req[4]),
     .eg_len      (eg_len[4]),
@@ -550,7 +543,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[5]),
     .ing_credit  (ing_credit[5]),
     .eg_req      (eg_req[5]),
     .eg_len      (eg_len[5]),
@@ -594,7 +586,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[6]),
     .ing_credit  (ing_credit[6]),
     .eg_req      (eg_req[6]),
     .eg_len      (eg_len[6]),
@@ -638,7 +629,6 @@ module pauillac_fre
     .ing_first   (ing_first),
     .ing_user    (ing_user),
     .ing_entry   (ing_entry),
-    .ing_wake    (ing_wake[7]),
     .ing_credit  (ing_credit[7]),
     .eg_req      (eg_req[7]),
     .eg_len      (eg_len[7]),

@@ -27,7 +27,7 @@ early-slice: slice-ci
 	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out $(OUT)/fre_slice.early
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_synth.v -j $(JOBS) --out $(OUT)/pauillac_fre.early
+	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(OUT)/pauillac_fre.early
 
 # floorplan and scan targets, and the check's own bad-input case
 floorplan-check: slice-ci flow-test

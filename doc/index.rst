@@ -57,7 +57,8 @@ back to back.
 Slice pipeline
 ~~~~~~~~~~~~~~
 
-Each slice has eight contexts. A context holds the key, four hole descriptors
+Each slice has six contexts (see *Sizes set after the first synthesis*). A
+context holds the key, four hole descriptors
 (first and last 8-byte unit), a timer, the header of the first fragment to
 arrive (replaced by that of the fragment at offset 0), the total length once
 the last fragment has been seen, its pending entry and a fragment count.
@@ -70,7 +71,7 @@ the last fragment has been seen, its pending entry and a fragment count.
    * - S1 input
      - beat registered at the slice edge, header fields decoded
    * - S2 match
-     - eight-way 104-bit key compare against the contexts as S3 leaves them
+     - six-way 104-bit key compare against the contexts as S3 leaves them
        in the same cycle
    * - S3 update
      - one-cycle hole update of the matched context, or opening of a free
@@ -96,7 +97,8 @@ A slice stores payload in eight single-port banks of 256 words by 64 bits
 holds one 8-byte unit, because the macros have no write mask. Context
 ``c`` owns addresses ``32c`` to ``32c + 31`` of every bank, which is eight
 cells of 256 bytes, or 2 KB. Unit ``u`` of its datagram is in bank
-``u mod 8`` at address ``32c + u div 8``. A context cannot run out
+``u mod 8`` at address ``32c + u div 8``. With six contexts, addresses 192 to
+255 of each bank are not used. A context cannot run out
 of cells, and a datagram over 2 KB is returned unassembled because of its
 length.
 
@@ -741,29 +743,36 @@ models leave out are given in *Model checking of the reentry ordering*.
 Sizes set after the first synthesis
 -----------------------------------
 
-The number of contexts per slice is planned at eight and may be set from six
-to ten after the first synthesis, to bring the slice nearest its instance
-estimate. With more than eight contexts, each owns fewer cells, and a datagram longer than its cells can hold is
-returned unassembled. The outline follows at RTL freeze.
+The number of contexts per slice was planned at eight, with six to ten
+allowed, to be set after the first synthesis so that the slice comes nearest
+its estimate of 27,000 placed instances. The first syntheses came out well
+above the estimate at any setting, because most of the slice is 256-bit
+storage (input queue, bypass buffer, egress FIFO, write queues) and not the
+contexts. Six contexts come nearest, so the slice has six. Each context still
+owns eight cells, so a datagram of up to 2 KB always fits. The outline
+follows at RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan
-     - after first synthesis
+     - measured (run in runs/)
    * - contexts per slice
      - 8 (6 to 10 allowed)
-     - not yet measured
+     - 6
+   * - slice cells after synthesis
+     -
+     - 42,168 at 8 contexts, 39,695 at 6 (first-synthesis)
    * - slice instances, placed
      - about 27,000
-     - not yet measured
-   * - top instances of its own logic
+     - 45,958 at 8 contexts (slice-timing)
+   * - top cells of its own logic after synthesis
      - about 18,000, up to 22,000
-     - not yet measured
+     - see runs/ (first-synthesis)
    * - SLVT cells
      - at most 28% of cells
      - not yet measured
    * - outline
      - 856 by 171 um
-     - not yet measured
+     - set at RTL freeze

@@ -4,7 +4,7 @@ Interface
 Pauillac-FRE has four data interfaces on ``core_clk``, an APB3 slave on
 ``apb_pclk`` and a scan interface. This page gives what you see at each port
 and register, which is enough to verify the block from its pins. Sizes are
-those of the delivered configuration (eight slices of eight contexts).
+those of the delivered configuration (eight slices of six contexts).
 
 Clocks and resets
 -----------------

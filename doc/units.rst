@@ -21,7 +21,7 @@ Shared sizes
      - 8
      - slices
    * - ``NUM_CONTEXTS``
-     - 8
+     - 6
      - contexts per slice
    * - ``NUM_ENTRIES``
      - 64

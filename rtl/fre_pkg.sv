@@ -3,7 +3,7 @@ package fre_pkg;
 
   // block sizes
   localparam int NUM_SLICES    = 8;
-  localparam int NUM_CONTEXTS  = 8;
+  localparam int NUM_CONTEXTS  = 6;
   localparam int NUM_ENTRIES   = 64;
   localparam int NUM_BANKS     = 8;
   localparam int SLICE_CREDITS = 6;

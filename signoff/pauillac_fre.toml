@@ -3,7 +3,7 @@ design = "design.json"
 patience = 8
 
 [files]
-synth = "build/flow/results/asap7/pauillac_fre/base/1_synth.v"
+synth = "build/flow/results/asap7/pauillac_fre/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pauillac_fre/base/6_final.odb"
 gds = "build/flow/results/asap7/pauillac_fre/base/6_final.gds"
 

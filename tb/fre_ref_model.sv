@@ -4,7 +4,7 @@ package fre_ref_model;
   import fre_packet::*;
 
   localparam int NUM_SLICES   = 8;
-  localparam int NUM_CONTEXTS = 8;
+  localparam int NUM_CONTEXTS = 6;
   localparam int NUM_ENTRIES  = 64;
   localparam int HOLD_DEPTH   = 64;
   localparam int TICK_CYCLES  = 256;

@@ -193,7 +193,7 @@ module pauillac_fre_tb;
   int           traffic_fresh_percent  = 50;
   int           traffic_bypass_percent = 5;
   int           traffic_active         = 4;
-  int           traffic_context_limit  = 7;
+  int           traffic_context_limit  = NUM_CONTEXTS - 1;
   int           traffic_entry_limit    = 40;
   int           traffic_held_limit     = 40;
   int           traffic_queue_limit    = 24;
@@ -1782,7 +1782,7 @@ module pauillac_fre_tb;
     dgram_stall_percent = 10;
     set_rel_stalls(10);
 
-    note("no free context: nine datagrams into one slice");
+    note("no free context: one datagram more than a slice has contexts");
     slice = rng.range(0, NUM_SLICES - 1);
     for (int i = 0; i < NUM_CONTEXTS + 1; i++) begin
       datagram = datagram_in_slice(flows[i % 3], 96 + i, slice, $sformatf("N%0d", i));

@@ -2,7 +2,7 @@
 
 Pauillac-FRE reassembles fragmented IPv4 datagrams on the hairpin path of a
 1.6 Tb/s security gateway. Fragments arrive on a 256-bit AXI4-Stream, are
-rebuilt in one of eight identical slices (eight contexts and eight 256x64
+rebuilt in one of eight identical slices (six contexts and eight 256x64
 SRAMs each), and leave on a second 256-bit stream; a reentry sequencer with a
 64-entry pending table and a 64x64 hold memory releases the parser's
 descriptors to the queue manager in per-flow order. It is built in ASAP7 at

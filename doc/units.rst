@@ -130,8 +130,9 @@ only for register decoding.
      - completion handshake
    * - ``cmp_entry``, ``cmp_frags``, ``cmp_pkts``
      - out
-     - 6, 9, 9
-     - completion: pending entry, fragments covered, packets returned
+     - 6, 9, 3
+     - completion: pending entry, fragments covered, packets returned (at
+       most five: the pieces of one context)
    * - ``evict_valid``, ``evict_entry``
      - in
      - 1, 6
@@ -221,7 +222,7 @@ Pending table ``fre_seq``
      - one completion port per slice
    * - ``cmp_entry``, ``cmp_frags``, ``cmp_pkts``
      - in
-     - 8 x 6, 8 x 9, 8 x 9
+     - 8 x 6, 8 x 9, 8 x 3
      - completions
    * - ``evict_valid``, ``evict_entry``
      - out

@@ -28,6 +28,7 @@ package fre_pkg;
   localparam int DESC_W  = 64;
   localparam int ENTRY_W = 6;
   localparam int COUNT_W = 9;
+  localparam int PKTS_W  = 3;
   localparam int LEN_W   = 7;
 
   // frag_tuser and dgram_tuser fields

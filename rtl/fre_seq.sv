@@ -28,7 +28,7 @@ module fre_seq
   output logic [NUM_SLICES-1:0]              cmp_ready,
   input  logic [NUM_SLICES-1:0][ENTRY_W-1:0] cmp_entry,
   input  logic [NUM_SLICES-1:0][COUNT_W-1:0] cmp_frags,
-  input  logic [NUM_SLICES-1:0][COUNT_W-1:0] cmp_pkts,
+  input  logic [NUM_SLICES-1:0][PKTS_W-1:0]  cmp_pkts,
 
   // early expiry
   output logic                               evict_valid,
@@ -662,7 +662,7 @@ module fre_seq
 
     entry_index_t       entry_q;
     logic [COUNT_W-1:0] frags_q;
-    logic [COUNT_W-1:0] pkts_q;
+    logic [PKTS_W-1:0]  pkts_q;
 
     always_ff @(posedge buffer_clk[port]) begin
       entry_q <= cmp_entry[port];
@@ -672,7 +672,7 @@ module fre_seq
 
     assign buffer_entry[port] = entry_q;
     assign buffer_frags[port] = frags_q;
-    assign buffer_pkts[port]  = pkts_q;
+    assign buffer_pkts[port]  = COUNT_W'(pkts_q);
   end
 
   always_comb begin

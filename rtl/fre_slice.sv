@@ -36,7 +36,7 @@ module fre_slice
   input  logic                    cmp_ready,
   output logic [ENTRY_W-1:0]      cmp_entry,
   output logic [COUNT_W-1:0]      cmp_frags,
-  output logic [COUNT_W-1:0]      cmp_pkts,
+  output logic [PKTS_W-1:0]       cmp_pkts,
   input  logic                    evict_valid,
   input  logic [ENTRY_W-1:0]      evict_entry,
   input  logic                    rb_sel,

@@ -89,7 +89,7 @@ module pauillac_fre
   logic [NUM_SLICES-1:0]               cmp_ready;
   logic [NUM_SLICES-1:0][ENTRY_W-1:0]  cmp_entry;
   logic [NUM_SLICES-1:0][COUNT_W-1:0]  cmp_frags;
-  logic [NUM_SLICES-1:0][COUNT_W-1:0]  cmp_pkts;
+  logic [NUM_SLICES-1:0][PKTS_W-1:0]   cmp_pkts;
   logic                                evict_valid;
   logic [ENTRY_W-1:0]                  evict_entry;
 

@@ -68,7 +68,7 @@ module slice_read
   input  logic                                  cmp_ready,
   output logic [ENTRY_W-1:0]                    cmp_entry,
   output logic [COUNT_W-1:0]                    cmp_frags,
-  output logic [COUNT_W-1:0]                    cmp_pkts,
+  output logic [PKTS_W-1:0]                     cmp_pkts,
 
   // counter events
   output logic                                  sent_assembled,
@@ -320,7 +320,7 @@ module slice_read
 
   plan_state_t         plan_q;
   logic [7:0]          limit_q;
-  logic [COUNT_W-1:0]  pieces_q;
+  logic [PKTS_W-1:0]   pieces_q;
   logic                assembled_q;
   logic [18:0]         const_sum_q;
   logic                first_piece_q;
@@ -343,7 +343,7 @@ module slice_read
   logic [PKT_DEPTH-1:0][USER_W-1:0]    pq_user_q;
   logic [PKT_DEPTH-1:0]                pq_cmp_q;
   logic [PKT_DEPTH-1:0][COUNT_W-1:0]   pq_frags_q;
-  logic [PKT_DEPTH-1:0][COUNT_W-1:0]   pq_pkts_q;
+  logic [PKT_DEPTH-1:0][PKTS_W-1:0]    pq_pkts_q;
   logic                                pq_wr_q;
   logic                                pq_rd_q;
   logic [1:0]                          pq_count_q;
@@ -378,7 +378,7 @@ module slice_read
 
   // count the pieces and sum the fixed header words
   logic [7:0]          limit;
-  logic [COUNT_W-1:0]  pieces;
+  logic [PKTS_W-1:0]   pieces;
   logic                last_received;
   logic [18:0]         const_sum;
 
@@ -395,7 +395,7 @@ module slice_read
         last_received = 1'b0;
       end
     end
-    pieces = pieces + {8'd0, last_received};
+    pieces = pieces + PKTS_W'(last_received);
   end
 
   // The sum takes two steps. The seven words are first reduced to two in
@@ -852,7 +852,7 @@ module slice_read
   logic               cur_cmp_q;
   logic [ENTRY_W-1:0] cur_cmp_entry_q;
   logic [COUNT_W-1:0] cur_cmp_frags_q;
-  logic [COUNT_W-1:0] cur_cmp_pkts_q;
+  logic [PKTS_W-1:0]  cur_cmp_pkts_q;
   logic               eg_req_q;
   logic [LEN_W-1:0]   eg_len_q;
 
@@ -875,7 +875,7 @@ module slice_read
   logic             head_cmp;
   logic [ENTRY_W-1:0] head_cmp_entry;
   logic [COUNT_W-1:0] head_cmp_frags;
-  logic [COUNT_W-1:0] head_cmp_pkts;
+  logic [PKTS_W-1:0]  head_cmp_pkts;
   logic [LEN_W-1:0] head_len;
   logic [LEN_W-1:0] head_len_eff;
   logic             head_ready;
@@ -893,7 +893,7 @@ module slice_read
   assign head_cmp    = head_bypass | pq_cmp_q[pq_rd_q];
   assign head_cmp_entry = head_bypass ? bp_entry_q[bp_rd_q] : pq_user_q[pq_rd_q][USER_ENTRY_LSB +: ENTRY_W];
   assign head_cmp_frags = head_bypass ? COUNT_W'(1) : pq_frags_q[pq_rd_q];
-  assign head_cmp_pkts  = head_bypass ? COUNT_W'(1) : pq_pkts_q[pq_rd_q];
+  assign head_cmp_pkts  = head_bypass ? PKTS_W'(1) : pq_pkts_q[pq_rd_q];
   // The first read of the head packet is enough: the grant comes back no
   // sooner than two cycles after eg_req, and the reads then stay ahead.
   assign head_ready  = head_bypass ? (bp_known | (bp_count_q == 3'(BYPASS_DEPTH)))
@@ -1026,13 +1026,13 @@ module slice_read
   logic               cmp_valid_q;
   logic [ENTRY_W-1:0] cmp_entry_q;
   logic [COUNT_W-1:0] cmp_frags_q;
-  logic [COUNT_W-1:0] cmp_pkts_q;
+  logic [PKTS_W-1:0]  cmp_pkts_q;
 
   logic               drop_want;
   logic               cmp_load;
   logic [ENTRY_W-1:0] cmp_entry_next;
   logic [COUNT_W-1:0] cmp_frags_next;
-  logic [COUNT_W-1:0] cmp_pkts_next;
+  logic [PKTS_W-1:0]  cmp_pkts_next;
 
   assign drop_want = !post_want & (drop_count_q != '0);
   assign drop_pop  = drop_want & cmp_free;

@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 JOBS ?= 4
+CHECKS ?= lock,design,bench,mutants
 OUT = build/signoff-runs
 
 include flow/Makefile
@@ -11,20 +12,20 @@ include flow/Makefile
 # checks run on every landing
 ci: bench early floorplan-check
 
-# bench runs on the RTL, at both levels
+# bench runs and mutants on the RTL, at both levels
 bench: bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) run signoff/fre_slice.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/fre_slice.bench
+	$(SIGNOFF) run signoff/fre_slice.toml --only $(CHECKS) -j $(JOBS) --out $(OUT)/fre_slice.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/pauillac_fre.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/pauillac_fre.bench
+	$(SIGNOFF) run signoff/pauillac_fre.toml --only $(CHECKS) -j $(JOBS) --out $(OUT)/pauillac_fre.bench
 
 # constraints and taps before routing
 early: early-slice early-top
 
 early-slice: slice-ci
-	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out $(OUT)/fre_slice.early
+	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j $(JOBS) --out $(OUT)/fre_slice.early
 
 early-top: top-synth
 	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(OUT)/pauillac_fre.early

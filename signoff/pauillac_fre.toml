@@ -15,6 +15,16 @@ sdc = ["constraints/pauillac_fre_func.sdc"]
 name = "shift"
 sdc = ["constraints/pauillac_fre_shift.sdc"]
 
+# Scan ports carry no data in functional mode, where scan_en is low; the SDC
+# gives them a nominal 100 ps so that each chain's first scan input is timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

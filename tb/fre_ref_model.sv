@@ -824,8 +824,17 @@ package fre_ref_model;
             drop(frag, slice, cycle);
           end
           CTX_UNASSEMBLED: begin
-            if (frag.first_cycle >= ctx.expiry_low)
+            // A fragment past 2 KB is bypassed whether it meets this context,
+            // finds it just freed, or opens a successor that turns unassembled
+            // at once. The context is then kept busy as long as a successor may be.
+            if (frag.first_cycle >= ctx.expiry_low && 8 * offset + size - 1 >= MAX_PAYLOAD) begin
+              if (frag.first_cycle + longint'(timeout_ticks) * TICK_CYCLES + TIMER_SLACK > ctx.expiry_high)
+                ctx.expiry_high = frag.first_cycle + longint'(timeout_ticks) * TICK_CYCLES + TIMER_SLACK;
+              ctx.free_high = ctx.expiry_high;
+              expired[slice].maybe();
+            end else if (frag.first_cycle >= ctx.expiry_low) begin
               undefined($sformatf("fragment %s arrives while its unassembled context may expire", frag.label));
+            end
             bypass(frag, key, slice, cycle, "context unassembled");
           end
           default: begin

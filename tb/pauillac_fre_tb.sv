@@ -1798,16 +1798,52 @@ module pauillac_fre_tb;
     wait_quiet(4000);
 
     // Contexts opened within one tick expire together, so each slice queues
-    // 24 pieces at once.
-    note("every context of every slice times out holding three pieces");
+    // about 20 pieces at once. The contexts take turns at five layouts, given
+    // as first unit and units of each fragment in the order sent (0 units
+    // marks the last fragment, which has no MF). They return four and five
+    // pieces, one-unit ranges before one-unit holes, holes that end on even
+    // units, and holes whose slots are not in address order.
+    note("every context of every slice times out holding three to five pieces");
     set_timeout(2);
     for (int half = 0; half < 2; half++) begin
       for (int s = 4 * half; s < 4 * half + 4; s++)
         for (int c = 0; c < NUM_CONTEXTS; c++) begin
-          datagram = datagram_in_slice(flows[c % 6], 96 + (c ^ 2), s, $sformatf("X%0d.%0d", s, c));
-          for (int piece = 0; piece < 3; piece++) begin
-            frag = datagram.fragment(16 + 32 * piece, (piece == 2) ? 16 + (c ^ 2) : 16, piece != 2, rng);
-            frag.label = $sformatf("X%0d.%0d/%0d", s, c, piece);
+          int firsts[$];
+          int units[$];
+          int sizes[$];
+          int length;
+          case (c % 5)
+            0: begin
+              firsts = '{2, 6, 10};
+              units  = '{2, 2, 0};
+            end
+            1: begin
+              firsts = '{0, 2, 4, 6, 8};
+              units  = '{1, 1, 1, 1, 0};
+            end
+            2: begin
+              firsts = '{0, 3, 6, 9};
+              units  = '{1, 1, 1, 0};
+            end
+            3: begin
+              firsts = '{20, 16, 0, 23};
+              units  = '{1, 1, 16, 1};
+            end
+            default: begin
+              firsts = '{20, 16, 23};
+              units  = '{1, 1, 1};
+            end
+          endcase
+          length = 0;
+          foreach (firsts[i]) begin
+            sizes.push_back((units[i] == 0) ? 16 + (c ^ 2) : 8 * units[i]);
+            if (8 * firsts[i] + sizes[i] > length)
+              length = 8 * firsts[i] + sizes[i];
+          end
+          datagram = datagram_in_slice(flows[c % 6], length, s, $sformatf("X%0d.%0d", s, c));
+          foreach (firsts[i]) begin
+            frag = datagram.fragment(8 * firsts[i], sizes[i], units[i] != 0, rng);
+            frag.label = $sformatf("X%0d.%0d/%0d", s, c, i);
             send_fragment(frag);
           end
         end
@@ -1932,6 +1968,26 @@ module pauillac_fre_tb;
     cut(datagram, '{48, 48}, list);
     send_fragment(list[0]);
     wait_quiet(2000);
+
+    // Back-to-back fragments keep the slice input full, so one of them
+    // follows the expiry through the pipeline and meets the freed context.
+    // The stream stays shorter than twice TIMEOUT, so its pending entry never ages out.
+    note("fragments past 2 KB stream through the expiry of their unassembled context");
+    set_timeout(2);
+    frag_gap_percent = 0;
+    datagram = make_datagram(flows[1], 2100, "E16");
+    frag = datagram.fragment(2048, 8, 1'b1, rng);
+    frag.label = "E16/open";
+    send_fragment(frag);
+    wait_first_beat(frag, 200);
+    wait_cycles(150);
+    for (int i = 0; i < 140; i++) begin
+      frag = datagram.fragment(2048, 8, 1'b1, rng);
+      frag.label = $sformatf("E16/%0d", i);
+      send_fragment(frag);
+    end
+    wait_quiet(3000);
+    frag_gap_percent = 15;
 
     note("entry aged out after twice TIMEOUT, with PLAINs held and a late REENTRY");
     set_timeout(4);

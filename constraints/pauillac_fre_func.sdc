@@ -1,0 +1,100 @@
+# Pauillac-FRE top timing, functional mode
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
+set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeregfile has a typical view only, so it takes 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# test controls
+# Scan is off in functional mode, where the tester holds scan_en and test_mode low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set apb_arrival [at_mean_arrival apb_pclk]
+
+# parser interface
+set parser_inputs [get_ports {frag_tvalid frag_tdata* frag_tkeep* frag_tlast frag_tuser* dgram_tready desc_valid desc_data*}]
+set_input_delay {*}$core_arrival -max 400 $parser_inputs
+set_input_delay {*}$core_arrival -min 0 $parser_inputs
+
+set parser_outputs [get_ports {frag_tready dgram_tvalid dgram_tdata* dgram_tkeep* dgram_tlast dgram_tuser* desc_ready}]
+set_output_delay {*}$core_arrival -max 400 $parser_outputs
+set_output_delay {*}$core_arrival -min 0 $parser_outputs
+
+# queue manager interface
+set_input_delay {*}$core_arrival -max 500 [get_ports rel_ready]
+set_input_delay {*}$core_arrival -min 0 [get_ports rel_ready]
+
+set queue_outputs [get_ports {rel_valid rel_data*}]
+set_output_delay {*}$core_arrival -max 500 $queue_outputs
+set_output_delay {*}$core_arrival -min 0 $queue_outputs
+
+# APB interface
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_arrival -max 5000 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# scan ports
+# The scan ports carry no data in functional mode, since scan_en is low, so
+# they take a nominal 100 ps. The timer still checks each chain's first SI pin.
+set_input_delay {*}$core_arrival -max 100 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+
+# scan_out carries no data in functional mode, since scan_en is low.
+set_false_path -to [get_ports scan_out*]
+
+# asynchronous resets
+set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
+# core_rst_n is asserted asynchronously into the core reset synchronizer, so
+# its wire is bounded to one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n has no hold check, because its assertion is asynchronous.
+set_false_path -hold -from [get_ports core_rst_n]
+
+set_input_delay {*}$apb_arrival 0 [get_ports apb_presetn]
+# apb_presetn is asserted asynchronously into the APB reset synchronizer, so
+# its wire is bounded to one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn]
+# apb_presetn has no hold check, because its assertion is asynchronous.
+set_false_path -hold -from [get_ports apb_presetn]
+
+# clock domain crossings
+# APB requests cross into the core through two-flop synchronizers, with
+# address and data held stable meanwhile. The bound keeps each crossing
+# within one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+
+# Acknowledges and read data return to the APB side through two-flop
+# synchronizers, with the data held stable. The bound keeps each crossing
+# within one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

@@ -1,0 +1,86 @@
+# Physical flow for the slice and the top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 4
+export FLOW_HOME
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and the platform bars the rest.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+SLICE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fre_slice/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pauillac_fre/config.mk
+
+SLICE_RESULTS = $(FLOW_WORK)/results/asap7/fre_slice/base
+TOP_RESULTS = $(FLOW_WORK)/results/asap7/pauillac_fre/base
+SLICE_VIEWS = $(FLOW_WORK)/views/fre_slice
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check slice-ci slice-timing
+.PHONY: top-synth top-floorplan top-place top-check top-timing
+.PHONY: flow-test
+
+# slice stages
+slice-synth:
+	$(SLICE) synth
+
+slice-floorplan:
+	$(SLICE) floorplan
+
+slice-place:
+	$(SLICE) place
+
+# slice abstract and timing views, one corner a session
+SLICE_VIEW_STAGE ?= 3_place
+
+slice-views: slice-place
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_VIEWS)/fre_slice.lef
+
+$(SLICE_VIEWS)/fre_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typ fast; do \
+	  $(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+
+# slice checks on the placed database
+slice-check:
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+slice-ci: slice-place slice-check
+
+slice-timing:
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# top stages
+top-synth: slice-views
+	$(TOP) synth FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-floorplan: slice-views
+	$(TOP) floorplan FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-place: slice-views
+	$(TOP) place FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-check:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=check_place FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-timing:
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+# floorplan check against a damaged copy of the placed slice
+flow-test: slice-place
+	$(PROJECT_DIR)/tests/cases/run_floorplan_cases.sh $(SLICE)
+
+# any other stage or clean target of the flow, for example slice-clean_floorplan
+slice-%:
+	$(SLICE) $*
+
+top-%:
+	$(TOP) $* FRE_SLICE_VIEWS=$(SLICE_VIEWS)

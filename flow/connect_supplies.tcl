@@ -1,0 +1,4 @@
+# Supply connection
+
+# join cells added since the grid was built
+global_connect

@@ -1,0 +1,54 @@
+# Top macro placement
+
+# Slices 0 to 3 stand west of the centre in R0 and slices 4 to 7 east of it
+# mirrored (MY), so that every slice's pins face the centre. Neighbouring
+# slices leave 10 um channels for the top's repeaters and AND-OR stages, and
+# a 10 um channel along the west edge takes the APB and scan ports. The
+# fakeregfile stands in the centre on the south edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel [expr {round(10.0 * $dbu)}]
+
+proc instances_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# find the slices
+set slices [instances_of fre_slice]
+if { [llength $slices] != 8 } {
+  utl::error FLW 741 "Expected 8 fre_slice instances, found [llength $slices]."
+}
+set width [[[lindex $slices 0] getMaster] getWidth]
+
+# place the west half after the west channel and the east half from the east edge
+foreach inst $slices position {0 1 2 3 4 5 6 7} {
+  if { $position < 4 } {
+    set x [expr {[$core xMin] + $channel + $position * ($width + $channel)}]
+    set orientation R0
+  } else {
+    set x [expr {[$core xMax] - $width - (7 - $position) * ($width + $channel)}]
+    set orientation MY
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
+    -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# centre the fakeregfile between the halves on the south edge
+set centre_low [expr {[$core xMin] + 4 * $width + 4 * $channel}]
+set centre_high [expr {[$core xMax] - 4 * $width - 3 * $channel}]
+foreach inst [instances_of fakeregfile_64x64] {
+  set regfile_width [[$inst getMaster] getWidth]
+  set x [expr {($centre_low + $centre_high - $regfile_width) / 2}]
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
+    -orientation R0
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 742 "Centre from [expr {double($centre_low) / $dbu}] to [expr {double($centre_high) / $dbu}] um."

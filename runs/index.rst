@@ -1,0 +1,94 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+setup slack at the slow corner (SS, 0.63 V, 100 C) from OpenROAD with
+parasitics estimated from placement; hold, global-route overflow and DRC are
+not measured before routing. Areas are standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - first-synthesis
+     - *First synthesis of both levels*
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 11,400; top 109,000 with its macros
+   * - slice-place-first
+     - *Slice placement at 1.0 GHz*
+     - ``fre_slice``, 8 contexts
+     - detailed placement
+     - -402.0
+     - -46,182
+     - not run
+     - not run
+     - not run
+     - 12,569
+   * - slice-timing r1
+     - *Slice placement at 1.0 GHz*
+     - ``fre_slice``, 8 contexts
+     - detailed placement
+     - -62.5
+     - -842
+     - not run
+     - not run
+     - not run
+     - 12,491
+   * - slice-timing r2
+     - *Slice placement at 1.0 GHz*
+     - ``fre_slice``, 8 contexts
+     - detailed placement
+     - +29.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,482
+   * - slice-timing r3
+     - *Slice placement at 1.0 GHz*
+     - ``fre_slice``, 8 contexts
+     - detailed placement
+     - +54.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,470
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run --only lock,design,bench``, both levels, six contexts
+     - pass; ``bench_reentry_latency_cycles`` 18, ``bench_throughput_gbps``
+       256, ``bench_egress_gbps`` 256; 15.5 s of simulation for the eleven
+       runs
+   * - ``signoff run --only mutants``, top, eight contexts (after the
+       second bench pass)
+     - 26 of 30 and 14 of 20 caught
+   * - ``signoff run --only mutants``, both levels, six contexts
+     - top 24 of 30 (bar 26) and control passed; slice 24 of 30 and control
+       passed; see *Bench and mutants*
+   * - ``make model``
+     - protocol 549,995 states in 11 to 13 s, pipeline 867,334 states in
+       60 to 72 s, no error; 15 of 16 weakened variants give a
+       counterexample

@@ -630,14 +630,22 @@ slice adds about 2.5 um on each side for the keep-out and the boundary.
      - 47%
      - 32% to 39%
    * - cells after first synthesis
-     - not yet measured
-     - not yet measured
+     - 5,932 um2 (eight contexts)
+     - 10,609 um2
 
 The slice is below 53% because its width follows the SRAM rows, and it can
 grow to about 30,000 instances at its mean cell area of 0.18 um2. Note that
 the cells crowd into the middle band, 92 by 87 um between the rows, since the
 access channels and the strips beside the rows hold only the SRAM hold
 buffers. The estimate fills 60% of that band.
+
+The first synthesis put both levels well above these estimates (see
+*First synthesis of both levels* and *Top placement at 1.0 GHz* in the run
+records). The flow therefore sizes each region from its synthesized area at
+53%: the slice is 110.16 by 170.91 um, the centre 127 um wide, and a 10 um
+channel on the west edge carries the APB and scan pins past slice 0, which
+makes the strip 1078 by 172.26 um. The outline is fixed at RTL freeze, once
+the pending table has been made smaller.
 
 The centre's estimate applies the slice's mean cell area to the top's
 instance count. Its flops alone,

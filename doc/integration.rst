@@ -154,7 +154,8 @@ Floorplan
    * - item
      - value
    * - outline
-     - about 856 by 171 um, a 5:1 strip (estimate, fixed at RTL freeze)
+     - 1078 by 172.26 um in the current flow, a strip of about 6:1 (the plan's
+       856 by 171 um grew with the synthesized area; fixed at RTL freeze)
    * - north edge
      - ``frag_*``, ``dgram_*``, ``desc_*``, ``core_clk``, ``core_rst_n``,
        across the 60 um centre on M5 and M7

@@ -35,6 +35,10 @@ same RTL, with only ``NUM_CONTEXTS`` changed.
      - 515
      - 109,000
 
+SLVT cells were 11.1% of the slice (eight contexts) and 19.9% of the top's
+own cells, against the limit of 28%. The six-context slice placed with 43,363
+instances (*Slice placement at 1.0 GHz*).
+
 The slice was planned at about 27,000 placed instances and the top's own
 logic at about 18,000. Both come out well above the plan. In the slice, most
 cells are 256-bit storage that the pipeline needs whatever the number of

@@ -69,6 +69,26 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - not run
      - 12,470
+   * - slice-place-six
+     - *Slice placement at 1.0 GHz*
+     - ``fre_slice``, 6 contexts, 110.16 by 170.91 um
+     - detailed placement
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,064 (66%)
+   * - top-place-first
+     - *Top placement at 1.0 GHz*
+     - ``pauillac_fre``, slices of 8 contexts before their timing fixes
+     - detailed placement
+     - -650.7
+     - -588,167
+     - +38.6 (ideal clocks)
+     - 15.7% of tiles in placement
+     - not run
+     - 13,208 of its own cells
 
 Function runs
 -------------

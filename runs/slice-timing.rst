@@ -86,3 +86,13 @@ Not checked here: hold, the fast corner, the clock tree and routing. The
 after placement with little margin. The slice was then set to six contexts
 (*First synthesis of both levels*), which removes two ways of the key match;
 the six-context slice is placed by the CI flow.
+
+Six contexts, final outline
+---------------------------
+
+With six contexts and the outline sized from the synthesized area at 53%
+(110.16 by 170.91 um), the CI flow placed the slice at a worst setup slack of
++0.9 ps and no negative slack, with 43,363 instances and 12,064 um2 (66%).
+The wider slice lengthens the wires, which takes most of the margin of r3.
+The picture is ``fre_slice_placed.png`` beside this record, drawn by
+``scripts/layout_image.tcl`` from that run's ``3_place.odb``.

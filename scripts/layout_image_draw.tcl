@@ -10,6 +10,7 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
-# size the picture to about 700 pixels across
+# size the picture to PIXELS across, 700 unless set
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 700.0}] $::env(PNG)
+set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 700}]
+save_image -resolution [expr {$width / double($pixels)}] $::env(PNG)

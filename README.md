@@ -11,25 +11,32 @@ slice `fre_slice` placed eight times.
 
 The design is not signed off. It is at the trial-netlist stage: RTL, bench,
 models and constraints are complete, and both levels are taken through
-placement; routing, GDS and the full sign-off run are not done yet.
+placement; clock trees, routing, GDS and the full sign-off run are not done
+yet. The slice meets 1.0 GHz after placement; the top does not yet (see
+below and `signoff/pending`).
+
+![The slice partition after placement: SRAM rows north and south with their
+access channels, logic in the middle band](runs/fre_slice_placed.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | see runs/ (placement only) | runs/index.rst |
-| fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.9 ps worst setup slack after placement | runs/slice-timing.rst, six contexts |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | -650.7 ps after placement (open) | runs/top-placement.rst |
+| fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
-| SLVT share of cells | at most 28% | not yet measured | |
+| SLVT share of cells | at most 28% | 11.1% slice, 19.9% top, at first synthesis | runs/first-synthesis.rst |
 | static IR drop at 1.25x full load | at most 3% per rail | not yet measured | |
 | idle standard-cell power | at most 15% of full load | not yet measured | |
 | 25% load standard-cell power | at most 45% of full load | not yet measured | |
-| flops behind a clock gate | at least 95% | not yet measured | |
+| flops behind a clock gate | at least 95% | not yet measured on a netlist | |
 | SRAM enable duty | equals access duty | by design; not yet measured | |
 
-Every miss and every check not yet run stands in `signoff/pending` with its
-reason.
+Every known miss stands in `signoff/pending` with its figure and cause.
+Checks that need a routed database (clock trees, hold, IR drop, power, DRC,
+LVS) have not run yet.
 
 ## Using the repository
 

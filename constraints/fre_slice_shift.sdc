@@ -53,7 +53,7 @@ set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$core_arrival -max 6000 $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
 
-set slice_inputs [get_ports {rst_n scan_en test_mode slice_id* timer_tick cfg_timeout* ing_valid ing_data* ing_keep* ing_last ing_first ing_user* ing_entry* ing_wake eg_grant eg_slot cmp_ready evict_* rb_sel rb_write rb_addr* rb_wdata*}]
+set slice_inputs [get_ports {rst_n scan_en test_mode slice_id* timer_tick cfg_timeout* ing_valid ing_data* ing_keep* ing_last ing_first ing_user* ing_entry* eg_grant eg_slot cmp_ready evict_* rb_sel rb_write rb_addr* rb_wdata*}]
 set_input_delay {*}$core_arrival -max 600 $slice_inputs
 set_input_delay {*}$core_arrival -min 0 $slice_inputs
 

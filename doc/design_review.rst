@@ -195,9 +195,12 @@ bench run recorded in runs/.
      - high
      - Requests carry the packet length and grants are scheduled by length.
        The arbiter waits for the end only for a bypassed fragment of unknown
-       length.
+       length. Still open: one slice alone is granted at most once in five
+       cycles, because it shows its next request only two cycles after a
+       grant, so one-beat packets that all fall in one slice (the bypassed
+       fragments of a single datagram) leave at a fifth of a word per cycle.
      - ``test=throughput`` (one-beat bypassed fragments over every slice,
-       ``FIGURE egress_gbps``)
+       ``FIGURE egress_gbps``); the one-slice case has no test yet
 
    * - RC-6
      - After a core reset in mid-packet, the rest of a cut packet looks like a

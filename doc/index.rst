@@ -350,6 +350,11 @@ RC-5, one-beat packets and the grant round trip
    Requests therefore carry the packet length, and the arbiter schedules the
    next grant from the lengths it has granted. It waits for the last beat only
    for a bypassed fragment of unknown length.
+   A limit remains: the top grants one slice again only four cycles after
+   its last grant, since the slice shows its next request two cycles after it
+   sees a grant. One-beat packets that all come from one slice, such as the
+   bypassed fragments of one datagram with options, therefore leave at one
+   word in five cycles. Traffic spread over the slices is not affected.
 
 RC-6, a core reset in the middle of a packet
    After a core reset the block cannot tell the remaining beats of a packet

@@ -105,9 +105,16 @@ Function runs
    * - ``signoff run --only mutants``, top, eight contexts (after the
        second bench pass)
      - 26 of 30 and 14 of 20 caught
-   * - ``signoff run --only mutants``, both levels, six contexts
-     - top 24 of 30 (bar 26) and control passed; slice 24 of 30 and control
-       passed; see *Bench and mutants*
+   * - ``signoff run --only mutants``, both levels, six contexts, before the
+       third bench pass
+     - top 24 of 30 (bar 26), control passed; slice 24 of 30, control passed
+   * - ``signoff run --only lock,design,bench,mutants`` (``make bench``) on a
+       clean clone, after the third bench pass
+     - slice: bench passed, mutants 28 of 30 and 17 of 20, passed; top: bench
+       passed, mutants 25 of 30 (open in ``signoff/pending``) and 14 of 20
+   * - ``signoff run --early``, slice on ``3_place.odb`` and top on
+       ``1_2_yosys.v``
+     - lock, placement, exceptions, constrained and sdc passed at both levels
    * - ``make model``
      - protocol 549,995 states in 11 to 13 s, pipeline 867,334 states in
        60 to 72 s, no error; 15 of 16 weakened variants give a

@@ -22,12 +22,12 @@ access channels, logic in the middle band](runs/fre_slice_placed.png)
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.9 ps worst setup slack after placement | runs/slice-timing.rst, six contexts |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | -650.7 ps after placement (open) | runs/top-placement.rst |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.9 ps worst setup slack after placement | *Slice placement at 1.0 GHz* in runs/, six contexts |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | -650.7 ps after placement (open) | *Top placement at 1.0 GHz* in runs/ |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
-| SLVT share of cells | at most 28% | 11.1% slice, 19.9% top, at first synthesis | runs/first-synthesis.rst |
+| SLVT share of cells | at most 28% | 11.1% slice, 19.9% top, at first synthesis | *First synthesis of both levels* in runs/ |
 | static IR drop at 1.25x full load | at most 3% per rail | not yet measured | |
 | idle standard-cell power | at most 15% of full load | not yet measured | |
 | 25% load standard-cell power | at most 45% of full load | not yet measured | |
@@ -55,8 +55,8 @@ KLayout. `make model` also needs Debian's `rumur`.
 
 ## Documents
 
-The specification is in `doc/`: the design (`doc/index.rst`), the ports and
-registers (`doc/interface.rst`), the unit interfaces (`doc/units.rst`), the
-model-checking results (`doc/model_checking.rst`), the design review table
-(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
-The runs that decided something are recorded in `runs/`.
+The specification is kept in `doc/` as reStructuredText: *Pauillac-FRE* (the
+design), *Interface* (ports, registers and ordering), *Units and their
+interfaces*, *Model checking of the reentry ordering*, *Design review* and
+*Integration*. The runs that decided something are recorded in
+`runs/`, with their table in *Runs*.

@@ -237,7 +237,8 @@ Credit loop
 A credit is spent when a beat is launched and returns when the beat leaves
 the slice's input buffer. The loop runs through the launch register, the
 slice input register, the slice's credit register and the top's credit
-counter, four cycles in all (estimate until the RTL is measured). Four credits
+counter, about four cycles in all; the slice's unit bench sustained one beat
+per cycle with six credits over that loop. Four credits
 would just sustain one beat per cycle. Each slice is given six
 (``SLICE_CREDITS``), which leaves two beats of margin for one more register on
 either path, and the slice can always absorb six beats at its edge.
@@ -404,8 +405,9 @@ of the clock tree, within 30 ps of their mean arrival. Each slice has its own
 tree behind its root gate. The top's tree must reach each slice's clock pin
 early by that tree's insertion delay. The slice registers at the ends of the
 broadcast and collection buses then see the same clock arrival as the top
-registers at the other ends. A short script of the project times the two
-levels flat, because sign-off times the top against the slice's timing view.
+registers at the other ends. The two levels must also be timed flat, because
+sign-off times the top against the slice's timing view; the script for that
+is not written yet.
 
 The far slice sits about 300 um from the centre registers, and repeated wire
 on M6 with the AND-OR stages in the channels covers that in about 530 ps
@@ -709,7 +711,8 @@ Scan flops are ``SDFHx1_ASAP7_75t_R``. A script of the project swaps them
 in for the functional flops after synthesis and stitches the chains by
 location after global placement. Each slice has 4 chains and the top has 4 of its own,
 so the block has 36 chains, with ``scan_in`` and ``scan_out`` on the west
-edge. The chains invert, because the scan flop has only an inverted output.
+edge. At the top, three chains run on ``core_clk`` and one on ``apb_pclk``,
+since chains never mix the two domains. The chains invert, because the scan flop has only an inverted output.
 The synchronizer flops and the reset synchronizers stay off the chains. The
 numbering of the chains and the levels of ``scan_en`` and ``test_mode`` are
 given in *Interface*, section *Scan*. A simulation of the project shifts a

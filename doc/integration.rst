@@ -12,11 +12,11 @@ power grid from bumps above it. The behaviour at the ports is specified in
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the signed-off
-databases and writes them to ``build/handoff/pauillac_fre/`` and
-``build/handoff/fre_slice/``. You need the top's views to integrate the block.
-The slice's netlist and parasitics
-are there for flat timing of the whole block.
+The hand-off views below are planned for the routed databases of both levels
+and are not built yet: the flow stops after placement today, and there is no
+``make handoff`` target. The table gives what the hand-off will contain. You
+need the top's views to integrate the block; the slice's netlist and
+parasitics will be there for flat timing of the whole block.
 
 .. list-table::
    :header-rows: 1

@@ -251,8 +251,18 @@ Register bus
 
 ``fre_regs`` decodes APB requests that reach the core domain. Addresses from
 0x100 go to slice ``(addr - 0x100) / 0x40`` on ``rb_sel`` with
-``rb_addr = addr[5:2]``. A slice that does not answer within 8 cycles is an
-error, and the access ends with ``apb_pslverr``.
+``rb_addr = addr[5:2]``. A slice that does not raise ``rb_ack`` within 5
+cycles after its ``rb_sel`` is not answering, and the access ends with
+``apb_pslverr``.
+
+Every register bus signal leaves the centre from a flop and arrives at the
+centre into a flop, because the slices lie up to 500 um away. The select is
+decoded into one register and copied into ``rb_sel`` by a second, which has
+no logic in front of it. ``rb_write``, ``rb_addr`` and ``rb_wdata`` come from
+the request register and are stable while the access lasts. A slice must
+drive ``rb_ack`` and ``rb_rdata`` as 0 in every cycle in which it is not
+answering, because the top ORs the eight answers with no slice select and
+registers the result. The responder acts on it in the next cycle.
 
 SRAM and cell wrappers
 ----------------------

@@ -111,15 +111,9 @@ module fre_apb (
 
   // hold the access while it crosses
   always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
-      write_q <= 1'b0;
-      addr_q  <= '0;
-      wdata_q <= '0;
-    end else begin
-      write_q <= apb_pwrite;
-      addr_q  <= apb_paddr[11:2];
-      wdata_q <= apb_pwdata;
-    end
+    write_q <= apb_pwrite;
+    addr_q  <= apb_paddr[11:2];
+    wdata_q <= apb_pwdata;
   end
 
   // capture the answer, held stable while the acknowledge is high

@@ -28,7 +28,10 @@ module fre_egress
   output logic [USER_W-1:0]                   dgram_tuser
 );
 
-  localparam int BEAT_W       = DATA_W + KEEP_W + 1 + USER_W;
+  localparam int ZERO_LSB     = USER_OUTCOME_LSB + 2;
+  localparam int ZERO_W       = USER_TUNNEL_LSB - ZERO_LSB;
+  localparam int KEPT_USER_W  = USER_W - ZERO_W;
+  localparam int BEAT_W       = DATA_W + KEEP_W + 1 + KEPT_USER_W;
   localparam int BUFFER_DEPTH = 4;
   localparam int POINTER_W    = $clog2(BUFFER_DEPTH);
   localparam int FILL_W      = $clog2(BUFFER_DEPTH + 1);
@@ -79,15 +82,22 @@ module fre_egress
   logic [BEAT_W-1:0] port_beat_q;
 
   // collect the slices' output registers
+  // Bits 47:40 of dgram_tuser are always zero, so they are not carried.
   logic              collect_valid;
   logic [BEAT_W-1:0] collect_beat;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [USER_W-1:0] slice_user;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     collect_valid = 1'b0;
     collect_beat  = '0;
+    slice_user    = '0;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      slice_user    = eg_user[slice];
       collect_valid = collect_valid | eg_valid[slice];
-      collect_beat  = collect_beat | {eg_user[slice], eg_last[slice], eg_keep[slice], eg_data[slice]};
+      collect_beat  = collect_beat | {slice_user[USER_W-1:USER_TUNNEL_LSB], slice_user[ZERO_LSB-1:0],
+                                      eg_last[slice], eg_keep[slice], eg_data[slice]};
     end
   end
 
@@ -139,7 +149,7 @@ module fre_egress
   logic             busy_d;
   logic [LEN_W-1:0] slots_left_d;
 
-  assign granting     = grant_d != '0;
+  assign granting     = arbiter_free && eligible != '0;
   assign busy_d       = granting || (busy_q && !arbiter_free);
   assign slots_left_d = granting ? grant_length : slots_left_q - LEN_W'(slot_q);
 
@@ -148,10 +158,13 @@ module fre_egress
   logic [FILL_W+1:0] committed;
   logic               slot_d;
 
+  // Both outcomes of the room check are formed from registers, so that
+  // dgram_tready only selects between them.
   assign port_leave = port_valid_q && dgram_tready;
   assign committed  = (FILL_W+2)'(slot_q) + (FILL_W+2)'(slot_slice_q) + (FILL_W+2)'(slot_arrive_q) +
                       (FILL_W+2)'(centre_valid_q) + (FILL_W+2)'(buffer_count_q) + (FILL_W+2)'(port_valid_q);
-  assign slot_d     = busy_d && (committed + (FILL_W+2)'(1) - (FILL_W+2)'(port_leave) <= (FILL_W+2)'(CAPACITY));
+  assign slot_d     = busy_d && (port_leave ? committed <= (FILL_W+2)'(CAPACITY)
+                                            : committed < (FILL_W+2)'(CAPACITY));
 
   // move beats through the skid buffer
   logic buffer_empty;
@@ -265,11 +278,13 @@ module fre_egress
   always_ff @(posedge centre_clk) begin
     if (!rst_n) begin
       centre_valid_q <= 1'b0;
-      centre_beat_q  <= '0;
     end else begin
       centre_valid_q <= slot_arrive_q && collect_valid;
-      centre_beat_q  <= collect_beat;
     end
+  end
+
+  always_ff @(posedge centre_clk) begin
+    centre_beat_q <= collect_beat;
   end
 
   // skid buffer entries
@@ -286,11 +301,7 @@ module fre_egress
     logic [BEAT_W-1:0] beat_q;
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        beat_q <= '0;
-      end else begin
-        beat_q <= centre_beat_q;
-      end
+      beat_q <= centre_beat_q;
     end
 
     assign buffer_beat[index] = beat_q;
@@ -328,12 +339,15 @@ module fre_egress
     end
   end
 
+  logic [KEPT_USER_W-1:0] port_user;
+
   assign eg_grant     = grant_q;
   assign eg_slot      = slot_q;
   assign dgram_tvalid = port_valid_q;
   assign dgram_tdata  = port_beat_q[0 +: DATA_W];
   assign dgram_tkeep  = port_beat_q[DATA_W +: KEEP_W];
   assign dgram_tlast  = port_beat_q[DATA_W + KEEP_W];
-  assign dgram_tuser  = port_beat_q[DATA_W + KEEP_W + 1 +: USER_W];
+  assign port_user    = port_beat_q[DATA_W + KEEP_W + 1 +: KEPT_USER_W];
+  assign dgram_tuser  = {port_user[KEPT_USER_W-1:ZERO_LSB], ZERO_W'(0), port_user[ZERO_LSB-1:0]};
 
 endmodule

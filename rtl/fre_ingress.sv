@@ -181,14 +181,18 @@ module fre_ingress
   assign buffer_write = port_valid_q;
   assign entry_write  = fl_entry_valid && !(launch_first && entry_count_q == '0);
 
-  // Ready assumes no beat leaves the buffer, and counts the beat in the
-  // port register and the one that may be accepted this cycle, so that a
-  // beat accepted next cycle always finds room.
-  logic [FILL_W+1:0] buffer_demand;
+  // Ready counts the beats in the buffer, in the port register and the one
+  // that may be accepted this cycle, less one launched now, so that a beat
+  // accepted next cycle always finds room. The launch decision arrives
+  // late, so it only selects between two checks formed from registers.
+  logic [FILL_W+1:0] buffer_held;
+  logic               buffer_room;
   logic               frag_tready_d;
 
-  assign buffer_demand = (FILL_W+2)'(buffer_count_q) + (FILL_W+2)'(port_valid_q) + (FILL_W+2)'(frag_tready_q) + (FILL_W+2)'(1) - (FILL_W+2)'(launch);
-  assign frag_tready_d = buffer_demand <= (FILL_W+2)'(BUFFER_DEPTH) && (fl_room || !expect_first_d);
+  assign buffer_held   = (FILL_W+2)'(buffer_count_q) + (FILL_W+2)'(port_valid_q) + (FILL_W+2)'(frag_tready_q);
+  assign buffer_room   = launch ? buffer_held <= (FILL_W+2)'(BUFFER_DEPTH)
+                                : buffer_held < (FILL_W+2)'(BUFFER_DEPTH);
+  assign frag_tready_d = buffer_room && (fl_room || !expect_first_d);
 
   // credit bookkeeping
   always_comb begin
@@ -255,17 +259,16 @@ module fre_ingress
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       port_first_q <= 1'b0;
-      port_data_q  <= '0;
-      port_keep_q  <= '0;
-      port_last_q  <= 1'b0;
-      port_user_q  <= '0;
     end else begin
       port_first_q <= expect_first_q;
-      port_data_q  <= frag_tdata;
-      port_keep_q  <= frag_tkeep;
-      port_last_q  <= frag_tlast;
-      port_user_q  <= frag_tuser;
     end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_data_q <= frag_tdata;
+    port_keep_q <= frag_tkeep;
+    port_last_q <= frag_tlast;
+    port_user_q <= frag_tuser;
   end
 
   // beat buffer entries
@@ -282,11 +285,7 @@ module fre_ingress
     logic [BEAT_W-1:0] beat_q;
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        beat_q <= '0;
-      end else begin
-        beat_q <= port_beat;
-      end
+      beat_q <= port_beat;
     end
 
     assign buffer_beat[index] = beat_q;
@@ -319,17 +318,19 @@ module fre_ingress
 
   // entry queue
   always_ff @(posedge control_clk) begin
+    if (entry_write) begin
+      entry_q[entry_write_pointer_q] <= fl_entry;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      for (int index = 0; index < BUFFER_DEPTH; index++) begin
-        entry_q[index] <= '0;
-      end
       entry_write_pointer_q <= '0;
       entry_read_pointer_q  <= '0;
       entry_count_q         <= '0;
     end else begin
       if (entry_write) begin
-        entry_q[entry_write_pointer_q] <= fl_entry;
-        entry_write_pointer_q          <= entry_write_pointer_q + POINTER_W'(1);
+        entry_write_pointer_q <= entry_write_pointer_q + POINTER_W'(1);
       end
       if (launch_first && entry_count_q != '0) begin
         entry_read_pointer_q <= entry_read_pointer_q + POINTER_W'(1);
@@ -369,28 +370,18 @@ module fre_ingress
   end
 
   // launch register
+  // The slices take the beat only with ing_valid, so only the valid bits
+  // are reset.
   always_ff @(posedge launch_clk) begin
-    if (!rst_n) begin
-      launch_data_q  <= '0;
-      launch_keep_q  <= '0;
-      launch_last_q  <= 1'b0;
-      launch_first_q <= 1'b0;
-      launch_user_q  <= '0;
-    end else begin
-      launch_data_q  <= head_beat[0 +: DATA_W];
-      launch_keep_q  <= head_beat[DATA_W +: KEEP_W];
-      launch_last_q  <= head_beat[DATA_W + KEEP_W];
-      launch_first_q <= head_first;
-      launch_user_q  <= head_beat[DATA_W + KEEP_W + 1 +: USER_W];
-    end
+    launch_data_q  <= head_beat[0 +: DATA_W];
+    launch_keep_q  <= head_beat[DATA_W +: KEEP_W];
+    launch_last_q  <= head_beat[DATA_W + KEEP_W];
+    launch_first_q <= head_first;
+    launch_user_q  <= head_beat[DATA_W + KEEP_W + 1 +: USER_W];
   end
 
   always_ff @(posedge launch_entry_clk) begin
-    if (!rst_n) begin
-      launch_entry_q <= '0;
-    end else begin
-      launch_entry_q <= head_entry;
-    end
+    launch_entry_q <= head_entry;
   end
 
   assign frag_tready = frag_tready_q;

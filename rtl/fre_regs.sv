@@ -80,11 +80,15 @@ module fre_regs
   logic                  write_q;
   logic [9:0]            addr_q;
   logic [31:0]           wdata_q;
+  logic [NUM_SLICES-1:0] select_q;
   logic [NUM_SLICES-1:0] rb_sel_q;
+  logic                  slice_ack_q;
+  logic [31:0]           slice_rdata_q;
   logic [2:0]            wait_count_q;
 
   // register file
   logic [15:0]           timeout_q;
+  logic                  timeout_zero_q;
   logic [31:0]           scratch_q;
   logic [31:0]           counter [NUM_COUNTERS];
   logic [TICK_W-1:0]     tick_count_q;
@@ -110,7 +114,7 @@ module fre_regs
     local_rdata = '0;
     case (byte_addr)
       REG_ID:           local_rdata = ID_VALUE;
-      REG_TIMEOUT:      local_rdata = {16'h0, timeout_q};
+      REG_TIMEOUT:      local_rdata = {16'h0, timeout_zero_q ? 16'h0 : timeout_q};
       REG_STATUS:       local_rdata = {17'h0, status_held, 1'b0, status_free};
       REG_SCRATCH:      local_rdata = scratch_q;
       REG_FRAGMENTS:    local_rdata = counter[0];
@@ -123,32 +127,49 @@ module fre_regs
     endcase
   end
 
+  // gather the slice answers
+  // A slice drives rb_ack and rb_rdata as 0 except in its answer cycle, so
+  // the eight answers are ORed with no select and registered as they
+  // arrive. The responder acts on them in the next cycle.
+  logic        slice_ack_any;
+  logic [31:0] slice_rdata_any;
+
+  always_comb begin
+    slice_ack_any   = 1'b0;
+    slice_rdata_any = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      slice_ack_any   = slice_ack_any | rb_ack[slice];
+      slice_rdata_any = slice_rdata_any | rb_rdata[slice];
+    end
+  end
+
   // step the responder
-  logic start;
-  logic decode;
-  logic slice_wait;
-  logic slice_answer;
-  logic respond;
-  logic respond_error;
+  logic        start;
+  logic        decode;
+  logic        slice_wait;
+  logic        slice_go;
+  logic        respond;
+  logic        respond_error;
   logic [31:0] respond_rdata;
-  logic timeout_write;
-  logic scratch_write;
+  logic        timeout_write;
+  logic        scratch_write;
 
   assign start         = state_q == IDLE && req_sync;
   assign decode        = state_q == DECODE;
   assign slice_wait    = state_q == SLICE_WAIT;
-  assign slice_answer  = slice_wait && rb_ack[slice_index];
-  assign respond       = (decode && !(core_ready && slice_hit)) ||
-                         (slice_wait && (slice_answer || !core_ready || wait_count_q == 3'(TIMEOUT_CYCLES - 1)));
-  assign respond_error = !core_ready || (decode && !local_hit) || (slice_wait && !slice_answer);
+  assign slice_go      = decode && core_ready && slice_hit;
+  assign respond       = (decode && !slice_go) ||
+                         (slice_wait && (slice_ack_q || !core_ready || wait_count_q == 3'(TIMEOUT_CYCLES - 1)));
+  assign respond_error = !core_ready || (decode && !local_hit) || (slice_wait && !slice_ack_q);
   assign respond_rdata = (!core_ready || write_q) ? 32'h0 :
-                         decode ? local_rdata : rb_rdata[slice_index];
+                         decode ? local_rdata : slice_rdata_q;
   assign timeout_write = decode && core_ready && write_q && byte_addr == REG_TIMEOUT;
   assign scratch_write = decode && core_ready && write_q && byte_addr == REG_SCRATCH;
 
   // clock gates
   logic responder_clk;
   logic command_clk;
+  logic capture_clk;
   logic answer_clk;
   logic timeout_clk;
   logic scratch_clk;
@@ -165,6 +186,13 @@ module fre_regs
     .enable      (start || !link_rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
+  );
+
+  fre_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      ((slice_wait && !slice_ack_q) || !link_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
   );
 
   fre_clock_gate u_answer_gate (
@@ -189,14 +217,21 @@ module fre_regs
   );
 
   // responder
+  // The decoded select is registered in select_q and copied to rb_sel_q
+  // with nothing but its reset in front, so that the copy can sit anywhere
+  // along the wire to a far slice.
   always_ff @(posedge responder_clk) begin
     if (!link_rst_n) begin
       state_q      <= IDLE;
       ack_q        <= 1'b0;
+      select_q     <= '0;
       rb_sel_q     <= '0;
+      slice_ack_q  <= 1'b0;
       wait_count_q <= '0;
     end else begin
-      rb_sel_q <= '0;
+      select_q    <= '0;
+      rb_sel_q    <= select_q;
+      slice_ack_q <= slice_ack_any;
       case (state_q)
         IDLE: begin
           if (req_sync) begin
@@ -204,13 +239,13 @@ module fre_regs
           end
         end
         DECODE: begin
-          if (respond) begin
-            state_q <= HOLD;
-            ack_q   <= 1'b1;
-          end else begin
+          if (slice_go) begin
             state_q      <= SLICE_WAIT;
             wait_count_q <= '0;
-            rb_sel_q     <= NUM_SLICES'(1) << slice_index;
+            select_q     <= NUM_SLICES'(1) << slice_index;
+          end else begin
+            state_q <= HOLD;
+            ack_q   <= 1'b1;
           end
         end
         SLICE_WAIT: begin
@@ -235,34 +270,39 @@ module fre_regs
 
   // capture the request, stable while it is high
   always_ff @(posedge command_clk) begin
-    if (!link_rst_n) begin
-      write_q <= 1'b0;
-      addr_q  <= '0;
-      wdata_q <= '0;
-    end else begin
-      write_q <= xfer_write;
-      addr_q  <= xfer_addr;
-      wdata_q <= xfer_wdata;
-    end
+    write_q <= xfer_write;
+    addr_q  <= xfer_addr;
+    wdata_q <= xfer_wdata;
+  end
+
+  // capture the slice answer until it arrives
+  always_ff @(posedge capture_clk) begin
+    slice_rdata_q <= slice_rdata_any;
   end
 
   // answer, stable while the acknowledge is high
   always_ff @(posedge answer_clk) begin
     if (!link_rst_n) begin
-      rdata_q <= '0;
       error_q <= 1'b0;
     end else begin
-      rdata_q <= respond_rdata;
       error_q <= respond_error;
     end
   end
 
+  always_ff @(posedge answer_clk) begin
+    rdata_q <= respond_rdata;
+  end
+
   // configuration registers
+  // Store a written 0 as 1, with a flag for the read back, so that
+  // cfg_timeout leaves a flop and reaches the far slices without logic.
   always_ff @(posedge timeout_clk) begin
     if (!rst_n) begin
-      timeout_q <= TIMEOUT_RESET;
+      timeout_q      <= TIMEOUT_RESET;
+      timeout_zero_q <= 1'b0;
     end else begin
-      timeout_q <= wdata_q[15:0];
+      timeout_q      <= (wdata_q[15:0] == '0) ? 16'h0001 : wdata_q[15:0];
+      timeout_zero_q <= wdata_q[15:0] == '0;
     end
   end
 
@@ -320,7 +360,7 @@ module fre_regs
   assign rb_write    = write_q;
   assign rb_addr     = addr_q[3:0];
   assign rb_wdata    = wdata_q;
-  assign cfg_timeout = (timeout_q == '0) ? 16'h0001 : timeout_q;
+  assign cfg_timeout = timeout_q;
   assign timer_tick  = tick_q;
 
 endmodule

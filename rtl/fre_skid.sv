@@ -86,11 +86,7 @@ module fre_skid #(
 
   // spare register
   always_ff @(posedge spare_clk) begin
-    if (!rst_n) begin
-      spare_data_q <= '0;
-    end else begin
-      spare_data_q <= in_data;
-    end
+    spare_data_q <= in_data;
   end
 
   assign in_ready  = in_ready_q;

@@ -235,7 +235,8 @@ Pending table ``fre_seq``
    * - ``status_free``, ``status_held``
      - out
      - 7, 7
-     - for ``STATUS``
+     - for ``STATUS``: free entries, and descriptors in the hold memory as
+       they stood one cycle earlier
    * - ``cnt_order_break``, ``cnt_aged_out``, ``cnt_evict``, ``cnt_release``
      - out
      - 1 each
@@ -245,6 +246,14 @@ A lookup is made in the cycle after the first beat is accepted into the port
 register, whether or not the beat can move on. The entry opened or counted by
 it is visible to every descriptor that enters the match in the same cycle or
 later, through forwarding into the three match stages.
+
+The list walk reads one held descriptor per cycle. The head of the list it
+reads from moves to the next slot in the following cycle, and a second read
+of the same list in that cycle takes the next slot directly. A descriptor
+appended in the cycle that takes the last one of its list is linked behind
+that slot, so the head reaches it in the same way. The held count
+behind ``status_held`` is updated from registered appends and releases, so it
+takes no part in the hold or release decision.
 
 Register bus
 ------------

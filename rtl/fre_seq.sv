@@ -267,6 +267,9 @@ module fre_seq
   entry_index_t  inflight_slot;
   logic          inflight_reentry;
   logic          inflight_flag;
+  logic          inflight_follow;
+  entry_index_t  inflight_next;
+  entry_vector_t advance_vector;
 
   logic          drain_valid;
   entry_index_t  drain_entry;
@@ -281,8 +284,10 @@ module fre_seq
   logic          pop;
   logic          pop_reentry;
   logic          pop_flag;
+  logic          pop_last;
   entry_index_t  pop_slot;
-  entry_index_t  pop_next;
+  entry_index_t  pop_head;
+  entry_index_t  pop_tail;
 
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] next_slot;
 
@@ -320,10 +325,23 @@ module fre_seq
   assign pop          = drain_want && pop_room;
   assign pop_reentry  = |(row_reentry_held & drain_onehot);
   assign pop_flag     = |(row_aged & drain_onehot);
-  assign pop_slot     = select_index(drain_onehot & {NUM_ENTRIES{pop_reentry}}, row_reentry_head)
-                      | select_index(drain_onehot & {NUM_ENTRIES{!pop_reentry}}, row_plain_head);
-  assign pop_next     = next_slot[pop_slot];
   assign pop_vector   = pop ? drain_onehot : '0;
+
+  // The row head follows a pop one cycle later, from the slot in flight. A pop of the same
+  // list in that cycle takes the next slot directly, because the head is not yet written.
+  // After the last pop the head is left stale, since the next append loads it.
+  assign inflight_next   = next_slot[inflight_slot];
+  assign inflight_follow = inflight_valid && (inflight_entry == drain_entry)
+                        && (inflight_reentry == pop_reentry);
+  assign advance_vector  = inflight_valid ? decode(inflight_entry) : '0;
+  assign pop_head        = pop_reentry ? select_index(drain_onehot, row_reentry_head)
+                                       : select_index(drain_onehot, row_plain_head);
+  assign pop_slot        = inflight_follow ? inflight_next : pop_head;
+
+  // the pop empties its list when it takes the tail
+  assign pop_tail = pop_reentry ? select_index(drain_onehot, row_reentry_tail)
+                                : select_index(drain_onehot, row_plain_tail);
+  assign pop_last = inflight_follow ? (inflight_next == pop_tail) : (pop_head == pop_tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,6 +413,9 @@ module fre_seq
   logic              entry_busy;
   logic              hold;
   logic              slot_ready;
+  logic              hold_full;
+  logic              held_append;
+  logic              held_return;
   entry_index_t      slot;
   logic              append;
   logic              list_held;
@@ -514,7 +535,7 @@ module fre_seq
   assign hold       = match3_selected && (!match3_reentry || !select_oldest || entry_busy);
 
   // reuse at once a slot that returns to the free list
-  assign slot_ready = inflight_valid || (held_count != 7'(NUM_ENTRIES));
+  assign slot_ready = inflight_valid || !hold_full;
   assign slot       = inflight_valid ? inflight_slot : free_head;
   assign append     = match3_valid && hold && slot_ready;
 
@@ -578,17 +599,26 @@ module fre_seq
     end
   end
 
+  // Count held descriptors a cycle behind the append, so that the count takes no part in
+  // the release decision. The full flag adds the last cycle's change back in.
+  assign hold_full = ((held_count == 7'(NUM_ENTRIES)) && (held_append || !held_return))
+                  || ((held_count == 7'(NUM_ENTRIES - 1)) && held_append && !held_return);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_head  <= '0;
-      held_count <= '0;
+      free_head   <= '0;
+      held_count  <= '0;
+      held_append <= 1'b0;
+      held_return <= 1'b0;
     end else begin
       if (append && !inflight_valid) begin
         free_head <= next_slot[free_head];
       end else if (push_write) begin
         free_head <= inflight_slot;
       end
-      held_count <= held_count + 7'(append) - 7'(inflight_valid);
+      held_append <= append;
+      held_return <= inflight_valid;
+      held_count  <= held_count + 7'(held_append) - 7'(held_return);
     end
   end
 
@@ -642,17 +672,46 @@ module fre_seq
   logic [COUNT_W-1:0]                 grant_frags;
   logic [COUNT_W-1:0]                 grant_pkts;
 
+  // capture completions at the centre
+  // The slices' completion ports cross up to half the strip, so the ready is
+  // a register and each arrival is captured in a stage of its own before it
+  // reaches the buffer. Ready drops for the cycle after an arrival, which
+  // keeps the capture stage free for the next one.
+  logic [NUM_SLICES-1:0] ready_q;
+  logic [NUM_SLICES-1:0] capture_valid;
+  logic [NUM_SLICES-1:0] capture_valid_next;
+  logic [NUM_SLICES-1:0] capture_move;
+  logic [NUM_SLICES-1:0] capture_clk;
+
+  assign cmp_ready          = ready_q;
+  assign capture_move       = capture_valid & (~buffer_valid | grant);
+  assign capture_valid_next = (cmp_valid & ready_q) | (capture_valid & ~capture_move);
+  assign buffer_load        = capture_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q       <= '0;
+      capture_valid <= '0;
+    end else begin
+      ready_q       <= ~capture_valid_next;
+      capture_valid <= capture_valid_next;
+    end
+  end
+
   // grant one buffered completion per cycle, round robin
   assign grant_mask  = ~((NUM_SLICES'(2) << grant_last) - NUM_SLICES'(1));
   assign grant_above = buffer_valid & grant_mask;
   assign grant       = (|grant_above) ? (grant_above & (~grant_above + 1'b1))
                                       : (buffer_valid & (~buffer_valid + 1'b1));
 
-  // refill a buffer in the cycle it is granted
-  assign cmp_ready   = {NUM_SLICES{rst_n}} & (~buffer_valid | grant);
-  assign buffer_load = cmp_valid & cmp_ready;
-
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
+    fre_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (ready_q[port]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[port])
+    );
+
     fre_clock_gate u_buffer_gate (
       .clk         (clk),
       .enable      (buffer_load[port]),
@@ -660,14 +719,23 @@ module fre_seq
       .gated_clk   (buffer_clk[port])
     );
 
+    entry_index_t       capture_entry_q;
+    logic [COUNT_W-1:0] capture_frags_q;
+    logic [PKTS_W-1:0]  capture_pkts_q;
     entry_index_t       entry_q;
     logic [COUNT_W-1:0] frags_q;
     logic [PKTS_W-1:0]  pkts_q;
 
+    always_ff @(posedge capture_clk[port]) begin
+      capture_entry_q <= cmp_entry[port];
+      capture_frags_q <= cmp_frags[port];
+      capture_pkts_q  <= cmp_pkts[port];
+    end
+
     always_ff @(posedge buffer_clk[port]) begin
-      entry_q <= cmp_entry[port];
-      frags_q <= cmp_frags[port];
-      pkts_q  <= cmp_pkts[port];
+      entry_q <= capture_entry_q;
+      frags_q <= capture_frags_q;
+      pkts_q  <= capture_pkts_q;
     end
 
     assign buffer_entry[port] = entry_q;
@@ -748,7 +816,6 @@ module fre_seq
   logic               candidate_valid;
   entry_index_t       candidate;
   logic [EPOCH_W-1:0] candidate_age;
-  entry_vector_t      candidate_onehot;
   logic               candidate_lost;
   logic               final_valid;
   entry_index_t       final_entry;
@@ -796,7 +863,7 @@ module fre_seq
     scan_aged    <= row_aged[scan_index];
     scan_evicted <= row_evicted[scan_index];
     scan_pending <= row_frags_pending[scan_index];
-    scan_cancel  <= free_vector[scan_index];
+    scan_cancel  <= free_valid && (free_candidate == scan_index);
   end
 
   // Judge it a cycle later, unless freed meanwhile or evicted in the cycle of the read. An
@@ -806,7 +873,8 @@ module fre_seq
   // returns to an entry every 64 cycles and the epoch moves at most once per 256-cycle tick,
   // so the three-bit difference never wraps.
   assign scan_age       = epoch - scan_epoch;
-  assign scan_ok        = scan_valid && scan_live && !scan_cancel && !free_vector[scan_entry];
+  assign scan_ok        = scan_valid && scan_live && !scan_cancel
+                       && !(free_valid && (free_candidate == scan_entry));
   assign age_out        = scan_ok && !scan_aged && (scan_age >= EPOCH_W'(5));
   assign age_vector     = age_out ? decode(scan_entry) : '0;
 
@@ -815,8 +883,7 @@ module fre_seq
                        && !(evict_valid && (evict_entry == scan_entry));
   assign evict_better   = evict_eligible && (!candidate_valid || (scan_age > candidate_age));
   assign sweep_end      = scan_valid && (scan_entry == ENTRY_W'(NUM_ENTRIES - 1));
-  assign candidate_onehot = decode(candidate);
-  assign candidate_lost = |(candidate_onehot & free_vector);
+  assign candidate_lost = free_valid && (free_candidate == candidate);
   assign final_valid    = evict_better || (candidate_valid && !candidate_lost);
   assign final_entry    = evict_better ? scan_entry : candidate;
   assign evict_issue    = sweep_end && final_valid && evict_allowed
@@ -883,7 +950,10 @@ module fre_seq
       .append_slot       (slot),
       .pop_en            (pop_vector[entry]),
       .pop_reentry       (pop_reentry),
-      .pop_next          (pop_next),
+      .pop_last          (pop_last),
+      .advance_en        (advance_vector[entry]),
+      .advance_reentry   (inflight_reentry),
+      .advance_slot      (inflight_next),
       .age_en            (age_vector[entry]),
       .evict_en          (evict_vector[entry]),
       .live              (row_live[entry]),

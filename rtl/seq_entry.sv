@@ -46,7 +46,10 @@ module seq_entry
   input  logic [ENTRY_W-1:0] append_slot,
   input  logic               pop_en,
   input  logic               pop_reentry,
-  input  logic [ENTRY_W-1:0] pop_next,
+  input  logic               pop_last,
+  input  logic               advance_en,
+  input  logic               advance_reentry,
+  input  logic [ENTRY_W-1:0] advance_slot,
 
   // ageing and early expiry
   input  logic               age_en,
@@ -96,6 +99,8 @@ module seq_entry
   logic               plain_append;
   logic               plain_pop;
   logic               plain_last;
+  logic               reentry_advance;
+  logic               plain_advance;
 
   // Compare serial numbers modulo 2^16 by the sign of high - low alone. The two numbers
   // never match, because the parser numbers every packet once.
@@ -160,10 +165,10 @@ module seq_entry
   // A pop of the last element together with an append leaves the appended one.
   assign reentry_append = append_en && append_reentry;
   assign reentry_pop    = pop_en && pop_reentry;
-  assign reentry_last   = reentry_pop && (reentry_head == reentry_tail);
+  assign reentry_last   = reentry_pop && pop_last;
   assign plain_append   = append_en && !append_reentry;
   assign plain_pop      = pop_en && !pop_reentry;
-  assign plain_last     = plain_pop && (plain_head == plain_tail);
+  assign plain_last     = plain_pop && pop_last;
 
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
@@ -200,20 +205,23 @@ module seq_entry
   end
 
   // List pointers sit behind their own gates and have no reset, because they are read only
-  // while the held flag of their list is set. An append to an empty list, or in the cycle
-  // that pops the last element, sets the head.
-  assign reentry_head_load = reentry_append && (!reentry_held || reentry_last);
-  assign plain_head_load   = plain_append && (!plain_held || plain_last);
+  // while the held flag of their list is set. An append to an empty list sets the head, and
+  // the head moves to the next slot a cycle after each pop. An append in the cycle that pops
+  // the last element links behind the popped slot, so the head reaches it a cycle later.
+  assign reentry_head_load = reentry_append && !reentry_held;
+  assign plain_head_load   = plain_append && !plain_held;
+  assign reentry_advance   = advance_en && advance_reentry;
+  assign plain_advance     = advance_en && !advance_reentry;
 
   fre_clock_gate u_reentry_head_gate (
     .clk         (clk),
-    .enable      (reentry_head_load || reentry_pop),
+    .enable      (reentry_head_load || reentry_advance),
     .test_enable (scan_en),
     .gated_clk   (reentry_head_clk)
   );
 
   always_ff @(posedge reentry_head_clk) begin
-    reentry_head <= reentry_head_load ? append_slot : pop_next;
+    reentry_head <= reentry_head_load ? append_slot : advance_slot;
   end
 
   fre_clock_gate u_reentry_tail_gate (
@@ -229,13 +237,13 @@ module seq_entry
 
   fre_clock_gate u_plain_head_gate (
     .clk         (clk),
-    .enable      (plain_head_load || plain_pop),
+    .enable      (plain_head_load || plain_advance),
     .test_enable (scan_en),
     .gated_clk   (plain_head_clk)
   );
 
   always_ff @(posedge plain_head_clk) begin
-    plain_head <= plain_head_load ? append_slot : pop_next;
+    plain_head <= plain_head_load ? append_slot : advance_slot;
   end
 
   fre_clock_gate u_plain_tail_gate (

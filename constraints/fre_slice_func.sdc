@@ -46,12 +46,17 @@ set_load 5 [all_outputs]
 #
 # The slice's 400 ps hold its edge buffer and the S1 register on inputs, and
 # the output register's clock to Q and edge buffer on outputs.
+#
+# Every input comes from a top register through at least the channel's wire,
+# and the top repairs hold at the slice pins against the slice's view, so an
+# input changes no earlier than 100 ps after the mean clock arrival. The slice
+# then needs no hold buffers at its inputs for the spread of its own tree.
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 
 set slice_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core_arrival -max 600 $slice_inputs
-set_input_delay {*}$core_arrival -min 0 $slice_inputs
+set_input_delay {*}$core_arrival -min 100 $slice_inputs
 
 set slice_outputs [all_outputs]
 set_output_delay {*}$core_arrival -max 600 $slice_outputs

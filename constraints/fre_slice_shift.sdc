@@ -42,12 +42,15 @@ set_load 5 [all_outputs]
 #   path        top part                 slice part
 #   scan in     budget 5000, wire 1000   input delay 6000, slice has 4000
 #   scan out    wire 1000, budget 5000   output delay 6000, slice has 4000
+#
+# Inputs change no earlier than 100 ps after the mean clock arrival, as in
+# functional mode.
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_arrival -max 6000 $scan_inputs
-set_input_delay {*}$core_arrival -min 0 $scan_inputs
+set_input_delay {*}$core_arrival -min 100 $scan_inputs
 
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$core_arrival -max 6000 $scan_outputs
@@ -55,7 +58,7 @@ set_output_delay {*}$core_arrival -min 0 $scan_outputs
 
 set slice_inputs [get_ports {rst_n scan_en test_mode slice_id* timer_tick cfg_timeout* ing_valid ing_data* ing_keep* ing_last ing_first ing_user* ing_entry* eg_grant eg_slot cmp_ready evict_* rb_sel rb_write rb_addr* rb_wdata*}]
 set_input_delay {*}$core_arrival -max 600 $slice_inputs
-set_input_delay {*}$core_arrival -min 0 $slice_inputs
+set_input_delay {*}$core_arrival -min 100 $slice_inputs
 
 set slice_outputs [get_ports {ing_credit eg_req eg_len* eg_valid eg_data* eg_keep* eg_last eg_user* cmp_valid cmp_entry* cmp_frags* cmp_pkts* rb_ack rb_rdata*}]
 set_output_delay {*}$core_arrival -max 600 $slice_outputs

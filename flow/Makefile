@@ -20,8 +20,9 @@ SLICE_RESULTS = $(FLOW_WORK)/results/asap7/fre_slice/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/pauillac_fre/base
 SLICE_VIEWS = $(FLOW_WORK)/views/fre_slice
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check slice-ci slice-timing
-.PHONY: top-synth top-floorplan top-place top-check top-timing
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
+.PHONY: slice-check slice-ci slice-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-timing
 .PHONY: flow-test
 
 # slice stages
@@ -34,18 +35,37 @@ slice-floorplan:
 slice-place:
 	$(SLICE) place
 
-# slice abstract and timing views, one corner a session
-SLICE_VIEW_STAGE ?= 3_place
+slice-cts:
+	$(SLICE) cts
 
-slice-views: slice-place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_VIEWS)/fre_slice.lef
+slice-route:
+	$(SLICE) route
 
-$(SLICE_VIEWS)/fre_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+slice-final:
+	$(SLICE) finish
+
+# slice abstract, timing views and layout for the top
+# The views come from the routed slice. CI places the top's synthesis on views
+# of the placed slice instead (SLICE_VIEW_STAGE=3_place), which give the same
+# abstract and ports.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_TARGET = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,slice-place)
+
+slice-views: $(SLICE_VIEW_TARGET)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+	  $(SLICE_VIEWS)/$(SLICE_VIEW_STAGE).stamp
+
+# write each corner's view in a session of its own
+$(SLICE_VIEWS)/$(SLICE_VIEW_STAGE).stamp: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	mkdir -p $(SLICE_VIEWS)
+	rm -f $(SLICE_VIEWS)/*.stamp
 	for corner in slow typ fast; do \
 	  $(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
 	done
+	if [ -f $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).gds ]; then \
+	  cp $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).gds $(SLICE_VIEWS)/fre_slice.gds; fi
+	touch $@
 
 # slice checks on the placed database
 slice-check:
@@ -58,14 +78,27 @@ slice-timing:
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # top stages
-top-synth: slice-views
+# TOP_VIEWS_TARGET= skips rebuilding the slice's views, for a top run on views
+# that stand already.
+TOP_VIEWS_TARGET ?= slice-views
+
+top-synth: $(TOP_VIEWS_TARGET)
 	$(TOP) synth FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
-top-floorplan: slice-views
+top-floorplan: $(TOP_VIEWS_TARGET)
 	$(TOP) floorplan FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
-top-place: slice-views
+top-place: $(TOP_VIEWS_TARGET)
 	$(TOP) place FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-cts: $(TOP_VIEWS_TARGET)
+	$(TOP) cts FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-route: $(TOP_VIEWS_TARGET)
+	$(TOP) route FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-final: $(TOP_VIEWS_TARGET)
+	$(TOP) finish FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
 top-check:
 	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=check_place FRE_SLICE_VIEWS=$(SLICE_VIEWS)

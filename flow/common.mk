@@ -41,7 +41,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # clock tree
@@ -53,6 +53,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # corners for views and hold repair
+# From the tree on, hold is repaired at the fast corner and setup at the slow
+# one. Hold inside the slice comes out a few ps worse in flat timing, so the
+# flow keeps a margin.
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 10
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -70,6 +70,12 @@ utl::info FLW 771 "Hung [llength $::sram_clock_pins] SRAM clock pins on register
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# free the hold buffers
+# The platform bars every xp cell, the HB delay cells with them. Port paths
+# with a zero hold budget need 70 to 100 ps each, which takes a handful of
+# BUFx2 cells or one or two HB cells.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 global_connect

@@ -17,12 +17,14 @@ sdc = ["constraints/fre_slice_shift.sdc"]
 
 # Port budgets of the slice, derived from the top's period: the broadcast bus
 # from the top's launch register and the collection bus to its centre register
-# take 600 ps of the 1000 ps, leaving 400 ps inside the slice.
+# take 600 ps of the 1000 ps, leaving 400 ps inside the slice. Inputs change no
+# earlier than 100 ps after the clock, which the top's hold repair at the
+# slice pins holds.
 # Scan ports in shift mode first, since they are looser than the rest.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.1, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -30,7 +32,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.6]
+input_ns = [0.1, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -44,8 +46,42 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# SRAM power for static IR
+# The specification gives 3 mW at full access rate and 0.1 mW disabled, so a
+# bank draws 0.1 + 2.9 x duty mW. The busiest bank's enable duty in the
+# workload run is 3.51% (scripts/power/sram_duty.sh), which gives 0.20 mW,
+# used for all eight.
+[power]
+macro_mw.fakeram_256x64 = 0.20
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "fre_mbist"
+text = ["if (read_data[bank] != {64{expect_q}}) begin"]
+reason = "a March C- mismatch needs a defective bank; the bank model has none, and the test owns every bank port while it runs"
+
+[[coverage.exclude]]
+module = "slice_holes"
+text = ["timeout_q <= (cfg_timeout == '0) ? 16'd1 : cfg_timeout;"]
+reason = "the register block turns a TIMEOUT of 0 into 1, so cfg_timeout never reaches a slice as 0"
+
+[[coverage.exclude]]
+module = "slice_holes"
+text = ["default: state_next = state_next;"]
+reason = "a read job ends only while its context is complete, expired or returning pieces, and nothing but the end of the job leaves those states"
+
+[[coverage.exclude]]
+module = "slice_read"
+text = ["if (job_count_q != '0) begin"]
+reason = "the planner's clock gate opens in P_IDLE only while a job waits, or with scan_en, which is 0 in functional mode"
+
+[[coverage.exclude]]
+module = "slice_read"
+text = ["default: begin"]
+reason = "the plan state has six codes in three bits, and no input leads to the other two"

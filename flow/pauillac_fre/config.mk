@@ -14,6 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/pauillac_fre_func.sdc
 export SYNTH_BLACKBOXES = fre_slice
 export ADDITIONAL_LEFS = $(REGFILE_64X64_LEF) $(FRE_SLICE_VIEWS)/fre_slice.lef
 export ADDITIONAL_LIBS = $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_slow.lib
+export ADDITIONAL_GDS = $(FRE_SLICE_VIEWS)/fre_slice.gds
 SLOW_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_slow.lib
 FAST_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_fast.lib
 TYP_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_typ.lib

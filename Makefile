@@ -1,18 +1,25 @@
 # Pauillac-FRE build entry points
 
 SIGNOFF ?= signoff
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 JOBS ?= 4
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 OUT = build/signoff-runs
 
 include flow/Makefile
 
 .PHONY: ci bench bench-slice bench-top early early-slice early-top model floorplan-check
+.PHONY: signoff signoff-levels signoff-slice signoff-top project-checks script-tests
+.PHONY: flat-timing scan-shift four-state power-ratios gating-share sram-duty vt-share utilization
 
 # checks run on every landing
+# CI places the top's synthesis on views of the placed slice, so that it
+# never waits for the slice's routing.
+ci: SLICE_VIEW_STAGE = 3_place
 ci: bench early floorplan-check
 
-# bench runs and mutants on the RTL, at both levels
+# bench runs, coverage and mutants on the RTL, at both levels
 bench: bench-slice bench-top
 
 bench-slice:
@@ -36,3 +43,71 @@ floorplan-check: slice-ci flow-test
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model
+
+# full sign-off
+# Both levels are built from the sources to GDS, the sign-off command runs on
+# each, then the project's own checks run on the final databases. Every step
+# runs even when an earlier one fails, and the summary lists where each result
+# lies.
+SLICE_SIGNOFF = build/signoff/fre_slice
+TOP_SIGNOFF = build/signoff/pauillac_fre
+REPORTS = build/reports
+FINAL_SLICE = $(SLICE_RESULTS)/6_final.odb
+FINAL_TOP = $(TOP_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) -k signoff-levels project-checks; status=$$?; \
+	  scripts/signoff_summary.sh; exit $$status
+
+signoff-levels: signoff-slice signoff-top
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/fre_slice.toml -j $(JOBS)
+
+signoff-top: top-final signoff-slice
+	$(SIGNOFF) run signoff/pauillac_fre.toml -j $(JOBS)
+
+# the project's own checks of the final design
+project-checks: flat-timing scan-shift four-state power-ratios gating-share sram-duty vt-share utilization
+
+flat-timing: signoff-levels
+	mkdir -p $(REPORTS)
+	tclsh scripts/flat_timing.tcl --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF) 2>&1 | tee $(REPORTS)/flat_timing.log
+
+scan-shift: slice-final top-final
+	mkdir -p $(REPORTS)
+	scripts/scan_shift.sh --out build/scan/fre_slice $(FINAL_SLICE) 2>&1 | tee $(REPORTS)/scan_shift_slice.log
+	scripts/scan_shift.sh --out build/scan/pauillac_fre $(FINAL_TOP) $(FINAL_SLICE) 2>&1 | tee $(REPORTS)/scan_shift.log
+
+four-state:
+	mkdir -p $(REPORTS)
+	scripts/four_state.sh 2>&1 | tee $(REPORTS)/four_state.log
+
+power-ratios: signoff-levels
+	mkdir -p $(REPORTS)
+	scripts/power/run_power.sh $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v \
+	  $(TOP_SIGNOFF)/parasitics/typical.spef $(SLICE_SIGNOFF)/parasitics/typical.spef 2>&1 | tee $(REPORTS)/power_ratios.log
+
+gating-share: signoff-levels
+	mkdir -p $(REPORTS)
+	scripts/power/gating_share.sh $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v 2>&1 | tee $(REPORTS)/gating_share.log
+
+sram-duty:
+	mkdir -p $(REPORTS)
+	scripts/power/sram_duty.sh 2>&1 | tee $(REPORTS)/sram_duty.log
+
+vt-share: slice-final top-final
+	mkdir -p $(REPORTS)
+	tclsh scripts/vt_share.tcl --slice $(FINAL_SLICE) --top $(FINAL_TOP) 2>&1 | tee $(REPORTS)/vt_share.log
+
+utilization: slice-place top-place
+	mkdir -p $(REPORTS)
+	tclsh scripts/utilization.tcl 2>&1 | tee $(REPORTS)/utilization.log
+
+# each project check on a bad input, outside CI since most need built databases
+script-tests: slice-final top-final
+	tests/cases/run_floorplan_cases.sh $(SLICE)
+	tests/cases/scan_bad_chain.sh $(FINAL_SLICE)
+	tests/cases/four_state_cases.sh
+	tests/cases/run_report_cases.sh
+	tests/cases/run_power_cases.sh $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v

@@ -177,8 +177,12 @@ and must go into the interface and unit descriptions.
    the REENTRY list whenever the entry is the oldest of its flow, and the
    PLAIN list only when the entry is also complete.
 5. When the walk unlinks the last slot of a list in the cycle in which match
-   stage 3 appends to that list, the append links to the new head, not to
-   the freed slot (counterexample Q7).
+   stage 3 appends to that list, the appended descriptor must still be
+   reached (counterexample Q7). The model links the append to the new head.
+   The RTL moves a list's head one cycle after the pop, from the next pointer
+   of the slot just popped, so it links the append behind the popped slot
+   and the head reaches it a cycle later. Both give the same order at the
+   ports, and the bench's case Q7 covers the RTL.
 6. The walk never reads a slot that is written in the same cycle. It reads
    one head per cycle and releases the data in the next cycle, unless a
    descriptor from match stage 3 takes the release queue in that cycle, in

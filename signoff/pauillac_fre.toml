@@ -1,4 +1,4 @@
-include = "signoff/pauillac_fre.limits.toml"
+include = ["signoff/pauillac_fre.limits.toml", "signoff/pauillac_fre.bumps.toml"]
 design = "design.json"
 patience = 8
 
@@ -39,8 +39,46 @@ lef = "build/flow/views/fre_slice/fre_slice.lef"
 gds = "build/flow/results/asap7/fre_slice/base/6_final.gds"
 lib = { slow = "build/flow/views/fre_slice/fre_slice_slow.lib", typical = "build/flow/views/fre_slice/fre_slice_typ.lib", fast = "build/flow/views/fre_slice/fre_slice_fast.lib" }
 
+# register file power for static IR
+# The specification gives 3 mW at full access rate and 0.1 mW disabled, so a
+# macro draws 0.1 + 2.9 x duty mW. The register file's enable duty in the
+# workload run is 4.22% (scripts/power/sram_duty.sh), which gives 0.22 mW.
+[power]
+macro_mw.fakeregfile_64x64 = 0.22
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "fre_mbist"
+text = ["if (read_data[bank] != {64{expect_q}}) begin"]
+reason = "a March C- mismatch needs a defective bank; the bank model has none, and the test owns every bank port while it runs"
+
+[[coverage.exclude]]
+module = "slice_holes"
+text = ["timeout_q <= (cfg_timeout == '0) ? 16'd1 : cfg_timeout;"]
+reason = "the register block turns a TIMEOUT of 0 into 1, so cfg_timeout never reaches a slice as 0"
+
+[[coverage.exclude]]
+module = "slice_holes"
+text = ["default: state_next = state_next;"]
+reason = "a read job ends only while its context is complete, expired or returning pieces, and nothing but the end of the job leaves those states"
+
+[[coverage.exclude]]
+module = "slice_read"
+text = ["if (job_count_q != '0) begin"]
+reason = "the planner's clock gate opens in P_IDLE only while a job waits, or with scan_en, which is 0 in functional mode"
+
+[[coverage.exclude]]
+module = "slice_read"
+text = ["default: begin"]
+reason = "the plan state has six codes in three bits, and no input leads to the other two"
+
+[[coverage.exclude]]
+module = "fre_regs"
+text = ["if (req_sync) begin"]
+reason = "the responder's clock gate opens in IDLE only with a request, or with scan_en, which is 0 in functional mode"

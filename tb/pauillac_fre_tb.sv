@@ -579,6 +579,8 @@ module pauillac_fre_tb;
       rel_monitor();
       model.advance(cycle);
     end
+    if (scan_out !== '0)
+      model.error($sformatf("cycle %0d: scan_out %09x in functional mode", cycle, scan_out));
     check_model();
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog at cycle %0d: %s", cycle, model.pending_summary()));
@@ -594,6 +596,20 @@ module pauillac_fre_tb;
     desc_data    <= desc_data_next;
     dgram_tready <= !dgram_hold && !rng.chance(dgram_stall_percent);
     rel_ready    <= !rng.chance(rel_stall_percent);
+  end
+
+  // The slave may finish a transfer on the edge that meets the reset, so
+  // pready is judged from the second edge of the reset on.
+  int apb_low_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_presetn !== 1'b1) begin
+      apb_low_edges++;
+      if (apb_low_edges >= 2 && apb_pready !== 1'b0)
+        model.error($sformatf("cycle %0d: apb_pready %b while apb_presetn is low", cycle, apb_pready));
+    end else begin
+      apb_low_edges = 0;
+    end
   end
 
   // APB master
@@ -1951,6 +1967,10 @@ module pauillac_fre_tb;
     frag.idle_before = '{0, 4, 0, 0, 7, 0, 1};
     send_fragment(frag);
 
+    note("bypassed fragment of 132 beats");
+    frag = options_fragment(flows[4], 4200, "E18");
+    send_fragment(frag);
+
     note("timeout of an incomplete datagram");
     datagram = make_datagram(flows[4], 96, "E11");
     cut(datagram, '{48, 48}, list);
@@ -1988,6 +2008,24 @@ module pauillac_fre_tb;
     end
     wait_quiet(3000);
     frag_gap_percent = 15;
+
+    // The pieces wait behind a held dgram_tready, so the timer runs out while
+    // the unassembled context still has pieces to send.
+    note("timer expiry of an unassembled context that is still returning pieces");
+    dgram_hold = 1'b1;
+    datagram = make_datagram(flows[3], 2048, "E17");
+    for (int i = 0; i < 3; i++) begin
+      frag = datagram.fragment(800 * i, 400, 1'b1, rng);
+      frag.label = $sformatf("E17/%0d", i);
+      send_fragment(frag);
+    end
+    bad = datagram.fragment(392, 16, 1'b1, rng);
+    bad.label = "E17/overlap";
+    send_fragment(bad);
+    wait_first_beat(bad, 400);
+    wait_cycles(650);
+    dgram_hold = 1'b0;
+    wait_quiet(3000);
 
     note("entry aged out after twice TIMEOUT, with PLAINs held and a late REENTRY");
     set_timeout(4);
@@ -2371,6 +2409,50 @@ module pauillac_fre_tb;
     end
     wait_cycles(400);
     dgram_hold = 1'b0;
+    wait_quiet(8000);
+    completion_burst();
+  endtask
+
+  // Each slice holds four one-beat datagrams behind a held dgram_tready and a
+  // fifth that collects. Its duplicates are dropped while the datagrams leave
+  // back to back, so every slice posts completions faster than they are taken.
+  task automatic completion_burst();
+    fre_fragment openers[$];
+    fre_fragment lasts[$];
+    fre_fragment list[$];
+    fre_fragment copy;
+    fre_fragment first_copy;
+    fre_datagram datagram;
+    note("completions from every slice at once, from datagrams leaving and from drops");
+    dgram_hold = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        datagram = datagram_in_slice(flows[4 * i + s % 4], 8, s, $sformatf("G%0d.%0d", s, i));
+        cut(datagram, '{8}, list);
+        send_all(list);
+      end
+      datagram = datagram_in_slice(flows[16 + s], 16, s, $sformatf("G%0d", s));
+      cut(datagram, '{8, 8}, list);
+      send_fragment(list[0]);
+      openers.push_back(list[0]);
+      lasts.push_back(list[1]);
+    end
+    wait_first_beat(openers[NUM_SLICES - 1], 2000);
+    wait_cycles(60);
+
+    // drops on every slice, in step with the released egress
+    for (int k = 0; k < 6; k++)
+      foreach (openers[s]) begin
+        copy = openers[s].duplicate();
+        send_fragment(copy);
+        if (k == 0 && s == 0)
+          first_copy = copy;
+      end
+    wait_first_beat(first_copy, 200);
+    wait_cycles(4);
+    dgram_hold = 1'b0;
+    send_all(lasts);
+    wait_quiet(4000);
   endtask
 
   // workload, load25 and idle

@@ -9,15 +9,17 @@ OUT = build/signoff-runs
 
 include flow/Makefile
 
-.PHONY: ci bench bench-slice bench-top early early-slice early-top model floorplan-check
+.PHONY: ci ci-checks bench bench-slice bench-top early early-slice early-top model floorplan-check
 .PHONY: signoff signoff-levels signoff-slice signoff-top project-checks script-tests
 .PHONY: flat-timing scan-shift four-state power-ratios gating-share sram-duty vt-share utilization
 
 # checks run on every landing
 # CI places the top's synthesis on views of the placed slice, so that it
 # never waits for the slice's routing.
-ci: SLICE_VIEW_STAGE = 3_place
-ci: bench early floorplan-check
+ci:
+	$(MAKE) SLICE_VIEW_STAGE=3_place ci-checks
+
+ci-checks: bench early floorplan-check four-state
 
 # bench runs, coverage and mutants on the RTL, at both levels
 bench: bench-slice bench-top

@@ -52,6 +52,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/buffer_test_nets.tcl
+
 # corners for views and hold repair
 # From the tree on, hold is repaired at the fast corner and setup at the slow
 # one. Hold inside the slice comes out a few ps worse in flat timing, so the

@@ -583,7 +583,7 @@ module slice_read
         P_DRAIN: begin
           position_q <= '0;
           if (job_done) begin
-            plan_q <= job_head_bypass ? P_BYPASS : P_IDLE;
+            plan_q <= plan_state_t'(job_head_bypass ? P_BYPASS : P_IDLE);
           end
         end
         P_BYPASS: begin
@@ -668,9 +668,9 @@ module slice_read
     issue_addr  = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int position = 0; position < 4; position++) begin
-        if (pos_valid[position] & (pos_abs[position][2:0] == 3'(bank))) begin
+        if (pos_valid[position] & (3'(pos_abs[position]) == 3'(bank))) begin
           issue_banks[bank] = 1'b1;
-          issue_addr[bank]  = issue_addr[bank] | (ctx_base + 8'(pos_abs[position][7:3]));
+          issue_addr[bank]  = issue_addr[bank] | (ctx_base + 8'(pos_abs[position] >> 3));
         end
       end
     end
@@ -891,7 +891,7 @@ module slice_read
   assign head_len    = pq_len_q[pq_rd_q];
   assign head_len_eff = head_bypass ? (bp_known ? bp_len : '0) : head_len;
   assign head_cmp    = head_bypass | pq_cmp_q[pq_rd_q];
-  assign head_cmp_entry = head_bypass ? bp_entry_q[bp_rd_q] : pq_user_q[pq_rd_q][USER_ENTRY_LSB +: ENTRY_W];
+  assign head_cmp_entry = head_bypass ? bp_entry_q[bp_rd_q] : ENTRY_W'(pq_user_q[pq_rd_q] >> USER_ENTRY_LSB);
   assign head_cmp_frags = head_bypass ? COUNT_W'(1) : pq_frags_q[pq_rd_q];
   assign head_cmp_pkts  = head_bypass ? PKTS_W'(1) : pq_pkts_q[pq_rd_q];
   // The first read of the head packet is enough: the grant comes back no
@@ -916,7 +916,7 @@ module slice_read
     case (egress_q)
       E_IDLE: begin
         if (start) begin
-          egress_next = (!head_cmp | cmp_free) ? E_REQ : E_POST;
+          egress_next = egress_state_t'((!head_cmp | cmp_free) ? E_REQ : E_POST);
         end
       end
       E_POST: begin
@@ -926,7 +926,7 @@ module slice_read
       end
       E_REQ: begin
         if (grant_q) begin
-          egress_next = (load & load_last) ? E_IDLE : E_SEND;
+          egress_next = egress_state_t'((load & load_last) ? E_IDLE : E_SEND);
         end
       end
       E_SEND: begin

@@ -191,9 +191,9 @@ module slice_store
     bank_data  = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int position = 0; position < 5; position++) begin
-        if (unit_valid[position] & (unit_abs[position][2:0] == 3'(bank))) begin
+        if (unit_valid[position] & (3'(unit_abs[position]) == 3'(bank))) begin
           bank_push[bank] = 1'b1;
-          bank_addr[bank] = bank_addr[bank] | (ctx_base + 8'(unit_abs[position][7:3]));
+          bank_addr[bank] = bank_addr[bank] | (ctx_base + 8'(unit_abs[position] >> 3));
           bank_data[bank] = bank_data[bank] | unit_data[position];
         end
       end

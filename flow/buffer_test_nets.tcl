@@ -1,0 +1,12 @@
+# Test control buffering
+
+# Functional constraints hold scan_en and test_mode by case analysis, so no
+# stage of the flow buffers their nets (9,800 loads on scan_en in a slice).
+# Lift the case analysis, repair the design, and hold them again.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+set_case_analysis 0 $test_ports
+global_connect

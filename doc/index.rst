@@ -609,7 +609,7 @@ areas at 53%.
 
 The slice width is set by its SRAM rows. A ``fakeram_256x64`` is 16.72 by
 42.0 um. In each row the macros are paired with their pin edges facing a
-10 um access channel. A row is 4 x 16.72 + 2 x 10 = 86.9 um wide, and the
+15 um access channel. A row is 4 x 16.72 + 2 x 15 = 96.9 um wide, and the
 slice adds about 2.5 um on each side for the keep-out and the boundary.
 
 .. list-table:: Area at 53% utilization
@@ -700,9 +700,11 @@ stages in the channels. M8 and M9 carry only the power grid.
 Over an SRAM, M1 to M4 are blocked. The nets of the two macros that face an
 access channel leave along it on M3 (36 nm pitch) and M5 (48 nm pitch).
 Each macro has 139 such nets (64 read data, 64 write data, 8 address, write
-enable, chip enable and clock), 278 per channel. A 10 um channel has 277 M3
-and 208 M5 tracks, 485 in all. The nets take 57% of them and leave
-room for the straps and the hold buffers of the SRAM inputs.
+enable, chip enable and clock), 278 per channel. A 15 um channel has 416 M3
+and 312 M5 tracks, 728 in all. The nets take 38% of them and leave room for
+the straps, the write queues placed in the channel and the hold buffers of
+the SRAM inputs. Global routing derates every layer by 25%, and with 10 um
+channels it could not remove the overflow around the write queues.
 
 Test
 ----

@@ -22,7 +22,7 @@ set checks 0
 set targets [dict create \
   fre_slice [dict create \
     utilization {0.48 0.62} \
-    macro_master fakeram_256x64 macro_count 8 halo 1.0 channel 10.0 \
+    macro_master fakeram_256x64 macro_count 8 halo 1.0 channel 15.0 \
     top_layer M5 supply_layer M5 chains 4] \
   pauillac_fre [dict create \
     centre_utilization {0.48 0.68} \
@@ -138,7 +138,7 @@ check [expr {$intruders == 0}] "no standard cell within [dict get $target halo] 
 set channel [expr {round([dict get $target channel] * $dbu)}]
 
 if { $level == "fre_slice" } {
-  # slice: two rows of four, flush with the core, pin edges facing 10 um channels
+  # slice: two rows of four, flush with the core, pin edges facing 15 um channels
   set north {}
   set south {}
   foreach inst $macros {

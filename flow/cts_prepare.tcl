@@ -1,5 +1,7 @@
 # Clock tree preparation
 
+source $::env(FLOW_DIR)/far_legalize.tcl
+
 # estimate clock wires on M5, whose resistance is far below the platform's figure
 set_wire_rc -clock -layer M5
 

@@ -52,6 +52,13 @@ export SCAN_CHAINS = core_clk:0,1,2 apb_pclk:3
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
+# clock tree and repair
+# Setup at the centre misses by about 600 ps after the tree, and the fixes are
+# in the RTL. Until then the tree stage repairs hold alone, global routing
+# repairs nothing, and setup is read from sign-off.
+export CTS_REPAIR_HOLD_ONLY = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -60,24 +60,31 @@ set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # scan ports
 # The scan ports carry no data in functional mode, since scan_en is low, so
-# they take a nominal 100 ps. The timer still checks each chain's first SI pin.
-set_input_delay {*}$core_arrival -max 100 [get_ports scan_in*]
-set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 100 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+# they take a nominal 100 ps. The timer still checks each chain's first SI pin,
+# so each port counts from the clock of its chain (chain 3 is on apb_pclk).
+for {set chain 0} {$chain < 36} {incr chain} {
+  set chain_arrival [expr {$chain == 3 ? $apb_arrival : $core_arrival}]
+  set_input_delay {*}$chain_arrival -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_arrival -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_arrival -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_arrival -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # scan_out carries no data in functional mode, since scan_en is low.
 set_false_path -to [get_ports scan_out*]
 
 # asynchronous resets
-set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
+# The resets count from the clock edge itself, not from the mean arrival of
+# the registers: their bound below ignores clock latency, and the top's tree
+# is over 1 ns long.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asserted asynchronously into the core reset synchronizer, so
 # its wire is bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold check, because its assertion is asynchronous.
 set_false_path -hold -from [get_ports core_rst_n]
 
-set_input_delay {*}$apb_arrival 0 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 # apb_presetn is asserted asynchronously into the APB reset synchronizer, so
 # its wire is bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn]

@@ -70,14 +70,17 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 
 # asynchronous resets
-set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
+# The resets count from the clock edge itself, not from the mean arrival of
+# the registers: their bound below ignores clock latency, and the top's tree
+# is over 1 ns long.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asserted asynchronously into the core reset synchronizer, so
 # its wire is bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold check, because its assertion is asynchronous.
 set_false_path -hold -from [get_ports core_rst_n]
 
-set_input_delay {*}$apb_arrival 0 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 # apb_presetn is asserted asynchronously into the APB reset synchronizer, so
 # its wire is bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn]

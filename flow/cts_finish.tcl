@@ -76,9 +76,7 @@ estimate_parasitics -placement
 # with a zero hold budget need 70 to 100 ps each, which takes a handful of
 # BUFx2 cells or one or two HB cells.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if { [env_var_equals CTS_REPAIR_HOLD_ONLY 1] } {
-  repair_timing_helper -hold -allow_setup_violations
-} else {
+if { ![env_var_equals SKIP_CTS_FINISH_REPAIR 1] } {
   repair_timing_helper
 }
 detailed_placement

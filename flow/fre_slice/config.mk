@@ -43,3 +43,9 @@ export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# M2 and M4 are the only horizontal layers, and the SRAMs block both, so
+# global routing counts overflow in the zero-capacity cells over the SRAM
+# rows, at their pins and where nets of the channels cross a row. It cannot
+# remove that overflow, so the slice goes on to detailed routing with it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion

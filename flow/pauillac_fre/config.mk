@@ -54,9 +54,10 @@ export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
 # clock tree and repair
 # Setup at the centre misses by about 600 ps after the tree, and the fixes are
-# in the RTL. Until then the tree stage repairs hold alone, global routing
-# repairs nothing, and setup is read from sign-off.
-export CTS_REPAIR_HOLD_ONLY = 1
+# in the RTL. Until then the top is routed without timing repair after the
+# tree (hold repair alone found 11,717 endpoints and would take most of an
+# hour), and its timing is read from sign-off.
+export SKIP_CTS_FINISH_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing

@@ -12,3 +12,5 @@ repair_design_helper
 detailed_placement
 set_case_analysis 0 $test_ports
 global_connect
+
+source $::env(FLOW_DIR)/clear_clock_ndr.tcl

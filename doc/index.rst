@@ -139,7 +139,8 @@ identification and the sequence number of that fragment (its opening number).
 Each descriptor passes a three-stage match on the flow hash, and each update
 of the table (an opening, a completion, a list change, a release) is
 forwarded into the three stages. A descriptor thus sees the table as it
-stands in its own cycle.
+stands in its own cycle. An entry that the last stage selects is not freed in
+that cycle, so the decision to hold never waits on the free.
 
 A descriptor that must wait is kept in the hold memory, a 64 by 64 two-port
 register file (``fakeregfile_64x64`` behind ``fre_sram_tp``). The lists that
@@ -458,9 +459,14 @@ pointer, counter, credit and timer, and every register that reaches an output
 while that output is idle. Data registers (payload pipelines, queue and FIFO
 storage, stored keys and headers) have no reset, since they are read only
 while a control flop with a reset says that they hold something. This saves
-one gate on each of several thousand flops per slice. The synchronized core reset goes to
-each top unit and to each slice's ``rst_n`` pin, and each slice registers it
-once before use to keep its reset tree inside the slice.
+one gate on each of several thousand flops per slice. The core reset
+synchronizer builds its second stage six times, once for each of the
+ingress, the egress, the two port registers together, the sequencer, the
+register block and the slices. Each copy drives the reset tree of its own
+unit, and all copies release on the same edge, so the reset lengths are those
+of a single synchronizer. The slices' copy goes to each slice's ``rst_n``
+pin, and each slice registers it once before use to keep its reset tree
+inside the slice.
 
 A core reset on its own clears the contexts, the pending table, the lists of
 held descriptors and the counters, and whatever was in flight is lost. The
@@ -651,8 +657,8 @@ The first synthesis put both levels well above these estimates (see
 records). The flow therefore sizes each region from its synthesized area at
 53%: the slice is 110.16 by 170.91 um, the centre 127 um wide, and a 10 um
 channel on the west edge carries the APB and scan pins past slice 0, which
-makes the strip 1078 by 172.26 um. The outline is fixed at RTL freeze, once
-the pending table has been made smaller.
+makes the strip 1078 by 172.26 um. The first routed pass of both levels was
+made in that outline (see *Outline at RTL freeze* for the frozen one).
 
 The centre's estimate applies the slice's mean cell area to the top's
 instance count. Its flops alone,
@@ -758,6 +764,56 @@ order, and freedom from deadlock.
 The sizes, the decisions the models forced, each counterexample and what the
 models leave out are given in *Model checking of the reentry ordering*.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at the commit that the README names. The outline follows
+from the synthesized areas of the frozen RTL with scan flops
+(``SDFHx1_ASAP7_75t_R``, 0.3645 um2 against 0.2916 um2 for the functional
+flop), at 53% of the core less macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - centre
+   * - synthesized standard cells, with scan flops
+     - 5,492 + 9,726 x 0.0729 = 6,201 um2
+     - 10,270 + 16,115 x 0.0729 = 11,445 um2
+   * - macros
+     - 8 x 702.2 = 5,618 um2
+     - one register file, 234 um2
+   * - core area at 53%
+     - 17,319 um2
+     - 21,829 um2
+
+The slice's width is bound by its SRAM rows, not by its area. A row is
+4 x 16.72 + 2 x 15 = 96.88 um, so with the 1 um keep-out and the 1.026 um
+boundary on each side the slice die is 100.93 um wide. At 53% its core would
+be 175.2 um tall, which makes a strip of 1000 by 179 um (5.6:1).
+
+The 5:1 strip therefore takes its height from the ratio. With seven 10 um
+channels and the centre at 53%, the width is 8 x 100.93 + 70 + 21,829 /
+(H - 1.08) and equals 5H at H = 197.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - outline at RTL freeze
+   * - strip (die)
+     - 988.5 by 197.7 um, 0.195 mm2, 5:1
+   * - slice (die)
+     - 100.93 by 196.35 um, 45.7% utilized (bound by its SRAM rows)
+   * - centre
+     - 111.0 um wide, 53% utilized
+   * - channels
+     - seven of 10 um, one on the west edge
+
+The slice stays under 53% because its SRAM rows fix its width and the 5:1
+ratio fixes its height. The next layout pass uses this outline.
+
 Sizes set after the first synthesis
 -----------------------------------
 
@@ -793,4 +849,4 @@ follows at RTL freeze.
      - not yet measured
    * - outline
      - 856 by 171 um
-     - set at RTL freeze
+     - 988.5 by 197.7 um at RTL freeze (*Outline at RTL freeze*)

@@ -154,8 +154,8 @@ Floorplan
    * - item
      - value
    * - outline
-     - 1078 by 172.26 um in the current flow, a strip of about 6:1 (the plan's
-       856 by 171 um grew with the synthesized area; fixed at RTL freeze)
+     - 988.5 by 197.7 um at RTL freeze, 5:1 (*Outline at RTL freeze* in the
+       specification); the first routed pass was made at 1078 by 172.26 um
    * - north edge
      - ``frag_*``, ``dgram_*``, ``desc_*``, ``core_clk``, ``core_rst_n``,
        across the 60 um centre on M5 and M7

@@ -235,8 +235,8 @@ Pending table ``fre_seq``
    * - ``status_free``, ``status_held``
      - out
      - 7, 7
-     - for ``STATUS``: free entries, and descriptors in the hold memory as
-       they stood one cycle earlier
+     - for ``STATUS``: free entries and descriptors in the hold memory, both
+       as they stood one cycle earlier
    * - ``cnt_order_break``, ``cnt_aged_out``, ``cnt_evict``, ``cnt_release``
      - out
      - 1 each
@@ -294,4 +294,6 @@ SRAM and cell wrappers
    * - ``fre_sync``
      - two flip-flops in series, named so that scan stitching leaves them out
    * - ``fre_reset_sync``
-     - asynchronous assertion, two-stage synchronized release
+     - asynchronous assertion, two-stage synchronized release; the second
+       stage is built once per output (``COPIES``), and all outputs release
+       on the same edge

@@ -158,6 +158,8 @@ module fre_seq
   logic [31:0]        look_hash;
   logic [15:0]        look_ident;
   logic [15:0]        look_seq;
+  logic [31:0]        open_hash;
+  logic [15:0]        open_seq;
   entry_vector_t      look_key_vector;
   entry_vector_t      look_hash_vector;
   logic               look_same_key;
@@ -190,6 +192,7 @@ module fre_seq
     .gated_clk   (look_clk)
   );
 
+  (* keep *)
   always_ff @(posedge look_clk) begin
     look_hash        <= fl_hash;
     look_ident       <= fl_ident;
@@ -198,6 +201,15 @@ module fre_seq
     look_hash_vector <= row_lookup_hash_equal;
     look_same_hash   <= look_valid && (look_hash == fl_hash);
     look_same_key    <= look_valid && (look_hash == fl_hash) && (look_ident == fl_ident);
+  end
+
+  // Load a second copy of the hash and number for the write bus to the 64 rows, so that the
+  // match compares start from a lightly loaded register. The keep attributes stop synthesis
+  // from merging the two copies.
+  (* keep *)
+  always_ff @(posedge look_clk) begin
+    open_hash <= fl_hash;
+    open_seq  <= fl_seq;
   end
 
   always_ff @(posedge clk) begin
@@ -255,6 +267,7 @@ module fre_seq
   // entry release and drain
 
   logic          free_candidate_valid;
+  entry_vector_t match3_guard;
   entry_index_t  free_candidate;
   entry_vector_t free_ready_vector;
   logic [ENTRY_W:0] free_next;
@@ -294,10 +307,12 @@ module fre_seq
   // Free an entry once it is oldest, empty, and complete or aged. The candidate is picked a
   // cycle ahead, so the last descriptor drained from it is already in the release queue.
   // A lookup never counts into a complete or aged entry, so no count meets a free.
+  // The free waits while the last match stage selects the entry, so that the hold decision
+  // never depends on the free.
   assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
                            & ~row_plain_held;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
-  assign free_valid     = |(free_ready_vector & free_onehot);
+  assign free_valid     = |(free_ready_vector & free_onehot & ~match3_guard);
   assign free_vector    = free_valid ? free_onehot : '0;
   assign free_next      = lowest_one(free_ready_vector & ~free_onehot);
   assign free_youngest  = |(row_youngest & free_onehot);
@@ -405,7 +420,6 @@ module fre_seq
   entry_vector_t     match3_select;
   logic              match3_reentry;
   entry_index_t      match3_entry;
-  entry_vector_t     match3_select_live;
   logic              match3_selected;
   logic              select_oldest;
   logic              select_reentry_held;
@@ -414,6 +428,8 @@ module fre_seq
   logic              hold;
   logic              slot_ready;
   logic              hold_full;
+  logic              full_next;
+  logic [6:0]        held_level;
   logic              held_append;
   logic              held_return;
   entry_index_t      slot;
@@ -521,8 +537,8 @@ module fre_seq
 
   assign match3_reentry  = match3_desc[DESC_KIND_BIT];
   assign match3_entry    = match3_desc[DESC_ENTRY_LSB +: ENTRY_W];
-  assign match3_select_live = match3_select & ~free_vector;
-  assign match3_selected    = |match3_select_live;
+  assign match3_guard    = match3_valid ? match3_select : '0;
+  assign match3_selected = |match3_select;
 
   // read the selected entry
   assign select_oldest       = |(row_oldest & match3_select);
@@ -543,8 +559,8 @@ module fre_seq
   assign match3_flag         = (match3_reentry && !match3_selected) || (hold && !slot_ready);
   assign match3_release_data = match3_desc | (DESC_W'(match3_flag) << DESC_FLAG_BIT);
 
-  assign append_vector  = append ? match3_select_live : '0;
-  assign reentry_vector = (match3_valid && match3_reentry) ? match3_select_live : '0;
+  assign append_vector  = append ? match3_select : '0;
+  assign reentry_vector = (match3_valid && match3_reentry) ? match3_select : '0;
   assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
   assign list_tail      = select_index(match3_select & {NUM_ENTRIES{match3_reentry}}, row_reentry_tail)
                         | select_index(match3_select & {NUM_ENTRIES{!match3_reentry}}, row_plain_tail);
@@ -600,9 +616,10 @@ module fre_seq
   end
 
   // Count held descriptors a cycle behind the append, so that the count takes no part in
-  // the release decision. The full flag adds the last cycle's change back in.
-  assign hold_full = ((held_count == 7'(NUM_ENTRIES)) && (held_append || !held_return))
-                  || ((held_count == 7'(NUM_ENTRIES - 1)) && held_append && !held_return);
+  // the release decision. The level adds the last cycle's change back in, and the full flag
+  // is registered from it, so that the append never waits on the count.
+  assign held_level = held_count + 7'(held_append) - 7'(held_return);
+  assign full_next  = (held_level == 7'(NUM_ENTRIES - 1)) && append && !inflight_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -610,7 +627,9 @@ module fre_seq
       held_count  <= '0;
       held_append <= 1'b0;
       held_return <= 1'b0;
+      hold_full   <= 1'b0;
     end else begin
+      hold_full   <= full_next || (hold_full && (append == inflight_valid));
       if (append && !inflight_valid) begin
         free_head <= next_slot[free_head];
       end else if (push_write) begin
@@ -655,22 +674,29 @@ module fre_seq
 
   logic [NUM_SLICES-1:0]              buffer_valid;
   logic [NUM_SLICES-1:0][ENTRY_W-1:0] buffer_entry;
-  logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_frags;
-  logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_pkts;
+  logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_frags_negated;
+  logic [NUM_SLICES-1:0][PKTS_W:0]    buffer_pkts_negated;
   logic [NUM_SLICES-1:0]              buffer_clk;
   logic [NUM_SLICES-1:0]              buffer_load;
   logic [NUM_SLICES-1:0]              grant;
   logic [NUM_SLICES-1:0]              grant_above;
   logic [NUM_SLICES-1:0]              grant_mask;
-  logic [$clog2(NUM_SLICES)-1:0]      grant_last;
   logic                               apply_clk;
   logic                               apply_valid;
   entry_index_t                       apply_entry;
   logic [COUNT_W-1:0]                 apply_frags_negated;
   logic [COUNT_W-1:0]                 apply_pkts_negated;
   entry_index_t                       grant_entry;
-  logic [COUNT_W-1:0]                 grant_frags;
-  logic [COUNT_W-1:0]                 grant_pkts;
+  logic [COUNT_W-1:0]                 grant_frags_negated;
+  logic [PKTS_W:0]                    grant_pkts_negated;
+
+  // mark the ports above the lowest request
+  function automatic logic [NUM_SLICES-1:0] ports_after(input logic [NUM_SLICES-1:0] request);
+    ports_after[0] = 1'b0;
+    for (int port = 1; port < NUM_SLICES; port++) begin
+      ports_after[port] = ports_after[port-1] | request[port-1];
+    end
+  endfunction
 
   // capture completions at the centre
   // The slices' completion ports cross up to half the strip, so the ready is
@@ -698,11 +724,11 @@ module fre_seq
     end
   end
 
-  // grant one buffered completion per cycle, round robin
-  assign grant_mask  = ~((NUM_SLICES'(2) << grant_last) - NUM_SLICES'(1));
+  // Grant one buffered completion per cycle, round robin. The mask register holds the ports
+  // after the last grant, so the grant needs no carry chain.
   assign grant_above = buffer_valid & grant_mask;
-  assign grant       = (|grant_above) ? (grant_above & (~grant_above + 1'b1))
-                                      : (buffer_valid & (~buffer_valid + 1'b1));
+  assign grant       = (|grant_above) ? (grant_above & ~ports_after(grant_above))
+                                      : (buffer_valid & ~ports_after(buffer_valid));
 
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
     fre_clock_gate u_capture_gate (
@@ -723,8 +749,8 @@ module fre_seq
     logic [COUNT_W-1:0] capture_frags_q;
     logic [PKTS_W-1:0]  capture_pkts_q;
     entry_index_t       entry_q;
-    logic [COUNT_W-1:0] frags_q;
-    logic [PKTS_W-1:0]  pkts_q;
+    logic [COUNT_W-1:0] frags_negated_q;
+    logic [PKTS_W:0]    pkts_negated_q;
 
     always_ff @(posedge capture_clk[port]) begin
       capture_entry_q <= cmp_entry[port];
@@ -732,26 +758,27 @@ module fre_seq
       capture_pkts_q  <= cmp_pkts[port];
     end
 
+    // negate the amounts on the way into the buffer, off the grant path
     always_ff @(posedge buffer_clk[port]) begin
-      entry_q <= capture_entry_q;
-      frags_q <= capture_frags_q;
-      pkts_q  <= capture_pkts_q;
+      entry_q         <= capture_entry_q;
+      frags_negated_q <= -capture_frags_q;
+      pkts_negated_q  <= -{1'b0, capture_pkts_q};
     end
 
-    assign buffer_entry[port] = entry_q;
-    assign buffer_frags[port] = frags_q;
-    assign buffer_pkts[port]  = COUNT_W'(pkts_q);
+    assign buffer_entry[port]         = entry_q;
+    assign buffer_frags_negated[port] = frags_negated_q;
+    assign buffer_pkts_negated[port]  = pkts_negated_q;
   end
 
   always_comb begin
-    grant_entry = '0;
-    grant_frags = '0;
-    grant_pkts  = '0;
+    grant_entry         = '0;
+    grant_frags_negated = '0;
+    grant_pkts_negated  = '0;
     for (int port = 0; port < NUM_SLICES; port++) begin
       if (grant[port]) begin
-        grant_entry = grant_entry | buffer_entry[port];
-        grant_frags = grant_frags | buffer_frags[port];
-        grant_pkts  = grant_pkts | buffer_pkts[port];
+        grant_entry         = grant_entry | buffer_entry[port];
+        grant_frags_negated = grant_frags_negated | buffer_frags_negated[port];
+        grant_pkts_negated  = grant_pkts_negated | buffer_pkts_negated[port];
       end
     end
   end
@@ -759,16 +786,12 @@ module fre_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
-      grant_last   <= '0;
+      grant_mask   <= ~NUM_SLICES'(1);
       apply_valid  <= 1'b0;
     end else begin
       buffer_valid <= buffer_load | (buffer_valid & ~grant);
       if (|grant) begin
-        for (int port = 0; port < NUM_SLICES; port++) begin
-          if (grant[port]) begin
-            grant_last <= ($clog2(NUM_SLICES))'(port);
-          end
-        end
+        grant_mask <= ports_after(grant);
       end
       apply_valid <= |grant;
     end
@@ -781,11 +804,11 @@ module fre_seq
     .gated_clk   (apply_clk)
   );
 
-  // negate the amounts once here rather than in every entry
+  // widen the packet amount by its sign
   always_ff @(posedge apply_clk) begin
     apply_entry         <= grant_entry;
-    apply_frags_negated <= -grant_frags;
-    apply_pkts_negated  <= -grant_pkts;
+    apply_frags_negated <= grant_frags_negated;
+    apply_pkts_negated  <= {{(COUNT_W-PKTS_W-1){grant_pkts_negated[PKTS_W]}}, grant_pkts_negated};
   end
 
   // drop completions to an entry that is not live
@@ -799,6 +822,7 @@ module fre_seq
   logic               scan_valid;
   entry_index_t       scan_entry;
   logic [EPOCH_W-1:0] scan_epoch;
+  logic [EPOCH_W-1:0] age_epoch;
   logic               scan_live;
   logic               scan_aged;
   logic               scan_evicted;
@@ -806,8 +830,9 @@ module fre_seq
   logic               scan_cancel;
   logic [EPOCH_W-1:0] scan_age;
   logic [15:0]        epoch_phase;
-  logic [16:0]        phase_next;
   logic [15:0]        half_timeout;
+  logic [15:0]        phase_limit;
+  logic               phase_wrap;
   logic               scan_ok;
   logic               age_out;
   logic               evict_eligible;
@@ -823,10 +848,15 @@ module fre_seq
   logic               evict_issue;
 
   // Advance the epoch every half TIMEOUT, by two half ticks per tick, and at most once a
-  // tick. TIMEOUT 0 and 1 therefore give epochs of one tick.
+  // tick. TIMEOUT 0 and 1 therefore give epochs of one tick. The limit is half TIMEOUT less
+  // the step, registered so that the tick compares the phase with a register alone.
   assign half_timeout = (cfg_timeout < 16'd2) ? 16'd2 : cfg_timeout;
-  assign phase_next   = {1'b0, epoch_phase} + 17'd2;
+  assign phase_wrap   = (epoch_phase >= phase_limit);
   assign scan_active  = (free_count != 7'(NUM_ENTRIES));
+
+  always_ff @(posedge clk) begin
+    phase_limit <= half_timeout - 16'd2;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -836,15 +866,26 @@ module fre_seq
       scan_valid  <= 1'b0;
     end else begin
       if (timer_tick) begin
-        if (phase_next >= {1'b0, half_timeout}) begin
+        if (phase_wrap) begin
           epoch       <= epoch + EPOCH_W'(1);
-          epoch_phase <= 16'(phase_next - {1'b0, half_timeout});
+          epoch_phase <= epoch_phase - phase_limit;
         end else begin
-          epoch_phase <= phase_next[15:0];
+          epoch_phase <= epoch_phase + 16'd2;
         end
       end
       scan_index <= scan_index + ENTRY_W'(1);
       scan_valid <= scan_active;
+    end
+  end
+
+  // Count a second copy of the epoch for the age compare, apart from the write bus to the
+  // 64 rows. The keep attribute stops synthesis from merging the two counters.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_epoch <= '0;
+    end else if (timer_tick && phase_wrap) begin
+      age_epoch <= age_epoch + EPOCH_W'(1);
     end
   end
 
@@ -872,7 +913,7 @@ module fre_seq
   // Five epoch steps mean that four whole epochs have passed since the opening. The scan
   // returns to an entry every 64 cycles and the epoch moves at most once per 256-cycle tick,
   // so the three-bit difference never wraps.
-  assign scan_age       = epoch - scan_epoch;
+  assign scan_age       = age_epoch - scan_epoch;
   assign scan_ok        = scan_valid && scan_live && !scan_cancel
                        && !(free_valid && (free_candidate == scan_entry));
   assign age_out        = scan_ok && !scan_aged && (scan_age >= EPOCH_W'(5));
@@ -931,9 +972,9 @@ module fre_seq
       .match_open_lower  (row_match_open_lower[entry]),
       .match_next_lower  (row_match_next_lower[entry]),
       .open_en           (open_vector[entry]),
-      .open_hash         (look_hash),
+      .open_hash         (open_hash),
       .open_ident        (look_ident),
-      .open_seq          (look_seq),
+      .open_seq          (open_seq),
       .open_epoch        (epoch),
       .open_oldest       (open_oldest),
       .link_en           (link_vector[entry]),
@@ -978,12 +1019,25 @@ module fre_seq
 
   // status and counters
 
-  logic [6:0] free_count_next;
+  logic       freed;
+  logic       opened;
+  logic [6:0] free_level;
+  logic       room_after_open;
+  logic       room_after_free;
+  logic       room_steady;
 
-  assign free_count_next = free_count + 7'(free_valid) - 7'(open_now);
+  // Count free entries a cycle behind the frees and openings, which arrive late. The level
+  // adds the last cycle's change back in, and this cycle's free and opening only select
+  // between compares of it.
+  assign free_level      = free_count + 7'(freed) - 7'(opened);
+  assign room_after_open = (free_level >= 7'(ROOM_ENTRIES + 1));
+  assign room_after_free = (free_level >= 7'(ROOM_ENTRIES - 1));
+  assign room_steady     = (free_level >= 7'(ROOM_ENTRIES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      freed           <= 1'b0;
+      opened          <= 1'b0;
       free_count      <= 7'(NUM_ENTRIES);
       fl_room         <= 1'b1;
       cnt_release     <= 1'b0;
@@ -991,8 +1045,14 @@ module fre_seq
       cnt_aged_out    <= 1'b0;
       cnt_evict       <= 1'b0;
     end else begin
-      free_count      <= free_count_next;
-      fl_room         <= (free_count_next >= 7'(ROOM_ENTRIES));
+      freed           <= free_valid;
+      opened          <= open_now;
+      free_count      <= free_level;
+      if (free_valid) begin
+        fl_room <= open_now ? room_steady : room_after_free;
+      end else begin
+        fl_room <= open_now ? room_after_open : room_steady;
+      end
       cnt_release     <= rel_pop;
       cnt_order_break <= rel_pop && rel_data[DESC_FLAG_BIT];
       cnt_aged_out    <= age_out;

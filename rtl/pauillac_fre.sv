@@ -55,9 +55,21 @@ module pauillac_fre
 );
 
   // core reset
-  logic rst_n;
+  // The synchronizer gives each unit a copy of its output stage, because one flop cannot
+  // drive the resets of the whole centre in a cycle. The copies release on the same edge.
+  localparam int RESET_SLICES  = 0;
+  localparam int RESET_INGRESS = 1;
+  localparam int RESET_EGRESS  = 2;
+  localparam int RESET_PORTS   = 3;
+  localparam int RESET_SEQ     = 4;
+  localparam int RESET_REGS    = 5;
+  localparam int RESET_COPIES  = 6;
 
-  fre_reset_sync u_reset_sync (
+  logic [RESET_COPIES-1:0] rst_n;
+
+  fre_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_reset_sync (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .rst_n       (rst_n)
@@ -140,7 +152,7 @@ module pauillac_fre
   // fragment ingress
   fre_ingress u_ingress (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[RESET_INGRESS]),
     .scan_en        (scan_en),
     .frag_tvalid    (frag_tvalid),
     .frag_tready    (frag_tready),
@@ -168,7 +180,7 @@ module pauillac_fre
   // datagram egress
   fre_egress u_egress (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n[RESET_EGRESS]),
     .scan_en      (scan_en),
     .eg_req       (eg_req),
     .eg_len       (eg_len),
@@ -192,7 +204,7 @@ module pauillac_fre
     .WIDTH (DESC_W)
   ) u_desc_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[RESET_PORTS]),
     .scan_en   (scan_en),
     .in_valid  (desc_valid),
     .in_ready  (desc_ready),
@@ -207,7 +219,7 @@ module pauillac_fre
     .WIDTH (DESC_W)
   ) u_rel_port (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[RESET_PORTS]),
     .scan_en   (scan_en),
     .in_valid  (seq_rel_valid),
     .in_ready  (seq_rel_ready),
@@ -220,7 +232,7 @@ module pauillac_fre
   // reentry sequencer
   fre_seq u_seq (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n[RESET_SEQ]),
     .scan_en         (scan_en),
     .fl_valid        (fl_valid),
     .fl_hash         (fl_hash),
@@ -282,7 +294,7 @@ module pauillac_fre
   // registers, counters and timer
   fre_regs u_regs (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n[RESET_REGS]),
     .apb_presetn       (apb_presetn),
     .scan_en           (scan_en),
     .xfer_req          (xfer_req),
@@ -313,7 +325,7 @@ module pauillac_fre
   // slice 0
   fre_slice u_slice_0 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
@@ -356,7 +368,7 @@ module pauillac_fre
   // slice 1
   fre_slice u_slice_1 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
@@ -399,7 +411,7 @@ module pauillac_fre
   // slice 2
   fre_slice u_slice_2 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
@@ -442,7 +454,7 @@ module pauillac_fre
   // slice 3
   fre_slice u_slice_3 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[19:16]),
@@ -485,7 +497,7 @@ module pauillac_fre
   // slice 4
   fre_slice u_slice_4 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[23:20]),
@@ -528,7 +540,7 @@ module pauillac_fre
   // slice 5
   fre_slice u_slice_5 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[27:24]),
@@ -571,7 +583,7 @@ module pauillac_fre
   // slice 6
   fre_slice u_slice_6 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:28]),
@@ -614,7 +626,7 @@ module pauillac_fre
   // slice 7
   fre_slice u_slice_7 (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n[RESET_SLICES]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[35:32]),

@@ -37,15 +37,33 @@ if {$::env(POWER_TOP_SPEF) ne ""} {
 
 read_sdc $project/constraints/pauillac_fre_func.sdc
 
+# read the unit of each cell of the top and of the slice
+foreach {scope file} [list top $::env(POWER_TOP_UNITS) slice $::env(POWER_SLICE_UNITS)] {
+  set units_file [open $file]
+  foreach line [split [read $units_file] "\n"] {
+    if {[llength $line] == 2} {
+      set unit_of($scope,[lindex $line 0]) [lindex $line 1]
+    }
+  }
+  close $units_file
+}
+set slice_names {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "fre_slice"} {
+    lappend slice_names [get_full_name $cell]
+  }
+}
+set first_slice [lindex [lsort $slice_names] 0]
+
 # report each run from its own activity
-# The top's VCD holds the top's cells, and each replayed slice's SAIF one
+# The top's SAIF holds the top's own cells, and each replayed slice's one
 # slice instance.
 set summary [open $::env(POWER_SUMMARY) w]
 set failed 0
 foreach run $::env(POWER_RUNS) {
   set report $::env(POWER_REPORTS)/power_$run.txt
   set run_start [clock seconds]
-  read_vcd -scope power_harness/bench/dut $::env(POWER_ACTIVITY_DIR)/$run.top.vcd
+  read_saif -scope power_harness/bench/dut $::env(POWER_ACTIVITY_DIR)/$run.top.saif
   set slices [lsort [glob -nocomplain $::env(POWER_ACTIVITY_DIR)/$run.slice*.saif]]
   foreach activity $slices {
     read_saif -scope power_slice_replay $activity
@@ -90,6 +108,34 @@ foreach run $::env(POWER_RUNS) {
   puts [format "power: %-8s total %.3f mW, macros %.3f mW, reported in %d s" $run \
           [expr {$total * 1e3}] [expr {$macro * 1e3}] [expr {[clock seconds] - $report_start}]]
   puts $summary "$run $total $macro"
+
+  # add up the standard-cell power of each unit of the top and of one slice
+  set unit_start [clock seconds]
+  array unset unit_power
+  array set no_keys {}
+  set scene [sta::parse_scene no_keys]
+  foreach {scope cells} [list top [get_cells *] slice [get_cells $first_slice/*]] {
+    foreach cell $cells {
+      set reference [get_property $cell ref_name]
+      if {$reference eq "fre_slice" || [string match fake* $reference]} {
+        continue
+      }
+      set name [string map {\\ ""} [get_name $cell]]
+      set unit [expr {[info exists unit_of($scope,$name)] ? $unit_of($scope,$name) : "unmapped"}]
+      if {![info exists unit_power($scope,$unit)]} {
+        set unit_power($scope,$unit) 0.0
+      }
+      set unit_power($scope,$unit) [expr {$unit_power($scope,$unit) + [lindex [sta::instance_power $cell $scene] 3]}]
+    }
+  }
+  set units [open $::env(POWER_REPORTS)/units_$run.txt w]
+  foreach key [lsort [array names unit_power]] {
+    lassign [split $key ,] scope unit
+    set label [expr {$scope eq "top" ? "top" : $first_slice}]
+    puts $units [format "%s %s %s %.6f" $run $label $unit [expr {$unit_power($key) * 1e3}]]
+  }
+  close $units
+  puts [format "power: %-8s standard-cell power of every unit added up in %d s" $run [expr {[clock seconds] - $unit_start}]]
 }
 close $summary
 exit $failed

@@ -49,3 +49,8 @@ export MAX_ROUTING_LAYER = M5
 # rows, at their pins and where nets of the channels cross a row. It cannot
 # remove that overflow, so the slice goes on to detailed routing with it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# With that overflow, the incremental global route after repair ran over
+# 15 minutes without an end, so repair stops at the tree stage (setup
+# +0.5 ps, hold +10 ps there) and timing is read from sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -9,11 +9,14 @@ descriptors to the queue manager in per-flow order. It is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as a top level `pauillac_fre` with the hardened
 slice `fre_slice` placed eight times.
 
-The design is not signed off. It is at the trial-netlist stage: RTL, bench,
-models and constraints are complete, and both levels are taken through
-placement; clock trees, routing, GDS and the full sign-off run are not done
-yet. The slice meets 1.0 GHz after placement; the top does not yet (see
-below and `signoff/pending`).
+The design is not signed off. The RTL is frozen at commit `860bfa2`
+(see *Outline at RTL freeze* in the specification for the outline that
+follows from it, 988.5 by 197.7 um). Both levels have been taken through a
+first routed pass in the earlier 1078 by 172.26 um outline, on the RTL just
+before the freeze: the slice with timing repaired at the tree stage, the top
+routed without repair because its setup misses were fixed in the RTL
+afterwards. The runs, their misses and their causes are recorded in `runs/`,
+and every open item stands in `signoff/pending`.
 
 ![The slice partition after placement: SRAM rows north and south with their
 access channels, logic in the middle band](runs/fre_slice_placed.png)
@@ -22,21 +25,21 @@ access channels, logic in the middle band](runs/fre_slice_placed.png)
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.9 ps worst setup slack after placement | *Slice placement at 1.0 GHz* in runs/, six contexts |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | -650.7 ps after placement (open) | *Top placement at 1.0 GHz* in runs/ |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.5 ps setup, hold repaired to +10 ps, after the clock tree | *Slice clock tree and hold repair* in runs/ |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | -360.9 ps after placement on the RTL before freeze; the frozen RTL gives +177.4 ps in a synthesis without wires (open) | *Top placement and clock tree* in runs/ |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
-| SLVT share of cells | at most 28% | 11.1% slice, 19.9% top, at first synthesis | *First synthesis of both levels* in runs/ |
-| static IR drop at 1.25x full load | at most 3% per rail | not yet measured | |
-| idle standard-cell power | at most 15% of full load | not yet measured | |
-| 25% load standard-cell power | at most 45% of full load | not yet measured | |
-| flops behind a clock gate | at least 95% | not yet measured on a netlist | |
-| SRAM enable duty | equals access duty | by design; not yet measured | |
+| SLVT share of cells | at most 28% | 4.8% slice, 13.3% top, 6.6% whole design, at placement | `scripts/vt_share.tcl` on the placed databases |
+| static IR drop at 1.25x full load | at most 3% per rail | not yet measured; the top is fed from its bumps (`signoff/pauillac_fre.bumps.toml`) | |
+| idle standard-cell power | at most 15% of full load | 6.0% on placement-stage netlists of the earlier RTL, without wires (estimate) | `scripts/power/run_power.sh` |
+| 25% load standard-cell power | at most 45% of full load | 33.4%, same netlists (estimate) | `scripts/power/run_power.sh` |
+| flops behind a clock gate | at least 95% | 99.76% on placement-stage netlists of the earlier RTL | `scripts/power/gating_share.sh` |
+| SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the frozen RTL | `scripts/power/sram_duty.sh` |
+| four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the frozen RTL |
 
-Every known miss stands in `signoff/pending` with its figure and cause.
-Checks that need a routed database (clock trees, hold, IR drop, power, DRC,
-LVS) have not run yet.
+Figures on placement-stage netlists are estimates until the project's checks
+run on the routed databases of the frozen RTL (`make signoff`).
 
 ## Using the repository
 
@@ -46,10 +49,12 @@ KLayout. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks at both levels, the slice through global placement with its checks, `signoff run --early` at both levels, and the floorplan check with its bad-input case |
-| `make bench` | the bench runs on the RTL at both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad-input case, and the four-state simulation |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then the project's checks (flat timing, scan shift, four-state, power ratios, gating share, SRAM duty, SLVT share, utilization), and a list of where each result lies; it takes hours |
+| `make script-tests` | each project check on its bad input |
+| `make bench` | the bench runs, coverage and mutants on the RTL at both levels |
 | `make model` | the Murphi models of the reentry ordering (outside CI) |
-| `make slice-place`, `make top-place` | each level through placement |
+| `make slice-final`, `make top-final` | each level to its final database and GDS |
 
 `build/` holds every generated file and is never committed.
 

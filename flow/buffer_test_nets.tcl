@@ -14,3 +14,4 @@ set_case_analysis 0 $test_ports
 global_connect
 
 source $::env(FLOW_DIR)/clear_clock_ndr.tcl
+source $::env(FLOW_DIR)/route_with_overflow.tcl

@@ -90,6 +90,57 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - 13,208 of its own cells
 
+   * - slice-cts-1
+     - *Slice clock tree and hold repair*
+     - ``fre_slice``, 10 um SRAM channels
+     - clock tree, stopped in hold repair
+     - +0.1
+     - 0
+     - -25,600 ps TNS left, BUFx2 only
+     - not run
+     - not run
+     - +4.9% in repair
+   * - slice-cts-3
+     - *Slice clock tree and hold repair*
+     - ``fre_slice``, 10 um SRAM channels
+     - clock tree
+     - +1.0
+     - 0
+     - +6.6 ps
+     - 7,575 in global route (not removed)
+     - not run
+     - +5.1% in repair
+   * - slice-cts-15
+     - *Slice routing*
+     - ``fre_slice``, 15 um SRAM channels
+     - clock tree, then global route
+     - +0.5
+     - 0
+     - +10.0 ps
+     - 1,076 (M2 606, M3 268, M4 131, M5 71)
+     - see *Slice routing*
+     - 12,075 at floorplan (66% with the SRAMs), +4.6% in repair
+   * - top-place-2
+     - *Top placement and clock tree*
+     - ``pauillac_fre``, RTL before freeze
+     - detailed placement
+     - -360.9
+     - -409,136
+     - not run
+     - placement reverted with 22% of bins over density
+     - not run
+     - 11,891 um2 of its own cells at floorplan
+   * - top-cts-2
+     - *Top placement and clock tree*
+     - ``pauillac_fre``, RTL before freeze
+     - clock tree, no repair
+     - -606.3 (5,249 endpoints)
+     - -344,032
+     - -236.5 ps, 11,717 endpoints
+     - see *Top placement and clock tree*
+     - not run
+     - 577 delay buffers on core_clk
+
 Function runs
 -------------
 

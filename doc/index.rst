@@ -507,19 +507,23 @@ netlist with the activity of those runs, by the project's power script.
    * - standard-cell power at full load
      - ``workload``
      - reference for the two below
-     - not yet measured
+     - 24.2 mW (estimate: placement-stage netlists of the RTL before freeze, without wires)
    * - standard-cell power at idle
      - ``idle``
      - at most 15% of full load
-     - not yet measured
+     - 6.0% (same estimate)
    * - standard-cell power at 25% offered load
      - ``load25``
      - at most 45% of full load
-     - not yet measured
+     - 33.4% (same estimate)
    * - flops behind a clock gate
      - final netlist
      - at least 95%
-     - not yet measured
+     - 99.76% (placement-stage netlists of the RTL before freeze)
+
+The figures come from ``scripts/power/run_power.sh`` and
+``scripts/power/gating_share.sh``. Both run on the final netlists with their
+parasitics in ``make signoff``, which has not yet run on the frozen RTL.
 
 For the IR analysis an SRAM draws 3 mW at full access rate and 0.1 mW when
 disabled, and in between its power is linear in the access duty measured in
@@ -846,7 +850,7 @@ follows at RTL freeze.
      - see runs/ (first-synthesis)
    * - SLVT cells
      - at most 28% of cells
-     - not yet measured
+     - 4.8% slice, 13.3% top, 6.6% whole design, placed (``scripts/vt_share.tcl``)
    * - outline
      - 856 by 171 um
      - 988.5 by 197.7 um at RTL freeze (*Outline at RTL freeze*)

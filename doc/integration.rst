@@ -12,9 +12,12 @@ power grid from bumps above it. The behaviour at the ports is specified in
 Hand-off views
 --------------
 
-The hand-off views below are planned for the routed databases of both levels
-and are not built yet: the flow stops after placement today, and there is no
-``make handoff`` target. The table gives what the hand-off will contain. You
+The hand-off views below come from the routed databases of both levels. The
+flow builds the GDS, the netlist (``6_final.v``), the parasitics
+(``6_final.spef``) and the constraints of each level, and the slice's LEF and
+Liberty for each corner (``make slice-views``), but there is no
+``make handoff`` target that gathers them, and the first routed pass was made
+on the RTL before freeze. The table gives what the hand-off will contain. You
 need the top's views to integrate the block; the slice's netlist and
 parasitics will be there for flat timing of the whole block.
 

@@ -1,12 +1,16 @@
 # Global routing with overflow
 
 # The overflow over the SRAM rows can't be removed, and the flow's later
-# incremental global routes stop on it (GRT-0116) unless each call allows it.
+# incremental global route stops on it (GRT-0116), or with it allowed leaves
+# no routes for the parasitics (EST-0005). With repair after global routing
+# off, that incremental route only brackets power recovery, which is off too,
+# so incremental calls are skipped.
 if { [info commands ::flow_global_route] == "" } {
   rename ::global_route ::flow_global_route
   proc ::global_route { args } {
-    if { [lsearch -exact $args -allow_congestion] < 0 && [lsearch -exact $args -start_incremental] < 0 } {
-      lappend args -allow_congestion
+    if { [lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0 } {
+      utl::info FLW 791 "Skipped an incremental global route."
+      return
     }
     return [uplevel 1 [list ::flow_global_route {*}$args]]
   }

@@ -63,4 +63,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -55,6 +55,11 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/buffer_test_nets.tcl
 
+# The kit has no antenna rules, and the flow's antenna step after a global
+# route with overflow left no routes for the parasitics (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # corners for views and hold repair
 # From the tree on, hold is repaired at the fast corner and setup at the slow
 # one. Hold inside the slice comes out a few ps worse in flat timing, so the

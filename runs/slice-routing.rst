@@ -30,7 +30,26 @@ the middle pair of each row).
 Fix in the flow: the tree's rule is cleared from the 187 clock nets before
 global routing, and global routing goes on with its overflow
 (``-allow_congestion``) to detailed routing, which sees the real tracks at
-the SRAM pins.
+the SRAM pins. With the rule cleared, five iterations took two minutes and
+left this overflow::
+
+    Layer   Resource   Demand   Usage   Total overflow
+    M2        307024   143468   46.73%   606
+    M3        454750   274091   60.27%   268
+    M4        349616   148861   42.58%   131
+    M5        333538   119993   35.98%    71
+    Total    1444928   686413   47.50%  1076
+
+Three later steps of the flow's global-route stage then stopped on that
+overflow, each found by a run that failed:
+
+- the incremental global route after repair ran over 15 minutes without an
+  end, so repair after global routing is off at both levels in this pass;
+- the incremental route around power recovery stopped (GRT-0116), and with
+  the overflow allowed it left no routes for the parasitics (EST-0005), so it
+  is skipped, since power recovery is off;
+- the antenna step, which the kit has no rules for, also cleared the routes
+  (EST-0005), so it is skipped.
 
 Next fix, not made in this pass: keep cells out of the strips beside the
 rows and out of the access channels except the SRAM input buffers (a partial

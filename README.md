@@ -11,12 +11,14 @@ slice `fre_slice` placed eight times.
 
 The design is not signed off. The RTL is frozen at commit `860bfa2`
 (see *Outline at RTL freeze* in the specification for the outline that
-follows from it, 988.5 by 197.7 um). Both levels have been taken through a
-first routed pass in the earlier 1078 by 172.26 um outline, on the RTL just
-before the freeze: the slice with timing repaired at the tree stage, the top
-routed without repair because its setup misses were fixed in the RTL
-afterwards. The runs, their misses and their causes are recorded in `runs/`,
-and every open item stands in `signoff/pending`.
+follows from it, 988.5 by 197.7 um). The first pass through the physical
+flow, in the earlier 1078 by 172.26 um outline and on the RTL just before
+the freeze, took the slice to detailed routing with timing repaired at the
+clock tree, and the top through its clock tree without repair (its setup
+misses were fixed in the RTL afterwards). Neither level has a sign-off run
+on a routed database yet, and the top has no GDS. The runs, their misses and
+their causes are recorded in `runs/`, and every open item stands in
+`signoff/pending`.
 
 ![The slice partition after placement: SRAM rows north and south with their
 access channels, logic in the middle band](runs/fre_slice_placed.png)

@@ -1,6 +1,8 @@
 Slice routing
 =============
 
+.. image:: fre_slice_cts.png
+
 The slice was routed on M2 to M5 from its tree-stage database, with scan_en
 and test_mode buffered first (819 buffers for their 9,800 loads, which case
 analysis had kept away from every earlier repair).

@@ -52,3 +52,8 @@ After the tree, setup missed by 606 ps on 5,249 endpoints, and repair moved
 it by 70 ps in 224 moves. Since the causes are in the RTL, this pass repairs
 hold alone at the top and routes it as it stands, so that the routing, GDS
 and sign-off of the top can be judged.
+
+The top after its clock tree, with the slices as black boxes, the centre and
+the cells in the channels:
+
+.. image:: pauillac_fre_cts.png

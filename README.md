@@ -20,8 +20,8 @@ on a routed database yet, and the top has no GDS. The runs, their misses and
 their causes are recorded in `runs/`, and every open item stands in
 `signoff/pending`.
 
-![The slice partition after placement: SRAM rows north and south with their
-access channels, logic in the middle band](runs/fre_slice_placed.png)
+![The slice after its clock tree: SRAM rows north and south with their
+15 um access channels, logic in the middle band](runs/fre_slice_cts.png)
 
 ## Targets and results
 

@@ -141,6 +141,27 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - 577 delay buffers on core_clk
 
+   * - slice-route-1
+     - *Slice routing*
+     - ``fre_slice``, 15 um SRAM channels
+     - detailed routing, not finished
+     - not measured
+     - not measured
+     - not measured
+     - 1,076
+     - 21,563 after the first pass, 15,814 halfway through the second
+     - 
+   * - top-grt-1
+     - *Top placement and clock tree*
+     - ``pauillac_fre``, RTL before freeze
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 670,586 (M2 267,582, M4 194,633, M6 207,321)
+     - not run
+     - 
+
 Function runs
 -------------
 

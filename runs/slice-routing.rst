@@ -57,3 +57,15 @@ Next fix, not made in this pass: keep cells out of the strips beside the
 rows and out of the access channels except the SRAM input buffers (a partial
 placement blockage), so that no net has to cross a row, which the floorplan
 of the specification intended.
+
+Detailed routing
+----------------
+
+Detailed routing started from that global route with 10 threads. Its first
+pass ended with 21,563 violations, mostly at the SRAM rows, and the second
+was at 15,814 halfway when the pass ended; it did not finish in this pass,
+so the slice has no final database, GDS or views from routing yet::
+
+    [INFO DRT-0199]   Number of violations = 21563.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    320      0    176      0

@@ -53,6 +53,30 @@ it by 70 ps in 224 moves. Since the causes are in the RTL, this pass repairs
 hold alone at the top and routes it as it stands, so that the routing, GDS
 and sign-off of the top can be judged.
 
+Global route
+------------
+
+The top's global route (scan and test controls buffered, clock rules
+cleared, overflow allowed, three extra iterations) ended far over capacity on
+every horizontal layer::
+
+    Layer   Resource   Demand    Usage   Total overflow
+    M2        911877   573661   62.91%   267582
+    M3       1231968   521010   42.29%      381
+    M4        959151   519908   54.21%   194633
+    M5        902428   296910   32.90%      239
+    M6       1698341  1189268   70.03%   207321
+    M7       3054685    95154    3.12%      430
+
+Over the slices, which block M1 to M5, M6 is the only horizontal layer below
+the grid, and the top's broadcast and collection buses cross up to four
+slices on it. The centre holds 74,000 cells in 127 um, with M2 and M4 as its
+horizontal layers. The top cannot be routed in this floorplan, so detailed
+routing was not started. What the next floorplan must give is horizontal
+capacity: the slices' pins spread along their full height, the buses fed to
+each slice from the nearest channel on M6 in both halves, and a taller strip
+(the outline at RTL freeze is 197.7 um against 172.26 um).
+
 The top after its clock tree, with the slices as black boxes, the centre and
 the cells in the channels:
 

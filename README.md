@@ -13,10 +13,12 @@ The design is not signed off. The RTL is frozen at commit `860bfa2`
 (see *Outline at RTL freeze* in the specification for the outline that
 follows from it, 988.5 by 197.7 um). The first pass through the physical
 flow, in the earlier 1078 by 172.26 um outline and on the RTL just before
-the freeze, took the slice to detailed routing with timing repaired at the
-clock tree, and the top through its clock tree without repair (its setup
-misses were fixed in the RTL afterwards). Neither level has a sign-off run
-on a routed database yet, and the top has no GDS. The runs, their misses and
+the freeze, took the slice into detailed routing (not finished, 21,563
+violations after its first pass) with timing repaired at the clock tree, and
+the top through its clock tree without repair (its setup misses were fixed
+in the RTL afterwards) to a global route that is far over capacity on every
+horizontal layer, so the top needs a new floorplan. Neither level has a
+sign-off run on a routed database or a GDS yet. The runs, their misses and
 their causes are recorded in `runs/`, and every open item stands in
 `signoff/pending`.
 

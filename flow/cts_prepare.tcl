@@ -22,3 +22,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 761 "Took [llength $::sram_clock_pins] SRAM clock pins off the tree."
+
+# Hardened blocks bring a clock insertion delay of their own (about 570 ps
+# for the slice at the slow corner), and the tree builder balanced the top's
+# registers to it with chains of delay buffers below the clock gates: 1.47 ns
+# of latency at the registers against 1.18 ns at the gates, so every gate's
+# enable missed by up to 378 ps. The blocks named in CTS_BLOCK_MASTERS come
+# off the tree here, and cts_finish.tcl gives them a trunk of their own and
+# delays the root of the top's own tree to meet them.
+set ::block_clock_pins {}
+if { [info exists ::env(CTS_BLOCK_MASTERS)] } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $::env(CTS_BLOCK_MASTERS) [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if { $pin != "NULL" && [$pin getNet] != "NULL" } {
+      lappend ::block_clock_pins [list $pin [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+  utl::info FLW 762 "Took [llength $::block_clock_pins] block clock pins off the tree."
+}

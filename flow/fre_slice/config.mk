@@ -15,10 +15,11 @@ FAST_LIB_FILES += $(SRAM_256X64_LIB)
 TYP_LIB_FILES += $(SRAM_256X64_LIB)
 
 # floorplan
-# The strip fixes the height. The width puts the scan netlist's cells at 53%
-# of the core less the SRAMs: 6,670 um2 over (108.108 x 168.75 - 5,618 um2).
-export DIE_AREA = 0 0 110.160 170.910
-export CORE_AREA = 1.026 1.080 109.134 169.830
+# The outline at RTL freeze (specification: Outline at RTL freeze). The SRAM
+# rows fix the width: 4 x 16.72 + 2 x 15 um, a 1 um keep-out and the
+# 1.026 um boundary on each side. The 5:1 strip fixes the height, 719 rows.
+export DIE_AREA = 0 0 100.930 196.350
+export CORE_AREA = 1.026 1.080 99.904 195.210
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fre_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -30,7 +31,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/fre_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# About 860 pins share the 81 um band, so they take every M4 track.
+# About 860 pins share the 106 um band between the SRAM rows.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # scan
@@ -40,6 +41,14 @@ export SCAN_CHAINS = clk:0,1,2,3
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
+# clock tree
+# With the access channels blocked, hold repair after the tree stalled at
+# -7.7 ps on one SRAM write-data pin (TNS -24 ps) and went on adding about a
+# buffer an iteration, 1,200 of them to no effect. It had reached the stall
+# with about 2,350 buffers, so it may add 6% of the slice's 42,548 instances
+# (2,552).
+export CTS_HOLD_MAX_BUFFER_PERCENT = 6
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -48,7 +57,7 @@ export MAX_ROUTING_LAYER = M5
 # global routing counts overflow in the zero-capacity cells over the SRAM
 # rows, at their pins and where nets of the channels cross a row. It cannot
 # remove that overflow, so the slice goes on to detailed routing with it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # With that overflow, the incremental global route after repair ran over
 # 15 minutes without an end, so repair stops at the tree stage (setup

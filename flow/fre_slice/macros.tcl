@@ -49,3 +49,24 @@ foreach bank $banks position {0 1 2 3 4 5 6 7} {
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# keep logic out of the SRAM rows
+# M2 and M4, the only horizontal layers below M6, are blocked over the banks,
+# so a cell in a row's access channel or in its 1 um side strips can reach
+# the rest of the slice only along the channel. In the first routed pass the
+# placer filled both, and global routing ran their nets across the banks at
+# zero capacity (1,076 overflow). The side strips get hard blockages and the
+# access channels soft ones, which keep the placer out and still take the
+# hold buffers of the SRAM inputs that repair puts there.
+set row_right [expr {$row_left + $row_width}]
+foreach y $rows {
+  set top [expr {$y + $height}]
+  odb::dbBlockage_create $block [$core xMin] $y $row_left $top
+  odb::dbBlockage_create $block $row_right $y [$core xMax] $top
+  foreach pair {0 1} {
+    set channel_left [expr {$row_left + $pair * (2 * $width + $channel) + $width}]
+    set access [odb::dbBlockage_create $block $channel_left $y [expr {$channel_left + $channel}] $top]
+    $access setSoft
+  }
+}
+utl::info FLW 722 "Blocked the side strips and the access channels of both SRAM rows."

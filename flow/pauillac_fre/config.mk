@@ -20,16 +20,14 @@ FAST_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_fast.lib
 TYP_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_typ.lib
 
 # floorplan
-# The slices set the height and, with seven 10 um channels (six between
-# slices and one on the west edge for the APB and scan ports), most of the
-# width. The core is the slices' 170.91 um plus two rows, so that no rail lies
-# on the die's edge. The slices stand 0.576 um up, on the M4 pitch of their
-# pins, so the core takes 634 rows. The centre holds the top's own cells at
-# 53%: 11,770 um2 of the scan netlist, less about 300 um2 of AND-OR stages in
-# the channels, over 170.91 um is 127 um. Width 8 x 110.16 + 7 x 10 +
-# 127.056 = 1078.336 um.
-export DIE_AREA = 0 0 1078.336 172.260
-export CORE_AREA = 0 0.540 1078.336 171.720
+# The outline at RTL freeze (specification: Outline at RTL freeze): a 5:1
+# strip of 988.5 by 197.7 um. The slices (196.35 um) set the height with two
+# rows to spare, so that no rail lies on the die's edge; they stand 0.576 um
+# up, on the M4 pitch of their pins. Seven 10 um channels (six between slices
+# and one on the west edge for the APB and scan ports) and the centre take
+# the rest: 988.5 - 8 x 100.93 - 70 = 111.06 um of centre.
+export DIE_AREA = 0 0 988.500 197.700
+export CORE_AREA = 0 0.540 988.500 197.160
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/pauillac_fre/macros.tcl
 
 # Every macro is fixed by macros.tcl, and the macro placer then only checks
@@ -53,14 +51,34 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
 # clock tree and repair
-# Setup at the centre misses by about 600 ps after the tree, and the fixes are
-# in the RTL. Until then the top is routed without timing repair after the
-# tree (hold repair alone found 11,717 endpoints and would take most of an
-# hour), and its timing is read from sign-off.
+# After the tree the top misses setup by 296 ps at 2,243 endpoints (1,900
+# registers, 266 clock-gate enables, 77 slice inputs; the worst are the
+# sequencer's gate enables, whose gates are clocked about 100 ps before their
+# registers) and hold by 176 ps. On the earlier tree
+# (the slices balanced by the tree builder) repair ran 15 minutes without
+# moving the worst slack from -367 ps, so in this pass the top is routed
+# without it, and its timing is read from sign-off (runs: Frozen
+# outline). Repair after global routing stays off too: its incremental global
+# route is skipped (route_with_overflow.tcl).
 export SKIP_CTS_FINISH_REPAIR = 1
+# The slices get a clock trunk of their own, and the top's own tree starts
+# after a delay chain that meets the slices' insertion delay (cts_prepare.tcl,
+# cts_finish.tcl).
+export CTS_BLOCK_MASTERS = fre_slice
+# Hold repair may add 6% of the top's instances, as in the slice, where it
+# stalled on a few endpoints and went on adding buffers to no effect.
+export CTS_HOLD_MAX_BUFFER_PERCENT = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 5 -verbose -allow_congestion
+export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
+# FastRoute counts half of M6's tracks over the slices (2.72 million of 5.36
+# million track-gcells in the top; the slice routed alone to M7 keeps all of
+# M6, and its M5 over the SRAMs loses half the same way), so it saw the 1,707
+# nets that cross the slice next to the centre as 412,103 overflow on the
+# frozen RTL's placement and spilled them onto M2 and M4 over the slices.
+# CUGR on the same placement left 14,375 nets over capacity (runs: Frozen
+# outline), so the top's global route uses CUGR.
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion

@@ -461,4 +461,11 @@ Scan
 ``test_mode`` 1 and ``scan_en`` 1, every flip-flop but the synchronizers
 shifts on its clock. Chains 0 to 3 are the top's; chain 4 + 4 s + k is chain
 k of slice s. Every chain inverts, because the scan flip-flop has only an
-inverted output. In functional mode both are 0 and ``scan_out`` is 0.
+inverted output. In functional mode both are 0 and ``scan_out`` is 0: the
+RTL ties it to 0, and the script that stitches the chains drives each
+``scan_out`` from the end of its chain through an AND gate with ``scan_en``.
+
+No logic reads ``test_mode``: ``scan_en`` alone switches the scan
+flip-flops and the clock gates' test enables, and ``test_mode`` only reaches
+the slices' ports. This is a weakness of the frozen RTL, found by sign-off's
+structure check on the routed slice, and is listed there.

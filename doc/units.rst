@@ -37,8 +37,9 @@ Slice partition ``fre_slice``
 -----------------------------
 
 The slice is placed eight times, as ``u_slice_0`` to ``u_slice_7``, with no
-parameter. Its number comes in on ``slice_id`` (tied at the top) and is used
-only for register decoding.
+parameter. Its number comes in on ``slice_id`` (tied at the top). The top
+decodes each slice's register select (``rb_sel``), so no logic of the slice
+reads ``slice_id``; sign-off's structure check lists it as an unread input.
 
 .. list-table::
    :header-rows: 1

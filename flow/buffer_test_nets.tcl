@@ -14,4 +14,6 @@ set_case_analysis 0 $test_ports
 global_connect
 
 source $::env(FLOW_DIR)/clear_clock_ndr.tcl
-source $::env(FLOW_DIR)/route_with_overflow.tcl
+if { [info exists ::env(GLOBAL_ROUTE_SKIP_INCREMENTAL)] && $::env(GLOBAL_ROUTE_SKIP_INCREMENTAL) == 1 } {
+  source $::env(FLOW_DIR)/route_with_overflow.tcl
+}

@@ -65,6 +65,13 @@ proc output_driver { net } {
   return "NULL"
 }
 
+# Name a port's buffer without brackets: a flat name such as
+# "scan_in[0]_buffered" does not survive the round trip through SPEF, and
+# sign-off found such nets without parasitics.
+proc plain_name { port_name } {
+  return [regsub -all {\[([0-9]+)\]} $port_name {_\1}]
+}
+
 # Place a new buffer on a port's pin, inside the core.
 proc place_at_port { inst port } {
   set core [[ord::get_db_block] getCoreArea]
@@ -91,15 +98,16 @@ proc scan_input_net { port_name } {
       return [[$inst findITerm Y] getNet]
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]
-  set buffered [odb::dbNet_create $block "${port_name}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "[plain_name $port_name]_buffer"]
+  set buffered [odb::dbNet_create $block "[plain_name $port_name]_buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   place_at_port $buffer $port
   return $buffered
 }
 
-# Drive a scan output port from a net, replacing the tie that RTL left on it.
+# Drive a scan output port from a net, gated by scan_en, replacing the tie
+# that RTL left on it.
 proc drive_scan_output { port_name source } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -115,11 +123,21 @@ proc drive_scan_output { port_name source } {
       $driver disconnect
     }
     set old $net
-    set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]
+    set buffer [odb::dbInst_create $block $buffer_master "[plain_name $port_name]_buffer"]
     [$buffer findITerm Y] connect $net
     place_at_port $buffer $port
   }
-  [$buffer findITerm A] connect $source
+  # In functional mode scan_out stays 0 (Interface, Scan): the chain's end
+  # reaches the port through an AND gate with scan_en.
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+  set gate [odb::dbInst_create $block $gate_master "[plain_name $port_name]_gate"]
+  set gated [odb::dbNet_create $block "[plain_name $port_name]_gated"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gated
+  place_at_port $gate $port
+  [$buffer findITerm A] connect $gated
 
   # remove a tie cell that now drives nothing
   if { $old != "NULL" && $old != $net } {

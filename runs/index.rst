@@ -161,6 +161,26 @@ not measured before routing. Areas are standard cells and macros.
      - 670,586 (M2 267,582, M4 194,633, M6 207,321)
      - not run
      - 
+   * - slice-frozen-1
+     - *Frozen outline*
+     - ``fre_slice``, 100.93 by 196.35 um, SRAM rows blocked
+     - final database and GDS; full ``signoff run``
+     - -71.2 (sign-off, SS)
+     - -3,729 (138 endpoints)
+     - -17.0 ps at FF (56 endpoints)
+     - 0
+     - 0 after detailed routing; sign-off drc passed
+     - 13,390 with the SRAMs, 46.9% placed
+   * - top-frozen-1
+     - *Frozen outline*
+     - ``pauillac_fre``, 988.5 by 197.7 um
+     - clock tree without repair; global route; detailed route stopped in its first pass
+     - -296.1 (after the tree)
+     - -211,549
+     - -176.4 ps
+     - 20,751 nets over capacity (CUGR)
+     - 6,528 at 20% of the first pass
+     - 
 
 Function runs
 -------------

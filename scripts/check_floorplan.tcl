@@ -307,6 +307,25 @@ check [expr {$high_pins == 0}] "no signal pin above $top_layer ($high_pins found
 check [expr {$supply_top == $supply_level}] "supply reaches [dict get $target supply_layer] (highest supply pin on level $supply_top)"
 
 # scan chains: traced from each scan_in to its scan_out
+# Each chain reaches its scan_out through an AND gate with scan_en, which
+# holds the port at 0 in functional mode.
+proc from_scan_en { net } {
+  for { set level 0 } { $level < 8 && $net != "NULL" } { incr level } {
+    foreach port [$net getBTerms] {
+      if { [$port getName] == "scan_en" } {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]] } {
+        set next [[[$pin getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
 # Return the SI pins and scan outputs that a net reaches through buffers.
 proc loads_through_buffers { net } {
   set found {}
@@ -329,7 +348,9 @@ proc loads_through_buffers { net } {
       }
       set inst [$pin getInst]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|HB)} $master] } {
+      set scan_gate [expr {[regexp {^AND2} $master] && [[$pin getMTerm] getName] == "A"
+                           && [from_scan_en [[$inst findITerm B] getNet]]}]
+      if { [regexp {^(BUF|HB)} $master] || $scan_gate } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend pending [$output getNet]

@@ -46,6 +46,27 @@ proc net_source { net } {
   return {}
 }
 
+# Return the input port that reaches a net through buffers.
+proc buffered_port { net } {
+  upvar #0 buffered_port_of known
+  if { $net == "NULL" } {
+    return ""
+  }
+  if { ![info exists known($net)] } {
+    set known($net) ""
+    set source [net_source $net]
+    if { [lindex $source 0] == "port" } {
+      set known($net) [lindex $source 1]
+    } elseif { [lindex $source 0] == "pin" } {
+      set inst [[lindex $source 1] getInst]
+      if { [is_buffer [$inst getMaster]] } {
+        set known($net) [buffered_port [input_pin_net $inst A]]
+      }
+    }
+  }
+  return $known($net)
+}
+
 # read the chain tables of hardened blocks
 set block_chains [dict create]
 foreach entry $::env(SCAN_BLOCK_TABLES) {
@@ -133,8 +154,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif { [is_inverter $master] } {
       incr inversions
       set net [input_pin_net $inst A]
+    } elseif { [string match AND2* [$master getName]] && [buffered_port [input_pin_net $inst B]] == "scan_en" } {
+      # the gate that holds scan_out at 0 in functional mode
+      set net [input_pin_net $inst A]
     } else {
-      set broken "$name ([$master getName]), which is not a scan flop, buffer or inverter"
+      set broken "$name ([$master getName]), which is not a scan flop, buffer, inverter or scan_en gate"
     }
   }
 
@@ -169,24 +193,6 @@ if { [llength $unchained] > 0 } {
   fail "[llength $unchained] of $flop_count scan flops are on no chain, such as [lrange $unchained 0 2]"
 }
 puts "scan trace: $design has $flop_count scan flops and $chain_count chains"
-
-# Return the input port that reaches a net through buffers.
-proc buffered_port { net } {
-  upvar #0 buffered_port_of known
-  if { ![info exists known($net)] } {
-    set known($net) ""
-    set source [net_source $net]
-    if { [lindex $source 0] == "port" } {
-      set known($net) [lindex $source 1]
-    } elseif { [lindex $source 0] == "pin" } {
-      set inst [[lindex $source 1] getInst]
-      if { [is_buffer [$inst getMaster]] } {
-        set known($net) [buffered_port [input_pin_net $inst A]]
-      }
-    }
-  }
-  return $known($net)
-}
 
 # Every scan flop, clock gate and hardened block must take scan_en, because a
 # gate whose functional enable happens to be high would hide a missing one

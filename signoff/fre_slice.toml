@@ -54,6 +54,32 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [power]
 macro_mw.fakeram_256x64 = 0.20
 
+# Ports that the slice's logic does not read or drive (structure)
+[[allow]]
+what = "unread_input"
+names = ["ing_user[32]", "ing_user[33]", "ing_user[34]", "ing_user[35]", "ing_user[36]", "ing_user[37]", "ing_user[38]", "ing_user[39]", "ing_user[40]", "ing_user[41]", "ing_user[42]", "ing_user[43]", "ing_user[44]", "ing_user[45]", "ing_user[46]", "ing_user[47]"]
+reason = "the ingress bus carries the whole frag_tuser, whose sequence number (47:32) a slice does not use: it orders by the pending entry on ing_entry and reads only the flow hash and the tunnel identifier (Interface, Fragment stream in)"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[1]", "rb_wdata[2]", "rb_wdata[3]", "rb_wdata[4]", "rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "the slice's only writable register bit is the BIST start, rb_wdata[0]; the other write-data bits reach no register"
+
+[[allow]]
+what = "unread_input"
+names = ["slice_id"]
+reason = "the top decodes each slice's register select (rb_sel), so no logic of the slice reads its number"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no logic of the RTL reads test_mode: scan_en alone switches the scan flops and the clock gates' test enables (a weakness of the scan interface, listed in the specification, Interface, Scan)"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_user[40]", "eg_user[41]", "eg_user[42]", "eg_user[43]", "eg_user[44]", "eg_user[45]", "eg_user[46]", "eg_user[47]"]
+reason = "dgram_tuser bits 47:40 are zero on every beat (Interface, Datagram stream out), and a slice's eg_user is copied to it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -53,13 +53,13 @@ export CTS_HOLD_MAX_BUFFER_PERCENT = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# M2 and M4 are the only horizontal layers, and the SRAMs block both, so
-# global routing counts overflow in the zero-capacity cells over the SRAM
-# rows, at their pins and where nets of the channels cross a row. It cannot
-# remove that overflow, so the slice goes on to detailed routing with it.
+# M2 and M4 are the only horizontal layers, and the SRAMs block both. A net
+# that crossed a row would find zero capacity there, so global routing may go
+# on with overflow rather than stop; with logic kept out of the rows it has
+# none.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# With that overflow, the incremental global route after repair ran over
-# 15 minutes without an end, so repair stops at the tree stage (setup
-# +0.5 ps, hold +10 ps there) and timing is read from sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# With the access channels and side strips blocked, global routing ends with
+# no overflow, so the flow repairs the design and timing after it. Without
+# that repair the routed slice missed setup by 71 ps and the slew limit at
+# 138 pins in sign-off (runs: Frozen outline).

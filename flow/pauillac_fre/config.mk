@@ -69,6 +69,7 @@ export CTS_BLOCK_MASTERS = fre_slice
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
 export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_SKIP_INCREMENTAL = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -82,3 +83,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
 # CUGR on the same placement left 14,375 nets over capacity (runs: Frozen
 # outline), so the top's global route uses CUGR.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
+
+# With the frozen RTL's placement CUGR still leaves 20,751 nets over capacity
+# (its worst cell at the centre's north-west corner), so in this pass the
+# top's detailed route stops after four passes and the top goes on to its
+# GDS with the violations that remain (runs: Frozen outline).
+export DETAILED_ROUTE_END_ITERATION = 4

@@ -11,26 +11,40 @@ slice `fre_slice` placed eight times.
 
 The design is not signed off. The RTL is frozen at commit `860bfa2`
 (see *Outline at RTL freeze* in the specification for the outline that
-follows from it, 988.5 by 197.7 um). The first pass through the physical
-flow, in the earlier 1078 by 172.26 um outline and on the RTL just before
-the freeze, took the slice into detailed routing (not finished, 21,563
-violations after its first pass) with timing repaired at the clock tree, and
-the top through its clock tree without repair (its setup misses were fixed
-in the RTL afterwards) to a global route that is far over capacity on every
-horizontal layer, so the top needs a new floorplan. Neither level has a
-sign-off run on a routed database or a GDS yet. The runs, their misses and
-their causes are recorded in `runs/`, and every open item stands in
-`signoff/pending`.
+follows from it, 988.5 by 197.7 um). This pass lays both levels out in that
+5:1 outline (record *Frozen outline* in `runs/`):
 
-![The slice after its clock tree: SRAM rows north and south with their
-15 um access channels, logic in the middle band](runs/fre_slice_cts.png)
+- **Slice:** routed to its final database and GDS with no detailed-routing
+  violation, and judged by a full `signoff run` (SIGNOFF FAIL). DRC, LVS,
+  equivalence, the RTL match, bench, coverage, mutants, crossings and
+  routing pass. It failed on the gate-level bench, power and IR (the
+  stitched `scan_out` toggled in functional mode), unread ports not yet
+  listed (they are listed now, each with its reason), 16 nets whose bracketed names lost their parasitics, 138 pins
+  over the slew limit, setup (-71.2 ps), hold (-17.0 ps at the fast corner)
+  and port-register skew (70 ps). The flow now gates each `scan_out` with
+  `scan_en`, names its port buffers without brackets and repairs timing
+  after global routing; the slice's rebuild with those fixes had not
+  finished when this pass ended, so none of them is judged by sign-off yet.
+- **Top:** placed (-149.5 ps), clock tree built with the slices on a trunk
+  of their own (-296.1 ps setup, -176.4 ps hold, no repair), globally routed
+  with CUGR (20,751 nets still over capacity) and started in detailed
+  routing, which was stopped a fifth of the way through its first pass
+  (6,528 violations, 23 GB). The top has no routed database, GDS or
+  sign-off run yet: over the slices it may route only on M6, and up to
+  1,707 nets cross the slice next to the centre.
+
+Every open item stands in `signoff/pending`.
+
+![The routed slice: SRAM rows north and south with their 15 um access
+channels kept free of logic, the logic in the middle band and its pins on
+the east edge](runs/fre_slice_routed.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +0.5 ps setup, hold repaired to +10 ps, after the clock tree | *Slice clock tree and hold repair* in runs/ |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | -360.9 ps after placement on the RTL before freeze; the frozen RTL gives +177.4 ps in a synthesis without wires (open) | *Top placement and clock tree* in runs/ |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | -71.2 ps setup (138 endpoints) and -17.0 ps hold at FF (56 endpoints) in sign-off on the routed slice, built without repair after global routing (open) | *Frozen outline* in runs/, run slice-frozen-1 |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | -149.5 ps after placement of the frozen RTL, -296.1 ps after its clock tree without repair (open) | *Frozen outline* in runs/, run top-frozen-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |

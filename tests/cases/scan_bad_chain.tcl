@@ -66,6 +66,18 @@ switch $::env(SCAN_CASE) {
     [$flop findITerm SE] connect [tie_low_net $block]
     puts "case: tied the scan enable of [$flop getName] low"
   }
+  scan_out_gate_low {
+    # hold the scan_en input of the gate in front of scan_out[0] low, so that
+    # the port stays 0 in shift too
+    set gate [$block findInst scan_out_0_gate]
+    if { $gate == "NULL" } {
+      puts "case: no scan_out_0_gate in the database"
+      exit 1
+    }
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect [tie_low_net $block]
+    puts "case: tied the scan_en input of [$gate getName] low"
+  }
   gate_test_enable_low {
     # hold the test enable of the clock gate with the most loads low
     set gate [busiest_gate $block]

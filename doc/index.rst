@@ -406,9 +406,20 @@ of the clock tree, within 30 ps of their mean arrival. Each slice has its own
 tree behind its root gate. The top's tree must reach each slice's clock pin
 early by that tree's insertion delay. The slice registers at the ends of the
 broadcast and collection buses then see the same clock arrival as the top
-registers at the other ends. The two levels must also be timed flat, because
-sign-off times the top against the slice's timing view; the script for that
-is not written yet.
+registers at the other ends. The flow does this in three steps: it takes the
+slices' clock pins off the top's tree before the tree is built, feeds them
+from a trunk of its own (a repeater beside each slice, and a short chain
+before each slice that brings it level with the latest), and then delays the
+root of the top's own tree by a chain of buffers until the top's registers
+meet the slice registers (the slice's pin arrival plus the insertion delay
+of its slow view). The tree builder, left to balance the slices itself,
+put chains of up to 40 delay buffers on the top's registers, which came out
+at 1.47 ns of latency at the median, against 1.0 ns this way (runs: *Frozen
+outline*). Each SRAM clock pin
+likewise gets a buffer of its own beside it, fed from the register tree two
+levels above its nearest leaf. The two levels are also timed flat
+(``scripts/flat_timing.tcl``), because sign-off times the top against the
+slice's timing view.
 
 The far slice sits about 300 um from the centre registers, and repeated wire
 on M6 with the AND-OR stages in the channels covers that in about 530 ps

@@ -112,8 +112,8 @@ Top clock tree: the slices' insertion delay
 The tree builder balanced the top's registers against the slices' insertion
 delay (552 ps at the slow corner in their view) with chains of up to 40 delay
 buffers below the clock gates. The registers came out at a median of 1,471 ps
-and the gates at 1,365 ps, the slices' clock pins at 812 to 853 ps, and
-every gate enable lost the difference::
+and the gates at 1,365 ps, the slices' clock pins at 812 to 853 ps. The
+worst gate enable was launched at 1,535 ps into a gate clocked at 1,181 ps::
 
     WNS -378.1 ps, TNS -425,296 ps, hold -264.5 ps
     u_seq.g_entry[49].u_entry.u_state_gate.u_icg/ENA  -378.1

@@ -1,6 +1,7 @@
 # Test control buffering
 
 source $::env(FLOW_DIR)/far_legalize.tcl
+source $::env(FLOW_DIR)/bounded_repair.tcl
 
 # Functional constraints hold scan_en and test_mode by case analysis, so no
 # stage of the flow buffers their nets (9,800 loads on scan_en in a slice).

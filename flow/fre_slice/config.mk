@@ -62,4 +62,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # With the access channels and side strips blocked, global routing ends with
 # no overflow, so the flow repairs the design and timing after it. Without
 # that repair the routed slice missed setup by 71 ps and the slew limit at
-# 138 pins in sign-off (runs: Frozen outline).
+# 138 pins in sign-off (runs: Frozen outline). Its hold repair stalled there
+# at -30.6 ps after about 500 useful buffers, so it may add 2% of the
+# instances (bounded_repair.tcl).
+export REPAIR_MAX_BUFFER_PERCENT = 2

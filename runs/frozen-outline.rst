@@ -231,7 +231,40 @@ The misses, each with the line behind it and what followed:
 - ``record``: ``runs/signoff.csv`` has no row for the slice yet; a run with
   ``--record`` writes it once the slice passes.
 
-The rebuild of the slice from placement with those fixes reached global
-routing when the pass ended. Its hold repair after the tree met its bound
-(2,658 buffers, -37.2 ps left, mostly scan-in paths between branches of the
-tree), which repair after global routing takes up.
+Slice rebuild with the fixes
+----------------------------
+
+The slice was rebuilt from placement with the gated ``scan_out``, the new
+buffer names and repair after global routing (10 threads). Its floorplan
+check passed 28 of 28 with the gate in each chain, the scan shift
+simulation of its placed database passed, and the scan cases gave 6 of 6,
+the new one (the gate's ``scan_en`` input tied low) among them.
+
+Global routing again ended with no overflow. Setup repair after it reached
++1.3 ps. Hold repair did not: it found 2,767 endpoints, brought them from
+-5,993 ps TNS to -1,171 ps with about 500 buffers, and then stalled at
+-30.6 ps, adding a buffer an iteration with no change::
+
+    1190 |  0 | 1337 | 0 | +1.0% | -30.629 | -1171.501 | u_holes.tick_q$_SDFF_PN0_/SI
+
+That run was stopped after 830 such buffers in five minutes, and every
+repair of the stage is now bounded at 2% of the instances
+(``bounded_repair.tcl``); the next run stopped at its bound with 982
+buffers and the same -30.6 ps. The worst path, read with placement
+parasitics and the platform's clock wire figures (not the M5 figures that
+the tree stage uses), is a scan-in path whose capture register is clocked
+157 ps after its launch register at FF::
+
+    250.40 ^ u_input.g_slot[1].slot_q[17]$_DFF_P_/CLK
+     53.05  299.81 ^ clkbuf_2_1_0_clk_root_regs/Y (BUFx24_ASAP7_75t_L)
+    106.03  405.84 ^ clkbuf_leaf_26_clk_root_regs/Y (BUFx24_ASAP7_75t_L)
+    407.60 ^ u_holes.tick_q$_SDFF_PN0_/CLK
+    -49.72   slack (VIOLATED)
+
+The leaf lies at the slice's east edge, 48 um from its driver. The SRAM
+clock buffers hang on the register tree's upper nets
+(``clknet_0_clk_root_regs``, ``clk_root_regs`` and two of the tree's delay
+nets) with wires of up to 120 um to the SRAM rows, which load those nets;
+whether that is what makes leaf 26 late was not established in this pass.
+Detailed routing of the rebuild was running
+when the pass ended.

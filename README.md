@@ -18,13 +18,17 @@ follows from it, 988.5 by 197.7 um). This pass lays both levels out in that
   violation, and judged by a full `signoff run` (SIGNOFF FAIL). DRC, LVS,
   equivalence, the RTL match, bench, coverage, mutants, crossings and
   routing pass. It failed on the gate-level bench, power and IR (the
-  stitched `scan_out` toggled in functional mode), unread ports not yet
-  listed (they are listed now, each with its reason), 16 nets whose bracketed names lost their parasitics, 138 pins
-  over the slew limit, setup (-71.2 ps), hold (-17.0 ps at the fast corner)
-  and port-register skew (70 ps). The flow now gates each `scan_out` with
-  `scan_en`, names its port buffers without brackets and repairs timing
-  after global routing; the slice's rebuild with those fixes had not
-  finished when this pass ended, so none of them is judged by sign-off yet.
+  stitched `scan_out` toggled in functional mode), unread and constant
+  ports (now listed, each with its reason), 16 nets whose bracketed names
+  lost their parasitics, 138 pins over the slew limit, setup (-71.2 ps),
+  hold (-17.0 ps at the fast corner) and port-register skew (70 ps). The
+  flow now gates each `scan_out` with `scan_en`, names its port buffers
+  without brackets and repairs timing after global routing, with a bound on
+  the buffers it may add. The rebuild with those fixes met setup after
+  global routing (+1.3 ps) but its hold repair stalled at -30.6 ps on
+  scan-in paths into a late leaf of the tree, and its detailed route was
+  still running when this pass ended, so none of the fixes is judged by
+  sign-off yet.
 - **Top:** placed (-149.5 ps), clock tree built with the slices on a trunk
   of their own (-296.1 ps setup, -176.4 ps hold, no repair), globally routed
   with CUGR (20,751 nets still over capacity) and started in detailed

@@ -231,6 +231,21 @@ The misses, each with the line behind it and what followed:
 - ``record``: ``runs/signoff.csv`` has no row for the slice yet; a run with
   ``--record`` writes it once the slice passes.
 
+Project checks on these databases
+---------------------------------
+
+On the slice's final database of this run and the top's tree-stage
+database:
+
+- ``scripts/scan_shift.sh`` on the slice: ``scan shift: PASS`` (4 chains);
+- ``scripts/vt_share.tcl``: SLVT 5.9% of the slice's cells, 11.2% of the
+  top's own and 6.8% of the whole design, against at most 28%;
+- ``scripts/utilization.tcl``: slice 56.7% (7,694 um2 of cells in its core
+  less the SRAMs), centre 56.6%, channels 1.8% to 28.7%, all under 70%.
+
+Flat timing, the power ratios and the gating share need both levels' final
+databases and sign-off parasitics, and were not run.
+
 Slice rebuild with the fixes
 ----------------------------
 

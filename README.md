@@ -52,7 +52,7 @@ the east edge](runs/fre_slice_routed.png)
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
-| SLVT share of cells | at most 28% | 4.8% slice, 13.3% top, 6.6% whole design, at placement | `scripts/vt_share.tcl` on the placed databases |
+| SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-frozen-1), 11.2% top (after its clock tree, run top-frozen-1), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail | not yet measured; the top is fed from its bumps (`signoff/pauillac_fre.bumps.toml`) | |
 | idle standard-cell power | at most 15% of full load | 6.0% on placement-stage netlists of the earlier RTL, without wires (estimate) | `scripts/power/run_power.sh` |
 | 25% load standard-cell power | at most 45% of full load | 33.4%, same netlists (estimate) | `scripts/power/run_power.sh` |

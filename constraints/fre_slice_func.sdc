@@ -63,5 +63,5 @@ set_output_delay {*}$core_arrival -max 600 $slice_outputs
 set_output_delay {*}$core_arrival -min 0 $slice_outputs
 
 # scan output
-# scan_out carries no data in functional mode, since scan_en is low.
-set_false_path -to [get_ports scan_out*]
+# In functional mode each scan_out is held at 0 by its AND gate with scan_en
+# (case analysis above), so it needs no exception.

@@ -70,8 +70,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
   set_output_delay {*}$chain_arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# scan_out carries no data in functional mode, since scan_en is low.
-set_false_path -to [get_ports scan_out*]
+# In functional mode each scan_out is held at 0 by its AND gate with scan_en
+# (case analysis above), so it needs no exception.
 
 # asynchronous resets
 # The resets count from the clock edge itself, not from the mean arrival of

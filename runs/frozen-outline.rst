@@ -255,6 +255,16 @@ check passed 28 of 28 with the gate in each chain, the scan shift
 simulation of its placed database passed, and the scan cases gave 6 of 6,
 the new one (the gate's ``scan_en`` input tied low) among them.
 
+With the gate, the functional constraints' false path to ``scan_out`` matched
+no path (``signoff run --early``: ``fail paths: 1 of 5 exceptions match no
+path in any mode: set_false_path at constraints/fre_slice_func.sdc:67``), so
+it was removed at both levels; the slice's early run then passed again.
+The top's early run on its synthesized netlist, with views of a slice placed
+with the gate, passed too, with one note that the top's final run will have
+to answer: ``32 scan pins have no driver yet, which only an early run
+allows: scan_out[10], scan_out[11] ...``, since the slice's functional view
+has no arc to a ``scan_out`` that its gate holds at 0.
+
 Global routing again ended with no overflow. Setup repair after it reached
 +1.3 ps. Hold repair did not: it found 2,767 endpoints, brought them from
 -5,993 ps TNS to -1,171 ps with about 500 buffers, and then stalled at
@@ -281,5 +291,7 @@ clock buffers hang on the register tree's upper nets
 (``clknet_0_clk_root_regs``, ``clk_root_regs`` and two of the tree's delay
 nets) with wires of up to 120 um to the SRAM rows, which load those nets;
 whether that is what makes leaf 26 late was not established in this pass.
-Detailed routing of the rebuild was running
-when the pass ended.
+Detailed routing of the rebuild (10 threads) ended with no violation
+(16,205 after its first pass, 2,611 after its second, 1,845, then 5, then
+0). Its final stage was running when the pass ended, and it has no sign-off
+run.

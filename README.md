@@ -26,9 +26,9 @@ follows from it, 988.5 by 197.7 um). This pass lays both levels out in that
   without brackets and repairs timing after global routing, with a bound on
   the buffers it may add. The rebuild with those fixes met setup after
   global routing (+1.3 ps) but its hold repair stalled at -30.6 ps on
-  scan-in paths into a late leaf of the tree, and its detailed route was
-  still running when this pass ended, so none of the fixes is judged by
-  sign-off yet.
+  scan-in paths into a late leaf of the tree. Its detailed route ended with
+  no violation, but it had no sign-off run when this pass ended, so none of
+  the fixes is judged by sign-off yet.
 - **Top:** placed (-149.5 ps), clock tree built with the slices on a trunk
   of their own (-296.1 ps setup, -176.4 ps hold, no repair), globally routed
   with CUGR (20,751 nets still over capacity) and started in detailed

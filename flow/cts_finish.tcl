@@ -118,6 +118,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# level the tree builder's delay chains and the SRAM clock pins with the
+# registers (balance_clock.tcl)
+source $::env(FLOW_DIR)/balance_clock.tcl
+# the port budgets follow the new mean arrival
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
 # clock the hardened blocks
 # The blocks' clock pins (CTS_BLOCK_MASTERS, taken off in cts_prepare.tcl)
 # get a trunk of their own from the clock port, which the tree builder

@@ -24,6 +24,14 @@ if { [string index $stage 0] >= 4 } {
 }
 set ::write_timing_view 1
 read_sdc $::env(SDC_FILE)
+# One view serves every mode at the level above. The functional constraints
+# hold scan_en at 0, and scan_out, gated with it, would then have no arc, so
+# that the top's shift mode would find its chains broken at every slice. The
+# view is written with scan_en free; the top holds its scan_en port in each
+# mode, and a pin held constant takes no check.
+if { [llength [get_ports -quiet scan_en]] > 0 } {
+  unset_case_analysis [get_ports scan_en]
+}
 if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {

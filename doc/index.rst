@@ -417,7 +417,17 @@ put chains of up to 40 delay buffers on the top's registers, which came out
 at 1.47 ns of latency at the median, against 1.0 ns this way (runs: *Frozen
 outline*). Each SRAM clock pin
 likewise gets a buffer of its own beside it, fed from the register tree two
-levels above its nearest leaf. The two levels are also timed flat
+levels above its nearest leaf. After the tree, the flow
+(``flow/balance_clock.tcl``) takes buffers off the end of each of the tree
+builder's delay chains until the registers below it come within half a
+stage of the median register, and puts delay buffers in front of each SRAM's
+clock buffer, or moves it up the tree, until its pin does too. On the slice
+the tree builder had put the 598 registers right under the root gate 77 ps
+after the median at SS, and the SRAM clock pins from 47 ps before to 31 ps
+after it at FF; balanced, the registers lie between 465 and 519 ps at SS
+(median 488 ps) and the SRAM pins between 465 and 488 ps, at the tree stage
+with estimated wires (run slice-balanced-1). The two
+levels are also timed flat
 (``scripts/flat_timing.tcl``), because sign-off times the top against the
 slice's timing view.
 

@@ -240,6 +240,7 @@ if { [llength $::block_clock_pins] > 0 } {
   read_sdc $::env(FLOW_SDC_FILE)
   estimate_parasitics -placement
   set latest 0.0
+  set arrivals {}
   foreach item $block_nets {
     set arrival [pin_arrival [get_pins "[[[lindex $item 0] getInst] getName]/clk"]]
     set latest [expr {max($latest, $arrival)}]

@@ -6,7 +6,13 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# ROUTING=1 shows the wires of a routed database, with the fill cells hidden
+if { [info exists ::env(ROUTING)] && $::env(ROUTING) == 1 } {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+} else {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 

@@ -85,7 +85,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
 # With the frozen RTL's placement CUGR still leaves 20,751 nets over capacity
-# (its worst cell at the centre's north-west corner), so in this pass the
-# top's detailed route stops after four passes and the top goes on to its
-# GDS with the violations that remain (runs: Frozen outline).
-export DETAILED_ROUTE_END_ITERATION = 4
+# (its worst cell at the centre's north-west corner), and the first detailed
+# routing pass alone was on course for about two hours on 8 threads (runs:
+# Frozen outline). In this pass the top's detailed route stops after that
+# first pass and the top goes on to its GDS with the violations that remain,
+# so that it has a final database and a sign-off run at all; the violations
+# stand in the pending table.
+export DETAILED_ROUTE_END_ITERATION = 1

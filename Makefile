@@ -85,10 +85,12 @@ four-state:
 	mkdir -p $(REPORTS)
 	scripts/four_state.sh 2>&1 | tee $(REPORTS)/four_state.log
 
+# Sign-off writes parasitics for each corner it times (SS.spef and FF.spef,
+# the same wires); the power runs read the slow corner's file.
 power-ratios: signoff-levels
 	mkdir -p $(REPORTS)
 	scripts/power/run_power.sh $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v \
-	  $(TOP_SIGNOFF)/parasitics/typical.spef $(SLICE_SIGNOFF)/parasitics/typical.spef 2>&1 | tee $(REPORTS)/power_ratios.log
+	  $(TOP_SIGNOFF)/parasitics/SS.spef $(SLICE_SIGNOFF)/parasitics/SS.spef 2>&1 | tee $(REPORTS)/power_ratios.log
 
 gating-share: signoff-levels
 	mkdir -p $(REPORTS)

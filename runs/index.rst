@@ -181,6 +181,26 @@ not measured before routing. Areas are standard cells and macros.
      - 20,751 nets over capacity (CUGR)
      - 6,528 at 20% of the first pass
      - 
+   * - slice-balanced-1
+     - *Balanced clock tree*
+     - ``fre_slice``, 100.93 by 196.35 um, tree balanced after the tree builder
+     - final database and GDS; full ``signoff run``
+     - -11.8 (sign-off, SS)
+     - 15 endpoints
+     - -5.9 ps at FF (15 endpoints)
+     - 0
+     - 0 after detailed routing; sign-off drc passed
+     - 7,688 of standard cells
+   * - top-balanced-1
+     - *Balanced clock tree*
+     - ``pauillac_fre``, 988.5 by 197.7 um
+     - detailed route (iterations 0 and 1)
+     - not measured
+     - not measured
+     - not measured
+     - 20,835 nets over capacity (CUGR)
+     - 32,285 after iteration 0
+     - 
 
 Function runs
 -------------

@@ -87,8 +87,8 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # With the frozen RTL's placement CUGR still leaves 20,751 nets over capacity
 # (its worst cell at the centre's north-west corner), and the first detailed
 # routing pass alone was on course for about two hours on 8 threads (runs:
-# Frozen outline). In this pass the top's detailed route stops after that
-# first pass and the top goes on to its GDS with the violations that remain,
-# so that it has a final database and a sign-off run at all; the violations
-# stand in the pending table.
+# Frozen outline). In this pass the top's detailed route stops after the
+# router's iterations 0 and 1 (-droute_end_iter 1) and the top goes on to
+# its GDS with the violations that remain, so that it has a final database
+# and a sign-off run at all; the violations stand in the pending table.
 export DETAILED_ROUTE_END_ITERATION = 1

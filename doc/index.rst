@@ -540,7 +540,8 @@ netlist with the activity of those runs, by the project's power script.
    * - flops behind a clock gate
      - final netlist
      - at least 95%
-     - 99.76% (placement-stage netlists of the RTL before freeze)
+     - 99.69% (the routed slice of run slice-balanced-1, 99.97%, and the
+       top's netlist after its tree in run top-balanced-1, 98.35%)
 
 The figures come from ``scripts/power/run_power.sh`` and
 ``scripts/power/gating_share.sh``. Both run on the final netlists with their

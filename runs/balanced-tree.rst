@@ -210,4 +210,89 @@ M2 and M4 and shorts and spacing on M2 to M6::
     Short                0    435     22    765     36   1088     43    687     49   1093      4      4
     eolKeepOut           0   5367      0    806      0   2386      0   1121      0    441      0     15
 
-Its iteration 1 was running when this part of the record was written.
+Iteration 1 brought the violations down to 3,025 (56 minutes; the stage took
+1 hour 52 minutes in all, peak 34 GB)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    138      0     49      0     27      0    111      0
+    EOL                  0     99      0     36      0     81      0      9      0      6      0      0
+    Metal Spacing       12     43      0    616      0     54      0      9      0      5      0      1
+    Recheck              8    101      0     88      0     15      0      0      0      0      0      0
+    Short                0     51      2     94      0     60      0      8      0     28      0      0
+    eolKeepOut           0    723      0    145      0    343      0     36      0     27      0      0
+
+The router stops there (``DETAILED_ROUTE_END_ITERATION = 1``) and the top went
+on to its final database and a GDS of 214 MB with the eight slices' layout
+merged in, with those violations in it. Its wires: 979,184 um on M6 of
+1,798,636 um in all, 95,799 um on M7.
+
+.. image:: pauillac_fre_balanced_routed.png
+
+The picture shows the routed top: the slices' abstracts in black at the two
+ends, M6 (blue) across every slice but the outermost two, and the M7 (pink)
+columns over the centre and the channels.
+
+The final stage first stopped in the flow's own drop analysis
+(``[ERROR PSM-0021] Resistance map constains invalid values.``, after
+``M8 has zero resistance``): the top's grid has straps on M8 and M9, which
+the platform gives no resistance. ``final_report_rc.tcl`` now sets them
+before the report; the report then ran, and its drop analysis, with the
+flow's default supply points and not the bumps, read 6.92% on VDD. That is
+not the sign-off figure, which was not run (see below), but it is well over
+the 3% of the requirements and is to be read against the bumps first.
+
+Top sign-off
+------------
+
+``signoff run signoff/pauillac_fre.toml -j 8`` on the top's final database,
+with ``--only`` the groups that fit in this pass: lock, placement, grid,
+size, structure, design, parasitics, electrical, slack, corners, macros,
+crossings, exceptions, clocks, constrained, sdc, routing and levels. DRC,
+LVS, equivalence, power, IR, gate simulation, bench, coverage, mutants and
+the RTL match were not run on the routed top. Check lines as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 69 s
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  design       14 of 14 items passed, 76 s
+    FAIL  structure    4 of 6 items passed, 109 s
+    PASS  grid         7 of 7 items passed, 124 s
+    FAIL  crossings    1 of 2 items passed, 154 s
+    FAIL  macros       10 of 11 items passed, 230 s
+    PASS  parasitics   3 of 3 items passed, 944 s
+    FAIL  electrical   1 of 13 items passed, 944 s
+    FAIL  slack        32 of 42 items passed, 948 s
+    PASS  corners      11 of 11 items passed, 948 s
+    (exceptions, clocks, constrained, sdc, routing and levels were still running when this was written)
+
+- ``structure``: 8 constant outputs (``dgram_tuser[47:40]``) and 3 unread
+  inputs (``apb_paddr[1:0]``, ``desc_data[62]``) had no ``[[allow]]`` entry
+  at the top; each is what the specification says (*Interface*), and each
+  now has one. ``signoff run --only structure`` on the same database then
+  passed (7 of 7).
+- ``crossings``: the top had no ``[[crossing]]`` entry at all, and 89
+  crossings between ``apb_pclk`` and ``core_clk`` and from the resets were
+  unlisted. The entries now name the request and acknowledge synchronisers,
+  the data that they qualify in each direction, the APB reset, and the core
+  reset, whose first stage feeds one second stage for each reset tree and is
+  therefore taken on its reason (scheme ``other``, not verified by the
+  check). ``signoff run --only crossings`` then passed (7 of 7).
+- ``macros``: ``lef/fre_slice: 11 differences from the LEF that the layout
+  was made with``. The top's database was created with the views of the
+  placed slice, whose obstructions start at 1.026 um from the slice's west
+  edge; the routed slice has metal from 0.859 um. A top built from a clean
+  checkout reads the final views from its synthesis on.
+- ``electrical``: 1,261 pins over the 320 ps slew limit at SS (worst
+  ``place27257/A`` at 1,459 ps) and 36 over the capacitance limit (worst
+  ``_067772_/Y``, 299.6 fF against 184.3 fF).
+- ``slack``: setup -1,365 ps at SS (4,455 of 35,907 endpoints, worst
+  ``u_regs.cfg_timeout[9]`` to ``u_slice_7/cfg_timeout[9]``, across the
+  strip), -1,002 ps at TT, -787 ps at FF; output setup -52 ps on two
+  ``scan_out`` ports from ``u_slice_7``; hold -334 ps at SS, -339 ps at TT
+  and -369 ps at FF (4,828 endpoints at FF, worst ``u_slice_3/eg_data[231]``
+  to ``u_egress.centre_beat_q[231]``). No timing repair runs on the top
+  after placement, so its long nets keep their placement buffering and
+  nothing repairs hold; the top's tree ending 51 ps (83 ps with the final
+  views) after the slices' registers adds to every hold miss from a slice.
+
+Flat timing and the power ratios on these databases were running when this record was written.

@@ -82,3 +82,46 @@ reason = "the plan state has six codes in three bits, and no input leads to the 
 module = "fre_regs"
 text = ["if (req_sync) begin"]
 reason = "the responder's clock gate opens in IDLE only with a request, or with scan_en, which is 0 in functional mode"
+
+# Ports that the specification leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address whose bits 1:0 are ignored: every register is a 32-bit word (Interface, APB3)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[62]"]
+reason = "descriptor bit 62 is ignored on input; on release the sequencer sets it itself (Interface, Descriptors in and release out)"
+
+[[allow]]
+what = "constant_output"
+names = ["dgram_tuser[40]", "dgram_tuser[41]", "dgram_tuser[42]", "dgram_tuser[43]", "dgram_tuser[44]", "dgram_tuser[45]", "dgram_tuser[46]", "dgram_tuser[47]"]
+reason = "dgram_tuser bits 47:40 are zero on every beat (Interface, Datagram stream out)"
+
+# Clock-domain crossings between apb_pclk and core_clk, and the resets
+# (Interface, Clocks and resets; Interface, APB3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.xfer_req", "u_regs.xfer_ack"]
+reason = "the request from the APB slave to the register block and its acknowledge, a four-phase handshake; each level crosses through a two-stage synchroniser (fre_sync), and apb_pready stays 0 while the access crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xfer_write", "u_apb.xfer_wdata", "u_apb.xfer_addr"]
+reason = "held in the APB domain from the request until its acknowledge returns; the register block takes them when its synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata", "u_regs.xfer_error"]
+reason = "held in the core domain while the acknowledge is high; the APB slave takes them when its synchronised acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "the APB reset is asserted at once and released through a two-stage reset synchroniser in each domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+reason = "the core reset is asserted at once and released through one first stage that feeds a second stage for each reset tree (fre_reset_sync with several copies); each copy is a two-stage chain, but the first stage drives more than one flop, which the synchroniser structure does not allow, so this entry is taken on its reason"

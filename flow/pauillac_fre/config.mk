@@ -92,3 +92,8 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # its GDS with the violations that remain, so that it has a final database
 # and a sign-off run at all; the violations stand in the pending table.
 export DETAILED_ROUTE_END_ITERATION = 1
+
+# final report
+# The grid's M8 and M9 straps need a resistance for the report's drop
+# analysis, which the platform does not give.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pauillac_fre/final_report_rc.tcl

@@ -11,52 +11,55 @@ slice `fre_slice` placed eight times.
 
 The design is not signed off. The RTL is frozen at commit `860bfa2`
 (see *Outline at RTL freeze* in the specification for the outline that
-follows from it, 988.5 by 197.7 um). This pass lays both levels out in that
-5:1 outline (record *Frozen outline* in `runs/`):
+follows from it, 988.5 by 197.7 um). Both levels are laid out in that 5:1
+outline, with the clock tree balanced after the tree builder (record
+*Balanced clock tree* in `runs/`):
 
-- **Slice:** routed to its final database and GDS with no detailed-routing
-  violation, and judged by a full `signoff run` (SIGNOFF FAIL). DRC, LVS,
-  equivalence, the RTL match, bench, coverage, mutants, crossings and
-  routing pass. It failed on the gate-level bench, power and IR (the
-  stitched `scan_out` toggled in functional mode), unread and constant
-  ports (now listed, each with its reason), 16 nets whose bracketed names
-  lost their parasitics, 138 pins over the slew limit, setup (-71.2 ps),
-  hold (-17.0 ps at the fast corner) and port-register skew (70 ps). The
-  flow now gates each `scan_out` with `scan_en`, names its port buffers
-  without brackets and repairs timing after global routing, with a bound on
-  the buffers it may add. The rebuild with those fixes met setup after
-  global routing (+1.3 ps) but its hold repair stalled at -30.6 ps on
-  scan-in paths into a late leaf of the tree. Its detailed route ended with
-  no violation, but it had no sign-off run when this pass ended, so none of
-  the fixes is judged by sign-off yet.
-- **Top:** placed (-149.5 ps), clock tree built with the slices on a trunk
-  of their own (-296.1 ps setup, -176.4 ps hold, no repair), globally routed
-  with CUGR (20,751 nets still over capacity) and started in detailed
-  routing, which was stopped a fifth of the way through its first pass
-  (6,528 violations, 23 GB). The top has no routed database, GDS or
-  sign-off run yet: over the slices it may route only on M6, and up to
-  1,707 nets cross the slice next to the centre.
+- **Slice:** rebuilt from synthesis to its final database and GDS with no
+  detailed-routing violation, and judged by a full `signoff run` (run
+  slice-balanced-1, SIGNOFF FAIL, 20 checks pass). DRC, LVS, equivalence,
+  the RTL match, bench, coverage, mutants, crossings, routing, the
+  gate-level bench, power, parasitics and the clock checks (port-register
+  skew among them) pass. Open: setup -11.8 ps at SS (15 endpoints), hold
+  -5.9 ps at FF (15 endpoints), 26 pins over the 320 ps slew limit, and
+  static IR drop of 0.74% against the slice's 0.6%, worst at the SRAM clock
+  buffers. An ECO round against the extracted wires was tried and did not
+  work yet.
+- **Top:** placed, clock tree built and balanced (run top-balanced-1, no
+  timing repair at any stage), globally routed with CUGR (20,835 nets still
+  over capacity), detailed-routed for two router iterations (3,025
+  violations left) and taken to its final database and a GDS with the
+  slices merged in. A `signoff run` on it with the logic, layout and timing
+  groups that fit in this pass (no DRC, LVS, equivalence, power, IR, gate
+  simulation, bench, coverage or mutants) reads setup -1,365 ps at SS (4,455
+  endpoints, long unbuffered nets such as `cfg_timeout` to the far slice),
+  hold -334 ps at SS and -369 ps at FF (slice egress data into the centre;
+  the top's own tree ends 51 ps after the slices' registers and nothing
+  repairs hold), 1,261 pins over the slew limit, and the slice's final LEF
+  differing from the one the top was placed with. Over the slices the top
+  may route only on M6, and up to 1,707 nets cross the slice next to the
+  centre.
 
 Every open item stands in `signoff/pending`.
 
-![The routed slice: SRAM rows north and south with their 15 um access
-channels kept free of logic, the logic in the middle band and its pins on
-the east edge](runs/fre_slice_routed.png)
+![The routed slice of run slice-balanced-1: SRAM rows north and south with
+their 15 um access channels kept free of logic, the logic in the middle band
+and its pins on the east edge](runs/fre_slice_balanced_routed.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | -71.2 ps setup (138 endpoints) and -17.0 ps hold at FF (56 endpoints) in sign-off on the routed slice, built without repair after global routing (open) | *Frozen outline* in runs/, run slice-frozen-1 |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | -149.5 ps after placement of the frozen RTL, -296.1 ps after its clock tree without repair (open) | *Frozen outline* in runs/, run top-frozen-1 |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | -11.8 ps setup (15 endpoints) and -5.9 ps hold at FF (15 endpoints) in sign-off on the routed slice (open) | *Balanced clock tree* in runs/, run slice-balanced-1 |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | -1,365 ps setup (4,455 endpoints) and -369 ps hold at FF in sign-off on the routed top, built without timing repair and with 3,025 routing violations left (open) | *Balanced clock tree* in runs/, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
-| SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-frozen-1), 11.2% top (after its clock tree, run top-frozen-1), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
-| static IR drop at 1.25x full load | at most 3% per rail | not yet measured; the top is fed from its bumps (`signoff/pauillac_fre.bumps.toml`) | |
+| SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
+| static IR drop at 1.25x full load | at most 3% per rail | not measured at the top by sign-off (its `ir` check was not run); the slice's own drop is 0.74% VDD, 0.64% VSS against its 0.6% (run slice-balanced-1); the top flow's own analysis with its default supply points, not the bumps, reads 6.92% (run top-balanced-1) | *Balanced clock tree* in runs/ |
 | idle standard-cell power | at most 15% of full load | 6.0% on placement-stage netlists of the earlier RTL, without wires (estimate) | `scripts/power/run_power.sh` |
 | 25% load standard-cell power | at most 45% of full load | 33.4%, same netlists (estimate) | `scripts/power/run_power.sh` |
-| flops behind a clock gate | at least 95% | 99.76% on placement-stage netlists of the earlier RTL | `scripts/power/gating_share.sh` |
+| flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the frozen RTL | `scripts/power/sram_duty.sh` |
 | four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the frozen RTL |
 

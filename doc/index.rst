@@ -528,15 +528,16 @@ netlist with the activity of those runs, by the project's power script.
    * - standard-cell power at full load
      - ``workload``
      - reference for the two below
-     - 24.2 mW (estimate: placement-stage netlists of the RTL before freeze, without wires)
+     - 82.0 mW (final netlists with extracted parasitics, runs slice-balanced-1
+       and top-balanced-1)
    * - standard-cell power at idle
      - ``idle``
      - at most 15% of full load
-     - 6.0% (same estimate)
+     - 18.0%, over the target: 13.3 of its 14.7 mW is the clock network
    * - standard-cell power at 25% offered load
      - ``load25``
      - at most 45% of full load
-     - 33.4% (same estimate)
+     - 59.9%, over the target
    * - flops behind a clock gate
      - final netlist
      - at least 95%
@@ -545,7 +546,8 @@ netlist with the activity of those runs, by the project's power script.
 
 The figures come from ``scripts/power/run_power.sh`` and
 ``scripts/power/gating_share.sh``. Both run on the final netlists with their
-parasitics in ``make signoff``, which has not yet run on the frozen RTL.
+parasitics in ``make signoff``; the figures above come from runs of the two
+scripts on the databases of those runs (record *Balanced clock tree*).
 
 For the IR analysis an SRAM draws 3 mW at full access rate and 0.1 mW when
 disabled, and in between its power is linear in the access duty measured in

@@ -263,7 +263,8 @@ the RTL match were not run on the routed top. Check lines as printed::
     FAIL  electrical   1 of 13 items passed, 944 s
     FAIL  slack        32 of 42 items passed, 948 s
     PASS  corners      11 of 11 items passed, 948 s
-    (exceptions, clocks, constrained, sdc, routing and levels were still running when this was written)
+    FAIL  routing      4 of 32 items passed, 2258 s
+    (exceptions, clocks, constrained, sdc and levels had printed no line when this pass ended)
 
 - ``structure``: 8 constant outputs (``dgram_tuser[47:40]``) and 3 unread
   inputs (``apb_paddr[1:0]``, ``desc_data[62]``) had no ``[[allow]]`` entry
@@ -294,5 +295,41 @@ the RTL match were not run on the routed top. Check lines as printed::
   after placement, so its long nets keep their placement buffering and
   nothing repairs hold; the top's tree ending 51 ps (83 ps with the final
   views) after the slices' registers adds to every hold miss from a slice.
+- ``routing``: the detailed route's violations, as the router left them, for
+  example ``rules/Lef58EolKeepOut/M2: 723`` and
+  ``rules/Lef58CutSpacingTable/V3: 138``; most lie in the centre (x 450 to
+  540 um), several against the supply straps.
 
-Flat timing and the power ratios on these databases were running when this record was written.
+Project checks on these databases
+---------------------------------
+
+- ``scripts/vt_share.tcl`` on the slice's final database and the top's
+  global-route database (routing adds only fill): SLVT 5.9% of the slice's
+  cells, 10.9% of the top's own and 6.8% of the whole design, against at most
+  28%.
+- ``scripts/power/gating_share.sh`` on the slice's final netlist and the
+  top's netlist after its tree (the same cells as its final database but
+  fill): 99.69% of flops behind a clock gate (slice 99.97%, top 98.35%).
+- ``scripts/utilization.tcl`` on the placed databases: slice 46.9%, centre
+  50.5%, channels 1.8% to 26.0%.
+- ``scripts/scan_shift.sh`` on the slice's final database: PASS.
+- ``scripts/flat_timing.tcl`` on both levels' sign-off netlists and
+  parasitics: functional mode at SS gave setup -1,450.9 ps (4,716 failing
+  endpoints), hold -333.7 ps (2,295), -1,450.9 and -323.2 ps on paths across
+  a slice boundary, and -11.8 ps setup and +33.0 ps hold between registers
+  inside the slices (``RESULT func slow``); it printed ``6097 drivers without
+  parasitics`` at each corner. The fast corner and shift mode had not
+  finished when this pass ended, so the script gave no verdict.
+- ``scripts/power/run_power.sh`` on the top's final netlist with the flow's
+  extracted parasitics and the slice's sign-off netlist and parasitics:
+  FAIL on both ratios (``power: FAIL idle standard-cell power is 18.0% of
+  full load, over 15%`` and ``load25 ... 59.9% of full load, over 45%``;
+  50 minutes). Standard-cell power is 82.0 mW at full load, 14.7 mW idle and
+  49.1 mW at 25% load, besides 186 mW of SRAMs. At idle, 13.3 of the 14.7 mW
+  is the clock network (the trees' BUFx24 buffers, the trunk, the delay
+  chains and the SRAM clock buffers, which no gate stops), against 40.8 mW of
+  the clock network at full load. The earlier estimates (6.0% and 33.4%)
+  came from placement-stage netlists with no clock tree and no wires. The
+  fix lies in the clock network: smaller buffers where the tree builder and
+  the balancing use BUFx24, and gates higher in the tree; not tried in this
+  pass.

@@ -194,12 +194,12 @@ not measured before routing. Areas are standard cells and macros.
    * - top-balanced-1
      - *Balanced clock tree*
      - ``pauillac_fre``, 988.5 by 197.7 um
-     - detailed route (iterations 0 and 1)
-     - not measured
-     - not measured
-     - not measured
+     - final database and GDS; sign-off's logic, layout and timing groups
+     - -1,365 (sign-off, SS)
+     - -567,900 (4,455 endpoints)
+     - -369 ps at FF (4,828 endpoints)
      - 20,835 nets over capacity (CUGR)
-     - 32,285 after iteration 0
+     - 3,025 after two router iterations; sign-off drc not run
      - 
 
 Function runs

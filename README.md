@@ -57,8 +57,8 @@ and its pins on the east edge](runs/fre_slice_balanced_routed.png)
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
 | SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail | not measured at the top by sign-off (its `ir` check was not run); the slice's own drop is 0.74% VDD, 0.64% VSS against its 0.6% (run slice-balanced-1); the top flow's own analysis with its default supply points, not the bumps, reads 6.92% (run top-balanced-1) | *Balanced clock tree* in runs/ |
-| idle standard-cell power | at most 15% of full load | 6.0% on placement-stage netlists of the earlier RTL, without wires (estimate) | `scripts/power/run_power.sh` |
-| 25% load standard-cell power | at most 45% of full load | 33.4%, same netlists (estimate) | `scripts/power/run_power.sh` |
+| idle standard-cell power | at most 15% of full load | 18.0% (14.7 of 82.0 mW) on the final netlists with extracted parasitics; 13.3 mW of it is the clock network (open) | `scripts/power/run_power.sh`, runs slice-balanced-1 and top-balanced-1 |
+| 25% load standard-cell power | at most 45% of full load | 59.9% (49.1 mW), same netlists (open) | `scripts/power/run_power.sh`, same runs |
 | flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the frozen RTL | `scripts/power/sram_duty.sh` |
 | four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the frozen RTL |

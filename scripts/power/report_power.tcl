@@ -28,7 +28,10 @@ puts "power: linked in [expr {[clock seconds] - $step_start}] s"
 if {$::env(POWER_TOP_SPEF) ne ""} {
   puts "power: reading $::env(POWER_TOP_SPEF) and $::env(POWER_SLICE_SPEF)"
   read_spef $::env(POWER_TOP_SPEF)
-  foreach slice [get_cells u_slice_*] {
+  # by reference: tie cells of the top are named after the slice they feed
+  # (u_slice_0_14), and a name pattern read the slice's parasitics onto 24
+  # of them too, with a warning for every name that they lack
+  foreach slice [get_cells -filter "ref_name == fre_slice" *] {
     read_spef -path [get_full_name $slice] $::env(POWER_SLICE_SPEF)
   }
 } else {

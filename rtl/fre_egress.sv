@@ -82,24 +82,39 @@ module fre_egress
   logic [BEAT_W-1:0] port_beat_q;
 
   // collect the slices' output registers
-  // Bits 47:40 of dgram_tuser are always zero, so they are not carried.
+  // Bits 47:40 of dgram_tuser are always zero, so they are not carried. The
+  // slices stand in a row with the centre between slices 3 and 4, so each
+  // half is ORed as a chain from its outermost slice inward. Each link is
+  // kept, so that synthesis leaves one OR stage per slice for the placer to
+  // put beside that slice, and one bus, not one per slice, crosses each
+  // slice on its way to the centre.
+  localparam int WORD_W = BEAT_W + 1;
+  localparam int HALF   = NUM_SLICES / 2;
   logic              collect_valid;
   logic [BEAT_W-1:0] collect_beat;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [USER_W-1:0] slice_user;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [NUM_SLICES-1:0][WORD_W-1:0] slice_word;
 
-  always_comb begin
-    collect_valid = 1'b0;
-    collect_beat  = '0;
-    slice_user    = '0;
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      slice_user    = eg_user[slice];
-      collect_valid = collect_valid | eg_valid[slice];
-      collect_beat  = collect_beat | {slice_user[USER_W-1:USER_TUNNEL_LSB], slice_user[ZERO_LSB-1:0],
-                                      eg_last[slice], eg_keep[slice], eg_data[slice]};
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_word
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [USER_W-1:0] slice_user;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign slice_user        = eg_user[slice];
+    assign slice_word[slice] = {eg_valid[slice], slice_user[USER_W-1:USER_TUNNEL_LSB],
+                                slice_user[ZERO_LSB-1:0], eg_last[slice], eg_keep[slice], eg_data[slice]};
+  end
+
+  for (genvar stage = 0; stage < HALF; stage++) begin : g_chain
+    (* keep *) logic [WORD_W-1:0] west_link;
+    (* keep *) logic [WORD_W-1:0] east_link;
+    if (stage == 0) begin : g_end
+      assign west_link = slice_word[0];
+      assign east_link = slice_word[NUM_SLICES-1];
+    end else begin : g_link
+      assign west_link = g_chain[stage-1].west_link | slice_word[stage];
+      assign east_link = g_chain[stage-1].east_link | slice_word[NUM_SLICES-1-stage];
     end
   end
+  assign {collect_valid, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
 
   // end of the current packet
   logic centre_last;

@@ -144,7 +144,11 @@ proc balance_bypass { inst } {
 # hooks inside a procedure, whose variables they would otherwise overwrite.
 proc balance_clock_tree { } {
   set balance_block [ord::get_db_block]
-  set balance_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  # The delay buffers by the SRAM clock pins were BUFx24, and sign-off's
+  # static IR found its worst drops at them, at the ends of the SRAM access
+  # channels (runs: Balanced clock tree); they only need to drive the clock
+  # buffer beside them.
+  set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   # 1. the tree builder's delay chains
   set chains {}

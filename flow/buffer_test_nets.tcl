@@ -1,5 +1,6 @@
 # Test control buffering
 
+source $::env(FLOW_DIR)/global_route_margins.tcl
 source $::env(FLOW_DIR)/far_legalize.tcl
 source $::env(FLOW_DIR)/bounded_repair.tcl
 

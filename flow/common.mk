@@ -50,6 +50,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Left to choose, the tree builder built both levels' trees of BUFx24 alone
+# (1,102 in a slice). At idle the clock network drew 13.3 of the 14.7 mW of
+# standard-cell power, 10.1 mW of it the buffers' internal power (runs:
+# Balanced clock tree); in the typical library a BUFx24 takes about 5.6 fJ a
+# cycle inside and 2.4 fF at its input, a BUFx8 1.9 fJ and 0.9 fF, a BUFx4
+# 1.0 fJ and 0.6 fF.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # routing

@@ -2,10 +2,15 @@ include = "signoff/fre_slice.limits.toml"
 design = "designs/fre_slice.json"
 patience = 4
 
+# The flow's work folder; -D flow=FOLDER judges a build made in another
+# (make -f flow/Makefile FLOW_WORK=FOLDER).
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/fre_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fre_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/fre_slice/base/6_final.gds"
+synth = "$flow/results/asap7/fre_slice/base/1_2_yosys.v"
+odb = "$flow/results/asap7/fre_slice/base/6_final.odb"
+gds = "$flow/results/asap7/fre_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

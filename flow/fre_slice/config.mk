@@ -65,4 +65,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # 138 pins in sign-off (runs: Frozen outline). Its hold repair stalled there
 # at -30.6 ps after about 500 useful buffers, so it may add 2% of the
 # instances (bounded_repair.tcl).
-export REPAIR_MAX_BUFFER_PERCENT = 2
+# With the margins below the hold repair has more to do than the 988 buffers
+# that met its 10 ps margin in run slice-balanced-1, so the bound is 4%.
+export REPAIR_MAX_BUFFER_PERCENT = 4
+
+# Sign-off's extraction of the routed wires found setup 14.2 ps and hold
+# 15.9 ps worse than the repair after global routing left them, and slews up
+# to 15% over the limit that it had met (runs: Balanced clock tree), so that
+# repair works to margins beyond those (global_route_margins.tcl).
+export GRT_SETUP_MARGIN = 25
+export GRT_HOLD_MARGIN = 25
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 20

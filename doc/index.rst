@@ -842,6 +842,16 @@ channels and the centre at 53%, the width is 8 x 100.93 + 70 + 21,829 /
 The slice stays under 53% because its SRAM rows fix its width and the 5:1
 ratio fixes its height. The next layout pass uses this outline.
 
+The first routed pass asked for one more RTL change, which moved the freeze
+to the commit that the README names: the egress unit now ORs the slices'
+buses as a chain of kept stages along each half of the strip, the
+collection bus of stages that *Data flow*, *Egress* describes, where before
+synthesis was free to merge the eight buses into one OR wherever the placer
+put it (see *First pass: full sign-off and what it found* in the run
+records). It costs 137 um2 more standard cells in the centre. The outline
+stays as above; the centre then starts at 11,582 of its 21,590 um2 less
+macros, 53.6%.
+
 Sizes set after the first synthesis
 -----------------------------------
 

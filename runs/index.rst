@@ -192,15 +192,35 @@ not measured before routing. Areas are standard cells and macros.
      - 0 after detailed routing; sign-off drc passed
      - 7,688 of standard cells
    * - top-balanced-1
-     - *Balanced clock tree*
+     - *Balanced clock tree*, *First pass: full sign-off and what it found*
      - ``pauillac_fre``, 988.5 by 197.7 um
-     - final database and GDS; sign-off's logic, layout and timing groups
+     - final database and GDS; full ``signoff run`` (19 checks pass)
      - -1,365 (sign-off, SS)
      - -567,900 (4,455 endpoints)
      - -369 ps at FF (4,828 endpoints)
      - 20,835 nets over capacity (CUGR)
-     - 3,025 after two router iterations; sign-off drc not run
+     - 3,025 after two router iterations; sign-off drc fails in 11 rules (356 markers, all but two in the centre)
+     - 13,809 of standard cells
+   * - top-chain-place-1
+     - *First pass: full sign-off and what it found*
+     - ``pauillac_fre``, egress collected along the strip, on the slice views of slice-balanced-1
+     - detailed placement, then a global route of the placed database
+     - not read
      - 
+     - not run
+     - 11,137 nets over capacity (CUGR, placed, no tree), against 14,233 for top-balanced-1 placed
+     - not run
+     - 10,411 of standard cells at synthesis
+   * - slice-lean-1
+     - *First pass: full sign-off and what it found*
+     - ``fre_slice``, tree of BUFx4 to BUFx8, repair margins after global routing
+     - final database and GDS; full ``signoff run``
+     - -16.0 (sign-off, SS)
+     - 1 endpoint
+     - met at every corner (+3.0 ps at FF)
+     - 0
+     - 0 after detailed routing; sign-off drc passed
+     - 7,317 of standard cells
 
 Function runs
 -------------

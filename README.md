@@ -63,8 +63,8 @@ its pins on the east edge](runs/fre_slice_lean_routed.png)
 | idle standard-cell power | at most 15% of full load | 16.6% (12.0 of 72.2 mW) with the slices of run slice-lean-1 and the top of run top-balanced-1, whose tree of BUFx24 cells is most of its 9.7 mW at idle (open); 18.0% with the slices of run slice-balanced-1 | `scripts/power/run_power.sh` on the final netlists with extracted parasitics |
 | 25% load standard-cell power | at most 45% of full load | 55.5% (40.1 mW), same netlists (open); 59.9% before | `scripts/power/run_power.sh`, same runs |
 | flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |
-| SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the frozen RTL | `scripts/power/sram_duty.sh` |
-| four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the frozen RTL |
+| SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
+| four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the RTL at commit 55485a7 |
 
 Figures on placement-stage netlists are estimates until the project's checks
 run on the routed databases of the frozen RTL (`make signoff`).

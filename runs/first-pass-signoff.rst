@@ -383,6 +383,36 @@ Against run slice-balanced-1's slices (82.0, 14.7 and 49.1 mW, 18.0% and
 of its idle power and are built with the same buffer list at its next
 build. Both ratios still fail.
 
+Top on these slices, to its global route (run top-lean-grt-1)
+-------------------------------------------------------------
+
+The top of the committed RTL (with the egress chain) and flow (its trees of
+BUFx4 to BUFx8) was synthesized, placed, given its tree and globally routed
+on the final views of run slice-lean-1, in a work folder of its own
+(``make -f flow/Makefile FLOW_WORK=... TOP_VIEWS_TARGET= NUM_CORES=4
+top-grt``; the tree stage took 46 minutes, the global route 21). It was not
+routed further in this pass. From its logs::
+
+    [INFO FLW-0802] Balanced the tree: 21 delay buffers out, 7 SRAM delay buffers in, 0 SRAM moves up.
+    [INFO FLW-0804] Clock core_clk: 16043 registers from 786.1 to 1000.7 ps, median 935.4 ps, 10th and 90th percentiles 907.8 and 975.3 ps.
+    [INFO FLW-0777] Block registers at 930.6 ps (pins plus 477.1 ps inside), the top's 16126 registers at 944.0 ps.
+    Nets with overflow: 16708.
+    Total wire overflow:   6699
+    Min resource:          -5.5
+    [INFO GRT-0018] Total wirelength: 1748716 um
+
+The top's tree is 3,163 BUFx8 buffers and 156 BUFx8 delay buffers (the
+trunk's 52 are still BUFx24, set in ``cts_finish.tcl``), and it ends 13 ps
+after the slices' registers (51 ps in run top-balanced-1). Against run
+top-balanced-1 after its tree, the global route leaves 16,708 nets over
+capacity (was 20,835), a wire overflow of 6,699 (was 11,149) and 11% less
+wire. Timing on that database with global-route parasitics
+(``estimate_parasitics -global_routing``, SS; no repair has run since
+placement): worst setup -527.5 ps (TNS -81,678 ps), again on a
+``cfg_timeout`` chain to ``u_slice_7`` with one 435 ps hop, worst hold
+-166.5 ps, 371 pins over the slew limit. Sign-off's extraction after a
+detailed route is what judges it; that is the next pass.
+
 Open after this pass
 --------------------
 
@@ -390,9 +420,8 @@ Every item below stands in ``signoff/pending`` with its figure.
 
 - The top has not been built with the committed RTL and flow (the egress
   chain, the smaller clock buffers, the slice of run slice-lean-1). Its
-  figures above are those of run top-balanced-1. A top rebuild on the views
-  of run slice-lean-1 was started in this pass and did not reach its global
-  route when the pass ended.
+  figures above are those of run top-balanced-1; run top-lean-grt-1 took
+  it to its global route, which still overflows.
 - Top timing: no timing repair runs on the top after placement
   (``SKIP_CTS_FINISH_REPAIR``, ``SKIP_INCREMENTAL_REPAIR``), the detours
   above dominate the worst paths, and the top's tree ends after the slices'

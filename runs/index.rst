@@ -221,6 +221,16 @@ not measured before routing. Areas are standard cells and macros.
      - 0
      - 0 after detailed routing; sign-off drc passed
      - 7,317 of standard cells
+   * - top-lean-grt-1
+     - *First pass: full sign-off and what it found*
+     - ``pauillac_fre``, egress chain, trees of BUFx8, on the final views of slice-lean-1
+     - global route
+     - -527.5 (global-route parasitics, SS)
+     - -81,678
+     - -166.5 ps (global-route parasitics)
+     - 16,708 nets over capacity (CUGR)
+     - not run
+     - 
 
 Function runs
 -------------

@@ -41,7 +41,11 @@ sign-off and what it found* in `runs/`):
   edge, over a slice the top has only M6 for horizontal wires, and up to
   1,359 nets cross the slice next to the centre. The egress change brings
   that to 968 and the placed top's global-route wire overflow from 10,250
-  to 4,592 (run top-chain-place-1); the top has not been routed with it.
+  to 4,592 (run top-chain-place-1). The top of the committed RTL and flow
+  reached its global route on the slices of run slice-lean-1 (run
+  top-lean-grt-1: 16,708 nets over capacity against 20,835, its tree 13 ps
+  after the slices' registers against 51 ps); it has not been routed
+  further.
 
 Every open item stands in `signoff/pending`.
 

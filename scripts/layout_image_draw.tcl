@@ -10,6 +10,13 @@ gui::set_display_controls "Nets/Ground" visible false
 if { [info exists ::env(ROUTING)] && $::env(ROUTING) == 1 } {
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  # show only the layers in LAYERS, for example the top's M6 bands
+  if { [info exists ::env(LAYERS)] } {
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer $::env(LAYERS) {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+  }
 } else {
   gui::set_display_controls "Shape Types/Routing/*" visible false
 }

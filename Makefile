@@ -115,3 +115,6 @@ script-tests: slice-final top-final
 	tests/cases/four_state_cases.sh
 	tests/cases/run_report_cases.sh
 	tests/cases/run_power_cases.sh $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v
+
+# hand-off views for chip integration
+include scripts/handoff/handoff.mk

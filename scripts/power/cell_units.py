@@ -12,7 +12,8 @@ small_net = 16
 
 
 def unit_of(name):
-    name = name.lstrip("\\").strip()
+    name = name.lstrip("{ \\").strip()
+    name = re.sub(r"^clknet_\w*?_(?=u_)", "", name)
     if "." not in name:
         return None
     return re.sub(r"\[.*", "", name.split(".", 1)[0])
@@ -31,13 +32,28 @@ for cell in re.finditer(r"^ (\w+) (\\\S+|\w+)\s+\((.*?)\);$", match.group(1), re
     pins = [(pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(((?:\\\S+ |[^()])*?)\)", body)]
     cells.append((name.lstrip("\\"), kind, pins))
 
+# put the clock network's buffers in units of their own
+# The tree builder names its buffers after the net that they drive
+# (clkbuf_3_2__f_u_store), which reads as a unit of its own, and its dummy
+# loads take the unit of the gated clock that they load. The flow's trunk to
+# the slices and its delay buffers are named by the flow.
+clock_units = [(r"block_clk_", "clock_trunk"), (r"(delaybuf_|sram_clkdly)", "clock_delay"),
+               (r"(clkbuf_|clkload|sram_clkbuf)", "clock_tree")]
+units = {}
+for name, _, _ in cells:
+    for pattern, unit in clock_units:
+        if re.match(pattern, name):
+            units[name] = unit
+            break
+
 # name each cell's unit from its own names
 # Synthesis keeps the unit's instance path in the names of registers and of
 # many nets (u_seq.g_entry[3].u_entry.state), but most gates get a number.
 # A gate takes the unit named by its own name, else by the net it drives,
 # else by most of its named inputs.
-units = {}
 for name, _, pins in cells:
+    if name in units:
+        continue
     unit = unit_of(name)
     if unit is None:
         driven = [unit_of(net) for pin, net in pins if pin in output_pins]
@@ -62,7 +78,7 @@ for name, _, pins in cells:
             members[net].append(name)
 neighbours = collections.defaultdict(dict)
 for net, names in members.items():
-    if len(names) <= small_net:
+    if len(names) <= small_net and not net.startswith("clknet_"):
         for name in names:
             neighbours[name].update(dict.fromkeys(names))
 for _ in range(20):

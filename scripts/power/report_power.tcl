@@ -44,8 +44,9 @@ read_sdc $project/constraints/pauillac_fre_func.sdc
 foreach {scope file} [list top $::env(POWER_TOP_UNITS) slice $::env(POWER_SLICE_UNITS)] {
   set units_file [open $file]
   foreach line [split [read $units_file] "\n"] {
-    if {[llength $line] == 2} {
-      set unit_of($scope,[lindex $line 0]) [lindex $line 1]
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2} {
+      set unit_of($scope,[lindex $fields 0]) [lindex $fields 1]
     }
   }
   close $units_file

@@ -847,6 +847,7 @@ module slice_read
   logic               grant_q;
   logic               slot_q;
   logic               cur_bypass_q;
+  logic [3:0]         cur_bypass_lane_q;
   logic [LEN_W-1:0]   cur_len_q;
   logic [USER_W-1:0]  cur_user_q;
   logic               cur_cmp_q;
@@ -962,6 +963,21 @@ module slice_read
     end
   end
 
+  // Copy the bypass select once per 64-bit lane of the output word. The
+  // routed slice missed setup by 16 ps from cur_bypass_q through four
+  // buffers of 32 to 49 loads into eg_data, and keep stops synthesis from
+  // merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_bypass_lane_q <= '0;
+    end else begin
+      if (start) begin
+        cur_bypass_lane_q <= {4{head_bypass}};
+      end
+    end
+  end
+
   // hold the head packet while it is sent
   always_ff @(posedge clk) begin
     if (start) begin
@@ -988,7 +1004,18 @@ module slice_read
   logic              eg_last_q;
   logic [USER_W-1:0] eg_user_q;
 
-  assign load_data  = cur_bypass_q ? bp_data_q[bp_rd_q] : fifo_data_q[fifo_rd_q];
+  // Pick each buffer's head word first, since Icarus Verilog can't elaborate a
+  // part-select of a variable element of the packed arrays.
+  logic [DATA_W-1:0] bp_head_data;
+  logic [DATA_W-1:0] fifo_head_data;
+
+  assign bp_head_data   = bp_data_q[bp_rd_q];
+  assign fifo_head_data = fifo_data_q[fifo_rd_q];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_load_lane
+    assign load_data[lane*64 +: 64] = cur_bypass_lane_q[lane] ? bp_head_data[lane*64 +: 64]
+                                                              : fifo_head_data[lane*64 +: 64];
+  end
   assign load_bytes = cur_bypass_q ? bp_bytes_q[bp_rd_q] : fifo_bytes_q[fifo_rd_q];
 
   fre_clock_gate u_out_gate (

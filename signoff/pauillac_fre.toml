@@ -2,10 +2,15 @@ include = ["signoff/pauillac_fre.limits.toml", "signoff/pauillac_fre.bumps.toml"
 design = "design.json"
 patience = 8
 
+# The flow's work folder; -D flow=FOLDER judges a build made in another
+# (make -f flow/Makefile FLOW_WORK=FOLDER).
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/pauillac_fre/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pauillac_fre/base/6_final.odb"
-gds = "build/flow/results/asap7/pauillac_fre/base/6_final.gds"
+synth = "$flow/results/asap7/pauillac_fre/base/1_2_yosys.v"
+odb = "$flow/results/asap7/pauillac_fre/base/6_final.odb"
+gds = "$flow/results/asap7/pauillac_fre/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -122,6 +127,6 @@ from = ["apb_presetn"]
 reason = "the APB reset is asserted at once and released through a two-stage reset synchroniser in each domain that it resets"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["core_rst_n"]
-reason = "the core reset is asserted at once and released through one first stage that feeds a second stage for each reset tree (fre_reset_sync with several copies); each copy is a two-stage chain, but the first stage drives more than one flop, which the synchroniser structure does not allow, so this entry is taken on its reason"
+reason = "the core reset is asserted at once and released through a two-stage reset synchroniser for each reset tree (fre_reset_sync with one copy per tree, each copy with both stages of its own)"

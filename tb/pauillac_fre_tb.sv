@@ -1145,6 +1145,16 @@ module pauillac_fre_tb;
     @(posedge apb_pclk);
   endtask
 
+  // Fail a reset test that meets no datagram in reassembly, since it would not test a reset in mid-traffic.
+  function automatic void require_traffic(string what);
+    int queued;
+    queued = frag_queue.size() + int'(frag_current != null);
+    note($sformatf("%s with %0d fragments queued, %0d packets expected and %0d entries live",
+                   what, queued, model.expected_count, model.live_entries()));
+    if (model.live_entries() == 0 && model.expected_count == 0)
+      fail($sformatf("%s meets no traffic", what));
+  endfunction
+
   // pulse the core reset between edges
   task automatic core_reset(int length);
     @(posedge core_clk);
@@ -2080,6 +2090,7 @@ module pauillac_fre_tb;
         traffic_stop = 1'b1;
       end
     join
+    require_traffic("core reset of 16 cycles");
     core_reset(16);
     model.set_timeout(TIMEOUT_DEFAULT);
 
@@ -2119,6 +2130,7 @@ module pauillac_fre_tb;
       end
       begin
         repeat (3) @(posedge apb_pclk);
+        require_traffic("long core reset");
         core_reset(600);
       end
       begin
@@ -2151,6 +2163,7 @@ module pauillac_fre_tb;
   // reset_apb
 
   task automatic apb_reset_pulse(int cycles);
+    require_traffic("APB reset");
     #(1.3);
     apb_presetn = 1'b0;
     repeat (cycles) @(posedge apb_pclk);
@@ -2219,15 +2232,25 @@ module pauillac_fre_tb;
 
   // mbist
 
+  // March C- makes ten accesses to each of the 256 words of a bank, and a
+  // single-port bank takes one access a cycle, so no slice can finish sooner.
+  localparam int BIST_MIN_CYCLES = 10 * 256;
+
   task automatic test_mbist();
     logic [31:0] data;
     fre_fragment list[$];
     fre_datagram datagram;
-    bit          busy;
+    longint      started[NUM_SLICES];
+    bit          finished[NUM_SLICES];
+    int          left;
+    int          rounds;
     make_flows(6, 2);
     note("start March C- on every slice");
-    for (int s = 0; s < NUM_SLICES; s++)
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      started[s]  = cycle;
+      finished[s] = 1'b0;
       apb_write(slice_addr(s, SLICE_BIST_CTRL), 32'h1);
+    end
     apb_expect(slice_addr(0, SLICE_BIST_CTRL), 32'h0, 32'h1, "BIST_CTRL");
 
     note("a datagram arrives while the slices test their banks");
@@ -2235,22 +2258,45 @@ module pauillac_fre_tb;
     cut(datagram, '{40}, list);
     send_all(list);
 
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      int polls;
-      polls = 0;
-      busy  = 1'b1;
-      while (busy) begin
+    // Poll the slices in turn, so that a test that ends early is read soon after.
+    left   = NUM_SLICES;
+    rounds = 0;
+    while (left > 0) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (finished[s])
+          continue;
         apb_read(slice_addr(s, SLICE_BIST_STATUS), data);
-        busy = data[0] || !data[1];
-        polls++;
-        if (polls > 400)
-          fail($sformatf("slice %0d BIST still busy, status %08x", s, data));
+        if (data[0] || !data[1])
+          continue;
+        finished[s] = 1'b1;
+        left--;
+        if (data[15:8] != 0)
+          fail($sformatf("slice %0d BIST reports failing banks %02x", s, data[15:8]));
+        if (cycle - started[s] < BIST_MIN_CYCLES)
+          fail($sformatf("slice %0d BIST done %0d cycles after its start, March C- needs %0d",
+                         s, cycle - started[s], BIST_MIN_CYCLES));
+        note($sformatf("slice %0d BIST done, status %08x, seen %0d cycles after the start",
+                       s, data, cycle - started[s]));
       end
-      if (data[15:8] != 0)
-        fail($sformatf("slice %0d BIST reports failing banks %02x", s, data[15:8]));
-      note($sformatf("slice %0d BIST done, status %08x", s, data));
+      rounds++;
+      if (rounds > 400)
+        fail($sformatf("BIST still busy on %0d slices", left));
     end
     wait_quiet(4000);
+
+    // Touch no slice register until the datagrams are back: each slice must
+    // take its waiting beat when its test ends, with nothing else to wake it.
+    note("a one-beat datagram for every slice waits through a second test");
+    for (int s = 0; s < NUM_SLICES; s++)
+      apb_write(slice_addr(s, SLICE_BIST_CTRL), 32'h1);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      datagram = datagram_in_slice(flows[s % flows.size()], 8, s, $sformatf("N%0d", s));
+      cut(datagram, '{8}, list);
+      send_all(list);
+    end
+    wait_quiet(8000);
+    for (int s = 0; s < NUM_SLICES; s++)
+      apb_expect(slice_addr(s, SLICE_BIST_STATUS), 32'h2, 32'hFF03, $sformatf("slice %0d BIST_STATUS", s));
 
     note("traffic after BIST");
     run_traffic(30, 0);

@@ -20,7 +20,7 @@ SLICE_RESULTS = $(FLOW_WORK)/results/asap7/fre_slice/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/pauillac_fre/base
 SLICE_VIEWS = $(FLOW_WORK)/views/fre_slice
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views
 .PHONY: slice-check slice-ci slice-timing
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-timing
 .PHONY: flow-test
@@ -41,7 +41,28 @@ slice-cts:
 slice-route:
 	$(SLICE) route
 
-slice-final:
+# ECO on the routed slice
+# The ECO starts from the routed and filled database each time, and its
+# result takes the place of 5_route.odb, which the final stage reads. The
+# clock slew limit is sign-off's, at the typical corner.
+ECO_CORNERS = slow typ fast
+ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+	ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_SLEW_CORNER=typ ECO_CLOCK_SLEW_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1
+
+slice-eco: slice-route
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_RESULTS)/5_4_eco.odb
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  CORNERS="$(ECO_CORNERS)" $(ECO_SETTINGS)
+	cp $@ $(SLICE_RESULTS)/5_route.odb
+
+# SLICE_ECO_TARGET= leaves the ECO out, for a final stage on the routed
+# database as it stands.
+SLICE_ECO_TARGET ?= slice-eco
+
+slice-final: $(SLICE_ECO_TARGET)
 	$(SLICE) finish
 
 # slice abstract, timing views and layout for the top

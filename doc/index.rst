@@ -453,16 +453,31 @@ delay at the slice pins.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gating is hierarchical. Each slice has one gate at its clock root. It
-is enabled while the slice holds a context, has a beat in flight, has a packet
-or a completion waiting, is granted the egress, serves a register or BIST
-access, or is in reset. The landing register of the slice's input and the
-register-bus request flag sit on gates of their own, opened by ``ing_valid``
-and ``rb_sel``, so the root gate opens in the cycle after a beat or request
-lands and the top needs no wake signal ahead of the beat. Below the root each
-pipeline stage and each context register group has a gate of its own. The
-top gates its stages and the rows of the pending table in the same way. At
-least 95% of all flops must sit behind a gate.
+Clock gating is hierarchical. Each slice has one gate at its clock root.
+Below it each pipeline stage, each context register group and each queue or
+holding register of the egress has a gate of its own. The root gate is
+enabled only in the cycles in which a gate below it opens, a register or bank
+clocked directly by the root can change, a BIST runs, or the slice is in
+reset. A slice that holds contexts waiting for their next fragment or their
+timeout, or a packet waiting for its grant, therefore draws no clock below its
+root. A completion that waits for ``cmp_ready`` keeps the root open, because
+``cmp_ready`` arrives too late in the cycle to reach the root gate.
+
+The slice's inputs from the strip never reach the root gate. The landing
+register of the input, the register-bus request, the eviction entry and the
+timeout copy sit on gates of their own clocked by ``clk``, opened by
+``ing_valid``, ``rb_sel``, ``evict_valid`` and a change of ``cfg_timeout``.
+The flags of the landing register and the request, and the registered
+``timer_tick``, ``evict_valid``, ``eg_grant`` and ``eg_slot``, are flops on
+``clk``. The root gate opens in the cycle after one of them is set, so the top
+needs no wake signal ahead of a beat or a grant.
+
+In the egress, the job queue and the drop queue are clocked by gates opened by
+their push, each packet-queue slot by its own push, the head job's copy of
+its context by the copy, the packet being sent by its start, and the
+completion register by a completion or drop being posted. The top gates its
+stages and the rows of the pending table in the same way. At least 95% of
+all flops must sit behind a gate.
 
 Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
 enable of a gate in front of flops with a reset ORs in the synchronized reset,

@@ -55,19 +55,23 @@ module fre_slice
   end
 
   // root clock gate
+  // Each unit asks for the root only in cycles in which a gate below it opens
+  // or one of its root registers or banks can change, so a slice that only
+  // holds contexts or waits for its grant stays closed.
   logic clk_root;
-  logic input_busy;
-  logic match_busy;
-  logic holes_busy;
-  logic store_busy;
-  logic read_busy;
-  logic regs_busy;
+  logic input_wake;
+  logic match_wake;
+  logic holes_wake;
+  logic store_wake;
+  logic read_wake;
+  logic regs_wake;
   logic bist_busy;
+  logic bist_start;
 
   fre_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (input_busy | match_busy | holes_busy | store_busy | read_busy | regs_busy
-                  | bist_busy | !slice_rst_n),
+    .enable      (input_wake | match_wake | holes_wake | store_wake | read_wake | regs_wake
+                  | bist_busy | bist_start | !slice_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );
@@ -111,7 +115,7 @@ module fre_slice
     .head_span   (head_span),
     .head_tail   (head_tail),
     .ing_credit  (ing_credit),
-    .busy        (input_busy)
+    .wake        (input_wake)
   );
 
   // context registers
@@ -238,7 +242,7 @@ module fre_slice
     .s3_end         (s3_end),
     .s3_tail        (s3_tail),
     .s3_frags       (s3_frags),
-    .busy           (match_busy)
+    .wake           (match_wake)
   );
 
   // S3 hole update and contexts
@@ -250,7 +254,8 @@ module fre_slice
   logic [CTX_W-1:0] job_done_ctx;
 
   slice_holes u_holes (
-    .clk            (clk_root),
+    .clk            (clk),
+    .clk_root       (clk_root),
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .hold           (hold),
@@ -317,7 +322,7 @@ module fre_slice
     .expire_valid   (expire_valid),
     .expire_ctx     (expire_ctx),
     .contexts_used  (contexts_used),
-    .busy           (holes_busy)
+    .wake           (holes_wake)
   );
 
   // S4 realignment, write queues and banks
@@ -391,7 +396,7 @@ module fre_slice
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
     .bist_wdata     (bist_wdata),
-    .busy           (store_busy)
+    .wake           (store_wake)
   );
 
   // S5 to S9 egress
@@ -400,7 +405,8 @@ module fre_slice
   logic sent_bypass;
 
   slice_read u_read (
-    .clk            (clk_root),
+    .clk            (clk),
+    .clk_root       (clk_root),
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .job_offer      (job_offer),
@@ -456,11 +462,10 @@ module fre_slice
     .sent_assembled (sent_assembled),
     .sent_piece     (sent_piece),
     .sent_bypass    (sent_bypass),
-    .busy           (read_busy)
+    .wake           (read_wake)
   );
 
   // registers and memory BIST
-  logic                 bist_start;
   logic                 bist_done;
   logic [NUM_BANKS-1:0] bist_fail;
 
@@ -485,7 +490,7 @@ module fre_slice
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .bist_start      (bist_start),
-    .busy            (regs_busy)
+    .wake            (regs_wake)
   );
 
   fre_mbist u_mbist (

@@ -3,6 +3,7 @@ module slice_holes
   import fre_pkg::*;
 (
   input  logic                                  clk,
+  input  logic                                  clk_root,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic                                  hold,
@@ -79,7 +80,7 @@ module slice_holes
   output logic                                  expire_valid,
   output logic [CTX_W-1:0]                      expire_ctx,
   output logic [3:0]                            contexts_used,
-  output logic                                  busy
+  output logic                                  wake
 );
 
   // context states
@@ -92,12 +93,18 @@ module slice_holes
 
   logic [NUM_CONTEXTS-1:0][2:0] state_q;
   logic [NUM_CONTEXTS-1:0]      expire_req;
+  logic [NUM_CONTEXTS-1:0]      ctx_wake;
+  logic [NUM_CONTEXTS-1:0]      due_moves;
 
   // register the strip inputs at the slice edge
+  // The tick and eviction flags run on the free clock, so the root gate need
+  // not see the strip's inputs. The root opens in the cycle after either.
   logic               tick_q;
   logic               evict_valid_q;
   logic [ENTRY_W-1:0] evict_entry_q;
   logic [15:0]        timeout_q;
+  logic               clk_evict;
+  logic               clk_timeout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,9 +116,29 @@ module slice_holes
     end
   end
 
-  always_ff @(posedge clk) begin
+  fre_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_evict)
+  );
+
+  always_ff @(posedge clk_evict) begin
     evict_entry_q <= evict_entry;
-    timeout_q     <= (cfg_timeout == '0) ? 16'd1 : cfg_timeout;
+  end
+
+  // follow the timeout register whenever it changes
+  // A TIMEOUT of 0 would hold this gate open, but the register block turns
+  // it into 1 before it reaches the slice.
+  fre_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      ((cfg_timeout != timeout_q) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_timeout)
+  );
+
+  always_ff @(posedge clk_timeout) begin
+    timeout_q <= (cfg_timeout == '0) ? 16'd1 : cfg_timeout;
   end
 
   // The compares below are written as trees: a plain <= maps to a ripple of
@@ -303,7 +330,10 @@ module slice_holes
     logic               done_here;
     logic               evict_here;
     logic               expirable;
+    logic               state_enable;
+    logic               timer_enable;
     logic [15:0]        timer_q;
+    logic               due_next;
     logic               due_q;
     logic               evict_pending_q;
     logic [2:0]         state_next;
@@ -342,7 +372,7 @@ module slice_holes
 
     // key, flow hash and entry
     fre_clock_gate u_key_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (alloc_here),
       .test_enable (scan_en),
       .gated_clk   (clk_key)
@@ -356,7 +386,7 @@ module slice_holes
 
     // stored header fields
     fre_clock_gate u_header_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (header_here),
       .test_enable (scan_en),
       .gated_clk   (clk_header)
@@ -370,7 +400,7 @@ module slice_holes
 
     // holes, end and fragment count
     fre_clock_gate u_dyn_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (dyn_here | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_dyn)
@@ -411,9 +441,11 @@ module slice_holes
       end
     end
 
+    assign state_enable = (state_write & hit) | done_here | evict_here;
+
     fre_clock_gate u_state_gate (
-      .clk         (clk),
-      .enable      ((state_write & hit) | done_here | evict_here | !rst_n),
+      .clk         (clk_root),
+      .enable      (state_enable | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_state)
     );
@@ -444,9 +476,11 @@ module slice_holes
     assign ctx_frags[index]      = frags_q;
 
     // ticks since opening
+    assign timer_enable = (tick_q & ctx_valid[index]) | alloc_here;
+
     fre_clock_gate u_timer_gate (
-      .clk         (clk),
-      .enable      ((tick_q & ctx_valid[index]) | alloc_here | !rst_n),
+      .clk         (clk_root),
+      .enable      (timer_enable | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_timer)
     );
@@ -464,13 +498,19 @@ module slice_holes
     // The timeout compare is registered, one cycle behind the timer, so the
     // expiry request starts from a flop. Opening clears it at once, because
     // the flop still holds the previous occupant's result.
-    always_ff @(posedge clk) begin
+    assign due_next = !alloc_here & at_most(timeout_q, timer_q);
+
+    always_ff @(posedge clk_root) begin
       if (!rst_n) begin
         due_q <= 1'b0;
       end else begin
-        due_q <= !alloc_here & at_most(timeout_q, timer_q);
+        due_q <= due_next;
       end
     end
+
+    // clocks this context needs from the root
+    assign ctx_wake[index]  = alloc_here | header_here | dyn_here | state_enable | timer_enable;
+    assign due_moves[index] = due_next ^ due_q;
   end
 
   // pick the next expiry a cycle ahead
@@ -490,7 +530,7 @@ module slice_holes
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       expire_valid <= 1'b0;
     end else begin
@@ -498,7 +538,7 @@ module slice_holes
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     expire_ctx <= expire_pick;
   end
 
@@ -510,6 +550,10 @@ module slice_holes
     end
   end
 
-  assign busy = (|ctx_valid) | evict_valid_q;
+  // Open the root only for a context gate, a due flag or an expiry request
+  // that changes. A context that waits for its fragments or its timeout needs
+  // no clock.
+  assign wake = (|ctx_wake) | (|due_moves) | (expire_valid != (|expire_next))
+              | ((|expire_next) & (expire_ctx != expire_pick));
 
 endmodule

@@ -28,7 +28,7 @@ module slice_input
   output logic [12:0]        head_span,
   output logic [2:0]         head_tail,
   output logic               ing_credit,
-  output logic               busy
+  output logic               wake
 );
 
   // The landing register is the sixth slot of the credit buffer, so the
@@ -173,6 +173,6 @@ module slice_input
   end
 
   assign ing_credit = credit_q;
-  assign busy       = land_valid_q | !queue_empty | credit_q;
+  assign wake       = push | pop | take | credit_q;
 
 endmodule

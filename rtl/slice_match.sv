@@ -74,7 +74,7 @@ module slice_match
   output logic [7:0]                           s3_end,
   output logic [2:0]                           s3_tail,
   output logic [COUNT_W-1:0]                   s3_frags,
-  output logic                                 busy
+  output logic                                 wake
 );
 
   // S2 register
@@ -94,6 +94,8 @@ module slice_match
   logic                 in_packet_q;
   logic                 op_go;
   logic                 op_busy;
+  logic                 s2_enable;
+  logic                 s3_enable;
   logic                 clk_s2;
   logic                 clk_s3;
 
@@ -102,9 +104,11 @@ module slice_match
   assign op_go   = !hold & !bist_busy & expire_valid & !in_packet_q & !op_busy;
   assign take    = !hold & !bist_busy & head_valid & !op_go;
 
+  assign s2_enable = !hold & (s2_valid_q | take | op_go);
+
   fre_clock_gate u_s2_gate (
     .clk         (clk),
-    .enable      ((!hold & (s2_valid_q | take | op_go)) | !rst_n),
+    .enable      (s2_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_s2)
   );
@@ -239,9 +243,11 @@ module slice_match
   end
 
   // S3 register
+  assign s3_enable = !hold & (s3_valid | s2_valid_q);
+
   fre_clock_gate u_s3_gate (
     .clk         (clk),
-    .enable      ((!hold & (s3_valid | s2_valid_q)) | !rst_n),
+    .enable      (s3_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_s3)
   );
@@ -285,6 +291,6 @@ module slice_match
     s3_frags      <= sel_frags;
   end
 
-  assign busy = s2_valid_q | s3_valid;
+  assign wake = s2_enable | s3_enable;
 
 endmodule

@@ -3,6 +3,7 @@ module slice_read
   import fre_pkg::*;
 (
   input  logic                                  clk,
+  input  logic                                  clk_root,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
@@ -74,7 +75,7 @@ module slice_read
   output logic                                  sent_assembled,
   output logic                                  sent_piece,
   output logic                                  sent_bypass,
-  output logic                                  busy
+  output logic                                  wake
 );
 
   localparam int JOB_DEPTH    = 8;
@@ -120,16 +121,22 @@ module slice_read
   logic                              job_head_ctx_q;
   logic [CTX_W-1:0]                  job_head_index_q;
   logic                              job_head_bypass_q;
+  logic                              clk_job;
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      job_has_ctx_q[job_wr_q]    <= job_has_ctx;
-      job_ctx_q[job_wr_q]        <= job_ctx;
-      job_has_bypass_q[job_wr_q] <= job_has_bypass;
-    end
+  fre_clock_gate u_job_gate (
+    .clk         (clk_root),
+    .enable      (job_push),
+    .test_enable (scan_en),
+    .gated_clk   (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    job_has_ctx_q[job_wr_q]    <= job_has_ctx;
+    job_ctx_q[job_wr_q]        <= job_ctx;
+    job_has_bypass_q[job_wr_q] <= job_has_bypass;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       job_wr_q    <= '0;
       job_rd_q    <= '0;
@@ -159,17 +166,25 @@ module slice_read
   logic [2:0] job_next_rd;
   logic       job_head_from_queue;
   logic       job_head_from_push;
+  logic       clk_copy;
 
   assign job_next_rd         = job_rd_q + 3'd1;
   assign job_head_from_queue = job_pop & (job_count_q > 4'd1);
   assign job_head_from_push  = job_offer & ((job_count_q == '0) | (job_pop & (job_count_q == 4'd1)));
 
-  always_ff @(posedge clk) begin
+  fre_clock_gate u_copy_gate (
+    .clk         (clk_root),
+    .enable      (job_head_from_queue | job_head_from_push),
+    .test_enable (scan_en),
+    .gated_clk   (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy) begin
     if (job_head_from_queue) begin
       job_head_ctx_q    <= job_has_ctx_q[job_next_rd];
       job_head_index_q  <= job_ctx_q[job_next_rd];
       job_head_bypass_q <= job_has_bypass_q[job_next_rd];
-    end else if (job_head_from_push) begin
+    end else begin
       job_head_ctx_q    <= job_has_ctx;
       job_head_index_q  <= job_ctx;
       job_head_bypass_q <= job_has_bypass;
@@ -192,18 +207,16 @@ module slice_read
 
   assign copy_ctx = job_head_from_queue ? job_ctx_q[job_next_rd] : job_ctx;
 
-  always_ff @(posedge clk) begin
-    if (job_head_from_queue | job_head_from_push) begin
-      hole_valid <= ctx_hole_valid[copy_ctx];
-      hole_first <= ctx_hole_first[copy_ctx];
-      hole_last  <= ctx_hole_last[copy_ctx];
-      end_known  <= ctx_end_known[copy_ctx];
-      end_unit   <= ctx_end[copy_ctx];
-      end_tail   <= ctx_tail[copy_ctx];
-      flags      <= ctx_flags[copy_ctx];
-      done       <= ctx_done[copy_ctx];
-      frags      <= ctx_frags[copy_ctx];
-    end
+  always_ff @(posedge clk_copy) begin
+    hole_valid <= ctx_hole_valid[copy_ctx];
+    hole_first <= ctx_hole_first[copy_ctx];
+    hole_last  <= ctx_hole_last[copy_ctx];
+    end_known  <= ctx_end_known[copy_ctx];
+    end_unit   <= ctx_end[copy_ctx];
+    end_tail   <= ctx_tail[copy_ctx];
+    flags      <= ctx_flags[copy_ctx];
+    done       <= ctx_done[copy_ctx];
+    frags      <= ctx_frags[copy_ctx];
   end
 
   // bypass buffer
@@ -228,7 +241,7 @@ module slice_read
     logic [ENTRY_W-1:0] entry_q;
 
     fre_clock_gate u_slot_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (bypass_push & (bp_wr_q == 2'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
@@ -251,7 +264,7 @@ module slice_read
     assign bp_entry_q[slot]  = entry_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       bp_wr_q    <= '0;
       bp_rd_q    <= '0;
@@ -279,14 +292,20 @@ module slice_read
   logic [1:0]                         drop_rd_q;
   logic [2:0]                         drop_count_q;
   logic                               drop_pop;
+  logic                               clk_drop;
 
-  always_ff @(posedge clk) begin
-    if (drop_push) begin
-      drop_entry_q[drop_wr_q] <= drop_entry;
-    end
+  fre_clock_gate u_drop_gate (
+    .clk         (clk_root),
+    .enable      (drop_push),
+    .test_enable (scan_en),
+    .gated_clk   (clk_drop)
+  );
+
+  always_ff @(posedge clk_drop) begin
+    drop_entry_q[drop_wr_q] <= drop_entry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       drop_wr_q    <= '0;
       drop_rd_q    <= '0;
@@ -530,7 +549,7 @@ module slice_read
   end
 
   fre_clock_gate u_plan_gate (
-    .clk         (clk),
+    .clk         (clk_root),
     .enable      ((plan_q != P_IDLE) | (job_count_q != '0) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_plan)
@@ -691,7 +710,7 @@ module slice_read
   logic                       clk_read;
 
   fre_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (clk_root),
     .enable      (read_issue | a_valid_q | b_valid_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_read)
@@ -765,7 +784,7 @@ module slice_read
     logic              last_q;
 
     fre_clock_gate u_slot_gate (
-      .clk         (clk),
+      .clk         (clk_root),
       .enable      (b_valid_q & (fifo_wr_q == 2'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
@@ -782,7 +801,7 @@ module slice_read
     assign fifo_last_q[slot]  = last_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       fifo_wr_q    <= '0;
       fifo_rd_q    <= '0;
@@ -803,18 +822,40 @@ module slice_read
   end
 
   // packet queue
-  always_ff @(posedge clk) begin
-    if (pq_push) begin
-      pq_bypass_q[pq_wr_q] <= pq_push_bypass;
-      pq_len_q[pq_wr_q]    <= pq_push_len;
-      pq_user_q[pq_wr_q]   <= pq_push_user;
-      pq_cmp_q[pq_wr_q]    <= !pq_push_bypass & first_piece_q;
-      pq_frags_q[pq_wr_q]  <= frags;
-      pq_pkts_q[pq_wr_q]   <= pieces_q;
+  for (genvar slot = 0; slot < PKT_DEPTH; slot++) begin : g_packet
+    logic               clk_slot;
+    logic               bypass_q;
+    logic [LEN_W-1:0]   len_q;
+    logic [USER_W-1:0]  user_q;
+    logic               cmp_q;
+    logic [COUNT_W-1:0] frags_q;
+    logic [PKTS_W-1:0]  pkts_q;
+
+    fre_clock_gate u_slot_gate (
+      .clk         (clk_root),
+      .enable      (pq_push & (pq_wr_q == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      bypass_q <= pq_push_bypass;
+      len_q    <= pq_push_len;
+      user_q   <= pq_push_user;
+      cmp_q    <= !pq_push_bypass & first_piece_q;
+      frags_q  <= frags;
+      pkts_q   <= pieces_q;
     end
+
+    assign pq_bypass_q[slot] = bypass_q;
+    assign pq_len_q[slot]    = len_q;
+    assign pq_user_q[slot]   = user_q;
+    assign pq_cmp_q[slot]    = cmp_q;
+    assign pq_frags_q[slot]  = frags_q;
+    assign pq_pkts_q[slot]   = pkts_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       pq_wr_q    <= 1'b0;
       pq_rd_q    <= 1'b0;
@@ -941,19 +982,27 @@ module slice_read
     endcase
   end
 
+  // The grant and slot flags run on the free clock, so the root gate need not
+  // see the strip's inputs. A slice that waits for its grant stays closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      grant_q <= 1'b0;
+      slot_q  <= 1'b0;
+    end else begin
+      grant_q <= eg_grant;
+      slot_q  <= eg_slot;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
       egress_q     <= E_IDLE;
-      grant_q      <= 1'b0;
-      slot_q       <= 1'b0;
       cur_bypass_q <= 1'b0;
       cur_cmp_q    <= 1'b0;
       eg_req_q     <= 1'b0;
       eg_len_q     <= '0;
     end else begin
       egress_q <= egress_next;
-      grant_q  <= eg_grant;
-      slot_q   <= eg_slot;
       eg_req_q <= (egress_next == E_REQ);
       eg_len_q <= (egress_next != E_REQ) ? '0 : ((egress_q == E_IDLE) ? head_len_eff : cur_len_q);
       if (start) begin
@@ -968,7 +1017,7 @@ module slice_read
   // buffers of 32 to 49 loads into eg_data, and keep stops synthesis from
   // merging the copies.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       cur_bypass_lane_q <= '0;
     end else begin
@@ -979,16 +1028,23 @@ module slice_read
   end
 
   // hold the head packet while it is sent
-  always_ff @(posedge clk) begin
-    if (start) begin
-      cur_len_q       <= head_len_eff;
-      cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
-                                        bp_hash_q[bp_rd_q]}
-                                     : pq_user_q[pq_rd_q];
-      cur_cmp_entry_q <= head_cmp_entry;
-      cur_cmp_frags_q <= head_cmp_frags;
-      cur_cmp_pkts_q  <= head_cmp_pkts;
-    end
+  logic clk_start;
+
+  fre_clock_gate u_start_gate (
+    .clk         (clk_root),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_start)
+  );
+
+  always_ff @(posedge clk_start) begin
+    cur_len_q       <= head_len_eff;
+    cur_user_q      <= head_bypass ? {bp_tunnel_q[bp_rd_q], 8'd0, OUTCOME_BYPASS, bp_entry_q[bp_rd_q],
+                                      bp_hash_q[bp_rd_q]}
+                                   : pq_user_q[pq_rd_q];
+    cur_cmp_entry_q <= head_cmp_entry;
+    cur_cmp_frags_q <= head_cmp_frags;
+    cur_cmp_pkts_q  <= head_cmp_pkts;
   end
 
   assign eg_req = eg_req_q;
@@ -1019,7 +1075,7 @@ module slice_read
   assign load_bytes = cur_bypass_q ? bp_bytes_q[bp_rd_q] : fifo_bytes_q[fifo_rd_q];
 
   fre_clock_gate u_out_gate (
-    .clk         (clk),
+    .clk         (clk_root),
     .enable      (load | eg_valid_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_out)
@@ -1081,7 +1137,7 @@ module slice_read
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       cmp_valid_q <= 1'b0;
     end else if (cmp_free) begin
@@ -1089,8 +1145,19 @@ module slice_read
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmp_free & cmp_load) begin
+  // The gate leaves cmp_ready out, since it arrives late from the strip, and
+  // the enable below keeps a waiting completion.
+  logic clk_cmp;
+
+  fre_clock_gate u_cmp_gate (
+    .clk         (clk_root),
+    .enable      (cmp_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cmp)
+  );
+
+  always_ff @(posedge clk_cmp) begin
+    if (cmp_free) begin
       cmp_entry_q <= cmp_entry_next;
       cmp_frags_q <= cmp_frags_next;
       cmp_pkts_q  <= cmp_pkts_next;
@@ -1110,9 +1177,11 @@ module slice_read
   assign sent_piece     = load & load_last & (cur_outcome == OUTCOME_PIECE);
   assign sent_bypass    = load & load_last & (cur_outcome == OUTCOME_BYPASS);
 
-  assign busy = (plan_q != P_IDLE) | (job_count_q != '0) | (pq_count_q != '0)
-              | (fifo_count_q != '0) | (bp_count_q != '0) | (drop_count_q != '0)
-              | (egress_q != E_IDLE) | eg_valid_q | cmp_valid_q | a_valid_q | b_valid_q
-              | grant_q;
+  // Open the root for a gate below it or a root register that changes. A
+  // waiting completion keeps it open, because its handshake uses cmp_ready.
+  assign wake = (plan_q != P_IDLE) | (job_count_q != '0) | read_issue | a_valid_q | b_valid_q
+              | load | eg_valid_q | job_push | job_pop | job_head_from_queue | job_head_from_push
+              | bypass_push | bp_pop | drop_push | drop_pop | fifo_pop | pq_push | pq_pop
+              | start | (egress_next != egress_q) | cmp_valid_q | cmp_load;
 
 endmodule

@@ -24,7 +24,7 @@ module slice_regs
   input  logic                 bist_done,
   input  logic [NUM_BANKS-1:0] bist_fail,
   output logic                 bist_start,
-  output logic                 busy
+  output logic                 wake
 );
 
   // request register
@@ -119,6 +119,6 @@ module slice_regs
                     & !bist_busy;
   assign rb_ack     = ack_q;
   assign rb_rdata   = rdata_q;
-  assign busy       = req_valid_q | ack_q;
+  assign wake       = req_valid_q | ack_q | (|events);
 
 endmodule

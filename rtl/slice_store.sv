@@ -56,7 +56,7 @@ module slice_store
   input  logic                         bist_we,
   input  logic [7:0]                   bist_addr,
   input  logic [63:0]                  bist_wdata,
-  output logic                         busy
+  output logic                         wake
 );
 
   // S4 register
@@ -76,6 +76,7 @@ module slice_store
   logic                 s4_job_q;
   logic [CTX_W-1:0]     s4_job_ctx_q;
   logic [NUM_BANKS-1:0] s4_touch_q;
+  logic                 s4_enable;
   logic                 clk_s4;
 
   // The stall looks at a conservative set of five banks per beat, from the
@@ -87,9 +88,11 @@ module slice_store
   assign touch_base  = s3_frag_first[2:0] - 3'd3;
   assign touch_first = NUM_BANKS'({2{8'h1F}} >> (4'd8 - {1'b0, touch_base}));
 
+  assign s4_enable = !hold & (s4_valid_q | s3_valid);
+
   fre_clock_gate u_s4_gate (
     .clk         (clk),
-    .enable      ((!hold & (s4_valid_q | s3_valid)) | !rst_n),
+    .enable      (s4_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_s4)
   );
@@ -209,6 +212,7 @@ module slice_store
   logic [NUM_BANKS-1:0]        queue_pop;
   logic [NUM_BANKS-1:0]        queue_stuck;
   logic [NUM_BANKS-1:0]        queue_push;
+  logic [NUM_BANKS-1:0]        bank_enable;
 
   // The queues drain even while BIST holds the banks, so that its wide
   // select stays off the queue counts. BIST runs with the slice idle and
@@ -266,6 +270,7 @@ module slice_store
     logic [63:0] bank_wdata;
 
     assign bank_ce        = bist_active ? bist_ce : (read_valid[bank] | queue_pop[bank]);
+    assign bank_enable[bank] = bank_ce;
     assign bank_we        = bist_active ? bist_we : queue_pop[bank];
     assign bank_port_addr = bist_active ? bist_addr
                           : (read_valid[bank] ? read_addr[bank] : queue_addr_q[bank][queue_rd_q[bank]]);
@@ -347,6 +352,7 @@ module slice_store
     end
   end
 
-  assign busy = s4_valid_q | job_wait_q | (|queue_count_q);
+  // The banks and queue counts take the root clock, so every access opens it.
+  assign wake = s4_enable | (|queue_push) | (|queue_pop) | (|bank_enable);
 
 endmodule

@@ -14,7 +14,7 @@ HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 HANDOFF_TOP_IR ?= $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_TOP_RUN ?= release
 
-.PHONY: handoff handoff-mbist handoff-image
+.PHONY: handoff handoff-cases handoff-mbist handoff-image
 
 handoff:
 	mkdir -p $(HANDOFF_DIR)
@@ -23,6 +23,10 @@ handoff:
 	  --slice-signoff $(HANDOFF_SLICE_SIGNOFF) --slice-ir $(HANDOFF_SLICE_IR) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --top-results $(HANDOFF_TOP_RESULTS) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --top-ir $(HANDOFF_TOP_IR) --top-run $(HANDOFF_TOP_RUN) 2>&1 | tee $(HANDOFF_DIR)/handoff.log
+
+# each read-back on a damaged copy of the views that make handoff wrote
+handoff-cases:
+	scripts/handoff/bad_inputs.sh $(HANDOFF_DIR)
 
 # memory BIST alone, on the netlists that sign-off wrote
 handoff-mbist:

@@ -219,6 +219,24 @@ for level in fre_slice pauillac_fre; do
   grep -q "read-back .*: PASS" "$logs/gds_$level.log" || fail "the $level layout read-back, see $logs/gds_$level.log"
 done
 
+# list the scan chains of both levels
+step "tracing the scan chains"
+mkdir -p "$logs/scan_slice" "$logs/scan_top"
+SCAN_DB=$slice_results/6_final.odb SCAN_OUT_DIR=$logs/scan_slice SCAN_BLOCK_TABLES="" \
+  openroad -no_init -no_splash -exit scripts/scan_trace.tcl > "$logs/scan_slice.log" 2>&1 ||
+  fail "the slice's scan trace, see $logs/scan_slice.log"
+SCAN_DB=$top_results/6_final.odb SCAN_OUT_DIR=$logs/scan_top SCAN_BLOCK_TABLES="fre_slice=$logs/scan_slice/chains.txt" \
+  openroad -no_init -no_splash -exit scripts/scan_trace.tcl > "$logs/scan_top.log" 2>&1 ||
+  fail "the top's scan trace, see $logs/scan_top.log"
+for item in "fre_slice slice $slice_results" "pauillac_fre top $top_results"; do
+  read -r level short results <<< "$item"
+  if [ -f "$logs/scan_$short/chains.txt" ]; then
+    cp "$logs/scan_$short/chains.txt" "$out/$level/${level}_scan_chains.txt"
+    written $level/${level}_scan_chains.txt $level "$results/6_final.odb"
+  fi
+  grep 'has .* scan flops' "$logs/scan_$short.log" | sed 's/^scan trace:/handoff:/'
+done
+
 # measure power at full load, idle and 25% load
 # A ratio over its limit is a result and stays open in the pending table;
 # only a measurement that could not be made fails here.

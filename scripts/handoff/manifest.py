@@ -87,7 +87,8 @@ def write(options):
     failed = False
     for name, level in levels.items():
         lines.append(f"# {name}: run {level['run']}, sign-off verdict {level['verdict']} in {level['signoff']}, "
-                     f"sources ({level['sources']} files as sign-off read them) of commit {level['commit']}")
+                     f"its {level['sources']} source files as sign-off read them are those of commit {level['commit']} "
+                     f"(the newest that holds them)")
         if level["commit"] == "none":
             print(f"manifest: FAIL no commit holds the sources that {level['signoff']} read")
             failed = True

@@ -74,6 +74,17 @@ if { $::env(BACK_SDC) != "" } {
               [file tail $::env(BACK_SDC)] [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
   if { $::env(BACK_SDC_OUT) != "" } {
     write_sdc -no_timestamp $::env(BACK_SDC_OUT)
+
+    # say where the file comes from and in which units
+    set channel [open $::env(BACK_SDC_OUT)]
+    set text [read $channel]
+    close $channel
+    set channel [open $::env(BACK_SDC_OUT) w]
+    puts $channel "# Written by scripts/handoff/read_parasitics.tcl from [file tail $::env(BACK_SDC)],"
+    puts $channel "# resolved on [file tail $::env(BACK_NETLIST)] with [file tail $::env(BACK_SPEF)]."
+    puts $channel "# Times are in ps and capacitances in fF."
+    puts -nonewline $channel $text
+    close $channel
     progress "wrote $::env(BACK_SDC_OUT)"
   }
 }

@@ -78,4 +78,9 @@ puts "Wrote $view from $stage."
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   puts "Wrote $view_dir/$design.lef from $stage."
+
+  # open the obstruction around the top-layer pins
+  source $::env(FLOW_DIR)/abstract_openings.tcl
+  set windows [open_pin_windows $view_dir/$design.lef M5 0.024 0.05]
+  puts "Opened $windows pin windows in the M5 obstruction."
 }

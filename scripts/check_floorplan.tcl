@@ -19,15 +19,13 @@ set misses 0
 set checks 0
 
 # targets by level
-# The slice's SRAM rows fix its width and the 5:1 strip its height, so its
-# outline (specification: Outline at RTL freeze) puts it at 45.7% at
-# synthesis, below the 53% starting utilization of the requirements; that
-# miss is listed in the pending table. The band here holds the placed slice
-# to that outline.
+# The slice starts at 53% at synthesis in its outline (specification:
+# Floorplan after the first full pass), and placement adds its repair
+# buffers.
 set targets [dict create \
   fre_slice [dict create \
-    utilization {0.44 0.62} \
-    macro_master fakeram_256x64 macro_count 8 halo 1.0 channel 15.0 \
+    utilization {0.52 0.62} \
+    macro_master fakeram_256x64 macro_count 8 halo 1.0 channel 10.0 \
     top_layer M5 supply_layer M5 chains 4] \
   pauillac_fre [dict create \
     centre_utilization {0.48 0.68} \
@@ -68,10 +66,12 @@ proc instances_of { master_name } {
   return $result
 }
 
-# Return the edge of a placed macro that holds its signal pins.
+# Return the edge of a placed macro that holds its signal pins. Pins inside
+# the outline (the slice's top-layer pins over its SRAM rows) don't count.
 proc pin_edge { inst } {
   set box [$inst getBBox]
   set edges {}
+  set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
   foreach pin [$inst getITerms] {
     if { [[$pin getMTerm] getSigType] != "SIGNAL" } {
       continue
@@ -82,8 +82,11 @@ proc pin_edge { inst } {
     set distances [list \
       west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
       south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    dict incr edges $nearest
+    set nearest [lsort -integer -stride 2 -index 1 $distances]
+    if { [lindex $nearest 1] > $reach } {
+      continue
+    }
+    dict incr edges [lindex $nearest 0]
   }
   return [lindex [lsort -integer -stride 2 -index 1 -decreasing $edges] 0]
 }
@@ -143,7 +146,7 @@ check [expr {$intruders == 0}] "no standard cell within [dict get $target halo] 
 set channel [expr {round([dict get $target channel] * $dbu)}]
 
 if { $level == "fre_slice" } {
-  # slice: two rows of four, flush with the core, pin edges facing 15 um channels
+  # slice: two rows of four, flush with the core, pin edges facing 10 um channels
   set north {}
   set south {}
   foreach inst $macros {
@@ -181,25 +184,52 @@ if { $level == "fre_slice" } {
     check [expr {$back >= 0 && $back < 0.1 * $dbu}] "$side pairs back to back ([microns $back] um apart)"
   }
 
-  # pins on M4 along the east edge, between the SRAM rows
+  # Pins: the ingress bus on M5 over the north row, the egress bus on M5
+  # over the south row, the rest on M4 along the east edge between the rows.
   set band_low [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] yMax}]]
   set band_high [tcl::mathfunc::min {*}[lmap inst $north {[$inst getBBox] yMin}]]
   set stray {}
+  set buses [dict create north 0 south 0]
   foreach port [$block getBTerms] {
     if { [$port getSigType] != "SIGNAL" } {
       continue
     }
+    set name [$port getName]
+    set row ""
+    if { [regexp {^ing_(valid|data|keep|last|first|user|entry)} $name] } {
+      set row north
+    } elseif { [regexp {^eg_(valid|data|keep|last|user)} $name] } {
+      set row south
+    }
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
         set layer [[$box getTechLayer] getName]
-        if { $layer != "M4" || [$box xMax] != [$die xMax] \
-          || [$box yMin] < $band_low || [$box yMax] > $band_high } {
-          lappend stray [$port getName]
+        if { $row == "" } {
+          if { $layer != "M4" || [$box xMax] != [$die xMax] \
+            || [$box yMin] < $band_low || [$box yMax] > $band_high } {
+            lappend stray $name
+          }
+          continue
+        }
+        set over 0
+        foreach inst [set $row] {
+          set bank [$inst getBBox]
+          if { [$box xMin] >= [$bank xMin] && [$box xMax] <= [$bank xMax] \
+            && [$box yMin] >= [$bank yMin] && [$box yMax] <= [$bank yMax] } {
+            set over 1
+          }
+        }
+        if { $layer != "M5" || !$over } {
+          lappend stray $name
+        } else {
+          dict incr buses $row
         }
       }
     }
   }
-  check [expr {[llength $stray] == 0}] "signal pins on M4 at the east edge between the SRAM rows ([llength $stray] elsewhere: [lrange $stray 0 4])"
+  check [expr {[llength $stray] == 0}] "signal pins on M4 at the east edge between the SRAM rows, and the buses on M5 over their banks ([llength $stray] elsewhere: [lrange $stray 0 4])"
+  check [expr {[dict get $buses north] == 361 && [dict get $buses south] == 354}] \
+    "bus pins over the banks: [dict get $buses north] ingress north (361), [dict get $buses south] egress south (354)"
 } else {
   # top: slices 0 to 3 west in R0, 4 to 7 east in MY, 10 um channels, centre between
   set west [lrange $macros 0 3]

@@ -15,11 +15,12 @@ FAST_LIB_FILES += $(SRAM_256X64_LIB)
 TYP_LIB_FILES += $(SRAM_256X64_LIB)
 
 # floorplan
-# The outline at RTL freeze (specification: Outline at RTL freeze). The SRAM
-# rows fix the width: 4 x 16.72 + 2 x 15 um, a 1 um keep-out and the
-# 1.026 um boundary on each side. The 5:1 strip fixes the height, 719 rows.
-export DIE_AREA = 0 0 100.930 196.350
-export CORE_AREA = 1.026 1.080 99.904 195.210
+# The outline at 53% starting utilization (specification: Floorplan). The
+# SRAM rows fix the width: 4 x 16.72 + 2 x 10 um access channels, a 1 um
+# keep-out and the 1.026 um boundary on each side, rounded up to the site.
+# The 5:1 strip fixes the height, 719 rows.
+export DIE_AREA = 0 0 90.936 196.350
+export CORE_AREA = 1.026 1.080 89.910 195.210
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fre_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -31,8 +32,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/fre_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# About 860 pins share the 106 um band between the SRAM rows.
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# The ingress and egress buses stand as M5 pins over the SRAM rows
+# (pins.tcl), and about 140 control pins share the band between the rows.
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # scan
 export SCAN_CHAINS = clk:0,1,2,3

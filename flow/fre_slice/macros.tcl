@@ -1,14 +1,13 @@
 # Slice SRAM placement
 
 # The eight banks stand in a north row and a south row of four, flush with
-# the core. Each row holds two pairs whose pin edges face a 15 um access
-# channel, and the pairs stand back to back. A 10 um channel left global
-# routing over capacity around the write queues. fakeram pins lie on the west
-# edge in R0, so the west macro of a pair is mirrored (MY).
+# the core. Each row holds two pairs whose pin edges face a
+# 10 um access channel, and the pairs stand back to back. fakeram pins lie on
+# the west edge in R0, so the west macro of a pair is mirrored (MY).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set channel [expr {round(15.0 * $dbu)}]
+set channel [expr {round(10.0 * $dbu)}]
 
 # find the banks
 set banks {}

@@ -1,15 +1,20 @@
 # Slice pins
 
-# Every pin faces the centre on the east edge, in the logic band between the
-# SRAM rows, where M4 is free of macros.
+# The ingress bus stands as M5 pins over the north SRAM row and the egress
+# bus over the south row, under the top's M6 tracks, so that the top reaches
+# each pin with one via from a bus that runs straight along the strip. The
+# other pins face the centre on the east edge, in the logic band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+set m5_pitch [[$tech findLayer M5] getPitch]
 
-# find the band between the SRAM rows
+# find the SRAM rows and the band between them
 set band_low [$core yMin]
 set band_high [$core yMax]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set rows [dict create north {} south {}]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {
     continue
@@ -17,19 +22,121 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if { [$box yMax] < $core_middle } {
     set band_low [expr {max($band_low, [$box yMax])}]
+    dict lappend rows south [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
     set band_high [expr {min($band_high, [$box yMin])}]
+    dict lappend rows north [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+
+# collect the slice's own M5 straps
+set straps {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M5" } {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Free M5 columns over the banks, every third track and 0.1 um clear of a
+# strap, so that each pin has a column of its own down to the logic band.
+proc free_columns { row_boxes } {
+  upvar dbu dbu m5_pitch m5_pitch straps straps
+  set clear [expr {round(0.1 * $dbu)}]
+  set columns {}
+  foreach box [lsort -integer -index 0 $row_boxes] {
+    lassign $box x_low - x_high -
+    set first [expr {($x_low + 2 * $m5_pitch) / $m5_pitch * $m5_pitch}]
+    for { set x $first } { $x <= $x_high - 2 * $m5_pitch } { incr x [expr {3 * $m5_pitch}] } {
+      set blocked 0
+      foreach strap $straps {
+        if { $x > [lindex $strap 0] - $clear && $x < [lindex $strap 1] + $clear } {
+          set blocked 1
+          break
+        }
+      }
+      if { !$blocked } {
+        lappend columns $x
+      }
+    }
+  }
+  return $columns
+}
+
+# The top's M6 straps stand 10.8 um apart, each VDD and VSS pair 0.672 um
+# high, from 0.333 um above the slice's origin (the slice stands 0.576 um up
+# in the top, whose straps start at 0.909 um). A pin under them has no track.
+set pin_height [expr {round(0.256 * $dbu)}]
+set pin_width [expr {round(0.024 * $dbu)}]
+set slot_pitch [expr {round(0.096 * $dbu)}]
+proc free_slots { row_boxes } {
+  upvar dbu dbu pin_height pin_height slot_pitch slot_pitch
+  set row_low [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
+  set row_high [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+  set strap_low [expr {round(0.333 * $dbu)}]
+  set strap_pitch [expr {round(10.8 * $dbu)}]
+  set strap_height [expr {round(0.672 * $dbu)}]
+  set clear [expr {round(0.1 * $dbu)}]
+  set slots {}
+  for { set y [expr {$row_low + round(0.3 * $dbu)}] } { $y + $pin_height <= $row_high - round(0.3 * $dbu) } { incr y $slot_pitch } {
+    set phase [expr {($y - $strap_low) % $strap_pitch}]
+    if { $phase + $pin_height > $strap_pitch - $clear || $phase < $strap_height + $clear } {
+      continue
+    }
+    lappend slots $y
+  }
+  return $slots
+}
+
+# sort the ports by bus
+set ingress {}
+set egress {}
+set control {}
+foreach port [$block getBTerms] {
+  if { [$port getSigType] != "SIGNAL" } {
+    continue
+  }
+  set name [$port getName]
+  if { [regexp {^ing_(valid|data|keep|last|first|user|entry)} $name] } {
+    lappend ingress $name
+  } elseif { [regexp {^eg_(valid|data|keep|last|user)} $name] } {
+    lappend egress $name
+  } else {
+    lappend control $name
+  }
+}
+
+# place each bus along a diagonal: the pin of bit k on the k-th free slot
+# and on a column spread evenly across the row
+foreach bus {ingress egress} row {north south} {
+  set names [lsort -dictionary [set $bus]]
+  set columns [free_columns [dict get $rows $row]]
+  set slots [free_slots [dict get $rows $row]]
+  set count [llength $names]
+  if { $count > [llength $slots] || $count > [llength $columns] } {
+    utl::error FLW 732 "$count $bus pins need as many slots and columns over the $row row, found [llength $slots] and [llength $columns]."
+  }
+  set stride [expr {double([llength $columns]) / $count}]
+  set position 0
+  foreach name $names {
+    set x [lindex $columns [expr {int($position * $stride)}]]
+    set y [lindex $slots $position]
+    place_pin -pin_name $name -layer M5 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y + $pin_height / 2) / $dbu}]] \
+      -pin_size [list [expr {double($pin_width) / $dbu}] [expr {double($pin_height) / $dbu}]]
+    incr position
+  }
+  utl::info FLW 733 "$count $bus pins on M5 over the $row row, [llength $slots] slots and [llength $columns] columns free."
 }
 
 # keep 1 um clear of the macros
 set band_low [expr {double($band_low) / $dbu + 1.0}]
 set band_high [expr {double($band_high) / $dbu - 1.0}]
-set port_names {}
-foreach port [$block getBTerms] {
-  if { [$port getSigType] == "SIGNAL" } {
-    lappend port_names [$port getName]
-  }
-}
-set_io_pin_constraint -region right:$band_low-$band_high -pin_names $port_names
-utl::info FLW 731 "Slice pins on the east edge from $band_low to $band_high um."
+set_io_pin_constraint -region right:$band_low-$band_high -pin_names $control
+utl::info FLW 731 "[llength $control] slice pins on the east edge from $band_low to $band_high um."

@@ -475,9 +475,16 @@ needs no wake signal ahead of a beat or a grant.
 In the egress, the job queue and the drop queue are clocked by gates opened by
 their push, each packet-queue slot by its own push, the head job's copy of
 its context by the copy, the packet being sent by its start, and the
-completion register by a completion or drop being posted. The top gates its
-stages and the rows of the pending table in the same way. At least 95% of
-all flops must sit behind a gate.
+completion register by a completion or drop being posted.
+
+The top gates its stages and the rows of the pending table in the same way.
+Each slice's completion capture register is clocked only when a completion
+arrives, and the ingress's control registers only when a beat is accepted or
+launched, a lookup answer or a credit comes back, or ``frag_tready`` changes,
+and its queue of entry numbers only on a lookup answer. The credits returned by the slices land on ``clk`` to keep the slice pins off
+that enable. The ageing scan reads one entry per cycle into registers that
+load only for a live entry that has not aged out, since no other entry can
+age out or be evicted. At least 95% of all flops must sit behind a gate.
 
 Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
 enable of a gate in front of flops with a reset ORs in the synchronized reset,
@@ -532,6 +539,15 @@ Full load is minimum-size fragments on all slices while datagrams drain, as
 run by the testbench's ``workload`` run. Idle (clocks running, no traffic) and
 25% offered load are two more runs. The three are measured on the final
 netlist with the activity of those runs, by the project's power script.
+
+The 25% offered load (``load25``) is the traffic of full load as a gateway
+would offer it at a quarter of the rate. As in the ``workload`` run, every
+fragment carries one 8-byte unit, datagrams are 256 to 512 bytes long, 40
+datagrams are open at a time, and their keys spread them over all eight
+slices. After each beat the fragment input stays idle for a random gap with a
+mean of 3.0 cycles (geometric, at most 24 cycles), so that about one cycle in
+four carries a beat. In the power window of the ``load25`` run, 24.7% of the
+cycles carry an accepted beat.
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,6 @@ module fre_ingress
   // credits, one thermometer code per slice
   logic [SLICE_CREDITS-1:0] credit_q [NUM_SLICES];
   logic [NUM_SLICES-1:0]    credit_return_q;
-  logic [NUM_SLICES-1:0]    credit_full;
   logic [NUM_SLICES-1:0]    has_credit;
 
   // launch register
@@ -198,7 +197,6 @@ module fre_ingress
   always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       has_credit[slice]  = credit_q[slice][0];
-      credit_full[slice] = credit_q[slice][SLICE_CREDITS-1];
     end
   end
 
@@ -208,11 +206,13 @@ module fre_ingress
   logic launch_clk;
   logic launch_entry_clk;
 
+  // Open the control registers only when one of them can change: a beat
+  // accepted or moving on, an entry number, a credit coming back or a change
+  // of ready.
   fre_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (frag_tvalid || !frag_tready_q || port_valid_q || buffer_count_q != '0 ||
-                  entry_count_q != '0 || fl_entry_valid || launch_valid_q != '0 ||
-                  credit_full != '1 || !rst_n),
+    .enable      (frag_accept || frag_tready_d != frag_tready_q || port_valid_q || launch ||
+                  fl_entry_valid || launch_valid_q != '0 || credit_return_q != '0 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -317,7 +317,18 @@ module fre_ingress
   end
 
   // entry queue
-  always_ff @(posedge control_clk) begin
+  // Its gate opens on every lookup answer, which keeps the late launch
+  // decision off the enable; the write itself still waits for entry_write.
+  logic entry_clk;
+
+  fre_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (fl_entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (entry_write) begin
       entry_q[entry_write_pointer_q] <= fl_entry;
     end
@@ -340,12 +351,21 @@ module fre_ingress
   end
 
   // credit counters
+  // The returns land on the free clock, so the slices' credit pins stay off
+  // the control gate's enable.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+    end else begin
+      credit_return_q <= ing_credit;
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         credit_q[slice] <= '1;
       end
-      credit_return_q <= '0;
     end else begin
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         if (launch && head_slice == SLICE_W'(slice) && !credit_return_q[slice]) begin
@@ -354,7 +374,6 @@ module fre_ingress
           credit_q[slice] <= {credit_q[slice][SLICE_CREDITS-2:0], 1'b1};
         end
       end
-      credit_return_q <= ing_credit;
     end
   end
 

@@ -733,7 +733,7 @@ module fre_seq
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
     fre_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (ready_q[port]),
+      .enable      (cmp_valid[port] & ready_q[port]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk[port])
     );
@@ -890,9 +890,17 @@ module fre_seq
   end
 
   // read one entry per cycle
+  // The read registers load only for a live entry that has not aged out, or to
+  // retire such an entry read in the previous cycle. Any other entry can
+  // neither age out nor be evicted, so the registers keep stale flags that
+  // the judgement below ignores.
+  logic scan_load;
+
+  assign scan_load = (row_live[scan_index] & !row_aged[scan_index]) | (scan_live & !scan_aged);
+
   fre_clock_gate u_scan_gate (
     .clk         (clk),
-    .enable      (scan_active),
+    .enable      (scan_load),
     .test_enable (scan_en),
     .gated_clk   (scan_clk)
   );
@@ -923,7 +931,7 @@ module fre_seq
   assign evict_eligible = scan_ok && scan_pending && !scan_evicted && !scan_aged && !age_out
                        && !(evict_valid && (evict_entry == scan_entry));
   assign evict_better   = evict_eligible && (!candidate_valid || (scan_age > candidate_age));
-  assign sweep_end      = scan_valid && (scan_entry == ENTRY_W'(NUM_ENTRIES - 1));
+  assign sweep_end      = scan_valid && (scan_index == '0);
   assign candidate_lost = free_valid && (free_candidate == candidate);
   assign final_valid    = evict_better || (candidate_valid && !candidate_lost);
   assign final_entry    = evict_better ? scan_entry : candidate;

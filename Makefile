@@ -9,38 +9,56 @@ OUT = build/signoff-runs
 
 include flow/Makefile
 
-.PHONY: ci ci-checks bench bench-slice bench-top early early-slice early-top model floorplan-check
+.PHONY: ci ci-checks bench bench-slice bench-top early early-place early-slice early-top model floorplan-check
 .PHONY: signoff signoff-levels signoff-slice signoff-top project-checks script-tests
 .PHONY: flat-timing scan-shift four-state power-ratios gating-share sram-duty vt-share utilization
 
 # checks run on every landing
 # CI places the top's synthesis on views of the placed slice, so that it
-# never waits for the slice's routing.
+# never waits for the slice's routing. The parts run side by side, each on a
+# thread count of its own. The slice's flow into the top's early run is the
+# longest part and mostly runs on one thread, so the bench runs take 12 of
+# the 15 cores and leave the rest to it.
 ci:
-	$(MAKE) SLICE_VIEW_STAGE=3_place ci-checks
+	$(MAKE) -j 8 -k --output-sync=target SLICE_VIEW_STAGE=3_place NUM_CORES=4 \
+	  BENCH_TOP_JOBS=8 BENCH_SLICE_JOBS=4 EARLY_JOBS=6 ci-checks
 
 ci-checks: bench early floorplan-check four-state
 
 # bench runs, coverage and mutants on the RTL, at both levels
+BENCH_SLICE_JOBS ?= $(JOBS)
+BENCH_TOP_JOBS ?= $(JOBS)
+
 bench: bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) run signoff/fre_slice.toml --only $(CHECKS) -j $(JOBS) --out $(OUT)/fre_slice.bench
+	$(SIGNOFF) run signoff/fre_slice.toml --only $(CHECKS) -j $(BENCH_SLICE_JOBS) --out $(OUT)/fre_slice.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/pauillac_fre.toml --only $(CHECKS) -j $(JOBS) --out $(OUT)/pauillac_fre.bench
+	$(SIGNOFF) run signoff/pauillac_fre.toml --only $(CHECKS) -j $(BENCH_TOP_JOBS) --out $(OUT)/pauillac_fre.bench
 
 # constraints and taps before routing
+# The flow's makefile can't build its stages in parallel, so each part that
+# reaches into it does so in a serial make. The slice is placed once, before
+# the parts that read it start. Each early run times two modes at three
+# corners, six sessions.
+EARLY_JOBS ?= $(JOBS)
+
 early: early-slice early-top
 
-early-slice: slice-ci
-	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j $(JOBS) --out $(OUT)/fre_slice.early
+early-place:
+	$(MAKE) -j1 slice-place
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(OUT)/pauillac_fre.early
+early-slice: early-place
+	$(SIGNOFF) run signoff/fre_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j $(EARLY_JOBS) --out $(OUT)/fre_slice.early
+
+early-top: early-place
+	$(MAKE) -j1 top-synth
+	$(SIGNOFF) run signoff/pauillac_fre.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(EARLY_JOBS) --out $(OUT)/pauillac_fre.early
 
 # floorplan and scan targets, and the check's own bad-input case
-floorplan-check: slice-ci flow-test
+floorplan-check: early-place
+	$(MAKE) -j1 slice-check flow-test
 
 # Murphi models, outside CI
 model:

@@ -81,7 +81,7 @@ KLayout. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad-input case, and the four-state simulation |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with its checks, `signoff run --early` at both levels, the floorplan check with its bad-input case, and the four-state simulation; the parts run side by side on 15 cores, and the slice's flow into the top's early run, which waits on the slice's views, is the longest of them |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then the project's checks (flat timing, scan shift, four-state, power ratios, gating share, SRAM duty, SLVT share, utilization), and a list of where each result lies; it takes hours |
 | `make script-tests` | each project check on its bad input |
 | `make bench` | the bench runs, coverage and mutants on the RTL at both levels |

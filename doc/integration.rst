@@ -243,7 +243,8 @@ block's mean arrival, or the port budgets don't hold. In the slow model the
 latest output outside the scan chains, ``rel_data[56]``, changes 1,223.5 ps
 after ``core_clk`` rises at the pin (930.2 ps in the typical model and
 768.5 ps for ``dgram_tdata[171]`` in the fast one), and the latest
-``scan_out`` 3,590 ps after it.
+``scan_out`` 3,540.2 ps after it (with the slice views of run slice-balanced-1,
+which the top was built on).
 
 Each slice has its own tree behind a clock gate at its root (mean arrival
 444, 318 and 247 ps at SS, TT and FF in run slice-lean-1). The top feeds the

@@ -883,6 +883,150 @@ records). It costs 137 um2 more standard cells in the centre. The outline
 stays as above; the centre then starts at 11,582 of its 21,590 um2 less
 macros, 53.6%.
 
+Floorplan after the first full pass
+-----------------------------------
+
+The first routed pass showed that the top could not be routed in the plan
+above (see *First pass: full sign-off and what it found* in the run
+records). Over a slice the top has exactly one horizontal layer, M6, and all
+of a slice's 856 pins stood in one 108 um band of its centre-facing edge, so
+the buses across the strip and the pins fought for the same M6 tracks and
+the global route left about 16,700 nets over capacity. This section replaces
+the slice's outline and pins. The strip keeps the outline of RTL freeze.
+
+Outline
+~~~~~~~
+
+The slice's SRAM access channels are 10 um wide, the width that the
+requirements allow. A row of four banks is then 4 x 16.72 + 2 x 10 =
+86.88 um, and with the 1 um keep-out and the 1.026 um boundary on each side
+the slice is 90.936 um wide (rounded up to the 0.054 um site). Its height
+stays 196.35 um, set by the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - centre
+   * - die or region
+     - 90.936 x 196.35 um, 17,855 um2
+     - 190.99 um wide
+   * - core less macros
+     - 88.884 x 194.13 - 5,618 = 11,637 um2
+     - 190.99 x 196.62 - 234 = 37,318 um2
+   * - synthesized standard cells with scan flops
+     - 5,464 + 9,726 x 0.0729 = 6,173 um2 (run slice-pins-1)
+     - about 11,600 um2
+   * - starting utilization
+     - 53.0%
+     - about 31% (30.6% placed, run top-pins-place-1)
+
+The strip is 988.5 um wide: a 10 um channel on the west edge, four slices
+and three 10 um channels on each side, and the centre, which grows from
+111.0 to 191.0 um. The centre's lower density also eases its congestion and
+its power density.
+
+The write queues' congestion that the first pass saw with 10 um channels is
+taken in the slice's placement. Only the SRAM-side registers and the hold
+buffers of the SRAM inputs stand in a channel; the rest of the logic stays in
+the band between the rows.
+
+Slice pins
+~~~~~~~~~~
+
+The ingress bus (``ing_valid``, ``ing_data``, ``ing_keep``, ``ing_last``,
+``ing_first``, ``ing_user``, ``ing_entry``, 361 pins) stands as M5 pins over
+the north SRAM row, and the egress bus (``eg_valid``, ``eg_data``,
+``eg_keep``, ``eg_last``, ``eg_user``, 354 pins) over the south row. Over a
+bank the slice has M5 free, so it reaches each pin on M5 straight from the
+logic band, and the top reaches it with one V5 from an M6 track of its bus.
+The other 141 pins (clock, reset, scan, completions, credits, register
+access, eviction) stay on M4 on the centre-facing edge, in the logic band.
+
+Each top-layer pin is 0.024 by 0.256 um, which spans four M6 tracks of the
+top. Bit ``k`` of a bus takes the ``k``-th free slot, the slots 0.096 um
+apart up the row, and a column of its own, every third M5 track spread
+evenly across the banks, so that no two pins of one row share a column down
+to the logic band. Slots stay 0.1 um clear of the top's M6 straps, which
+repeat every 10.8 um and lie 0.333 to 1.005 um above the slice's origin in
+each period (the slice stands 0.576 um up in the top), and columns stay
+0.1 um clear of the slice's own M5 straps. Because the slices of the east
+half are mirrored about the y axis, only the pins' heights matter to the
+top, and they are the same in every slice.
+
+The slice's abstract covers each routing layer with one obstruction. Its M5
+obstruction is opened around each top-layer pin: the pin's width plus the
+0.024 um M5 spacing on each side, and its length plus 0.05 um at each end.
+The opened obstruction is written as strips that stop 1 nm short of each
+other, because the detailed router's pin access checks each access point
+against the merged obstruction, and one polygon with 715 holes kept it busy
+for over 40 minutes. The top's access to these pins was routed on one slice
+view in each orientation before the slices were rebuilt (run
+slice-pins-access-1).
+
+Routing bands
+~~~~~~~~~~~~~
+
+Over a slice the top routes its buses in three bands of M6. M6 has a 64 nm
+pitch, and each pair of the top's M6 straps takes about 12 tracks every
+10.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height in the top (um)
+     - free M6 tracks
+     - carries
+   * - north, over the north SRAM row
+     - 153.7 to 196.9
+     - about 627
+     - the ingress bus, broadcast to the four slices of each half
+   * - south, over the south SRAM row and the lowest 26 um of the logic band
+     - 0.6 to 70.0
+     - about 1,001
+     - the egress collection: at each interior slice edge the link from the
+       outer slices and the slice's own word
+   * - control, the rest of the logic band
+     - 70.0 to 153.7
+     - about 1,212
+     - completions, credits, register access, scan, test, reset and timeout
+
+The demand at each slice's centre-facing edge is counted by
+``scripts/slice_crossings.tcl`` on the placed top: the nets whose pins lie
+on both sides of the edge, by band. A net split by repeaters counts in the
+band of the whole net.
+
+.. list-table:: Demand at the centre-facing edge (placed top of run top-pins-place-1)
+   :header-rows: 1
+
+   * - slice
+     - north
+     - south
+     - control
+   * - 0 and 7 (outermost)
+     - 361 and 361
+     - 350 and 346
+     - 279 and 0
+   * - 1 and 6
+     - 362 and 362
+     - 700 and 696
+     - 342 and 134
+   * - 2 and 5
+     - 366 and 363
+     - 518 and 567
+     - 323 and 205
+   * - 3 and 4 (next to the centre)
+     - 376 and 402
+     - 523 and 519
+     - 311 and 212
+
+The worst edges use 64% of the north band, 70% of the south band and 28%
+of the control band. The egress stages that OR two slices' words at once
+(OR3 cells) leave two words on the south band at the edges of slices 1
+and 6.
+
 Sizes set after the first synthesis
 -----------------------------------
 
@@ -911,8 +1055,16 @@ follows at RTL freeze.
      - about 27,000
      - 45,958 at 8 contexts (slice-timing)
    * - top cells of its own logic after synthesis
-     - about 18,000, up to 22,000
-     - see runs/ (first-synthesis)
+     - about 72,000 (corrected from 18,000 once the pending table's rows
+       were sized; at most 144,000)
+     - 71,072 (top-pins-place-1)
+   * - slice cells after synthesis, second pass
+     - 
+     - 39,346 at 6 contexts (slice-pins-1)
+   * - whole design, placed instances with taps
+     - about 420,000
+     - about 421,600: 8 x 41,325 for the slices and 90,963 for the top
+       (slice-pins-1, top-pins-place-1)
    * - SLVT cells
      - at most 28% of cells
      - 4.8% slice, 13.3% top, 6.6% whole design, placed (``scripts/vt_share.tcl``)

@@ -231,6 +231,36 @@ not measured before routing. Areas are standard cells and macros.
      - 16,708 nets over capacity (CUGR)
      - not run
      - 
+   * - slice-pins-place-1
+     - *Slice pins over the SRAM rows*
+     - ``fre_slice``, 90.936 um wide, buses as M5 pins over the SRAM rows (flow of 38987c0, RTL of 75d2eb3)
+     - detailed placement, global route of the placement
+     - 
+     - 
+     - not run
+     - about 7,600 gcells over the rows at capacity 0 (FastRoute), all on the bus pins' nets; 12,509 nets (CUGR)
+     - not run
+     - 6,305 cells, 54.2% placed
+   * - slice-pins-access-1
+     - *Slice pins over the SRAM rows*
+     - one slice abstract of slice-pins-place-1 in a small top, R0 and MY
+     - detailed route, four iterations
+     - 
+     - 
+     - 
+     - none
+     - 0 violations in each orientation
+     - 
+   * - top-pins-place-1
+     - *Slice pins over the SRAM rows*
+     - ``pauillac_fre`` of 75d2eb3 on the views of slice-pins-place-1, setup repair after placement
+     - detailed placement, global route of the placement
+     - -442.6
+     - -17,276
+     - not run
+     - 8,496 nets over capacity, wire overflow 12,858 (CUGR)
+     - not run
+     - centre 30.6% of 191.0 um
 
 Function runs
 -------------

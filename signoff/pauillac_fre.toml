@@ -40,9 +40,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fre_slice"
-lef = "build/flow/views/fre_slice/fre_slice.lef"
-gds = "build/flow/results/asap7/fre_slice/base/6_final.gds"
-lib = { slow = "build/flow/views/fre_slice/fre_slice_slow.lib", typical = "build/flow/views/fre_slice/fre_slice_typ.lib", fast = "build/flow/views/fre_slice/fre_slice_fast.lib" }
+lef = "$flow/views/fre_slice/fre_slice.lef"
+gds = "$flow/results/asap7/fre_slice/base/6_final.gds"
+lib = { slow = "$flow/views/fre_slice/fre_slice_slow.lib", typical = "$flow/views/fre_slice/fre_slice_typ.lib", fast = "$flow/views/fre_slice/fre_slice_fast.lib" }
 
 # register file power for static IR
 # The specification gives 3 mW at full access rate and 0.1 mW disabled, so a

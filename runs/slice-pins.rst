@@ -1,0 +1,135 @@
+Slice pins over the SRAM rows
+=============================
+
+The first full pass could not route the top: every slice pin stood in one
+108 um band of the slice's centre-facing edge, and over a slice the top has
+only M6 for horizontal wires. This pass narrows the slice to its 53% outline
+and moves its two buses to M5 pins over its SRAM rows (specification:
+*Floorplan after the first full pass*). The runs below were made on the
+flow of commit 38987c0; the slice's placement and views on the RTL of commit
+75d2eb3, before the clock gating change of e864569.
+
+Outline and placement (run slice-pins-place-1)
+----------------------------------------------
+
+With 10 um access channels the slice is 90.936 by 196.35 um (17,855 um2).
+Its synthesized cells with scan flops come to 6,213 um2, 53.4% of its core
+less macros (6,173 um2 and 53.0% on the RTL of e864569, run slice-pins-1),
+and the placed slice to 6,305 um2 (54.2%, floorplan check).
+The pins were placed as planned::
+
+    [INFO FLW-0733] 361 ingress pins on M5 over the north row, 392 slots and 417 columns free.
+    [INFO FLW-0733] 354 egress pins on M5 over the south row, 394 slots and 417 columns free.
+    [INFO FLW-0731] 141 slice pins on the east edge from 44.104 to 152.168 um.
+    pass: bus pins over the banks: 361 ingress north (361), 354 egress south (354)
+
+Access to the top-layer pins (run slice-pins-access-1)
+------------------------------------------------------
+
+``flow/pin_access_test.tcl`` builds a small top around one abstract of the
+placed slice, standing 0.576 um up as in the strip with the top's M6 straps,
+joins each of the 715 top-layer pins to a port on the die's north or south
+edge, and routes globally and in detail (four router iterations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - violations after iterations 0 to 3
+     - V5 down to the pins
+   * - R0
+     - 362, 105, 87, 0
+     - 727 vias from M5
+   * - MY
+     - 342, 67, 84, 0
+     - 727 vias from M5
+
+The first abstract wrote the opened M5 obstruction as rectangles that
+touched, which the reader merges into one polygon with 715 holes. The
+router's pin access then took over 40 minutes on one thread and was
+stopped; a stack trace showed it in the design-rule worker's polygon
+corners (``FlexGCWorker::initNet_pins_polygonCorners_helper``) for every
+access point. Strips that stop 1 nm short of each other took it to seconds.
+A first test with the ports on the east and west edges left 8 and 11
+violations, every one at a port against the test's own straps at the die's
+edge, and none at a slice pin.
+
+The global router's capacity
+----------------------------
+
+FastRoute gives M5 no capacity at all over an SRAM bank, not half as the
+flow's notes had it. In run slice-lean-1 the slice's M5 had 484,896
+track-gcells where its tracks give about 723,000 less its straps; the banks
+cover 28% of the slice, and 477,000 is what remains with none of them
+counted. Over the slice abstract it gives the layer above the obstructions,
+M6, half its tracks: in the pin-access test top, 300,353 track-gcells on M6
+against 597,885 on M7 over the same area.
+
+The global route of the placed slice (FastRoute, the slice's settings)
+therefore overflows on the bus nets over the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - gcells over capacity, horizontal
+     - vertical
+   * - north row
+     - 1,690
+     - 2,026
+   * - south row
+     - 1,761
+     - 2,155
+   * - logic band
+     - 0
+     - 108
+   * - access channels
+     - 36
+     - 8
+
+Every one of these gcells over the banks reports a capacity of 0, and 99%
+of the nets named in them are the bus pins' nets. The channels and the band
+have almost none. Taking the platform's 25% derating off M5 over the rows
+changed nothing (the capacity there is zero before derating). CUGR on the
+same placement left 12,509 nets over capacity and a wire overflow of 7,857.
+
+The detailed router sees every free M5 column over a bank, and each bus pin
+has a column of its own straight down to the band, so the overflow is the
+global router's model and not the layout. Whether the detailed route of the
+slice follows that column is shown by the slice's own route (run
+slice-pins-1, below).
+
+Routing bands of the top (run top-pins-place-1)
+-----------------------------------------------
+
+The top of commit 75d2eb3 placed on these views, with setup repair after
+placement, has these demands at each slice's centre-facing edge
+(``scripts/slice_crossings.tcl``), against about 627, 1,001 and 1,212 free
+M6 tracks in the north, south and control bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - north
+     - south
+     - control
+   * - 0, 1, 2, 3
+     - 361, 362, 366, 376
+     - 350, 700, 518, 523
+     - 279, 342, 323, 311
+   * - 7, 6, 5, 4
+     - 361, 362, 363, 402
+     - 346, 696, 567, 519
+     - 0, 134, 205, 212
+
+The worst edges take 64%, 70% and 28% of their bands. Setup after the
+placement repair is -442.6 ps at SS, worst at ``scan_out[33]`` and
+``scan_out[34]``, whose functional-mode budget of 100 ps is met only by a
+wire across the strip.
+
+What was not run
+----------------
+
+Sign-off's DRC and LVS have not seen a top-layer pin of the slice: they run
+only on a routed top, and no top has been routed on these views.

@@ -9,43 +9,42 @@ descriptors to the queue manager in per-flow order. It is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as a top level `pauillac_fre` with the hardened
 slice `fre_slice` placed eight times.
 
-The design is not signed off. The RTL is frozen at commit `55485a7`, which
-collects the slices' egress buses along the strip (the first routed pass
-called for it; see *Outline at RTL freeze* in the specification for the
-outline, 988.5 by 197.7 um, and what the change costs). The first pass of
-both levels is complete: each level has a routed database, a GDS and a full
-`signoff run` report (records *Balanced clock tree* and *First pass: full
-sign-off and what it found* in `runs/`):
+The design is not signed off. The RTL is frozen at commit `c045cc1`. Since
+the first full pass it has taken four changes, each called for by a report:
+the slices' egress buses collected along the strip (`55485a7`, the first
+routed top), a copy of the slice's bypass select for each 64-bit lane of
+the egress word (`16c0a78`, a setup miss of 16 ps at that select's
+fan-out), a reset synchronizer of two stages for each copy (`c4db7f9`, the
+crossing check), and clock gates that open only with work (`e864569` and
+`c045cc1`, the power ratios). The strip keeps its outline of 988.5 by
+197.7 um (0.195 mm2, 5:1).
 
-- **Slice, run slice-lean-1** (the committed flow: a clock tree of BUFx4 to
-  BUFx8 cells and margins on the repair after global routing): routed with
-  no violation and judged by a full `signoff run`: 23 checks pass, among
-  them IR (0.36%, was 0.74%), electrical (no pin over the slew limit, was
-  26) and hold at every corner. Open: setup -16.0 ps at one endpoint at SS
-  and one clock pin at 62.4 ps against the 60 ps clock slew limit.
-- **Slice, run slice-balanced-1** (the tree of BUFx24 cells that the top of
-  run top-balanced-1 was built on): full `signoff run`, 20 checks pass;
-  setup -11.8 ps, hold -5.9 ps at FF, 26 pins over the slew limit and IR
-  0.74% against 0.6% open.
-- **Top, run top-balanced-1** (the RTL before the egress change, no timing
-  repair after placement): routed for two router iterations (3,025
-  violations left), final database and GDS, full `signoff run`: SIGNOFF
-  FAIL with 19 checks passing (equivalence, the RTL match, bench, coverage,
-  mutants, gate-level bench, power, crossings and the constraint checks
-  among them). Open: setup -1,365 ps at SS and hold -369 ps at FF, 1,261
-  pins over the slew limit, DRC (356 markers) and LVS (80 shorts) from the
-  routing violations, one clock pin over the clock slew limit, static IR
-  5.16% on VDD against 1.8%, worst at the hold memory's register file, and
-  the slice's LEF changed since the top was placed. The timing misses come
-  from detours: the slices' 856 pins share one 108 um band of their east
-  edge, over a slice the top has only M6 for horizontal wires, and up to
-  1,359 nets cross the slice next to the centre. The egress change brings
-  that to 968 and the placed top's global-route wire overflow from 10,250
-  to 4,592 (run top-chain-place-1). The top of the committed RTL and flow
-  reached its global route on the slices of run slice-lean-1 (run
-  top-lean-grt-1: 16,708 nets over capacity against 20,835, its tree 13 ps
-  after the slices' registers against 51 ps); it has not been routed
-  further.
+The first full pass of both levels is complete (records *Balanced clock
+tree* and *First pass: full sign-off and what it found* in `runs/`). It
+showed that the top can't be routed with every slice pin on the slice's
+centre-facing edge, and the second pass now under way changes the
+floorplan (specification: *Floorplan after the first full pass*):
+
+- **Slice outline and pins** (record *Slice pins over the SRAM rows*): the
+  slice is 90.936 um wide with 10 um SRAM access channels and starts at
+  53.0% (run slice-pins-1). Its ingress bus stands as 361 M5 pins over its north SRAM row
+  and its egress bus as 354 over the south row, under the top's M6
+  tracks; the top's router reached all 715 pins in both orientations with
+  no violation (run slice-pins-access-1). The global router counts no M5
+  over an SRAM bank, so the slice's global route overflows on the bus nets
+  over the rows; whether the detailed route follows their free M5 columns
+  is the open question of the slice's rebuild.
+- **Top bands** (run top-pins-place-1): at the worst slice edge the buses
+  take 64% of the north band's M6 tracks, 70% of the south band's and 28%
+  of the control band's.
+- **Last full sign-off figures**: slice of run slice-lean-1 (23 checks pass;
+  setup -16.0 ps at one endpoint and one clock pin at 62.4 ps open), top of
+  run top-balanced-1 (19 checks pass; setup -1,365 ps, hold -369 ps,
+  routing, DRC, LVS and IR open). Both are of the earlier floorplan and RTL.
+- **ECO stage**: `make slice-final` runs an ECO on the routed slice
+  (`flow/eco.tcl`); on run slice-lean-1 it reached setup +10.7 ps, hold
+  +10.0 ps and a worst clock pin of 52.0 ps before its incremental route,
+  which has not yet finished on a slice.
 
 Every open item stands in `signoff/pending`.
 
@@ -62,12 +61,15 @@ its pins on the east edge](runs/fre_slice_lean_routed.png)
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
+| size, top's own logic | at most 144,000 cells (about 72,000 planned) | 71,072 cells after synthesis of the RTL at `75d2eb3` (`signoff run --only size` passes) | run top-pins-place-1 |
+| size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
 | SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | top 5.16% VDD, 3.39% VSS with the bumps as sources, worst at the hold memory's register file (open, run top-balanced-1); slice 0.36% VDD, 0.33% VSS (run slice-lean-1) | `signoff run --only ir` and the slice's full run, *First pass: full sign-off and what it found* |
-| idle standard-cell power | at most 15% of full load | 16.6% (12.0 of 72.2 mW) with the slices of run slice-lean-1 and the top of run top-balanced-1, whose tree of BUFx24 cells is most of its 9.7 mW at idle (open); 18.0% with the slices of run slice-balanced-1 | `scripts/power/run_power.sh` on the final netlists with extracted parasitics |
-| 25% load standard-cell power | at most 45% of full load | 55.5% (40.1 mW), same netlists (open); 59.9% before | `scripts/power/run_power.sh`, same runs |
+| idle standard-cell power | at most 15% of full load | 11.9% (7.6 of 64.0 mW) with the slices of run slice-lean-1 and the top of run top-lean-grt-1 (placement parasitics); 16.6% with the top of run top-balanced-1, whose tree was of BUFx24 cells. Both on the RTL before the clock gating change | `scripts/power/run_power.sh` |
+| 25% load standard-cell power | at most 45% of full load | 54.2% (34.7 mW), same netlists (open). The slice's root gate stood open in every cycle at full and 25% load; since `e864569` it opens in 51.8% and 15.4% of cycles in the RTL bench, from which the power analysis estimated the 25% ratio at about 36%; no netlist of that RTL has been measured yet | `scripts/power/run_power.sh`; gate duties from an RTL monitor of every clock gate |
 | flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
+| memory BIST on the final netlists | every bank passes March C- | pass at both levels, gate-level without delays, from two random starts and from all ones, on the top of run top-balanced-1 with the slices of runs slice-lean-1 and slice-balanced-1 | `make handoff-mbist` |
 | four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the RTL at commit 55485a7 |
 
 Figures on placement-stage netlists are estimates until the project's checks
@@ -86,7 +88,9 @@ KLayout. `make model` also needs Debian's `rumur`.
 | `make script-tests` | each project check on its bad input |
 | `make bench` | the bench runs, coverage and mutants on the RTL at both levels |
 | `make model` | the Murphi models of the reentry ordering (outside CI) |
-| `make slice-final`, `make top-final` | each level to its final database and GDS |
+| `make slice-final`, `make top-final` | each level to its final database and GDS (the slice through its ECO stage) |
+| `make handoff` | after `make signoff`: the hand-off views of both levels (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC per mode, timing, IR and power reports) from the final databases and sign-off runs, each read back once, with a manifest of runs and commits |
+| `make handoff-cases`, `make handoff-mbist`, `make handoff-image` | the hand-off's read-backs on damaged views, the memory BIST on the final gate-level netlists, and a picture of the routed top |
 
 `build/` holds every generated file and is never committed.
 

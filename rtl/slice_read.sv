@@ -1179,9 +1179,18 @@ module slice_read
 
   // Open the root for a gate below it or a root register that changes. A
   // waiting completion keeps it open, because its handshake uses cmp_ready.
+  // The terms below take cmp_free as 1, which leaves cmp_ready out of the
+  // root gate's enable: cmp_free is 0 only while cmp_valid_q holds the root
+  // open anyway. Through drop_pop and the egress state, cmp_ready reached
+  // the enable 427 ps late once the tree was built (run slice-pins-1).
+  logic egress_moves;
+
+  assign egress_moves = ((egress_q == E_IDLE) & start) | (egress_q == E_POST)
+                      | ((egress_q == E_REQ) & grant_q) | ((egress_q == E_SEND) & load & load_last);
+
   assign wake = (plan_q != P_IDLE) | (job_count_q != '0) | read_issue | a_valid_q | b_valid_q
               | load | eg_valid_q | job_push | job_pop | job_head_from_queue | job_head_from_push
-              | bypass_push | bp_pop | drop_push | drop_pop | fifo_pop | pq_push | pq_pop
-              | start | (egress_next != egress_q) | cmp_valid_q | cmp_load;
+              | bypass_push | bp_pop | drop_push | drop_want | fifo_pop | pq_push | pq_pop
+              | start | egress_moves | cmp_valid_q | cmp_load;
 
 endmodule

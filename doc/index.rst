@@ -503,11 +503,13 @@ while that output is idle. Data registers (payload pipelines, queue and FIFO
 storage, stored keys and headers) have no reset, since they are read only
 while a control flop with a reset says that they hold something. This saves
 one gate on each of several thousand flops per slice. The core reset
-synchronizer builds its second stage six times, once for each of the
-ingress, the egress, the two port registers together, the sequencer, the
-register block and the slices. Each copy drives the reset tree of its own
-unit, and all copies release on the same edge, so the reset lengths are those
-of a single synchronizer. The slices' copy goes to each slice's ``rst_n``
+synchronizer is built six times, both of its stages each time, once for each
+of the ingress, the egress, the two port registers together, the sequencer,
+the register block and the slices. Each copy drives the reset tree of its own
+unit. All copies are asserted together. When the release meets the clock
+edge, each copy's first stage resolves on its own, so two copies can leave
+reset one cycle apart; the testbench's reset runs, which have no
+metastability, release them on the same edge. The slices' copy goes to each slice's ``rst_n``
 pin, and each slice registers it once before use to keep its reset tree
 inside the slice.
 
@@ -882,6 +884,14 @@ put it (see *First pass: full sign-off and what it found* in the run
 records). It costs 137 um2 more standard cells in the centre. The outline
 stays as above; the centre then starts at 11,582 of its 21,590 um2 less
 macros, 53.6%.
+
+Three more changes followed, each called for by a report of a later run:
+the slice's bypass select is copied for each 64-bit lane of the egress word
+(a setup miss of 16 ps at its fan-out), each copy of the core reset
+synchronizer has both stages of its own (the crossing check), and every
+clock gate opens only with work, with ``cmp_ready`` kept out of the slice's
+root gate enable (the power ratios and that enable's setup after the
+tree). See *Clock gating* and *Reset*.
 
 Floorplan after the first full pass
 -----------------------------------

@@ -295,6 +295,6 @@ SRAM and cell wrappers
    * - ``fre_sync``
      - two flip-flops in series, named so that scan stitching leaves them out
    * - ``fre_reset_sync``
-     - asynchronous assertion, two-stage synchronized release; the second
-       stage is built once per output (``COPIES``), and all outputs release
-       on the same edge
+     - asynchronous assertion, two-stage synchronized release; both stages
+       are built once per output (``COPIES``), so outputs can release one
+       cycle apart when the release meets the clock edge

@@ -441,9 +441,11 @@ they are estimates.
        paths. DR-24 is then closed with repeaters and the budget split
        alone, and a register anywhere on the reentry path first needs a
        cycle taken out elsewhere.
-     - ``test=latency``, ``FIGURE reentry_latency_cycles`` of at most 18.
-       The figure does not depend on the slice, since no stage of the RTL
-       depends on the distance.
+     - The table of the specification's section *Latency*, corrected to
+       the 18 registers of the RTL and stating the rule of the fix, and
+       ``test=latency``, which measures ``FIGURE reentry_latency_cycles`` at
+       18 on the RTL at ``4cb2fbd``. The figure does not depend on the
+       slice, since no stage of the RTL depends on the distance.
 
    * - DR-27
      - ``pins.tcl`` places the slots against M6 straps 0.333 um above the

@@ -250,55 +250,139 @@ Latency
 The reentry latency is counted from the cycle in which the last beat of the
 last fragment is accepted to the cycle in which the first beat of the datagram
 is valid on ``dgram_tdata``, with no other traffic. The requirement is at most
-18 cycles.
+18 cycles, and the RTL takes 18.
+
+The table follows a datagram of two fragments, 1,480 and 520 bytes of
+payload, sent back to back as in the ``latency`` run of the testbench. Cycle
+0 is the cycle in which the last beat of the second fragment is accepted,
+and each row names the register that holds the leading item of the datagram
+in that cycle. Up to cycle 8 this item is the last beat itself, from cycle 9
+the egress job of the datagram, from cycle 12 its request and grant, and
+from cycle 16 its first beat.
 
 .. list-table::
    :header-rows: 1
+   :widths: 6 12 36 46
 
    * - cycle
-     - register
      - unit
+     - register
+     - in that cycle
    * - 1
-     - port register
      - ``fre_ingress``
+     - port register (``port_valid_q``, ``port_data_q``)
+     - The beat is registered next to the pin.
    * - 2
-     - hash and launch register
      - ``fre_ingress``
+     - beat buffer (``g_buffer[*].beat_q``)
+     - The beat waits behind the one before it.
    * - 3
-     - S1 input register
-     - slice
+     - ``fre_ingress``
+     - beat buffer
+     - The beat is at the head and is launched towards its slice.
    * - 4
-     - S2 match
-     - slice
+     - ``fre_ingress``
+     - launch register (``launch_valid_q``, ``launch_data_q``)
+     - The beat crosses the broadcast bus.
    * - 5
-     - S3 update, completion known
-     - slice
+     - ``slice_input``
+     - landing register (``land_valid_q``, ``land_data_q``)
+     - The header fields are decoded and the beat is taken into S2.
    * - 6
-     - S4, last bank write
-     - slice
-   * - 7 to 10
-     - egress request, read issue, read data captured, header rebuild and
-       realignment into the egress FIFO
-     - slice
+     - ``slice_match``
+     - S2 register (``s2_valid_q``, ``s2_data_q``)
+     - The key is compared with every context.
+   * - 7
+     - ``slice_match``
+     - S3 register (``s3_valid``, ``s3_data``)
+     - The holes are updated. A beat after the first passes through.
+   * - 8
+     - ``slice_store``
+     - S4 register (``s4_valid_q``, ``s4_data_q``)
+     - The last units are queued for their banks. The egress job, held back
+       since the first beat of the fragment completed the datagram, is
+       pushed (``job_release``), and the copy of the head job is loaded.
+   * - 9
+     - ``slice_read``
+     - job queue and head job copy (``job_count_q``, ``job_head_index_q``,
+       the copied holes)
+     - The planner finds the first received range.
+   * - 10
+     - ``slice_read``
+     - planner in ``P_SIZE`` (``plan_q``, ``piece_first_q``,
+       ``piece_last_q``)
+     - The piece is sized and pushed into the packet queue.
    * - 11
-     - slice output register
-     - slice
+     - ``slice_read``
+     - planner in ``P_READ`` (``total_len_q``, ``beats_q``,
+       ``read_unit_q``) and packet queue (``pq_count_q``)
+     - The first read is issued, and the egress controller starts.
    * - 12
-     - centre register, after the collection bus
-     - ``fre_egress``
+     - ``slice_read``
+     - request register (``egress_q`` in ``E_REQ``, ``eg_req_q``)
+     - ``eg_req`` crosses to the centre. Read stage A drives the banks.
    * - 13
-     - port register, skid FIFO empty
      - ``fre_egress``
+     - request register (``request_q``)
+     - The arbiter grants the slice. Read stage B realigns the bank data
+       behind the rebuilt header.
+   * - 14
+     - ``fre_egress``
+     - grant and slot registers (``grant_q``, ``slot_q``)
+     - ``eg_grant`` and ``eg_slot`` cross to the slice. The first beat is in
+       the egress FIFO.
+   * - 15
+     - ``slice_read``
+     - grant and slot registers at the slice edge (``grant_q``, ``slot_q``)
+     - The first beat is loaded from the egress FIFO.
+   * - 16
+     - ``slice_read``
+     - output register (``eg_valid_q``, ``eg_data_q``)
+     - The beat crosses the collection chain. The slot pipeline at the
+       centre (``slot_arrive_q``) opens the centre register for it.
+   * - 17
+     - ``fre_egress``
+     - centre register (``centre_valid_q``, ``centre_beat_q``)
+     - The beat passes the empty skid buffer straight through.
+   * - 18
+     - ``fre_egress``
+     - port register (``port_valid_q``, ``port_beat_q``)
+     - ``dgram_tvalid`` is asserted.
 
-The grant round trip takes three cycles (the slice's request register, the
-arbiter register, and the grant register at the slice edge). It runs in
-cycles 7 to 9, while the reads are under way. Because reads win at every
-bank, their latency is fixed, and the first beats are in the egress FIFO by
-the time the grant arrives. This gives 13 cycles and leaves 5 of the 18. If a
-slice raises its request only after its first beats have reached the FIFO,
-the round trip no longer overlaps the reads, and the latency becomes 16
-cycles with 2 in hand. The ``latency`` run of the testbench prints the
-measured figure.
+The beat buffer holds the last beat for two cycles. The first beat of each
+fragment waits at the head of the buffer for its entry number, which the
+pending table returns two cycles after the port register takes the beat. It
+leaves one cycle later than an empty buffer would allow, and each beat that
+follows it without a gap keeps that cycle of backlog to the end of the
+fragment.
+
+The datagram is complete nine cycles before cycle 0, when the first beat of
+the second fragment updates the holes in S3. The slice holds the egress job
+back until the last beat of that fragment reaches S4, and the planner starts
+in cycle 9.
+
+The grant round trip takes four registers, in cycles 12 to 15: the request
+register in the slice, the request register at the centre, the grant and
+slot registers of the arbiter, and the grant and slot registers at the slice
+edge. The slice raises ``eg_req`` in the cycle after its first read is
+issued, and the reads run inside the round trip (stage A in cycle 12, stage
+B in cycle 13, the egress FIFO from cycle 14). They end one cycle before the
+grant arrives, and the first beat waits a cycle in the egress FIFO. The round
+trip, not the reads, sets the latency. The count does not depend on which
+slice reassembles the datagram (slice 6 in the latency run), since each
+slice has the same stages.
+
+The latency has no cycle in hand. You must not add a register on the
+broadcast bus (cycles 4 to 5), the grant path (cycles 12 to 15) or the
+collection chain (cycles 16 to 17). These paths have to close within one
+cycle with repeaters and their port budgets alone. Before you add a
+register anywhere else on the path in the table, you must take a cycle out
+elsewhere on it.
+
+The ``latency`` run of the testbench prints the count as ``FIGURE
+reentry_latency_cycles`` and fails above 18. On the RTL at commit
+``4cb2fbd`` it measures 18, with every run of the bench passing (``signoff
+run signoff/pauillac_fre.toml --only bench``).
 
 Hazards and their handling
 --------------------------

@@ -184,10 +184,12 @@ if { $level == "fre_slice" } {
     check [expr {$back >= 0 && $back < 0.1 * $dbu}] "$side pairs back to back ([microns $back] um apart)"
   }
 
-  # Pins: the ingress bus on M5 over the north row, the egress bus on M5
-  # over the south row, the rest on M4 along the east edge between the rows.
+  # Pins: the ingress bus on M5 along the band's north edge under the north
+  # row, the egress bus along its south edge, the rest on M4 along the east
+  # edge between the rows.
   set band_low [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] yMax}]]
   set band_high [tcl::mathfunc::min {*}[lmap inst $north {[$inst getBBox] yMin}]]
+  set reach [expr {4 * $dbu}]
   set stray {}
   set buses [dict create north 0 south 0]
   foreach port [$block getBTerms] {
@@ -211,15 +213,19 @@ if { $level == "fre_slice" } {
           }
           continue
         }
-        set over 0
+        set under 0
         foreach inst [set $row] {
           set bank [$inst getBBox]
-          if { [$box xMin] >= [$bank xMin] && [$box xMax] <= [$bank xMax] \
-            && [$box yMin] >= [$bank yMin] && [$box yMax] <= [$bank yMax] } {
-            set over 1
+          if { [$box xMin] >= [$bank xMin] && [$box xMax] <= [$bank xMax] } {
+            set under 1
           }
         }
-        if { $layer != "M5" || !$over } {
+        if { $row == "north" } {
+          set near [expr {[$box yMax] <= $band_high && [$box yMin] >= $band_high - $reach}]
+        } else {
+          set near [expr {[$box yMin] >= $band_low && [$box yMax] <= $band_low + $reach}]
+        }
+        if { $layer != "M5" || !$under || !$near } {
           lappend stray $name
         } else {
           dict incr buses $row
@@ -227,9 +233,9 @@ if { $level == "fre_slice" } {
       }
     }
   }
-  check [expr {[llength $stray] == 0}] "signal pins on M4 at the east edge between the SRAM rows, and the buses on M5 over their banks ([llength $stray] elsewhere: [lrange $stray 0 4])"
+  check [expr {[llength $stray] == 0}] "signal pins on M4 at the east edge between the SRAM rows, and the buses on M5 along the band's edges under their banks ([llength $stray] elsewhere: [lrange $stray 0 4])"
   check [expr {[dict get $buses north] == 361 && [dict get $buses south] == 354}] \
-    "bus pins over the banks: [dict get $buses north] ingress north (361), [dict get $buses south] egress south (354)"
+    "bus pins along the band's edges: [dict get $buses north] ingress north (361), [dict get $buses south] egress south (354)"
 } else {
   # top: slices 0 to 3 west in R0, 4 to 7 east in MY, 10 um channels, centre between
   set west [lrange $macros 0 3]

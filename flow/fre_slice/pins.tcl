@@ -1,14 +1,20 @@
 # Slice pins
 
-# The ingress bus stands as M5 pins over the north SRAM row and the egress
-# bus over the south row, under the top's M6 tracks, so that the top reaches
-# each pin with one via from a bus that runs straight along the strip. The
-# other pins face the centre on the east edge, in the logic band.
+# The ingress bus stands as a line of M5 pins along the logic band's north
+# edge, under the north SRAM row, and the egress bus along its south edge,
+# so that the top's buses run on M6 over the rows and drop to each pin on
+# M7. The global router counts no M5 over an SRAM bank, so pins over the
+# banks left the slice's global route over capacity at about 7,600 gcells
+# (run slice-pins-place-1); along the band's edge they stand where it counts
+# every track. The other pins face the centre on the east edge, in the logic
+# band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set tech [ord::get_db_tech]
-set m5_pitch [[$tech findLayer M5] getPitch]
+set m5 [$tech findLayer M5]
+set m5_pitch [$m5 getPitch]
+set m5_first [lindex [[$block findTrackGrid $m5] getGridX] 0]
 
 # find the SRAM rows and the band between them
 set band_low [$core yMin]
@@ -44,15 +50,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Free M5 columns over the banks, every third track and 0.1 um clear of a
-# strap, so that each pin has a column of its own down to the logic band.
+# Columns on every third M5 track under the banks, 0.1 um clear of a strap,
+# so that each pin has a column of its own.
 proc free_columns { row_boxes } {
-  upvar dbu dbu m5_pitch m5_pitch straps straps
+  upvar dbu dbu m5_pitch m5_pitch m5_first m5_first straps straps
   set clear [expr {round(0.1 * $dbu)}]
   set columns {}
   foreach box [lsort -integer -index 0 $row_boxes] {
     lassign $box x_low - x_high -
-    set first [expr {($x_low + 2 * $m5_pitch) / $m5_pitch * $m5_pitch}]
+    set first [expr {$m5_first + (($x_low + 2 * $m5_pitch - $m5_first + $m5_pitch - 1) / $m5_pitch) * $m5_pitch}]
     for { set x $first } { $x <= $x_high - 2 * $m5_pitch } { incr x [expr {3 * $m5_pitch}] } {
       set blocked 0
       foreach strap $straps {
@@ -71,27 +77,27 @@ proc free_columns { row_boxes } {
 
 # The top's M6 straps stand 10.8 um apart, each VDD and VSS pair 0.672 um
 # high, from 0.333 um above the slice's origin (the slice stands 0.576 um up
-# in the top, whose straps start at 0.909 um). A pin under them has no track.
+# in the top, whose straps start at 0.909 um). A pin's line keeps 0.1 um
+# clear of them, so that its M6 tracks reach it, and 0.5 um clear of the
+# bank, the global router's gcell; it is the line nearest the row that
+# does.
 set pin_height [expr {round(0.256 * $dbu)}]
 set pin_width [expr {round(0.024 * $dbu)}]
-set slot_pitch [expr {round(0.096 * $dbu)}]
-proc free_slots { row_boxes } {
-  upvar dbu dbu pin_height pin_height slot_pitch slot_pitch
-  set row_low [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
-  set row_high [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+proc pin_line { edge direction } {
+  upvar dbu dbu pin_height pin_height
   set strap_low [expr {round(0.333 * $dbu)}]
   set strap_pitch [expr {round(10.8 * $dbu)}]
   set strap_height [expr {round(0.672 * $dbu)}]
   set clear [expr {round(0.1 * $dbu)}]
-  set slots {}
-  for { set y [expr {$row_low + round(0.3 * $dbu)}] } { $y + $pin_height <= $row_high - round(0.3 * $dbu) } { incr y $slot_pitch } {
+  set step [expr {round(0.048 * $dbu)}]
+  for { set offset [expr {round(0.5 * $dbu)}] } { $offset < 4 * $dbu } { incr offset $step } {
+    set y [expr {$direction < 0 ? $edge - $offset - $pin_height : $edge + $offset}]
     set phase [expr {($y - $strap_low) % $strap_pitch}]
-    if { $phase + $pin_height > $strap_pitch - $clear || $phase < $strap_height + $clear } {
-      continue
+    if { $phase >= $strap_height + $clear && $phase + $pin_height <= $strap_pitch - $clear } {
+      return $y
     }
-    lappend slots $y
   }
-  return $slots
+  utl::error FLW 734 "No pin line clear of the top's straps near [expr {double($edge) / $dbu}] um."
 }
 
 # sort the ports by bus
@@ -112,27 +118,30 @@ foreach port [$block getBTerms] {
   }
 }
 
-# place each bus along a diagonal: the pin of bit k on the k-th free slot
-# and on a column spread evenly across the row
+# place each bus in a line along its edge of the band, bit k on the k-th of
+# the columns spread evenly under the banks
 foreach bus {ingress egress} row {north south} {
   set names [lsort -dictionary [set $bus]]
   set columns [free_columns [dict get $rows $row]]
-  set slots [free_slots [dict get $rows $row]]
   set count [llength $names]
-  if { $count > [llength $slots] || $count > [llength $columns] } {
-    utl::error FLW 732 "$count $bus pins need as many slots and columns over the $row row, found [llength $slots] and [llength $columns]."
+  if { $count > [llength $columns] } {
+    utl::error FLW 732 "$count $bus pins need as many columns under the $row row, found [llength $columns]."
+  }
+  if { $row == "north" } {
+    set y [pin_line $band_high -1]
+  } else {
+    set y [pin_line $band_low 1]
   }
   set stride [expr {double([llength $columns]) / $count}]
   set position 0
   foreach name $names {
     set x [lindex $columns [expr {int($position * $stride)}]]
-    set y [lindex $slots $position]
     place_pin -pin_name $name -layer M5 \
       -location [list [expr {double($x) / $dbu}] [expr {double($y + $pin_height / 2) / $dbu}]] \
       -pin_size [list [expr {double($pin_width) / $dbu}] [expr {double($pin_height) / $dbu}]]
     incr position
   }
-  utl::info FLW 733 "$count $bus pins on M5 over the $row row, [llength $slots] slots and [llength $columns] columns free."
+  utl::info FLW 733 "$count $bus pins on M5 along the band's $row edge at [expr {double($y) / $dbu}] um, [llength $columns] columns free."
 }
 
 # keep 1 um clear of the macros

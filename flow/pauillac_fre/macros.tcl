@@ -52,3 +52,20 @@ foreach inst [instances_of fakeregfile_64x64] {
   $inst setPlacementStatus FIRM
 }
 utl::info FLW 742 "Centre from [expr {double($centre_low) / $dbu}] to [expr {double($centre_high) / $dbu}] um."
+
+# keep routing out of the strips beside the slices
+# The slices leave 0.77 um at the die's north edge and 0.58 um at its south
+# edge. The global router ran nets along them on M4 and M6 and left one row
+# of gcells over capacity above and below every slice (run top-pins-place-1),
+# so the strips over each slice are blocked on M2 to M7.
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+foreach inst $slices {
+  set box [$inst getBBox]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set tech_layer [$tech findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    odb::dbObstruction_create $block $tech_layer [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+  }
+}
+utl::info FLW 743 "Blocked routing in the strips beside the slices at the die's edges."

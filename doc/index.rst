@@ -1030,24 +1030,24 @@ Slice pins
 ~~~~~~~~~~
 
 The ingress bus (``ing_valid``, ``ing_data``, ``ing_keep``, ``ing_last``,
-``ing_first``, ``ing_user``, ``ing_entry``, 361 pins) stands as M5 pins over
-the north SRAM row, and the egress bus (``eg_valid``, ``eg_data``,
-``eg_keep``, ``eg_last``, ``eg_user``, 354 pins) over the south row. Over a
-bank the slice has M5 free, so it reaches each pin on M5 straight from the
-logic band, and the top reaches it with one V5 from an M6 track of its bus.
-The other 141 pins (clock, reset, scan, completions, credits, register
-access, eviction) stay on M4 on the centre-facing edge, in the logic band.
+``ing_first``, ``ing_user``, ``ing_entry``, 361 pins) stands as a line of M5
+pins along the logic band's north edge, under the north SRAM row, and the
+egress bus (``eg_valid``, ``eg_data``, ``eg_keep``, ``eg_last``, ``eg_user``,
+354 pins) as a line along its south edge. The top runs each bus on M6 over
+its SRAM row and reaches each pin with a short M7 drop and one V5. The
+other 141 pins (clock, reset, scan, completions, credits, register access,
+eviction) stay on M4 on the centre-facing edge, in the logic band.
 
-Each top-layer pin is 0.024 by 0.256 um, which spans four M6 tracks of the
-top. Bit ``k`` of a bus takes the ``k``-th free slot, the slots 0.096 um
-apart up the row, and a column of its own, every third M5 track spread
-evenly across the banks, so that no two pins of one row share a column down
-to the logic band. Slots stay 0.1 um clear of the top's M6 straps, which
-repeat every 10.8 um and lie 0.333 to 1.005 um above the slice's origin in
-each period (the slice stands 0.576 um up in the top), and columns stay
-0.1 um clear of the slice's own M5 straps. Because the slices of the east
-half are mirrored about the y axis, only the pins' heights matter to the
-top, and they are the same in every slice.
+Each top-layer pin is 0.024 by 0.256 um, on the slice's M5 track grid. Bit
+``k`` of a bus takes the ``k``-th of the columns spread evenly under the
+banks, every third M5 track and 0.1 um clear of the slice's own M5 straps.
+A line stands at least 0.5 um from its SRAM row, since the global router
+counts no M5 over a bank (see *Slice pins over the SRAM rows* in the run
+records), and 0.1 um clear of the top's M6 straps, which repeat every
+10.8 um and lie 0.333 to 1.005 um above the slice's origin in each period
+(the slice stands 0.576 um up in the top). Because the slices of the east
+half are mirrored about the y axis, the lines stand at the same heights in
+every slice.
 
 The slice's abstract covers each routing layer with one obstruction. Its M5
 obstruction is opened around each top-layer pin: the pin's width plus the
@@ -1055,7 +1055,7 @@ obstruction is opened around each top-layer pin: the pin's width plus the
 The opened obstruction is written as strips that stop 1 nm short of each
 other, because the detailed router's pin access checks each access point
 against the merged obstruction, and one polygon with 715 holes kept it busy
-for over 40 minutes. The top's access to these pins was routed on one slice
+for over 40 minutes. The top's access to such pins was routed on one slice
 view in each orientation before the slices were rebuilt (run
 slice-pins-access-1).
 
@@ -1076,7 +1076,8 @@ pitch, and each pair of the top's M6 straps takes about 12 tracks every
    * - north, over the north SRAM row
      - 153.7 to 196.9
      - about 627
-     - the ingress bus, broadcast to the four slices of each half
+     - the ingress bus, broadcast to the four slices of each half, with
+       M7 drops to the pin line under the row
    * - south, over the south SRAM row and the lowest 26 um of the logic band
      - 0.6 to 70.0
      - about 1,001

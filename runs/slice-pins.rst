@@ -123,7 +123,41 @@ M6 tracks in the north, south and control bands:
      - 346, 696, 567, 519
      - 0, 134, 205, 212
 
-The worst edges take 64%, 70% and 28% of their bands. Setup after the
+The worst edges take 64%, 70% and 28% of their bands.
+
+The congestion of that global route, read per gcell and layer from the
+router's own map (``gui::dump_heatmap``), puts the overflow in three places.
+Over the slices' interiors no gcell is over capacity: M6 over the north
+band of a slice is about 50% used on average and over the south band about
+42%. Along the die's north and south edges one row of gcells over each slice
+is over capacity on M4 and on M6, 154 of them in each row over slice 2: the
+router runs nets along the strips of 0.77 and 0.58 um that the slices leave
+at the die's edges. In the centre, 1,556 gcells of M4 and 458 of M6 are over
+capacity in the height of the control band.
+
+.. list-table:: Gcells over capacity (CUGR, placed top of run top-pins-place-1)
+   :header-rows: 1
+
+   * - region
+     - M4
+     - M5
+     - M6
+     - M7
+   * - each slice, north and south die-edge rows
+     - 137 to 160
+     - 0 to 12
+     - 107 to 173
+     - 0 to 1
+   * - centre, control band
+     - 1,556
+     - 0
+     - 458
+     - 0
+   * - channels, south band
+     - 123
+     - 92
+     - 219
+     - 15 Setup after the
 placement repair is -442.6 ps at SS, worst at ``scan_out[33]`` and
 ``scan_out[34]``, whose functional-mode budget of 100 ps is met only by a
 wire across the strip.

@@ -27,13 +27,15 @@ floorplan (specification: *Floorplan after the first full pass*):
 
 - **Slice outline and pins** (record *Slice pins over the SRAM rows*): the
   slice is 90.936 um wide with 10 um SRAM access channels and starts at
-  53.0% (run slice-pins-1). Its ingress bus stands as 361 M5 pins over its north SRAM row
-  and its egress bus as 354 over the south row, under the top's M6
-  tracks; the top's router reached all 715 pins in both orientations with
-  no violation (run slice-pins-access-1). The global router counts no M5
-  over an SRAM bank, so the slice's global route overflows on the bus nets
-  over the rows; whether the detailed route follows their free M5 columns
-  is the open question of the slice's rebuild.
+  53.0% (run slice-pins-1). Its ingress bus stands as 361 M5 pins in a
+  line along the logic band's north edge and its egress bus as 354 along
+  its south edge; the top runs each bus on M6 over the SRAM row beside it
+  and drops to each pin. The top's router reached all 715 pins of the
+  first arrangement, spread over the rows, in both orientations with no
+  violation (run slice-pins-access-1), but the global router counts no M5
+  over an SRAM bank, so that arrangement left the slice's global route over
+  capacity on the bus nets; the lines along the band's edges stand where it
+  counts every track (run slice-pins-2).
 - **Top bands** (run top-pins-place-1): at the worst slice edge the buses
   take 64% of the north band's M6 tracks, 70% of the south band's and 28%
   of the control band's.

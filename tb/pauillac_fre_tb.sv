@@ -2457,6 +2457,48 @@ module pauillac_fre_tb;
     dgram_hold = 1'b0;
     wait_quiet(8000);
     completion_burst();
+    store_behind_bypass();
+  endtask
+
+  // A slice whose egress waits on a held dgram_tready keeps a four-beat
+  // bypassed fragment in its bypass buffer, which is then full. Only a
+  // bypassed beat waits for that buffer, so a fragment stored behind it must
+  // still stream in without a stall.
+  task automatic store_behind_bypass();
+    fre_fragment list[$];
+    fre_fragment stored[$];
+    fre_fragment bypassed;
+    fre_datagram datagram;
+    note("a long fragment stored behind a full bypass buffer, in every slice");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      dgram_hold = 1'b1;
+
+      // block the egress with a datagram of the slice
+      datagram = datagram_in_slice(flows[s], 2000, s, $sformatf("K%0d", s));
+      cut(datagram, '{1480, 520}, list);
+      send_all(list);
+      wait_first_beat(list[1], 400);
+      wait_cycles(120);
+
+      // fill the bypass buffer
+      bypassed = spread_fragment(flows[s + 8], flows[s + 8].next_ident, s, $sformatf("KB%0d", s), 96);
+      send_fragment(bypassed);
+      wait_first_beat(bypassed, 200);
+      wait_cycles(20);
+
+      // store a fragment behind it with frag_tready watched
+      datagram = datagram_in_slice(flows[s + 16], 1600, s, $sformatf("KS%0d", s));
+      cut(datagram, '{1480, 120}, stored);
+      frag_ready_watch = 1'b1;
+      send_fragment(stored[0]);
+      while (frag_current != null || frag_queue.size() > 0)
+        @(posedge core_clk);
+      frag_ready_watch = 1'b0;
+
+      dgram_hold = 1'b0;
+      send_fragment(stored[1]);
+      wait_quiet(4000);
+    end
   endtask
 
   // Each slice holds four one-beat datagrams behind a held dgram_tready and a

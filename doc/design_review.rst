@@ -305,9 +305,10 @@ they are estimates.
      - high
      - Place each column on a track of the slice (x = 0.012 + 0.048k um), so
        that each pin is the end of its own track.
-     - The slice's detailed route on the corrected pins with no violation at
-       a bus pin and no DRT-0422 warning, and run slice-pins-access-1 again
-       on its abstract (planned).
+     - Done: the columns stand on the slice's tracks (run slice-pins-2);
+       the small top routed every pin of its abstract with no violation (run
+       slice-pins-access-2). The slice's detailed route with no violation at
+       a bus pin and no DRT-0422 warning is planned.
 
    * - DR-21
      - The slice's global route sends most bus nets over the banks on the
@@ -331,8 +332,12 @@ they are estimates.
        over a bank, and the top may reach the pin from any M6 track over the
        row. The slice's global route must then end with no overflow over the
        rows.
-     - The slice's global route with no overflow and no guide of a bus net
-       over a bank, then its detailed route with no violation (planned).
+     - Fixed otherwise: the pins stand in a line along each edge of the
+       logic band, 0.5 um from the row, and the top drops to them from its
+       bus over the row on M7. The placed slice's global route then ends
+       with no overflow on any layer (run slice-pins-2, against about 7,600
+       gcells over capacity on the rows before). Its detailed route with no
+       violation is planned.
 
    * - DR-22
      - The top's access is shown only for the test's pattern. Run

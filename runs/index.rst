@@ -261,6 +261,26 @@ not measured before routing. Areas are standard cells and macros.
      - 8,496 nets over capacity, wire overflow 12,858 (CUGR)
      - not run
      - centre 30.6% of 191.0 um
+   * - slice-pins-2
+     - *Slice pins over the SRAM rows*
+     - ``fre_slice`` of 4cb2fbd, bus pins in lines along the band's edges (flow of 355f818)
+     - clock tree, global route of the placement
+     - -219.8 after the tree's repair (root gate enable)
+     - 
+     - 
+     - none (FastRoute, placement)
+     - not run
+     - 6,290 cells, 54.1% placed
+   * - slice-pins-access-2
+     - *Slice pins over the SRAM rows*
+     - one slice abstract of slice-pins-2 in a small top, R0 and MY
+     - detailed route, four iterations
+     - 
+     - 
+     - 
+     - none
+     - 0 violations in each orientation
+     - 
 
 Function runs
 -------------

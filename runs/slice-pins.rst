@@ -99,6 +99,48 @@ global router's model and not the layout. Whether the detailed route of the
 slice follows that column is shown by the slice's own route (run
 slice-pins-1, below).
 
+Pins along the band's edges (runs slice-pins-2 and slice-pins-access-2)
+---------------------------------------------------------------------
+
+Two faults of the first arrangement were found in review (*Design review*,
+DR-20 and DR-21): its columns stood 12 nm off the slice's M5 track grid, and
+over the banks the global router had no M5 to offer. The pins now stand in
+a line along each edge of the logic band, on the track grid and 0.5 um from
+the SRAM row, and the top drops to them on M7 from its bus over the row
+(specification: *Floorplan after the first full pass*, *Slice pins*)::
+
+    [INFO FLW-0733] 361 ingress pins on M5 along the band's north edge at 152.412 um, 415 columns free.
+    [INFO FLW-0733] 354 egress pins on M5 along the band's south edge at 44.324 um, 415 columns free.
+
+The slice was placed again on the RTL of 4cb2fbd (run slice-pins-2, 54.1%
+placed) and its placement routed globally with the same settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pins
+     - overflow (FastRoute)
+     - wire length
+   * - slice-pins-place-1
+     - over the rows
+     - M2 2,459, M3 2,864, M4 2,664, M5 2,880
+     - 422,471 um
+   * - slice-pins-2
+     - along the band's edges
+     - none on any layer
+     - 374,895 um
+
+The small top around one abstract of the new placement routed all 715 pins
+in each orientation with no violation after four iterations (run
+slice-pins-access-2: 116, 106, 82, 0 in R0 and 125, 88, 111, 0 in MY; 743
+and 911 vias up from M5).
+
+After the slice's tree, its root clock gate's enable still misses setup,
+by 219.8 ps after repair (252.9 ps before), now from the depth of its own
+cone: the gate stands at the root of the tree, about 450 ps ahead of the
+registers that launch its enable.
+
 Routing bands of the top (run top-pins-place-1)
 -----------------------------------------------
 

@@ -265,7 +265,7 @@ not measured before routing. Areas are standard cells and macros.
      - *Slice pins over the SRAM rows*
      - ``fre_slice`` of 4cb2fbd, bus pins in lines along the band's edges (flow of 355f818)
      - clock tree, global route of the placement
-     - -219.8 after the tree's repair (root gate enable)
+     - -219.5 after the tree's repair (root gate enable); hold -20.3 ps
      - 
      - 
      - none (FastRoute, placement)

@@ -137,7 +137,7 @@ slice-pins-access-2: 116, 106, 82, 0 in R0 and 125, 88, 111, 0 in MY; 743
 and 911 vias up from M5).
 
 After the slice's tree, its root clock gate's enable still misses setup,
-by 219.8 ps after repair (252.9 ps before), now from the depth of its own
+by 219.5 ps after repair (491.9 ps before, 6 endpoints left), now from the depth of its own
 cone: the gate stands at the root of the tree, about 450 ps ahead of the
 registers that launch its enable.
 

@@ -113,7 +113,13 @@ the SRAM row, and the top drops to them on M7 from its bus over the row
     [INFO FLW-0733] 354 egress pins on M5 along the band's south edge at 44.324 um, 415 columns free.
 
 The slice was placed again on the RTL of 4cb2fbd (run slice-pins-2, 54.1%
-placed) and its placement routed globally with the same settings:
+placed), with its SRAM rows, their 10 um access channels and the logic
+band between them:
+
+.. image:: fre_slice_pins_placed.png
+
+(``scripts/layout_image.tcl``, reduced with ``convert -resize 400x -colors
+64``.) Its placement was then routed globally with the same settings:
 
 .. list-table::
    :header-rows: 1

@@ -142,6 +142,14 @@ in each orientation with no violation after four iterations (run
 slice-pins-access-2: 116, 106, 82, 0 in R0 and 125, 88, 111, 0 in MY; 743
 and 911 vias up from M5).
 
+The global route after the slice's tree, which the flow's repair uses, ends
+with no overflow either (416,693 um of wire)::
+
+    M2              277072        117733           42.49%             0 /  0 /  0
+    M3              420625        232388           55.25%             0 /  0 /  0
+    M4              320787        105956           33.03%             0 /  0 /  0
+    M5              308890        113728           36.82%             0 /  0 /  0
+
 After the slice's tree, its root clock gate's enable still misses setup,
 by 219.5 ps after repair (491.9 ps before, 6 endpoints left), now from the depth of its own
 cone: the gate stands at the root of the tree, about 450 ps ahead of the

@@ -218,6 +218,29 @@ placement repair is -442.6 ps at SS, worst at ``scan_out[33]`` and
 ``scan_out[34]``, whose functional-mode budget of 100 ps is met only by a
 wire across the strip.
 
+ECO stage on run slice-lean-1
+-----------------------------
+
+``make slice-final`` now runs an ECO on the routed slice (``flow/eco.tcl``)
+before the final stage. On the routed database of run slice-lean-1 it read
+sign-off's setup and clock slew, repaired them and routed the touched nets
+again::
+
+    [INFO FLW-0940] ECO before: setup -16.0 ps at slow, hold slow 18.6, typ 13.2, fast 1.6 ps, 1 clock pins over 60 ps at typ (worst ... at 61.8 ps)
+    [INFO FLW-0943] Split clock net clknet_3_0_0_u_store.g_queue\[2\].g_slot\[1\].clk_slot (6 sinks, worst 61.79 ps): 3 sinks moved to clock_split_1.
+    [INFO FLW-0940] ECO after repair, before routing: setup 10.7 ps at slow, hold slow 23.7, typ 16.7, fast 10.0 ps, 0 clock pins over 60 ps at typ (worst ... at 52.0 ps)
+    [INFO FLW-0945] ECO: 269 cells new or changed, 550 nets to route again.
+    [WARNING FLW-0946] Detailed route stopped on DRT-1231; 1 more nets are routed again.
+    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR FLW-0947] ECO detailed route left 0 violations or open nets.
+
+The detailed route of the touched nets ends with no violation (17 minutes,
+17.0 GB at its peak), but the routed check then finds unrouted nets, which
+the database before the ECO did not have (``design_is_routed`` gives 1 on
+its 5_3_fillcell.odb). Which nets they are was not found in this pass, so
+the stage stops there and ``make slice-final`` fails at it;
+``SLICE_ECO_TARGET=`` leaves it out.
+
 What was not run
 ----------------
 

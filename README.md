@@ -44,9 +44,11 @@ floorplan (specification: *Floorplan after the first full pass*):
   run top-balanced-1 (19 checks pass; setup -1,365 ps, hold -369 ps,
   routing, DRC, LVS and IR open). Both are of the earlier floorplan and RTL.
 - **ECO stage**: `make slice-final` runs an ECO on the routed slice
-  (`flow/eco.tcl`); on run slice-lean-1 it reached setup +10.7 ps, hold
+  (`flow/eco.tcl`). On run slice-lean-1 it reached setup +10.7 ps, hold
   +10.0 ps and a worst clock pin of 52.0 ps before its incremental route,
-  which has not yet finished on a slice.
+  which then ended with no violation; the stage still stops, because its
+  routed check finds unrouted nets afterwards, so `make slice-final` fails
+  there until that is found (`SLICE_ECO_TARGET=` leaves the ECO out).
 
 Every open item stands in `signoff/pending`.
 

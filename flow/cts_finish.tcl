@@ -316,6 +316,36 @@ if { [llength $::block_clock_pins] > 0 } {
   }
   utl::info FLW 778 [format "Delayed the top's tree by %d buffers: block registers at %.1f ps, the top's at %.1f ps." \
     $stages $block_arrival $register_arrival]
+
+  # delay the blocks' trunk when the top's tree is the later one
+  # The top's registers ended 13 to 51 ps after the slices' in the first
+  # pass, which every path from a slice into the top lost from hold.
+  set stages [expr {int(round(($register_arrival - $block_arrival) / $chain_step))}]
+  if { $stages > 0 } {
+    foreach item $block_nets {
+      lassign $item pin tap name
+      set box [$pin getBBox]
+      for { set stage 1 } { $stage <= $stages } { incr stage } {
+        set previous [$pin getNet]
+        $pin disconnect
+        set buffer [odb::dbInst_create $block $buffer_master block_clk_late_${name}_$stage]
+        $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block block_clk_late_net_${name}_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $output
+        $pin connect $output
+      }
+    }
+    detailed_placement
+    read_sdc $::env(FLOW_SDC_FILE)
+    estimate_parasitics -placement
+    set register_arrival [mean_arrival [top_register_clock_pins]]
+    set block_arrival [expr {[mean_arrival $block_pins] + $insertion}]
+    utl::info FLW 781 [format "Delayed the blocks' trunk by %d buffers: block registers at %.1f ps, the top's at %.1f ps." \
+      $stages $block_arrival $register_arrival]
+  }
 }
 
 # free the hold buffers

@@ -50,26 +50,20 @@ export SCAN_CHAINS = core_clk:0,1,2 apb_pclk:3
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 
+# placement repair
+# Placed setup missed by 149.5 ps at SS on the frozen RTL with no repair
+# (runs: Frozen outline), so setup is repaired once the placement is sized.
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # clock tree and repair
-# After the tree the top misses setup by 296 ps at 2,243 endpoints (1,900
-# registers, 266 clock-gate enables, 77 slice inputs; the worst are the
-# sequencer's gate enables, whose gates are clocked about 100 ps before their
-# registers) and hold by 176 ps. On the earlier tree
-# (the slices balanced by the tree builder) repair ran 15 minutes without
-# moving the worst slack from -367 ps, so in this pass the top is routed
-# without it, and its timing is read from sign-off (runs: Frozen
-# outline). Repair after global routing stays off too: its incremental global
-# route is skipped (route_with_overflow.tcl).
-export SKIP_CTS_FINISH_REPAIR = 1
 # The slices get a clock trunk of their own, and the top's own tree starts
-# after a delay chain that meets the slices' insertion delay (cts_prepare.tcl,
+# after a delay chain that meets the slices' insertion delay, or the slices'
+# trunk is delayed when the top's tree is the later one (cts_prepare.tcl,
 # cts_finish.tcl).
 export CTS_BLOCK_MASTERS = fre_slice
 # Hold repair may add 6% of the top's instances, as in the slice, where it
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
-export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_SKIP_INCREMENTAL = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -84,14 +78,14 @@ export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
 # outline), so the top's global route uses CUGR.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
-# With the frozen RTL's placement CUGR still leaves 20,751 nets over capacity
-# (its worst cell at the centre's north-west corner), and the first detailed
-# routing pass alone was on course for about two hours on 8 threads (runs:
-# Frozen outline). In this pass the top's detailed route stops after the
-# router's iterations 0 and 1 (-droute_end_iter 1) and the top goes on to
-# its GDS with the violations that remain, so that it has a final database
-# and a sign-off run at all; the violations stand in the pending table.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The repair after global routing works to margins beyond the difference
+# that sign-off's extraction found in the slice (global_route_margins.tcl),
+# and its hold repair is bounded as the tree stage's is.
+export REPAIR_MAX_BUFFER_PERCENT = 4
+export GRT_SETUP_MARGIN = 25
+export GRT_HOLD_MARGIN = 25
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 20
 
 # final report
 # The grid's M8 and M9 straps need a resistance for the report's drop

@@ -264,11 +264,11 @@ not measured before routing. Areas are standard cells and macros.
    * - slice-pins-2
      - *Slice pins over the SRAM rows*
      - ``fre_slice`` of 4cb2fbd, bus pins in lines along the band's edges (flow of 355f818)
-     - clock tree, global route of the placement
-     - -219.5 after the tree's repair (root gate enable); hold -20.3 ps
-     - 
-     - 
-     - none (FastRoute, placement)
+     - global route with repair
+     - -245.2 with global-route parasitics, 6 endpoints, all at the root gate's enable (-219.5 after the tree)
+     - -640.8 (endpoints)
+     - +4.8 ps (global-route parasitics)
+     - none (FastRoute, placement and after the tree)
      - not run
      - 6,290 cells, 54.1% placed
    * - slice-pins-access-2

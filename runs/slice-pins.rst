@@ -150,6 +150,16 @@ with no overflow either (416,693 um of wire)::
     M4              320787        105956           33.03%             0 /  0 /  0
     M5              308890        113728           36.82%             0 /  0 /  0
 
+The repair after that global route (margins of 25 ps and 20%, hold bounded)
+leaves six endpoints short, all at the root clock gate's enable (setup
+-245.2 ps with global-route parasitics), and hold at +4.8 ps, where it
+stopped at its buffer bound; no other endpoint of the slice misses::
+
+    final |       0 |      94 |       32 |      0 |    11 |    +0.0% | -245.234 |  -113255.4 |     -640.8 |      6 | u_root_gate.u_icg/ENA
+    final |       0 |    1987 |            0 |    +1.1% |   4.832 |   0.000 | u_match.s2_data_q[162]$_DFF_P_/SI
+
+The slice of this run was not routed in detail.
+
 After the slice's tree, its root clock gate's enable still misses setup,
 by 219.5 ps after repair (491.9 ps before, 6 endpoints left), now from the depth of its own
 cone: the gate stands at the root of the tree, about 450 ps ahead of the

@@ -271,6 +271,16 @@ not measured before routing. Areas are standard cells and macros.
      - none (FastRoute, placement and after the tree)
      - not run
      - 6,290 cells, 54.1% placed
+   * - top-pins-place-2
+     - *Slice pins over the SRAM rows*
+     - ``pauillac_fre`` of 4cb2fbd on the views of slice-pins-2, routing blocked beside the slices at the die's edges, no setup repair after placement
+     - detailed placement, global route of the placement
+     - 
+     - 
+     - not run
+     - 13,401 nets over capacity, wire overflow 3,118 (CUGR)
+     - not run
+     - 
    * - slice-pins-access-2
      - *Slice pins over the SRAM rows*
      - one slice abstract of slice-pins-2 in a small top, R0 and MY

@@ -228,6 +228,39 @@ placement repair is -442.6 ps at SS, worst at ``scan_out[33]`` and
 ``scan_out[34]``, whose functional-mode budget of 100 ps is met only by a
 wire across the strip.
 
+The top on the new pins (run top-pins-place-2)
+----------------------------------------------
+
+The top of 4cb2fbd, placed on the views of slice-pins-2 with routing blocked
+in the strips beside the slices at the die's edges (and without the setup
+repair after placement), routes globally with 13,401 nets over capacity and
+a wire overflow of 3,118 (CUGR), against 8,496 and 12,858 for
+top-pins-place-1. The router names its bottleneck at the height of the
+north pin lines. The stages of the egress collection drifted towards the
+centre in this placement, so that the south band's demand rose to 938 nets
+at the edge of slice 3 and 929 at slice 4 (94% of its free tracks), against
+523 and 519 before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - north
+     - south
+     - control
+   * - 0, 1, 2, 3
+     - 361, 362, 363, 365
+     - 358, 706, 796, 938
+     - 311, 336, 333, 305
+   * - 7, 6, 5, 4
+     - 361, 362, 363, 364
+     - 346, 696, 823, 929
+     - 0, 134, 207, 212
+
+The top's floorplan now fences the driver of each stage's link into the
+channel beside the slice whose word it takes, up to the south band's height
+(``macros.tcl``, 692 stages).
+
 ECO stage on run slice-lean-1
 -----------------------------
 

@@ -69,3 +69,50 @@ foreach inst $slices {
   }
 }
 utl::info FLW 743 "Blocked routing in the strips beside the slices at the die's edges."
+
+# hold the egress stages in their channels
+# Each stage of the egress collection ORs one slice's word into the link
+# from the outer slices. Placed freely, the stages of run top-pins-place-2
+# drifted towards the centre, so that up to 938 nets crossed the edge of
+# slice 3 in the south band, against 523 with the stages in the channels.
+# The driver of each stage's link net is fenced into the channel beside the
+# slice whose word it takes, up to the south band's height (70 um).
+set core_box [$block getCoreArea]
+set band_top [expr {[$core_box yMin] + round(70.0 * $dbu)}]
+set west_slices [lrange $slices 0 3]
+set east_slices [lrange $slices 4 7]
+set fenced 0
+foreach side {west east} {
+  for { set stage 1 } { $stage < 3 } { incr stage } {
+    if { $side == "west" } {
+      set low [[[lindex $west_slices $stage] getBBox] xMax]
+      set high [[[lindex $west_slices [expr {$stage + 1}]] getBBox] xMin]
+    } else {
+      set low [[[lindex $east_slices [expr {2 - $stage}]] getBBox] xMax]
+      set high [[[lindex $east_slices [expr {3 - $stage}]] getBBox] xMin]
+    }
+    set drivers {}
+    set prefix "u_egress.g_chain\[$stage\].${side}_link"
+    foreach net [$block getNets] {
+      if { [string first $prefix [string map {\\ ""} [$net getName]]] != 0 } {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if { [$pin isOutputSignal] && [lsearch -exact $drivers [$pin getInst]] < 0 } {
+          lappend drivers [$pin getInst]
+        }
+      }
+    }
+    if { [llength $drivers] == 0 } {
+      continue
+    }
+    set region [odb::dbRegion_create $block "egress_${side}_$stage"]
+    odb::dbBox_create $region $low [$core_box yMin] $high $band_top
+    set group [odb::dbGroup_create $region "egress_${side}_$stage"]
+    foreach inst $drivers {
+      $group addInst $inst
+      incr fenced
+    }
+  }
+}
+utl::info FLW 744 "Fenced $fenced egress stages into their channels."

@@ -257,9 +257,15 @@ at the edge of slice 3 and 929 at slice 4 (94% of its free tracks), against
      - 346, 696, 823, 929
      - 0, 134, 207, 212
 
-The top's floorplan now fences the driver of each stage's link into the
-channel beside the slice whose word it takes, up to the south band's height
-(``macros.tcl``, 692 stages).
+A fence for the driver of each stage's link, in the channel beside the
+slice whose word it takes and up to the south band's height (692 stages in
+four regions), was tried on the same synthesis (run top-pins-place-3). The
+global placer diverged with it::
+
+    [INFO GPL-1012] Total routability artificial inflation: 7366.97 (+60.67%)
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+so the fence is not in the flow, and the stages' placement stays open.
 
 ECO stage on run slice-lean-1
 -----------------------------

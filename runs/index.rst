@@ -281,6 +281,16 @@ not measured before routing. Areas are standard cells and macros.
      - 13,401 nets over capacity, wire overflow 3,118 (CUGR)
      - not run
      - 
+   * - top-pins-place-3
+     - *Slice pins over the SRAM rows*
+     - as top-pins-place-2, with the egress stages fenced into their channels
+     - global placement, failed (GPL-0307, divergence)
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
    * - slice-pins-access-2
      - *Slice pins over the SRAM rows*
      - one slice abstract of slice-pins-2 in a small top, R0 and MY

@@ -36,9 +36,13 @@ floorplan (specification: *Floorplan after the first full pass*):
   over an SRAM bank, so that arrangement left the slice's global route over
   capacity on the bus nets; the lines along the band's edges stand where it
   counts every track (run slice-pins-2).
-- **Top bands** (run top-pins-place-1): at the worst slice edge the buses
-  take 64% of the north band's M6 tracks, 70% of the south band's and 28%
-  of the control band's.
+- **Top bands** (runs top-pins-place-1 and top-pins-place-2): with the
+  egress stages in the channels the buses take 64% of the north band's M6
+  tracks at the worst slice edge, 70% of the south band's and 28% of the
+  control band's; placed freely the stages drift towards the centre and
+  the south band reaches 94%. CUGR leaves 13,401 nets over capacity and a
+  wire overflow of 3,118 on the placed top of the new pins (was 12,858),
+  so the top has not been routed further.
 - **Last full sign-off figures**: slice of run slice-lean-1 (23 checks pass;
   setup -16.0 ps at one endpoint and one clock pin at 62.4 ps open), top of
   run top-balanced-1 (19 checks pass; setup -1,365 ps, hold -369 ps,

@@ -74,7 +74,7 @@ elsewhere with a variable (``HANDOFF_TOP_RESULTS``, ``HANDOFF_TOP_SIGNOFF``,
      - ``scripts/handoff/manifest.py``
 
 The constraints that the repository keeps count the port budgets from the
-mean clock arrival at the block's registers, through a helper of the sign-off
+mean clock arrival at the block's registers, through a procedure of the sign-off
 tool. The hand-off SDC has that arrival resolved, so each budget is written
 against the clock pin of a register that lies at the mean (``-reference_pin``).
 Use it when you time the block's netlist with its parasitics. When you time

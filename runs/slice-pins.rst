@@ -257,6 +257,37 @@ at the edge of slice 3 and 929 at slice 4 (94% of its free tracks), against
      - 346, 696, 823, 929
      - 0, 134, 207, 212
 
+The router's map of that global route (``gui::dump_heatmap`` per layer)
+shows where the overflow went. The strips at the die's edges are clear.
+Over the slices only the pin lines remain, on M6, where each bus net
+leaves its M7 drop for its pin: 196 gcells over capacity along the south
+line and 89 along the north one. The rest lies in the channels and above
+all in the centre:
+
+.. list-table:: Gcells over capacity (CUGR, run top-pins-place-2)
+   :header-rows: 1
+
+   * - region
+     - M4
+     - M5
+     - M6
+     - M7
+   * - slices
+     - 1
+     - 25
+     - 368
+     - 19
+   * - channels
+     - 483
+     - 217
+     - 491
+     - 38
+   * - centre
+     - 3,063
+     - 0
+     - 916
+     - 0
+
 A fence for the driver of each stage's link, in the channel beside the
 slice whose word it takes and up to the south band's height (692 stages in
 four regions), was tried on the same synthesis (run top-pins-place-3). The

@@ -257,8 +257,9 @@ at the edge of slice 3 and 929 at slice 4 (94% of its free tracks), against
      - 346, 696, 823, 929
      - 0, 134, 207, 212
 
-The router's map of that global route (``gui::dump_heatmap`` per layer)
-shows where the overflow went. The strips at the die's edges are clear.
+The router's map of that global route (``gui::dump_heatmap`` per layer,
+from a second run of it in a session with the GUI, which left 11,488 nets
+over capacity and a wire overflow of 2,841) shows where the overflow went. The strips at the die's edges are clear.
 Over the slices only the pin lines remain, on M6, where each bus net
 leaves its M7 drop for its pin: 196 gcells over capacity along the south
 line and 89 along the north one. The rest lies in the channels and above

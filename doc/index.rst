@@ -540,12 +540,26 @@ Clock gating
 Clock gating is hierarchical. Each slice has one gate at its clock root.
 Below it each pipeline stage, each context register group and each queue or
 holding register of the egress has a gate of its own. The root gate is
-enabled only in the cycles in which a gate below it opens, a register or bank
+enabled in every cycle in which a gate below it opens, a register or bank
 clocked directly by the root can change, a BIST runs, or the slice is in
-reset. A slice that holds contexts waiting for their next fragment or their
-timeout, or a packet waiting for its grant, therefore draws no clock below its
-root. A completion that waits for ``cmp_ready`` keeps the root open, because
-``cmp_ready`` arrives too late in the cycle to reach the root gate.
+reset. Its enable is an OR of flops with no slice input in it, because the
+gate sits at the root of the clock tree, about 450 ps ahead of the registers
+that launch the enable. Each unit asks for the root from its state: a
+beat landed or queued in the input buffer, a credit to return, a valid S2,
+S3 or S4 stage, an expiry waiting between packets, a unit waiting in a bank's
+write queue, the egress planner busy or a job queued, a read in flight, a
+packet waiting to start, being posted or granted, a slot while a packet is
+sent, the output or completion register holding a value, a drop waiting, a
+register access or a BIST. The root can therefore open in a cycle in which
+nothing below it changes, for example while a beat waits in S4. A timer tick
+asks for the root while any context is open. A due flag can change only in
+the cycle after a tick or a change of the timeout, and the expiry request
+only in the cycle after a due flag or a context's state changes, so a flop
+set in the cycle before asks for each. A slice that holds contexts waiting
+for their next fragment or their timeout, or a packet waiting for its grant,
+draws no clock below its root. A completion that waits for ``cmp_ready``
+keeps the root open, because ``cmp_ready`` arrives too late in the cycle to
+reach the root gate.
 
 The slice's inputs from the strip never reach the root gate. The landing
 register of the input, the register-bus request, the eviction entry and the

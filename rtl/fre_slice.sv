@@ -55,9 +55,11 @@ module fre_slice
   end
 
   // root clock gate
-  // Each unit asks for the root only in cycles in which a gate below it opens
-  // or one of its root registers or banks can change, so a slice that only
-  // holds contexts or waits for its grant stays closed.
+  // Each unit asks for the root in the states in which a gate below it can
+  // open or one of its root registers or banks can change, so a slice that
+  // only holds contexts or waits for its grant stays closed. The requests are
+  // ORs of flops, because the gate sits at the root of the tree, about 450 ps
+  // ahead of the registers that launch its enable.
   logic clk_root;
   logic input_wake;
   logic match_wake;
@@ -71,7 +73,7 @@ module fre_slice
   fre_clock_gate u_root_gate (
     .clk         (clk),
     .enable      (input_wake | match_wake | holes_wake | store_wake | read_wake | regs_wake
-                  | bist_busy | bist_start | !slice_rst_n),
+                  | !slice_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );

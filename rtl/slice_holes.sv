@@ -93,7 +93,9 @@ module slice_holes
 
   logic [NUM_CONTEXTS-1:0][2:0] state_q;
   logic [NUM_CONTEXTS-1:0]      expire_req;
-  logic [NUM_CONTEXTS-1:0]      ctx_wake;
+  logic [NUM_CONTEXTS-1:0]      valid_next;
+  logic [NUM_CONTEXTS-1:0]      timer_moves;
+  logic [NUM_CONTEXTS-1:0]      state_moves;
   logic [NUM_CONTEXTS-1:0]      due_moves;
 
   // register the strip inputs at the slice edge
@@ -508,9 +510,10 @@ module slice_holes
       end
     end
 
-    // clocks this context needs from the root
-    assign ctx_wake[index]  = alloc_here | header_here | dyn_here | state_enable | timer_enable;
-    assign due_moves[index] = due_next ^ due_q;
+    assign valid_next[index]  = (state_next != ST_FREE);
+    assign timer_moves[index] = timer_enable;
+    assign state_moves[index] = state_enable;
+    assign due_moves[index]   = due_next ^ due_q;
   end
 
   // pick the next expiry a cycle ahead
@@ -550,10 +553,46 @@ module slice_holes
     end
   end
 
-  // Open the root only for a context gate, a due flag or an expiry request
-  // that changes. A context that waits for its fragments or its timeout needs
-  // no clock.
-  assign wake = (|ctx_wake) | (|due_moves) | (expire_valid != (|expire_next))
-              | ((|expire_next) & (expire_ctx != expire_pick));
+  // flag the cycles after a timer, timeout, due flag or state changes
+  // A due flag can only move in the cycle after its timer or the timeout,
+  // and the expiry request only in the cycle after a due flag, a state or a
+  // pending eviction, so each is announced by a flop a cycle ahead. The
+  // timeout copy changes on the free clock, which therefore clocks this flag.
+  logic due_check_q;
+  logic expire_check_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_check_q <= 1'b0;
+    end else begin
+      due_check_q <= (|timer_moves) | (cfg_timeout != timeout_q);
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
+      expire_check_q <= 1'b0;
+    end else begin
+      expire_check_q <= (|state_moves) | (|due_moves);
+    end
+  end
+
+  // note whether any context is open, for the timer ticks
+  logic ctx_any_q;
+
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
+      ctx_any_q <= 1'b0;
+    end else begin
+      ctx_any_q <= |valid_next;
+    end
+  end
+
+  // request the root from flops alone
+  // Every context gate but the timer's opens only for the fragment or
+  // expiry in S3, an eviction, or the end of a job, which the egress planner
+  // asks for. A context that waits for its fragments or its timeout needs no
+  // clock.
+  assign wake = s3_valid | evict_valid_q | (tick_q & ctx_any_q) | due_check_q | expire_check_q;
 
 endmodule

@@ -99,6 +99,8 @@ module slice_input
   logic [PTR_W-1:0]     wr_ptr_q;
   logic [PTR_W-1:0]     rd_ptr_q;
   logic [PTR_W:0]       count_q;
+  logic [PTR_W:0]       count_next;
+  logic                 queued_q;
   logic                 queue_empty;
   logic                 queue_full;
   logic                 push;
@@ -150,29 +152,34 @@ module slice_input
   end
 
   // pointers, occupancy and credit return
+  // queued_q repeats count_q != 0 from a flop of its own, since count_q
+  // drives the head select and reaches the root gate only through its buffers.
+  assign count_next = (push & !pop) ? count_q + 1'b1
+                    : (pop & !push) ? count_q - 1'b1 : count_q;
+
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       wr_ptr_q     <= '0;
       rd_ptr_q     <= '0;
       count_q      <= '0;
+      queued_q     <= 1'b0;
       credit_q     <= 1'b0;
     end else begin
       credit_q     <= take;
+      count_q      <= count_next;
+      queued_q     <= (count_next != '0);
       if (push) begin
         wr_ptr_q <= (wr_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
       end
       if (pop) begin
         rd_ptr_q <= (rd_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
       end
-      if (push & !pop) begin
-        count_q <= count_q + 1'b1;
-      end else if (pop & !push) begin
-        count_q <= count_q - 1'b1;
-      end
     end
   end
 
   assign ing_credit = credit_q;
-  assign wake       = push | pop | take | credit_q;
+
+  // request the root from flops alone
+  assign wake = land_valid_q | queued_q | credit_q;
 
 endmodule

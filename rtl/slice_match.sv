@@ -291,6 +291,8 @@ module slice_match
     s3_frags      <= sel_frags;
   end
 
-  assign wake = s2_enable | s3_enable;
+  // request the root from flops alone
+  // A beat at the buffer head asks through the input buffer's own request.
+  assign wake = s2_valid_q | s3_valid | (expire_valid & !in_packet_q);
 
 endmodule

@@ -117,6 +117,8 @@ module slice_read
   logic [2:0]                        job_wr_q;
   logic [2:0]                        job_rd_q;
   logic [3:0]                        job_count_q;
+  logic [3:0]                        job_count_next;
+  logic                              jobs_waiting_q;
   logic                              job_pop;
   logic                              job_head_ctx_q;
   logic [CTX_W-1:0]                  job_head_index_q;
@@ -136,22 +138,25 @@ module slice_read
     job_has_bypass_q[job_wr_q] <= job_has_bypass;
   end
 
+  // jobs_waiting_q and drops_waiting_q repeat a count != 0 from flops of
+  // their own for the root gate, away from the count's other loads.
+  assign job_count_next = (job_push & !job_pop) ? job_count_q + 4'd1
+                        : (job_pop & !job_push) ? job_count_q - 4'd1 : job_count_q;
+
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
-      job_wr_q    <= '0;
-      job_rd_q    <= '0;
-      job_count_q <= '0;
+      job_wr_q       <= '0;
+      job_rd_q       <= '0;
+      job_count_q    <= '0;
+      jobs_waiting_q <= 1'b0;
     end else begin
+      job_count_q    <= job_count_next;
+      jobs_waiting_q <= (job_count_next != '0);
       if (job_push) begin
         job_wr_q <= job_wr_q + 3'd1;
       end
       if (job_pop) begin
         job_rd_q <= job_rd_q + 3'd1;
-      end
-      if (job_push & !job_pop) begin
-        job_count_q <= job_count_q + 4'd1;
-      end else if (job_pop & !job_push) begin
-        job_count_q <= job_count_q - 4'd1;
       end
     end
   end
@@ -291,6 +296,8 @@ module slice_read
   logic [1:0]                         drop_wr_q;
   logic [1:0]                         drop_rd_q;
   logic [2:0]                         drop_count_q;
+  logic [2:0]                         drop_count_next;
+  logic                               drops_waiting_q;
   logic                               drop_pop;
   logic                               clk_drop;
 
@@ -305,22 +312,23 @@ module slice_read
     drop_entry_q[drop_wr_q] <= drop_entry;
   end
 
+  assign drop_count_next = (drop_push & !drop_pop) ? drop_count_q + 3'd1
+                         : (drop_pop & !drop_push) ? drop_count_q - 3'd1 : drop_count_q;
+
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
-      drop_wr_q    <= '0;
-      drop_rd_q    <= '0;
-      drop_count_q <= '0;
+      drop_wr_q       <= '0;
+      drop_rd_q       <= '0;
+      drop_count_q    <= '0;
+      drops_waiting_q <= 1'b0;
     end else begin
+      drop_count_q    <= drop_count_next;
+      drops_waiting_q <= (drop_count_next != '0);
       if (drop_push) begin
         drop_wr_q <= drop_wr_q + 2'd1;
       end
       if (drop_pop) begin
         drop_rd_q <= drop_rd_q + 2'd1;
-      end
-      if (drop_push & !drop_pop) begin
-        drop_count_q <= drop_count_q + 3'd1;
-      end else if (drop_pop & !drop_push) begin
-        drop_count_q <= drop_count_q - 3'd1;
       end
     end
   end
@@ -338,6 +346,7 @@ module slice_read
   } plan_state_t;
 
   plan_state_t         plan_q;
+  logic                plan_busy_q;
   logic [7:0]          limit_q;
   logic [PKTS_W-1:0]   pieces_q;
   logic                assembled_q;
@@ -615,6 +624,26 @@ module slice_read
           plan_q <= P_IDLE;
         end
       endcase
+    end
+  end
+
+  // repeat plan_q != P_IDLE from a flop of its own for the root gate
+  logic plan_idle_next;
+
+  always_comb begin
+    case (plan_q)
+      P_IDLE:   plan_idle_next = (job_count_q == '0);
+      P_DRAIN:  plan_idle_next = job_done & !job_head_bypass;
+      P_BYPASS: plan_idle_next = pq_room;
+      default:  plan_idle_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk_plan) begin
+    if (!rst_n) begin
+      plan_busy_q <= 1'b0;
+    end else begin
+      plan_busy_q <= !plan_idle_next;
     end
   end
 
@@ -1177,20 +1206,16 @@ module slice_read
   assign sent_piece     = load & load_last & (cur_outcome == OUTCOME_PIECE);
   assign sent_bypass    = load & load_last & (cur_outcome == OUTCOME_BYPASS);
 
-  // Open the root for a gate below it or a root register that changes. A
-  // waiting completion keeps it open, because its handshake uses cmp_ready.
-  // The terms below take cmp_free as 1, which leaves cmp_ready out of the
-  // root gate's enable: cmp_free is 0 only while cmp_valid_q holds the root
-  // open anyway. Through drop_pop and the egress state, cmp_ready reached
-  // the enable 427 ps late once the tree was built (run slice-pins-1).
-  logic egress_moves;
-
-  assign egress_moves = ((egress_q == E_IDLE) & start) | (egress_q == E_POST)
-                      | ((egress_q == E_REQ) & grant_q) | ((egress_q == E_SEND) & load & load_last);
-
-  assign wake = (plan_q != P_IDLE) | (job_count_q != '0) | read_issue | a_valid_q | b_valid_q
-              | load | eg_valid_q | job_push | job_pop | job_head_from_queue | job_head_from_push
-              | bypass_push | bp_pop | drop_push | drop_want | fifo_pop | pq_push | pq_pop
-              | start | egress_moves | cmp_valid_q | cmp_load;
+  // request the root from flops alone
+  // Each term is a state in which a gate below the root can open or a root
+  // register can change: the planner busy or a job waiting, the read stages,
+  // a packet waiting to start, a posting, a grant or a slot while sending, the
+  // output register, a completion held or a drop waiting. Pushes from S4 ask
+  // through the store's request. A completion that waits for cmp_ready keeps
+  // the root open through cmp_valid_q, so cmp_ready stays out of the enable.
+  assign wake = plan_busy_q | jobs_waiting_q | a_valid_q | b_valid_q
+              | ((egress_q == E_IDLE) & (pq_count_q != '0)) | (egress_q == E_POST)
+              | ((egress_q == E_REQ) & grant_q) | ((egress_q == E_SEND) & slot_q)
+              | eg_valid_q | cmp_valid_q | drops_waiting_q;
 
 endmodule

@@ -119,6 +119,10 @@ module slice_regs
                     & !bist_busy;
   assign rb_ack     = ack_q;
   assign rb_rdata   = rdata_q;
-  assign wake       = req_valid_q | ack_q | (|events);
+
+  // request the root from flops alone
+  // The counter events come from S3, S4 and the egress, which ask for the
+  // root themselves.
+  assign wake = req_valid_q | ack_q;
 
 endmodule

@@ -212,7 +212,7 @@ module slice_store
   logic [NUM_BANKS-1:0]        queue_pop;
   logic [NUM_BANKS-1:0]        queue_stuck;
   logic [NUM_BANKS-1:0]        queue_push;
-  logic [NUM_BANKS-1:0]        bank_enable;
+  logic [NUM_BANKS-1:0]        queue_left;
 
   // The queues drain even while BIST holds the banks, so that its wide
   // select stays off the queue counts. BIST runs with the slice idle and
@@ -221,6 +221,8 @@ module slice_store
     assign queue_pop[bank]   = (queue_count_q[bank] != 2'd0) & !read_valid[bank];
     assign queue_stuck[bank] = (queue_count_q[bank] == 2'd2) & !queue_pop[bank];
     assign queue_push[bank]  = go & bank_push[bank];
+    assign queue_left[bank]  = queue_push[bank] | (queue_count_q[bank] == 2'd2)
+                             | ((queue_count_q[bank] == 2'd1) & !queue_pop[bank]);
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       logic        clk_slot;
@@ -270,7 +272,6 @@ module slice_store
     logic [63:0] bank_wdata;
 
     assign bank_ce        = bist_active ? bist_ce : (read_valid[bank] | queue_pop[bank]);
-    assign bank_enable[bank] = bank_ce;
     assign bank_we        = bist_active ? bist_we : queue_pop[bank];
     assign bank_port_addr = bist_active ? bist_addr
                           : (read_valid[bank] ? read_addr[bank] : queue_addr_q[bank][queue_rd_q[bank]]);
@@ -352,7 +353,21 @@ module slice_store
     end
   end
 
-  // The banks and queue counts take the root clock, so every access opens it.
-  assign wake = s4_enable | (|queue_push) | (|queue_pop) | (|bank_enable);
+  // note whether any write queue holds a unit
+  logic writes_waiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_waiting_q <= 1'b0;
+    end else begin
+      writes_waiting_q <= |queue_left;
+    end
+  end
+
+  // request the root from flops alone
+  // The banks and queue counts take the root clock, so a waiting write or a
+  // BIST access opens it. A push needs a beat in S4, and a read asks through
+  // the egress's read stage.
+  assign wake = s3_valid | s4_valid_q | writes_waiting_q | bist_active;
 
 endmodule

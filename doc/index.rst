@@ -987,9 +987,9 @@ Three more changes followed, each called for by a report of a later run:
 the slice's bypass select is copied for each 64-bit lane of the egress word
 (a setup miss of 16 ps at its fan-out), each copy of the core reset
 synchronizer has both stages of its own (the crossing check), and every
-clock gate opens only with work, with ``cmp_ready`` kept out of the slice's
-root gate enable (the power ratios and that enable's setup after the
-tree). See *Clock gating* and *Reset*.
+clock gate opens only with work, and the slice's root gate enable is an OR
+of flops with no slice input in it (the power ratios and that enable's
+setup after the tree). See *Clock gating* and *Reset*.
 
 Floorplan after the first full pass
 -----------------------------------

@@ -9,14 +9,16 @@ descriptors to the queue manager in per-flow order. It is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as a top level `pauillac_fre` with the hardened
 slice `fre_slice` placed eight times.
 
-The design is not signed off. The RTL is frozen at commit `4cb2fbd`. Since
+The design is not signed off. The RTL is frozen at commit `8d5f0e9`. Since
 the first full pass it has taken four changes, each called for by a report:
 the slices' egress buses collected along the strip (`55485a7`, the first
 routed top), a copy of the slice's bypass select for each 64-bit lane of
 the egress word (`16c0a78`, a setup miss of 16 ps at that select's
 fan-out), a reset synchronizer of two stages for each copy (`c4db7f9`, the
-crossing check), and clock gates that open only with work (`e864569`, `c045cc1` and
-`4cb2fbd`, the power ratios and the root gate's timing). The strip keeps its outline of 988.5 by
+crossing check), and clock gates that open only with work (`e864569`, `c045cc1`,
+`4cb2fbd` and `8d5f0e9`, the power ratios and the root gate's timing: its
+enable is now an OR of flops, 273.7 ps deep at SS with ideal clocks where it
+was 541.3 ps). The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock

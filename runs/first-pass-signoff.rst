@@ -452,3 +452,28 @@ Every item below stands in ``signoff/pending`` with its figure.
     ``u_store.s4_op_q`` (no reset while a write is in flight);
   - ``rtl/fre_mbist.sv:91``, ``element_q[2]`` inverted where a March
     element ends.
+
+  Since then the mbist run kills the last one and ``slice_input.sv:176``,
+  and a throughput step with a full bypass buffer behind a stuck egress
+  kills the slice's ``bypass_now`` stuck at 1 in the hold. On the RTL of
+  6e1fde8 the others were checked by reading the RTL and by runs with
+  more seeds, and none changes a port. ``s4_op_q`` and the slice's
+  ``s2_op_q`` are reloaded from reset values within the 16 reset edges
+  that the interface requires, and each is read only with its stage's
+  valid bit. A non-live entry's state gate opens only with ``open_en`` or
+  reset, because every other update of an entry is masked by its liveness,
+  so ``live`` stuck at 1 changes nothing. The hold memory's write inputs
+  all come from registers and no word is read on the edge that writes it,
+  so its inverted write clock writes the same words half a cycle early.
+  Inverting the bank term of the store's root request only opens the root
+  gate in cycles in which nothing below it changes. The inverted term in
+  the planner's compare tree (``slice_read.sv:97``) makes a piece's last
+  beat read one bank past its end, masked by the byte count, and can hold
+  S4 for a cycle; no port trace of the eleven runs, 72 seeded runs and a
+  40-seed stress differs, but it is neither killed nor shown equivalent.
+  The shallow root gate enable of 8d5f0e9 brings survivors that only open
+  a gate more often (slice 0's root enable stuck at 1, ``ctx_any_q``'s
+  reset stuck at 1, a constant of the planner's busy flag, the planner
+  gate's job term), which a check of gate duty in the bench would kill;
+  leaving ``due_check_q`` out of that enable delays an expiry by up to one
+  tick and passes the whole bench, a gap of the bench.

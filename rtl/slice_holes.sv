@@ -131,10 +131,23 @@ module slice_holes
 
   // follow the timeout register whenever it changes
   // A TIMEOUT of 0 would hold this gate open, but the register block turns
-  // it into 1 before it reaches the slice.
+  // it into 1 before it reaches the slice. The compare is registered first:
+  // the gate is clocked about 130 ps ahead of its registers, and a 16-bit
+  // compare of a slice input missed setup at its enable. The copy therefore
+  // follows the register one cycle later.
+  logic timeout_changed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_changed_q <= 1'b0;
+    end else begin
+      timeout_changed_q <= cfg_timeout != timeout_q;
+    end
+  end
+
   fre_clock_gate u_timeout_gate (
     .clk         (clk),
-    .enable      ((cfg_timeout != timeout_q) | !rst_n),
+    .enable      (timeout_changed_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_timeout)
   );

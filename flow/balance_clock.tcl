@@ -280,6 +280,12 @@ proc balance_clock_tree { } {
           if { $above == "NULL" } {
             continue
           }
+
+          # stay off a net that a clock gate or a port drives
+          set above_driver [balance_net_driver $above]
+          if { $above_driver == "" || ![balance_is_buffer [[$above_driver getMaster] getName]] } {
+            continue
+          }
           [$buffer findITerm A] disconnect
           [$buffer findITerm A] connect $above
         }

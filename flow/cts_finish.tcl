@@ -76,7 +76,11 @@ foreach item $::sram_clock_pins {
     continue
   }
 
-  # climb two levels of the tree's buffers, and stop at a gate or the root
+  # climb two levels of the tree's buffers, and stop below a gate or the root
+  # A net driven by a clock gate is never taken. On run slice-s2 three SRAMs
+  # of the north row climbed onto the root gate's own net, whose ICGx1 then
+  # drove 25 fF over 100 um at a slew of 405 ps, and the whole tree below it
+  # was late.
   set source $best
   set master [[net_driver $best] getMaster]
   for { set level 0 } { $level < 2 } { incr level } {
@@ -86,6 +90,10 @@ foreach item $::sram_clock_pins {
     }
     set input [$driver findITerm A]
     if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set above_driver [net_driver [$input getNet]]
+    if { $above_driver == "" || ![regexp {^BUF} [[$above_driver getMaster] getName]] } {
       break
     }
     set source [$input getNet]

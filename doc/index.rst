@@ -689,31 +689,6 @@ on them is an estimate.
 Power grid
 ~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - level
-     - use
-   * - M1, M2
-     - both
-     - standard-cell rails
-   * - M5
-     - slice
-     - straps over the slice, which are also its supply pins, joined to the
-       M4 supply pins of the SRAMs
-   * - M6, M7
-     - top
-     - straps over the strip, joined to the slices' M5 straps in a macro grid
-   * - M8, M9
-     - top
-     - straps fed from the bumps
-
-Each rail has a bump every 50 um in both directions, with the VSS bumps
-offset by 25 um from the VDD bumps. Over the 856 by 171 um outline that is
-about 50 bumps per rail, and no cell is more than about 35 um from a bump of
-each rail in plan. The bumps are the sources of the IR analysis.
-
 Static drop is linear in current. The requirement of at most 3% at 1.25 times
 full-load power is therefore 3 / 1.25 = 2.4% at full-load power. The drops of
 the two levels add, and the budget is shared as follows.
@@ -724,19 +699,280 @@ the two levels add, and the budget is shared as follows.
    * - level
      - path
      - drop at full load
-     - result
    * - top
-     - bumps through M9 to M6, to the slices' M5 pins and the top's rails
-     - at most 1.8%
-     - not yet measured
+     - bumps through the M8 and M9 mesh and the M7 and M6 straps, to the
+       slices' M5 pins and the top's rails
+     - at most 1.8% (12.6 mV at 0.7 V)
    * - slice
      - from its M5 straps to its M1 rails
      - at most 0.6%
-     - not yet measured
 
 The slice is given the smaller share because its path is short, from straps
 over the whole slice down to the rails, while the top carries the
-current of all eight slices from the bumps.
+current of all eight slices from the bumps. The IR analysis runs at the
+typical corner, 0.7 V.
+
+Each rail has a bump every 50 um in both directions, with the VSS bumps
+offset by 25 um from the VDD bumps. Over the 988.5 by 197.7 um outline that
+is 80 bumps per rail, in 20 columns and 4 rows (VDD columns from x = 36.7 um
+and rows at y = 37.2, 87.2, 137.2 and 187.2 um, VSS 25 um lower and to the
+west). The bumps are the only sources of the IR analysis. Each is fed over
+the 16 um of M9 strap under its pad.
+
+Currents
+^^^^^^^^
+
+The currents follow from the project's power figures at full load, per rail
+at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current
+     - density
+   * - slice (sign-off's workload run of the slice, SRAMs included, run
+       slice-lean-1)
+     - 22.0 mW
+     - 31.4 mA
+     - 1.76 uA/um2 over 17,855 um2
+   * - the top's own cells (power script on run top-balanced-1)
+     - 34.6 mW, of which 32.3 in the centre and 2.3 in the channels
+     - 49.4 mA
+     -
+   * - register file of the hold memory (its Liberty model, both clocks at
+       1 GHz, 5.38 mW, and 0.22 mW for its access duty)
+     - 5.6 mW
+     - 8.0 mA
+     - 34 uA/um2 over its 8.36 by 28 um
+   * - centre (cells and register file)
+     - 37.9 mW
+     - 54.1 mA
+     - 1.45 uA/um2 on average over 37,318 um2, 6.0 uA/um2 in the densest
+       10 by 10 um tile (the ingress buffers)
+   * - whole block
+     - 216.2 mW
+     - 309 mA
+     -
+
+A bump feeds 2,500 um2 of its rail, so it carries 4.4 mA over a slice,
+3.6 mA over the centre on average and 3.9 mA on average over the block.
+Of the register file's 8.0 mA, most flows to the VDD bump at (486.7,
+37.2) um, 25 um away, since the file stands on the south edge of the centre.
+The 16 VDD and 16 VSS bumps over the centre carry its 54.1 mA.
+
+The grid below is sized so that no element between a bump and a cell takes
+more than a few tenths of the top's 12.6 mV at the centre's densest tile.
+Straps and cuts carry the following per rail, with sign-off's resistances
+(M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square; V4 and V5 11.8, V6 and
+V7 8.2, V8 6.3 ohm a cut). A strap segment between two feeds that draws I
+evenly drops I R / 8, where R is the segment's resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - area it feeds
+     - current over a slice
+     - centre, mean and densest tile
+     - drop in the densest tile
+   * - M5 strap segment between M6 straps (top, 0.12 um wide, 41.7 ohm)
+     - 5.4 x 10.8 um
+     - (the slice's own straps)
+     - 0.085 and 0.35 mA
+     - 1.8 mV
+   * - V5 crossing, 2 cuts (5.9 ohm)
+     - 5.4 x 10.8 um
+     - 0.10 mA, 0.05 mA a cut
+     - 0.085 and 0.35 mA
+     - 2.1 mV
+   * - M6 strap segment between M7 straps (0.288 um, 14.2 ohm)
+     - 10.8 x 10.8 um
+     - 0.21 mA
+     - 0.17 and 0.70 mA
+     - 1.2 mV
+   * - V6 crossing, 21 cuts (0.39 ohm)
+     - 10.8 x 10.8 um
+     - 0.21 mA, 10 uA a cut
+     - 0.17 and 0.70 mA
+     - 0.3 mV
+   * - M7 strap segment between M8 straps (0.544 um, 4.4 ohm)
+     - 10.8 x 6 um
+     - 0.11 mA
+     - 0.09 and 0.39 mA
+     - 0.2 mV
+   * - V7 crossing, 168 cuts
+     - 10.8 x 6 um
+     - 0.11 mA, under 1 uA a cut
+     - 0.09 and 0.39 mA
+     - 0.02 mV
+   * - V8 crossing under a bump pad, 288 cuts (0.022 ohm)
+     - a third of a bump's
+     - 1.5 mA, 5 uA a cut
+     - 1.2 mA
+     - 0.03 mV
+   * - M8 and M9 mesh, from a bump to its 2,500 um2
+     -
+     - 4.4 mA
+     - 3.6 mA
+     - 2 to 4 mV
+
+Below M8 that is about 6 mV in the densest tile and 1.4 mV at the centre's
+mean, and the mesh adds its spreading from the bumps. In the first pass's
+grid each rail's M9 straps stood under its bumps alone, so M9 met its own
+M8 only there, and every bump's current crossed into M8 at one point and
+ran 25 um along one 1.6 um M8 strap (about 7 mV over a slice) and then up
+to 25 um along M7. That grid also fed the register file's 8.0 mA through
+6 V5 crossings (1.3 mA each, 7.9 mV) and one M7 strap, which met the
+nearest M8 strap of its rail at y = 37.2 um, 9 to 36 um above the file's
+rails.
+
+The register file's own straps take its 8.0 mA as follows: 270 V4
+crossings of its 18 VDD rails by 15 M5 straps (30 uA each), 195 V5
+crossings onto 13 M6 straps (41 uA each), 52 V6 crossings onto 4 M7
+straps (0.15 mA each) and 16 V7 crossings onto 4 M8 straps (0.5 mA each,
+3 uA a cut).
+
+Straps and vias
+^^^^^^^^^^^^^^^
+
+Widths and pitches are per rail, and the two rails of a layer alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level and region
+     - width, pitch
+     - use
+   * - M1, M2
+     - both
+     - 0.018 um on every row edge (0.54 um)
+     - standard-cell rails
+   * - M5
+     - slice
+     - 0.12 um, 5.4 um
+     - straps over the slice, which are also its supply pins, joined to the
+       M4 supply pins of the SRAMs
+   * - M5
+     - top, centre and channels
+     - 0.12 um, 5.4 um
+     - joined to the rails by stacked vias
+   * - M5
+     - top, over the register file
+     - 0.12 um, 0.54 um
+     - joined to the file's M4 rails
+   * - M6
+     - top, whole strip
+     - 0.288 um, 10.8 um
+     - joined to the slices' M5 straps and the top's; the slices' pin
+       lines stand clear of them, so pitch and offset are fixed
+   * - M6
+     - top, over the register file
+     - 0.288 um, 2.16 um
+     -
+   * - M7
+     - top, whole strip
+     - 0.544 um, 10.8 um
+     -
+   * - M7
+     - top, over the register file
+     - 0.544 um, 2.16 um
+     -
+   * - M8
+     - top
+     - 1.9 um, 6 um (rails 3 um apart)
+     - mesh, as dense as the 1 um spacing of wide M8 allows
+   * - M9
+     - top
+     - 2.0 um, 10 um (rails 5 um apart)
+     - mesh; every fifth strap lies under a column of its rail's bumps
+
+M8 and M9 are at most 2.0 um wide. The core's M5 to M7 straps stop at the
+register file's 1 um halo, where its own straps take over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - cuts at a crossing
+     - cut pitch
+     - rule it keeps
+   * - V4, register file rails to M5
+     - 2
+     - 0.058 um
+     - V4 spacing 33 nm
+   * - V5, M5 to M6
+     - 2
+     - 0.058 um (the kit's via rule)
+     - V5 spacing 33 nm
+   * - V6, M6 to M7
+     - 21 (3 by 7)
+     - 0.08 um both ways
+     - V6 spacing 45 nm
+   * - V7, M7 to M8
+     - 168 (7 by 24)
+     - 0.078 um
+     - V7 spacing 45 nm
+   * - V8, M8 to M9
+     - 288 (16 by 18)
+     - 0.114 um
+     - V8 spacing 57 nm
+
+The grid takes the same M6 tracks over the slices as the first pass's:
+48 of the north band's 675 tracks, 84 of the south band's 1,085 and 96 of
+the control band's 1,308 (7.1, 7.7 and 7.3%). M8 and M9 carry no signal.
+In the centre it changes M6 and M7 only over the register file, where M1
+to M4 are blocked anyway: over its 7.9 um width, 13 pairs of M6 straps
+take 156 of the 417 tracks up to y = 27.5 um (37%) where the core's 3 pairs
+took 36, and the core's pairs give way over the 16 um from x = 491.8 to
+508.0 um.
+
+Drop before routing
+^^^^^^^^^^^^^^^^^^^
+
+The placed top was analysed with OpenROAD's static solver (run top-grid-2,
+``scripts/grid_drop.tcl``), with the bumps as the only sources and
+sign-off's resistances. The slices draw 22.0 mW each and the register
+file 5.6 mW. The top's cells draw their power at OpenSTA's default activity
+(0.1 on the inputs, with the SDC's clocks), scaled to the 34.6 mW of full
+load, with each clock gate's switching power moved to the cells that it
+clocks, because no tree is built yet. The figures are estimates for that
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD, grid of the first pass (run top-grid-0)
+     - VDD, present grid (run top-grid-2)
+     - VSS, present grid
+   * - centre
+     - 34.7 mV (4.96%), at the register file
+     - 6.1 mV (0.87%), at the ingress buffers; the register file 5.0 mV
+     - 5.4 mV (0.78%)
+   * - west half (slices 0 to 3 and their channels)
+     - 15.1 mV (2.15%), slice 1
+     - 6.8 mV (0.97%), slice 1
+     - 6.4 mV (0.91%), slice 1
+   * - east half (slices 4 to 7 and their channels)
+     - 15.1 mV (2.16%), slice 6
+     - 6.8 mV (0.97%), slice 6
+     - 6.4 mV (0.91%), slice 6
+   * - channels
+     - 12.3 mV (1.76%)
+     - 4.7 mV (0.67%)
+     - 4.7 mV (0.67%)
+
+The slices' own figures are in the record *Top grid from the bumps* in the
+run records.
+
+The first pass's grid measured 5.16% on VDD and 3.39% on VSS in sign-off
+on its routed top (run top-balanced-1), and 4.96% and 3.28% in this
+analysis. The solver reads each slice as one load across all its M5 pins,
+as sign-off does, so the spread of drop over a slice's own pins is in the
+slice's share.
 
 Floorplan
 ---------

@@ -171,10 +171,16 @@ Not checked
   buffers: that is sign-off's ``ir`` check on the next routed top.
 - Current density: the kit gives no limit. The largest currents a cut are
   about 0.18 mA in a V5 of the centre's densest tile.
-- ``scripts/bump_sources.tcl`` takes its bumps where M9 and M8 straps on the
-  bump pitch cross, so it refuses this mesh (M9 straps 10 um apart). The
-  committed bump points were written from the first pass's grid and still
-  lie on the new M9 straps.
+- ``signoff/pauillac_fre.bumps.toml`` was not written again.
+  ``scripts/bump_sources.tcl`` now takes the bumps from the bump plan and
+  checks that every bump has an M9 strap of its rail under its centre and
+  pad and an M8 strap of its rail under its pad. On this grid's floorplan
+  (``2_floorplan.odb``) it passes with 80 bumps and 720 points a rail. Its
+  points have the same x as the committed ones and lie 0.04 um further
+  south, on the plan's rows (37.2 um and so on), because the committed
+  file was written from the first pass's grid and took each row at the
+  centre of its M8 strap (37.24 um). Both sets lie on the M9 straps of
+  this grid.
 - The deck on the whole die: only the six windows above.
 - The spread of drop over a slice's own M5 pins: the solver, as sign-off,
   takes each slice as one load across all its pins.

@@ -24,8 +24,12 @@ foreach {key value} $argv {
   dict set options $key $value
 }
 
-# Each rail's bumps stand on a 50 um pitch where its M9 and M8 straps cross.
+# bump plan
+# Each rail's bumps stand on a 50 um pitch in x and y from its first bump,
+# the VSS bumps 25 um west of and below the VDD bumps (specification, Power
+# grid). The grid must put the straps under them, not the other way round.
 set pitch 50.0
+set bump_origins [dict create VDD {36.7 37.2} VSS {11.7 12.2}]
 set tolerance 0.01
 
 # read the top
@@ -46,119 +50,167 @@ if { [dict get $options --edit] != "" } {
   source [dict get $options --edit]
 }
 
-# Return the centre lines of a net's straps on one layer, as
-# {centre low high} in microns, sorted by centre. Pieces of one strap are
-# joined into one span.
+# Return a net's straps on one layer as {centre width low high} in microns,
+# sorted by centre. Pieces of one strap that touch are joined into one span.
 proc straps_of { net layer_name } {
   global dbu
-  set straps [dict create]
+  set pieces [dict create]
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if { [$box isVia] || [[$box getTechLayer] getName] != $layer_name } {
         continue
       }
       if { [[$box getTechLayer] getDirection] == "VERTICAL" } {
-        set centre [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
-        set low [expr {double([$box yMin]) / $dbu}]
-        set high [expr {double([$box yMax]) / $dbu}]
+        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high low high
       } else {
-        set centre [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        set low [expr {double([$box xMin]) / $dbu}]
-        set high [expr {double([$box xMax]) / $dbu}]
+        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high low high
       }
-      if { [dict exists $straps $centre] } {
-        lassign [dict get $straps $centre] old_low old_high
-        set low [expr {min($low, $old_low)}]
-        set high [expr {max($high, $old_high)}]
-      }
-      dict set straps $centre [list $low $high]
+      set key [format "%.4f %.4f" [expr {($across_low + $across_high) / 2.0 / $dbu}] \
+        [expr {double($across_high - $across_low) / $dbu}]]
+      dict lappend pieces $key [list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
     }
   }
-  set result {}
-  dict for {centre span} $straps {
-    lappend result [list $centre {*}$span]
+  set straps {}
+  dict for {key spans} $pieces {
+    set spans [lsort -real -index 0 $spans]
+    lassign [lindex $spans 0] low high
+    foreach span [lrange $spans 1 end] {
+      if { [lindex $span 0] > $high } {
+        lappend straps [list {*}$key $low $high]
+        set low [lindex $span 0]
+      }
+      set high [expr {max($high, [lindex $span 1])}]
+    }
+    lappend straps [list {*}$key $low $high]
   }
-  return [lsort -real -index 0 $result]
+  return [lsort -real -index 0 $straps]
 }
 
-# Return an error text if the straps don't stand on the bump pitch.
-proc pitch_error { straps } {
-  global pitch tolerance
-  for {set index 1} {$index < [llength $straps]} {incr index} {
-    set step [expr {[lindex $straps $index 0] - [lindex $straps [expr {$index - 1}] 0]}]
-    if { abs($step - $pitch) > $tolerance } {
-      return [format "straps %.3f um apart, not %.1f" $step $pitch]
+# Return the strap whose width covers a point across it and whose length
+# covers a span along it, or "".
+proc strap_over { straps across low high } {
+  foreach strap $straps {
+    lassign $strap centre width strap_low strap_high
+    if { abs($across - $centre) <= $width / 2 && $strap_low <= $low && $strap_high >= $high } {
+      return $strap
     }
   }
   return ""
 }
 
-# find the bumps of each supply net
+# Return the strap whose centre line lies between two points across it and
+# whose length covers a point along it, or "".
+proc strap_under { straps across_low across_high along } {
+  foreach strap $straps {
+    lassign $strap centre width low high
+    if { $centre >= $across_low && $centre <= $across_high && $low <= $along && $high >= $along } {
+      return $strap
+    }
+  }
+  return ""
+}
+
+# read the die
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+
+# check each bump of the plan against its rail's straps
 set pad [dict get $options --pad]
 set step [dict get $options --step]
+set half_pad [expr {$pad / 2}]
 set points [dict create]
-set origins [dict create]
+set phases [dict create]
 set misses 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
+dict for {name origin} $bump_origins {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net getSigType] ni {POWER GROUND} } {
+    puts "FAIL: bump sources: no supply net $name"
+    incr misses
     continue
   }
-  set name [$net getName]
   set columns [straps_of $net M9]
   set rows [straps_of $net M8]
+  set layers_missing 0
   foreach straps [list $columns $rows] layer {M9 M8} {
     if { [llength $straps] == 0 } {
       puts "FAIL: bump sources: $name has no $layer strap"
       incr misses
-    } elseif { [pitch_error $straps] != "" } {
-      puts "FAIL: bump sources: $name on $layer: [pitch_error $straps]"
-      incr misses
+      incr layers_missing
     }
+  }
+  if { $layers_missing } {
+    continue
   }
 
   # Feed each bump over the length of M9 strap under its pad, since one
   # point a bump would crowd the whole current into a single node of the
   # thin M9.
+  lassign $origin x_origin y_origin
   set bumps 0
-  foreach column $columns {
-    lassign $column x bottom top
-    foreach row $rows {
-      lassign $row y left right
-      if { $x < $left || $x > $right || $y < $bottom || $y > $top } {
+  set bump_misses 0
+  set strap_centres {}
+  for {set column 0} {$x_origin + $column * $pitch <= $die_right} {incr column} {
+    set x [expr {$x_origin + $column * $pitch}]
+    for {set row 0} {$y_origin + $row * $pitch <= $die_top} {incr row} {
+      set y [expr {$y_origin + $row * $pitch}]
+      incr bumps
+      set bump_name [format "%s bump %d,%d at (%.3f, %.3f) um" $name $column $row $x $y]
+      set column_strap [strap_over $columns $x [expr {$y - $half_pad}] [expr {$y + $half_pad}]]
+      if { $column_strap == "" } {
+        puts "FAIL: bump sources: $bump_name has no M9 strap of $name under its centre and pad"
+        incr bump_misses
         continue
       }
-      incr bumps
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2 + 1e-9} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if { $point_y >= $bottom && $point_y <= $top } {
-          dict lappend points $name [format {["M9", %.3f, %.3f]} $x $point_y]
-        }
+      if { [strap_under $rows [expr {$y - $half_pad}] [expr {$y + $half_pad}] $x] == "" } {
+        puts "FAIL: bump sources: $bump_name has no M8 strap of $name under its pad"
+        incr bump_misses
+        continue
+      }
+      set strap_x [lindex $column_strap 0]
+      lappend strap_centres $strap_x
+      for {set offset [expr {-$half_pad}]} {$offset <= $half_pad + 1e-9} {set offset [expr {$offset + $step}]} {
+        dict lappend points $name [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
       }
     }
   }
+  incr misses $bump_misses
   if { $bumps == 0 } {
-    puts "FAIL: bump sources: no M9 strap of $name crosses an M8 strap of it"
+    puts "FAIL: bump sources: no bump of $name lies inside the die"
     incr misses
     continue
   }
-  dict set origins $name [list [lindex $columns 0 0] [lindex $rows 0 0]]
-  puts [format "bump sources: %s has %d bumps, %d M9 columns by %d M8 rows, first at (%.3f, %.3f) um" \
-    $name $bumps [llength $columns] [llength $rows] {*}[dict get $origins $name]]
+
+  # check that the rail's bump straps keep the bump pitch
+  set strap_centres [lsort -real -unique $strap_centres]
+  foreach centre $strap_centres {
+    set phase [expr {fmod($centre - [lindex $strap_centres 0], $pitch)}]
+    if { min($phase, $pitch - $phase) > $tolerance } {
+      puts [format "FAIL: bump sources: %s M9 strap at x = %.3f um off the %.1f um pitch of the strap at %.3f" \
+        $name $centre $pitch [lindex $strap_centres 0]]
+      incr misses
+    }
+  }
+  if { [llength $strap_centres] } {
+    dict set phases $name [lindex $strap_centres 0]
+  }
+  puts [format "bump sources: %s has %d bumps, %d fed, from (%.3f, %.3f) um, the first on the M9 strap at x = %.3f um, among %d M9 and %d M8 straps" \
+    $name $bumps [expr {$bumps - $bump_misses}] $x_origin $y_origin \
+    [expr {[llength $strap_centres] ? [lindex $strap_centres 0] : 0}] [llength $columns] [llength $rows]]
 }
 if { [dict size $points] < 2 } {
   puts "FAIL: bump sources: [dict size $points] supply nets with bumps, 2 expected"
   incr misses
 }
 
-# The rails' bump grids are offset by half the pitch in both directions.
-if { [dict exists $origins VDD] && [dict exists $origins VSS] } {
-  foreach axis {0 1} axis_name {x y} {
-    set offset [expr {abs([lindex [dict get $origins VDD] $axis] - [lindex [dict get $origins VSS] $axis])}]
-    set offset [expr {fmod($offset, $pitch)}]
-    if { abs($offset - $pitch / 2) > $tolerance } {
-      puts [format "FAIL: bump sources: VSS bumps %.3f um from VDD in %s, not %.1f" $offset $axis_name [expr {$pitch / 2}]]
-      incr misses
-    }
+# The M9 straps under the VSS bumps must stand half a pitch from those under
+# the VDD bumps. The M8 mesh does not follow the bump rows, so only x is
+# measured.
+if { [dict exists $phases VDD] && [dict exists $phases VSS] } {
+  set offset [expr {fmod(abs([dict get $phases VDD] - [dict get $phases VSS]), $pitch)}]
+  if { abs($offset - $pitch / 2) > $tolerance } {
+    puts [format "FAIL: bump sources: VSS bump straps %.3f um from VDD's in x, not %.1f" $offset [expr {$pitch / 2}]]
+    incr misses
   }
 }
 if { $misses } {

@@ -52,10 +52,13 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_CAP
 slice-eco: slice-route
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_RESULTS)/5_4_eco.odb
 
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl \
+	  $(FLOW_DIR)/eco_route.tcl
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  CORNERS="$(ECO_CORNERS)" $(ECO_SETTINGS)
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  CORNERS="$(ECO_CORNERS)"
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 # SLICE_ECO_TARGET= leaves the ECO out, for a final stage on the routed

@@ -44,9 +44,11 @@ slice-route:
 # ECO on the routed slice
 # The ECO starts from the routed and filled database each time, and its
 # result takes the place of 5_route.odb, which the final stage reads. The
-# clock slew limit is sign-off's, at the typical corner.
+# clock slew limit is sign-off's, at the typical corner. The slice is routed
+# again in full after the repair, which took 14.4 ps of setup and 3.5 ps of
+# hold at FF on run slice-s2, so the setup and hold margins cover that.
 ECO_CORNERS = slow typ fast
-ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
 	ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_SLEW_CORNER=typ ECO_CLOCK_SLEW_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1
 
 slice-eco: slice-route

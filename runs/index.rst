@@ -251,6 +251,56 @@ not measured before routing. Areas are standard cells and macros.
      - none
      - 0 violations in each orientation
      - 
+   * - slice-s1
+     - *Slice closure on the new floorplan*
+     - ``fre_slice`` of 8d5f0e9 (flow of 84aebcf)
+     - detailed route, ECO
+     - -22.8 with global-route parasitics at the timeout gate's enable; -57.7 after the ECO (OpenRCX)
+     - 
+     - +5.0 ps (global-route parasitics); +3.9 ps at FF after the ECO
+     - none (FastRoute)
+     - 0 router violations
+     - 
+   * - slice-s2
+     - *Slice closure on the new floorplan*
+     - ``fre_slice`` of 2544069, tree of 6927d11, ECO at 10 ps margins
+     - final, sign-off
+     - -2.2 in sign-off (one endpoint); +27.2 after global routing
+     - 
+     - +9.2 ps at FF in sign-off
+     - none (FastRoute)
+     - 0 (sign-off DRC passes)
+     - 
+   * - slice-s2n
+     - *Slice closure on the new floorplan*
+     - as slice-s2, no ECO
+     - final, sign-off
+     - +12.2 in sign-off
+     - 
+     - +5.1 ps at FF in sign-off
+     - none
+     - 0 (sign-off DRC passes); 40 pins over the slew limit
+     - 
+   * - slice-s2e2
+     - *Slice closure on the new floorplan*
+     - as slice-s2, ECO at 30 ps setup and 15 ps hold margins
+     - final, sign-off with ``--record``
+     - +26.0 in OpenRCX after the ECO
+     - 
+     - +8.9 ps at FF in OpenRCX
+     - none
+     - 0
+     - 
+   * - top-grid-0, top-grid-2
+     - *Top grid from the bumps*
+     - placed top of 84aebcf on the placed views of slice-s1, first-pass grid and the mesh grid
+     - placement, static drop before routing (``scripts/grid_drop.tcl``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst drop 34.7 mV (first-pass grid), 6.8 mV VDD and 6.4 mV VSS (mesh)
    * - top-pins-place-1
      - *Slice pins over the SRAM rows*
      - ``pauillac_fre`` of 75d2eb3 on the views of slice-pins-place-1, setup repair after placement

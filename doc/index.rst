@@ -564,7 +564,9 @@ reach the root gate.
 The slice's inputs from the strip never reach the root gate. The landing
 register of the input, the register-bus request, the eviction entry and the
 timeout copy sit on gates of their own clocked by ``clk``, opened by
-``ing_valid``, ``rb_sel``, ``evict_valid`` and a change of ``cfg_timeout``.
+``ing_valid``, ``rb_sel``, ``evict_valid`` and a flop that flags a change of
+``cfg_timeout``, so that the timeout copy follows the register one cycle
+later.
 The flags of the landing register and the request, and the registered
 ``timer_tick``, ``evict_valid``, ``eg_grant`` and ``eg_slot``, are flops on
 ``clk``. The root gate opens in the cycle after one of them is set, so the top

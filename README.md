@@ -9,16 +9,20 @@ descriptors to the queue manager in per-flow order. It is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as a top level `pauillac_fre` with the hardened
 slice `fre_slice` placed eight times.
 
-The design is not signed off. The RTL is frozen at commit `8d5f0e9`. Since
-the first full pass it has taken four changes, each called for by a report:
-the slices' egress buses collected along the strip (`55485a7`, the first
-routed top), a copy of the slice's bypass select for each 64-bit lane of
-the egress word (`16c0a78`, a setup miss of 16 ps at that select's
-fan-out), a reset synchronizer of two stages for each copy (`c4db7f9`, the
-crossing check), and clock gates that open only with work (`e864569`, `c045cc1`,
-`4cb2fbd` and `8d5f0e9`, the power ratios and the root gate's timing: its
-enable is now an OR of flops, 273.7 ps deep at SS with ideal clocks where it
-was 541.3 ps). The strip keeps its outline of 988.5 by
+The slice `fre_slice` is signed off (`signoff run signoff/fre_slice.toml`
+gives SIGNOFF PASS on run slice-s2e2, record *Slice closure on the new
+floorplan*); the top `pauillac_fre` is not. The RTL is frozen at commit
+`2544069`. Since the first full pass it has taken five changes, each called
+for by a report: the slices' egress buses collected along the strip
+(`55485a7`, the first routed top), a copy of the slice's bypass select for
+each 64-bit lane of the egress word (`16c0a78`, a setup miss of 16 ps at
+that select's fan-out), a reset synchronizer of two stages for each copy
+(`c4db7f9`, the crossing check), clock gates that open only with work
+(`e864569`, `c045cc1`, `4cb2fbd` and `8d5f0e9`, the power ratios and the root
+gate's timing: its enable is now an OR of flops, 273.7 ps deep at SS with
+ideal clocks where it was 541.3 ps), and a registered enable for the slice's
+timeout gate (`2544069`, a setup miss of 22.8 ps at that gate in run
+slice-s1). The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -45,28 +49,27 @@ floorplan (specification: *Floorplan after the first full pass*):
   the south band reaches 94%. CUGR leaves 13,401 nets over capacity and a
   wire overflow of 3,118 on the placed top of the new pins (was 12,858),
   so the top has not been routed further.
-- **Last full sign-off figures**: slice of run slice-lean-1 (23 checks pass;
-  setup -16.0 ps at one endpoint and one clock pin at 62.4 ps open), top of
-  run top-balanced-1 (19 checks pass; setup -1,365 ps, hold -369 ps,
-  routing, DRC, LVS and IR open). Both are of the earlier floorplan and RTL.
-- **ECO stage**: `make slice-final` runs an ECO on the routed slice
-  (`flow/eco.tcl`). On run slice-lean-1 it reached setup +10.7 ps, hold
-  +10.0 ps and a worst clock pin of 52.0 ps before its incremental route,
-  which then ended with no violation; the stage still stops, because its
-  routed check finds unrouted nets afterwards, so `make slice-final` fails
-  there until that is found (`SLICE_ECO_TARGET=` leaves the ECO out).
+- **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
+  SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. `make
+  slice-final` runs the ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`),
+  which repairs the routed slice and routes it again in full.
+- **Top**: last signed-off figures are of run top-balanced-1 (19 checks
+  pass; setup -1,365 ps, hold -369 ps, routing, DRC, LVS and IR open), on
+  the earlier floorplan and RTL. Its new grid (record *Top grid from the
+  bumps*) reads 0.97% on VDD and 0.91% on VSS on the placed top before
+  routing, against the first pass's 4.96% in the same analysis; sign-off's
+  IR check has not run on it.
 
 Every open item stands in `signoff/pending`.
 
-![The routed slice of run slice-lean-1: SRAM rows north and south with their
-15 um access channels kept free of logic, the logic in the middle band and
-its pins on the east edge](runs/fre_slice_lean_routed.png)
+![The routed slice of run slice-s2: SRAM rows north and south with their
+10 um access channels, and the logic band between them](runs/fre_slice_closure_routed.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | -16.0 ps setup at one endpoint in sign-off on the routed slice, hold met at every corner (open) | *First pass: full sign-off and what it found* in runs/, run slice-lean-1 |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +26.0 ps setup at SS, +9.6 ps hold at FF in sign-off on the routed slice (SIGNOFF PASS) | *Slice closure on the new floorplan* in runs/, run slice-s2e2 at commit 2544069 |
 | clock, top, SS 0.63 V 100 C | 1.0 GHz | -1,365 ps setup (4,455 endpoints) and -369 ps hold at FF in sign-off on the routed top, built without timing repair and with 3,025 routing violations left; flat timing across both levels -1,450.9 ps setup at SS, -384.3 ps hold at FF (open) | *First pass: full sign-off and what it found* in runs/, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` |
@@ -74,7 +77,7 @@ its pins on the east edge](runs/fre_slice_lean_routed.png)
 | size, top's own logic | at most 144,000 cells (about 72,000 planned) | 71,072 cells after synthesis of the RTL at `75d2eb3` (`signoff run --only size` passes) | run top-pins-place-1 |
 | size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
 | SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
-| static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | top 5.16% VDD, 3.39% VSS with the bumps as sources, worst at the hold memory's register file (open, run top-balanced-1); slice 0.36% VDD, 0.33% VSS (run slice-lean-1) | `signoff run --only ir` and the slice's full run, *First pass: full sign-off and what it found* |
+| static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | top 5.16% VDD, 3.39% VSS with the bumps as sources, worst at the hold memory's register file (open, run top-balanced-1); slice 0.24% (1.7 mV, run slice-s2e2) | `signoff run --only ir` and the slice's full run, *First pass: full sign-off and what it found* |
 | idle standard-cell power | at most 15% of full load | 11.9% (7.6 of 64.0 mW) with the slices of run slice-lean-1 and the top of run top-lean-grt-1 (placement parasitics); 16.6% with the top of run top-balanced-1, whose tree was of BUFx24 cells. Both on the RTL before the clock gating change | `scripts/power/run_power.sh` |
 | 25% load standard-cell power | at most 45% of full load | 54.2% (34.7 mW), same netlists (open). The slice's root gate stood open in every cycle at full and 25% load; since `e864569` it opens in 51.8% and 15.4% of cycles in the RTL bench (52.0% and 15.8% with the shallow enable of `8d5f0e9`), from which the power analysis estimated the 25% ratio at about 36%; no netlist of that RTL has been measured yet | `scripts/power/run_power.sh`; gate duties from an RTL monitor of every clock gate |
 | flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |

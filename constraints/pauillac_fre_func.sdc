@@ -71,7 +71,19 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 
 # In functional mode each scan_out is held at 0 by its AND gate with scan_en
-# (case analysis above), so it needs no exception.
+# (case analysis above), so it needs no exception. The slices' own chains end
+# in such a gate inside the slice, which the slice's timing view cannot show,
+# so their scan_out pins are set to 0 here. The scan trace fails on any chain
+# whose scan_out does not pass such a gate.
+set_case_analysis 0 [get_pins {u_slice_*/scan_out[*]}]
+
+# Inside a slice each scan_in reaches only the scan inputs of its flops,
+# whose scan enables come from scan_en through buffers alone, and scan_en is
+# held low here, so no data on scan_in is captured in functional mode. The
+# slice's timing view still checks setup at scan_in, which is dropped; hold
+# stays checked. The scan trace fails when a scan_in reaches any other pin or
+# a scan flop takes its enable from elsewhere.
+set_false_path -setup -to [get_pins {u_slice_*/scan_in[*]}]
 
 # asynchronous resets
 # The resets count from the clock edge itself, not from the mean arrival of

@@ -207,7 +207,11 @@ the block's registers, with a minimum delay of 0. The block is timed with a
      -
 
 In functional mode ``scan_en`` and ``test_mode`` are 0, ``scan_out`` is 0,
-and the scan ports take a nominal 100 ps. The resets are bounded to 1.0 ns
+and the scan ports take a nominal 100 ps. Inside the block the slices'
+``scan_out`` pins are set to 0 in that mode, and their ``scan_in`` pins take
+hold checks but no setup check, because each reaches only scan inputs whose
+enables come from ``scan_en``. The scan shift script fails when its trace
+finds a chain that breaks either rule. The resets are bounded to 1.0 ns
 from their pins to the reset synchronizers and have no hold check, because
 they are asserted asynchronously.
 

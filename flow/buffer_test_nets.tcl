@@ -6,13 +6,15 @@ source $::env(FLOW_DIR)/bounded_repair.tcl
 
 # Functional constraints hold scan_en and test_mode by case analysis, so no
 # stage of the flow buffers their nets (9,800 loads on scan_en in a slice).
-# Lift the case analysis, repair the design, and hold them again.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
+# The top holds the slices' scan_out pins the same way, and their nets cross
+# the strip to the west edge. Lift the case analysis, repair the design, and
+# hold them again.
+set test_pins [concat [get_ports {scan_en test_mode}] [get_pins -quiet {u_slice_*/scan_out[*]}]]
+unset_case_analysis $test_pins
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
-set_case_analysis 0 $test_ports
+set_case_analysis 0 $test_pins
 global_connect
 
 source $::env(FLOW_DIR)/clear_clock_ndr.tcl

@@ -74,7 +74,7 @@ foreach entry $::env(SCAN_BLOCK_TABLES) {
   set file [open $table]
   foreach line [split [read $file] "\n"] {
     if { [lindex $line 0] == "chain" } {
-      dict set block_chains $master_name [lindex $line 1] [list [lindex $line 3] [lindex $line 5]]
+      dict set block_chains $master_name [lindex $line 1] [list [lindex $line 3] [lindex $line 5] [lindex $line 7]]
     }
   }
   close $file
@@ -106,6 +106,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inversions 0
   set head ""
   set broken ""
+  set gated 0
+  set stored 0
   while { $broken == "" } {
     if { $net == "NULL" } {
       set broken "an unconnected pin"
@@ -133,6 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set chain_of($name) $chain
     if { [is_scan_flop $master] } {
+      set stored 1
       incr length
       if { [[$pin getMTerm] getName] == "QN" } {
         incr inversions
@@ -145,7 +148,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set broken "$name, which is not a traced chain of [$master getName]"
         break
       }
-      lassign [dict get $block_chains [$master getName] $inner] inner_length inner_inversions
+      lassign [dict get $block_chains [$master getName] $inner] inner_length inner_inversions inner_gated
+      if { !$stored } {
+        set gated [expr {$inner_gated == 1}]
+      }
+      set stored 1
       incr length $inner_length
       incr inversions $inner_inversions
       set net [input_pin_net $inst "scan_in\[$inner\]"]
@@ -156,6 +163,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set net [input_pin_net $inst A]
     } elseif { [string match AND2* [$master getName]] && [buffered_port [input_pin_net $inst B]] == "scan_en" } {
       # the gate that holds scan_out at 0 in functional mode
+      if { !$stored } {
+        set gated 1
+      }
       set net [input_pin_net $inst A]
     } else {
       set broken "$name ([$master getName]), which is not a scan flop, buffer, inverter or scan_en gate"
@@ -169,8 +179,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     fail "chain $chain begins at port $head"
     incr broken_chains
   } else {
-    puts "scan trace: chain $chain: $length flops, $inversions inversions"
-    puts $table "chain $chain length $length inversions $inversions"
+    puts "scan trace: chain $chain: $length flops, $inversions inversions, [expr {$gated ? {held at 0} : {not held}}] in functional mode"
+    puts $table "chain $chain length $length inversions $inversions gated $gated"
+  }
+
+  # The functional constraints hold every scan_out at 0, which rests on this.
+  if { $broken == "" && !$gated } {
+    fail "chain $chain: scan_out\[$chain\] is not held at 0 while scan_en is low"
   }
   lappend lengths $length
   lappend inverts "1'b[expr {$inversions % 2}]"
@@ -193,6 +208,43 @@ if { [llength $unchained] > 0 } {
   fail "[llength $unchained] of $flop_count scan flops are on no chain, such as [lrange $unchained 0 2]"
 }
 puts "scan trace: $design has $flop_count scan flops and $chain_count chains"
+
+# The functional constraints take no setup check into a block's scan_in,
+# which rests on every scan_in reaching scan inputs alone, through buffers
+# and inverters.
+proc scan_loads { net } {
+  set found {}
+  foreach pin [$net getITerms] {
+    if { ![$pin isInputSignal] } {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    set name [[$pin getMTerm] getName]
+    if { [is_buffer $master] || [is_inverter $master] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output != "NULL" } {
+        lappend found {*}[scan_loads $output]
+      }
+    } elseif { ([is_scan_flop $master] && $name == "SI") ||
+               ([dict exists $::block_chains [$master getName]] && [string match scan_in* $name]) } {
+      continue
+    } else {
+      lappend found "[$inst getName]/$name"
+    }
+  }
+  return $found
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    continue
+  }
+  set others [scan_loads [$port getNet]]
+  if { [llength $others] > 0 } {
+    fail "scan_in\[$chain\] also reaches [llength $others] pins that are not scan inputs, such as [lrange $others 0 2]"
+  }
+}
 
 # Every scan flop, clock gate and hardened block must take scan_en, because a
 # gate whose functional enable happens to be high would hide a missing one

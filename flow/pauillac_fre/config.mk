@@ -47,8 +47,12 @@ export IO_PLACER_V = M5 M7
 export SCAN_CHAINS = core_clk:0,1,2 apb_pclk:3
 
 # placement
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+# The egress OR stages and the channel repeaters are placed before global
+# placement (strip_buses.tcl) and released after it (strip_release.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pauillac_fre/strip_buses.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pauillac_fre/strip_release.tcl
+export PLACE_DENSITY = 0.48
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # placement repair
 # Placed setup missed by 149.5 ps at SS on the frozen RTL with no repair

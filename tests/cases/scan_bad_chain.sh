@@ -34,7 +34,7 @@ expect_failure() {
 }
 
 # damage a copy of the database, then shift through it
-for name in swap_scan_inputs flop_enable_low gate_test_enable_low gate_closed scan_out_gate_low; do
+for name in swap_scan_inputs flop_enable_low gate_test_enable_low gate_closed scan_out_gate_low scan_out_ungated scan_in_functional_load; do
   echo "case $name: damaging a copy of $database"
   mkdir -p "$work_dir/$name"
   SCAN_DB="$database" SCAN_CASE="$name" SCAN_COPY="$work_dir/$name/damaged.odb" \

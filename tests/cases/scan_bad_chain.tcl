@@ -78,6 +78,34 @@ switch $::env(SCAN_CASE) {
     [$gate findITerm B] connect [tie_low_net $block]
     puts "case: tied the scan_en input of [$gate getName] low"
   }
+  scan_out_ungated {
+    # Drive scan_out[0] through a buffer in place of its scan_en gate. The
+    # chain still shifts, but the port follows the chain in functional mode.
+    set gate [$block findInst scan_out_0_gate]
+    if { $gate == "NULL" } {
+      puts "case: no scan_out_0_gate in the database"
+      exit 1
+    }
+    set input [[$gate findITerm A] getNet]
+    set output [[$gate findITerm Y] getNet]
+    set location [$gate getLocation]
+    odb::dbInst_destroy $gate
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] case_scan_out_buffer]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    puts "case: replaced scan_out_0_gate with a buffer"
+  }
+  scan_in_functional_load {
+    # Feed one scan flop's functional input from scan_in[1]. The shift still
+    # works, but the port now reaches a register in functional mode.
+    set flop [lindex [scan_flops $block] 200]
+    set port_net [[$block findBTerm "scan_in\[1\]"] getNet]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $port_net
+    puts "case: fed the D input of [$flop getName] from scan_in\[1\]"
+  }
   gate_test_enable_low {
     # hold the test enable of the clock gate with the most loads low
     set gate [busiest_gate $block]

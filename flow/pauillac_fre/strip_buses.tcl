@@ -1,0 +1,368 @@
+# Strip buses in the channels
+
+# The top's buses run along the strip over the slices, and the global placer
+# left their stages and repeaters in the centre or over the slices, where the
+# legalizer pushed them up to 100 um away (1,496 slew misses after placement
+# and 15,298 nets over capacity in CUGR, run top-tp-place-1). Before global
+# placement, this script puts the egress collection's OR stages in the
+# channel beside their slice, and cuts every net that crosses a channel with
+# a repeater in that channel, at the height of the slice pins it serves. The
+# placer keeps them where they are (FIRM, which its buffer removal also
+# leaves alone), and strip_release.tcl hands them back to the legalizer after
+# global placement.
+namespace eval ::strip {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
+
+proc ::strip::centre_of { box } {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# find the slices from west to east
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fre_slice" } {
+    lappend slices [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
+if { [llength $slices] != 8 } {
+  utl::error FLW 781 "Expected 8 placed slices, found [llength $slices]."
+}
+set centre_low [[[lindex $slices 3] getBBox] xMax]
+set centre_high [[[lindex $slices 4] getBBox] xMin]
+set centre_x [expr {($centre_low + $centre_high) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set ::strip::centre_x $centre_x
+set ::strip::centre_y $centre_y
+set ::strip::core $core
+
+# find the channels between neighbouring slices of each half
+# Each region is known by its middle, and its cells keep 0.5 um from the slices.
+set channels {}
+set margin [expr {round(0.5 * $dbu)}]
+array set ::strip::region {}
+foreach index {0 1 2 4 5 6} {
+  set west [[lindex $slices $index] getBBox]
+  set east [[lindex $slices [expr {$index + 1}]] getBBox]
+  set middle [expr {([$west xMax] + [$east xMin]) / 2}]
+  lappend channels $middle
+  set ::strip::region($middle) [list [expr {[$west xMax] + $margin}] [expr {[$east xMin] - $margin}]]
+}
+set ::strip::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::strip::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::strip::row_count [expr {([$core yMax] - [$core yMin]) / $::strip::row_height}]
+
+# Set a cell at the middle of its region for now, and note the height that
+# it serves.
+array set ::strip::requests {}
+proc ::strip::fix_cell { inst x y } {
+  variable requests
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend requests($x) [list $y $inst]
+}
+
+# Return the height of the slice pins on a net, or "" if it has none.
+proc ::strip::slice_pin_height { net } {
+  set heights {}
+  foreach pin [$net getITerms] {
+    if { [[[$pin getInst] getMaster] getName] == "fre_slice" } {
+      lappend heights [lindex [::strip::centre_of [$pin getBBox]] 1]
+    }
+  }
+  if { [llength $heights] == 0 } {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+}
+
+# place the egress collection's OR stages
+# Stage k of the west chain joins slice k to the stages west of it and stands
+# in the channel east of slice k; the east chain is mirrored. The last stage
+# of each half stands at the centre's edge.
+set stage_x [dict create]
+foreach stage {1 2 3} {
+  set west_box [[lindex $slices $stage] getBBox]
+  set east_box [[lindex $slices [expr {7 - $stage}]] getBBox]
+  if { $stage < 3 } {
+    dict set stage_x west $stage [lindex $channels $stage]
+    dict set stage_x east $stage [lindex $channels [expr {5 - $stage}]]
+  } else {
+    set west_x [expr {$centre_low + round(6.0 * $dbu)}]
+    set east_x [expr {$centre_high - round(6.0 * $dbu)}]
+    set ::strip::region($west_x) [list [expr {$centre_low + round(1.0 * $dbu)}] [expr {$centre_low + round(11.0 * $dbu)}]]
+    set ::strip::region($east_x) [list [expr {$centre_high - round(11.0 * $dbu)}] [expr {$centre_high - round(1.0 * $dbu)}]]
+    dict set stage_x west $stage $west_x
+    dict set stage_x east $stage $east_x
+  }
+}
+
+# Return the OR stage that drives a link net, rebuilt as OR2 where synthesis
+# merged it into a wider OR.
+set rebuilt 0
+set stages 0
+foreach net [$block getNets] {
+  if { ![regexp {g_chain\\?\[([0-9]+)\\?\]\.(west|east)_link} [$net getName] -> stage side] || $stage == 0 } {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  if { ![string match OR* $master_name] } {
+    utl::error FLW 782 "The egress link [$net getName] is driven by $master_name, not an OR gate."
+  }
+  set height [::strip::slice_pin_height $net]
+  set inputs {}
+  foreach pin [$driver getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+      lappend inputs [$pin getNet]
+      if { $height == "" } {
+        set height [::strip::slice_pin_height [$pin getNet]]
+      }
+    }
+  }
+  if { $height == "" } {
+    set height $centre_y
+  }
+  set x [dict get $stage_x $side $stage]
+
+  # An OR3 joins a slice and two links at once, so it becomes a chain of two
+  # OR2, each stage beside its own slice.
+  if { [llength $inputs] == 3 } {
+    set ordered {}
+    foreach input $inputs {
+      set input_x $centre_x
+      foreach pin [$input getITerms] {
+        if { [[[$pin getInst] getMaster] getName] == "fre_slice" } {
+          set input_x [lindex [::strip::centre_of [$pin getBBox]] 0]
+        }
+      }
+      lappend ordered [list $input_x $input]
+    }
+    set inputs [lmap item [lsort -integer [expr {$side == "west" ? "-increasing" : "-decreasing"}] -index 0 $ordered] {lindex $item 1}]
+    set name [$driver getName]
+    odb::dbInst_destroy $driver
+    set inner_net [odb::dbNet_create $block "${name}_inner"]
+    set first [odb::dbInst_create $block $or_master "${name}_first"]
+    set second [odb::dbInst_create $block $or_master "${name}_second"]
+    [$first findITerm A] connect [lindex $inputs 0]
+    [$first findITerm B] connect [lindex $inputs 1]
+    [$first findITerm Y] connect $inner_net
+    [$second findITerm A] connect $inner_net
+    [$second findITerm B] connect [lindex $inputs 2]
+    [$second findITerm Y] connect $net
+    ::strip::fix_cell $first [dict get $stage_x $side [expr {max(1, $stage - 1)}]] $height
+    ::strip::fix_cell $second $x $height
+    incr rebuilt
+    incr stages 2
+  } elseif { [llength $inputs] == 2 } {
+    ::strip::fix_cell $driver $x $height
+    incr stages
+  } else {
+    utl::error FLW 783 "The egress link [$net getName] is driven by $master_name with [llength $inputs] inputs."
+  }
+}
+utl::info FLW 784 "Placed $stages egress OR stages in the channels ($rebuilt wider ORs rebuilt as OR2)."
+
+# Return the x of a net's pin: its own place for slice pins, ports and fixed
+# cells, the centre for a cell that the placer will place.
+proc ::strip::pin_x { pin } {
+  variable centre_x
+  if { [string match *dbBTerm* $pin] } {
+    return [lindex [::strip::centre_of [$pin getBBox]] 0]
+  }
+  set inst [$pin getInst]
+  if { [[$inst getMaster] getName] == "fre_slice" } {
+    return [lindex [::strip::centre_of [$pin getBBox]] 0]
+  }
+  if { [$inst getPlacementStatus] in {FIRM FIXED LOCKED} } {
+    return [lindex [::strip::centre_of [$inst getBBox]] 0]
+  }
+  return $centre_x
+}
+
+proc ::strip::pin_y { pin } {
+  variable centre_y
+  if { [string match *dbBTerm* $pin] } {
+    return [lindex [::strip::centre_of [$pin getBBox]] 1]
+  }
+  set inst [$pin getInst]
+  if { [[$inst getMaster] getName] == "fre_slice" || [$inst getPlacementStatus] in {FIRM FIXED LOCKED} } {
+    return [lindex [::strip::centre_of [$pin getBBox]] 1]
+  }
+  return ""
+}
+
+# Move a sink from one net to another.
+proc ::strip::move_sink { pin net } {
+  if { [string match *dbBTerm* $pin] } {
+    $pin disconnect
+    $pin connect $net
+  } else {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# find the clock nets, which the tree builder buffers
+set clock_nets {}
+foreach port {core_clk apb_pclk} {
+  set term [$block findBTerm $port]
+  if { $term != "NULL" } {
+    lappend clock_nets [[$term getNet] getName]
+  }
+}
+proc ::strip::is_clock_net { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] && [[$pin getMTerm] getSigType] == "CLOCK" } {
+      return 1
+    }
+    set name [[$pin getMTerm] getName]
+    if { [$pin isInputSignal] && ($name == "clk" || $name == "CLK") } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# cut the nets that cross a channel
+set repeaters 0
+set cut_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [::strip::is_clock_net $net] } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver $pin
+    } elseif { [$pin isInputSignal] } {
+      lappend sinks $pin
+    }
+  }
+  foreach port [$net getBTerms] {
+    if { [$port getIoType] == "INPUT" } {
+      set driver $port
+    } else {
+      lappend sinks $port
+    }
+  }
+  if { $driver == "" || [llength $sinks] == 0 } {
+    continue
+  }
+  set driver_x [::strip::pin_x $driver]
+  set driver_y [::strip::pin_y $driver]
+  set cut 0
+
+  # walk west, then east, one channel at a time
+  foreach direction {west east} {
+    set side_sinks {}
+    foreach sink $sinks {
+      set x [::strip::pin_x $sink]
+      if { ($direction == "west" && $x < $driver_x) || ($direction == "east" && $x > $driver_x) } {
+        lappend side_sinks [list $x $sink]
+      }
+    }
+    if { [llength $side_sinks] == 0 } {
+      continue
+    }
+    set crossed {}
+    foreach channel $channels {
+      foreach item $side_sinks {
+        set x [lindex $item 0]
+        if { ($direction == "west" && $channel < $driver_x && $channel > $x) ||
+             ($direction == "east" && $channel > $driver_x && $channel < $x) } {
+          lappend crossed $channel
+          break
+        }
+      }
+    }
+    set crossed [lsort -integer -unique [expr {$direction == "west" ? "-decreasing" : "-increasing"}] $crossed]
+    set current $net
+    foreach channel $crossed {
+      set beyond {}
+      set heights {}
+      foreach item $side_sinks {
+        set x [lindex $item 0]
+        if { ($direction == "west" && $x < $channel) || ($direction == "east" && $x > $channel) } {
+          lappend beyond [lindex $item 1]
+          set y [::strip::pin_y [lindex $item 1]]
+          if { $y != "" } {
+            lappend heights $y
+          }
+        }
+      }
+      if { [llength $heights] > 0 } {
+        set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+      } elseif { $driver_y != "" } {
+        set y $driver_y
+      } else {
+        set y $centre_y
+      }
+      set repeater [odb::dbInst_create $block $repeater_master "strip_repeater_$repeaters"]
+      set output [odb::dbNet_create $block "strip_net_$repeaters"]
+      [$repeater findITerm A] connect $current
+      [$repeater findITerm Y] connect $output
+      foreach sink $beyond {
+        ::strip::move_sink $sink $output
+      }
+      ::strip::fix_cell $repeater $channel $y
+      set current $output
+      incr repeaters
+      set cut 1
+    }
+  }
+  incr cut_nets $cut
+}
+utl::info FLW 785 "Placed $repeaters repeaters in the channels on $cut_nets nets."
+
+# spread each region's cells over its height
+# A bus's pins stand in a line at one height, and its wires cross the
+# slices on M6 over the whole band, so a region's cells keep their order of
+# height but are spread evenly over the rows, at most one row's capacity at a
+# pitch of 8 sites.
+set row_height $::strip::row_height
+set site_width $::strip::site_width
+set row_count $::strip::row_count
+set step [expr {8 * $site_width}]
+foreach x [array names ::strip::requests] {
+  lassign $::strip::region($x) low high
+  set capacity [expr {max(1, ($high - $low) / $step)}]
+  set cells [lsort -integer -index 0 $::strip::requests($x)]
+  set count [llength $cells]
+  if { $count > $capacity * $row_count } {
+    utl::error FLW 787 "$count strip cells do not fit the region at [expr {double($x) / $dbu}] um."
+  }
+  set row -1
+  set in_row $capacity
+  set rank 0
+  foreach item $cells {
+    set wanted [expr {int(double($rank) * $row_count / $count)}]
+    incr rank
+    if { $wanted > $row } {
+      set row $wanted
+      set in_row 0
+    } elseif { $in_row >= $capacity } {
+      incr row
+      set in_row 0
+    }
+    set cell_x [expr {(($low + $in_row * $step - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
+    set inst [lindex $item 1]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $cell_x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr in_row
+  }
+}

@@ -1372,7 +1372,25 @@ band of the whole net.
 The worst edges use 64% of the north band, 70% of the south band and 28%
 of the control band. The egress stages that OR two slices' words at once
 (OR3 cells) leave two words on the south band at the edges of slices 1
-and 6.
+and 6, so the flow rebuilds them as two OR2 (below).
+
+Channel cells
+~~~~~~~~~~~~~
+
+The global placer does not keep the strip's stages in the channels, so the
+flow places them before global placement (``strip_buses.tcl``). Stage ``k``
+of the west egress chain stands in the channel east of slice ``k``, and the
+east chain is mirrored; the last stage of each half stands within 11 um of
+the centre's edge. Every net whose pins lie on both sides of a channel gets
+a repeater (BUFx6f, LVT) in that channel, which drives the pins beyond it,
+so that no wire runs more than one slice and one channel (about 101 um)
+without a buffer. A channel's cells keep the order of the heights that they
+serve but are spread evenly over its rows, up to 20 in a row, because each
+bus's pins stand in a line at one height. The placer holds these cells
+fixed, and the legalizer takes them over after global placement. Run top-t2
+placed 2,076 OR stages and 6,578 repeaters, and read -18.5 ps of setup at
+SS after placement with ideal clocks (*Top buses in the channels, and the
+top's first tree on the new floorplan* in the run records).
 
 Sizes set after the first synthesis
 -----------------------------------

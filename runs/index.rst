@@ -352,6 +352,57 @@ not measured before routing. Areas are standard cells and macros.
      - 0 violations in each orientation
      - 
 
+   * - slice-r1
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - ``fre_slice`` of 2544069 built again from synthesis (flow of 884ee20)
+     - sign-off, SIGNOFF PASS
+     - +26.0 (sign-off)
+     - 0
+     - +9.6 ps at FF
+     - none
+     - 0 violations, DRC clean
+     - as slice-s2e2
+   * - top-t1d
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - ``pauillac_fre`` of 7c514b6 before its spreading step, on the views of the placed slice-r1
+     - detailed placement, global route of the placement
+     - not read
+     - 
+     - not run
+     - 21,049 nets over capacity, wire overflow 17,509 (CUGR)
+     - not run
+     - 
+   * - top-t1e
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - ``pauillac_fre`` of 7c514b6, channel cells spread, RVT repeaters
+     - detailed placement, global route of the placement; tree with repair, stopped
+     - -79.8
+     - -1,730
+     - not run
+     - 13,280 nets over capacity, wire overflow 4,135 (CUGR)
+     - not run
+     - 
+   * - top-t2
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - as top-t1e with LVT repeaters, final views of slice-r1
+     - detailed placement, global route of the placement; tree with repair, stopped
+     - -18.5
+     - -156.6
+     - not run
+     - 14,258 nets over capacity, wire overflow 6,242 (CUGR)
+     - not run
+     - 
+   * - top-t2s
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - placement of top-t2, tree without its repair
+     - clock tree
+     - -215.8 after the tree
+     - -71,773
+     - -120.9 ps at SS, not repaired
+     - not run
+     - not run
+     - 
+
 Function runs
 -------------
 

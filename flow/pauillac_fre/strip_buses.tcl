@@ -1,21 +1,22 @@
 # Strip buses in the channels
 
-# The top's buses run along the strip over the slices, and the global placer
-# left their stages and repeaters in the centre or over the slices, where the
-# legalizer pushed them up to 100 um away (1,496 slew misses after placement
-# and 15,298 nets over capacity in CUGR, run top-tp-place-1). Before global
-# placement, this script puts the egress collection's OR stages in the
-# channel beside their slice, and cuts every net that crosses a channel with
-# a repeater in that channel, at the height of the slice pins it serves. The
-# placer keeps them where they are (FIRM, which its buffer removal also
-# leaves alone), and strip_release.tcl hands them back to the legalizer after
-# global placement.
+# The top's buses run along the strip over the slices. Left to the global
+# placer, the egress stages drifted to the centre, and buffers landed over the
+# slices, where the legalizer pushed them up to 100 um away (runs: Slice pins
+# over the SRAM rows). Before global placement, this script puts the egress
+# collection's OR stages in the channel beside their slice, and cuts every net
+# that crosses a channel with a repeater in that channel. The placer keeps
+# them where they are (FIRM, which its buffer removal also leaves alone), and
+# strip_release.tcl hands them back to the legalizer after global placement.
 namespace eval ::strip {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
+# Each repeater drives about 100 um of M6 to the next channel. BUFx4 of
+# RVT took 117 to 177 ps a stage, and the egress collection from slice 0
+# missed setup by 45 ps after placement repair (run top-t1e).
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
 
 proc ::strip::centre_of { box } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -45,12 +45,22 @@ floorplan (specification: *Floorplan after the first full pass*):
 - **Top bands** (runs top-pins-place-1 and top-pins-place-2): with the
   egress stages in the channels the buses take 64% of the north band's M6
   tracks at the worst slice edge, 70% of the south band's and 28% of the
-  control band's; placed freely the stages drift towards the centre and
-  the south band reaches 94%. CUGR leaves 13,401 nets over capacity and a
-  wire overflow of 3,118 on the placed top of the new pins (was 12,858),
-  so the top has not been routed further.
+  control band's.
+- **Top placement** (record *Top buses in the channels, and the top's
+  first tree on the new floorplan*): the egress OR stages and a repeater
+  for every net that crosses a channel are placed in the channels before
+  global placement (`flow/pauillac_fre/strip_buses.tcl`). Placed setup is
+  -18.5 ps at SS with ideal clocks (run top-t2, aim -50 ps); CUGR leaves
+  14,258 nets over capacity and a wire overflow of 6,242, in the channels
+  at the egress band and in the centre, so the top has not been routed.
+  After the tree setup is -215.8 ps (run top-t2s), at the sequencer's
+  entry clock gates, whose enables come through 16 gates from other
+  entries' registers to a gate 85 ps above its registers in a clock path of
+  about 1 ns; the repair after the tree does not converge on it.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
-  SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. `make
+  SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
+  from synthesis on another machine (run slice-r1), the slice gave the same
+  figures. `make
   slice-final` runs the ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`),
   which repairs the routed slice and routes it again in full.
 - **Top**: last signed-off figures are of run top-balanced-1 (19 checks

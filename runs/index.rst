@@ -394,12 +394,12 @@ not measured before routing. Areas are standard cells and macros.
      - 
    * - top-t2s
      - *Top buses in the channels, and the top's first tree on the new floorplan*
-     - placement of top-t2, tree without its repair
-     - clock tree
-     - -215.8 after the tree
-     - -71,773
-     - -120.9 ps at SS, not repaired
-     - not run
+     - placement of top-t2, tree and global route without their repair
+     - global route
+     - -215.8 after the tree, -510.7 with global-route parasitics
+     - -71,773 after the tree, -23,945 with global-route parasitics
+     - -120.9 ps after the tree, -150.9 ps with global-route parasitics, not repaired
+     - 17,194 nets over capacity, wire overflow 6,688 (CUGR)
      - not run
      - 
 

@@ -128,5 +128,25 @@ tree did not converge: on runs top-t1 and top-t2 it took 12 to 20 minutes for
 10 to 40 iterations on 1,667 to 2,282 endpoints (-232.8 to -196.1 ps and
 -215.8 to -189.2 ps) and was stopped.
 
+Global route after the tree
+---------------------------
+
+The global route of run top-t2s ran without its repair, to measure the
+detours (``make -f flow/Makefile top-grt SKIP_INCREMENTAL_REPAIR=1``, 11
+minutes on 4 threads)::
+
+    Nets with overflow: 17194.
+    Total wire overflow:   6688
+    Bottleneck:            (5, 355, 85)
+
+The bottleneck is M6 at 202 um, 48 um, in the channel between slices 1 and
+2 at the egress band. With global-route parasitics setup is -510.7 ps
+(TNS -23,945 ps), worst in the egress collection from ``u_slice_6``; the
+inputs of the first OR stages see slews up to 1,365 ps, because the links
+from the outer slices detour around the congested band (129 pins over the
+320 ps limit). The entry gates' enables read -162.1 ps and hold -150.9 ps.
+The egress band, not the centre, limits the top's route now: its link nets
+need a wider band or fewer crossings of channel 1 and channel 5.
+
 Not done: the global route with repair, the detailed route and sign-off of
 the top. Hold after the tree (-120.9 ps before repair) was not repaired.

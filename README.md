@@ -51,8 +51,10 @@ floorplan (specification: *Floorplan after the first full pass*):
   for every net that crosses a channel are placed in the channels before
   global placement (`flow/pauillac_fre/strip_buses.tcl`). Placed setup is
   -18.5 ps at SS with ideal clocks (run top-t2, aim -50 ps); CUGR leaves
-  14,258 nets over capacity and a wire overflow of 6,242, in the channels
-  at the egress band and in the centre, so the top has not been routed.
+  14,258 nets over capacity and a wire overflow of 6,242 (17,194 and 6,688
+  after the tree), worst in the channels at the egress band, where the
+  egress links detour (-510.7 ps with global-route parasitics), so the top
+  has not been routed in detail.
   After the tree setup is -215.8 ps (run top-t2s), at the sequencer's
   entry clock gates, whose enables come through 16 gates from other
   entries' registers to a gate 85 ps above its registers in a clock path of

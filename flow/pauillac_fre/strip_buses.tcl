@@ -205,14 +205,18 @@ proc ::strip::pin_y { pin } {
   return ""
 }
 
-# Move a sink from one net to another.
+# Move a sink from one net to another. An output port's net keeps the
+# port's name, because the netlist writer gives the port and a net of the
+# same name one wire, and that wire then drove itself.
 proc ::strip::move_sink { pin net } {
-  if { [string match *dbBTerm* $pin] } {
-    $pin disconnect
-    $pin connect $net
-  } else {
-    $pin disconnect
-    $pin connect $net
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  if { [string match *dbBTerm* $pin] && [$old getName] == [$pin getName] } {
+    set name [$net getName]
+    $net rename "${name}_moving"
+    $old rename $name
+    $net rename [$pin getName]
   }
 }
 

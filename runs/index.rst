@@ -392,6 +392,16 @@ not measured before routing. Areas are standard cells and macros.
      - 14,258 nets over capacity, wire overflow 6,242 (CUGR)
      - not run
      - 
+   * - top-t3
+     - *Top buses in the channels, and the top's first tree on the new floorplan*
+     - as top-t2, each channel's cells in an interleaved order of height
+     - detailed placement, global route of the placement
+     - -137.7
+     - -3,957
+     - not run
+     - 22,127 nets over capacity, wire overflow 7,504 (CUGR)
+     - not run
+     - 
    * - top-t2s
      - *Top buses in the channels, and the top's first tree on the new floorplan*
      - placement of top-t2, tree and global route without their repair

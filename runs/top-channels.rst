@@ -58,6 +58,13 @@ are buffered, as the global-route stage does.
      - 14,258
      - 6,242
 
+A fourth attempt (run top-t3) spread each channel's cells in an interleaved
+order instead, so that every bus would use the M6 of all three bands over the
+slices. It lost on both counts: placed setup -137.7 ps, and CUGR 22,127 nets
+over capacity with a wire overflow of 7,504, its bottleneck on M4 in the
+channel between slices 2 and 3 (310 um, 152 um), where the nets jog between
+heights. The flow keeps the order of heights.
+
 Run top-t2 meets the aim of -50 ps after placement (ideal clocks, estimated
 wires; the sequencer's worst is +10.1 ps). Its bottleneck is M6 at 203 um,
 50 um, in the channel between slices 1 and 2 at the egress band, and M4 in

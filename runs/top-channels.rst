@@ -135,6 +135,27 @@ tree did not converge: on runs top-t1 and top-t2 it took 12 to 20 minutes for
 10 to 40 iterations on 1,667 to 2,282 endpoints (-232.8 to -196.1 ps and
 -215.8 to -189.2 ps) and was stopped.
 
+Power on the new RTL
+--------------------
+
+``scripts/power/run_power.sh`` ran the bench's workload, idle and 25% load
+runs on the final netlist of run slice-r1 with its extraction and on the
+top of run top-t2s after its tree, with parasitics estimated from placement
+and no timing repair (23 minutes, 6 threads). These are the first netlists
+of the RTL with clock gates that open only with work::
+
+    power: run          total mW    macros mW     cells mW    of full    limit
+    power: workload      156.458      103.398       53.061     100.0%
+    power: idle           21.079       13.758        7.321      13.8%    15.0%
+    power: load25         59.551       40.922       18.628      35.1%    45.0%
+    power: PASS idle and 25% load standard-cell power within their shares of full load
+
+Both ratios are met on these netlists (54.2% at 25% load before the gating
+change). At idle the top's clock tree (2.28 mW), the slices' trunk (1.05 mW)
+and the top's delay chain ahead of its tree (0.72 mW) draw most of the
+7.3 mW; the delay chain exists to match the slices' insertion delay. The
+figures are estimates until the top is routed and extracted.
+
 Global route after the tree
 ---------------------------
 

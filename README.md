@@ -90,8 +90,8 @@ Every open item stands in `signoff/pending`.
 | size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
 | SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | top 5.16% VDD, 3.39% VSS with the bumps as sources, worst at the hold memory's register file (open, run top-balanced-1); slice 0.24% (1.7 mV, run slice-s2e2) | `signoff run --only ir` and the slice's full run, *First pass: full sign-off and what it found* |
-| idle standard-cell power | at most 15% of full load | 11.9% (7.6 of 64.0 mW) with the slices of run slice-lean-1 and the top of run top-lean-grt-1 (placement parasitics); 16.6% with the top of run top-balanced-1, whose tree was of BUFx24 cells. Both on the RTL before the clock gating change | `scripts/power/run_power.sh` |
-| 25% load standard-cell power | at most 45% of full load | 54.2% (34.7 mW), same netlists (open). The slice's root gate stood open in every cycle at full and 25% load; since `e864569` it opens in 51.8% and 15.4% of cycles in the RTL bench (52.0% and 15.8% with the shallow enable of `8d5f0e9`), from which the power analysis estimated the 25% ratio at about 36%; no netlist of that RTL has been measured yet | `scripts/power/run_power.sh`; gate duties from an RTL monitor of every clock gate |
+| idle standard-cell power | at most 15% of full load | 13.8% (7.3 of 53.1 mW) on the RTL of `2544069`, with the final slice of run slice-r1 and the top of run top-t2s after its tree (placement parasitics, no timing repair); an estimate until the top is routed (open in `signoff/pending`) | `scripts/power/run_power.sh`, record *Top buses in the channels, and the top's first tree on the new floorplan* |
+| 25% load standard-cell power | at most 45% of full load | 35.1% (18.6 mW) on the same netlists; 54.2% before the clock gating change | `scripts/power/run_power.sh`, same record |
 | flops behind a clock gate | at least 95% | 99.69% (slice 99.97% on its final netlist, top 98.35% on its netlist after the tree; runs slice-balanced-1 and top-balanced-1) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
 | memory BIST on the final netlists | every bank passes March C- | pass at both levels, gate-level without delays, from two random starts and from all ones, on the top of run top-balanced-1 with the slices of runs slice-lean-1 and slice-balanced-1 | `make handoff-mbist` |

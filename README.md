@@ -88,7 +88,7 @@ Every open item stands in `signoff/pending`.
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
 | size, top's own logic | at most 144,000 cells (about 72,000 planned) | 71,072 cells after synthesis of the RTL at `75d2eb3` (`signoff run --only size` passes) | run top-pins-place-1 |
 | size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
-| SLVT share of cells | at most 28% | 5.9% slice (final database, run slice-balanced-1), 10.9% top (after global routing, run top-balanced-1; routing adds only fill), 6.8% whole design | `scripts/vt_share.tcl` on those databases |
+| SLVT share of cells | at most 28% | 4.4% slice (final database, run slice-r1), 9.0% top (after its tree, run top-t2s), 5.3% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | top 5.16% VDD, 3.39% VSS with the bumps as sources, worst at the hold memory's register file (open, run top-balanced-1); slice 0.24% (1.7 mV, run slice-s2e2) | `signoff run --only ir` and the slice's full run, *First pass: full sign-off and what it found* |
 | idle standard-cell power | at most 15% of full load | 13.8% (7.3 of 53.1 mW) on the RTL of `2544069`, with the final slice of run slice-r1 and the top of run top-t2s after its tree (placement parasitics, no timing repair); an estimate until the top is routed (open in `signoff/pending`) | `scripts/power/run_power.sh`, record *Top buses in the channels, and the top's first tree on the new floorplan* |
 | 25% load standard-cell power | at most 45% of full load | 35.1% (18.6 mW) on the same netlists; 54.2% before the clock gating change | `scripts/power/run_power.sh`, same record |

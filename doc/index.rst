@@ -586,6 +586,24 @@ that enable. The ageing scan reads one entry per cycle into registers that
 load only for a live entry that has not aged out, since no other entry can
 age out or be evicted. At least 95% of all flops must sit behind a gate.
 
+A gate checks its enable at its own clock pin, which the tree places about
+100 ps ahead of the registers behind it, so the pending table's gates take
+no decision that is made late in the cycle. Each row's gates open on a wake
+term built from registers alone: the picked entry on every lookup (key
+gate), the youngest entry of the looked-up flow (link gate), the free
+candidate and its successor, the entry that the last match stage selects,
+the entry being drained and the entries that the ageing scan reads (state
+gate), and the selected entry for the list heads and tails. The open, link,
+free, promote, append, pop, age and evict decisions themselves reach only
+the registers' data inputs. A row's state fields and list tails hold their
+value unless their own update is set. A key or link loaded without an
+opening or link is never read, because the picked entry is not live and a
+link is read only once the entry is no longer the youngest. A list head
+loaded without an append belongs to an empty list. The release queue's slots
+and the hold memory's link groups open in the same way, on the last match
+stage's valid at the write index and on the slots that the match stage and
+the slot in flight name.
+
 Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
 enable of a gate in front of flops with a reset ORs in the synchronized reset,
 to avoid a flop keeping its state behind a closed gate through a reset. Its test enable is ``scan_en``, and shift

@@ -146,6 +146,15 @@ module fre_seq
   entry_vector_t age_vector;
   entry_vector_t evict_vector;
 
+  // early supersets of the late row updates, for the rows' clock gates
+  entry_vector_t open_wake_vector;
+  entry_vector_t link_wake_vector;
+  entry_vector_t promote_wake_vector;
+  entry_vector_t append_wake_vector;
+  entry_vector_t age_wake_vector;
+  entry_vector_t evict_wake_vector;
+  entry_vector_t state_wake_vector;
+
   logic [EPOCH_W-1:0] epoch;
   logic [6:0]         free_count;
   logic [6:0]         held_count;
@@ -247,6 +256,10 @@ module fre_seq
   assign open_oldest = !(|tail_vector) || tail_freed;
   assign link_vector = (open_now && !tail_freed) ? tail_vector : '0;
 
+  // wake the picked entry and the flow's youngest on every lookup
+  assign open_wake_vector = (look_valid && pick_valid) ? pick_onehot : '0;
+  assign link_wake_vector = look_valid ? tail_vector : '0;
+
   // pick a free entry ahead of the lookup that needs it
   assign pick_first  = lowest_one(~row_live);
   assign pick_second = lowest_one(~row_live & ~pick_onehot);
@@ -318,6 +331,9 @@ module fre_seq
   assign free_youngest  = |(row_youngest & free_onehot);
   assign free_successor = select_index(free_onehot, row_next_entry);
   assign promote_vector = (free_valid && !free_youngest) ? decode(free_successor) : '0;
+
+  // wake the candidate and its successor, from registers alone
+  assign promote_wake_vector = (free_candidate_valid && !free_youngest) ? decode(free_successor) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -560,6 +576,7 @@ module fre_seq
   assign match3_release_data = match3_desc | (DESC_W'(match3_flag) << DESC_FLAG_BIT);
 
   assign append_vector  = append ? match3_select : '0;
+  assign append_wake_vector = match3_valid ? match3_select : '0;
   assign reentry_vector = (match3_valid && match3_reentry) ? match3_select : '0;
   assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
   assign list_tail      = select_index(match3_select & {NUM_ENTRIES{match3_reentry}}, row_reentry_tail)
@@ -571,6 +588,7 @@ module fre_seq
   logic         link_write;
   logic         push_write;
   logic [NUM_ENTRIES-1:0] next_write;
+  logic [NUM_ENTRIES-1:0] next_wake;
 
   fre_sram_tp u_hold (
     .clk   (clk),
@@ -589,12 +607,16 @@ module fre_seq
   for (genvar entry = 0; entry < NUM_ENTRIES; entry++) begin : g_next_write
     assign next_write[entry] = (link_write && (list_tail == ENTRY_W'(entry)))
                             || (push_write && (inflight_slot == ENTRY_W'(entry)));
+    assign next_wake[entry]  = (match3_valid && (list_tail == ENTRY_W'(entry)))
+                            || (inflight_valid && (inflight_slot == ENTRY_W'(entry)));
   end
 
   for (genvar group = 0; group < NUM_ENTRIES/8; group++) begin : g_next_group
+    // The gate opens for any slot that the last match stage or the slot in flight names,
+    // ahead of the append decision, and a slot keeps its link unless it is written.
     fre_clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (|next_write[8*group +: 8] || !rst_n),
+      .enable      (|next_wake[8*group +: 8] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (next_group_clk[group])
     );
@@ -652,6 +674,7 @@ module fre_seq
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .first_wake   (match3_valid),
     .first_valid  (match3_release),
     .first_data   (match3_release_data),
     .second_valid (inflight_valid),
@@ -939,6 +962,11 @@ module fre_seq
                        && (free_count < 7'(EVICT_ENTRIES));
   assign evict_vector   = evict_issue ? decode(final_entry) : '0;
 
+  // wake the entry read and the candidate, ahead of the late judgement
+  assign age_wake_vector   = (scan_valid && scan_live) ? decode(scan_entry) : '0;
+  assign evict_wake_vector = sweep_end ? (decode(scan_entry) | (candidate_valid ? decode(candidate) : '0))
+                                       : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -979,21 +1007,25 @@ module fre_seq
       .match_hash_equal  (row_match_hash_equal[entry]),
       .match_open_lower  (row_match_open_lower[entry]),
       .match_next_lower  (row_match_next_lower[entry]),
+      .open_wake         (open_wake_vector[entry]),
       .open_en           (open_vector[entry]),
       .open_hash         (open_hash),
       .open_ident        (look_ident),
       .open_seq          (open_seq),
       .open_epoch        (epoch),
       .open_oldest       (open_oldest),
+      .link_wake         (link_wake_vector[entry]),
       .link_en           (link_vector[entry]),
       .link_entry        (pick),
       .free_en           (free_vector[entry]),
       .promote_en        (promote_vector[entry]),
+      .state_wake        (state_wake_vector[entry]),
       .hit_en            (hit_vector[entry]),
       .reentry_en        (reentry_vector[entry]),
       .completion_en     (completion_vector[entry]),
       .completion_frags_negated (apply_frags_negated),
       .completion_pkts_negated  (apply_pkts_negated),
+      .append_wake       (append_wake_vector[entry]),
       .append_en         (append_vector[entry]),
       .append_reentry    (match3_reentry),
       .append_slot       (slot),
@@ -1024,6 +1056,9 @@ module fre_seq
   end
 
   assign open_vector = open_onehot;
+
+  assign state_wake_vector = free_onehot | promote_wake_vector | append_wake_vector | drain_onehot
+                           | age_wake_vector | evict_wake_vector;
 
   // status and counters
 

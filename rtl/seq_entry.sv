@@ -20,6 +20,7 @@ module seq_entry
   output logic               match_next_lower,
 
   // opening, from the shared write bus
+  input  logic               open_wake,
   input  logic               open_en,
   input  logic [31:0]        open_hash,
   input  logic [15:0]        open_ident,
@@ -28,10 +29,14 @@ module seq_entry
   input  logic               open_oldest,
 
   // order within the flow
+  input  logic               link_wake,
   input  logic               link_en,
   input  logic [ENTRY_W-1:0] link_entry,
   input  logic               free_en,
   input  logic               promote_en,
+
+  // any other state update, or a cycle that may hold one
+  input  logic               state_wake,
 
   // fragment and packet differences
   input  logic               hit_en,
@@ -41,6 +46,7 @@ module seq_entry
   input  logic [COUNT_W-1:0] completion_pkts_negated,
 
   // held descriptor lists
+  input  logic               append_wake,
   input  logic               append_en,
   input  logic               append_reentry,
   input  logic [ENTRY_W-1:0] append_slot,
@@ -116,10 +122,12 @@ module seq_entry
   assign match_next_lower  = serial_less(next_seq_q, match_seq);
 
   // Load the key from the shared write bus on opening. These fields have no reset because
-  // they are read only while the entry is live.
+  // they are read only while the entry is live. The gate opens for every lookup that finds
+  // this entry picked, hit or not, because the hit decision comes too late for the gate's
+  // setup. The picked entry is never live, so a load without an opening is never read.
   fre_clock_gate u_key_gate (
     .clk         (clk),
-    .enable      (open_en),
+    .enable      (open_wake),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
@@ -131,10 +139,12 @@ module seq_entry
     epoch      <= open_epoch;
   end
 
-  // load the younger entry of the flow, read only while this one is not the youngest
+  // Load the younger entry of the flow, read only while this one is not the youngest. The
+  // gate opens for every lookup of the flow while this entry is its youngest, ahead of the
+  // opening decision, and a load without a link leaves the entry the youngest.
   fre_clock_gate u_link_gate (
     .clk         (clk),
-    .enable      (link_en),
+    .enable      (link_wake),
     .test_enable (scan_en),
     .gated_clk   (link_clk)
   );
@@ -144,9 +154,11 @@ module seq_entry
     next_seq_q <= open_seq;
   end
 
-  // gate state fields on any update
-  assign state_update = open_en || link_en || free_en || promote_en || hit_en || completion_en
-                     || reentry_en || append_en || pop_en || age_en || evict_en;
+  // Gate state fields on any update. The wake inputs stand for the late updates and may
+  // open the gate when nothing changes, since every field below holds its value unless its
+  // own update is set.
+  assign state_update = open_wake || link_wake || state_wake || hit_en || completion_en
+                     || reentry_en;
 
   fre_clock_gate u_state_gate (
     .clk         (clk),
@@ -213,9 +225,12 @@ module seq_entry
   assign reentry_advance   = advance_en && advance_reentry;
   assign plain_advance     = advance_en && !advance_reentry;
 
+  // The append decision comes too late for the gates' setup, so the gates open whenever the
+  // last match stage selects this entry. A head gate then opens without an append only while
+  // its list is empty, when the head is not read. A tail keeps its value unless it appends.
   fre_clock_gate u_reentry_head_gate (
     .clk         (clk),
-    .enable      (reentry_head_load || reentry_advance),
+    .enable      ((append_wake && append_reentry && !reentry_held) || reentry_advance),
     .test_enable (scan_en),
     .gated_clk   (reentry_head_clk)
   );
@@ -226,18 +241,18 @@ module seq_entry
 
   fre_clock_gate u_reentry_tail_gate (
     .clk         (clk),
-    .enable      (reentry_append),
+    .enable      (append_wake && append_reentry),
     .test_enable (scan_en),
     .gated_clk   (reentry_tail_clk)
   );
 
   always_ff @(posedge reentry_tail_clk) begin
-    reentry_tail <= append_slot;
+    reentry_tail <= reentry_append ? append_slot : reentry_tail;
   end
 
   fre_clock_gate u_plain_head_gate (
     .clk         (clk),
-    .enable      (plain_head_load || plain_advance),
+    .enable      ((append_wake && !append_reentry && !plain_held) || plain_advance),
     .test_enable (scan_en),
     .gated_clk   (plain_head_clk)
   );
@@ -248,13 +263,13 @@ module seq_entry
 
   fre_clock_gate u_plain_tail_gate (
     .clk         (clk),
-    .enable      (plain_append),
+    .enable      (append_wake && !append_reentry),
     .test_enable (scan_en),
     .gated_clk   (plain_tail_clk)
   );
 
   always_ff @(posedge plain_tail_clk) begin
-    plain_tail <= append_slot;
+    plain_tail <= plain_append ? append_slot : plain_tail;
   end
 
   assign frags_pending = (frags_q != '0);

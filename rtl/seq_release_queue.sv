@@ -8,6 +8,7 @@ module seq_release_queue
   input  logic              rst_n,
   input  logic              scan_en,
 
+  input  logic              first_wake,
   input  logic              first_valid,
   input  logic [DESC_W-1:0] first_data,
   input  logic              second_valid,
@@ -40,9 +41,12 @@ module seq_release_queue
     assign load_first[slot]  = first_valid && (write_index == INDEX_W'(slot));
     assign load_second[slot] = second_valid && (second_index == INDEX_W'(slot));
 
+    // The first writer's valid comes too late for the gate's setup, so the gate opens at
+    // the write index whenever the first writer may write. A slot at the write index is
+    // empty, because every descriptor that reaches the first writer holds a place.
     fre_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (load_first[slot] || load_second[slot]),
+      .enable      ((first_wake && (write_index == INDEX_W'(slot))) || load_second[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[slot])
     );

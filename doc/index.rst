@@ -591,11 +591,12 @@ A gate checks its enable at its own clock pin, which the tree places about
 no decision that is made late in the cycle. Each row's gates open on a wake
 term built from registers alone: the picked entry on every lookup (key
 gate), the youngest entry of the looked-up flow (link gate), the free
-candidate and its successor, the entry that the last match stage selects,
-the entry being drained and the entries that the ageing scan reads (state
-gate), and the selected entry for the list heads and tails. The open, link,
-free, promote, append, pop, age and evict decisions themselves reach only
-the registers' data inputs. A row's state fields and list tails hold their
+candidate, the entry that the last match stage selects, the entry being
+drained and the entries that the ageing scan reads (state gate), and the
+selected entry for the list heads and tails. The open, link, free, append,
+pop, age and evict decisions themselves reach only the registers' data
+inputs. A promotion is found through the link of the entry being freed, too
+late for any gate, so each row's oldest flag is clocked by ``clk`` itself. A row's state fields and list tails hold their
 value unless their own update is set. A key or link loaded without an
 opening or link is never read, because the picked entry is not live and a
 link is read only once the entry is no longer the youngest. A list head

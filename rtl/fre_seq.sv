@@ -149,7 +149,6 @@ module fre_seq
   // early supersets of the late row updates, for the rows' clock gates
   entry_vector_t open_wake_vector;
   entry_vector_t link_wake_vector;
-  entry_vector_t promote_wake_vector;
   entry_vector_t append_wake_vector;
   entry_vector_t age_wake_vector;
   entry_vector_t evict_wake_vector;
@@ -332,8 +331,6 @@ module fre_seq
   assign free_successor = select_index(free_onehot, row_next_entry);
   assign promote_vector = (free_valid && !free_youngest) ? decode(free_successor) : '0;
 
-  // wake the candidate and its successor, from registers alone
-  assign promote_wake_vector = (free_candidate_valid && !free_youngest) ? decode(free_successor) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1057,7 +1054,7 @@ module fre_seq
 
   assign open_vector = open_onehot;
 
-  assign state_wake_vector = free_onehot | promote_wake_vector | append_wake_vector | drain_onehot
+  assign state_wake_vector = free_onehot | append_wake_vector | drain_onehot
                            | age_wake_vector | evict_wake_vector;
 
   // status and counters

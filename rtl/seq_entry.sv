@@ -187,7 +187,6 @@ module seq_entry
       live         <= 1'b0;
       aged         <= 1'b0;
       evicted      <= 1'b0;
-      oldest       <= 1'b0;
       youngest     <= 1'b0;
       frags_q      <= '0;
       reentries_q  <= '0;
@@ -197,7 +196,6 @@ module seq_entry
       live         <= 1'b1;
       aged         <= 1'b0;
       evicted      <= 1'b0;
-      oldest       <= open_oldest;
       youngest     <= 1'b1;
       frags_q      <= COUNT_W'(1);
       reentries_q  <= '0;
@@ -207,12 +205,24 @@ module seq_entry
       live         <= live && !free_en;
       aged         <= aged || age_en;
       evicted      <= evicted || evict_en;
-      oldest       <= oldest || promote_en;
       youngest     <= youngest && !link_en;
       frags_q      <= frags_sum[COUNT_W:1];
       reentries_q  <= reentries_sum[COUNT_W:1];
       reentry_held <= reentry_append || (reentry_held && !reentry_last);
       plain_held   <= plain_append || (plain_held && !plain_last);
+    end
+  end
+
+  // The oldest flag is clocked by clk itself. A promotion follows the free of the entry ahead
+  // in the flow, found through that entry's link, and no superset of it comes from registers
+  // early enough for the state gate's setup (-160.7 ps after the tree, run top-t4n).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= 1'b0;
+    end else if (open_en) begin
+      oldest <= open_oldest;
+    end else begin
+      oldest <= oldest || promote_en;
     end
   end
 

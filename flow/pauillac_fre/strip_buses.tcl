@@ -58,13 +58,27 @@ set ::strip::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::strip::row_count [expr {([$core yMax] - [$core yMin]) / $::strip::row_height}]
 
 # Set a cell at the middle of its region for now, and note the height that
-# it serves.
+# it serves. A pinned cell keeps that height when the region is spread.
 array set ::strip::requests {}
-proc ::strip::fix_cell { inst x y } {
+array set ::strip::pinned {}
+proc ::strip::fix_cell { inst x y { pinned 0 } } {
   variable requests
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  lappend requests($x) [list $y $inst]
+  lappend requests($x) [list $y $inst $pinned]
+  if { $pinned } {
+    set ::strip::pinned([$inst getName]) 1
+  }
+}
+
+# keep the top's own logic out of the channels during global placement
+# Pulled by the APB ports on the west edge, 1,934 cells of the register block
+# and the APB bridge landed in the channel between slices 2 and 3 (run
+# top-t2s). strip_release.tcl removes these blockages.
+foreach middle [array names ::strip::region] {
+  lassign $::strip::region($middle) low high
+  set blockage [odb::dbBlockage_create $block $low [$core yMin] $high [$core yMax]]
+  $blockage setSoft
 }
 
 # Return the height of the slice pins on a net, or "" if it has none.
@@ -85,6 +99,19 @@ proc ::strip::slice_pin_height { net } {
 # Stage k of the west chain joins slice k to the stages west of it and stands
 # in the channel east of slice k; the east chain is mirrored. The last stage
 # of each half stands at the centre's edge.
+# Each bit of the collection keeps one height from the first stage to the
+# centre, spread over the egress band from 1 to 85 um, so that its links
+# cross the slices on M6 at that height and never climb a channel. With the
+# stages ranked by height among all channel cells, the links jogged up to
+# 80 um inside the 10 um channels, whose vertical tracks then overflowed
+# (run top-t2s).
+set ::strip::egress_low [expr {[$core yMin] + round(1.0 * $dbu)}]
+set ::strip::egress_high [expr {[$core yMin] + round(85.0 * $dbu)}]
+proc ::strip::egress_height { bit width } {
+  variable egress_low
+  variable egress_high
+  return [expr {$egress_low + round(($egress_high - $egress_low) * ($bit + 0.5) / $width)}]
+}
 set stage_x [dict create]
 foreach stage {1 2 3} {
   set west_box [[lindex $slices $stage] getBBox]
@@ -106,8 +133,17 @@ foreach stage {1 2 3} {
 # merged it into a wider OR.
 set rebuilt 0
 set stages 0
+set link_width 0
 foreach net [$block getNets] {
-  if { ![regexp {g_chain\\?\[([0-9]+)\\?\]\.(west|east)_link} [$net getName] -> stage side] || $stage == 0 } {
+  if { [regexp {g_chain\\?\[0\\?\]\.west_link\\?\[([0-9]+)\\?\]} [$net getName] -> bit] } {
+    set link_width [expr {max($link_width, $bit + 1)}]
+  }
+}
+if { $link_width == 0 } {
+  utl::error FLW 788 "No link net of the egress collection found."
+}
+foreach net [$block getNets] {
+  if { ![regexp {g_chain\\?\[([0-9]+)\\?\]\.(west|east)_link\\?\[([0-9]+)\\?\]} [$net getName] -> stage side bit] || $stage == 0 } {
     continue
   }
   set driver ""
@@ -123,18 +159,12 @@ foreach net [$block getNets] {
   if { ![string match OR* $master_name] } {
     utl::error FLW 782 "The egress link [$net getName] is driven by $master_name, not an OR gate."
   }
-  set height [::strip::slice_pin_height $net]
+  set height [::strip::egress_height $bit $link_width]
   set inputs {}
   foreach pin [$driver getITerms] {
     if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
       lappend inputs [$pin getNet]
-      if { $height == "" } {
-        set height [::strip::slice_pin_height [$pin getNet]]
-      }
     }
-  }
-  if { $height == "" } {
-    set height $centre_y
   }
   set x [dict get $stage_x $side $stage]
 
@@ -163,12 +193,12 @@ foreach net [$block getNets] {
     [$second findITerm A] connect $inner_net
     [$second findITerm B] connect [lindex $inputs 2]
     [$second findITerm Y] connect $net
-    ::strip::fix_cell $first [dict get $stage_x $side [expr {max(1, $stage - 1)}]] $height
-    ::strip::fix_cell $second $x $height
+    ::strip::fix_cell $first [dict get $stage_x $side [expr {max(1, $stage - 1)}]] $height 1
+    ::strip::fix_cell $second $x $height 1
     incr rebuilt
     incr stages 2
   } elseif { [llength $inputs] == 2 } {
-    ::strip::fix_cell $driver $x $height
+    ::strip::fix_cell $driver $x $height 1
     incr stages
   } else {
     utl::error FLW 783 "The egress link [$net getName] is driven by $master_name with [llength $inputs] inputs."
@@ -283,12 +313,17 @@ foreach net [$block getNets] {
     if { [llength $side_sinks] == 0 } {
       continue
     }
+    # A net crosses a channel only when its driver and a sink lie beyond the
+    # channel's two edges. Tested against the channel's middle, every net into
+    # or out of an OR stage, which stands half a cell off the middle, took a
+    # repeater beside that stage (2,076 of them, run top-t2s).
     set crossed {}
     foreach channel $channels {
+      lassign $::strip::region($channel) low high
       foreach item $side_sinks {
         set x [lindex $item 0]
-        if { ($direction == "west" && $channel < $driver_x && $channel > $x) ||
-             ($direction == "east" && $channel > $driver_x && $channel < $x) } {
+        if { ($direction == "west" && $driver_x > $high && $x < $low) ||
+             ($direction == "east" && $driver_x < $low && $x > $high) } {
           lappend crossed $channel
           break
         }
@@ -297,15 +332,21 @@ foreach net [$block getNets] {
     set crossed [lsort -integer -unique [expr {$direction == "west" ? "-decreasing" : "-increasing"}] $crossed]
     set current $net
     foreach channel $crossed {
+      lassign $::strip::region($channel) low high
       set beyond {}
       set heights {}
+      set pinned 0
       foreach item $side_sinks {
         set x [lindex $item 0]
-        if { ($direction == "west" && $x < $channel) || ($direction == "east" && $x > $channel) } {
-          lappend beyond [lindex $item 1]
-          set y [::strip::pin_y [lindex $item 1]]
+        if { ($direction == "west" && $x < $low) || ($direction == "east" && $x > $high) } {
+          set sink [lindex $item 1]
+          lappend beyond $sink
+          set y [::strip::pin_y $sink]
           if { $y != "" } {
             lappend heights $y
+          }
+          if { ![string match *dbBTerm* $sink] && [info exists ::strip::pinned([[$sink getInst] getName])] } {
+            set pinned 1
           }
         }
       }
@@ -323,7 +364,7 @@ foreach net [$block getNets] {
       foreach sink $beyond {
         ::strip::move_sink $sink $output
       }
-      ::strip::fix_cell $repeater $channel $y
+      ::strip::fix_cell $repeater $channel $y $pinned
       set current $output
       incr repeaters
       set cut 1
@@ -334,10 +375,11 @@ foreach net [$block getNets] {
 utl::info FLW 785 "Placed $repeaters repeaters in the channels on $cut_nets nets."
 
 # spread each region's cells over its height
+# Pinned cells take the row at their height, or the nearest one with room.
 # A bus's pins stand in a line at one height, and its wires cross the
-# slices on M6 over the whole band, so a region's cells keep their order of
-# height but are spread evenly over the rows, at most one row's capacity at a
-# pitch of 8 sites.
+# slices on M6 over the whole band, so the other cells keep their order of
+# height but are spread evenly over the rows. A row takes at most its
+# capacity at a pitch of 8 sites.
 set row_height $::strip::row_height
 set site_width $::strip::site_width
 set row_count $::strip::row_count
@@ -346,28 +388,58 @@ foreach x [array names ::strip::requests] {
   lassign $::strip::region($x) low high
   set capacity [expr {max(1, ($high - $low) / $step)}]
   set cells [lsort -integer -index 0 $::strip::requests($x)]
-  set count [llength $cells]
-  if { $count > $capacity * $row_count } {
-    utl::error FLW 787 "$count strip cells do not fit the region at [expr {double($x) / $dbu}] um."
+  if { [llength $cells] > $capacity * $row_count } {
+    utl::error FLW 787 "[llength $cells] strip cells do not fit the region at [expr {double($x) / $dbu}] um."
   }
-  set row -1
-  set in_row $capacity
-  set rank 0
+  set used [lrepeat $row_count 0]
+  set rows {}
+
+  # pinned cells first
+  set others {}
   foreach item $cells {
-    set wanted [expr {int(double($rank) * $row_count / $count)}]
-    incr rank
-    if { $wanted > $row } {
-      set row $wanted
-      set in_row 0
-    } elseif { $in_row >= $capacity } {
-      incr row
-      set in_row 0
+    lassign $item y inst pinned
+    if { !$pinned } {
+      lappend others $item
+      continue
     }
-    set cell_x [expr {(($low + $in_row * $step - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
-    set inst [lindex $item 1]
+    set wanted [expr {min($row_count - 1, max(0, ($y - [$core yMin]) / $row_height))}]
+    set row ""
+    for { set offset 0 } { $offset < $row_count && $row == "" } { incr offset } {
+      foreach candidate [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
+        if { $candidate >= 0 && $candidate < $row_count && [lindex $used $candidate] < $capacity } {
+          set row $candidate
+          break
+        }
+      }
+    }
+    lappend rows [list $inst $row [lindex $used $row]]
+    lset used $row [expr {[lindex $used $row] + 1}]
+  }
+
+  # the others in order of height
+  set count [llength $others]
+  set row 0
+  set rank 0
+  foreach item $others {
+    set wanted [expr {int(double($rank) * $row_count / max(1, $count))}]
+    incr rank
+    set row [expr {max($row, $wanted)}]
+    while { $row < $row_count - 1 && [lindex $used $row] >= $capacity } {
+      incr row
+    }
+    if { [lindex $used $row] >= $capacity } {
+      utl::error FLW 789 "The strip cells do not fit the rows of the region at [expr {double($x) / $dbu}] um."
+    }
+    lappend rows [list [lindex $item 1] $row [lindex $used $row]]
+    lset used $row [expr {[lindex $used $row] + 1}]
+  }
+
+  foreach item $rows {
+    lassign $item inst row slot
+    set cell_x [expr {(($low + $slot * $step - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
     $inst setPlacementStatus PLACED
     $inst setLocation $cell_x [expr {[$core yMin] + $row * $row_height}]
     $inst setPlacementStatus FIRM
-    incr in_row
   }
 }
+utl::info FLW 790 "Pinned [array size ::strip::pinned] egress cells at the heights of their bits."

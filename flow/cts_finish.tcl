@@ -356,6 +356,71 @@ if { [llength $::block_clock_pins] > 0 } {
   }
 }
 
+# clock chosen registers late
+# CTS_LATE_REGISTERS names an instance pattern and a delay in ps. Each leaf
+# net that clocks such registers gets a chain of buffers in front of them,
+# so that they capture later than the tree would have them.
+if { [info exists ::env(CTS_LATE_REGISTERS)] } {
+  lassign $::env(CTS_LATE_REGISTERS) late_pattern late_ps
+  set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set late_pins [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match $late_pattern [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getName] == "CLK" && [$iterm getNet] != "NULL" } {
+        dict lappend late_pins [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  if { [dict size $late_pins] == 0 } {
+    utl::error FLW 805 "No register clock pin matches $late_pattern."
+  }
+
+  # build every chain to the delay at about 25 ps a stage
+  set late_timer_pins [get_pins -of_objects [get_cells -hierarchical $late_pattern] -filter "lib_pin_name==CLK"]
+  set before [mean_arrival $late_timer_pins]
+  set stages [expr {max(1, int(round($late_ps / 25.0)))}]
+  set late_buffers 0
+  set index 0
+  dict for {net_name iterms} $late_pins {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    set x [expr {min(max($x / [llength $iterms], [$core xMin]), [$core xMax] - [$late_master getWidth])}]
+    set y [expr {min(max($y / [llength $iterms], [$core yMin]), [$core yMax] - [$late_master getHeight])}]
+    set previous [$block findNet $net_name]
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set buffer [odb::dbInst_create $block $late_master late_clk_${index}_$stage]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block late_clk_net_${index}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $output
+      set previous $output
+      incr late_buffers
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    incr index
+  }
+  detailed_placement
+  read_sdc $::env(FLOW_SDC_FILE)
+  estimate_parasitics -placement
+  set after [mean_arrival $late_timer_pins]
+  utl::info FLW 806 [format "Clocked %d registers of %s late on %d nets with %d buffers: mean arrival %.1f ps, was %.1f ps." \
+    [llength $late_timer_pins] $late_pattern [dict size $late_pins] $late_buffers $after $before]
+}
+
 # free the hold buffers
 # The platform bars every xp cell, the HB delay cells with them. Port paths
 # with a zero hold budget need 70 to 100 ps each, which takes a handful of

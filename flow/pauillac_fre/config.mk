@@ -68,6 +68,12 @@ export CTS_BLOCK_MASTERS = fre_slice
 # Hold repair may add 6% of the top's instances, as in the slice, where it
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
+# The egress collection's centre register takes the far slices' beats after
+# half the strip in one cycle. After the tree it missed setup by 155.3 ps,
+# while the paths that it launches had 360.7 ps to spare and the paths into
+# it 68.0 ps of hold at the fast corner (run top-t2s), so it is clocked about
+# 100 ps late (cts_finish.tcl).
+export CTS_LATE_REGISTERS = u_egress.centre_beat_q* 100
 
 # routing
 export MIN_ROUTING_LAYER = M2

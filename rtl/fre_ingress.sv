@@ -23,14 +23,14 @@ module fre_ingress
   input  logic [ENTRY_W-1:0]            fl_entry,
   input  logic                          fl_room,
 
-  // broadcast bus to the slices
+  // broadcast bus to the slices, one copy for each half of the strip
   output logic [NUM_SLICES-1:0]         ing_valid,
-  output logic [DATA_W-1:0]             ing_data,
-  output logic [KEEP_W-1:0]             ing_keep,
-  output logic                          ing_last,
-  output logic                          ing_first,
-  output logic [USER_W-1:0]             ing_user,
-  output logic [ENTRY_W-1:0]            ing_entry,
+  output logic [1:0][DATA_W-1:0]        ing_data,
+  output logic [1:0][KEEP_W-1:0]        ing_keep,
+  output logic [1:0]                    ing_last,
+  output logic [1:0]                    ing_first,
+  output logic [1:0][USER_W-1:0]        ing_user,
+  output logic [1:0][ENTRY_W-1:0]       ing_entry,
   input  logic [NUM_SLICES-1:0]         ing_credit
 );
 
@@ -115,12 +115,6 @@ module fre_ingress
 
   // launch register
   logic [NUM_SLICES-1:0] launch_valid_q;
-  logic [DATA_W-1:0]     launch_data_q;
-  logic [KEEP_W-1:0]     launch_keep_q;
-  logic                  launch_last_q;
-  logic                  launch_first_q;
-  logic [USER_W-1:0]     launch_user_q;
-  logic [ENTRY_W-1:0]    launch_entry_q;
 
   // accept at the pin
   logic frag_accept;
@@ -388,28 +382,42 @@ module fre_ingress
     end
   end
 
-  // launch register
-  // The slices take the beat only with ing_valid, so only the valid bits
-  // are reset.
-  always_ff @(posedge launch_clk) begin
-    launch_data_q  <= head_beat[0 +: DATA_W];
-    launch_keep_q  <= head_beat[DATA_W +: KEEP_W];
-    launch_last_q  <= head_beat[DATA_W + KEEP_W];
-    launch_first_q <= head_first;
-    launch_user_q  <= head_beat[DATA_W + KEEP_W + 1 +: USER_W];
-  end
+  // Load one launch register for each half of the strip, so that each copy stands at the
+  // centre's edge on its side. With one copy, the bus to the far slices crossed the centre
+  // first and missed setup at slice 7 by 201.2 ps after the tree (run top-t5n). The keep
+  // attributes stop synthesis from merging the copies. The slices take the beat only with
+  // ing_valid, so only the valid bits are reset.
+  for (genvar half = 0; half < 2; half++) begin : g_launch
+    (* keep *) logic [DATA_W-1:0]  data_q;
+    (* keep *) logic [KEEP_W-1:0]  keep_q;
+    (* keep *) logic               last_q;
+    (* keep *) logic               first_q;
+    (* keep *) logic [USER_W-1:0]  user_q;
+    (* keep *) logic [ENTRY_W-1:0] launch_entry_q;
 
-  always_ff @(posedge launch_entry_clk) begin
-    launch_entry_q <= head_entry;
+    (* keep *)
+    always_ff @(posedge launch_clk) begin
+      data_q  <= head_beat[0 +: DATA_W];
+      keep_q  <= head_beat[DATA_W +: KEEP_W];
+      last_q  <= head_beat[DATA_W + KEEP_W];
+      first_q <= head_first;
+      user_q  <= head_beat[DATA_W + KEEP_W + 1 +: USER_W];
+    end
+
+    (* keep *)
+    always_ff @(posedge launch_entry_clk) begin
+      launch_entry_q <= head_entry;
+    end
+
+    assign ing_data[half]  = data_q;
+    assign ing_keep[half]  = keep_q;
+    assign ing_last[half]  = last_q;
+    assign ing_first[half] = first_q;
+    assign ing_user[half]  = user_q;
+    assign ing_entry[half] = launch_entry_q;
   end
 
   assign frag_tready = frag_tready_q;
   assign ing_valid   = launch_valid_q;
-  assign ing_data    = launch_data_q;
-  assign ing_keep    = launch_keep_q;
-  assign ing_last    = launch_last_q;
-  assign ing_first   = launch_first_q;
-  assign ing_user    = launch_user_q;
-  assign ing_entry   = launch_entry_q;
 
 endmodule

@@ -26,6 +26,7 @@ module fre_regs
 
   // configuration and timer
   output logic [15:0]                        cfg_timeout,
+  output logic [1:0][15:0]                   slice_timeout,
   output logic                               timer_tick,
 
   // status and events
@@ -304,6 +305,24 @@ module fre_regs
       timeout_q      <= (wdata_q[15:0] == '0) ? 16'h0001 : wdata_q[15:0];
       timeout_zero_q <= wdata_q[15:0] == '0;
     end
+  end
+
+  // Load a copy of the timeout for each half of the strip, apart from the sequencer's, so
+  // that each copy stands at the centre's edge on its side. The bus to slice 7 missed setup
+  // by 58.3 ps after the tree with one register (run top-t5n).
+  for (genvar half = 0; half < 2; half++) begin : g_slice_timeout
+    (* keep *) logic [15:0] copy_q;
+
+    (* keep *)
+    always_ff @(posedge timeout_clk) begin
+      if (!rst_n) begin
+        copy_q <= TIMEOUT_RESET;
+      end else begin
+        copy_q <= (wdata_q[15:0] == '0) ? 16'h0001 : wdata_q[15:0];
+      end
+    end
+
+    assign slice_timeout[half] = copy_q;
   end
 
   always_ff @(posedge scratch_clk) begin

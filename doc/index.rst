@@ -282,8 +282,9 @@ from cycle 16 its first beat.
      - The beat is at the head and is launched towards its slice.
    * - 4
      - ``fre_ingress``
-     - launch register (``launch_valid_q``, ``launch_data_q``)
-     - The beat crosses the broadcast bus.
+     - launch register (``launch_valid_q``, ``g_launch[0..1].data_q``)
+     - The beat crosses the broadcast bus, from one copy of the register for
+       each half of the strip.
    * - 5
      - ``slice_input``
      - landing register (``land_valid_q``, ``land_data_q``)
@@ -779,8 +780,9 @@ at 0.7 V.
 
 A bump feeds 2,500 um2 of its rail, so it carries 4.4 mA over a slice,
 3.6 mA over the centre on average and 3.9 mA on average over the block.
-Of the register file's 8.0 mA, most flows to the VDD bump at (486.7,
-37.2) um, 25 um away, since the file stands on the south edge of the centre.
+Of the register file's 8.0 mA, most flows to the VDD bump at (586.7,
+37.2) um, about 25 um away, since the file stands in the south-east corner
+of the centre.
 The 16 VDD and 16 VSS bumps over the centre carry its 54.1 mA.
 
 The grid below is sized so that no element between a bump and a cell takes
@@ -1349,14 +1351,14 @@ pitch, and each pair of the top's M6 straps takes about 12 tracks every
      - about 627
      - the ingress bus, broadcast to the four slices of each half, with
        M7 drops to the pin line under the row
-   * - south, over the south SRAM row and the lowest 26 um of the logic band
-     - 0.6 to 70.0
-     - about 1,001
+   * - south, over the south SRAM row and the lowest 41 um of the logic band
+     - 0.6 to 85.0
+     - about 1,217
      - the egress collection: at each interior slice edge the link from the
        outer slices and the slice's own word
    * - control, the rest of the logic band
-     - 70.0 to 153.7
-     - about 1,212
+     - 85.0 to 153.7
+     - about 985
      - completions, credits, register access, scan, test, reset and timeout
 
 The demand at each slice's centre-facing edge is counted by
@@ -1400,16 +1402,21 @@ The global placer does not keep the strip's stages in the channels, so the
 flow places them before global placement (``strip_buses.tcl``). Stage ``k``
 of the west egress chain stands in the channel east of slice ``k``, and the
 east chain is mirrored; the last stage of each half stands within 11 um of
-the centre's edge. Every net whose pins lie on both sides of a channel gets
-a repeater (BUFx6f, LVT) in that channel, which drives the pins beyond it,
-so that no wire runs more than one slice and one channel (about 101 um)
-without a buffer. A channel's cells keep the order of the heights that they
-serve but are spread evenly over its rows, up to 20 in a row, because each
-bus's pins stand in a line at one height. The placer holds these cells
-fixed, and the legalizer takes them over after global placement. Run top-t2
-placed 2,076 OR stages and 6,578 repeaters, and read -18.5 ps of setup at
-SS after placement with ideal clocks (*Top buses in the channels, and the
-top's first tree on the new floorplan* in the run records).
+the centre's edge. Every net whose driver and a sink lie beyond the two edges
+of a channel gets a repeater (BUFx6f, LVT) in that channel, which drives
+the pins beyond it, so that no wire runs more than one slice and one channel
+(about 101 um) without a buffer. Each bit ``b`` of the egress collection
+keeps one height from its first stage to the centre, 1 + (b + 0.5) x 84 /
+346 um above the core's edge, and the repeaters on its path stand at the
+same height, so that its links cross the slices on M6 and never climb a
+channel. The other cells of a channel keep the order of the heights that
+they serve but are spread evenly over its rows, up to 20 in a row, because
+each bus's pins stand in a line at one height. The placer holds these cells
+fixed, and soft blockages keep the rest of the top's logic out of the
+channels, until the legalizer takes the channel cells over after global
+placement. Run top-t5 placed 2,076 OR stages and 4,502 repeaters, and read
+-17.6 ps of setup at SS after placement with ideal clocks (*Early gate
+enables and the channel cells* in the run records).
 
 Sizes set after the first synthesis
 -----------------------------------

@@ -412,6 +412,66 @@ not measured before routing. Areas are standard cells and macros.
      - 17,194 nets over capacity, wire overflow 6,688 (CUGR)
      - not run
      - 
+   * - top-t4n
+     - *Early gate enables and the channel cells*
+     - RTL dd516bf, placement of top-t4 (channel cells as top-t2), tree without repair
+     - tree
+     - -228.1
+     - -35,317
+     - not read
+     - not run
+     - not run
+     - 
+   * - top-t4
+     - *Early gate enables and the channel cells*
+     - as top-t4n, centre egress register clocked late, tree with repair
+     - tree repair, stopped
+     - -104.2 after 2,425 repair iterations
+     - -17,713
+     - not read
+     - not run
+     - not run
+     - 
+   * - top-t5
+     - *Early gate enables and the channel cells*
+     - channel crossings against the channels' edges, egress bits at one height, soft blockages
+     - detailed placement; tree repair stopped
+     - -17.6 placed; -201.2 after the tree (top-t5n); -133.1 after 1,132 repair iterations
+     - -21.6 placed; -24,247 after the tree
+     - not read
+     - 10,223 nets over capacity, wire overflow 2,193 (CUGR, placed)
+     - not run
+     - 
+   * - top-t6
+     - *Early gate enables and the channel cells*
+     - RTL 804114f (oldest flags on clk)
+     - detailed placement
+     - -24.9
+     - -124.2
+     - not read
+     - not run
+     - not run
+     - 
+   * - top-t7
+     - *Early gate enables and the channel cells*
+     - RTL 8ee2d22 (launch and timeout copies for each half)
+     - detailed placement; tree without repair (top-t7n)
+     - -28.6 placed; -176.0 after the tree
+     - -76.6 placed; -28,118 after the tree
+     - not read
+     - 9,363 nets over capacity, wire overflow 1,450 (CUGR, placed)
+     - not run
+     - 
+   * - top-t8
+     - *Early gate enables and the channel cells*
+     - as top-t7, register file in the centre's south-east corner
+     - tree repair
+     - -30.2 placed; -221.6 after the tree before repair
+     - -65.3 placed; -11,025 after the tree
+     - not read
+     - 7,939 nets over capacity, wire overflow 711 (CUGR, placed)
+     - not run
+     - 
 
 Function runs
 -------------

@@ -4,7 +4,7 @@
 # mirrored (MY), so that every slice's pins face the centre. Neighbouring
 # slices leave 10 um channels for the top's repeaters and AND-OR stages, and
 # a 10 um channel along the west edge takes the APB and scan ports. The
-# fakeregfile stands in the centre on the south edge.
+# fakeregfile stands in the centre's south-east corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -41,12 +41,18 @@ foreach inst $slices position {0 1 2 3 4 5 6 7} {
   $inst setPlacementStatus FIRM
 }
 
-# centre the fakeregfile between the halves on the south edge
+# put the fakeregfile in the centre's south-east corner
+# In the middle of the centre's south edge it took M4 and M6 from under the
+# sequencer's wiring, whose traffic piled up along its top edge: the global
+# route left 2,058 units of wire overflow on a copy of run top-t5 placed
+# again, and 741 with the register file here. It stands 1.4 um short of the
+# east egress stage's strip, which begins 11 um inside the centre's edge, so
+# that its halo stays clear of the strip.
 set centre_low [expr {[$core xMin] + 4 * $width + 4 * $channel}]
 set centre_high [expr {[$core xMax] - 4 * $width - 3 * $channel}]
 foreach inst [instances_of fakeregfile_64x64] {
   set regfile_width [[$inst getMaster] getWidth]
-  set x [expr {($centre_low + $centre_high - $regfile_width) / 2}]
+  set x [expr {$centre_high - round(12.4 * $dbu) - $regfile_width}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
     -orientation R0
   $inst setPlacementStatus FIRM

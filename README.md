@@ -46,19 +46,21 @@ floorplan (specification: *Floorplan after the first full pass*):
   egress stages in the channels the buses take 64% of the north band's M6
   tracks at the worst slice edge, 70% of the south band's and 28% of the
   control band's.
-- **Top placement** (record *Top buses in the channels, and the top's
-  first tree on the new floorplan*): the egress OR stages and a repeater
-  for every net that crosses a channel are placed in the channels before
-  global placement (`flow/pauillac_fre/strip_buses.tcl`). Placed setup is
-  -18.5 ps at SS with ideal clocks (run top-t2, aim -50 ps); CUGR leaves
-  14,258 nets over capacity and a wire overflow of 6,242 (17,194 and 6,688
-  after the tree), worst in the channels at the egress band, where the
-  egress links detour (-510.7 ps with global-route parasitics), so the top
-  has not been routed in detail.
-  After the tree setup is -215.8 ps (run top-t2s), at the sequencer's
-  entry clock gates, whose enables come through 16 gates from other
-  entries' registers to a gate 85 ps above its registers in a clock path of
-  about 1 ns; the repair after the tree does not converge on it.
+- **Top placement** (records *Top buses in the channels, and the top's
+  first tree on the new floorplan* and *Early gate enables and the channel
+  cells*): the egress OR stages and a repeater for every net that crosses
+  a channel are placed in the channels before global placement
+  (`flow/pauillac_fre/strip_buses.tcl`), each egress bit at one height
+  from 1 to 85 um, and the register file stands in the centre's south-east
+  corner. Placed setup is -30.2 ps at SS with ideal clocks (run top-t8, aim
+  -50 ps); CUGR leaves 7,939 nets over capacity and a wire overflow of 711
+  (14,258 and 6,242 on run top-t2), mostly in the middle of the centre, so
+  the top has not been routed in detail.
+  The pending table's clock gates now open on wake terms from registers.
+  After the tree, before its repair, setup is -221.6 ps (TNS -11,025 ps,
+  run top-t8; -215.8 ps and -71,773 ps on run top-t2s), worst at the
+  ingress bus into the far slices and one egress gate; the repair after
+  the tree has not been seen to converge.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

@@ -465,11 +465,21 @@ not measured before routing. Areas are standard cells and macros.
    * - top-t8
      - *Early gate enables and the channel cells*
      - as top-t7, register file in the centre's south-east corner
-     - tree repair
-     - -30.2 placed; -221.6 after the tree before repair
+     - tree repair, stopped
+     - -30.2 placed; -221.6 after the tree before repair; -80.8 after 380 repair iterations
      - -65.3 placed; -11,025 after the tree
      - not read
      - 7,939 nets over capacity, wire overflow 711 (CUGR, placed)
+     - not run
+     - 
+   * - top-t8n
+     - *Early gate enables and the channel cells*
+     - placement of top-t8, tree without repair, CUGR global route
+     - global route
+     - -221.6 after the tree, -513.1 with global-route parasitics
+     - -11,025 after the tree, -44,703 with global-route parasitics
+     - -119.3 ps with global-route parasitics, not repaired
+     - 10,463 nets over capacity, wire overflow 894 (CUGR)
      - not run
      - 
 

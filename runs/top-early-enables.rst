@@ -6,9 +6,9 @@ enables of the pending table's clock gates, and its global route left
 17,194 nets over capacity (record *Top buses in the channels, and the top's
 first tree on the new floorplan*). The runs below take both to their causes.
 All use the final views of run slice-r1 and the slow corner with parasitics
-estimated from placement. Every tree run but top-t4 and top-t5, whose repair
-was stopped, leaves out the repair after the tree
-(``SKIP_CTS_FINISH_REPAIR=1``), so that the tree's own slack is read.
+estimated from placement. The runs named with an ``n`` leave out the repair after the tree
+(``SKIP_CTS_FINISH_REPAIR=1``), so that the tree's own slack is read. The
+repair of runs top-t4, top-t5 and top-t8 was stopped before it ended.
 
 Gate enables from registers
 ---------------------------
@@ -163,7 +163,7 @@ is among the failing endpoints of runs top-t5n and top-t7n.
 Repair after the tree
 ---------------------
 
-The tree stage's setup repair worked on 974 to 1,051 endpoints and gained
+The tree stage's setup repair worked on 548 to 1,051 endpoints and gained
 little once its worst endpoint could not be mended:
 
 .. list-table::
@@ -181,12 +181,41 @@ little once its worst endpoint could not be mended:
      - -201.2 ps, TNS -24,247 ps
      - 1,132 iterations, -133.1 ps, TNS -12,647 ps
      - ``ing_data`` into slice 7
+   * - top-t8
+     - -221.6 ps, TNS -11,025 ps
+     - 380 iterations, -80.8 ps, TNS -6,122 ps
+     - ``ing_data`` into slice 7
+
+Global route after the tree
+---------------------------
+
+The tree of run top-t8, built again without its repair (run top-t8n), was
+routed by CUGR with the flow's settings and timed with global-route
+parasitics (``estimate_parasitics -global_routing``, clock wires on M5):
+10,463 nets over capacity and a wire overflow of 894, setup -513.1 ps, TNS
+-44,703 ps, hold -119.3 ps at SS. Placement estimates read -221.6 ps on the
+same database. The worst paths::
+
+    u_egress.centre_beat_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1875.46 2388.57 -513.11 (VIOLATED)
+    u_regs.slice_rdata_q[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  1852.52 2334.21 -481.69 (VIOLATED)
+    u_slice_7/ing_data[0] (fre_slice)                         1696.94 2146.81 -449.87 (VIOLATED)
+    u_slice_7/timer_tick (fre_slice)                          1658.37 2097.11 -438.74 (VIOLATED)
+    u_slice_0/cfg_timeout[4] (fre_slice)                      1543.02 1972.18 -429.16 (VIOLATED)
+
+On M6 the ingress bus crosses a slice in 46 to 91 ps a hop, faster than the
+placement estimate, but its last repeater takes 369.9 ps to reach slice 7's
+pin (40.2 fF, 363.9 ps of slew at the pin). In the egress collection the
+first OR2x2 of slice 0's word now drives the 100 um link across slice 1
+itself, 65.6 fF in 599.3 ps, since the repeater beside it is gone with the
+needless ones; the placement estimate had not asked for a buffer there. The
+OR stages need a size that drives a slice's width, or a repeater of their
+own at the channel's east edge, before the next run.
 
 What was not done
 -----------------
 
-No top of these runs was routed, so no hold, DRC, LVS or IR figure is new
-here. The tree's repair has not been seen to end on any of them. The
+No top of these runs was routed in detail, so no DRC, LVS or IR figure is
+new here. The tree's repair has not been seen to end on any of them. The
 remaining misses inside the sequencer (the entry counters, the match stages
 and the held flags, -30 to -85 ps on run top-t4n) lose about 80 ps there to
 skew and OCV between registers that a tree of about 1 ns reaches. The timing of

@@ -60,7 +60,9 @@ floorplan (specification: *Floorplan after the first full pass*):
   After the tree, before its repair, setup is -221.6 ps (TNS -11,025 ps,
   run top-t8; -215.8 ps and -71,773 ps on run top-t2s), worst at the
   ingress bus into the far slices and one egress gate; the repair after
-  the tree has not been seen to converge.
+  the tree has not been seen to converge. With global-route parasitics the
+  same tree reads -513.1 ps (run top-t8n), where the egress collection's
+  first OR stages drive a slice's width of wire themselves.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

@@ -1409,14 +1409,23 @@ the pins beyond it, so that no wire runs more than one slice and one channel
 keeps one height from its first stage to the centre, 1 + (b + 0.5) x 84 /
 346 um above the core's edge, and the repeaters on its path stand at the
 same height, so that its links cross the slices on M6 and never climb a
-channel. The other cells of a channel keep the order of the heights that
-they serve but are spread evenly over its rows, up to 20 in a row, because
-each bus's pins stand in a line at one height. The placer holds these cells
+channel. Every OR stage is an OR2x6, since it drives that link, about 100 um
+of M6, itself. Every other cell of a channel takes the row at the height
+that it serves (its sinks' mean height beyond the channel), or the nearest
+row with room, at most three such cells to a row, about one for each M6
+track over the row, so that each hop of a bus runs straight across the next
+slice at its pins' height. The placer holds these cells
 fixed, and soft blockages keep the rest of the top's logic out of the
 channels, until the legalizer takes the channel cells over after global
 placement. Run top-t5 placed 2,076 OR stages and 4,502 repeaters, and read
 -17.6 ps of setup at SS after placement with ideal clocks (*Early gate
-enables and the channel cells* in the run records).
+enables and the channel cells* in the run records). Spread evenly over the
+channel's rows instead, as on runs top-t5 to top-t8, the ingress bus's
+repeaters stood up to 97 um below the pins that they drive, and its last
+hop into slice 7 took 369.9 ps with global-route parasitics (run top-t8n);
+with each cell at its height the ingress bus into slice 7 is one straight
+chain of repeaters at 153.5 um (run top-t9k, *Straight strip hops* in the
+run records).
 
 Sizes set after the first synthesis
 -----------------------------------

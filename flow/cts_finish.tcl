@@ -432,7 +432,13 @@ if { [env_var_equals SKIP_CTS_FINISH_REPAIR 1] } {
   # Hold repair can stall on a few endpoints and go on inserting buffers that
   # change nothing (it does not stop at -max_iterations), so the number of
   # its buffers is bounded, and the endpoints it leaves are reported.
+  # The top bounds its setup repair by iterations (bounded_repair.tcl).
+  if { [info exists ::env(REPAIR_SETUP_MAX_ITERATIONS)] } {
+    source $::env(FLOW_DIR)/bounded_repair.tcl
+  }
   repair_timing_helper -setup
+  report_worst_slack -max
+  report_tns
   # At the bound it stops with RSZ-0060, which keeps the buffers inserted.
   if { [catch {repair_timing_helper -hold -max_buffer_percent $::env(CTS_HOLD_MAX_BUFFER_PERCENT)} message] } {
     if { ![string match *RSZ-0060* $message] } {

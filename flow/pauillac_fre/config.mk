@@ -68,6 +68,9 @@ export CTS_BLOCK_MASTERS = fre_slice
 # Hold repair may add 6% of the top's instances, as in the slice, where it
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
+# Setup repair stops after 300 iterations at the tree and after global
+# routing (bounded_repair.tcl); about 10 s each on the top (run top-t8).
+export REPAIR_SETUP_MAX_ITERATIONS = 300
 # The egress collection's centre register takes the far slices' beats after
 # half the strip in one cycle. After the tree it missed setup by 155.3 ps,
 # while the paths that it launches had 360.7 ps to spare and the paths into

@@ -16,7 +16,11 @@ set core [$block getCoreArea]
 # RVT took 117 to 177 ps a stage, and the egress collection from slice 0
 # missed setup by 45 ps after placement repair (run top-t1e).
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+# Each egress OR stage drives the link across the next slice, about 100 um
+# of M6 and a stage's input. With the repeater beside each stage gone (the
+# crossing test below), an OR2x2 drove 65.6 fF in 599 ps with global-route
+# parasitics (run top-t8n), so every stage is an OR2x6.
+set or_master [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
 
 proc ::strip::centre_of { box } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -198,6 +202,7 @@ foreach net [$block getNets] {
     incr rebuilt
     incr stages 2
   } elseif { [llength $inputs] == 2 } {
+    $driver swapMaster $or_master
     ::strip::fix_cell $driver $x $height 1
     incr stages
   } else {
@@ -374,72 +379,58 @@ foreach net [$block getNets] {
 }
 utl::info FLW 785 "Placed $repeaters repeaters in the channels on $cut_nets nets."
 
-# spread each region's cells over its height
-# Pinned cells take the row at their height, or the nearest one with room.
-# A bus's pins stand in a line at one height, and its wires cross the
-# slices on M6 over the whole band, so the other cells keep their order of
-# height but are spread evenly over the rows. A row takes at most its
-# capacity at a pitch of 8 sites.
+# set each region's cells at their heights
+# Every cell takes the row at the height that it serves, or the nearest one
+# with room, so that each hop of a bus runs straight across the next slice
+# on M6 at its pins' height. Spread evenly over the whole height instead, the
+# ingress bus's repeaters stood up to 97 um below the pins that they drive,
+# and the last hop into slice 7 took 369.9 ps with global-route parasitics
+# (run top-t8n). A row takes at most three cells that are not pinned, about
+# one for each of the M6 tracks over it that the straps leave, and cells
+# stand side by side from the region's west edge with a site between them.
 set row_height $::strip::row_height
 set site_width $::strip::site_width
 set row_count $::strip::row_count
-set step [expr {8 * $site_width}]
+set row_cells 3
 foreach x [array names ::strip::requests] {
   lassign $::strip::region($x) low high
-  set capacity [expr {max(1, ($high - $low) / $step)}]
-  set cells [lsort -integer -index 0 $::strip::requests($x)]
-  if { [llength $cells] > $capacity * $row_count } {
-    utl::error FLW 787 "[llength $cells] strip cells do not fit the region at [expr {double($x) / $dbu}] um."
-  }
   set used [lrepeat $row_count 0]
-  set rows {}
+  set next [lrepeat $row_count [expr {(($low - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]]
 
-  # pinned cells first
-  set others {}
-  foreach item $cells {
+  # pinned cells first, then the others, each in order of height
+  set cells {}
+  foreach item [lsort -integer -index 0 $::strip::requests($x)] {
     lassign $item y inst pinned
-    if { !$pinned } {
-      lappend others $item
-      continue
-    }
+    lappend cells [list [expr {$pinned ? 0 : 1}] $y $inst $pinned]
+  }
+  foreach item [lsort -integer -index 0 $cells] {
+    lassign $item order y inst pinned
+    set width [[$inst getMaster] getWidth]
     set wanted [expr {min($row_count - 1, max(0, ($y - [$core yMin]) / $row_height))}]
     set row ""
     for { set offset 0 } { $offset < $row_count && $row == "" } { incr offset } {
       foreach candidate [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
-        if { $candidate >= 0 && $candidate < $row_count && [lindex $used $candidate] < $capacity } {
-          set row $candidate
-          break
+        if { $candidate < 0 || $candidate >= $row_count } {
+          continue
         }
+        if { [lindex $next $candidate] + $width > $high } {
+          continue
+        }
+        if { !$pinned && [lindex $used $candidate] >= $row_cells } {
+          continue
+        }
+        set row $candidate
+        break
       }
     }
-    lappend rows [list $inst $row [lindex $used $row]]
-    lset used $row [expr {[lindex $used $row] + 1}]
-  }
-
-  # the others in order of height
-  set count [llength $others]
-  set row 0
-  set rank 0
-  foreach item $others {
-    set wanted [expr {int(double($rank) * $row_count / max(1, $count))}]
-    incr rank
-    set row [expr {max($row, $wanted)}]
-    while { $row < $row_count - 1 && [lindex $used $row] >= $capacity } {
-      incr row
-    }
-    if { [lindex $used $row] >= $capacity } {
+    if { $row == "" } {
       utl::error FLW 789 "The strip cells do not fit the rows of the region at [expr {double($x) / $dbu}] um."
     }
-    lappend rows [list [lindex $item 1] $row [lindex $used $row]]
-    lset used $row [expr {[lindex $used $row] + 1}]
-  }
-
-  foreach item $rows {
-    lassign $item inst row slot
-    set cell_x [expr {(($low + $slot * $step - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
     $inst setPlacementStatus PLACED
-    $inst setLocation $cell_x [expr {[$core yMin] + $row * $row_height}]
+    $inst setLocation [lindex $next $row] [expr {[$core yMin] + $row * $row_height}]
     $inst setPlacementStatus FIRM
+    lset next $row [expr {[lindex $next $row] + $width + $site_width}]
+    lset used $row [expr {[lindex $used $row] + 1}]
   }
 }
 utl::info FLW 790 "Pinned [array size ::strip::pinned] egress cells at the heights of their bits."

@@ -606,6 +606,16 @@ and the hold memory's link groups open in the same way, on the last match
 stage's valid at the write index and on the slots that the match stage and
 the slot in flight name.
 
+The egress port's ``dgram_tready`` comes from outside, 400 ps into the
+cycle, so it stays off every gate enable as well. The port register's gate
+opens whenever a beat waits for the port, and ``dgram_tready`` selects
+whether it loads or holds. A skid entry opens for each beat at the centre
+register while the write pointer is on it, unless the beat surely passes
+through (buffer empty and port register free); a beat that passes through
+all the same leaves the entry free, since the pointer stays. With
+``dgram_tready`` on the enables the entry gates missed setup by 206.4 ps
+after the tree (run top-t9k).
+
 Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
 enable of a gate in front of flops with a reset ORs in the synchronized reset,
 to avoid a flop keeping its state behind a closed gate through a reset. Its test enable is ``scan_en``, and shift

@@ -217,9 +217,13 @@ module fre_egress
     .gated_clk   (centre_clk)
   );
 
+  // The port register's gate opens whenever a beat waits for the port, and
+  // dgram_tready, which arrives late from outside, only selects whether it
+  // loads; the gate's clock leads its registers', so a port input on the
+  // enable missed setup after the tree.
   fre_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_load || !rst_n),
+    .enable      (centre_valid_q || !buffer_empty || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -306,9 +310,16 @@ module fre_egress
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer
     logic entry_clk;
 
+    // An entry opens for every beat at the centre register while the write
+    // pointer is on it, unless the beat surely passes through (the buffer is
+    // empty and the port register free). A beat that passes through all the
+    // same leaves the entry free, as the pointer stays. dgram_tready stays
+    // off the enable: from the port, it missed setup at the gate by 206.4 ps
+    // after the tree (run top-t9k).
     fre_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((buffer_write && write_pointer_q == POINTER_W'(index)) || !rst_n),
+      .enable      ((centre_valid_q && !(buffer_empty && !port_valid_q) &&
+                     write_pointer_q == POINTER_W'(index)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -347,10 +358,12 @@ module fre_egress
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       port_beat_q <= '0;
-    end else if (buffer_empty) begin
-      port_beat_q <= centre_beat_q;
-    end else begin
-      port_beat_q <= buffer_beat[read_pointer_q];
+    end else if (port_load) begin
+      if (buffer_empty) begin
+        port_beat_q <= centre_beat_q;
+      end else begin
+        port_beat_q <= buffer_beat[read_pointer_q];
+      end
     end
   end
 

@@ -217,13 +217,13 @@ module fre_egress
     .gated_clk   (centre_clk)
   );
 
-  // The port register's gate opens whenever a beat waits for the port, and
-  // dgram_tready, which arrives late from outside, only selects whether it
-  // loads; the gate's clock leads its registers', so a port input on the
-  // enable missed setup after the tree.
+  // The port register's gate opens on a load alone. With dgram_tready
+  // selecting load or hold at its 345 data inputs instead, its fanout to
+  // them missed setup by 151.2 ps after the tree (run top-t10c); the gate's
+  // copies (cts_prepare.tcl) take it at nine pins.
   fre_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (centre_valid_q || !buffer_empty || !rst_n),
+    .enable      (port_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -358,12 +358,10 @@ module fre_egress
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       port_beat_q <= '0;
-    end else if (port_load) begin
-      if (buffer_empty) begin
-        port_beat_q <= centre_beat_q;
-      end else begin
-        port_beat_q <= buffer_beat[read_pointer_q];
-      end
+    end else if (buffer_empty) begin
+      port_beat_q <= centre_beat_q;
+    end else begin
+      port_beat_q <= buffer_beat[read_pointer_q];
     end
   end
 

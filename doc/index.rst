@@ -607,14 +607,31 @@ stage's valid at the write index and on the slots that the match stage and
 the slot in flight name.
 
 The egress port's ``dgram_tready`` comes from outside, 400 ps into the
-cycle, so it stays off every gate enable as well. The port register's gate
-opens whenever a beat waits for the port, and ``dgram_tready`` selects
-whether it loads or holds. A skid entry opens for each beat at the centre
-register while the write pointer is on it, unless the beat surely passes
-through (buffer empty and port register free); a beat that passes through
-all the same leaves the entry free, since the pointer stays. With
-``dgram_tready`` on the enables the entry gates missed setup by 206.4 ps
-after the tree (run top-t9k).
+cycle, so it stays off the skid entries' enables. A skid entry opens for
+each beat at the centre register while the write pointer is on it, unless
+the beat surely passes through (buffer empty and port register free); a
+beat that passes through all the same leaves the entry free, since the
+pointer stays. With ``dgram_tready`` on their enables the entry gates
+missed setup by 206.4 ps after the tree (run top-t9k). The port register's
+own gate still opens on a load, which ``dgram_tready`` decides: as a load
+or hold select at the register's 345 data inputs it missed by 151.2 ps
+after the tree (run top-t10c), while the gate's copies (*Clock gate
+copies*, below) take it at nine enable pins.
+
+Clock gate copies
+~~~~~~~~~~~~~~~~~
+
+Below a gate of about 345 registers the tree builder puts three or four
+levels of buffers, so that the gate's clock led its registers' by 140 to
+200 ps (run top-t8n), and the enables that come from ports (``frag_tvalid``,
+``desc_valid``, ``dgram_tready``) missed by up to 221.6 ps there. Before the
+tree the flow copies every gate of the top that has more than 40 sinks, so
+that each copy drives at most 40 registers (two of the tree builder's sink
+clusters), splitting the sinks by place and setting each copy at its
+group's centre (``CTS_GATE_CLONE_SINKS``, ``cts_prepare.tcl``). The copies
+share the gate's enable and test enable, and the design is repaired for
+slew, capacitance and fanout once more, since each enable net now reaches
+its gate's copies over the whole group.
 
 Each gate is ``ICGx1_ASAP7_75t_R`` or larger behind ``fre_clock_gate``. The
 enable of a gate in front of flops with a reset ORs in the synchronized reset,

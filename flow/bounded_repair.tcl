@@ -22,17 +22,3 @@ if { [info exists ::env(REPAIR_MAX_BUFFER_PERCENT)] && [info commands ::flow_rep
   }
 }
 
-# Setup repair can also stall: after the tree of run top-t8 it spent 160 of
-# 380 iterations (about an hour) inserting and removing buffers on one path
-# into slice 7 at an unchanged worst slack. With REPAIR_SETUP_MAX_ITERATIONS
-# set, each repair_timing that repairs setup stops after that many
-# iterations, keeps what it did, and the report after it gives what is left.
-if { [info exists ::env(REPAIR_SETUP_MAX_ITERATIONS)] && [info commands ::flow_repair_timing_setup] == "" } {
-  rename ::repair_timing ::flow_repair_timing_setup
-  proc ::repair_timing { args } {
-    if { [lsearch -exact $args -hold] < 0 && [lsearch -exact $args -max_iterations] < 0 } {
-      lappend args -max_iterations $::env(REPAIR_SETUP_MAX_ITERATIONS)
-    }
-    uplevel 1 [list ::flow_repair_timing_setup {*}$args]
-  }
-}

@@ -432,9 +432,8 @@ if { [env_var_equals SKIP_CTS_FINISH_REPAIR 1] } {
   # Hold repair can stall on a few endpoints and go on inserting buffers that
   # change nothing (it does not stop at -max_iterations), so the number of
   # its buffers is bounded, and the endpoints it leaves are reported.
-  # The top bounds its setup repair by iterations (bounded_repair.tcl).
-  if { [info exists ::env(REPAIR_SETUP_MAX_ITERATIONS)] } {
-    source $::env(FLOW_DIR)/bounded_repair.tcl
+  if { [info exists ::env(CTS_TNS_END_PERCENT)] } {
+    set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
   }
   repair_timing_helper -setup
   report_worst_slack -max

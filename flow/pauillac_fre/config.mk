@@ -65,12 +65,20 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # trunk is delayed when the top's tree is the later one (cts_prepare.tcl,
 # cts_finish.tcl).
 export CTS_BLOCK_MASTERS = fre_slice
+# Clock gates with more than 40 sinks are cloned for groups of at most 40
+# (cts_prepare.tcl), two of the tree builder's sink clusters, so that a gate
+# leads its registers by about one buffer.
+export CTS_GATE_CLONE_SINKS = 40
 # Hold repair may add 6% of the top's instances, as in the slice, where it
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
-# Setup repair stops after 300 iterations at the tree and after global
-# routing (bounded_repair.tcl); about 10 s each on the top (run top-t8).
-export REPAIR_SETUP_MAX_ITERATIONS = 300
+# Setup repair after the tree works on the worst fifth of the failing
+# endpoints (cts_finish.tcl); the repair after global routing takes them
+# all. On all of them it took 97 minutes and 696 iterations after the tree
+# of run top-t9k (460 endpoints, TNS -11,258 to -300 ps, worst slack
+# -64.1 ps from the 43rd iteration on), and -max_iterations 300 did not
+# bound it.
+export CTS_TNS_END_PERCENT = 20
 # The egress collection's centre register takes the far slices' beats after
 # half the strip in one cycle. After the tree it missed setup by 155.3 ps,
 # while the paths that it launches had 360.7 ps to spare and the paths into

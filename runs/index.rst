@@ -482,6 +482,66 @@ not measured before routing. Areas are standard cells and macros.
      - 10,463 nets over capacity, wire overflow 894 (CUGR)
      - not run
      - 
+   * - top-t9
+     - *Straight strip hops and clock gate copies*
+     - channel cells at their heights, OR2x6 egress stages, placer's buffering virtual
+     - detailed placement, global route of the placement
+     - -39.3 after placement repair (-770.3 before it)
+     - not read
+     - not read
+     - 8,463 nets over capacity, wire overflow 710 (CUGR, placed)
+     - not run
+     - 
+   * - top-t9k
+     - *Straight strip hops and clock gate copies*
+     - channel cells at their heights, OR2x6 egress stages (flow fc2d6f3)
+     - tree with repair; hold repair stopped
+     - -26.4 placed; -206.4 after the tree; -64.1 after its repair
+     - -26.4 placed; -11,258 after the tree; -300.1 after its repair
+     - 5,896 endpoints at FF before repair, -10.9 ps when stopped
+     - 8,882 nets over capacity, wire overflow 795 (CUGR, placed)
+     - not run
+     - 
+   * - top-t10
+     - *Straight strip hops and clock gate copies*
+     - RTL e676ce7 (``dgram_tready`` off the egress gate enables)
+     - tree repair, stopped
+     - +0.1 placed; -158.6 after the tree; -138.9 after 600 repair iterations
+     - -46,960 after the tree
+     - not read
+     - not run
+     - not run
+     - 
+   * - top-t10c
+     - *Straight strip hops and clock gate copies*
+     - placement of top-t10, clock gates copied, tree without repair
+     - tree
+     - -495.2 (unbuffered enables of the copies)
+     - -75,450
+     - -134.6 ps, not repaired
+     - not run
+     - not run
+     - 
+   * - top-t11
+     - *Straight strip hops and clock gate copies*
+     - RTL a494200, flow d363142 (gate copies, repair after them)
+     - tree with setup repair; hold repair stopped
+     - +7.3 placed; -184.7 after the tree; +0.02 after its repair
+     - -8,510 after the tree; 0 after its repair
+     - 4,323 endpoints at FF, -126.0 ps before repair, -54.0 ps when stopped
+     - not run
+     - not run
+     - 
+   * - top-t11n
+     - *Straight strip hops and clock gate copies*
+     - placement of top-t11, tree without repair, CUGR global route
+     - global route
+     - -184.7 after the tree, -1,063.0 with global-route parasitics
+     - -8,510 after the tree, -57,922 with global-route parasitics
+     - -128.7 ps with global-route parasitics, not repaired
+     - 12,803 nets over capacity, wire overflow 1,331 (CUGR)
+     - not run
+     - 
 
 Function runs
 -------------

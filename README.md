@@ -46,23 +46,24 @@ floorplan (specification: *Floorplan after the first full pass*):
   egress stages in the channels the buses take 64% of the north band's M6
   tracks at the worst slice edge, 70% of the south band's and 28% of the
   control band's.
-- **Top placement** (records *Top buses in the channels, and the top's
-  first tree on the new floorplan* and *Early gate enables and the channel
-  cells*): the egress OR stages and a repeater for every net that crosses
-  a channel are placed in the channels before global placement
+- **Top placement and tree** (records *Top buses in the channels, and the
+  top's first tree on the new floorplan*, *Early gate enables and the
+  channel cells* and *Straight strip hops and clock gate copies*): the
+  egress OR stages (OR2x6) and a repeater for every net that crosses a
+  channel are placed in the channels before global placement
   (`flow/pauillac_fre/strip_buses.tcl`), each egress bit at one height
-  from 1 to 85 um, and the register file stands in the centre's south-east
-  corner. Placed setup is -30.2 ps at SS with ideal clocks (run top-t8, aim
-  -50 ps); CUGR leaves 7,939 nets over capacity and a wire overflow of 711
-  (14,258 and 6,242 on run top-t2), mostly in the middle of the centre, so
-  the top has not been routed in detail.
-  The pending table's clock gates now open on wake terms from registers.
-  After the tree, before its repair, setup is -221.6 ps (TNS -11,025 ps,
-  run top-t8; -215.8 ps and -71,773 ps on run top-t2s), worst at the
-  ingress bus into the far slices and one egress gate; the repair after
-  the tree has not been seen to converge. With global-route parasitics the
-  same tree reads -513.1 ps (run top-t8n), where the egress collection's
-  first OR stages drive a slice's width of wire themselves.
+  from 1 to 85 um and every other channel cell at the height of the pins
+  that it drives; the register file stands in the centre's south-east
+  corner. Clock gates of more than 40 sinks are copied for their register
+  groups before the tree, and no gate enable takes `dgram_tready`. Run
+  top-t11 (RTL a494200): placed setup +7.3 ps at SS after placement
+  repair; after the tree -184.7 ps before repair and met after it (+0.02
+  ps, TNS 0, placement parasitics), the first of the top's trees to get
+  there. Its hold repair (4,323 endpoints at FF, -126.0 ps) had not ended
+  after 560 iterations, at about 8 s an iteration. CUGR leaves 12,803 nets
+  over capacity after the tree (run top-t11n; 10,463 on run top-t8n), and
+  with global-route parasitics that tree reads -1,063.0 ps before repair,
+  so the top has not been routed in detail.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

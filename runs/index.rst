@@ -528,8 +528,18 @@ not measured before routing. Areas are standard cells and macros.
      - tree with setup repair; hold repair stopped
      - +7.3 placed; -184.7 after the tree; +0.02 after its repair
      - -8,510 after the tree; 0 after its repair
-     - 4,323 endpoints at FF, -126.0 ps before repair, -54.0 ps when stopped
+     - 4,323 endpoints at FF, -126.0 ps before repair, -26.7 ps when stopped
      - not run
+     - not run
+     - 
+   * - top-t12
+     - *Straight strip hops and clock gate copies*
+     - as top-t11, two channel cells to a row instead of three
+     - detailed placement, global route of the placement
+     - +2.4 after placement repair
+     - 0 after placement repair
+     - not read
+     - 8,251 nets over capacity, wire overflow 855 (CUGR, placed)
      - not run
      - 
    * - top-t11n

@@ -69,9 +69,17 @@ kept buffers stay. On both, the ingress bit 0 runs straight at 153.5 um::
      - -26.4 ps, TNS -26.4 ps (one endpoint, ``u_slice_7/rb_rdata[15]``)
      - 8,882
      - 795
+   * - top-t12
+     - as top-t9k, two such cells to a row instead of three (RTL a494200)
+     - +2.4 ps after placement repair
+     - 8,251
+     - 855
 
-Placed setup is read by ``make top-timing``; CUGR's figures are of the
-placed top (``flow/grt_place.tcl``).
+Placed setup is read by ``make top-timing`` for run top-t9k and from the
+placement repair's log for the others; CUGR's figures are of the placed top
+(``flow/grt_place.tcl``). Two cells to a row (run top-t12, not in the flow)
+left fewer nets over capacity but more wire overflow than three, so
+neither setting is shown better by these figures.
 
 Gate enables from ports
 -----------------------
@@ -125,8 +133,8 @@ worst fifth of the failing endpoints, ended after 344 iterations and 46.5
 minutes with setup met (+0.02 ps, TNS 0), the first of the top's trees to
 do so. Its hold repair started from 4,323 endpoints at FF, -126.0 ps, TNS
 -61,280 ps, worst at the ingress port register (``port_keep_q``, from the
-port), and stood at -54.0 ps, TNS -18,249 ps, after 560 iterations, when
-the run was stopped at the end of this pass.
+port), and stood at -26.7 ps, TNS -4,123 ps, after 1,440 iterations (about
+an hour), when the run was stopped at the end of this pass.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +224,10 @@ from the ports) and scan inputs.
 Repair time
 -----------
 
-Every repair of the top after its tree took about 8 s an iteration (696
-in 97 minutes on run top-t9k, 344 in 46.5 minutes on run top-t11), and
-hold repair on run top-t9k ran about 1.5 hours without ending. In a session
+Every setup repair of the top after its tree took about 8 s an iteration
+(696 in 97 minutes on run top-t9k, 344 in 46.5 minutes on run top-t11), and
+no hold repair ended: about 1.5 hours on run top-t9k, about an hour (1,440
+iterations) on run top-t11. In a session
 of its own on the tree of run top-t11n, with three threads, the same setup
 repair took about 3.6 s an iteration (130 in about 8 minutes), and
 ``-max_iterations 40`` did not stop it at 40. With a shorter move sequence

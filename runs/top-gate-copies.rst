@@ -27,9 +27,11 @@ On the tree of run top-t8n the ingress bit 0 for the east half ran::
 Two things bent it. ``strip_buses.tcl`` set every channel cell that serves
 no egress bit evenly over the channel's rows by rank, so a repeater stood up
 to 97 um below the pins it drives, and each hop climbed the channel and the
-slice twice. And the timing-driven placer keeps the buffers of its own
-repair (``keep resizer changes at: 1``) and goes on moving them, so two of
-them on a link between two channels drifted 155 um into the centre.
+slice twice. And two buffers on the link between two channels stood
+155 um away in the centre, most likely buffers of the timing-driven
+placer's own repair, which it keeps (``keep resizer changes at: 1``) and
+goes on moving; with each cell at its height no such detour is left on
+this bit in runs top-t9 and top-t9k.
 
 The flow now sets each channel cell at the row of the height it serves (its
 sinks' mean height beyond the channel) or the nearest row with room, three

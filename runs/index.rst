@@ -528,7 +528,7 @@ not measured before routing. Areas are standard cells and macros.
      - tree with setup repair; hold repair stopped
      - +7.3 placed; -184.7 after the tree; +0.02 after its repair
      - -8,510 after the tree; 0 after its repair
-     - 4,323 endpoints at FF, -126.0 ps before repair, -26.7 ps when stopped
+     - 4,323 endpoints at FF, -126.0 ps before repair, -26.7 ps (TNS -1,313 ps) when stopped
      - not run
      - not run
      - 

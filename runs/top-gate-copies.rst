@@ -135,8 +135,8 @@ worst fifth of the failing endpoints, ended after 344 iterations and 46.5
 minutes with setup met (+0.02 ps, TNS 0), the first of the top's trees to
 do so. Its hold repair started from 4,323 endpoints at FF, -126.0 ps, TNS
 -61,280 ps, worst at the ingress port register (``port_keep_q``, from the
-port), and stood at -26.7 ps, TNS -4,123 ps, after 1,440 iterations (about
-an hour), when the run was stopped at the end of this pass.
+port), and stood at -26.7 ps, TNS -1,313 ps, after 2,000 iterations (1 hour
+44 minutes), when the run was stopped at the end of this pass.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,8 @@ Repair time
 
 Every setup repair of the top after its tree took about 8 s an iteration
 (696 in 97 minutes on run top-t9k, 344 in 46.5 minutes on run top-t11), and
-no hold repair ended: about 1.5 hours on run top-t9k, about an hour (1,440
-iterations) on run top-t11. In a session
+no hold repair ended: about 1.5 hours on run top-t9k, 1 hour 44 minutes
+(2,000 iterations) on run top-t11. In a session
 of its own on the tree of run top-t11n, with three threads, the same setup
 repair took about 3.6 s an iteration (130 in about 8 minutes), and
 ``-max_iterations 40`` did not stop it at 40. With a shorter move sequence

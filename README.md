@@ -60,7 +60,7 @@ floorplan (specification: *Floorplan after the first full pass*):
   repair; after the tree -184.7 ps before repair and met after it (+0.02
   ps, TNS 0, placement parasitics), the first of the top's trees to get
   there. Its hold repair (4,323 endpoints at FF, -126.0 ps) had not ended
-  after 1,440 iterations in about an hour (-26.7 ps); setup repair takes
+  after 2,000 iterations in 1 hour 44 minutes (-26.7 ps); setup repair takes
   about 8 s an iteration. CUGR leaves 12,803 nets
   over capacity after the tree (run top-t11n; 10,463 on run top-t8n), and
   with global-route parasitics that tree reads -1,063.0 ps before repair,

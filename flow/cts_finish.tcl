@@ -438,8 +438,12 @@ if { [env_var_equals SKIP_CTS_FINISH_REPAIR 1] } {
   repair_timing_helper -setup
   report_worst_slack -max
   report_tns
-  # At the bound it stops with RSZ-0060, which keeps the buffers inserted.
-  if { [catch {repair_timing_helper -hold -max_buffer_percent $::env(CTS_HOLD_MAX_BUFFER_PERCENT)} message] } {
+  if { [env_var_equals CTS_HOLD_ROUNDS 1] } {
+    detailed_placement
+    estimate_parasitics -placement
+    source $::env(FLOW_DIR)/hold_batch.tcl
+  } elseif { [catch {repair_timing_helper -hold -max_buffer_percent $::env(CTS_HOLD_MAX_BUFFER_PERCENT)} message] } {
+    # At the bound it stops with RSZ-0060, which keeps the buffers inserted.
     if { ![string match *RSZ-0060* $message] } {
       error $message
     }

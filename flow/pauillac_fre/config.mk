@@ -72,6 +72,11 @@ export CTS_GATE_CLONE_SINKS = 40
 # Hold repair may add 6% of the top's instances, as in the slice, where it
 # stalled on a few endpoints and went on adding buffers to no effect.
 export CTS_HOLD_MAX_BUFFER_PERCENT = 6
+# The top's hold is repaired in rounds of one delay cell per failing
+# endpoint (hold_batch.tcl). After the tree of run top-r2 that took five
+# rounds and about 6 minutes for 4,301 endpoints and 6,411 cells, where
+# repair_timing had not finished in 1 h 44 min (run top-t11).
+export CTS_HOLD_ROUNDS = 1
 # Setup repair after the tree works on the worst fifth of the failing
 # endpoints (cts_finish.tcl); the repair after global routing takes them
 # all. On all of them it took 97 minutes and 696 iterations after the tree

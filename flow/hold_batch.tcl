@@ -1,0 +1,101 @@
+# Hold repair in rounds
+
+# repair_timing -hold inserts one buffer an iteration and updates timing
+# after each, about 3 s an iteration on the top: after the tree of run
+# top-t11 it had 4,323 endpoints to fix and stood at -26.7 ps after 2,000
+# iterations (1 h 44 min). This script picks one delay cell for every
+# failing endpoint from one timing update, inserts them all at their
+# endpoints, legalizes, and repeats until no endpoint is left under the
+# margin. It reads the setup slack at each endpoint before it inserts, and
+# takes only a cell whose slow-corner delay that slack can carry.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set hold_setup_margin 5.0
+set hold_block [ord::get_db_block]
+
+# delay cells with their fast and slow delays (ps)
+# Read from the platform's FF and SS libraries at the smallest input slew
+# and the third load point, rounded.
+set hold_cells {
+  HB4xp67_ASAP7_75t_R 40 82
+  HB3xp67_ASAP7_75t_R 31 65
+  HB2xp67_ASAP7_75t_R 23 48
+  HB1xp67_ASAP7_75t_R 15 33
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+set hold_serial 0
+for { set round 1 } { $round <= 8 } { incr round } {
+  # read the failing endpoints
+  # A later path search frees these paths, so only pins and slacks are kept.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend endpoints $pin [get_property $path slack]
+  }
+
+  # choose a cell for each
+  # Every choice is made before the first insertion, which would start a
+  # new timing update at the next slack query.
+  set choices {}
+  set blocked 0
+  foreach {pin slack} $endpoints {
+    set need [expr {$hold_margin - $slack}]
+    set room [get_property $pin slack_max]
+    if { $room eq "" || $room eq "INF" } {
+      set room 1e6
+    }
+    set room [expr {$room - $hold_setup_margin}]
+    set choice ""
+    foreach {name fast slow} $hold_cells {
+      if { $slow > $room } {
+        continue
+      }
+      set choice $name
+      if { $fast <= $need } {
+        break
+      }
+    }
+    if { $choice eq "" } {
+      incr blocked
+      continue
+    }
+    lappend choices [sta::sta_to_db_pin $pin] $choice
+  }
+
+  # insert each cell at its endpoint
+  set inserted 0
+  foreach {iterm choice} $choices {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set cell [odb::dbInst_create $hold_block [[ord::get_db] findMaster $choice] hold_cell_$hold_serial]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $hold_block hold_net_$hold_serial]
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $iterm connect $output
+    incr hold_serial
+    incr inserted
+  }
+  utl::info FLW 808 "Hold round $round: [expr {[llength $endpoints] / 2}] endpoints under $hold_margin ps at the fast corner, $inserted delay cells in, $blocked left for lack of setup slack."
+  if { $inserted == 0 } {
+    break
+  }
+
+  # legalize and time again
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 809 "Hold repair inserted $hold_serial delay cells."
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns

@@ -1349,6 +1349,14 @@ records), and 0.1 um clear of the top's M6 straps, which repeat every
 half are mirrored about the y axis, the lines stand at the same heights in
 every slice.
 
+The top's M7 straps (VDD and VSS pairs 1.216 um wide every 10.8 um) run
+across both lines, and about 11% of the pins lie under one. Such a pin
+can't take its M7 drop and must be reached along M6 between its
+neighbours' landings. The detailed router leaves every one of its last
+violations within 0.5 um of such a strap (see *First detailed route of the
+top* in the run records), so the straps must stop short of the lines, or
+the columns avoid them, before the top routes clean.
+
 The slice's abstract covers each routing layer with one obstruction. Its M5
 obstruction is opened around each top-layer pin: the pin's width plus the
 0.024 um M5 spacing on each side, and its length plus 0.05 um at each end.

@@ -79,13 +79,17 @@ for { set row 0 } { (0.54 * $dbu) + ($row + 1) * $row_height <= 197.16 * $dbu } 
 $block setCoreArea [odb::new_Rect 0 [expr {int(round(0.54 * $dbu))}] [expr {int($die_width)}] [expr {int(round(197.16 * $dbu))}]]
 source $platform/openRoad/make_tracks.tcl
 
-# the top's M6 straps over the slice
+# the top's M6 and M7 straps over the slice
+# The M7 straps cross the pin lines, and the pins under them can't take an
+# M7 drop (runs: First detailed route of the top).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fre_slice
 add_pdn_connect -grid slices -layers {M5 M6}
 pdngen
@@ -93,7 +97,9 @@ pdngen
 # ports on the north and south edges, M7, clear of the straps' ends
 place_pins -hor_layers M6 -ver_layers M7 -exclude left:* -exclude right:*
 set_routing_layers -signal M2-M7
-global_route -verbose
+# The global route overflows once the M7 straps are in, so the detailed
+# router is let run to show where.
+global_route -verbose -allow_congestion
 detailed_route -output_drc $work/route_drc.rpt -verbose 1 {*}[expr {[info exists ::env(END_ITERATION)] ? [list -droute_end_iter $::env(END_ITERATION)] : {}}]
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"

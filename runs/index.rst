@@ -552,6 +552,46 @@ not measured before routing. Areas are standard cells and macros.
      - 12,803 nets over capacity, wire overflow 1,331 (CUGR)
      - not run
      - 
+   * - top-r1
+     - *First detailed route of the top*
+     - tree of top-t11n without repair, CUGR, detailed route
+     - detailed route, stopped at iteration 21
+     - not read
+     - not read
+     - not read
+     - 12,864 nets over capacity, wire overflow 1,432 (CUGR)
+     - router: 25,281 after iteration 0, 392 after 16, 569 after 20, all at the slices' pin lines
+     - 
+   * - top-r2
+     - *First detailed route of the top*
+     - tree of top-t11n, setup repair as the tree stage, hold in rounds
+     - tree with setup and hold repair
+     - +0.02 after setup repair; -0.38 after hold rounds; -616.1 with global-route parasitics
+     - 0; -0.60 after hold rounds; -32,821 with global-route parasitics
+     - 4,301 endpoints under 10 ps at FF to none, 6,411 cells; -151.9 ps (TNS -60,398) with global-route parasitics
+     - not run
+     - not run
+     - 
+   * - top-r3
+     - *First detailed route of the top*
+     - top-r2 with the M6 straps moved midway between the pin lines
+     - detailed route, stopped at iteration 6
+     - not read
+     - not read
+     - not read
+     - 13,340 nets over capacity, wire overflow 1,372 (CUGR)
+     - router: 25,729 after iteration 0, 633 after 5, 624 of them at the pin lines
+     - 
+   * - pin-access-m7-1
+     - *First detailed route of the top*
+     - the final slice abstract of slice-r1 in a small top, R0, with the top's M6 and M7 straps
+     - detailed route, stopped at iteration 6
+     - 
+     - 
+     - 
+     - global route overflows
+     - 263 violations after iteration 0, 53 after 5 and 6
+     - 
 
 Function runs
 -------------

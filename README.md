@@ -61,10 +61,20 @@ floorplan (specification: *Floorplan after the first full pass*):
   ps, TNS 0, placement parasitics), the first of the top's trees to get
   there. Its hold repair (4,323 endpoints at FF, -126.0 ps) had not ended
   after 2,000 iterations in 1 hour 44 minutes (-26.7 ps); setup repair takes
-  about 8 s an iteration. CUGR leaves 12,803 nets
-  over capacity after the tree (run top-t11n; 10,463 on run top-t8n), and
-  with global-route parasitics that tree reads -1,063.0 ps before repair,
-  so the top has not been routed in detail.
+  about 8 s an iteration. The tree stage now repairs the top's hold in
+  rounds (`flow/hold_batch.tcl`): on the same repaired tree, 4,301
+  endpoints to none under the 10 ps margin at FF in five rounds, 317 s
+  and 6,411 delay cells (run top-r2). With global-route parasitics that
+  tree still reads -616.1 ps setup and -151.9 ps hold, and the repair
+  after global routing does not run yet (RSZ-0074).
+- **Top detailed route** (record *First detailed route of the top*): the
+  detailed router takes the top from 25,281 violations to 392 in 16
+  iterations (run top-r1), but stalls there. Every marker lies at one of
+  the slices' two pin lines, and nearly all within 0.5 um of one of the
+  top's M7 straps, which cross the lines every 10.8 um. Moving the M6
+  straps away from the lines cut the global route's overflow over the
+  slices from 117 to 22 but not the markers (run top-r3). The top has not
+  been routed to the end.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

@@ -592,6 +592,16 @@ not measured before routing. Areas are standard cells and macros.
      - global route overflows
      - 263 violations after iteration 0, 53 after 5 and 6
      - 
+   * - pin-access-gap-1, pin-access-gap-2
+     - *First detailed route of the top*
+     - as pin-access-m7-1, M6 straps at offset 6.54 um, M7 straps cut 1.5 or 4 um either side of each pin line
+     - detailed route, stopped at iterations 24 and 27
+     - 
+     - 
+     - 
+     - not read
+     - 10 violations from iteration 7 (1.5 um) and 6 (4 um) on, with a few rises to 25
+     - 
 
 Function runs
 -------------

@@ -241,9 +241,18 @@ same test in R0 went from 263 violations to 105, 136, 71, 55, 53 and 53
 over iterations 0 to 6 and was stopped there (run pin-access-m7-1), where
 without them it reached 0 after four iterations.
 
+Two variants of that test, not in the repository, had the M6 straps at the
+offset of top-r3 and every M7 strap cut 1.5 um (run pin-access-gap-1) or
+4 um (run pin-access-gap-2) either side of each pin line, with no via left
+in the gap. They went 216, 156, 108, 32, 19, 17 and then 10 from iteration
+7 to 24, and 229, 118, 115, 37, 32, 32 and then 10 to 21 from iteration 6
+to 27, and were stopped there. The cut takes the test from 53 violations to
+10 but not to 0, and where the last 10 lie was not read.
+
 The fix is still to be made: either the top's M7 straps stop short of each
-pin line (M8 straps of each rail cross every M7 strap every 6 um), or the
-pin columns avoid the top's M7 straps, which moves the slice's pins.
+pin line (M8 straps of each rail cross every M7 strap every 6 um) and the
+last violations of the test are found, or the pin columns avoid the top's
+M7 straps, which moves the slice's pins.
 
 What was not run
 ----------------
@@ -251,5 +260,5 @@ What was not run
 No top has been routed to the end: top-r1 and top-r3 were stopped. No
 extraction, sign-off, IR or power figure comes from these runs. The
 committed flow has not been run from the tree with the hold rounds, and the
-M7 fix has not been tried. The repair after global routing is open (the
+M7 cut has been tried only in the small test. The repair after global routing is open (the
 error above), and hold with global-route parasitics misses by 151.9 ps.

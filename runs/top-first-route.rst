@@ -244,7 +244,7 @@ without them it reached 0 after four iterations.
 Two variants of that test, not in the repository, had the M6 straps at the
 offset of top-r3 and every M7 strap cut 1.5 um (run pin-access-gap-1) or
 4 um (run pin-access-gap-2) either side of each pin line, with no via left
-in the gap. They went 216, 156, 108, 32, 19, 17 and then 10 from iteration
+in the gap. They went 216, 156, 108, 32, 19, 17, 17 and then 10 from iteration
 7 to 24, and 229, 118, 115, 37, 32, 32 and then 10 to 21 from iteration 6
 to 27, and were stopped there. The cut takes the test from 53 violations to
 10 but not to 0, and where the last 10 lie was not read.
@@ -260,5 +260,6 @@ What was not run
 No top has been routed to the end: top-r1 and top-r3 were stopped. No
 extraction, sign-off, IR or power figure comes from these runs. The
 committed flow has not been run from the tree with the hold rounds, and the
-M7 cut has been tried only in the small test. The repair after global routing is open (the
-error above), and hold with global-route parasitics misses by 151.9 ps.
+M7 cut has been tried only in the small test. The repair after global
+routing is open (the error above), and hold with global-route parasitics
+misses by 151.9 ps.

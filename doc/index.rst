@@ -916,8 +916,9 @@ Widths and pitches are per rail, and the two rails of a layer alternate.
    * - M6
      - top, whole strip
      - 0.288 um, 10.8 um
-     - joined to the slices' M5 straps and the top's; the slices' pin
-       lines stand clear of them, so pitch and offset are fixed
+     - joined to the slices' M5 straps and the top's; each VDD and VSS
+       pair stands midway between the slices' pin lines, 4.9 um below and
+       5.0 um above a line (offset 6.54 um)
    * - M6
      - top, over the register file
      - 0.288 um, 2.16 um
@@ -925,7 +926,8 @@ Widths and pitches are per rail, and the two rails of a layer alternate.
    * - M7
      - top, whole strip
      - 0.544 um, 10.8 um
-     -
+     - over the slices each strap stops 1.5 um short of each pin line,
+       with no via in the gap
    * - M7
      - top, over the register file
      - 0.544 um, 2.16 um
@@ -1343,19 +1345,23 @@ Each top-layer pin is 0.024 by 0.256 um, on the slice's M5 track grid. Bit
 banks, every third M5 track and 0.1 um clear of the slice's own M5 straps.
 A line stands at least 0.5 um from its SRAM row, since the global router
 counts no M5 over a bank (see *Slice pins over the SRAM rows* in the run
-records), and 0.1 um clear of the top's M6 straps, which repeat every
-10.8 um and lie 0.333 to 1.005 um above the slice's origin in each period
-(the slice stands 0.576 um up in the top). Because the slices of the east
-half are mirrored about the y axis, the lines stand at the same heights in
-every slice.
+records), and 0.1 um clear of the M6 straps that the top had when the
+lines were placed, which repeat every 10.8 um and lay 0.333 to 1.005 um
+above the slice's origin in each period (the slice stands 0.576 um up in
+the top; the slice's ``pins.tcl`` still places its lines against that
+pattern). Because the slices of the east half are mirrored about the y
+axis, the lines stand at the same heights in every slice: 44.900 um
+(egress) and 152.988 um (ingress) in the top.
 
-The top's M7 straps (VDD and VSS pairs 1.216 um wide every 10.8 um) run
-across both lines, and about 11% of the pins lie under one. Such a pin
-can't take its M7 drop and must be reached along M6 between its
-neighbours' landings. The detailed router leaves every one of its last
-violations within 0.5 um of such a strap (see *First detailed route of the
-top* in the run records), so the straps must stop short of the lines, or
-the columns avoid them, before the top routes clean.
+The top's M6 straps now stand midway between the lines (4.9 um below and
+5.0 um above each), and its M7 straps (VDD and VSS pairs 1.216 um wide
+every 10.8 um) stop 1.5 um short of each line over the slices, with no via
+in the gap. A pin under an M7 strap can then climb to M7 where it stands
+and leave its line on M6 beside it. With the straps running across the
+lines, the detailed router stalled at about 400 violations, all at the
+lines and nearly all within 0.5 um of an M7 strap; with the gaps it left
+none there after five iterations (see *Gaps in the top's M7 straps* in the
+run records, run top-r4).
 
 The slice's abstract covers each routing layer with one obstruction. Its M5
 obstruction is opened around each top-layer pin: the pin's width plus the

@@ -1,10 +1,13 @@
 # Top-layer pin access on one slice view
 
 # Builds a small top around one slice of the given abstract, standing as in
-# the strip (0.576 um up, R0 or mirrored), with the top's M6 straps, and
-# joins every top-layer pin of the slice to a port on the north or south
-# edge of the die. The global and detailed routers then show whether the top reaches the
-# pins: the run fails on any routing violation or unrouted pin.
+# the strip (0.576 um up, R0 or mirrored), with the top's M6 and M7 straps,
+# and joins every top-layer pin of the slice to a port on the north or
+# south edge of the die. The global and detailed routers then show whether
+# the top reaches the pins: the run fails on any routing violation or
+# unrouted pin. Every net here climbs to M7 and runs the die's full height,
+# a harder escape than the top's, where most nets turn onto M6 within the
+# slice's height.
 set platform $::env(PLATFORM_DIR)
 set slice_lef $::env(SLICE_LEF)
 set orientation $::env(SLICE_ORIENT)
@@ -79,20 +82,22 @@ for { set row 0 } { (0.54 * $dbu) + ($row + 1) * $row_height <= 197.16 * $dbu } 
 $block setCoreArea [odb::new_Rect 0 [expr {int(round(0.54 * $dbu))}] [expr {int($die_width)}] [expr {int(round(197.16 * $dbu))}]]
 source $platform/openRoad/make_tracks.tcl
 
-# the top's M6 and M7 straps over the slice
-# The M7 straps cross the pin lines, and the pins under them can't take an
-# M7 drop (runs: First detailed route of the top).
+# the top's M6 and M7 straps over the slice, as in the top's grid
+# The M7 straps cross the pin lines, and a pin under one can't take an M7
+# drop there, so over the slices they stop PDN_PIN_GAP um short of each line
+# (pdn_pin_gaps.tcl; runs: First detailed route of the top).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.54
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fre_slice
 add_pdn_connect -grid slices -layers {M5 M6}
 pdngen
+source [file join [file dirname [info script]] pauillac_fre pdn_pin_gaps.tcl]
 
 # ports on the north and south edges, M7, clear of the straps' ends
 place_pins -hor_layers M6 -ver_layers M7 -exclude left:* -exclude right:*

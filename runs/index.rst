@@ -602,6 +602,26 @@ not measured before routing. Areas are standard cells and macros.
      - not read
      - 10 violations from iteration 7 (1.5 um) and 6 (4 um) on, with a few rises to 25
      - 
+   * - pin-access-gap-3
+     - *Gaps in the top's M7 straps*
+     - the final slice abstract of slice-r1 in a small top, R0 and MY, M6 straps at 6.54 um, M7 straps cut by the flow's pdn_pin_gaps.tcl, no supply pins
+     - detailed route
+     - 
+     - 
+     - 
+     - global route overflows
+     - 0 after iteration 3 in both orientations
+     - 
+   * - top-r4
+     - *Gaps in the top's M7 straps*
+     - database of top-r3 with the M7 straps stopped 1.5 um short of each pin line over the slices, CUGR, detailed route
+     - detailed route, stopped at iteration 43
+     - not read
+     - not read
+     - not read
+     - 12,965 nets over capacity, wire overflow 1,319 (CUGR)
+     - router: 23,555 after iteration 0, 16 after 5 (none at the pin lines), 9 from iteration 6 on, all west ports placed on M6 straps
+     - 
 
 Function runs
 -------------

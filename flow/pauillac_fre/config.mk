@@ -36,6 +36,9 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/pauillac_fre/pdn.tcl
+# Over the slices the M7 straps stop this far short of each pin line.
+export POST_PDN_TCL = $(FLOW_DIR)/pauillac_fre/pdn_pin_gaps.tcl
+export PDN_PIN_GAP = 1.5
 export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
 
 # pins

@@ -15,10 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M6 and M7 straps
-# M6 is the only horizontal layer for the top's buses over the slices, and
-# the slices' pin lines stand clear of these straps, so the M6 pitch and
-# offset must not change.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# M6 is the only horizontal layer for the top's buses over the slices. Its
+# straps stand midway between the slices' pin lines (the egress line at
+# 44.900 um, the ingress line at 152.988 um; each pair 4.9 um below and
+# 5.0 um above a line), so that a pin's net finds free M6 tracks on both
+# sides of its line; at offset 0.513 a pair lay 0.12 um under each line
+# (runs: First detailed route of the top). Over the slices the M7 straps
+# stop short of each pin line (pdn_pin_gaps.tcl, after pdngen).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.54
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh

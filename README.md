@@ -67,14 +67,17 @@ floorplan (specification: *Floorplan after the first full pass*):
   and 6,411 delay cells (run top-r2). With global-route parasitics that
   tree still reads -616.1 ps setup and -151.9 ps hold, and the repair
   after global routing does not run yet (RSZ-0074).
-- **Top detailed route** (record *First detailed route of the top*): the
-  detailed router takes the top from 25,281 violations to 392 in 16
-  iterations (run top-r1), but stalls there. Every marker lies at one of
-  the slices' two pin lines, and nearly all within 0.5 um of one of the
-  top's M7 straps, which cross the lines every 10.8 um. Moving the M6
-  straps away from the lines cut the global route's overflow over the
-  slices from 117 to 22 but not the markers (run top-r3). The top has not
-  been routed to the end.
+- **Top detailed route** (records *First detailed route of the top* and
+  *Gaps in the top's M7 straps*): with the top's M7 straps running across
+  the slices' two pin lines, the detailed router stalled at about 400
+  violations, all at the lines (runs top-r1 and top-r3). Over the slices the
+  M7 straps now stop 1.5 um short of each line
+  (`flow/pauillac_fre/pdn_pin_gaps.tcl`) and the M6 straps stand midway
+  between the lines. On the repaired tree of run top-r2 the router then went
+  from 23,555 violations to 9 in six iterations, none at a pin line. The 9
+  were west ports that the pin placer had put on M6 straps, which
+  `pins.tcl` now keeps off (run top-r4, stopped). The committed flow with
+  both changes has not yet been routed to the end.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

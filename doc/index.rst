@@ -916,9 +916,9 @@ Widths and pitches are per rail, and the two rails of a layer alternate.
    * - M6
      - top, whole strip
      - 0.288 um, 10.8 um
-     - joined to the slices' M5 straps and the top's; each VDD and VSS
-       pair stands midway between the slices' pin lines, 4.9 um below and
-       5.0 um above a line (offset 6.54 um)
+     - joined to the slices' M5 straps and the top's; the slices' pin
+       lines stand clear of them (a pair 0.12 um under the egress line and
+       0.21 um under the ingress line)
    * - M6
      - top, over the register file
      - 0.288 um, 2.16 um
@@ -1345,23 +1345,23 @@ Each top-layer pin is 0.024 by 0.256 um, on the slice's M5 track grid. Bit
 banks, every third M5 track and 0.1 um clear of the slice's own M5 straps.
 A line stands at least 0.5 um from its SRAM row, since the global router
 counts no M5 over a bank (see *Slice pins over the SRAM rows* in the run
-records), and 0.1 um clear of the M6 straps that the top had when the
-lines were placed, which repeat every 10.8 um and lay 0.333 to 1.005 um
-above the slice's origin in each period (the slice stands 0.576 um up in
-the top; the slice's ``pins.tcl`` still places its lines against that
-pattern). Because the slices of the east half are mirrored about the y
+records), and 0.1 um clear of the top's M6 straps, which repeat every
+10.8 um and lie 0.333 to 1.005 um above the slice's origin in each period
+(the slice stands 0.576 um up in the top). Because the slices of the east half are mirrored about the y
 axis, the lines stand at the same heights in every slice: 44.900 um
 (egress) and 152.988 um (ingress) in the top.
 
-The top's M6 straps now stand midway between the lines (4.9 um below and
-5.0 um above each), and its M7 straps (VDD and VSS pairs 1.216 um wide
-every 10.8 um) stop 1.5 um short of each line over the slices, with no via
-in the gap. A pin under an M7 strap can then climb to M7 where it stands
-and leave its line on M6 beside it. With the straps running across the
-lines, the detailed router stalled at about 400 violations, all at the
-lines and nearly all within 0.5 um of an M7 strap; with the gaps it left
-none there after five iterations (see *Gaps in the top's M7 straps* in the
-run records, run top-r4).
+The top's M7 straps (VDD and VSS pairs 1.216 um wide every 10.8 um) stop
+1.5 um short of each line over the slices, with no via in the gap. A pin
+under an M7 strap can then climb to M7 where it stands and leave its line
+on M6 beside it. With the straps running across the lines, the detailed
+router stalled at about 400 violations, all at the lines and nearly all
+within 0.5 um of an M7 strap. With the gaps (and the M6 straps moved
+midway between the lines) it left none there after five iterations (see
+*Gaps in the top's M7 straps* in the run records, run top-r4). The M6
+straps stay where they were, since moving them doubled the grid's drop over
+the slices in the pre-route analysis; the pin access test reaches every
+pin with the gaps at either offset.
 
 The slice's abstract covers each routing layer with one obstruction. Its M5
 obstruction is opened around each top-layer pin: the pin's width plus the

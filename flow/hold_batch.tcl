@@ -8,9 +8,22 @@
 # endpoints, legalizes, and repeats until no endpoint is left under the
 # margin. It reads the setup slack at each endpoint before it inserts, and
 # takes only a cell whose slow-corner delay that slack can carry.
+#
+# A caller may set hold_parasitics to global_routing, for a design whose
+# nets are globally routed: each round then routes the changed nets again
+# (global_route -end_incremental) and times the design on those routes.
+# The cells and their nets are named hold_cell_N and hold_net_N, N above
+# every such name in the design, so that a later stage's rounds add to an
+# earlier's.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set hold_setup_margin 5.0
 set hold_block [ord::get_db_block]
+if { ![info exists hold_parasitics] } {
+  set hold_parasitics placement
+}
+if { $hold_parasitics ni {placement global_routing} } {
+  utl::error FLW 810 "hold_parasitics is $hold_parasitics; it takes placement or global_routing."
+}
 
 # delay cells with their fast and slow delays (ps)
 # Read from the platform's FF and SS libraries at the smallest input slew
@@ -24,6 +37,20 @@ set hold_cells {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 set hold_serial 0
+foreach hold_inst [$hold_block getInsts] {
+  if { [regexp {^hold_cell_([0-9]+)$} [$hold_inst getName] - hold_index] && $hold_index >= $hold_serial } {
+    set hold_serial [expr {$hold_index + 1}]
+  }
+}
+foreach hold_net [$hold_block getNets] {
+  if { [regexp {^hold_net_([0-9]+)$} [$hold_net getName] - hold_index] && $hold_index >= $hold_serial } {
+    set hold_serial [expr {$hold_index + 1}]
+  }
+}
+set hold_first $hold_serial
+if { $hold_parasitics == "global_routing" } {
+  global_route -start_incremental
+}
 for { set round 1 } { $round <= 8 } { incr round } {
   # read the failing endpoints
   # A later path search frees these paths, so only pins and slacks are kept.
@@ -92,9 +119,19 @@ for { set round 1 } { $round <= 8 } { incr round } {
 
   # legalize and time again
   detailed_placement
-  estimate_parasitics -placement
+  if { $hold_parasitics == "global_routing" } {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
 }
-utl::info FLW 809 "Hold repair inserted $hold_serial delay cells."
+if { $hold_parasitics == "global_routing" } {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+utl::info FLW 809 "Hold repair inserted [expr {$hold_serial - $hold_first}] delay cells."
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max

@@ -622,6 +622,46 @@ not measured before routing. Areas are standard cells and macros.
      - 12,965 nets over capacity, wire overflow 1,319 (CUGR)
      - router: 23,555 after iteration 0, 16 after 5 (none at the pin lines), 9 from iteration 6 on, all west ports placed on M6 straps
      - 
+   * - pin-access-gap-4, pin-access-gap-5
+     - *Gaps in the top's M7 straps*
+     - as pin-access-gap-3 with the M6 straps at 0.513 um (R0 and MY) and 0.113 um (R0)
+     - detailed route
+     - 
+     - 
+     - 
+     - global route overflows
+     - 0 after iteration 3 in each
+     - 
+   * - top-grid-3, -3o, -3n, -3a, top-grid-4, -4o
+     - *Gaps in the top's M7 straps*
+     - scripts/grid_drop.tcl on the first placement of top-f1 and the tree of top-r2, M6 at 0.513, 6.54 or 0.113 um, with and without the M7 gaps
+     - pre-route static drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slices' worst 6.8 mV at 0.513 um with or without gaps, 14.3 mV at 6.54 um
+   * - top-f1
+     - *Gaps in the top's M7 straps*
+     - committed flow with the M6 straps at 6.54 um and the M7 gaps, from the floorplan
+     - placement (twice, the second with the west pins off the straps); tree stopped, since the M6 offset went back
+     - +0.6 and +0.8 after placement repair
+     - not read
+     - 
+     - 
+     - 
+     - 
+   * - top-g4
+     - *Gaps in the top's M7 straps*
+     - the top's own repair after global routing (grt_repair.tcl) on the database of top-r4
+     - global route, stopped in setup repair
+     - -549.8 after CUGR, -337.0 after design repair, -103.0 after 450 setup repair iterations (global-route parasitics)
+     - -23,660, -19,609, -7,128 over the 225 endpoints repaired
+     - -74.6 ps, hold rounds not reached
+     - 
+     - 
+     - 
 
 Function runs
 -------------

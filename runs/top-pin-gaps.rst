@@ -16,36 +16,56 @@ The fix, now in the flow:
   (``flow/pauillac_fre/pdn_pin_gaps.tcl``, run after pdngen as
   ``POST_PDN_TCL``, gap ``PDN_PIN_GAP``). Each M7 piece keeps its vias to
   the M8 straps of its rail, which cross it every 6 um. On the top it cuts
-  137 straps and drops 274 vias in the gaps from 43.400 to 46.656 um and
-  from 151.488 to 154.744 um;
-- the M6 straps stand midway between the lines (offset 6.54 um in
-  ``flow/pauillac_fre/pdn.tcl``, where it was 0.513 um, which put a pair
-  0.12 um under each line), so that a net climbing to M7 in the gap finds
-  free M6 tracks on both sides of its line;
+  137 straps in the gaps from 43.400 to 46.656 um and from 151.488 to
+  154.744 um;
 - the west pins stay off the M6 straps (``flow/pauillac_fre/pins.tcl``, see
   below).
 
-Pin access test (run pin-access-gap-3)
---------------------------------------
+Run top-r4 and the first placement of run top-f1 also had the M6 straps
+moved midway between the pin lines (offset 6.54 um, where it is 0.513 um,
+which puts a pair 0.12 um under the egress line and 0.21 um under the
+ingress line). That move doubled the grid's drop over the slices in the
+pre-route analysis (below) and the pin access test did not need it, so the
+M6 straps stay at 0.513 um.
 
-``flow/pin_access_test.tcl`` now builds the top's M6 straps at the new
-offset and its M7 straps, and cuts the M7 straps with the flow's own
-``pdn_pin_gaps.tcl``. On the final slice abstract of run slice-r1, with
-every one of the 715 top-layer pins joined to a port on the die's north or
-south edge (every net climbs to M7 and runs the die's full height):
+Pin access test (runs pin-access-gap-3 and -4)
+----------------------------------------------
+
+``flow/pin_access_test.tcl`` now builds the top's M6 and M7 straps and
+cuts the M7 straps with the flow's own ``pdn_pin_gaps.tcl``. On the final
+slice abstract of run slice-r1, with every one of the 715 top-layer pins
+joined to a port on the die's north or south edge (every net climbs to M7
+and runs the die's full height):
 
 .. list-table::
    :header-rows: 1
 
-   * - orientation
+   * - run
+     - M6 offset
+     - orientation
      - violations after iterations 0 to 3
-     - time (3 threads)
-   * - R0
+   * - pin-access-gap-3
+     - 6.54 um
+     - R0
      - 99, 78, 69, 0
-     - 3 min
-   * - MY
+   * - pin-access-gap-3
+     - 6.54 um
+     - MY
      - 92, 73, 93, 0
-     - 3 min
+   * - pin-access-gap-4
+     - 0.513 um (committed)
+     - R0
+     - 105, 77, 66, 0
+   * - pin-access-gap-4
+     - 0.513 um (committed)
+     - MY
+     - 85, 69, 85, 0
+   * - pin-access-gap-5
+     - 0.113 um
+     - R0
+     - 101, 71, 63, 0
+
+Each took 3 to 4 minutes on 2 or 3 threads.
 
 The two variants of the earlier record (runs pin-access-gap-1 and -2),
 which stalled at 10, made their grid with ``-pins M7``. The cut changed
@@ -119,12 +139,113 @@ Its database is not the top's release. It has the placement pins above,
 and no repair after global routing, which reads setup -616.1 ps and hold
 -151.9 ps with global-route parasitics on this tree (run top-r2).
 
+Repair after global routing (run top-g4)
+----------------------------------------
+
+The flow's own repair after global routing stopped with RSZ-0074 on the
+top (record *First detailed route of the top*). The top's global-route
+stage now runs ``flow/pauillac_fre/grt_repair.tcl`` in its place
+(``SKIP_INCREMENTAL_REPAIR=1``, ``POST_GLOBAL_ROUTE_TCL``). It repairs the
+design on the global routes, and on placement estimates where a net's route
+can't be read as a tree. Then it repairs setup on the worst
+``GRT_TNS_END_PERCENT`` (20%) of the failing endpoints and hold in rounds
+(``hold_batch.tcl``, which now takes ``hold_parasitics global_routing`` and
+routes each round's changed nets again). Each step's changes are routed
+incrementally, and the guides are written again at the end.
+
+Run top-g4 ran that stage on the database of run top-r4 (4 threads,
+margins 25 ps setup and hold, 20% slew and capacitance), with global-route
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold TNS (ps)
+   * - after CUGR
+     - -549.8
+     - -23,659.7
+     - -74.6
+     - -13,629.9
+   * - after design repair
+     - -337.0
+     - -19,609.0
+     - -74.6
+     - -13,654.2
+   * - setup repair, iteration 450 (55 min)
+     - -103.0
+     - -7,128.2 over the 225 endpoints repaired
+     - not read
+     - not read
+
+Design repair stopped with RSZ-0074 on the same net as before (``_041376_``,
+driver ``_094028_/Y`` at (424.9, 149.1) um) and ran again on placement
+estimates: 540 slew violations, 173 buffers, 53 s. The setup repair found
+1,128 failing endpoints and worked on 225. After 450 iterations its worst
+endpoint had stood at -103.0 ps (``u_regs.slice_rdata_q[4]``, the register
+read-back from a slice) for about 20 minutes. The run was stopped there to
+free memory for run top-r5, so the hold rounds on global routes have not
+run, and the stage has not yet run to its end on any database.
+
+Static drop of the grids (runs top-grid-3 and top-grid-4)
+---------------------------------------------------------
+
+``scripts/grid_drop.tcl`` (record *Top grid from the bumps*) on the first
+placement of run top-f1, and on the repaired tree of run top-r2, each
+grid solved on the same cells and power, worst drop over the slices
+(VDD / VSS, mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - grid
+     - slices, worst
+   * - top-grid-3o
+     - top-f1 placed
+     - M6 at 0.513 um, no gaps (``--pdn`` of the grid before this record)
+     - 6.79 / 6.36
+   * - top-grid-3n
+     - top-f1 placed
+     - M6 at 6.54 um, no gaps
+     - 14.33 / 14.36
+   * - top-grid-3
+     - top-f1 placed
+     - M6 at 6.54 um, M7 gaps (as built)
+     - 14.33 / 14.36
+   * - top-grid-3a
+     - top-f1 placed
+     - M6 at 0.113 um, no gaps
+     - 7.58 / 9.86
+   * - top-grid-4o
+     - top-r2 tree
+     - M6 at 0.513 um, no gaps (as built)
+     - 6.79 / 6.36
+   * - top-grid-4
+     - top-r2 tree
+     - M6 at 0.513 um, M7 gaps (run top-r5's database)
+     - 6.80 / 6.36
+
+The gaps change the slices' drop by at most 0.01 mV; the M6 offset of
+6.54 um doubles it (2.05% of 0.7 V against the top's 1.8%). Why was not
+found: the V5 crossings onto a slice's M5 straps are about as many (306
+against 323 a rail over slice 1), and at 6.54 um the M6 straps nearest a
+slice's ends stand about 6 um in from them, against under 1.5 um.
+
+In every run the worst cell of the west channels is strip_repeater_1292
+(51 mV on top-f1, 35.6 mV on top-r2). It drives ``scan_en`` beyond
+slice 2, 17,014 pins, a net that the flow buffers only at the start of
+global routing (``buffer_test_nets.tcl``), and the analysis gives it
+0.27 mW of switching power at its default activity, although the
+functional mode holds ``scan_en`` constant. That figure is the estimate's,
+not the grid's; it was not read on a routed top.
+
 What was not run
 ----------------
 
-No extraction, sign-off, IR or power figure comes from these runs. The
-static IR of the cut grid has not been measured; the gaps take out M7 over
-3.3 um of each strap at each line over the slices, and with them the V7
-vias onto the M8 strap pair that crosses the egress line. The committed
-flow with the gaps and the new pin exclusions is being run from the
-floorplan as run top-f1.
+No extraction, sign-off or power figure comes from these runs, and no
+sign-off IR has run on the cut grid.

@@ -107,9 +107,16 @@ export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
 # outline), so the top's global route uses CUGR.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
-# The repair after global routing works to margins beyond the difference
-# that sign-off's extraction found in the slice (global_route_margins.tcl),
-# and its hold repair is bounded as the tree stage's is.
+# The repair after global routing is the top's own (grt_repair.tcl): the
+# flow's stopped with RSZ-0074 on a net whose CUGR route it could not read
+# as a tree, and its hold repair is the one that did not end after the tree
+# (runs: First detailed route of the top, Gaps in the top's M7 straps). It
+# works to margins beyond the difference that sign-off's extraction found
+# in the slice (global_route_margins.tcl), repairs setup on the worst fifth
+# of the failing endpoints as the tree stage does, and hold in rounds.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
+export GRT_TNS_END_PERCENT = 20
 export REPAIR_MAX_BUFFER_PERCENT = 4
 export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 25

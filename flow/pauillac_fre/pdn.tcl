@@ -15,14 +15,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M6 and M7 straps
-# M6 is the only horizontal layer for the top's buses over the slices. Its
-# straps stand midway between the slices' pin lines (the egress line at
-# 44.900 um, the ingress line at 152.988 um; each pair 4.9 um below and
-# 5.0 um above a line), so that a pin's net finds free M6 tracks on both
-# sides of its line; at offset 0.513 a pair lay 0.12 um under each line
-# (runs: First detailed route of the top). Over the slices the M7 straps
-# stop short of each pin line (pdn_pin_gaps.tcl, after pdngen).
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.54
+# M6 is the only horizontal layer for the top's buses over the slices. A
+# pair of M6 straps stands just under each of the slices' pin lines (the
+# egress line at 44.900 um, the ingress line at 152.988 um), and the lines
+# were placed 0.1 um clear of them. Over the slices the M7 straps stop short
+# of each pin line (pdn_pin_gaps.tcl, after pdngen), which lets the router
+# reach every pin. Moving the M6 straps midway between the lines (offset
+# 6.54 um) was not needed for that, and the grid's drop over the slices
+# went from 6.8 to 14.3 mV in the same analysis. Why was not found; at
+# that offset the M6 straps nearest a slice's ends stand about 6 um in from
+# them, against under 1.5 um here (runs: Gaps in the top's M7 straps).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh

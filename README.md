@@ -65,19 +65,27 @@ floorplan (specification: *Floorplan after the first full pass*):
   rounds (`flow/hold_batch.tcl`): on the same repaired tree, 4,301
   endpoints to none under the 10 ps margin at FF in five rounds, 317 s
   and 6,411 delay cells (run top-r2). With global-route parasitics that
-  tree still reads -616.1 ps setup and -151.9 ps hold, and the repair
-  after global routing does not run yet (RSZ-0074).
+  tree still reads -616.1 ps setup and -151.9 ps hold; the flow's own
+  repair after global routing stopped with RSZ-0074 (see below).
 - **Top detailed route** (records *First detailed route of the top* and
   *Gaps in the top's M7 straps*): with the top's M7 straps running across
   the slices' two pin lines, the detailed router stalled at about 400
   violations, all at the lines (runs top-r1 and top-r3). Over the slices the
   M7 straps now stop 1.5 um short of each line
-  (`flow/pauillac_fre/pdn_pin_gaps.tcl`) and the M6 straps stand midway
-  between the lines. On the repaired tree of run top-r2 the router then went
-  from 23,555 violations to 9 in six iterations, none at a pin line. The 9
-  were west ports that the pin placer had put on M6 straps, which
-  `pins.tcl` now keeps off (run top-r4, stopped). The committed flow with
-  both changes has not yet been routed to the end.
+  (`flow/pauillac_fre/pdn_pin_gaps.tcl`). On the repaired tree of run
+  top-r2, with the gaps and the M6 straps moved, the router went from
+  23,555 violations to 9 in six iterations, none at a pin line. The 9 were
+  west ports that the pin placer had put on M6 straps, which `pins.tcl` now
+  keeps off (run top-r4, stopped). Moving the M6 straps doubled the grid's
+  estimated drop over the slices (6.8 to 14.3 mV), so they stay where they
+  were; the pin access test reaches every pin with the gaps at either
+  offset. The committed flow has not yet been routed to the end.
+- **Top repair after global routing**: the top's global-route stage runs
+  its own repair (`flow/pauillac_fre/grt_repair.tcl`). On run top-r4's
+  database it took setup with global-route parasitics from -549.8 ps to
+  -337.0 ps by design repair and to -103.0 ps after 55 minutes of setup
+  repair, where it was stopped (run top-g4); its hold rounds on the global
+  routes have not run yet.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

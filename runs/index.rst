@@ -652,6 +652,26 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - 
      - 
+   * - top-r5
+     - *Gaps in the top's M7 straps*
+     - repaired tree of top-r2 (M6 at 0.513 um) with the M7 gaps, CUGR, detailed route
+     - detailed route to the end
+     - not read
+     - not read
+     - not read
+     - 13,630 nets over capacity, wire overflow 1,489 (CUGR)
+     - router: 24,474 after iteration 0, 2 after 5, 0 after 6
+     - 
+   * - top-f2
+     - *Gaps in the top's M7 straps*
+     - committed flow at 475b096 from the floorplan
+     - placement
+     - +4.9 after placement repair
+     - not read
+     - 
+     - 
+     - 
+     - 
    * - top-g4
      - *Gaps in the top's M7 straps*
      - the top's own repair after global routing (grt_repair.tcl) on the database of top-r4

@@ -139,6 +139,48 @@ Its database is not the top's release. It has the placement pins above,
 and no repair after global routing, which reads setup -616.1 ps and hold
 -151.9 ps with global-route parasitics on this tree (run top-r2).
 
+Top route with the gaps at the committed offset (run top-r5)
+-------------------------------------------------------------
+
+Run top-r5 took the repaired tree of run top-r2 (M6 straps at 0.513 um,
+west pins as placed with that grid) and cut the M7 straps with
+``pdn_pin_gaps.tcl``: 137 straps, 548 vias in the gaps (the V6 vias of the
+M6 pairs under the lines among them). It was then routed as top-r4 was.
+CUGR: 13,630 nets over capacity, wire overflow 1,489. Detailed routing on
+8 threads, 1 h 31 min, peak 42.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 24,474
+     - 2,020
+     - 1,017
+     - 20
+     - 2
+     - 2
+     - 0
+
+The 2 of iteration 5 were M3 spacing to VSS in the centre, at
+(416.1, 106.9) and (502.5, 91.8) um. The router left no violation, the
+first top on this floorplan that it has finished. The database is not a
+release: it has no repair after global routing and has not been through
+the final stage, extraction or sign-off.
+
+.. image:: pauillac_fre_gaps_routed.png
+
+The routed top of run top-r5 (``scripts/layout_image.tcl`` with
+``ROUTING=1``): M6 (blue) along the strip and M7 (pink) across it, the
+centre in the middle, the eight slices and their channels either side.
+
 Repair after global routing (run top-g4)
 ----------------------------------------
 

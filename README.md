@@ -79,7 +79,11 @@ floorplan (specification: *Floorplan after the first full pass*):
   keeps off (run top-r4, stopped). Moving the M6 straps doubled the grid's
   estimated drop over the slices (6.8 to 14.3 mV), so they stay where they
   were; the pin access test reaches every pin with the gaps at either
-  offset. The committed flow has not yet been routed to the end.
+  offset. With the gaps and the M6 straps where they were, the router
+  finished the top with no violation in six iterations (24,474, 2,020,
+  1,017, 20, 2, 2, 0; run top-r5, 1 h 31 min on 8 threads). That database
+  has no repair after global routing and has not been signed off, and the
+  committed flow has not yet been routed to the end.
 - **Top repair after global routing**: the top's global-route stage runs
   its own repair (`flow/pauillac_fre/grt_repair.tcl`). On run top-r4's
   database it took setup with global-route parasitics from -549.8 ps to
@@ -100,6 +104,10 @@ floorplan (specification: *Floorplan after the first full pass*):
   IR check has not run on it.
 
 Every open item stands in `signoff/pending`.
+
+![The routed top of run top-r5: the strip with the centre in the middle
+and four slices either side, M6 along it and M7 across
+it](runs/pauillac_fre_gaps_routed.png)
 
 ![The routed slice of run slice-s2: SRAM rows north and south with their
 10 um access channels, and the logic band between them](runs/fre_slice_closure_routed.png)

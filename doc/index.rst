@@ -1361,7 +1361,8 @@ midway between the lines) it left none there after five iterations (see
 *Gaps in the top's M7 straps* in the run records, run top-r4). The M6
 straps stay where they were, since moving them doubled the grid's drop over
 the slices in the pre-route analysis; the pin access test reaches every
-pin with the gaps at either offset.
+pin with the gaps at either offset, and with the gaps alone the router
+finished the top with no violation in six iterations (run top-r5).
 
 The slice's abstract covers each routing layer with one obstruction. Its M5
 obstruction is opened around each top-layer pin: the pin's width plus the

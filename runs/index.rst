@@ -672,6 +672,16 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - 
      - 
+   * - top-g5
+     - *Gaps in the top's M7 straps*
+     - hold rounds on global routes alone (hold_batch.tcl, 25 ps margin) on the database of top-r5
+     - stopped in the first round's incremental global route
+     - not read
+     - 
+     - 10,272 endpoints under 25 ps at FF, 10,242 delay cells in round 1
+     - 
+     - 
+     - 
    * - top-g4
      - *Gaps in the top's M7 straps*
      - the top's own repair after global routing (grt_repair.tcl) on the database of top-r4

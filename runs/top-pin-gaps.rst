@@ -232,6 +232,19 @@ read-back from a slice) for about 20 minutes. The run was stopped there to
 free memory for run top-r5, so the hold rounds on global routes have not
 run, and the stage has not yet run to its end on any database.
 
+The hold rounds on global routes were then tried alone on the database of
+run top-r5 (run top-g5: CUGR, global-route parasitics, ``hold_batch.tcl``
+with ``hold_parasitics global_routing``, margin 25 ps, no setup repair
+before). Round 1 found 10,272 endpoints under 25 ps at FF and inserted
+10,242 delay cells (30 left for lack of setup slack), and legalized them
+(maximum displacement 43.9 um). The incremental global route of the changed
+nets that follows had not ended after 13 minutes, and the run was stopped
+at the end of the session. So the rounds work on global routes as written
+but can't be used like this: the incremental route must be made faster or
+run once after all rounds, and the number of endpoints at this margin must
+come down first (the tree stage's rounds used 10 ps on placement
+estimates).
+
 Static drop of the grids (runs top-grid-3 and top-grid-4)
 ---------------------------------------------------------
 

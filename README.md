@@ -88,8 +88,10 @@ floorplan (specification: *Floorplan after the first full pass*):
   its own repair (`flow/pauillac_fre/grt_repair.tcl`). On run top-r4's
   database it took setup with global-route parasitics from -549.8 ps to
   -337.0 ps by design repair and to -103.0 ps after 55 minutes of setup
-  repair, where it was stopped (run top-g4); its hold rounds on the global
-  routes have not run yet.
+  repair, where it was stopped (run top-g4). Its hold rounds on the global
+  routes, tried alone on run top-r5's database, put 10,242 delay cells in
+  the first round, whose incremental global route had not ended after 13
+  minutes (run top-g5, stopped): not yet usable.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on another machine (run slice-r1), the slice gave the same

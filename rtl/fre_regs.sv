@@ -132,17 +132,32 @@ module fre_regs
   // A slice drives rb_ack and rb_rdata as 0 except in its answer cycle, so
   // the eight answers are ORed with no select and registered as they
   // arrive. The responder acts on them in the next cycle.
+  // The OR runs as two chains, one for each half of the strip, as the
+  // egress collection does: stage k of the west chain joins slice k to the
+  // stages west of it, and the east chain is mirrored, so that the flow can
+  // stand each stage in the channel beside its slice (strip_buses.tcl).
+  // Left to synthesis, the OR of eight became an OR4 and an OR5 that the
+  // placer put 380 um apart, west of the register block, and the far
+  // slices' answers missed setup by up to 605 ps on global routes (runs:
+  // Read-back chains in the channels).
+  localparam int HALF = NUM_SLICES / 2;
+
   logic        slice_ack_any;
   logic [31:0] slice_rdata_any;
 
-  always_comb begin
-    slice_ack_any   = 1'b0;
-    slice_rdata_any = '0;
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      slice_ack_any   = slice_ack_any | rb_ack[slice];
-      slice_rdata_any = slice_rdata_any | rb_rdata[slice];
+  for (genvar stage = 0; stage < HALF; stage++) begin : g_answer
+    (* keep *) logic [32:0] west_link;
+    (* keep *) logic [32:0] east_link;
+    if (stage == 0) begin : g_end
+      assign west_link = {rb_ack[0], rb_rdata[0]};
+      assign east_link = {rb_ack[NUM_SLICES-1], rb_rdata[NUM_SLICES-1]};
+    end else begin : g_link
+      assign west_link = g_answer[stage-1].west_link | {rb_ack[stage], rb_rdata[stage]};
+      assign east_link = g_answer[stage-1].east_link |
+                         {rb_ack[NUM_SLICES-1-stage], rb_rdata[NUM_SLICES-1-stage]};
     end
   end
+  assign {slice_ack_any, slice_rdata_any} = g_answer[HALF-1].west_link | g_answer[HALF-1].east_link;
 
   // step the responder
   logic        start;

@@ -211,6 +211,108 @@ foreach net [$block getNets] {
 }
 utl::info FLW 784 "Placed $stages egress OR stages in the channels ($rebuilt wider ORs rebuilt as OR2)."
 
+# place the register read-back's OR stages
+# The slices' answers to the register block are collected the same way
+# (fre_regs, g_answer): stage k of the west chain joins slice k to the
+# stages west of it and stands where egress stage k stands, at the height
+# of the slice's answer pins. Left to the placer, the OR tree that
+# synthesis built put its two gates 380 um apart, west of the register
+# block (runs: Read-back chains in the channels).
+# Synthesis may build stage k as an OR3 of link k-2 and slices k-1 and k,
+# and link k-1 is then gone from the database. Such a stage is rebuilt as
+# two OR2, with link k-1 made again between them.
+set answer_rebuilt 0
+foreach net [$block getNets] {
+  if { ![regexp {^(.*g_answer\\?\[)([0-9]+)(\\?\]\.(west|east)_link.*)$} [$net getName] -> prefix stage suffix side] } {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    }
+  }
+  if { $driver == "" || ![string match OR3* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set own_index [expr {$side == "west" ? $stage : 7 - $stage}]
+  set before_index [expr {$side == "west" ? $stage - 1 : 8 - $stage}]
+  set own_input ""
+  set before_input ""
+  set link_input ""
+  foreach pin [$driver getITerms] {
+    if { ![$pin isInputSignal] || [$pin getNet] == "NULL" } {
+      continue
+    }
+    set input [$pin getNet]
+    set kind link
+    foreach other [$input getITerms] {
+      if { [$other getInst] == [lindex $slices $own_index] } {
+        set kind own
+      } elseif { [$other getInst] == [lindex $slices $before_index] } {
+        set kind before
+      }
+    }
+    set ${kind}_input $input
+  }
+  set previous_name "$prefix[expr {$stage - 1}]$suffix"
+  if { $stage < 2 || $own_input == "" || $before_input == "" || $link_input == "" || [$block findNet $previous_name] != "NULL" } {
+    utl::error FLW 833 "The read-back link [$net getName] is driven by an OR3 that is not link [expr {$stage - 2}] with slices $before_index and $own_index."
+  }
+  set name [$driver getName]
+  odb::dbInst_destroy $driver
+  set previous [odb::dbNet_create $block $previous_name]
+  set first [odb::dbInst_create $block $or_master "${name}_first"]
+  set second [odb::dbInst_create $block $or_master "${name}_second"]
+  [$first findITerm A] connect $link_input
+  [$first findITerm B] connect $before_input
+  [$first findITerm Y] connect $previous
+  [$second findITerm A] connect $previous
+  [$second findITerm B] connect $own_input
+  [$second findITerm Y] connect $net
+  incr answer_rebuilt
+}
+
+set answer_stages 0
+foreach net [$block getNets] {
+  if { ![regexp {g_answer\\?\[([0-9]+)\\?\]\.(west|east)_link\\?\[([0-9]+)\\?\]} [$net getName] -> stage side bit] || $stage == 0 } {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  set own_slice [lindex $slices [expr {$side == "west" ? $stage : 7 - $stage}]]
+  set heights {}
+  set inputs 0
+  foreach pin [$driver getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+      incr inputs
+      foreach other [[$pin getNet] getITerms] {
+        if { [$other getInst] == $own_slice } {
+          lappend heights [lindex [::strip::centre_of [$other getBBox]] 1]
+        }
+      }
+    }
+  }
+  if { ![string match OR2* $master_name] || $inputs != 2 || [llength $heights] != 1 } {
+    utl::error FLW 830 "The read-back link [$net getName] is driven by $master_name with $inputs inputs and [llength $heights] slice pins, not by an OR2 of a link and a slice."
+  }
+  $driver swapMaster $or_master
+  ::strip::fix_cell $driver [dict get $stage_x $side $stage] [lindex $heights 0] 1
+  incr answer_stages
+}
+if { $answer_stages == 0 } {
+  utl::error FLW 831 "No OR stage of the register read-back found."
+}
+utl::info FLW 832 "Placed $answer_stages read-back OR stages in the channels ($answer_rebuilt OR3 rebuilt as OR2)."
+
 # Return the x of a net's pin: its own place for slice pins, ports and fixed
 # cells, the centre for a cell that the placer will place.
 proc ::strip::pin_x { pin } {
@@ -433,4 +535,4 @@ foreach x [array names ::strip::requests] {
     lset used $row [expr {[lindex $used $row] + 1}]
   }
 }
-utl::info FLW 790 "Pinned [array size ::strip::pinned] egress cells at the heights of their bits."
+utl::info FLW 790 "Pinned [array size ::strip::pinned] egress and read-back cells at the heights of their bits."

@@ -692,6 +692,76 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - 
      - 
+   * - slice-r2
+     - *Read-back chains in the channels*
+     - ``fre_slice`` of f8d8c48 built again from synthesis on a new machine (8 threads)
+     - sign-off, SIGNOFF PASS
+     - +26.0 (sign-off), as slice-r1
+     - 0
+     - ECO +35.4 ps setup before its re-route, as slice-r1
+     - none
+     - 0 violations after the ECO's full re-route
+     - as slice-r1
+   * - top-p3
+     - *Read-back chains in the channels*
+     - ``pauillac_fre`` of f8d8c48 on the views of the placed slice-r2 (comparison only), CUGR on the placement
+     - placement, global route of the placement
+     - +7.9; -605.1 on global routes, ideal clocks
+     - 0; -6,358.3 on global routes (86 endpoints)
+     - 
+     - 9,279 nets over capacity, wire overflow 893 (CUGR)
+     - not run
+     - 
+   * - top-f4t
+     - *Read-back chains in the channels*
+     - as top-p3 with the read-back chains (RTL and flow of 2b13c11)
+     - placement, global route of the placement
+     - +12.2; -458.9 on global routes, ideal clocks
+     - 0; -5,459.5 on global routes (143 endpoints)
+     - 
+     - 9,457 nets over capacity, wire overflow 981 (CUGR)
+     - not run
+     - 
+   * - top-f4
+     - *Read-back chains in the channels*
+     - ``pauillac_fre`` of 2b13c11, committed flow on the final views of slice-r2
+     - tree with setup repair and hold rounds
+     - +1.49 placed; -590.9 after the tree; +0.21 after its repair and hold rounds
+     - 0; -28,430.7 after the tree; 0
+     - 3,794 endpoints under 10 ps at FF to none in five rounds, 5,751 cells; worst -7.30 ps over both corners
+     - not run
+     - not run
+     - 
+   * - top-g6
+     - *Read-back chains in the channels*
+     - global-route stage of 2b13c11 on top-f4's tree
+     - global route, stopped in setup repair
+     - -457.7 after CUGR, -314.3 after design repair, -173.6 after 150 setup repair iterations (global-route parasitics)
+     - -16,105, -17,101, -14,640
+     - -67.9 ps, hold rounds not reached
+     - 13,819 nets over capacity, wire overflow 1,745 (CUGR)
+     - 
+     - 
+   * - top-g7
+     - *Read-back chains in the channels*
+     - as top-g6 with the first clock balance on global routes (whole design routed again after each change)
+     - stopped with GRT-0076 in the balance's second global route
+     - -457.7 after CUGR
+     - -16,105
+     - -67.9 ps
+     - 70,906 wire overflow from the second global route
+     - 
+     - 
+   * - top-g8
+     - *Read-back chains in the channels*
+     - as top-g7 with the balance routing its changes incrementally (not in the flow)
+     - stopped with EST-0104 at the start of design repair
+     - -457.7 after CUGR, -425.7 after the balance
+     - -16,105, -17,067
+     - -67.9 ps, -72.7 ps after the balance (TNS -5,153, -7,168)
+     - 13,819 nets over capacity, wire overflow 1,745 (CUGR)
+     - 
+     - 
 
 Function runs
 -------------

@@ -11,18 +11,26 @@ slice `fre_slice` placed eight times.
 
 The slice `fre_slice` is signed off (`signoff run signoff/fre_slice.toml`
 gives SIGNOFF PASS on run slice-s2e2, record *Slice closure on the new
-floorplan*); the top `pauillac_fre` is not. The RTL is frozen at commit
-`2544069`. Since the first full pass it has taken five changes, each called
-for by a report: the slices' egress buses collected along the strip
-(`55485a7`, the first routed top), a copy of the slice's bypass select for
-each 64-bit lane of the egress word (`16c0a78`, a setup miss of 16 ps at
-that select's fan-out), a reset synchronizer of two stages for each copy
-(`c4db7f9`, the crossing check), clock gates that open only with work
-(`e864569`, `c045cc1`, `4cb2fbd` and `8d5f0e9`, the power ratios and the root
-gate's timing: its enable is now an OR of flops, 273.7 ps deep at SS with
-ideal clocks where it was 541.3 ps), and a registered enable for the slice's
-timeout gate (`2544069`, a setup miss of 22.8 ps at that gate in run
-slice-s1). The strip keeps its outline of 988.5 by
+floorplan*, and again on run slice-r2, built from the sources on a new
+machine, record *Read-back chains in the channels*); the top `pauillac_fre`
+is not. The slice's RTL is frozen at commit `2544069`. Since the first full
+pass it has taken five changes, each called for by a report: the slices'
+egress buses collected along the strip (`55485a7`, the first routed top), a
+copy of the slice's bypass select for each 64-bit lane of the egress word
+(`16c0a78`, a setup miss of 16 ps at that select's fan-out), a reset
+synchronizer of two stages for each copy (`c4db7f9`, the crossing check),
+clock gates that open only with work (`e864569`, `c045cc1`, `4cb2fbd` and
+`8d5f0e9`, the power ratios and the root gate's timing: its enable is now
+an OR of flops, 273.7 ps deep at SS with ideal clocks where it was
+541.3 ps), and a registered enable for the slice's timeout gate
+(`2544069`, a setup miss of 22.8 ps at that gate in run slice-s1). The
+top's own RTL has taken six more, each for a timing report of the top:
+clock gate enables from registers in the sequencer (`dd516bf`, `804114f`),
+a copy of the ingress launch and timeout registers for each half of the
+strip (`8ee2d22`), `dgram_tready` off the egress skid entries' gate
+enables (`e676ce7`, `a494200`), and the register read-back collected in
+two chains along the strip (`2b13c11`, a setup miss of 605 ps on global
+routes). The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -84,18 +92,29 @@ floorplan (specification: *Floorplan after the first full pass*):
   1,017, 20, 2, 2, 0; run top-r5, 1 h 31 min on 8 threads). That database
   has no repair after global routing and has not been signed off, and the
   committed flow has not yet been routed to the end.
-- **Top repair after global routing**: the top's global-route stage runs
-  its own repair (`flow/pauillac_fre/grt_repair.tcl`). On run top-r4's
-  database it took setup with global-route parasitics from -549.8 ps to
-  -337.0 ps by design repair and to -103.0 ps after 55 minutes of setup
-  repair, where it was stopped (run top-g4). Its hold rounds on the global
-  routes, tried alone on run top-r5's database, put 10,242 delay cells in
-  the first round, whose incremental global route had not ended after 13
-  minutes (run top-g5, stopped): not yet usable.
+- **Top repair after global routing** (records *Gaps in the top's M7
+  straps* and *Read-back chains in the channels*): the top's global-route
+  stage runs its own repair (`flow/pauillac_fre/grt_repair.tcl`). On the
+  tree of the committed flow of `2b13c11` (run top-f4: placed +1.49 ps,
+  after the tree and its repair +0.21 ps on placement parasitics, 5,751
+  hold cells), CUGR's routes read -457.7 ps setup and -67.9 ps hold; design
+  repair took setup to -314.3 ps and setup repair to -173.6 ps after 20
+  minutes, where it was stopped (run top-g6). On the routes the slices'
+  clock trunk puts slice 0's pin up to 170 ps after the other slices' (one
+  hop of 263.8 ps), and the others 20 to 80 ps earlier than the tree stage
+  estimated; levelling them with delay buffers on the routes made TNS and
+  hold worse (run top-g8) and is not in the flow. The hold rounds on global
+  routes have not yet run to their end (runs top-g5, top-g7).
+- **Register read-back** (record *Read-back chains in the channels*): the
+  slices' answers are ORed in two chains along the strip, each stage in the
+  channel beside its slice, as the egress collection is (`2b13c11`). On
+  global routes of the placement, before and after, the read-back's worst
+  endpoint went from -605.1 to -148.3 ps (runs top-p3 and top-f4t, on the
+  placed slice's views).
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
-  from synthesis on another machine (run slice-r1), the slice gave the same
-  figures. `make
+  from synthesis on other machines (runs slice-r1 and slice-r2, the latter
+  with 29 checks passing), the slice gave the same figures. `make
   slice-final` runs the ECO stage (`flow/eco.tcl`, `flow/eco_route.tcl`),
   which repairs the routed slice and routes it again in full.
 - **Top**: last signed-off figures are of run top-balanced-1 (19 checks

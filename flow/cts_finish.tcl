@@ -218,6 +218,16 @@ if { [llength $::block_clock_pins] > 0 } {
     set side [expr {[$box xMin] < $anchor_x ? "west" : "east"}]
     dict lappend sides $side [list $distance $pin]
   }
+  # CTS_BLOCK_TRUNK_Y (um) sets the height of the repeaters, so that the
+  # trunk runs where the top's M6 has room, and each block's own chain
+  # stands at its pin. At the slices' clock pins (y = 63.9 um, in the band
+  # of the egress collection) the hop from slice 1 to slice 0 took 381 um
+  # of global route, 255 um of it on M5 in search of M6, and 263.8 ps
+  # (runs: Read-back chains in the channels).
+  set trunk_y ""
+  if { [info exists ::env(CTS_BLOCK_TRUNK_Y)] && $::env(CTS_BLOCK_TRUNK_Y) != "" } {
+    set trunk_y [expr {round($::env(CTS_BLOCK_TRUNK_Y) * [$block getDbUnitsPerMicron])}]
+  }
   set repeaters 0
   set block_nets {}
   foreach side {west east} {
@@ -228,7 +238,7 @@ if { [llength $::block_clock_pins] > 0 } {
       set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
       set repeater [odb::dbInst_create $block $buffer_master block_clk_rep_$name]
       set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-      $repeater setLocation $x [$box yMin]
+      $repeater setLocation $x [expr {$trunk_y == "" ? [$box yMin] : $trunk_y}]
       $repeater setPlacementStatus PLACED
       set tap [odb::dbNet_create $block block_clk_tap_$name]
       $tap setSigType CLOCK

@@ -313,4 +313,48 @@ in front of its pin (none at slice 0, 3, 6 and 9 at slices 1 to 3, 12 at
 slice 4, 9, 6 and 3 at slices 5 to 7) and one late buffer. Every hop is about
 101 um across one slice. On the global routes only the hop from the
 repeater at slice 1 to the one at slice 0 took 263.8 ps; the hops further
-in took 93.5 and 55.2 ps.
+in took 93.5 and 55.2 ps. The global route's length of each trunk net
+(``report_wire_length -global_route`` on top-f4's tree; each tap net also
+reaches its own slice's chain at the same x):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straight length (um)
+     - global route (um)
+   * - root to the repeaters at slices 3 and 4
+     - about 320
+     - 457.7 (M7 132.8, M6 160.2, M5 133.4, M4 31.4)
+   * - repeater at slice 1 to slice 0
+     - about 101
+     - 381.3 (M6 110.6, M5 254.8, M4 13.7)
+   * - slice 2 to slice 1
+     - about 101
+     - 114.0
+   * - slice 3 to slice 2
+     - about 101
+     - 184.1
+   * - slice 4 to slice 5, slice 5 to slice 6
+     - about 101
+     - 103.2, 103.2
+   * - slice 6 to slice 7
+     - about 101
+     - 231.4
+
+The hop to slice 0 ran 127 um up its channel on M5 and back to find M6,
+and two more hops ran 1.8 and 2.3 times their length. The repeaters stand
+at the slices' clock pins, y = 64 um, inside the south band that carries
+the egress collection (specification: *Routing bands*), the band whose
+M6 the buses use most (70% at the worst edge, against 28% for the control
+band).
+
+The flow now stands the trunk's repeaters in the control band
+(``CTS_BLOCK_TRUNK_Y`` = 119.4 um, ``cts_finish.tcl``), and each slice's
+own delay chain stays at its pin, 55 um below, reached along the channel.
+
+Run top-f5 is top-f4's placement through the committed tree stage with the
+trunk in the control band (8 threads). The trunk took 8 repeaters, the
+slices' pins 49 level buffers, and the top's tree 20 delay buffers (21 in
+top-f4): the slices' registers then stood at 958.3 ps and the top's at
+954.8 ps on the tree stage's estimate.

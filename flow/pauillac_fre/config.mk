@@ -68,6 +68,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # trunk is delayed when the top's tree is the later one (cts_prepare.tcl,
 # cts_finish.tcl).
 export CTS_BLOCK_MASTERS = fre_slice
+# The blocks' clock trunk runs in the control band (specification: Routing
+# bands, 85.0 to 153.7 um), whose M6 the buses use least.
+export CTS_BLOCK_TRUNK_Y = 119.4
 # Clock gates with more than 40 sinks are cloned for groups of at most 40
 # (cts_prepare.tcl), two of the tree builder's sink clusters, so that a gate
 # leads its registers by about one buffer.

@@ -494,8 +494,11 @@ broadcast and collection buses then see the same clock arrival as the top
 registers at the other ends. The flow does this in three steps: it takes the
 slices' clock pins off the top's tree before the tree is built, feeds them
 from a trunk of its own (a repeater in the channel beside each slice,
-standing in the control band at 119.4 um, and a short chain at each slice's
-clock pin that brings it level with the latest), and then delays the
+standing in the control band at 119.4 um, where the buses leave the most
+M6, and a short chain at each slice's clock pin that brings it level with
+the latest; at the pins' own height, in the egress band, the global route
+took one hop 3.8 times its length, runs: *Read-back chains in the
+channels*), and then delays the
 root of the top's own tree by a chain of buffers until the top's registers
 meet the slice registers (the slice's pin arrival plus the insertion delay
 of its slow view). The tree builder, left to balance the slices itself,

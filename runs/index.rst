@@ -762,6 +762,16 @@ not measured before routing. Areas are standard cells and macros.
      - 13,819 nets over capacity, wire overflow 1,745 (CUGR)
      - 
      - 
+   * - top-f5
+     - *Read-back chains in the channels*
+     - top-f4's placement through the tree with the slices' clock trunk in the control band (flow of 93510f5)
+     - tree with setup repair and hold rounds; CUGR of the tree
+     - -590.9 after the tree; +0.01 after its repair and hold rounds; -525.1 on CUGR's routes
+     - -28,398.8 after the tree; 0; -14,217.8 on CUGR's routes
+     - 3,736 endpoints under 10 ps at FF to none in five rounds, 5,639 cells; +10.00 ps over both corners; -33.8 ps (TNS -5,287) on CUGR's routes
+     - 13,769 nets over capacity, wire overflow 1,740 (CUGR)
+     - not run
+     - 
 
 Function runs
 -------------

@@ -354,7 +354,86 @@ The flow now stands the trunk's repeaters in the control band
 own delay chain stays at its pin, 55 um below, reached along the channel.
 
 Run top-f5 is top-f4's placement through the committed tree stage with the
-trunk in the control band (8 threads). The trunk took 8 repeaters, the
-slices' pins 49 level buffers, and the top's tree 20 delay buffers (21 in
-top-f4): the slices' registers then stood at 958.3 ps and the top's at
-954.8 ps on the tree stage's estimate.
+trunk in the control band (8 threads, beside a CI run for part of it). The
+trunk took 8 repeaters, the slices' pins 49 level buffers, and the top's
+tree 20 delay buffers (21 in top-f4): the slices' registers then stood at
+958.3 ps and the top's at 954.8 ps on the tree stage's estimate. Before
+repair the tree read -590.9 ps (TNS -28,398.8 ps, 252 endpoints), as
+top-f4; setup repair met it (+0.013 ps, 31 min), and the hold rounds took
+3,736, 1,352, 516 and 35 endpoints to none with 5,639 cells, leaving setup
++0.01 ps and hold +10.00 ps over both corners (top-f4: +0.21 and
+-7.30 ps).
+
+On CUGR's routes of top-f5's tree (the same script as for top-f4, with the
+flow's test-net buffering first; CUGR 13,769 nets over capacity, wire
+overflow 1,740), every trunk hop now runs at about its length (each tap net
+158 to 178 um: the 101 um hop and the 55 um drop to its slice's pin; the
+root's net 351.7 um against 457.7), and the slices' clock pins stand
+within 98 ps of each other, against 224 ps on top-f4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - placement estimate (ps)
+     - 466.5
+     - 487.1
+     - 498.9
+     - 536.5
+     - 523.8
+     - 510.1
+     - 496.9
+     - 475.0
+   * - global routes (ps)
+     - 411.2
+     - 443.3
+     - 460.0
+     - 509.5
+     - 486.1
+     - 470.8
+     - 444.9
+     - 417.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - CUGR routes of the tree
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold TNS (ps)
+   * - top-f4 (trunk at the pins; top-g6's stage)
+     - -457.7
+     - -16,105.2
+     - -67.9
+     - -5,153.1
+   * - top-f5 (trunk in the control band)
+     - -525.1
+     - -14,217.8
+     - -33.8
+     - -5,286.6
+
+The worst hold halved and setup TNS fell by 1,887 ps, but the worst setup
+endpoint is 67 ps worse; which endpoint that is was not read. The
+estimate's own spread (70 ps, the slices nearest the centre latest) and
+the 25 to 55 ps by which the routes bring every slice earlier remain:
+the tree stage levels the pins with buffers of an assumed 25 ps and on
+clock wires estimated as M5. The global-route stage's repair was not run
+on top-f5.
+
+What was not run
+----------------
+
+No detailed route, extraction, sign-off, IR, power, gating or SLVT figure
+of the top comes from these runs. The repair after global routing has not
+run to its end on any database, and its hold rounds have never run on
+global routes. The figures of runs top-p3 and top-f4t come from the placed
+slice's views, whose timing has no clock tree inside the slice.

@@ -103,8 +103,13 @@ floorplan (specification: *Floorplan after the first full pass*):
   clock trunk puts slice 0's pin up to 170 ps after the other slices' (one
   hop of 263.8 ps), and the others 20 to 80 ps earlier than the tree stage
   estimated; levelling them with delay buffers on the routes made TNS and
-  hold worse (run top-g8) and is not in the flow. The hold rounds on global
-  routes have not yet run to their end (runs top-g5, top-g7).
+  hold worse (run top-g8) and is not in the flow. The trunk's repeaters
+  stood at the slices' clock pins in the egress band; in the control band
+  (`93510f5`) every hop routes at about its length, and the same placement's
+  tree reads -525.1 ps setup (TNS -14,218 ps against -16,105 ps) and
+  -33.8 ps hold on CUGR's routes (run top-f5). The repair after global
+  routing has not yet run to its end, nor its hold rounds on global routes
+  (runs top-g5, top-g7).
 - **Register read-back** (record *Read-back chains in the channels*): the
   slices' answers are ORed in two chains along the strip, each stage in the
   channel beside its slice, as the egress collection is (`2b13c11`). On

@@ -422,7 +422,13 @@ within 98 ps of each other, against 224 ps on top-f4:
      - -5,286.6
 
 The worst hold halved and setup TNS fell by 1,887 ps, but the worst setup
-endpoint is 67 ps worse; which endpoint that is was not read. The
+endpoint is 67 ps worse. Read on the same routes afterwards (a second CUGR
+of the same tree, same figures), the worst setup endpoints are the top's
+control inputs into the outer slices: ``timer_tick`` into slices 7, 6 and 5
+(-525.1, -456.1 and -219.7 ps), ``rb_sel`` into slice 0 (-430.5 ps),
+``cfg_timeout`` into slices 7 and 6 (-428.2 and -356.3 ps) and ``eg_slot``
+into slices 0 and 1 (-353.9 and -282.5 ps); then the egress centre
+register (-269.4 ps). Their paths were not read further. The
 estimate's own spread (70 ps, the slices nearest the centre latest) and
 the 25 to 55 ps by which the routes bring every slice earlier remain:
 the tree stage levels the pins with buffers of an assumed 25 ps and on

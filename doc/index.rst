@@ -117,7 +117,9 @@ A slice asks for the egress only when it can fill every slot after the grant.
 Its request carries the packet length in beats, and the arbiter at the centre
 grants one packet at a time in round robin over the requesting slices. A
 packet of known length is followed by the next grant as soon as its last slot
-has been issued, and packets leave back to back. Only a bypassed fragment that
+has been issued, so packets from different slices leave back to back. Packets
+that follow each other from one slice leave four to six cycles apart (see
+RC-5 under *Hazards and their handling*). Only a bypassed fragment that
 is longer than the slice's four-beat bypass buffer has an unknown length, and
 the arbiter then waits for its last beat to reach the centre register. The
 slot protocol is given in *Units and their interfaces*, section *Egress
@@ -437,11 +439,18 @@ RC-5, one-beat packets and the grant round trip
    Requests therefore carry the packet length, and the arbiter schedules the
    next grant from the lengths it has granted. It waits for the last beat only
    for a bypassed fragment of unknown length.
-   A limit remains: the top grants one slice again only four cycles after
-   its last grant, since the slice shows its next request two cycles after it
-   sees a grant. One-beat packets that all come from one slice, such as the
-   bypassed fragments of one datagram with options, therefore leave at one
-   word in five cycles. Traffic spread over the slices is not affected.
+   A limit remains for packets that follow each other from one slice. A
+   slice raises its next request only once the packet before has left its
+   output register and the next packet's first beat is in its egress FIFO,
+   and the request and the grant each pass registers at the slice and at the
+   top. Such packets therefore leave four to six idle cycles apart while the
+   slice's ingress keeps taking a beat a cycle: one-beat bypassed fragments
+   (such as those of one datagram with options) every five cycles, an
+   assembled datagram of ``L`` beats every ``L`` + 5 cycles up to four beats
+   and every ``L`` + 6 from five beats up (a 2,068-byte datagram of 65 beats
+   every 71 cycles, 0.92 of a word a cycle, and one of 32 beats every 38).
+   The required 240 Gb/s is met with traffic spread over the slices, which
+   this limit does not affect.
 
 RC-6, a core reset in the middle of a packet
    After a core reset the block cannot tell the remaining beats of a packet
@@ -802,7 +811,7 @@ at 0.7 V.
    * - centre (cells and register file)
      - 37.9 mW
      - 54.1 mA
-     - 1.45 uA/um2 on average over 37,318 um2, 6.0 uA/um2 in the densest
+     - 1.45 uA/um2 on average over 37,322 um2, 6.0 uA/um2 in the densest
        10 by 10 um tile (the ingress buffers)
    * - whole block
      - 216.2 mW
@@ -1311,10 +1320,10 @@ stays 196.35 um, set by the strip.
      - centre
    * - die or region
      - 90.936 x 196.35 um, 17,855 um2
-     - 190.99 um wide
+     - 191.01 um wide
    * - core less macros
      - 88.884 x 194.13 - 5,618 = 11,637 um2
-     - 190.99 x 196.62 - 234 = 37,318 um2
+     - 191.01 x 196.62 - 234 = 37,322 um2
    * - synthesized standard cells with scan flops
      - 5,464 + 9,726 x 0.0729 = 6,173 um2 (run slice-pins-1)
      - about 11,600 um2

@@ -24,7 +24,8 @@ Clocks and resets
        synchronizer; must stay low for at least 16 ``core_clk`` cycles
    * - ``apb_pclk``
      - in
-     - APB clock, 100 MHz, asynchronous to ``core_clk``
+     - APB clock, 100 MHz, asynchronous to ``core_clk``; may stop between
+       accesses, and the core does not need it
    * - ``apb_presetn``
      - in
      - APB reset, active low, asserted asynchronously, released through a
@@ -71,7 +72,8 @@ Fragment stream in (``frag_*``)
    * - ``frag_tuser``
      - 64
      - on the first beat: flow hash (31:0), sequence number (47:32), tunnel
-       identifier (63:48); ignored on later beats
+       identifier (63:48); ignored on later beats. Every fragment of a
+       datagram must carry the same flow hash.
 
 Each packet is one IPv4 fragment. Its first beat starts with the 20-byte IPv4
 header in lanes 0 to 19, and the fragment's payload follows it. The block
@@ -140,28 +142,32 @@ the slice number. Within the slice the fragment meets one of the following.
      - the data is stored, and the hole is cut; completion when no hole is
        left and the last fragment (MF 0) has been seen
    * - the fragment lies entirely in data already received, whatever its MF
-     - duplicate: dropped
+     - duplicate: dropped. An MF 0 fragment that gives a different end turns
+       the context unassembled even when its data was already received.
    * - MF is 0, the end is not yet known, and the fragment lies in a hole that
-       is not the last one (so data already lies past its end)
+       does not reach unit 255
      - the context turns unassembled, as below
-   * - the fragment overlaps received data in part, ends past a known end,
-       gives a second, different end, ends past unit 255 (over 2 KB of
-       payload), or would leave a fifth hole
+   * - the fragment overlaps received data in part, ends past a known end
+       (ends and holes are compared in 8-byte units), gives a second,
+       different end, ends past unit 255 (over 2 KB of payload), or would
+       leave a fifth hole
      - the context turns unassembled: it returns what it holds as pieces,
        and the fragment itself is bypassed
-   * - the context is unassembled or returning its datagram
+   * - the context is complete
+     - the fragment is dropped until the datagram has been read out (one that
+       meets the free may be bypassed)
+   * - the context is unassembled, or expired and returning its pieces
      - the fragment is bypassed
-   * - the context is complete and waiting to send
-     - the fragment is dropped
    * - the context's timer expires before completion
      - the context returns what it holds as pieces, then frees
 
 A context's timer counts ticks of 256 ``core_clk`` cycles from the context's
-opening. It expires when it reaches ``TIMEOUT``. An expiry, timed or early,
+opening. It expires when it reaches ``TIMEOUT``, and a context already older
+than a newly written ``TIMEOUT`` expires at once. An expiry, timed or early,
 takes effect between two packets of the slice's egress. A context that turns
-unassembled before it has stored any data returns nothing. An unassembled context stays
-allocated until its timer expires, so that later fragments of the same key
-are bypassed rather than opening a new context.
+unassembled before it has stored any data returns nothing. An unassembled
+context stays allocated until its timer expires, so that later fragments of
+the same key are bypassed rather than opening a new context.
 
 Datagram stream out (``dgram_*``)
 ---------------------------------
@@ -183,8 +189,8 @@ a bypassed fragment.
        flags and offset set to zero except DF, and the checksum recomputed
      - every byte of the datagram, in order
    * - unassembled piece
-     - the stored header (the fragment with offset 0 if it came, else the first
-       fragment that arrived), with total length, offset and MF of the piece,
+     - the header of the fragment with offset 0 if it was stored, else of
+       the fragment that opened the context, with total length, offset and MF of the piece,
        and the checksum recomputed
      - one contiguous range of received data; MF is 0 only if the range ends
        at the known end of the datagram
@@ -223,7 +229,10 @@ descriptor as it came in, except bit 62.
    * - 63
      - kind: 0 PLAIN, 1 REENTRY
 
-``desc_ready`` is 0 only when the release queue is full, or in reset.
+``desc_ready`` is 0 only when the release queue is full, or in reset, except
+that a held descriptor that has waited a cycle takes the last place of the
+release queue, and ``desc_ready`` is 0 meanwhile. With ``rel_ready`` held at 0
+and nothing held, the block takes 12 descriptors before ``desc_ready`` falls.
 
 Ordering
 --------
@@ -265,8 +274,8 @@ releases what it holds (below), and frees when nothing is held.
 every accepted first beat finds an entry. To keep the table from filling with
 incomplete datagrams, while fewer than eight entries are free the oldest
 entry (to within half a ``TIMEOUT``) whose datagram is still in a slice is
-expired early: its slice returns
-what it holds as pieces, as on a timeout. An entry still live after twice
+expired early, one request per tick of 256 cycles: its slice returns what it
+holds as pieces, as on a timeout. An entry still live after twice
 ``TIMEOUT`` (and at most two and a half times ``TIMEOUT`` and 64 cycles,
 since entry ages are kept in steps of half a ``TIMEOUT`` and checked one
 entry per cycle) releases everything it holds with
@@ -304,7 +313,8 @@ descriptors as they arrive, then, once the entry is complete, its held PLAIN
 descriptors, one per cycle. While it drains, new PLAIN descriptors of the
 flow join its tail. The order between different flows is free. When several
 descriptors are ready in one cycle, a descriptor from the port goes first,
-then held ones.
+then held ones, except that a held descriptor that has waited a cycle takes
+the last place of the release queue, and ``desc_ready`` is 0 meanwhile.
 
 APB3
 ----
@@ -334,8 +344,7 @@ APB3
 Every access crosses to ``core_clk`` by a four-phase request and acknowledge
 and takes about eight ``apb_pclk`` cycles. An access while the core domain is
 in reset completes with ``apb_pslverr`` 1, read data 0, and changes nothing.
-An access that starts in the first cycle after ``core_rst_n`` has passed its
-synchronizer completes normally. An access in the first cycle after
+An access that starts after ``core_rst_n`` rises completes normally. An access in the first cycle after
 ``apb_presetn`` rises waits until any handshake cut by the APB reset has
 returned to idle, then completes normally; a write cut by an APB reset may or
 may not have taken effect.
@@ -343,7 +352,8 @@ may not have taken effect.
 Registers
 ~~~~~~~~~
 
-Writes to read-only registers are ignored without error. Counters are 32 bits,
+Writes to read-only registers are ignored without error. Bits that a register
+does not name read 0, and writes to them are ignored. Counters are 32 bits,
 wrap, and clear on a core reset.
 
 .. list-table::
@@ -440,7 +450,8 @@ wrap, and clear on a core reset.
    * - 0x14
      - ``BIST_CTRL``
      - RW
-     - write 1 to bit 0 to start March C- on the slice's eight banks; reads 0
+     - write 1 to bit 0 to start March C- on the slice's eight banks; reads
+       0; a write while the test runs is ignored
    * - 0x18
      - ``BIST_STATUS``
      - RO

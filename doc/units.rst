@@ -154,14 +154,14 @@ Egress slots
 The top registers ``eg_grant`` and ``eg_slot`` in one stage and the slice
 registers both again at its edge. A slice that sees its grant becomes active
 in that same cycle. In every cycle in which an active slice sees ``eg_slot``,
-it loads its next beat into its output register with ``eg_valid`` 1; after
-the beat with ``eg_last`` it goes idle. A packet of known length ``L`` fills
+it loads its next beat into its output register with ``eg_valid`` 1; after the
+beat with ``eg_last`` it goes idle. A packet of known length ``L`` fills
 exactly the next ``L`` slots, so the top grants the next packet in the cycle
 after the ``L``-th slot of the current one, as counted at the top's registers,
-and packets follow back to back. For a packet of unknown length, the slice
-may leave a slot empty (``eg_valid`` 0) while its next beat has not arrived,
-and the top grants the next packet only when the ``eg_last`` beat has reached
-the centre register. ``eg_user`` is valid on every beat.
+and packets of different slices follow back to back. For a packet of unknown
+length, the slice may leave a slot empty (``eg_valid`` 0) while its next beat
+has not arrived, and the top grants the next packet only when the ``eg_last``
+beat has reached the centre register. ``eg_user`` is valid on every beat.
 
 ``eg_len`` is valid whenever ``eg_req`` is 1. Within two cycles after a
 slice sees its grant, it shows either ``eg_req`` 0 or the next packet's

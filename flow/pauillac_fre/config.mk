@@ -25,7 +25,7 @@ TYP_LIB_FILES += $(REGFILE_64X64_LIB) $(FRE_SLICE_VIEWS)/fre_slice_typ.lib
 # rows to spare, so that no rail lies on the die's edge; they stand 0.576 um
 # up, on the M4 pitch of their pins. Seven 10 um channels (six between slices
 # and one on the west edge for the APB and scan ports) and the centre take
-# the rest: 988.5 - 8 x 100.93 - 70 = 111.06 um of centre.
+# the rest: 988.5 - 8 x 90.936 - 70 = 191.01 um of centre.
 export DIE_AREA = 0 0 988.500 197.700
 export CORE_AREA = 0 0.540 988.500 197.160
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/pauillac_fre/macros.tcl

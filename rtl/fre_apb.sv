@@ -127,9 +127,12 @@ module fre_apb (
     end
   end
 
+  // The response is gated with the synchronized reset, which falls with
+  // apb_presetn but reaches pready_q and pslverr_q only at the next edge, so
+  // that no access completes at that edge.
   assign apb_prdata  = prdata_q;
-  assign apb_pready  = pready_q;
-  assign apb_pslverr = pslverr_q;
+  assign apb_pready  = pready_q && rst_n;
+  assign apb_pslverr = pslverr_q && rst_n;
   assign xfer_req    = req_q;
   assign xfer_write  = write_q;
   assign xfer_addr   = addr_q;

@@ -175,7 +175,7 @@ module fre_egress
 
   // Both outcomes of the room check are formed from registers, so that
   // dgram_tready only selects between them.
-  assign port_leave = port_valid_q && dgram_tready;
+  assign port_leave = dgram_tvalid && dgram_tready;
   assign committed  = (FILL_W+2)'(slot_q) + (FILL_W+2)'(slot_slice_q) + (FILL_W+2)'(slot_arrive_q) +
                       (FILL_W+2)'(centre_valid_q) + (FILL_W+2)'(buffer_count_q) + (FILL_W+2)'(port_valid_q);
   assign slot_d     = busy_d && (port_leave ? committed <= (FILL_W+2)'(CAPACITY)
@@ -367,9 +367,12 @@ module fre_egress
 
   logic [KEPT_USER_W-1:0] port_user;
 
+  // Valid is gated with the synchronized reset, which falls with core_rst_n
+  // but reaches port_valid_q only at the next edge, so that no beat leaves
+  // at that edge.
   assign eg_grant     = grant_q;
   assign eg_slot      = slot_q;
-  assign dgram_tvalid = port_valid_q;
+  assign dgram_tvalid = port_valid_q && rst_n;
   assign dgram_tdata  = port_beat_q[0 +: DATA_W];
   assign dgram_tkeep  = port_beat_q[DATA_W +: KEEP_W];
   assign dgram_tlast  = port_beat_q[DATA_W + KEEP_W];

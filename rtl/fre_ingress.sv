@@ -117,10 +117,14 @@ module fre_ingress
   logic [NUM_SLICES-1:0] launch_valid_q;
 
   // accept at the pin
+  // Ready is gated with the synchronized reset, which falls with core_rst_n
+  // but reaches frag_tready_q only at the next edge, so that no beat is
+  // taken at that edge or before the first edge after power-up.
   logic frag_accept;
   logic expect_first_d;
 
-  assign frag_accept    = frag_tvalid && frag_tready_q;
+  assign frag_tready    = frag_tready_q && rst_n;
+  assign frag_accept    = frag_tvalid && frag_tready;
   assign expect_first_d = frag_accept ? frag_tlast : expect_first_q;
 
   // extract the key from the first beat
@@ -417,7 +421,6 @@ module fre_ingress
     assign ing_entry[half] = launch_entry_q;
   end
 
-  assign frag_tready = frag_tready_q;
-  assign ing_valid   = launch_valid_q;
+  assign ing_valid = launch_valid_q;
 
 endmodule

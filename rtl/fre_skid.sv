@@ -27,8 +27,14 @@ module fre_skid #(
   logic spare_load;
   logic spare_valid_d;
 
+  // Both handshake outputs are gated with the synchronized reset, which
+  // falls with the reset input but reaches the flags only at the next edge,
+  // so that no word is taken or offered at that edge.
+  assign in_ready  = in_ready_q && rst_n;
+  assign out_valid = main_valid_q && rst_n;
+
   // steer the accepted word
-  assign in_accept     = in_valid & in_ready_q;
+  assign in_accept     = in_valid & in_ready;
   assign main_free     = !main_valid_q || out_ready;
   assign main_load     = main_free && (spare_valid_q || in_accept);
   assign spare_load    = !main_free && in_accept;
@@ -89,8 +95,6 @@ module fre_skid #(
     spare_data_q <= in_data;
   end
 
-  assign in_ready  = in_ready_q;
-  assign out_valid = main_valid_q;
-  assign out_data  = main_data_q;
+  assign out_data = main_data_q;
 
 endmodule

@@ -531,10 +531,10 @@ module pauillac_fre_tb;
         abandon_core_traffic();
       core_low_edges++;
       core_high_edges = 0;
-      if (core_checks_on && core_low_edges >= 2
+      if (core_checks_on
           && (frag_tready !== 1'b0 || desc_ready !== 1'b0 || dgram_tvalid !== 1'b0 || rel_valid !== 1'b0))
-        model.error($sformatf("cycle %0d: in core reset, frag_tready %b desc_ready %b dgram_tvalid %b rel_valid %b",
-                              cycle, frag_tready, desc_ready, dgram_tvalid, rel_valid));
+        model.error($sformatf("cycle %0d: edge %0d of core reset, frag_tready %b desc_ready %b dgram_tvalid %b rel_valid %b",
+                              cycle, core_low_edges, frag_tready, desc_ready, dgram_tvalid, rel_valid));
       return;
     end
     core_low_edges = 0;
@@ -598,15 +598,15 @@ module pauillac_fre_tb;
     rel_ready    <= !rng.chance(rel_stall_percent);
   end
 
-  // The slave may finish a transfer on the edge that meets the reset, so
-  // pready is judged from the second edge of the reset on.
+  // check the APB response in reset
   int apb_low_edges = 0;
 
   always @(posedge apb_pclk) begin
     if (apb_presetn !== 1'b1) begin
       apb_low_edges++;
-      if (apb_low_edges >= 2 && apb_pready !== 1'b0)
-        model.error($sformatf("cycle %0d: apb_pready %b while apb_presetn is low", cycle, apb_pready));
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+        model.error($sformatf("cycle %0d: edge %0d of APB reset, apb_pready %b apb_pslverr %b",
+                              cycle, apb_low_edges, apb_pready, apb_pslverr));
     end else begin
       apb_low_edges = 0;
     end
@@ -1129,13 +1129,38 @@ module pauillac_fre_tb;
 
   // resets
 
+  // The outputs are judged from the fall of each reset on, because until then
+  // a gate-level start leaves every flop, the synchronizers' too, at random.
+  task automatic check_power_up();
+    note("handshake outputs from the power-on reset to the first edges");
+    fork
+      while (cycle == 0) begin
+        if (frag_tready !== 1'b0 || desc_ready !== 1'b0 || dgram_tvalid !== 1'b0 || rel_valid !== 1'b0)
+          model.error($sformatf("%0.3f ns: before the first core_clk edge, frag_tready %b desc_ready %b dgram_tvalid %b rel_valid %b",
+                                $realtime, frag_tready, desc_ready, dgram_tvalid, rel_valid));
+        #0.01;
+      end
+      while (apb_low_edges == 0) begin
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+          model.error($sformatf("%0.3f ns: before the first apb_pclk edge, apb_pready %b apb_pslverr %b",
+                                $realtime, apb_pready, apb_pslverr));
+        #0.01;
+      end
+    join
+  endtask
+
   task automatic power_on_reset();
     #0.2;
     core_rst_n  = 1'b0;
     apb_presetn = 1'b0;
-    repeat (4) @(posedge core_clk);
     core_checks_on = 1'b1;
-    repeat (20) @(posedge core_clk);
+    fork
+      begin
+        #0.001;
+        check_power_up();
+      end
+    join_none
+    repeat (24) @(posedge core_clk);
     #(0.37 * period_ns);
     core_rst_n = 1'b1;
     repeat (2) @(posedge apb_pclk);
@@ -1163,6 +1188,98 @@ module pauillac_fre_tb;
     repeat (length) @(posedge core_clk);
     #(0.45 * period_ns);
     core_rst_n = 1'b1;
+  endtask
+
+  // Times after a clock edge at which the reset trials drop a reset
+  localparam int RESET_OFFSETS_PS[5] = '{60, 155, 250, 345, 440};
+
+  // Drop the core reset while a beat and a descriptor are being taken and a
+  // packet and a release wait at their ports.
+  task automatic core_reset_on_busy_ports(int offset_ps);
+    fre_fragment list[$];
+    fre_fragment bypassed;
+    fre_datagram datagram;
+    string       name;
+    int          rel_stalls;
+    int          dgram_stalls;
+    int          waited;
+    name         = $sformatf("core reset %0d ps after an edge", offset_ps);
+    rel_stalls   = rel_stall_percent;
+    dgram_stalls = dgram_stall_percent;
+
+    // hold a packet on dgram_* and a release on rel_*
+    dgram_hold = 1'b1;
+    set_rel_stalls(100);
+    bypassed = bypass_fragment(flows[0], flows[0].next_ident, $sformatf("RB%0d", offset_ps));
+    send_fragment(bypassed);
+    void'(send_plain(plain_flows[0].hash, $sformatf("RP%0d", offset_ps)));
+
+    // stream a stored fragment and PLAINs that its entry holds
+    datagram = make_datagram(flows[1], 2000, $sformatf("RD%0d", offset_ps));
+    cut(datagram, '{1480, 520}, list);
+    send_fragment(list[0]);
+    for (int i = 0; i < 48; i++)
+      void'(send_plain(flows[1].hash, $sformatf("RH%0d.%0d", offset_ps, i)));
+
+    // wait until all four handshake outputs are 1
+    waited = 0;
+    forever begin
+      @(posedge core_clk);
+      #0.05;
+      if (frag_tvalid && frag_tready && desc_valid && desc_ready && dgram_tvalid === 1'b1 && rel_valid === 1'b1)
+        break;
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%s: the ports never were busy together", name));
+    end
+
+    note(name);
+    #((offset_ps - 50) / 1000.0);
+    core_rst_n = 1'b0;
+    repeat (16) @(posedge core_clk);
+    #(0.45 * period_ns);
+    core_rst_n = 1'b1;
+    model.set_timeout(TIMEOUT_DEFAULT);
+    dgram_hold          = 1'b0;
+    dgram_stall_percent = dgram_stalls;
+    set_rel_stalls(rel_stalls);
+    wait_cycles(8);
+  endtask
+
+  task automatic core_reset_trials();
+    note("core resets with every handshake output at 1");
+    foreach (RESET_OFFSETS_PS[i])
+      core_reset_on_busy_ports(RESET_OFFSETS_PS[i]);
+  endtask
+
+  // Drop the APB reset in the cycle in which an access completes, so that
+  // apb_pready is 1 when it falls. Every second access is to an unmapped
+  // address, so that apb_pslverr is 1 too.
+  task automatic apb_reset_on_response(int offset_ps, bit unmapped);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    note($sformatf("APB reset %0d ps after the edge that raises apb_pready, apb_pslverr %0b", offset_ps, unmapped));
+    fork
+      apb_access(1'b0, unmapped ? 12'h028 : ADDR_ID, '0, data, error, aborted);
+      begin
+        @(posedge apb_pready);
+        #(offset_ps / 1000.0);
+        apb_presetn = 1'b0;
+        repeat (3) @(posedge apb_pclk);
+        #(4.1);
+        apb_presetn = 1'b1;
+      end
+    join
+    if (!aborted)
+      fail($sformatf("APB access completed at the edge after the APB reset fell %0d ps after an edge", offset_ps));
+  endtask
+
+  task automatic apb_reset_trials();
+    note("APB resets with apb_pready at 1");
+    foreach (RESET_OFFSETS_PS[i])
+      apb_reset_on_response(RESET_OFFSETS_PS[i], i % 2 == 0);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the APB reset trials");
   endtask
 
   // smoke
@@ -2076,6 +2193,7 @@ module pauillac_fre_tb;
     bit          error;
     bit          aborted;
     make_flows(6, 3);
+    core_reset_trials();
     set_rel_stalls(20);
     dgram_stall_percent = 20;
     reentry_delay_max   = 10;
@@ -2226,6 +2344,7 @@ module pauillac_fre_tb;
         if (error || aborted || data !== 32'hCCCC_0003)
           fail($sformatf("SCRATCH after an idle APB reset: pslverr %0b, data %08x", error, data));
         apb_expect(ADDR_TIMEOUT, 'h280, 32'hFFFF, "TIMEOUT after the idle APB reset");
+        apb_reset_trials();
       end
     join
   endtask

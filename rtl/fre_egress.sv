@@ -268,9 +268,15 @@ module fre_egress
       grant_q       <= grant_d;
       busy_q        <= busy_d;
       slots_left_q  <= slots_left_d;
+
+      // Slots issued after the eg_last beat of a packet of unknown length
+      // carry no beat. They are dropped from the pipeline when that beat
+      // reaches the centre register, because counted as committed beats they
+      // would hold back the slots of the packet granted next, and a short
+      // dgram_tready dip would then split that packet.
       slot_q        <= slot_d;
-      slot_slice_q  <= slot_q;
-      slot_arrive_q <= slot_slice_q;
+      slot_slice_q  <= slot_q && !unknown_done;
+      slot_arrive_q <= slot_slice_q && !unknown_done;
       holdoff_q[0]  <= grant_q;
       for (int stage = 1; stage < HOLDOFF_CYCLES - 1; stage++) begin
         holdoff_q[stage] <= holdoff_q[stage-1];

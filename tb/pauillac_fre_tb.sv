@@ -2577,6 +2577,57 @@ module pauillac_fre_tb;
     wait_quiet(8000);
     completion_burst();
     store_behind_bypass();
+    short_packets_behind_dips();
+  endtask
+
+  // Packets of three to six beats on every slice, with frag_tvalid gaps and
+  // dgram_tready low in 20 to 40% of cycles. Even slices get bypassed
+  // fragments of five or six beats, which have an unknown length, and odd
+  // slices small datagrams or bypassed fragments of three or four beats, so
+  // that the round robin grants a packet of known length after most packets
+  // of unknown length. Every packet of known length must leave as
+  // consecutive beats.
+  localparam int SHORT_PACKETS = 800;
+
+  task automatic short_packets_behind_dips();
+    fre_fragment list[$];
+    fre_fragment frag;
+    fre_datagram datagram;
+    fre_flow     flow;
+    int          slice;
+    int          length;
+    int          first;
+    note($sformatf("%0d packets of three to six beats with frag_tvalid gaps and dgram_tready dips", SHORT_PACKETS));
+    frag_gap_percent = 10;
+    for (int i = 0; i < SHORT_PACKETS; i++) begin
+      if (i % 50 == 0)
+        dgram_stall_percent = rng.range(20, 40);
+      while (frag_queue.size() >= 12 || !room_for_entry())
+        @(posedge core_clk);
+      flow  = flows[rng.range(0, flows.size() - 1)];
+      slice = i % NUM_SLICES;
+
+      // send a small datagram in two fragments where a context is free
+      if (slice % 2 == 1 && rng.chance(50) && room_in_slice(slice)) begin
+        length   = rng.range(45, 172);
+        datagram = datagram_in_slice(flow, length, slice, $sformatf("SD%0d", i));
+        first    = 8 * rng.range(1, (length - 1) / 8);
+        cut(datagram, '{first, length - first}, list);
+        mark_opener(list[0], slice, 1'b1);
+        send_all(list);
+        continue;
+      end
+
+      // else a bypassed fragment, whose header is 24 bytes
+      length = (slice % 2 == 0) ? rng.range(105, 168) : rng.range(41, 104);
+      frag = spread_fragment(flow, flow.next_ident, slice, $sformatf("SB%0d", i), length);
+      flow.next_ident++;
+      mark_opener(frag, 0, 1'b0);
+      send_fragment(frag);
+    end
+    wait_quiet(8000);
+    frag_gap_percent    = 0;
+    dgram_stall_percent = 0;
   endtask
 
   // A slice whose egress waits on a held dgram_tready keeps a four-beat

@@ -161,7 +161,11 @@ after the ``L``-th slot of the current one, as counted at the top's registers,
 and packets follow back to back. For a packet of unknown length, the slice
 may leave a slot empty (``eg_valid`` 0) while its next beat has not arrived,
 and the top grants the next packet only when the ``eg_last`` beat has reached
-the centre register. ``eg_user`` is valid on every beat.
+the centre register. Up to three slots issued after that beat find the slice
+idle and carry nothing. The top drops them from its slot pipeline in the
+cycle in which the ``eg_last`` beat is at the centre register, because
+counted as committed beats they would delay the next packet's slots and
+split that packet. ``eg_user`` is valid on every beat.
 
 ``eg_len`` is valid whenever ``eg_req`` is 1. Within two cycles after a
 slice sees its grant, it shows either ``eg_req`` 0 or the next packet's

@@ -254,6 +254,37 @@ foreach session $sessions {
   }
 }
 puts "Slack in ps. Cross: worst path through a slice port. Slice: worst path between registers of the slices."
+
+# print slew and capacitance at the slice pins
+puts ""
+puts [format "%-6s %-5s %11s %8s %6s %11s %8s %6s %11s %8s %6s %8s" mode corner "input slew" slack over \
+  "output slew" slack over "output load" slack over "no load"]
+foreach session $sessions {
+  if { ![dict exists $results $session] } {
+    continue
+  }
+  lassign $session mode corner
+  lassign [lrange [dict get $results $session] 11 end] input_slew output_slew output_load unloaded
+  set row [list $mode $corner]
+  foreach {figures what} [list $input_slew "inputs over their slew limit" $output_slew "outputs over their slew limit" \
+                           $output_load "outputs over their capacitance limit"] {
+    lassign $figures value slack over
+    lappend row $value $slack $over
+    if { $over > 0 } {
+      lappend misses "$over slice $what in $mode $corner"
+    }
+  }
+  puts [format "%-6s %-5s %11s %8s %6d %11s %8s %6d %11s %8s %6d %8d" {*}$row $unloaded]
+}
+puts "Slew in ps and load in fF at the slice pins: inputs at the cells that they drive inside the slice, outputs at\
+  the cells that drive them, with the least slack to the limits of the libraries and constraints. No load: inputs\
+  that drive no cell inside a slice."
+foreach session $sessions {
+  if { [dict exists $results $session] } {
+    set worst [lindex [dict get $results $session] 11]
+    puts "Worst input slew in $session: [lindex $worst 3] at [lindex $worst 0] ps"
+  }
+}
 puts "Reports in $out"
 if { [dict size $top_spef] } {
   puts "Drivers without parasitics, unloaded ports and tie cells among them:\
@@ -284,4 +315,4 @@ if { [llength $misses] } {
   puts "FAIL: flat timing: [join $misses {, }]"
   exit 1
 }
-puts "PASS: flat timing: no negative slack in [llength $sessions] sessions"
+puts "PASS: flat timing: no negative slack and no slice pin over its limits in [llength $sessions] sessions"

@@ -146,6 +146,62 @@ foreach kind {setup hold} {
   dict set inside $kind [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
 }
 
+# check slew and capacitance at the slice pins
+# A slice pin is hierarchical here and has no slew of its own, so an input
+# is judged at the cells inside the slice that it drives, and an output at
+# the cell inside that drives it, against the limits of the libraries and
+# the constraints. An input that drives nothing inside is counted apart.
+progress "checking slew and capacitance at the slice pins"
+proc limit_check { kind net } {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -verbose -digits 3 -net $net
+  set text [sta::redirect_string_end]
+  set words [expr {$kind == "slew" ? "slew" : "capacitance"}]
+  if { [regexp "Pin (\\S+) \\S+\\s+max $words\\s+(\\S+)\\s+$words\\s+(\\S+)" $text -> pin limit value] } {
+    return [list $pin $value $limit [expr {$limit - $value}]]
+  }
+  return {}
+}
+set pin_checks [dict create input_slew {} output_slew {} output_capacitance {}]
+set unloaded {}
+foreach pin $boundary {
+  set direction [get_property $pin direction]
+  if { $direction ni {input output} } {
+    continue
+  }
+  set inner [[$pin term] net]
+  if { $inner == "NULL" || [llength [get_pins -quiet -of_objects $inner]] == 0 } {
+    if { $direction == "input" } {
+      lappend unloaded [get_full_name $pin]
+    }
+    continue
+  }
+  set kinds [expr {$direction == "input" ? "slew" : "slew capacitance"}]
+  foreach kind $kinds {
+    set check [limit_check $kind $inner]
+    if { [llength $check] } {
+      dict lappend pin_checks ${direction}_$kind [list [get_full_name $pin] {*}$check]
+    }
+  }
+}
+set electrical [dict create]
+dict for {key checks} $pin_checks {
+  set checks [lsort -real -index 4 $checks]
+  dict set pin_checks $key $checks
+  set over 0
+  foreach check $checks {
+    incr over [expr {[lindex $check 4] < 0}]
+  }
+  if { [llength $checks] } {
+    lassign [lindex $checks 0] slice_pin cell_pin value limit slack
+    dict set electrical $key [list [format %.1f $value] [format %.1f $slack] $over $slice_pin]
+  } else {
+    dict set electrical $key [list none none 0 none]
+  }
+}
+progress "slice pins: [join [lmap {key figures} $electrical {list $key [lrange $figures 0 2]}] {, }],\
+  [llength $unloaded] inputs with no load inside"
+
 # write the report
 set report [open $report_file w]
 puts $report "Flat timing of $::env(FLAT_TOP), mode $mode, corner $corner"
@@ -158,6 +214,33 @@ foreach kind {setup hold} {
   lassign [dict get $results $kind] worst total failing
   puts $report [format "%-6s %12.1f %14.1f %10d %18s %16s" $kind $worst $total $failing \
     [dict get $crossing $kind] [dict get $inside $kind]]
+}
+
+# list the slice pins nearest their slew and capacitance limits
+puts $report ""
+puts $report "Slice pins: inputs at the cells that they drive, outputs at the cells that drive them"
+puts $report [format "%-20s %10s %10s %8s" check "worst" "slack" "over"]
+dict for {key figures} $electrical {
+  lassign $figures value slack over
+  puts $report [format "%-20s %10s %10s %8d" $key $value $slack $over]
+}
+puts $report "Inputs with no load inside the slice, not judged here: [llength $unloaded]"
+if { [llength $unloaded] } {
+  puts $report "  for example [join [lrange [lsort -dictionary $unloaded] 0 9] {, }]"
+}
+dict for {key checks} $pin_checks {
+  set unit [expr {[string match *slew $key] ? "ps" : "fF"}]
+  set shown [lrange $checks 0 19]
+  foreach check [lrange $checks 20 end] {
+    if { [lindex $check 4] < 0 } {
+      lappend shown $check
+    }
+  }
+  puts $report "\nWorst $key ($unit), every pin over its limit and the 20 nearest"
+  puts $report [format "  %-36s %-44s %10s %10s %10s" "slice pin" "cell pin" value limit slack]
+  foreach check $shown {
+    puts $report [format "  %-36s %-44s %10.1f %10.1f %10.1f" {*}$check]
+  }
 }
 close $report
 
@@ -210,6 +293,7 @@ sta::redirect_file_end
 # hand the figures to flat_timing.tcl
 lassign [dict get $results setup] setup_worst setup_total setup_failing
 lassign [dict get $results hold] hold_worst hold_total hold_failing
-puts [format "RESULT %s %s %.1f %.1f %d %.1f %.1f %d %s %s %d %s %s" $mode $corner $setup_worst $setup_total $setup_failing \
-  $hold_worst $hold_total $hold_failing [dict get $crossing setup] [dict get $crossing hold] $unannotated \
-  [dict get $inside setup] [dict get $inside hold]]
+puts [format "RESULT %s %s %.1f %.1f %d %.1f %.1f %d %s %s %d %s %s %s %s %s %d" $mode $corner $setup_worst $setup_total \
+  $setup_failing $hold_worst $hold_total $hold_failing [dict get $crossing setup] [dict get $crossing hold] $unannotated \
+  [dict get $inside setup] [dict get $inside hold] [list [dict get $electrical input_slew]] \
+  [list [dict get $electrical output_slew]] [list [dict get $electrical output_capacitance]] [llength $unloaded]]

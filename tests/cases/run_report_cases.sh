@@ -34,7 +34,7 @@ run_case() {
   fi
 }
 
-selected="${*:-vt_share utilization bump_sources flat_timing}"
+selected="${*:-vt_share utilization bump_sources flat_timing flat_timing_slew}"
 for case_name in $selected; do
   case "$case_name" in
     vt_share)
@@ -55,6 +55,12 @@ for case_name in $selected; do
         --modes func --corners slow --clocks ideal --mismatch warn \
         --sdc "func=$cases_dir/flat_timing_tight.sdc" \
         --out "$scratch/flat_timing" ;;
+    flat_timing_slew)
+      run_case flat_timing_slew "slice inputs over their slew limit in func slow, [0-9]* slice outputs over their slew limit in func slow, [0-9]* slice outputs over their capacitance limit in func slow" \
+        tclsh "$project_dir/scripts/flat_timing.tcl" --slice "$slice_db" --top "$top_db" \
+        --modes func --corners slow --clocks ideal --mismatch warn \
+        --sdc "func=$cases_dir/flat_timing_slew.sdc" \
+        --out "$scratch/flat_timing_slew" ;;
     *)
       echo "unknown case $case_name"
       failed=$((failed + 1)) ;;

@@ -772,6 +772,36 @@ not measured before routing. Areas are standard cells and macros.
      - 13,769 nets over capacity, wire overflow 1,740 (CUGR)
      - not run
      - 
+   * - top-sl0
+     - *Slew and load at the slice pins*
+     - ``pauillac_fre`` of 99bb166 on views of the placed slice-r3 with no pin limits
+     - placement
+     - +8.2
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - top-sl1
+     - *Slew and load at the slice pins*
+     - as top-sl0 on views with the slice pins' slew and load limits
+     - placement
+     - +0.3
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - top-sl2
+     - *Slew and load at the slice pins*
+     - as top-sl1 with a second design repair after the setup repair's legalization
+     - placement
+     - -0.3
+     - 
+     - 
+     - not run
+     - not run
+     - 
 
 Function runs
 -------------

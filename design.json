@@ -71,7 +71,8 @@
       "+test=throughput",
       "+test=workload",
       "+test=idle",
-      "+test=load25"
+      "+test=load25",
+      "+test=sequencer"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,7 +58,8 @@
       "+test=throughput",
       "+test=workload",
       "+test=idle",
-      "+test=load25"
+      "+test=load25",
+      "+test=sequencer"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -238,7 +238,7 @@ Pending table ``fre_seq``
      - 7, 7
      - for ``STATUS``: free entries and descriptors in the hold memory, both
        as they stood one cycle earlier
-   * - ``cnt_order_break``, ``cnt_aged_out``, ``cnt_evict``, ``cnt_release``
+   * - ``cnt_aged_out``, ``cnt_evict``
      - out
      - 1 each
      - one-cycle pulses for the counters
@@ -248,6 +248,9 @@ register, whether or not the beat can move on. The entry opened or counted by
 it is visible to every descriptor that enters the match in the same cycle or
 later, through forwarding into the three match stages.
 
+
+``RELEASED`` and ``ORDER_BREAKS`` count at the ``rel_*`` pins, from a register
+in ``pauillac_fre`` that takes each transfer and its bit 62.
 The list walk reads one held descriptor per cycle. The head of the list it
 reads from moves to the next slot in the following cycle, and a second read
 of the same list in that cycle takes the next slot directly. A descriptor

@@ -41,10 +41,8 @@ module fre_seq
   // status and counter pulses
   output logic [6:0]                         status_free,
   output logic [6:0]                         status_held,
-  output logic                               cnt_order_break,
   output logic                               cnt_aged_out,
-  output logic                               cnt_evict,
-  output logic                               cnt_release
+  output logic                               cnt_evict
 );
 
   // lookup result two cycles after fl_valid
@@ -1080,8 +1078,6 @@ module fre_seq
       opened          <= 1'b0;
       free_count      <= 7'(NUM_ENTRIES);
       fl_room         <= 1'b1;
-      cnt_release     <= 1'b0;
-      cnt_order_break <= 1'b0;
       cnt_aged_out    <= 1'b0;
       cnt_evict       <= 1'b0;
     end else begin
@@ -1093,8 +1089,6 @@ module fre_seq
       end else begin
         fl_room <= open_now ? room_after_open : room_steady;
       end
-      cnt_release     <= rel_pop;
-      cnt_order_break <= rel_pop && rel_data[DESC_FLAG_BIT];
       cnt_aged_out    <= age_out;
       cnt_evict       <= evict_issue;
     end

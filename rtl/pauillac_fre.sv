@@ -259,10 +259,8 @@ module pauillac_fre
     .cfg_timeout     (cfg_timeout),
     .status_free     (status_free),
     .status_held     (status_held),
-    .cnt_order_break (cnt_order_break),
     .cnt_aged_out    (cnt_aged_out),
-    .cnt_evict       (cnt_evict),
-    .cnt_release     (cnt_release)
+    .cnt_evict       (cnt_evict)
   );
 
   // APB slave
@@ -291,6 +289,18 @@ module pauillac_fre
   logic descriptor_accept;
 
   assign descriptor_accept = desc_valid && desc_ready;
+
+  // Count releases as they leave on rel_*, registered so that rel_ready reaches no counter
+  // gate in its own cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n[RESET_REGS]) begin
+      cnt_release     <= 1'b0;
+      cnt_order_break <= 1'b0;
+    end else begin
+      cnt_release     <= rel_valid && rel_ready;
+      cnt_order_break <= rel_valid && rel_ready && rel_data[DESC_FLAG_BIT];
+    end
+  end
 
   // registers, counters and timer
   fre_regs u_regs (

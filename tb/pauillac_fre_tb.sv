@@ -2596,6 +2596,72 @@ module pauillac_fre_tb;
       fail("output seen with no traffic");
   endtask
 
+  // sequencer
+
+  // REENTRY that names an entry that is not live
+  function automatic fre_desc send_stray_reentry(logic [31:0] hash, logic [5:0] entry, string label);
+    fre_desc     desc;
+    logic [31:0] bits;
+    bits = rng.next();
+    desc = new({1'b1, bits[0], bits[15:8], entry, next_seq, hash});
+    desc.label = label;
+    next_seq++;
+    desc_order.push_back(desc);
+    return desc;
+  endfunction
+
+  // Let exactly this many descriptors leave on rel_*. The driver sets
+  // rel_ready from the stall setting one edge later, so the setting is
+  // changed just after an edge.
+  task automatic let_releases(int count);
+    int start;
+    start = release_log.size();
+    @(posedge core_clk);
+    #(0.1 * period_ns);
+    rel_stall_percent = 0;
+    repeat (count) @(posedge core_clk);
+    #(0.1 * period_ns);
+    rel_stall_percent = 100;
+    wait_cycles(4);
+    if (release_log.size() != start + count)
+      fail($sformatf("%0d descriptors left on rel_*, %0d were let go", release_log.size() - start, count));
+  endtask
+
+  task automatic sequencer_counters();
+    string flagged[$];
+    note("RELEASED and ORDER_BREAKS with rel_ready low: two REENTRYs for entries that are not live, two PLAINs");
+    model.prompt_limit = 0;
+    rel_stall_percent  = 100;
+    void'(send_stray_reentry(plain_flows[0].hash, 6'd61, "S2 r0"));
+    void'(send_stray_reentry(plain_flows[1].hash, 6'd62, "S2 r1"));
+    void'(send_plain(plain_flows[2].hash, "S2 p0"));
+    void'(send_plain(plain_flows[3].hash, "S2 p1"));
+    wait_cycles(150);
+    if (release_log.size() != 0)
+      fail("S2: a descriptor left on rel_* with rel_ready low");
+    expect_count(ADDR_RELEASED,     model.released,     "RELEASED with nothing taken on rel_*");
+    expect_count(ADDR_ORDER_BREAKS, model.order_breaks, "ORDER_BREAKS with nothing taken on rel_*");
+    for (int round = 1; round <= 2; round++) begin
+      note($sformatf("two more descriptors taken on rel_*, round %0d", round));
+      let_releases(2);
+      expect_count(ADDR_RELEASED,     model.released,     "RELEASED");
+      expect_count(ADDR_ORDER_BREAKS, model.order_breaks, "ORDER_BREAKS");
+    end
+    foreach (release_log[i])
+      if (release_log[i].flagged)
+        flagged.push_back(release_log[i].label);
+    if (flagged.size() != 2 || flagged[0] != "S2 r0" || flagged[1] != "S2 r1")
+      fail($sformatf("S2: released with bit 62: %p, expected the two REENTRYs", flagged));
+    rel_stall_percent = 0;
+    wait_quiet(2000, 1'b0);
+    model.prompt_limit = PROMPT_CYCLES;
+  endtask
+
+  task automatic test_sequencer();
+    make_flows(2, 4);
+    sequencer_counters();
+  endtask
+
   // run selection
 
   initial begin
@@ -2631,6 +2697,7 @@ module pauillac_fre_tb;
       "workload":   test_workload();
       "load25":     test_load25();
       "idle":       test_idle();
+      "sequencer":  test_sequencer();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();

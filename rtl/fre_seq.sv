@@ -850,6 +850,7 @@ module fre_seq
   logic [15:0]        epoch_phase;
   logic [15:0]        half_timeout;
   logic [15:0]        phase_limit;
+  logic [15:0]        phase_excess;
   logic               phase_wrap;
   logic               scan_ok;
   logic               age_out;
@@ -868,8 +869,11 @@ module fre_seq
   // Advance the epoch every half TIMEOUT, by two half ticks per tick, and at most once a
   // tick. TIMEOUT 0 and 1 therefore give epochs of one tick. The limit is half TIMEOUT less
   // the step, registered so that the tick compares the phase with a register alone.
+  // A wrap carries at most one half tick into the next epoch. More is left over only after
+  // TIMEOUT was lowered, and carrying it would cut the epochs that follow short.
   assign half_timeout = (cfg_timeout < 16'd2) ? 16'd2 : cfg_timeout;
   assign phase_wrap   = (epoch_phase >= phase_limit);
+  assign phase_excess = epoch_phase - phase_limit;
   assign scan_active  = (free_count != 7'(NUM_ENTRIES));
 
   always_ff @(posedge clk) begin
@@ -886,7 +890,7 @@ module fre_seq
       if (timer_tick) begin
         if (phase_wrap) begin
           epoch       <= epoch + EPOCH_W'(1);
-          epoch_phase <= epoch_phase - phase_limit;
+          epoch_phase <= (phase_excess > 16'd1) ? 16'd1 : phase_excess;
         end else begin
           epoch_phase <= epoch_phase + 16'd2;
         end

@@ -37,9 +37,9 @@ package fre_ref_model;
   // into the entry, and the model then settles it from the returned packet.
   localparam int COMPLETE_WINDOW = 24;
 
-  // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out after
-  // twice TIMEOUT and at most two and a half TIMEOUT, with one tick of phase
-  // and this many cycles of pipeline on top.
+  // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out
+  // after twice the smallest TIMEOUT in force since its opening, and by two
+  // and a half times the largest, with this many cycles of scan on top.
   localparam int AGE_SLACK = 64;
 
   // A descriptor may carry the order-break flag for a full hold memory once
@@ -74,6 +74,8 @@ package fre_ref_model;
     int          plains_released;
     longint      complete_cycle;
     longint      quiet_cycle;
+    int          age_low;
+    int          age_high;
     fre_entry    twin;
     bit          evict_counted;
     bit          age_counted;
@@ -97,6 +99,8 @@ package fre_ref_model;
       plains_released   = 0;
       complete_cycle    = -1;
       quiet_cycle       = -1;
+      age_low           = 0;
+      age_high          = 0;
       twin              = null;
       evict_counted     = 0;
       age_counted       = 0;
@@ -128,6 +132,7 @@ package fre_ref_model;
     byte unsigned data[MAX_PAYLOAD];
     int           end_byte;
     byte unsigned header[$];
+    longint       opened;
     longint       expiry_low;
     longint       expiry_high;
     longint       free_low;
@@ -154,6 +159,7 @@ package fre_ref_model;
       received    = '0;
       end_byte    = -1;
       header      = {};
+      opened      = cycle;
       expiry_low  = cycle + longint'(timeout_ticks - 1) * TICK_CYCLES;
       expiry_high = cycle + longint'(timeout_ticks) * TICK_CYCLES + TIMER_SLACK;
       free_low    = expiry_low;
@@ -292,6 +298,8 @@ package fre_ref_model;
     fre_desc     flow_descs[logic [31:0]][$];
     longint      port_count;
     int          timeout_ticks;
+    int          age_low_now;
+    int          age_high_now;
     int          prompt_limit;
     string       errors[$];
     string       decision;
@@ -315,6 +323,8 @@ package fre_ref_model;
 
     function new();
       timeout_ticks = 256;
+      age_low_now   = 256;
+      age_high_now  = 256;
       prompt_limit  = 0;
       reset();
     endfunction
@@ -359,23 +369,71 @@ package fre_ref_model;
       packets_seen = 0;
     endfunction
 
-    // TIMEOUT of 0 acts as 1
+    // TIMEOUT of 0 acts as 1 for the slices, and below 2 as 2 for ageing.
+    function int age_ticks(int ticks);
+      return (ticks < 2) ? 2 : ticks;
+    endfunction
+
+    // A write of TIMEOUT takes effect at a moment of the APB access, so both
+    // values count as in force while it is under way. A context's timer is
+    // compared with the TIMEOUT in force, so its expiry window widens to
+    // cover the new value.
+    function void begin_timeout(int ticks);
+      int     ageing;
+      int     timer;
+      longint low;
+      longint high;
+      timer = (ticks == 0) ? 1 : ticks;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          fre_context ctx;
+          ctx = contexts[s][c];
+          if (ctx.state != CTX_COLLECT && ctx.state != CTX_UNASSEMBLED)
+            continue;
+          low  = ctx.opened + longint'(timer - 1) * TICK_CYCLES;
+          high = ctx.opened + longint'(timer) * TICK_CYCLES + TIMER_SLACK;
+          if (low < ctx.expiry_low)
+            ctx.expiry_low = low;
+          if (high > ctx.expiry_high)
+            ctx.expiry_high = high;
+          ctx.free_low = ctx.expiry_low;
+          if (ctx.state == CTX_UNASSEMBLED)
+            ctx.free_high = ctx.expiry_high;
+        end
+      ageing = age_ticks(ticks);
+      if (ageing < age_low_now)
+        age_low_now = ageing;
+      if (ageing > age_high_now)
+        age_high_now = ageing;
+      foreach (entries[i]) begin
+        if (ageing < entries[i].age_low)
+          entries[i].age_low = ageing;
+        if (ageing > entries[i].age_high)
+          entries[i].age_high = ageing;
+      end
+    endfunction
+
     function void set_timeout(int ticks);
+      begin_timeout(ticks);
       timeout_ticks = (ticks == 0) ? 1 : ticks;
+      age_low_now   = age_ticks(ticks);
+      age_high_now  = age_ticks(ticks);
     endfunction
 
     // Pending entries
 
-    // An entry may age out from twice TIMEOUT ticks after its opening, less
-    // one tick for the free tick phase.
+    // An entry may age out from twice the smallest TIMEOUT in force since its
+    // opening.
     function bit old_enough(fre_entry entry, longint cycle);
-      return cycle - entry.open_cycle >= (2 * longint'(timeout_ticks) - 1) * TICK_CYCLES;
+      return cycle - entry.open_cycle >= 2 * longint'(entry.age_low) * TICK_CYCLES;
     endfunction
 
-    // Past this age an entry that is the oldest of its flow has aged out.
+    // Past this age an entry that is the oldest of its flow has aged out: two
+    // and a half times the largest TIMEOUT in force since its opening, rounded
+    // up to a tick, the scan, and a tick for a release already on its way.
     function bit past_age_limit(fre_entry entry, longint cycle);
       longint half_steps;
-      half_steps = (5 * longint'(timeout_ticks) + 1) / 2;
+      half_steps = (5 * longint'(entry.age_high) + 1) / 2;
       return cycle - entry.open_cycle > (half_steps + 1) * TICK_CYCLES + AGE_SLACK;
     endfunction
 
@@ -453,7 +511,9 @@ package fre_ref_model;
           error($sformatf("cycle %0d: first beat of %s accepted while all %0d pending entries are live",
                           cycle, frag.label, NUM_ENTRIES));
         found = new(next_entry_id, hash, ident, frag.tuser[47:32], cycle);
-        found.twin = twin;
+        found.twin     = twin;
+        found.age_low  = age_low_now;
+        found.age_high = age_high_now;
         next_entry_id++;
         entries.push_back(found);
         entry_by_id[found.id] = found;

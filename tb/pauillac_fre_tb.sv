@@ -701,6 +701,7 @@ module pauillac_fre_tb;
   endfunction
 
   task automatic set_timeout(int ticks);
+    model.begin_timeout(ticks);
     apb_write(ADDR_TIMEOUT, ticks);
     model.set_timeout(ticks);
   endtask
@@ -2657,9 +2658,70 @@ module pauillac_fre_tb;
     model.prompt_limit = PROMPT_CYCLES;
   endtask
 
+  // Ageing across a lower TIMEOUT. Entry ages are kept in epochs of half a
+  // TIMEOUT, and the epoch phase that runs up at 0x100 must not carry over.
+  task automatic sequencer_timeout_lowered();
+    fre_fragment first[$];
+    fre_fragment second[$];
+    fre_fragment last;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_desc     plain;
+    logic [31:0] aged_before;
+    longint      age;
+    note("TIMEOUT 0x100 since reset, then lowered to 8 with one datagram open, and a datagram opened after");
+    while (cycle < 6500)
+      @(posedge core_clk);
+    apb_read(ADDR_AGED_OUT, aged_before);
+    log_start = release_log.size();
+    flow = new(rng);
+    datagram = make_datagram(flow, 64, "S4 b");
+    cut(datagram, '{32, 32}, first);
+    send_fragment(first[0]);
+    void'(plain_after(flow.hash, "S4 bp", first[0], 1));
+    wait_first_beat(first[0], 200);
+    set_timeout(8);
+    datagram = make_datagram(flow, 64, "S4 a");
+    cut(datagram, '{32, 32}, second);
+    send_fragment(second[0]);
+    void'(plain_after(flow.hash, "S4 ap", second[0], 1));
+
+    // Each slice returns its piece at its timer, before twice TIMEOUT.
+    wait_release("S4 ap", 3000);
+    age = release_cycle(find_release("S4 ap")) - second[0].first_cycle;
+    note($sformatf("PLAIN of the datagram opened after the change released %0d cycles after its opening", age));
+    check_flow_order(flow.hash, '{"R(S4 b/0)", "S4 bp", "R(S4 a/0)", "S4 ap"}, "S4", log_start);
+    expect_unflagged('{"R(S4 b/0)", "S4 bp", "R(S4 a/0)", "S4 ap"}, "S4");
+    apb_expect(ADDR_AGED_OUT, aged_before, 32'hFFFF_FFFF, "AGED_OUT before twice the lower TIMEOUT");
+
+    // An entry opened at the lower TIMEOUT ages out within the stated bounds.
+    note("entry opened at TIMEOUT 8 with its REENTRY held back");
+    flow = new(rng);
+    withhold_prefixes = '{"S4 c"};
+    last = options_fragment(flow, 16, "S4 c");
+    send_fragment(last);
+    void'(plain_after(flow.hash, "S4 cp", last, 1));
+    wait_release("S4 cp", 6000);
+    plain = find_release("S4 cp");
+    age = plain.release_cycle - last.first_cycle;
+    note($sformatf("entry aged out %0d cycles after its opening", age));
+    if (!plain.flagged)
+      fail("S4: PLAIN of the aged entry left without bit 62");
+    if (age < 2 * 8 * TICK_CYCLES || age > 20 * TICK_CYCLES + AGE_SLACK + 16)
+      fail($sformatf("S4: entry aged out %0d cycles after its opening, TIMEOUT 8", age));
+    apb_expect(ADDR_AGED_OUT, aged_before + 1, 32'hFFFF_FFFF, "AGED_OUT after the ageing");
+    withhold_prefixes = {};
+    release_withheld("R(S4 c)");
+    wait_release("R(S4 c)", 400);
+    if (!find_release("R(S4 c)").flagged)
+      fail("S4: late REENTRY of the aged entry left without bit 62");
+    wait_quiet(2000, 1'b0);
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
+    sequencer_timeout_lowered();
   endtask
 
   // run selection

@@ -217,6 +217,11 @@ Pending table ``fre_seq``
      - out, in, out
      - 1, 1, 64
      - to the port register
+   * - ``port_reentry``, ``port_entry``
+     - in
+     - 1, 6
+     - a REENTRY taken at the ``desc_*`` pins in this cycle, and the entry
+       that it names
    * - ``cmp_valid``, ``cmp_ready``
      - in, out
      - 8 each
@@ -248,6 +253,16 @@ register, whether or not the beat can move on. The entry opened or counted by
 it is visible to every descriptor that enters the match in the same cycle or
 later, through forwarding into the three match stages.
 
+
+A REENTRY counts into its entry in the cycle after the pins take it, whether
+it then waits in the port register or not, so that a first beat taken in the
+same cycle or later finds the entry complete. The REENTRY is still matched in
+the three stages, which decide whether it is held or released. From the
+cycle after its count until the cycle after it leaves the last stage, its
+entry drains no PLAIN descriptor and is not freed. ``fre_seq`` keeps the
+entries of these REENTRY descriptors in a queue of eight places, filled in the
+order of the pins and emptied by the last stage, and registers the entries
+that the queue names as a vector.
 
 ``RELEASED`` and ``ORDER_BREAKS`` count at the ``rel_*`` pins, from a register
 in ``pauillac_fre`` that takes each transfer and its bit 62.

@@ -23,6 +23,10 @@ module fre_seq
   input  logic                               rel_ready,
   output logic [DESC_W-1:0]                  rel_data,
 
+  // REENTRY taken at the pins
+  input  logic                               port_reentry,
+  input  logic [ENTRY_W-1:0]                 port_entry,
+
   // completions from the slices
   input  logic [NUM_SLICES-1:0]              cmp_valid,
   output logic [NUM_SLICES-1:0]              cmp_ready,
@@ -139,6 +143,7 @@ module fre_seq
   entry_vector_t hit_vector;
   entry_vector_t completion_vector;
   entry_vector_t reentry_vector;
+  entry_vector_t inbound_vector;
   entry_vector_t append_vector;
   entry_vector_t pop_vector;
   entry_vector_t age_vector;
@@ -318,9 +323,10 @@ module fre_seq
   // cycle ahead, so the last descriptor drained from it is already in the release queue.
   // A lookup never counts into a complete or aged entry, so no count meets a free.
   // The free waits while the last match stage selects the entry, so that the hold decision
-  // never depends on the free.
+  // never depends on the free, and while a REENTRY that names the entry is on its way from
+  // the pins to that stage.
   assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
-                           & ~row_plain_held;
+                           & ~row_plain_held & ~inbound_vector;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
   assign free_valid     = |(free_ready_vector & free_onehot & ~match3_guard);
   assign free_vector    = free_valid ? free_onehot : '0;
@@ -339,9 +345,11 @@ module fre_seq
     end
   end
 
-  // drain the oldest entries round robin, REENTRY list first
+  // Drain the oldest entries round robin, REENTRY list first. PLAIN descriptors wait while
+  // a REENTRY of the entry is on its way to the last match stage.
   assign drain_ready_vector = row_live & row_oldest
-                            & (row_reentry_held | (row_plain_held & (row_complete | row_aged)));
+                            & (row_reentry_held
+                               | (row_plain_held & (row_complete | row_aged) & ~inbound_vector));
   assign drain_onehot       = drain_valid ? decode(drain_entry) : '0;
   assign drain_want         = |(drain_ready_vector & drain_onehot);
   assign drain_above        = ~((entry_vector_t'(2) << drain_entry) - entry_vector_t'(1));
@@ -572,10 +580,103 @@ module fre_seq
 
   assign append_vector  = append ? match3_select : '0;
   assign append_wake_vector = match3_valid ? match3_select : '0;
-  assign reentry_vector = (match3_valid && match3_reentry) ? match3_select : '0;
   assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
   assign list_tail      = select_index(match3_select & {NUM_ENTRIES{match3_reentry}}, row_reentry_tail)
                         | select_index(match3_select & {NUM_ENTRIES{!match3_reentry}}, row_plain_tail);
+
+  // REENTRY count at the pins
+
+  // Eight places cover the REENTRY descriptors from the count to the last match stage: two
+  // in the port register and three in the match stages.
+  localparam int INBOUND_DEPTH = 8;
+  localparam int INBOUND_W     = $clog2(INBOUND_DEPTH);
+
+  logic                                  count_valid;
+  entry_index_t                          count_entry;
+  logic                                  inbound_clk;
+  logic                                  inbound_slot_clk;
+  logic                                  inbound_busy;
+  logic                                  inbound_pop;
+  logic [INBOUND_W-1:0]                  inbound_write;
+  logic [INBOUND_W-1:0]                  inbound_read;
+  logic [INBOUND_DEPTH-1:0]              inbound_valid;
+  logic [INBOUND_DEPTH-1:0][ENTRY_W-1:0] inbound_entry;
+  entry_vector_t                         inbound_next;
+
+  // Count a REENTRY into its entry one cycle after the pins take it, even while it waits in
+  // the port register. A first beat taken in the same cycle reaches the allocate stage a cycle
+  // after the count, so it finds the entry complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= port_reentry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_entry <= port_entry;
+  end
+
+  assign reentry_vector = count_valid ? (decode(count_entry) & row_live) : '0;
+
+  // Keep the entry of each counted REENTRY until it leaves the last match stage. The
+  // descriptors pass the port register and the match stages in the order of the pins, so the
+  // oldest place is the one that the last stage takes.
+  assign inbound_pop = match3_valid && match3_reentry;
+
+  fre_clock_gate u_inbound_slot_gate (
+    .clk         (clk),
+    .enable      (count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (inbound_slot_clk)
+  );
+
+  always_ff @(posedge inbound_slot_clk) begin
+    inbound_entry[inbound_write] <= count_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inbound_write <= '0;
+      inbound_read  <= '0;
+      inbound_valid <= '0;
+    end else begin
+      inbound_write <= inbound_write + INBOUND_W'(count_valid);
+      inbound_read  <= inbound_read + INBOUND_W'(inbound_pop);
+      inbound_valid <= (inbound_valid | (INBOUND_DEPTH'(count_valid) << inbound_write))
+                     & ~(INBOUND_DEPTH'(inbound_pop) << inbound_read);
+    end
+  end
+
+  // Register the entries named by these REENTRY descriptors, so that drain and free read a
+  // register. The vector covers each REENTRY from the cycle after its count to the cycle after
+  // the last match stage.
+  always_comb begin
+    inbound_next = count_valid ? decode(count_entry) : '0;
+    for (int place = 0; place < INBOUND_DEPTH; place++) begin
+      if (inbound_valid[place]) begin
+        inbound_next = inbound_next | decode(inbound_entry[place]);
+      end
+    end
+  end
+
+  fre_clock_gate u_inbound_gate (
+    .clk         (clk),
+    .enable      (count_valid || (|inbound_valid) || inbound_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inbound_clk)
+  );
+
+  always_ff @(posedge inbound_clk) begin
+    if (!rst_n) begin
+      inbound_vector <= '0;
+      inbound_busy   <= 1'b0;
+    end else begin
+      inbound_vector <= inbound_next;
+      inbound_busy   <= count_valid || (|inbound_valid);
+    end
+  end
 
   // hold memory and its free list
 

@@ -230,6 +230,11 @@ module pauillac_fre
     .out_data  (rel_data)
   );
 
+  // REENTRY taken at the pins
+  logic reentry_taken;
+
+  assign reentry_taken = desc_valid && desc_ready && desc_data[DESC_KIND_BIT];
+
   // reentry sequencer
   fre_seq u_seq (
     .clk             (core_clk),
@@ -248,6 +253,8 @@ module pauillac_fre
     .rel_valid       (seq_rel_valid),
     .rel_ready       (seq_rel_ready),
     .rel_data        (seq_rel_data),
+    .port_reentry    (reentry_taken),
+    .port_entry      (desc_data[DESC_ENTRY_LSB +: ENTRY_W]),
     .cmp_valid       (cmp_valid),
     .cmp_ready       (cmp_ready),
     .cmp_entry       (cmp_entry),

@@ -32,9 +32,11 @@ package fre_ref_model;
   localparam int ENTRY_SLACK = 32;
 
   // The model counts an entry complete when its last REENTRY is accepted or
-  // its last fragment is dropped. The design sees it some cycles later, so a
-  // first beat of the same datagram within this window may still be counted
-  // into the entry, and the model then settles it from the returned packet.
+  // its last fragment is dropped. The design counts a REENTRY at once, but a
+  // drop, and the packet count of a completion, reach it some cycles later.
+  // A first beat of the same datagram within this window after the drop, or
+  // after the entry's last packet, may still be counted into the entry, and
+  // the model then settles it from the returned packet.
   localparam int COMPLETE_WINDOW = 24;
 
   // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out
@@ -74,6 +76,8 @@ package fre_ref_model;
     int          plains_released;
     longint      complete_cycle;
     longint      quiet_cycle;
+    longint      return_cycle;
+    bit          reentry_last;
     int          age_low;
     int          age_high;
     fre_entry    twin;
@@ -99,6 +103,8 @@ package fre_ref_model;
       plains_released   = 0;
       complete_cycle    = -1;
       quiet_cycle       = -1;
+      return_cycle      = -1;
+      reentry_last      = 0;
       age_low           = 0;
       age_high          = 0;
       twin              = null;
@@ -451,6 +457,7 @@ package fre_ref_model;
           entry.complete_cycle = cycle;
       end else begin
         entry.complete_cycle = -1;
+        entry.reentry_last   = 0;
       end
       if (entry.done() && entry.held == 0) begin
         if (entry.quiet_cycle < 0)
@@ -483,6 +490,17 @@ package fre_ref_model;
       return count;
     endfunction
 
+    // A first beat taken in the cycle of the REENTRY that completes an entry,
+    // or later, finds the entry complete, unless the completion of its last
+    // packet may still be on its way. After a drop the design may take longer.
+    function bit may_be_twin(fre_entry entry, longint cycle);
+      if (entry.aged || entry.complete_cycle < 0)
+        return 0;
+      if (entry.reentry_last)
+        return entry.return_cycle >= 0 && cycle - entry.return_cycle <= COMPLETE_WINDOW;
+      return cycle - entry.complete_cycle <= COMPLETE_WINDOW;
+    endfunction
+
     // Match a first beat to an entry. A complete entry takes no more
     // fragments, so the beat opens a new entry, unless the design may not yet
     // have seen the entry complete.
@@ -502,8 +520,7 @@ package fre_ref_model;
           found = entries[i];
           break;
         end
-        if (!entries[i].aged && entries[i].complete_cycle >= 0
-            && cycle - entries[i].complete_cycle <= COMPLETE_WINDOW)
+        if (may_be_twin(entries[i], cycle))
           twin = entries[i];
       end
       if (found == null) begin
@@ -534,6 +551,8 @@ package fre_ref_model;
       twin.returned          += entry.returned;
       twin.reentries_arrived += entry.reentries_arrived;
       twin.held              += entry.held;
+      if (entry.return_cycle > twin.return_cycle)
+        twin.return_cycle = entry.return_cycle;
       foreach (outstanding[k]) begin
         if (outstanding[k].entry == entry)
           outstanding[k].entry = twin;
@@ -1060,6 +1079,7 @@ package fre_ref_model;
                         number, entry.number));
       end
       entry.returned++;
+      entry.return_cycle = cycle;
       update_quiet(entry, cycle);
 
       // settle the outcome
@@ -1147,6 +1167,7 @@ package fre_ref_model;
           if (desc.predicted_held)
             desc.held_in = desc.entry;
           desc.entry.reentries_arrived++;
+          desc.entry.reentry_last = desc.entry.done();
           update_quiet(desc.entry, cycle);
         end
       end

@@ -573,8 +573,9 @@ module pauillac_fre_tb;
     if (core_rst_n === 1'b1) begin
       if (frag_ready_watch && frag_tvalid && frag_tready !== 1'b1)
         model.error($sformatf("cycle %0d: frag_tready low inside a datagram with credits to spare", cycle));
-      frag_handshake();
+      // A REENTRY counts into its entry ahead of a first beat taken in the same cycle.
       desc_handshake();
+      frag_handshake();
       dgram_monitor();
       rel_monitor();
       model.advance(cycle);
@@ -2628,6 +2629,34 @@ module pauillac_fre_tb;
       fail($sformatf("%0d descriptors left on rel_*, %0d were let go", release_log.size() - start, count));
   endtask
 
+  // Fill the release queue and the release port register behind a low
+  // rel_ready with PLAINs of flows that have no entry, so that the sequencer
+  // stops taking descriptors from its port register.
+  task automatic fill_release_queue(string name);
+    rel_stall_percent = 100;
+    for (int i = 0; i < 10; i++)
+      void'(send_plain(plain_flows[i % plain_flows.size()].hash, $sformatf("%s f%0d", name, i)));
+    wait_cycles(40);
+  endtask
+
+  // same flow hash and addresses, another tunnel, so another key
+  function automatic fre_flow twin_flow(fre_flow flow, logic [15:0] ident);
+    fre_flow twin;
+    twin = new(rng);
+    twin.source      = flow.source;
+    twin.destination = flow.destination;
+    twin.protocol    = flow.protocol;
+    twin.hash        = flow.hash;
+    twin.next_ident  = ident;
+    if (twin.tunnel == flow.tunnel)
+      twin.tunnel++;
+    return twin;
+  endfunction
+
+  function automatic int entry_number(fre_fragment frag);
+    return model.entry_by_id[frag.entry_id].number;
+  endfunction
+
   task automatic sequencer_counters();
     string flagged[$];
     note("RELEASED and ORDER_BREAKS with rel_ready low: two REENTRYs for entries that are not live, two PLAINs");
@@ -2655,6 +2684,109 @@ module pauillac_fre_tb;
       fail($sformatf("S2: released with bit 62: %p, expected the two REENTRYs", flagged));
     rel_stall_percent = 0;
     wait_quiet(2000, 1'b0);
+    model.prompt_limit = PROMPT_CYCLES;
+  endtask
+
+  // A REENTRY taken on desc_* counts into its entry at once, also while it
+  // waits in the port register behind a full release queue.
+  task automatic sequencer_port_reentry();
+    fre_fragment list[$];
+    fre_fragment later[$];
+    fre_fragment missing;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_flow     twin;
+    logic [15:0] ident;
+    string       name;
+    bit          counted;
+    note("REENTRY waiting in the descriptor port register, then a new datagram of its flow hash and identification");
+    model.prompt_limit = 0;
+    log_start = release_log.size();
+    flow = new(rng);
+    datagram = make_datagram(flow, 64, "S3 a");
+    cut(datagram, '{32, 32}, list);
+    missing = list[1];
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    fill_release_queue("S3");
+    datagram = make_datagram(flow, 40, "S3 d1");
+    ident = datagram.ident;
+    cut(datagram, '{40}, list);
+    send_fragment(list[0]);
+    wait_accepted_reentry("R(S3 d1/0)", 400);
+    void'(send_plain(flow.hash, "S3 p"));
+    wait_cycles(COMPLETE_WINDOW + 16);
+    twin = twin_flow(flow, ident);
+    datagram = make_datagram(twin, 40, "S3 d2");
+    cut(datagram, '{40}, later);
+    send_fragment(later[0]);
+    wait_returned("S3 d2/0", 400);
+    if (entry_number(later[0]) == entry_number(list[0]))
+      fail($sformatf("S3: the new datagram came back with entry %0d, the entry of the REENTRY taken before it",
+                     entry_number(later[0])));
+    wait_cycles(20);
+    rel_stall_percent = 0;
+    send_fragment(missing);
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(S3 a/0)", "R(S3 d1/0)", "S3 p", "R(S3 d2/0)"}, "S3", log_start);
+    expect_unflagged('{"R(S3 a/0)", "R(S3 d1/0)", "S3 p", "R(S3 d2/0)"}, "S3");
+
+    // The count must come before the allocate stage of a first beat taken in
+    // the same cycle as the REENTRY, and after that of one taken a cycle earlier.
+    note("first beat of the same key one cycle before, with and after a REENTRY that waits in the port register");
+    flow = new(rng);
+    for (int k = -1; k <= 1; k++) begin
+      name = $sformatf("S3 %0d", k);
+      datagram = make_datagram(flow, 40, {name, " d1"});
+      ident = datagram.ident;
+      cut(datagram, '{40}, list);
+      withhold_prefixes = '{{name, " d1"}};
+      send_fragment(list[0]);
+      wait_returned({name, " d1/0"}, 400);
+      withhold_prefixes = {};
+      fill_release_queue(name);
+      twin = twin_flow(flow, ident);
+      datagram = make_datagram(twin, 40, {name, " d2"});
+      cut(datagram, '{40}, later);
+      release_withheld({"R(", name, " d1/0)"}, cycle + 2);
+      later[0].not_before = cycle + 2 + k;
+      send_fragment(later[0]);
+      wait_returned({name, " d2/0"}, 400);
+      counted = (entry_number(later[0]) == entry_number(list[0]));
+      if (counted != (k < 0))
+        fail($sformatf("%s: first beat taken %0d cycles after the REENTRY was %s its entry", name, k,
+                       counted ? "counted into" : "not counted into"));
+      wait_cycles(20);
+      rel_stall_percent = 0;
+      wait_quiet(4000, 1'b0);
+    end
+
+    // A held PLAIN waits in the REENTRY's own entry while the release queue
+    // is full. A drain that waited takes the next free place ahead of the
+    // port register, so the entry, complete by the count, must not ask to
+    // drain while its REENTRY waits there.
+    note("REENTRY waiting in the port register behind a full release queue, with a PLAIN held in its own entry");
+    log_start = release_log.size();
+    flow = new(rng);
+    withhold_prefixes = '{"S3 h"};
+    rel_stall_percent = 100;
+    missing = options_fragment(flow, 8, "S3 h");
+    send_fragment(missing);
+    void'(plain_after(flow.hash, "S3 hp", missing, 1));
+    for (int i = 0; i < 10; i++)
+      void'(send_plain(plain_flows[i % plain_flows.size()].hash, $sformatf("S3 hf%0d", i)));
+    wait_returned("S3 h", 400);
+    wait_cycles(40);
+    withhold_prefixes = {};
+    release_withheld("R(S3 h)");
+    wait_accepted_reentry("R(S3 h)", 100);
+    wait_cycles(10);
+    rel_stall_percent = 60;
+    wait_cycles(100);
+    rel_stall_percent = 0;
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(S3 h)", "S3 hp"}, "S3 held PLAIN", log_start);
+    expect_unflagged('{"R(S3 h)", "S3 hp"}, "S3 held PLAIN");
     model.prompt_limit = PROMPT_CYCLES;
   endtask
 
@@ -2721,6 +2853,7 @@ module pauillac_fre_tb;
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
+    sequencer_port_reentry();
     sequencer_timeout_lowered();
   endtask
 

@@ -253,7 +253,6 @@ register, whether or not the beat can move on. The entry opened or counted by
 it is visible to every descriptor that enters the match in the same cycle or
 later, through forwarding into the three match stages.
 
-
 A REENTRY counts into its entry in the cycle after the pins take it, whether
 it then waits in the port register or not, so that a first beat taken in the
 same cycle or later finds the entry complete. The REENTRY is still matched in
@@ -264,8 +263,17 @@ entries of these REENTRY descriptors in a queue of eight places, filled in the
 order of the pins and emptied by the last stage, and registers the entries
 that the queue names as a vector.
 
+An entry leaves its flow once it is the oldest, holds nothing, and is
+complete or aged out, and its successor is promoted. A complete entry is then
+free. An aged entry that is not yet complete retires: it takes no fragment
+and no descriptor of its flow, while completions and REENTRY descriptors still
+count into it, and a REENTRY that names it is released at once with bit 62.
+Its number returns to the free list once it is complete, so it counts as
+taken in ``status_free`` and ``fl_room`` until then.
+
 ``RELEASED`` and ``ORDER_BREAKS`` count at the ``rel_*`` pins, from a register
 in ``pauillac_fre`` that takes each transfer and its bit 62.
+
 The list walk reads one held descriptor per cycle. The head of the list it
 reads from moves to the next slot in the following cycle, and a second read
 of the same list in that cycle takes the next slot directly. A descriptor

@@ -116,6 +116,7 @@ module fre_seq
   // table rows
   entry_vector_t                         row_live;
   entry_vector_t                         row_aged;
+  entry_vector_t                         row_retired;
   entry_vector_t                         row_evicted;
   entry_vector_t                         row_oldest;
   entry_vector_t                         row_youngest;
@@ -138,6 +139,8 @@ module fre_seq
   // row updates
   entry_vector_t open_vector;
   entry_vector_t link_vector;
+  entry_vector_t leave_vector;
+  entry_vector_t retire_vector;
   entry_vector_t free_vector;
   entry_vector_t promote_vector;
   entry_vector_t hit_vector;
@@ -193,6 +196,8 @@ module fre_seq
   logic               open_oldest;
   logic               tail_freed;
   logic               free_valid;
+  logic               leave_valid;
+  logic               number_valid;
   entry_vector_t      free_onehot;
 
   // capture the lookup and compare it with the one being resolved
@@ -253,8 +258,8 @@ module fre_seq
   assign open_onehot = open_now ? pick_onehot : '0;
 
   // link the new entry behind the youngest one of its flow
-  assign tail_vector = flow_vector & row_live & row_youngest;
-  assign tail_freed  = free_valid && |(tail_vector & free_onehot);
+  assign tail_vector = flow_vector & row_live & ~row_retired & row_youngest;
+  assign tail_freed  = leave_valid && |(tail_vector & free_onehot);
   assign open_oldest = !(|tail_vector) || tail_freed;
   assign link_vector = (open_now && !tail_freed) ? tail_vector : '0;
 
@@ -319,21 +324,30 @@ module fre_seq
 
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] next_slot;
 
-  // Free an entry once it is oldest, empty, and complete or aged. The candidate is picked a
-  // cycle ahead, so the last descriptor drained from it is already in the release queue.
-  // A lookup never counts into a complete or aged entry, so no count meets a free.
-  // The free waits while the last match stage selects the entry, so that the hold decision
-  // never depends on the free, and while a REENTRY that names the entry is on its way from
-  // the pins to that stage.
-  assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
-                           & ~row_plain_held & ~inbound_vector;
+  // An entry leaves its flow once it is oldest, empty, and complete or aged, and its successor
+  // is promoted. A complete entry frees at once. An aged entry that is not yet complete
+  // retires instead and keeps its number until it is complete, since a packet that carries
+  // the number may still leave a slice and its REENTRY may still come.
+  // The candidate is picked a cycle ahead, so the last descriptor drained from it is already
+  // in the release queue. A lookup never counts into a complete or aged entry, so no count
+  // meets a free. Neither step is taken while the last match stage selects the entry, so
+  // that the hold decision never depends on it, nor while a REENTRY that names the entry is
+  // on its way from the pins to that stage.
+  assign free_ready_vector = ((row_live & ~row_retired & row_oldest & (row_complete | row_aged)
+                               & ~row_reentry_held & ~row_plain_held)
+                              | (row_live & row_retired & row_complete))
+                           & ~inbound_vector;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
   assign free_valid     = |(free_ready_vector & free_onehot & ~match3_guard);
-  assign free_vector    = free_valid ? free_onehot : '0;
+  assign leave_valid    = |(free_ready_vector & ~row_retired & free_onehot & ~match3_guard);
+  assign number_valid   = |(free_ready_vector & (row_retired | row_complete) & free_onehot & ~match3_guard);
+  assign leave_vector   = leave_valid ? free_onehot : '0;
+  assign retire_vector  = (leave_valid && !number_valid) ? free_onehot : '0;
+  assign free_vector    = number_valid ? free_onehot : '0;
   assign free_next      = lowest_one(free_ready_vector & ~free_onehot);
   assign free_youngest  = |(row_youngest & free_onehot);
   assign free_successor = select_index(free_onehot, row_next_entry);
-  assign promote_vector = (free_valid && !free_youngest) ? decode(free_successor) : '0;
+  assign promote_vector = (leave_valid && !free_youngest) ? decode(free_successor) : '0;
 
 
   always_ff @(posedge clk) begin
@@ -493,8 +507,8 @@ module fre_seq
   assign match1_open_flow  = (look_hash == match1_hash);
   assign match1_open_lower = serial_less(look_seq, match1_seq);
 
-  // forward this cycle's opening and freeing into the compare results
-  assign match1_flow = (row_live & row_match_hash_equal & ~open_onehot & ~free_vector)
+  // forward this cycle's opening and leaving into the compare results
+  assign match1_flow = (row_live & ~row_retired & row_match_hash_equal & ~open_onehot & ~leave_vector)
                      | (open_onehot & {NUM_ENTRIES{match1_open_flow}});
   assign match1_lower = (row_match_open_lower & ~open_onehot)
                       | (open_onehot & {NUM_ENTRIES{match1_open_lower}});
@@ -523,9 +537,9 @@ module fre_seq
 
   // An entry opened in this cycle with a lower number is the youngest such entry, because
   // entries open in sequence order.
-  assign match2_target       = match2_flow & match2_lower & (row_youngest | ~match2_next_lower) & ~free_vector;
+  assign match2_target       = match2_flow & match2_lower & (row_youngest | ~match2_next_lower) & ~leave_vector;
   assign match2_plain_select = (open_now && match2_open_flow && match2_open_lower) ? open_onehot : match2_target;
-  assign match2_reentry_live = |(match2_flow & match2_entry_onehot & ~free_vector);
+  assign match2_reentry_live = |(match2_flow & match2_entry_onehot & ~leave_vector);
   assign match2_select       = match2_reentry ? (match2_reentry_live ? match2_entry_onehot : '0)
                                               : match2_plain_select;
 
@@ -1118,6 +1132,7 @@ module fre_seq
       .link_en           (link_vector[entry]),
       .link_entry        (pick),
       .free_en           (free_vector[entry]),
+      .retire_en         (retire_vector[entry]),
       .promote_en        (promote_vector[entry]),
       .state_wake        (state_wake_vector[entry]),
       .hit_en            (hit_vector[entry]),
@@ -1139,6 +1154,7 @@ module fre_seq
       .evict_en          (evict_vector[entry]),
       .live              (row_live[entry]),
       .aged              (row_aged[entry]),
+      .retired           (row_retired[entry]),
       .evicted           (row_evicted[entry]),
       .oldest            (row_oldest[entry]),
       .youngest          (row_youngest[entry]),
@@ -1186,10 +1202,10 @@ module fre_seq
       cnt_aged_out    <= 1'b0;
       cnt_evict       <= 1'b0;
     end else begin
-      freed           <= free_valid;
+      freed           <= number_valid;
       opened          <= open_now;
       free_count      <= free_level;
-      if (free_valid) begin
+      if (number_valid) begin
         fl_room <= open_now ? room_steady : room_after_free;
       end else begin
         fl_room <= open_now ? room_after_open : room_steady;

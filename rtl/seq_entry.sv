@@ -33,6 +33,7 @@ module seq_entry
   input  logic               link_en,
   input  logic [ENTRY_W-1:0] link_entry,
   input  logic               free_en,
+  input  logic               retire_en,
   input  logic               promote_en,
 
   // any other state update, or a cycle that may hold one
@@ -63,6 +64,7 @@ module seq_entry
 
   output logic               live,
   output logic               aged,
+  output logic               retired,
   output logic               evicted,
   output logic               oldest,
   output logic               youngest,
@@ -186,6 +188,7 @@ module seq_entry
     if (!rst_n) begin
       live         <= 1'b0;
       aged         <= 1'b0;
+      retired      <= 1'b0;
       evicted      <= 1'b0;
       youngest     <= 1'b0;
       frags_q      <= '0;
@@ -195,6 +198,7 @@ module seq_entry
     end else if (open_en) begin
       live         <= 1'b1;
       aged         <= 1'b0;
+      retired      <= 1'b0;
       evicted      <= 1'b0;
       youngest     <= 1'b1;
       frags_q      <= COUNT_W'(1);
@@ -204,6 +208,7 @@ module seq_entry
     end else begin
       live         <= live && !free_en;
       aged         <= aged || age_en;
+      retired      <= retired || retire_en;
       evicted      <= evicted || evict_en;
       youngest     <= youngest && !link_en;
       frags_q      <= frags_sum[COUNT_W:1];

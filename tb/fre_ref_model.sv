@@ -76,6 +76,8 @@ package fre_ref_model;
     int          plains_released;
     longint      complete_cycle;
     longint      quiet_cycle;
+    longint      number_cycle;
+    longint      complete_at;
     longint      return_cycle;
     bit          reentry_last;
     int          age_low;
@@ -103,6 +105,8 @@ package fre_ref_model;
       plains_released   = 0;
       complete_cycle    = -1;
       quiet_cycle       = -1;
+      number_cycle      = -1;
+      complete_at       = -1;
       return_cycle      = -1;
       reentry_last      = 0;
       age_low           = 0;
@@ -116,9 +120,15 @@ package fre_ref_model;
     endfunction
 
     // Complete: every fragment returned or dropped, and a REENTRY arrived for
-    // every packet returned. An aged entry counts as complete.
+    // every packet returned.
+    function bit complete();
+      return (resolved == fragments) && (reentries_arrived == returned);
+    endfunction
+
+    // Out of its flow's order: complete, or aged. An aged entry keeps its
+    // number until it is complete.
     function bit done();
-      return aged || ((resolved == fragments) && (reentries_arrived == returned));
+      return aged || complete();
     endfunction
 
     function bit in_slice();
@@ -465,18 +475,38 @@ package fre_ref_model;
       end else begin
         entry.quiet_cycle = -1;
       end
+      if (entry.complete()) begin
+        if (entry.complete_at < 0)
+          entry.complete_at = cycle;
+      end else begin
+        entry.complete_at = -1;
+      end
+      if (entry.complete() && entry.held == 0) begin
+        if (entry.number_cycle < 0)
+          entry.number_cycle = cycle;
+      end else begin
+        entry.number_cycle = -1;
+      end
     endfunction
 
+    // out of its flow's order for sure
     function bit surely_freed(fre_entry entry, longint cycle);
       return entry.done() && entry.held == 0 && entry.quiet_cycle >= 0
              && cycle >= entry.quiet_cycle + ENTRY_SLACK;
     endfunction
 
+    // its number back on the free list for sure
+    function bit number_freed(fre_entry entry, longint cycle);
+      return entry.complete() && entry.held == 0 && entry.number_cycle >= 0
+             && cycle >= entry.number_cycle + ENTRY_SLACK;
+    endfunction
+
+    // entries that surely hold their numbers
     function int live_entries();
       int count;
       count = 0;
       foreach (entries[i])
-        if (!entries[i].done())
+        if (!entries[i].complete())
           count++;
       return count;
     endfunction
@@ -485,7 +515,7 @@ package fre_ref_model;
       int count;
       count = 0;
       foreach (entries[i])
-        if (!surely_freed(entries[i], cycle))
+        if (!number_freed(entries[i], cycle))
           count++;
       return count;
     endfunction
@@ -1067,12 +1097,20 @@ package fre_ref_model;
         end
       end
 
-      // check the entry number
+      // Check the entry number. An entry keeps its number until it is
+      // complete, also after it has aged out, so no entry that was not yet
+      // complete when this one opened may carry the same number.
       if (entry.number < 0) begin
         foreach (entries[i])
-          if (entries[i] != entry && entries[i].number == number && !entries[i].done())
-            error($sformatf("cycle %0d: %s carries entry %0d, which a live entry of flow %08x holds",
-                            cycle, item.what, number, entries[i].hash));
+          if (entries[i] != entry && entries[i].number == number
+              && (entries[i].complete_at < 0 || entries[i].complete_at >= entry.open_cycle)) begin
+            string holder;
+            holder = "a live";
+            if (entries[i].aged)
+              holder = "an aged";
+            error($sformatf("cycle %0d: %s carries entry %0d, which %s entry of flow %08x held when the packet's entry opened",
+                            cycle, item.what, number, holder, entries[i].hash));
+          end
         entry.number = number;
       end else if (entry.number != number) begin
         error($sformatf("cycle %0d: %s carries entry %0d, expected %0d", cycle, item.what,
@@ -1150,7 +1188,15 @@ package fre_ref_model;
           desc.held_in = youngest;
         end
       end else begin
-        if (desc.entry == null || desc.entry.done()) begin
+        if (desc.entry != null && desc.entry.aged) begin
+          // An aged entry still counts its REENTRY descriptors. One that has
+          // left its flow releases them at once with bit 62, and one that is
+          // still the oldest of its flow may release them without.
+          desc.flag_allowed = 1;
+          desc.stand = desc.entry.open_seq;
+          desc.entry.reentries_arrived++;
+          update_quiet(desc.entry, cycle);
+        end else if (desc.entry == null || desc.entry.done()) begin
           desc.flag_allowed = 1;
           desc.stand = desc.seq;
         end else begin
@@ -1167,7 +1213,7 @@ package fre_ref_model;
           if (desc.predicted_held)
             desc.held_in = desc.entry;
           desc.entry.reentries_arrived++;
-          desc.entry.reentry_last = desc.entry.done();
+          desc.entry.reentry_last = desc.entry.complete();
           update_quiet(desc.entry, cycle);
         end
       end
@@ -1358,9 +1404,9 @@ package fre_ref_model;
         end
       end
 
-      // forget freed entries
+      // forget entries whose numbers are free
       for (int i = entries.size() - 1; i >= 0; i--)
-        if (surely_freed(entries[i], cycle))
+        if (number_freed(entries[i], cycle))
           entries.delete(i);
     endfunction
 

@@ -2850,11 +2850,82 @@ module pauillac_fre_tb;
     wait_quiet(2000, 1'b0);
   endtask
 
+  // An aged entry keeps its number until it is complete: one whose REENTRY
+  // comes late, and one whose piece waits behind a held dgram_tready.
+  task automatic sequencer_aged_number();
+    fre_fragment list[$];
+    fre_fragment late;
+    fre_fragment younger_late;
+    fre_fragment younger_held;
+    fre_datagram datagram;
+    fre_flow     late_flow;
+    fre_flow     held_flow;
+    logic [31:0] aged_before;
+    logic [31:0] status;
+    note("aged entries, one with its REENTRY held back and one with a piece waiting in its slice");
+    set_timeout(4);
+    apb_read(ADDR_AGED_OUT, aged_before);
+    log_start = release_log.size();
+    late_flow = new(rng);
+    held_flow = new(rng);
+    withhold_prefixes = '{"S6 x", "S6 c"};
+    late = options_fragment(late_flow, 16, "S6 x");
+    send_fragment(late);
+    void'(plain_after(late_flow.hash, "S6 xp", late, 1));
+    datagram = make_datagram(held_flow, 64, "S6 a");
+    cut(datagram, '{32, 32}, list);
+    send_fragment(list[0]);
+    void'(plain_after(held_flow.hash, "S6 ap", list[0], 1));
+    wait_returned("S6 x", 400);
+    dgram_hold = 1'b1;
+    wait_release("S6 xp", 4000);
+    wait_release("S6 ap", 4000);
+    if (!find_release("S6 xp").flagged || !find_release("S6 ap").flagged)
+      fail("S6: a PLAIN of an aged entry left without bit 62");
+    wait_cycles(ENTRY_SLACK);
+    apb_read(ADDR_STATUS, status);
+    note($sformatf("STATUS shows %0d free entries with both aged entries waiting", status[6:0]));
+    if (status[6:0] != NUM_ENTRIES - 2)
+      fail($sformatf("S6: STATUS shows %0d free entries while two aged entries wait, expected %0d",
+                     status[6:0], NUM_ENTRIES - 2));
+    apb_expect(ADDR_AGED_OUT, aged_before + 2, 32'hFFFF_FFFF, "AGED_OUT");
+
+    // Open new entries of both flows, then send the late REENTRY and let the
+    // packets go. The new entries' REENTRYs follow those of the aged entries.
+    note("new entries of both flows, then the late REENTRY and the waiting piece");
+    younger_late = options_fragment(late_flow, 8, "S6 cx");
+    younger_held = options_fragment(held_flow, 8, "S6 ca");
+    send_fragment(younger_late);
+    void'(plain_after(late_flow.hash, "S6 cxp", younger_late, 1));
+    send_fragment(younger_held);
+    void'(plain_after(held_flow.hash, "S6 cap", younger_held, 1));
+    wait_first_beat(younger_held, 200);
+    wait_cycles(20);
+    release_withheld("R(S6 x)");
+    wait_release("R(S6 x)", 400);
+    dgram_hold = 1'b0;
+    wait_returned("S6 a/0", 400);
+    wait_returned("S6 cx", 400);
+    wait_returned("S6 ca", 400);
+    if (entry_number(younger_late) == entry_number(late) || entry_number(younger_held) == entry_number(list[0]))
+      fail("S6: a new entry took the number of an aged entry that was not complete");
+    wait_release("R(S6 a/0)", 400);
+    withhold_prefixes = {};
+    release_withheld();
+    wait_quiet(4000, 1'b0);
+    check_flow_order(late_flow.hash, '{"S6 xp", "R(S6 x)", "R(S6 cx)", "S6 cxp"}, "S6", log_start);
+    check_flow_order(held_flow.hash, '{"S6 ap", "R(S6 a/0)", "R(S6 ca)", "S6 cap"}, "S6", log_start);
+    if (!find_release("R(S6 x)").flagged || !find_release("R(S6 a/0)").flagged)
+      fail("S6: the late REENTRY of an aged entry left without bit 62");
+    expect_unflagged('{"R(S6 cx)", "S6 cxp", "R(S6 ca)", "S6 cap"}, "S6");
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
     sequencer_port_reentry();
     sequencer_timeout_lowered();
+    sequencer_aged_number();
   endtask
 
   // run selection

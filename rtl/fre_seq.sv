@@ -23,6 +23,10 @@ module fre_seq
   input  logic                               rel_ready,
   output logic [DESC_W-1:0]                  rel_data,
 
+  // REENTRY taken at the pins
+  input  logic                               port_reentry,
+  input  logic [ENTRY_W-1:0]                 port_entry,
+
   // completions from the slices
   input  logic [NUM_SLICES-1:0]              cmp_valid,
   output logic [NUM_SLICES-1:0]              cmp_ready,
@@ -41,10 +45,8 @@ module fre_seq
   // status and counter pulses
   output logic [6:0]                         status_free,
   output logic [6:0]                         status_held,
-  output logic                               cnt_order_break,
   output logic                               cnt_aged_out,
-  output logic                               cnt_evict,
-  output logic                               cnt_release
+  output logic                               cnt_evict
 );
 
   // lookup result two cycles after fl_valid
@@ -114,6 +116,7 @@ module fre_seq
   // table rows
   entry_vector_t                         row_live;
   entry_vector_t                         row_aged;
+  entry_vector_t                         row_retired;
   entry_vector_t                         row_evicted;
   entry_vector_t                         row_oldest;
   entry_vector_t                         row_youngest;
@@ -136,11 +139,14 @@ module fre_seq
   // row updates
   entry_vector_t open_vector;
   entry_vector_t link_vector;
+  entry_vector_t leave_vector;
+  entry_vector_t retire_vector;
   entry_vector_t free_vector;
   entry_vector_t promote_vector;
   entry_vector_t hit_vector;
   entry_vector_t completion_vector;
   entry_vector_t reentry_vector;
+  entry_vector_t inbound_vector;
   entry_vector_t append_vector;
   entry_vector_t pop_vector;
   entry_vector_t age_vector;
@@ -190,6 +196,8 @@ module fre_seq
   logic               open_oldest;
   logic               tail_freed;
   logic               free_valid;
+  logic               leave_valid;
+  logic               number_valid;
   entry_vector_t      free_onehot;
 
   // capture the lookup and compare it with the one being resolved
@@ -250,8 +258,8 @@ module fre_seq
   assign open_onehot = open_now ? pick_onehot : '0;
 
   // link the new entry behind the youngest one of its flow
-  assign tail_vector = flow_vector & row_live & row_youngest;
-  assign tail_freed  = free_valid && |(tail_vector & free_onehot);
+  assign tail_vector = flow_vector & row_live & ~row_retired & row_youngest;
+  assign tail_freed  = leave_valid && |(tail_vector & free_onehot);
   assign open_oldest = !(|tail_vector) || tail_freed;
   assign link_vector = (open_now && !tail_freed) ? tail_vector : '0;
 
@@ -316,20 +324,30 @@ module fre_seq
 
   logic [NUM_ENTRIES-1:0][ENTRY_W-1:0] next_slot;
 
-  // Free an entry once it is oldest, empty, and complete or aged. The candidate is picked a
-  // cycle ahead, so the last descriptor drained from it is already in the release queue.
-  // A lookup never counts into a complete or aged entry, so no count meets a free.
-  // The free waits while the last match stage selects the entry, so that the hold decision
-  // never depends on the free.
-  assign free_ready_vector = row_live & row_oldest & (row_complete | row_aged) & ~row_reentry_held
-                           & ~row_plain_held;
+  // An entry leaves its flow once it is oldest, empty, and complete or aged, and its successor
+  // is promoted. A complete entry frees at once. An aged entry that is not yet complete
+  // retires instead and keeps its number until it is complete, since a packet that carries
+  // the number may still leave a slice and its REENTRY may still come.
+  // The candidate is picked a cycle ahead, so the last descriptor drained from it is already
+  // in the release queue. A lookup never counts into a complete or aged entry, so no count
+  // meets a free. Neither step is taken while the last match stage selects the entry, so
+  // that the hold decision never depends on it, nor while a REENTRY that names the entry is
+  // on its way from the pins to that stage.
+  assign free_ready_vector = ((row_live & ~row_retired & row_oldest & (row_complete | row_aged)
+                               & ~row_reentry_held & ~row_plain_held)
+                              | (row_live & row_retired & row_complete))
+                           & ~inbound_vector;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
   assign free_valid     = |(free_ready_vector & free_onehot & ~match3_guard);
-  assign free_vector    = free_valid ? free_onehot : '0;
+  assign leave_valid    = |(free_ready_vector & ~row_retired & free_onehot & ~match3_guard);
+  assign number_valid   = |(free_ready_vector & (row_retired | row_complete) & free_onehot & ~match3_guard);
+  assign leave_vector   = leave_valid ? free_onehot : '0;
+  assign retire_vector  = (leave_valid && !number_valid) ? free_onehot : '0;
+  assign free_vector    = number_valid ? free_onehot : '0;
   assign free_next      = lowest_one(free_ready_vector & ~free_onehot);
   assign free_youngest  = |(row_youngest & free_onehot);
   assign free_successor = select_index(free_onehot, row_next_entry);
-  assign promote_vector = (free_valid && !free_youngest) ? decode(free_successor) : '0;
+  assign promote_vector = (leave_valid && !free_youngest) ? decode(free_successor) : '0;
 
 
   always_ff @(posedge clk) begin
@@ -341,9 +359,11 @@ module fre_seq
     end
   end
 
-  // drain the oldest entries round robin, REENTRY list first
+  // Drain the oldest entries round robin, REENTRY list first. PLAIN descriptors wait while
+  // a REENTRY of the entry is on its way to the last match stage.
   assign drain_ready_vector = row_live & row_oldest
-                            & (row_reentry_held | (row_plain_held & (row_complete | row_aged)));
+                            & (row_reentry_held
+                               | (row_plain_held & (row_complete | row_aged) & ~inbound_vector));
   assign drain_onehot       = drain_valid ? decode(drain_entry) : '0;
   assign drain_want         = |(drain_ready_vector & drain_onehot);
   assign drain_above        = ~((entry_vector_t'(2) << drain_entry) - entry_vector_t'(1));
@@ -487,8 +507,8 @@ module fre_seq
   assign match1_open_flow  = (look_hash == match1_hash);
   assign match1_open_lower = serial_less(look_seq, match1_seq);
 
-  // forward this cycle's opening and freeing into the compare results
-  assign match1_flow = (row_live & row_match_hash_equal & ~open_onehot & ~free_vector)
+  // forward this cycle's opening and leaving into the compare results
+  assign match1_flow = (row_live & ~row_retired & row_match_hash_equal & ~open_onehot & ~leave_vector)
                      | (open_onehot & {NUM_ENTRIES{match1_open_flow}});
   assign match1_lower = (row_match_open_lower & ~open_onehot)
                       | (open_onehot & {NUM_ENTRIES{match1_open_lower}});
@@ -517,9 +537,9 @@ module fre_seq
 
   // An entry opened in this cycle with a lower number is the youngest such entry, because
   // entries open in sequence order.
-  assign match2_target       = match2_flow & match2_lower & (row_youngest | ~match2_next_lower) & ~free_vector;
+  assign match2_target       = match2_flow & match2_lower & (row_youngest | ~match2_next_lower) & ~leave_vector;
   assign match2_plain_select = (open_now && match2_open_flow && match2_open_lower) ? open_onehot : match2_target;
-  assign match2_reentry_live = |(match2_flow & match2_entry_onehot & ~free_vector);
+  assign match2_reentry_live = |(match2_flow & match2_entry_onehot & ~leave_vector);
   assign match2_select       = match2_reentry ? (match2_reentry_live ? match2_entry_onehot : '0)
                                               : match2_plain_select;
 
@@ -574,10 +594,103 @@ module fre_seq
 
   assign append_vector  = append ? match3_select : '0;
   assign append_wake_vector = match3_valid ? match3_select : '0;
-  assign reentry_vector = (match3_valid && match3_reentry) ? match3_select : '0;
   assign list_held      = match3_reentry ? select_reentry_held : select_plain_held;
   assign list_tail      = select_index(match3_select & {NUM_ENTRIES{match3_reentry}}, row_reentry_tail)
                         | select_index(match3_select & {NUM_ENTRIES{!match3_reentry}}, row_plain_tail);
+
+  // REENTRY count at the pins
+
+  // Eight places cover the REENTRY descriptors from the count to the last match stage: two
+  // in the port register and three in the match stages.
+  localparam int INBOUND_DEPTH = 8;
+  localparam int INBOUND_W     = $clog2(INBOUND_DEPTH);
+
+  logic                                  count_valid;
+  entry_index_t                          count_entry;
+  logic                                  inbound_clk;
+  logic                                  inbound_slot_clk;
+  logic                                  inbound_busy;
+  logic                                  inbound_pop;
+  logic [INBOUND_W-1:0]                  inbound_write;
+  logic [INBOUND_W-1:0]                  inbound_read;
+  logic [INBOUND_DEPTH-1:0]              inbound_valid;
+  logic [INBOUND_DEPTH-1:0][ENTRY_W-1:0] inbound_entry;
+  entry_vector_t                         inbound_next;
+
+  // Count a REENTRY into its entry one cycle after the pins take it, even while it waits in
+  // the port register. A first beat taken in the same cycle reaches the allocate stage a cycle
+  // after the count, so it finds the entry complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= port_reentry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_entry <= port_entry;
+  end
+
+  assign reentry_vector = count_valid ? (decode(count_entry) & row_live) : '0;
+
+  // Keep the entry of each counted REENTRY until it leaves the last match stage. The
+  // descriptors pass the port register and the match stages in the order of the pins, so the
+  // oldest place is the one that the last stage takes.
+  assign inbound_pop = match3_valid && match3_reentry;
+
+  fre_clock_gate u_inbound_slot_gate (
+    .clk         (clk),
+    .enable      (count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (inbound_slot_clk)
+  );
+
+  always_ff @(posedge inbound_slot_clk) begin
+    inbound_entry[inbound_write] <= count_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inbound_write <= '0;
+      inbound_read  <= '0;
+      inbound_valid <= '0;
+    end else begin
+      inbound_write <= inbound_write + INBOUND_W'(count_valid);
+      inbound_read  <= inbound_read + INBOUND_W'(inbound_pop);
+      inbound_valid <= (inbound_valid | (INBOUND_DEPTH'(count_valid) << inbound_write))
+                     & ~(INBOUND_DEPTH'(inbound_pop) << inbound_read);
+    end
+  end
+
+  // Register the entries named by these REENTRY descriptors, so that drain and free read a
+  // register. The vector covers each REENTRY from the cycle after its count to the cycle after
+  // the last match stage.
+  always_comb begin
+    inbound_next = count_valid ? decode(count_entry) : '0;
+    for (int place = 0; place < INBOUND_DEPTH; place++) begin
+      if (inbound_valid[place]) begin
+        inbound_next = inbound_next | decode(inbound_entry[place]);
+      end
+    end
+  end
+
+  fre_clock_gate u_inbound_gate (
+    .clk         (clk),
+    .enable      (count_valid || (|inbound_valid) || inbound_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inbound_clk)
+  );
+
+  always_ff @(posedge inbound_clk) begin
+    if (!rst_n) begin
+      inbound_vector <= '0;
+      inbound_busy   <= 1'b0;
+    end else begin
+      inbound_vector <= inbound_next;
+      inbound_busy   <= count_valid || (|inbound_valid);
+    end
+  end
 
   // hold memory and its free list
 
@@ -852,6 +965,7 @@ module fre_seq
   logic [15:0]        epoch_phase;
   logic [15:0]        half_timeout;
   logic [15:0]        phase_limit;
+  logic [15:0]        phase_excess;
   logic               phase_wrap;
   logic               scan_ok;
   logic               age_out;
@@ -870,8 +984,11 @@ module fre_seq
   // Advance the epoch every half TIMEOUT, by two half ticks per tick, and at most once a
   // tick. TIMEOUT 0 and 1 therefore give epochs of one tick. The limit is half TIMEOUT less
   // the step, registered so that the tick compares the phase with a register alone.
+  // A wrap carries at most one half tick into the next epoch. More is left over only after
+  // TIMEOUT was lowered, and carrying it would cut the epochs that follow short.
   assign half_timeout = (cfg_timeout < 16'd2) ? 16'd2 : cfg_timeout;
   assign phase_wrap   = (epoch_phase >= phase_limit);
+  assign phase_excess = epoch_phase - phase_limit;
   assign scan_active  = (free_count != 7'(NUM_ENTRIES));
 
   always_ff @(posedge clk) begin
@@ -888,7 +1005,7 @@ module fre_seq
       if (timer_tick) begin
         if (phase_wrap) begin
           epoch       <= epoch + EPOCH_W'(1);
-          epoch_phase <= epoch_phase - phase_limit;
+          epoch_phase <= (phase_excess > 16'd1) ? 16'd1 : phase_excess;
         end else begin
           epoch_phase <= epoch_phase + 16'd2;
         end
@@ -1015,6 +1132,7 @@ module fre_seq
       .link_en           (link_vector[entry]),
       .link_entry        (pick),
       .free_en           (free_vector[entry]),
+      .retire_en         (retire_vector[entry]),
       .promote_en        (promote_vector[entry]),
       .state_wake        (state_wake_vector[entry]),
       .hit_en            (hit_vector[entry]),
@@ -1036,6 +1154,7 @@ module fre_seq
       .evict_en          (evict_vector[entry]),
       .live              (row_live[entry]),
       .aged              (row_aged[entry]),
+      .retired           (row_retired[entry]),
       .evicted           (row_evicted[entry]),
       .oldest            (row_oldest[entry]),
       .youngest          (row_youngest[entry]),
@@ -1080,21 +1199,17 @@ module fre_seq
       opened          <= 1'b0;
       free_count      <= 7'(NUM_ENTRIES);
       fl_room         <= 1'b1;
-      cnt_release     <= 1'b0;
-      cnt_order_break <= 1'b0;
       cnt_aged_out    <= 1'b0;
       cnt_evict       <= 1'b0;
     end else begin
-      freed           <= free_valid;
+      freed           <= number_valid;
       opened          <= open_now;
       free_count      <= free_level;
-      if (free_valid) begin
+      if (number_valid) begin
         fl_room <= open_now ? room_steady : room_after_free;
       end else begin
         fl_room <= open_now ? room_after_open : room_steady;
       end
-      cnt_release     <= rel_pop;
-      cnt_order_break <= rel_pop && rel_data[DESC_FLAG_BIT];
       cnt_aged_out    <= age_out;
       cnt_evict       <= evict_issue;
     end

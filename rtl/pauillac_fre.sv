@@ -230,6 +230,11 @@ module pauillac_fre
     .out_data  (rel_data)
   );
 
+  // REENTRY taken at the pins
+  logic reentry_taken;
+
+  assign reentry_taken = desc_valid && desc_ready && desc_data[DESC_KIND_BIT];
+
   // reentry sequencer
   fre_seq u_seq (
     .clk             (core_clk),
@@ -248,6 +253,8 @@ module pauillac_fre
     .rel_valid       (seq_rel_valid),
     .rel_ready       (seq_rel_ready),
     .rel_data        (seq_rel_data),
+    .port_reentry    (reentry_taken),
+    .port_entry      (desc_data[DESC_ENTRY_LSB +: ENTRY_W]),
     .cmp_valid       (cmp_valid),
     .cmp_ready       (cmp_ready),
     .cmp_entry       (cmp_entry),
@@ -259,10 +266,8 @@ module pauillac_fre
     .cfg_timeout     (cfg_timeout),
     .status_free     (status_free),
     .status_held     (status_held),
-    .cnt_order_break (cnt_order_break),
     .cnt_aged_out    (cnt_aged_out),
-    .cnt_evict       (cnt_evict),
-    .cnt_release     (cnt_release)
+    .cnt_evict       (cnt_evict)
   );
 
   // APB slave
@@ -291,6 +296,18 @@ module pauillac_fre
   logic descriptor_accept;
 
   assign descriptor_accept = desc_valid && desc_ready;
+
+  // Count releases as they leave on rel_*, registered so that rel_ready reaches no counter
+  // gate in its own cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n[RESET_REGS]) begin
+      cnt_release     <= 1'b0;
+      cnt_order_break <= 1'b0;
+    end else begin
+      cnt_release     <= rel_valid && rel_ready;
+      cnt_order_break <= rel_valid && rel_ready && rel_data[DESC_FLAG_BIT];
+    end
+  end
 
   // registers, counters and timer
   fre_regs u_regs (

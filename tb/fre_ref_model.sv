@@ -32,14 +32,16 @@ package fre_ref_model;
   localparam int ENTRY_SLACK = 32;
 
   // The model counts an entry complete when its last REENTRY is accepted or
-  // its last fragment is dropped. The design sees it some cycles later, so a
-  // first beat of the same datagram within this window may still be counted
-  // into the entry, and the model then settles it from the returned packet.
+  // its last fragment is dropped. The design counts a REENTRY at once, but a
+  // drop, and the packet count of a completion, reach it some cycles later.
+  // A first beat of the same datagram within this window after the drop, or
+  // after the entry's last packet, may still be counted into the entry, and
+  // the model then settles it from the returned packet.
   localparam int COMPLETE_WINDOW = 24;
 
-  // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out after
-  // twice TIMEOUT and at most two and a half TIMEOUT, with one tick of phase
-  // and this many cycles of pipeline on top.
+  // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out
+  // after twice the smallest TIMEOUT in force since its opening, and by two
+  // and a half times the largest, with this many cycles of scan on top.
   localparam int AGE_SLACK = 64;
 
   // A descriptor may carry the order-break flag for a full hold memory once
@@ -74,6 +76,12 @@ package fre_ref_model;
     int          plains_released;
     longint      complete_cycle;
     longint      quiet_cycle;
+    longint      number_cycle;
+    longint      complete_at;
+    longint      return_cycle;
+    bit          reentry_last;
+    int          age_low;
+    int          age_high;
     fre_entry    twin;
     bit          evict_counted;
     bit          age_counted;
@@ -97,6 +105,12 @@ package fre_ref_model;
       plains_released   = 0;
       complete_cycle    = -1;
       quiet_cycle       = -1;
+      number_cycle      = -1;
+      complete_at       = -1;
+      return_cycle      = -1;
+      reentry_last      = 0;
+      age_low           = 0;
+      age_high          = 0;
       twin              = null;
       evict_counted     = 0;
       age_counted       = 0;
@@ -106,9 +120,15 @@ package fre_ref_model;
     endfunction
 
     // Complete: every fragment returned or dropped, and a REENTRY arrived for
-    // every packet returned. An aged entry counts as complete.
+    // every packet returned.
+    function bit complete();
+      return (resolved == fragments) && (reentries_arrived == returned);
+    endfunction
+
+    // Out of its flow's order: complete, or aged. An aged entry keeps its
+    // number until it is complete.
     function bit done();
-      return aged || ((resolved == fragments) && (reentries_arrived == returned));
+      return aged || complete();
     endfunction
 
     function bit in_slice();
@@ -128,6 +148,7 @@ package fre_ref_model;
     byte unsigned data[MAX_PAYLOAD];
     int           end_byte;
     byte unsigned header[$];
+    longint       opened;
     longint       expiry_low;
     longint       expiry_high;
     longint       free_low;
@@ -154,6 +175,7 @@ package fre_ref_model;
       received    = '0;
       end_byte    = -1;
       header      = {};
+      opened      = cycle;
       expiry_low  = cycle + longint'(timeout_ticks - 1) * TICK_CYCLES;
       expiry_high = cycle + longint'(timeout_ticks) * TICK_CYCLES + TIMER_SLACK;
       free_low    = expiry_low;
@@ -292,6 +314,8 @@ package fre_ref_model;
     fre_desc     flow_descs[logic [31:0]][$];
     longint      port_count;
     int          timeout_ticks;
+    int          age_low_now;
+    int          age_high_now;
     int          prompt_limit;
     string       errors[$];
     string       decision;
@@ -315,6 +339,8 @@ package fre_ref_model;
 
     function new();
       timeout_ticks = 256;
+      age_low_now   = 256;
+      age_high_now  = 256;
       prompt_limit  = 0;
       reset();
     endfunction
@@ -359,23 +385,71 @@ package fre_ref_model;
       packets_seen = 0;
     endfunction
 
-    // TIMEOUT of 0 acts as 1
+    // TIMEOUT of 0 acts as 1 for the slices, and below 2 as 2 for ageing.
+    function int age_ticks(int ticks);
+      return (ticks < 2) ? 2 : ticks;
+    endfunction
+
+    // A write of TIMEOUT takes effect at a moment of the APB access, so both
+    // values count as in force while it is under way. A context's timer is
+    // compared with the TIMEOUT in force, so its expiry window widens to
+    // cover the new value.
+    function void begin_timeout(int ticks);
+      int     ageing;
+      int     timer;
+      longint low;
+      longint high;
+      timer = (ticks == 0) ? 1 : ticks;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          fre_context ctx;
+          ctx = contexts[s][c];
+          if (ctx.state != CTX_COLLECT && ctx.state != CTX_UNASSEMBLED)
+            continue;
+          low  = ctx.opened + longint'(timer - 1) * TICK_CYCLES;
+          high = ctx.opened + longint'(timer) * TICK_CYCLES + TIMER_SLACK;
+          if (low < ctx.expiry_low)
+            ctx.expiry_low = low;
+          if (high > ctx.expiry_high)
+            ctx.expiry_high = high;
+          ctx.free_low = ctx.expiry_low;
+          if (ctx.state == CTX_UNASSEMBLED)
+            ctx.free_high = ctx.expiry_high;
+        end
+      ageing = age_ticks(ticks);
+      if (ageing < age_low_now)
+        age_low_now = ageing;
+      if (ageing > age_high_now)
+        age_high_now = ageing;
+      foreach (entries[i]) begin
+        if (ageing < entries[i].age_low)
+          entries[i].age_low = ageing;
+        if (ageing > entries[i].age_high)
+          entries[i].age_high = ageing;
+      end
+    endfunction
+
     function void set_timeout(int ticks);
+      begin_timeout(ticks);
       timeout_ticks = (ticks == 0) ? 1 : ticks;
+      age_low_now   = age_ticks(ticks);
+      age_high_now  = age_ticks(ticks);
     endfunction
 
     // Pending entries
 
-    // An entry may age out from twice TIMEOUT ticks after its opening, less
-    // one tick for the free tick phase.
+    // An entry may age out from twice the smallest TIMEOUT in force since its
+    // opening.
     function bit old_enough(fre_entry entry, longint cycle);
-      return cycle - entry.open_cycle >= (2 * longint'(timeout_ticks) - 1) * TICK_CYCLES;
+      return cycle - entry.open_cycle >= 2 * longint'(entry.age_low) * TICK_CYCLES;
     endfunction
 
-    // Past this age an entry that is the oldest of its flow has aged out.
+    // Past this age an entry that is the oldest of its flow has aged out: two
+    // and a half times the largest TIMEOUT in force since its opening, rounded
+    // up to a tick, the scan, and a tick for a release already on its way.
     function bit past_age_limit(fre_entry entry, longint cycle);
       longint half_steps;
-      half_steps = (5 * longint'(timeout_ticks) + 1) / 2;
+      half_steps = (5 * longint'(entry.age_high) + 1) / 2;
       return cycle - entry.open_cycle > (half_steps + 1) * TICK_CYCLES + AGE_SLACK;
     endfunction
 
@@ -393,6 +467,7 @@ package fre_ref_model;
           entry.complete_cycle = cycle;
       end else begin
         entry.complete_cycle = -1;
+        entry.reentry_last   = 0;
       end
       if (entry.done() && entry.held == 0) begin
         if (entry.quiet_cycle < 0)
@@ -400,18 +475,38 @@ package fre_ref_model;
       end else begin
         entry.quiet_cycle = -1;
       end
+      if (entry.complete()) begin
+        if (entry.complete_at < 0)
+          entry.complete_at = cycle;
+      end else begin
+        entry.complete_at = -1;
+      end
+      if (entry.complete() && entry.held == 0) begin
+        if (entry.number_cycle < 0)
+          entry.number_cycle = cycle;
+      end else begin
+        entry.number_cycle = -1;
+      end
     endfunction
 
+    // out of its flow's order for sure
     function bit surely_freed(fre_entry entry, longint cycle);
       return entry.done() && entry.held == 0 && entry.quiet_cycle >= 0
              && cycle >= entry.quiet_cycle + ENTRY_SLACK;
     endfunction
 
+    // its number back on the free list for sure
+    function bit number_freed(fre_entry entry, longint cycle);
+      return entry.complete() && entry.held == 0 && entry.number_cycle >= 0
+             && cycle >= entry.number_cycle + ENTRY_SLACK;
+    endfunction
+
+    // entries that surely hold their numbers
     function int live_entries();
       int count;
       count = 0;
       foreach (entries[i])
-        if (!entries[i].done())
+        if (!entries[i].complete())
           count++;
       return count;
     endfunction
@@ -420,9 +515,20 @@ package fre_ref_model;
       int count;
       count = 0;
       foreach (entries[i])
-        if (!surely_freed(entries[i], cycle))
+        if (!number_freed(entries[i], cycle))
           count++;
       return count;
+    endfunction
+
+    // A first beat taken in the cycle of the REENTRY that completes an entry,
+    // or later, finds the entry complete, unless the completion of its last
+    // packet may still be on its way. After a drop the design may take longer.
+    function bit may_be_twin(fre_entry entry, longint cycle);
+      if (entry.aged || entry.complete_cycle < 0)
+        return 0;
+      if (entry.reentry_last)
+        return entry.return_cycle >= 0 && cycle - entry.return_cycle <= COMPLETE_WINDOW;
+      return cycle - entry.complete_cycle <= COMPLETE_WINDOW;
     endfunction
 
     // Match a first beat to an entry. A complete entry takes no more
@@ -444,8 +550,7 @@ package fre_ref_model;
           found = entries[i];
           break;
         end
-        if (!entries[i].aged && entries[i].complete_cycle >= 0
-            && cycle - entries[i].complete_cycle <= COMPLETE_WINDOW)
+        if (may_be_twin(entries[i], cycle))
           twin = entries[i];
       end
       if (found == null) begin
@@ -453,7 +558,9 @@ package fre_ref_model;
           error($sformatf("cycle %0d: first beat of %s accepted while all %0d pending entries are live",
                           cycle, frag.label, NUM_ENTRIES));
         found = new(next_entry_id, hash, ident, frag.tuser[47:32], cycle);
-        found.twin = twin;
+        found.twin     = twin;
+        found.age_low  = age_low_now;
+        found.age_high = age_high_now;
         next_entry_id++;
         entries.push_back(found);
         entry_by_id[found.id] = found;
@@ -474,6 +581,8 @@ package fre_ref_model;
       twin.returned          += entry.returned;
       twin.reentries_arrived += entry.reentries_arrived;
       twin.held              += entry.held;
+      if (entry.return_cycle > twin.return_cycle)
+        twin.return_cycle = entry.return_cycle;
       foreach (outstanding[k]) begin
         if (outstanding[k].entry == entry)
           outstanding[k].entry = twin;
@@ -988,18 +1097,27 @@ package fre_ref_model;
         end
       end
 
-      // check the entry number
+      // Check the entry number. An entry keeps its number until it is
+      // complete, also after it has aged out, so no entry that was not yet
+      // complete when this one opened may carry the same number.
       if (entry.number < 0) begin
         foreach (entries[i])
-          if (entries[i] != entry && entries[i].number == number && !entries[i].done())
-            error($sformatf("cycle %0d: %s carries entry %0d, which a live entry of flow %08x holds",
-                            cycle, item.what, number, entries[i].hash));
+          if (entries[i] != entry && entries[i].number == number
+              && (entries[i].complete_at < 0 || entries[i].complete_at >= entry.open_cycle)) begin
+            string holder;
+            holder = "a live";
+            if (entries[i].aged)
+              holder = "an aged";
+            error($sformatf("cycle %0d: %s carries entry %0d, which %s entry of flow %08x held when the packet's entry opened",
+                            cycle, item.what, number, holder, entries[i].hash));
+          end
         entry.number = number;
       end else if (entry.number != number) begin
         error($sformatf("cycle %0d: %s carries entry %0d, expected %0d", cycle, item.what,
                         number, entry.number));
       end
       entry.returned++;
+      entry.return_cycle = cycle;
       update_quiet(entry, cycle);
 
       // settle the outcome
@@ -1070,7 +1188,15 @@ package fre_ref_model;
           desc.held_in = youngest;
         end
       end else begin
-        if (desc.entry == null || desc.entry.done()) begin
+        if (desc.entry != null && desc.entry.aged) begin
+          // An aged entry still counts its REENTRY descriptors. One that has
+          // left its flow releases them at once with bit 62, and one that is
+          // still the oldest of its flow may release them without.
+          desc.flag_allowed = 1;
+          desc.stand = desc.entry.open_seq;
+          desc.entry.reentries_arrived++;
+          update_quiet(desc.entry, cycle);
+        end else if (desc.entry == null || desc.entry.done()) begin
           desc.flag_allowed = 1;
           desc.stand = desc.seq;
         end else begin
@@ -1087,6 +1213,7 @@ package fre_ref_model;
           if (desc.predicted_held)
             desc.held_in = desc.entry;
           desc.entry.reentries_arrived++;
+          desc.entry.reentry_last = desc.entry.complete();
           update_quiet(desc.entry, cycle);
         end
       end
@@ -1277,9 +1404,9 @@ package fre_ref_model;
         end
       end
 
-      // forget freed entries
+      // forget entries whose numbers are free
       for (int i = entries.size() - 1; i >= 0; i--)
-        if (surely_freed(entries[i], cycle))
+        if (number_freed(entries[i], cycle))
           entries.delete(i);
     endfunction
 

@@ -573,8 +573,9 @@ module pauillac_fre_tb;
     if (core_rst_n === 1'b1) begin
       if (frag_ready_watch && frag_tvalid && frag_tready !== 1'b1)
         model.error($sformatf("cycle %0d: frag_tready low inside a datagram with credits to spare", cycle));
-      frag_handshake();
+      // A REENTRY counts into its entry ahead of a first beat taken in the same cycle.
       desc_handshake();
+      frag_handshake();
       dgram_monitor();
       rel_monitor();
       model.advance(cycle);
@@ -701,6 +702,7 @@ module pauillac_fre_tb;
   endfunction
 
   task automatic set_timeout(int ticks);
+    model.begin_timeout(ticks);
     apb_write(ADDR_TIMEOUT, ticks);
     model.set_timeout(ticks);
   endtask
@@ -2766,6 +2768,336 @@ module pauillac_fre_tb;
       fail("output seen with no traffic");
   endtask
 
+  // sequencer
+
+  // REENTRY that names an entry that is not live
+  function automatic fre_desc send_stray_reentry(logic [31:0] hash, logic [5:0] entry, string label);
+    fre_desc     desc;
+    logic [31:0] bits;
+    bits = rng.next();
+    desc = new({1'b1, bits[0], bits[15:8], entry, next_seq, hash});
+    desc.label = label;
+    next_seq++;
+    desc_order.push_back(desc);
+    return desc;
+  endfunction
+
+  // Let exactly this many descriptors leave on rel_*. The driver sets
+  // rel_ready from the stall setting one edge later, so the setting is
+  // changed just after an edge.
+  task automatic let_releases(int count);
+    int start;
+    start = release_log.size();
+    @(posedge core_clk);
+    #(0.1 * period_ns);
+    rel_stall_percent = 0;
+    repeat (count) @(posedge core_clk);
+    #(0.1 * period_ns);
+    rel_stall_percent = 100;
+    wait_cycles(4);
+    if (release_log.size() != start + count)
+      fail($sformatf("%0d descriptors left on rel_*, %0d were let go", release_log.size() - start, count));
+  endtask
+
+  // Fill the release queue and the release port register behind a low
+  // rel_ready with PLAINs of flows that have no entry, so that the sequencer
+  // stops taking descriptors from its port register.
+  task automatic fill_release_queue(string name);
+    rel_stall_percent = 100;
+    for (int i = 0; i < 10; i++)
+      void'(send_plain(plain_flows[i % plain_flows.size()].hash, $sformatf("%s f%0d", name, i)));
+    wait_cycles(40);
+  endtask
+
+  // same flow hash and addresses, another tunnel, so another key
+  function automatic fre_flow twin_flow(fre_flow flow, logic [15:0] ident);
+    fre_flow twin;
+    twin = new(rng);
+    twin.source      = flow.source;
+    twin.destination = flow.destination;
+    twin.protocol    = flow.protocol;
+    twin.hash        = flow.hash;
+    twin.next_ident  = ident;
+    if (twin.tunnel == flow.tunnel)
+      twin.tunnel++;
+    return twin;
+  endfunction
+
+  function automatic int entry_number(fre_fragment frag);
+    return model.entry_by_id[frag.entry_id].number;
+  endfunction
+
+  task automatic sequencer_counters();
+    string flagged[$];
+    note("RELEASED and ORDER_BREAKS with rel_ready low: two REENTRYs for entries that are not live, two PLAINs");
+    model.prompt_limit = 0;
+    rel_stall_percent  = 100;
+    void'(send_stray_reentry(plain_flows[0].hash, 6'd61, "S2 r0"));
+    void'(send_stray_reentry(plain_flows[1].hash, 6'd62, "S2 r1"));
+    void'(send_plain(plain_flows[2].hash, "S2 p0"));
+    void'(send_plain(plain_flows[3].hash, "S2 p1"));
+    wait_cycles(150);
+    if (release_log.size() != 0)
+      fail("S2: a descriptor left on rel_* with rel_ready low");
+    expect_count(ADDR_RELEASED,     model.released,     "RELEASED with nothing taken on rel_*");
+    expect_count(ADDR_ORDER_BREAKS, model.order_breaks, "ORDER_BREAKS with nothing taken on rel_*");
+    for (int round = 1; round <= 2; round++) begin
+      note($sformatf("two more descriptors taken on rel_*, round %0d", round));
+      let_releases(2);
+      expect_count(ADDR_RELEASED,     model.released,     "RELEASED");
+      expect_count(ADDR_ORDER_BREAKS, model.order_breaks, "ORDER_BREAKS");
+    end
+    foreach (release_log[i])
+      if (release_log[i].flagged)
+        flagged.push_back(release_log[i].label);
+    if (flagged.size() != 2 || flagged[0] != "S2 r0" || flagged[1] != "S2 r1")
+      fail($sformatf("S2: released with bit 62: %p, expected the two REENTRYs", flagged));
+    rel_stall_percent = 0;
+    wait_quiet(2000, 1'b0);
+    model.prompt_limit = PROMPT_CYCLES;
+  endtask
+
+  // A REENTRY taken on desc_* counts into its entry at once, also while it
+  // waits in the port register behind a full release queue.
+  task automatic sequencer_port_reentry();
+    fre_fragment list[$];
+    fre_fragment later[$];
+    fre_fragment missing;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_flow     twin;
+    logic [15:0] ident;
+    string       name;
+    bit          counted;
+    note("REENTRY waiting in the descriptor port register, then a new datagram of its flow hash and identification");
+    model.prompt_limit = 0;
+    log_start = release_log.size();
+    flow = new(rng);
+    datagram = make_datagram(flow, 64, "S3 a");
+    cut(datagram, '{32, 32}, list);
+    missing = list[1];
+    send_fragment(list[0]);
+    wait_first_beat(list[0], 200);
+    fill_release_queue("S3");
+    datagram = make_datagram(flow, 40, "S3 d1");
+    ident = datagram.ident;
+    cut(datagram, '{40}, list);
+    send_fragment(list[0]);
+    wait_accepted_reentry("R(S3 d1/0)", 400);
+    void'(send_plain(flow.hash, "S3 p"));
+    wait_cycles(COMPLETE_WINDOW + 16);
+    twin = twin_flow(flow, ident);
+    datagram = make_datagram(twin, 40, "S3 d2");
+    cut(datagram, '{40}, later);
+    send_fragment(later[0]);
+    wait_returned("S3 d2/0", 400);
+    if (entry_number(later[0]) == entry_number(list[0]))
+      fail($sformatf("S3: the new datagram came back with entry %0d, the entry of the REENTRY taken before it",
+                     entry_number(later[0])));
+    wait_cycles(20);
+    rel_stall_percent = 0;
+    send_fragment(missing);
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(S3 a/0)", "R(S3 d1/0)", "S3 p", "R(S3 d2/0)"}, "S3", log_start);
+    expect_unflagged('{"R(S3 a/0)", "R(S3 d1/0)", "S3 p", "R(S3 d2/0)"}, "S3");
+
+    // The count must come before the allocate stage of a first beat taken in
+    // the same cycle as the REENTRY, and after that of one taken a cycle earlier.
+    note("first beat of the same key one cycle before, with and after a REENTRY that waits in the port register");
+    flow = new(rng);
+    for (int k = -1; k <= 1; k++) begin
+      name = $sformatf("S3 %0d", k);
+      datagram = make_datagram(flow, 40, {name, " d1"});
+      ident = datagram.ident;
+      cut(datagram, '{40}, list);
+      withhold_prefixes = '{{name, " d1"}};
+      send_fragment(list[0]);
+      wait_returned({name, " d1/0"}, 400);
+      withhold_prefixes = {};
+      fill_release_queue(name);
+      twin = twin_flow(flow, ident);
+      datagram = make_datagram(twin, 40, {name, " d2"});
+      cut(datagram, '{40}, later);
+      release_withheld({"R(", name, " d1/0)"}, cycle + 2);
+      later[0].not_before = cycle + 2 + k;
+      send_fragment(later[0]);
+      wait_returned({name, " d2/0"}, 400);
+      counted = (entry_number(later[0]) == entry_number(list[0]));
+      if (counted != (k < 0))
+        fail($sformatf("%s: first beat taken %0d cycles after the REENTRY was %s its entry", name, k,
+                       counted ? "counted into" : "not counted into"));
+      wait_cycles(20);
+      rel_stall_percent = 0;
+      wait_quiet(4000, 1'b0);
+    end
+
+    // A held PLAIN waits in the REENTRY's own entry while the release queue
+    // is full. A drain that waited takes the next free place ahead of the
+    // port register, so the entry, complete by the count, must not ask to
+    // drain while its REENTRY waits there.
+    note("REENTRY waiting in the port register behind a full release queue, with a PLAIN held in its own entry");
+    log_start = release_log.size();
+    flow = new(rng);
+    withhold_prefixes = '{"S3 h"};
+    rel_stall_percent = 100;
+    missing = options_fragment(flow, 8, "S3 h");
+    send_fragment(missing);
+    void'(plain_after(flow.hash, "S3 hp", missing, 1));
+    for (int i = 0; i < 10; i++)
+      void'(send_plain(plain_flows[i % plain_flows.size()].hash, $sformatf("S3 hf%0d", i)));
+    wait_returned("S3 h", 400);
+    wait_cycles(40);
+    withhold_prefixes = {};
+    release_withheld("R(S3 h)");
+    wait_accepted_reentry("R(S3 h)", 100);
+    wait_cycles(10);
+    rel_stall_percent = 60;
+    wait_cycles(100);
+    rel_stall_percent = 0;
+    wait_quiet(4000, 1'b0);
+    check_flow_order(flow.hash, '{"R(S3 h)", "S3 hp"}, "S3 held PLAIN", log_start);
+    expect_unflagged('{"R(S3 h)", "S3 hp"}, "S3 held PLAIN");
+    model.prompt_limit = PROMPT_CYCLES;
+  endtask
+
+  // Ageing across a lower TIMEOUT. Entry ages are kept in epochs of half a
+  // TIMEOUT, and the epoch phase that runs up at 0x100 must not carry over.
+  task automatic sequencer_timeout_lowered();
+    fre_fragment first[$];
+    fre_fragment second[$];
+    fre_fragment last;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_desc     plain;
+    logic [31:0] aged_before;
+    longint      age;
+    note("TIMEOUT 0x100 since reset, then lowered to 8 with one datagram open, and a datagram opened after");
+    while (cycle < 6500)
+      @(posedge core_clk);
+    apb_read(ADDR_AGED_OUT, aged_before);
+    log_start = release_log.size();
+    flow = new(rng);
+    datagram = make_datagram(flow, 64, "S4 b");
+    cut(datagram, '{32, 32}, first);
+    send_fragment(first[0]);
+    void'(plain_after(flow.hash, "S4 bp", first[0], 1));
+    wait_first_beat(first[0], 200);
+    set_timeout(8);
+    datagram = make_datagram(flow, 64, "S4 a");
+    cut(datagram, '{32, 32}, second);
+    send_fragment(second[0]);
+    void'(plain_after(flow.hash, "S4 ap", second[0], 1));
+
+    // Each slice returns its piece at its timer, before twice TIMEOUT.
+    wait_release("S4 ap", 3000);
+    age = release_cycle(find_release("S4 ap")) - second[0].first_cycle;
+    note($sformatf("PLAIN of the datagram opened after the change released %0d cycles after its opening", age));
+    check_flow_order(flow.hash, '{"R(S4 b/0)", "S4 bp", "R(S4 a/0)", "S4 ap"}, "S4", log_start);
+    expect_unflagged('{"R(S4 b/0)", "S4 bp", "R(S4 a/0)", "S4 ap"}, "S4");
+    apb_expect(ADDR_AGED_OUT, aged_before, 32'hFFFF_FFFF, "AGED_OUT before twice the lower TIMEOUT");
+
+    // An entry opened at the lower TIMEOUT ages out within the stated bounds.
+    note("entry opened at TIMEOUT 8 with its REENTRY held back");
+    flow = new(rng);
+    withhold_prefixes = '{"S4 c"};
+    last = options_fragment(flow, 16, "S4 c");
+    send_fragment(last);
+    void'(plain_after(flow.hash, "S4 cp", last, 1));
+    wait_release("S4 cp", 6000);
+    plain = find_release("S4 cp");
+    age = plain.release_cycle - last.first_cycle;
+    note($sformatf("entry aged out %0d cycles after its opening", age));
+    if (!plain.flagged)
+      fail("S4: PLAIN of the aged entry left without bit 62");
+    if (age < 2 * 8 * TICK_CYCLES || age > 20 * TICK_CYCLES + AGE_SLACK + 16)
+      fail($sformatf("S4: entry aged out %0d cycles after its opening, TIMEOUT 8", age));
+    apb_expect(ADDR_AGED_OUT, aged_before + 1, 32'hFFFF_FFFF, "AGED_OUT after the ageing");
+    withhold_prefixes = {};
+    release_withheld("R(S4 c)");
+    wait_release("R(S4 c)", 400);
+    if (!find_release("R(S4 c)").flagged)
+      fail("S4: late REENTRY of the aged entry left without bit 62");
+    wait_quiet(2000, 1'b0);
+  endtask
+
+  // An aged entry keeps its number until it is complete: one whose REENTRY
+  // comes late, and one whose piece waits behind a held dgram_tready.
+  task automatic sequencer_aged_number();
+    fre_fragment list[$];
+    fre_fragment late;
+    fre_fragment younger_late;
+    fre_fragment younger_held;
+    fre_datagram datagram;
+    fre_flow     late_flow;
+    fre_flow     held_flow;
+    logic [31:0] aged_before;
+    logic [31:0] status;
+    note("aged entries, one with its REENTRY held back and one with a piece waiting in its slice");
+    set_timeout(4);
+    apb_read(ADDR_AGED_OUT, aged_before);
+    log_start = release_log.size();
+    late_flow = new(rng);
+    held_flow = new(rng);
+    withhold_prefixes = '{"S6 x", "S6 c"};
+    late = options_fragment(late_flow, 16, "S6 x");
+    send_fragment(late);
+    void'(plain_after(late_flow.hash, "S6 xp", late, 1));
+    datagram = make_datagram(held_flow, 64, "S6 a");
+    cut(datagram, '{32, 32}, list);
+    send_fragment(list[0]);
+    void'(plain_after(held_flow.hash, "S6 ap", list[0], 1));
+    wait_returned("S6 x", 400);
+    dgram_hold = 1'b1;
+    wait_release("S6 xp", 4000);
+    wait_release("S6 ap", 4000);
+    if (!find_release("S6 xp").flagged || !find_release("S6 ap").flagged)
+      fail("S6: a PLAIN of an aged entry left without bit 62");
+    wait_cycles(ENTRY_SLACK);
+    apb_read(ADDR_STATUS, status);
+    note($sformatf("STATUS shows %0d free entries with both aged entries waiting", status[6:0]));
+    if (status[6:0] != NUM_ENTRIES - 2)
+      fail($sformatf("S6: STATUS shows %0d free entries while two aged entries wait, expected %0d",
+                     status[6:0], NUM_ENTRIES - 2));
+    apb_expect(ADDR_AGED_OUT, aged_before + 2, 32'hFFFF_FFFF, "AGED_OUT");
+
+    // Open new entries of both flows, then send the late REENTRY and let the
+    // packets go. The new entries' REENTRYs follow those of the aged entries.
+    note("new entries of both flows, then the late REENTRY and the waiting piece");
+    younger_late = options_fragment(late_flow, 8, "S6 cx");
+    younger_held = options_fragment(held_flow, 8, "S6 ca");
+    send_fragment(younger_late);
+    void'(plain_after(late_flow.hash, "S6 cxp", younger_late, 1));
+    send_fragment(younger_held);
+    void'(plain_after(held_flow.hash, "S6 cap", younger_held, 1));
+    wait_first_beat(younger_held, 200);
+    wait_cycles(20);
+    release_withheld("R(S6 x)");
+    wait_release("R(S6 x)", 400);
+    dgram_hold = 1'b0;
+    wait_returned("S6 a/0", 400);
+    wait_returned("S6 cx", 400);
+    wait_returned("S6 ca", 400);
+    if (entry_number(younger_late) == entry_number(late) || entry_number(younger_held) == entry_number(list[0]))
+      fail("S6: a new entry took the number of an aged entry that was not complete");
+    wait_release("R(S6 a/0)", 400);
+    withhold_prefixes = {};
+    release_withheld();
+    wait_quiet(4000, 1'b0);
+    check_flow_order(late_flow.hash, '{"S6 xp", "R(S6 x)", "R(S6 cx)", "S6 cxp"}, "S6", log_start);
+    check_flow_order(held_flow.hash, '{"S6 ap", "R(S6 a/0)", "R(S6 ca)", "S6 cap"}, "S6", log_start);
+    if (!find_release("R(S6 x)").flagged || !find_release("R(S6 a/0)").flagged)
+      fail("S6: the late REENTRY of an aged entry left without bit 62");
+    expect_unflagged('{"R(S6 cx)", "S6 cxp", "R(S6 ca)", "S6 cap"}, "S6");
+  endtask
+
+  task automatic test_sequencer();
+    make_flows(2, 4);
+    sequencer_counters();
+    sequencer_port_reentry();
+    sequencer_timeout_lowered();
+    sequencer_aged_number();
+  endtask
+
   // run selection
 
   initial begin
@@ -2801,6 +3133,7 @@ module pauillac_fre_tb;
       "workload":   test_workload();
       "load25":     test_load25();
       "idle":       test_idle();
+      "sequencer":  test_sequencer();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();

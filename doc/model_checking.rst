@@ -6,15 +6,16 @@ The ordering rules of the reentry sequencer were model-checked in Murphi
 
 ``protocol.m``
    The messages between the parser, the ingress lookup, the slices, the
-   parser's answers and the sequencer. Each step is one message taken in
-   whole, in any order the rules allow. A message that the receiving state
-   does not expect is an error.
+   parser's answers and the sequencer, and the ageing of an entry. Each step
+   is one message taken in whole, in any order the rules allow. A message
+   that the receiving state does not expect is an error.
 
 ``pipeline.m``
    ``fre_seq`` cycle by cycle: the two-stage fragment lookup, the three match
-   stages with their forwarding, the pending table, the hold memory with its
-   one-cycle read latency, the list walk, completions in any cycle, and a
-   full release queue in any cycle.
+   stages with their forwarding, the count of a REENTRY in the cycle after
+   the port takes it, the pending table, the hold memory with its one-cycle
+   read latency, the list walk, completions in any cycle, and a full release
+   queue in any cycle.
 
 You run both with ``make model`` (or ``make -C model``), outside CI. Each run
 prints its state count and time and fails on any error or after 300 s.
@@ -31,8 +32,10 @@ What is checked
      - how it is checked
    * - ownership
      - an entry is freed only with no fragment in a slice, no completion or
-       returned packet in flight and no descriptor held; a REENTRY must find
-       its entry live with the same opening number; every used slot of the
+       returned packet in flight and no descriptor held, also after it has
+       aged out; a REENTRY must find its entry live with the same opening
+       number; a first beat never counts into an entry for which the port
+       has taken a REENTRY for every packet returned; every used slot of the
        hold memory is reached from exactly one list
    * - data
      - every descriptor is released exactly once; a second release, a
@@ -58,7 +61,10 @@ descriptors collide: two datagrams of two fragments each, two PLAIN
 descriptors, two pending entries and two hold slots, so eight sequence
 numbers at most. Completions may cover one fragment (drop), or all the
 fragments that a slice holds for the entry as one to two packets
-(assembled, pieces, bypass or timeout). The runs below use four threads.
+(assembled, pieces, bypass or timeout). In the protocol model one entry
+may age out at any time while it is live. It then drains with bit 62 once it
+is the oldest of its flow, leaves its flow, and keeps its number until it is
+complete. The runs below use four threads.
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +75,21 @@ fragments that a slice holds for the entry as one to two packets
      - time
      - result
    * - ``protocol``
-     - 549,995
-     - 1,697,940
-     - 13 s
+     - 3,816,025
+     - 13,344,850
+     - 106 s
      - no error
    * - ``pipeline``
-     - 867,334
-     - 5,905,576
-     - 72 s
+     - 1,127,822
+     - 7,472,244
+     - 88 s
      - no error
 
-A two-flow run of ``protocol`` (three datagrams, three PLAIN descriptors,
-three entries) passed 47 million states without an error, but did not finish
-in seven minutes and was stopped, so independence of flows is shown only by
-the rules, which never compare descriptors of different flows.
+A two-flow run of ``protocol`` before it had ageing (three datagrams, three
+PLAIN descriptors, three entries) passed 47 million states without an error,
+but did not finish in seven minutes and was stopped, so independence of
+flows is shown only by the rules, which never compare descriptors of
+different flows.
 
 Assumed timing of ``fre_seq``
 -----------------------------
@@ -120,6 +127,14 @@ The entry opened in cycle a+2 is not seen by the table read of match stage
 1 in that cycle, so it is forwarded into the registers of match stages 1
 and 2 and into a held match stage 3, and into the compare stage of a first
 beat that follows one cycle behind. Frees are forwarded the same way.
+
+A REENTRY taken at the pins in cycle c counts into its entry in cycle c+1,
+and the table is written at the end of that cycle, whether the REENTRY then
+waits in the port register or not. The allocate stage of a first beat taken
+in cycle c comes in c+2 and finds the entry complete, and that of a first
+beat taken in c-1 comes in c+1 and still counts into it. From c+2 until the
+cycle after the REENTRY leaves match stage 3, its entry drains no PLAIN
+descriptor and is not freed (decision 10).
 
 In the RTL, ``fre_seq`` has an input register of its own on the descriptor
 path, so a PLAIN presented at the pins in cycle a+1 reaches match stage 1 in
@@ -167,9 +182,10 @@ and must go into the interface and unit descriptions.
 3. **Completeness is taken from the start of the cycle.** The allocate stage
    and the list walk both use the complete flag as registered at the start
    of the cycle. A walk that saw an entry complete in the cycle in which a
-   REENTRY completed it would start draining PLAIN descriptors while the
-   allocate stage counts a new fragment into the same entry (counterexample
-   Q8).
+   REENTRY counts into it would drain a PLAIN descriptor before the hold of
+   decision 10 starts, ahead of that REENTRY (counterexample Q8). An
+   allocate stage that saw it would open a new entry for a first beat that
+   came before the REENTRY.
 4. Each entry keeps two lists in the hold memory, REENTRY descriptors in
    arrival order and PLAIN descriptors in sequence order, with head and tail
    pointers per list in flip-flops and the next pointers in flip-flops
@@ -191,8 +207,27 @@ and must go into the interface and unit descriptions.
    at the start of the cycle, both lists are empty, and no append or count
    is made to it.
 8. The whole descriptor pipeline stalls while the release queue is full,
-   and ``desc_ready`` is 0. The lookup and completions go on, and their
-   updates are forwarded into the stalled stages.
+   and ``desc_ready`` is 0. The lookup, completions and the count of a
+   REENTRY that the port has taken go on, and their updates are forwarded
+   into the stalled stages.
+9. **A REENTRY counts into its entry when the port takes it**, not when it
+   is matched, because *Interface* defines completeness by the REENTRY
+   descriptors that have arrived. Counted at the match, a REENTRY that waits
+   behind a full release queue leaves its entry incomplete, and a new
+   datagram of the same flow hash and identification is counted into it
+   (counterexamples P9 and Q9).
+10. An entry whose REENTRY has been counted but not yet matched drains no
+    PLAIN descriptor and does not free. Otherwise the entry, complete by
+    the count, frees while its REENTRY is still on its way, and the REENTRY
+    is then released for a free entry (P10, Q10).
+11. **An aged entry keeps its number until it is complete.** Once it is the
+    oldest of its flow and has drained, it retires: it leaves its flow, so
+    its successor is promoted, but takes no fragment or descriptor of its
+    flow. Completions and REENTRY descriptors still count into it, and a
+    REENTRY that names it is released at once with bit 62. Freed once
+    drained, the entry can open again while a packet that carries its number
+    is still in a slice or its REENTRY still to come (P11). Ageing therefore
+    needs no bound on the delay of a REENTRY.
 
 Counterexamples
 ---------------
@@ -259,7 +294,7 @@ P5. REENTRY descriptors of one entry out of arrival order.
 P6. Held REENTRY descriptors drained only on arrival.
    A REENTRY held in an entry that is not the oldest is never released once
    the older entry frees, and the entry never frees (the liveness property
-   fails after 24 steps). Correct: the held REENTRY is released as soon as
+   fails after 22 steps). Correct: the held REENTRY is released as soon as
    its entry becomes the oldest.
 
 P7. REENTRY presented ahead of a presentable PLAIN (decision 1).
@@ -282,18 +317,48 @@ P8. First beat counted into a complete entry (decision 2).
 
    Correct: #3 opens a new entry at #3, and its REENTRY follows PLAIN #2.
 
+P9. REENTRY counted only when it is matched (decision 9).
+   1. First beat of D0 #1 opens E0, and the second first beat of D0 #2 is
+      numbered.
+   2. The slice returns #1 as a piece, and the port takes its REENTRY, which
+      waits to be matched.
+   3. The first beat of #2 is accepted and counted into E0, because E0 does
+      not yet count the REENTRY.
+
+   Correct: E0 is complete once the port has taken the REENTRY, and #2 opens
+   a new entry at #2. The bench repeats this with the REENTRY held in the port
+   register behind a full release queue (run ``sequencer``).
+
+P10. Entry freed while its REENTRY waits to be matched (decision 10).
+   1. First beat of D0 #1 opens E0, and the slice returns it.
+   2. The port takes the REENTRY, which counts into E0, so E0 is complete.
+   3. E0 frees before the REENTRY is matched, and the REENTRY then finds its
+      entry free.
+
+   Correct: E0 stays live until the REENTRY has been matched and released
+   (run ``sequencer``, with a PLAIN held in E0).
+
+P11. Aged entry freed once drained (decision 11).
+   1. First beat of D0 #1 opens E0.
+   2. E0 ages out and, with nothing held, frees at once, while the fragment
+      is still in its slice.
+
+   Correct: E0 retires and keeps its number until the slice's packet and its
+   REENTRY have come back (run ``sequencer``).
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
 The pipeline model removes the same rules at cycle level, plus two of its
-own (Q7 and Q8). Q1 to Q4 repeat P1 to P4 with cycle timing. The rule of P5
-gives no counterexample at this size: the walk drains a held REENTRY within
-two cycles of its entry becoming the oldest, and a second REENTRY of the same
-entry needs a further first beat, which waits for a free entry. P5 is
-therefore left to the protocol model. Their
-traces are in ``build/model`` after ``make -C model counterexamples``, which
-takes about five minutes for each pipeline variant because it searches with
-one thread to get the shortest trace.
+own (Q7 and Q8). Q1 to Q4 repeat P1 to P4, and Q9 and Q10 repeat P9 and
+P10, with cycle timing. The pipeline model has no ageing, so P11 has no
+pipeline case. The rule of P5 gives no counterexample at this size: the walk
+drains a held REENTRY within two cycles of its entry becoming the oldest, and
+a second REENTRY of the same entry needs a further first beat, which waits
+for a free entry. P5 is therefore left to the protocol model. Their traces
+are in ``build/model`` after ``make -C model counterexamples``, which
+searches with one thread to get the shortest trace and took 15 minutes for
+all variants of both models.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +400,7 @@ one thread to get the shortest trace.
      - sequence order
    * - P6
      - held REENTRY descriptors drain when the entry is the oldest
-     - 24
+     - 22
      -
      - liveness
    * - P7
@@ -356,8 +421,23 @@ one thread to get the shortest trace.
    * - Q8
      - completeness from the start of the cycle
      -
-     - 16
+     - 10
      - sequence order
+   * - P9, Q9
+     - REENTRY counted when the port takes it
+     - 7
+     - 9
+     - first beat counted into an entry with every REENTRY taken
+   * - P10, Q10
+     - no PLAIN drain or free while a counted REENTRY waits to be matched
+     - 6
+     - 9
+     - entry freed before its REENTRY left
+   * - P11
+     - aged entry keeps its number until complete
+     - 4
+     -
+     - entry freed with a fragment in a slice
 
 Three pipeline cases give bench timing that the protocol cases do not:
 
@@ -390,27 +470,33 @@ Q7. Append in the cycle of the last read.
    the head and is released after #2. This is the bench test of
    back-to-back PLAIN descriptors during a drain.
 
-Q8. Completion and count in the same cycle.
-   1. First beat of D0 #1 opens E0. PLAIN #2 is held in E0, and D0's first
-      fragment is returned as a piece.
-   2. Cycle a-1: the REENTRY of that piece is accepted at the ``desc_*``
-      pins. Cycle a: the first beat of D0 #3 is accepted.
-   3. Cycle a+2: the REENTRY is in match stage 3 and completes E0, while the
-      allocate stage counts #3 into E0. With same-cycle completeness the
-      walk reads PLAIN #2 in this cycle and releases it in cycle a+3.
-   4. #3 returns as a piece, and its REENTRY stands at #1, behind PLAIN #2.
+Q8. Completeness read in the cycle of the count.
+   1. First beat of D0 #1 opens E0, and PLAIN #2 is held in E0.
+   2. The slice returns D0 as one packet. Cycle c: the port takes its
+      REENTRY.
+   3. Cycle c+1: the REENTRY counts into E0. With same-cycle completeness
+      the walk sees E0 complete in this cycle, before the REENTRY holds back
+      the PLAIN list of E0, and reads PLAIN #2, which leaves ahead of the
+      REENTRY.
 
-   Correct: E0 stays incomplete and PLAIN #2 waits for the packet of #3.
+   Correct: the walk reads completeness as it stood at the start of the
+   cycle, so E0 can drain from c+2 on, when its PLAIN list waits for the
+   REENTRY to leave match stage 3. In the RTL the count reaches the table
+   through a register, so the walk reads it only in c+2 (bench: case Q8 of
+   run ``order``, and the held PLAIN case of run ``sequencer``).
 
 What the models leave out
 -------------------------
 
-- Ageing of entries at twice ``TIMEOUT`` and early expiry. A slice may
+- The time at which an entry ages, and early expiry. The protocol model lets
+  one entry of a run age at any moment while it is live, and a slice may
   return what it holds at any time, which covers the effect of a timeout on
-  the slice side, but an entry is never freed by age. Note that an entry
-  freed by age can be reopened while a late REENTRY for its old datagram is
-  still on its way; the contract relies on twice ``TIMEOUT`` being long
-  enough for that never to happen.
+  the slice side. An aged entry keeps its number until it is complete, so it
+  is never reopened while a packet that carries its number is in a slice or
+  a REENTRY for its datagram is on its way, however late. The pipeline
+  model has no ageing, so the cycles in which an aged entry retires and the
+  hold on retiring while its REENTRY is matched are covered by the bench
+  alone (run ``sequencer``).
 - Sequence-number wrap. Numbers are small integers, not serial numbers
   modulo 2^16.
 - More than one flow in the pipeline model, and more than one flow in a run

@@ -15,7 +15,10 @@ const
   -- 4 lookup made when the first beat leaves for its slice, 5 entry openings
   -- not forwarded into the match stages, 6 REENTRY passes held REENTRYs of
   -- its entry, 7 append to a list in the cycle of its last read not forwarded,
-  -- 8 list walk sees an entry complete in the cycle in which it completes.
+  -- 8 list walk sees an entry complete in the cycle in which it completes,
+  -- 9 REENTRY counted in the third match stage instead of a cycle after the
+  -- port takes it, 10 PLAIN list drained and entry freed while a REENTRY of
+  -- the entry is on its way from the port to the third match stage.
   WEAKEN      : 0;
 
 -- One flow: every datagram and PLAIN descriptor has the same flow hash, so
@@ -64,6 +67,7 @@ type
     counted   : Count;
     covered   : Count;
     packets   : Count;
+    taken     : Count;
     reentries : Count;
     released  : Count;
     re_head   : Link;
@@ -91,10 +95,14 @@ var
   frag_port   : Fragment;
   lookup      : Lookup;
 
-  -- descriptor match: port register, then two match registers
+  -- descriptor match: port register, then two match registers; the REENTRY
+  -- taken at the port last cycle, to be counted; the REENTRY that left the
+  -- third match stage last cycle
   desc_port   : Desc;
   match_1     : Match;
   match_2     : Match;
+  port_count  : Target;
+  last_match  : Target;
 
   -- slices and returned packets, per entry
   in_slice    : array [Entry] of Count;
@@ -115,6 +123,24 @@ var
 function complete(e : Entry) : boolean;
 begin
   return entries[e].covered = entries[e].counted & entries[e].reentries = entries[e].packets;
+end;
+
+-- complete by the REENTRY descriptors taken at the port, as the interface defines it
+function complete_at_port(e : Entry) : boolean;
+begin
+  return entries[e].covered = entries[e].counted & entries[e].taken = entries[e].packets;
+end;
+
+-- A REENTRY of the entry between its count and the cycle after it leaves the
+-- third match stage holds back the entry's PLAIN list and its free.
+function inbound(e : Entry) : boolean;
+begin
+  return WEAKEN != 10
+       & ((!isundefined(desc_port.kind) & desc_port.kind = REENTRY & desc_port.entry = e
+           & port_count = 0)
+          | (!isundefined(match_1.desc.kind) & match_1.desc.kind = REENTRY & match_1.desc.entry = e)
+          | (!isundefined(match_2.desc.kind) & match_2.desc.kind = REENTRY & match_2.desc.entry = e)
+          | last_match = e + 1);
 end;
 
 function oldest(e : Entry) : boolean;
@@ -272,6 +298,8 @@ begin
   undefine desc_port;
   undefine match_1;
   undefine match_2;
+  port_count := 0;
+  last_match := 0;
   for e : Entry do
     in_slice[e] := 0;
     returned[e] := 0;
@@ -334,10 +362,28 @@ var
   numbered    : boolean;
   unlinked    : Link;
   settled     : array [Entry] of boolean;
+  all_taken   : array [Entry] of boolean;
+  held_back   : array [Entry] of boolean;
+  matched     : Target;
 begin
   taken := beat_taken(credit);
   for o : Entry do
     settled[o] := entries[o].live & complete(o);
+    all_taken[o] := entries[o].live & complete_at_port(o);
+    held_back[o] := inbound(o);
+  end;
+
+  -- A REENTRY taken last cycle counts now and takes its arrival index. The
+  -- allocate stage and the list walk read the table as it stood at the start
+  -- of the cycle.
+  if port_count != 0 then
+    e := port_count - 1;
+    assert entries[e].live "REENTRY taken for a free entry";
+    entries[e].taken := entries[e].taken + 1;
+    if WEAKEN != 9 then
+      entries[e].reentries := entries[e].reentries + 1;
+    end;
+    desc_port.index := entries[e].taken;
   end;
 
   -- first match stage reads the table as it stands at the start of the cycle
@@ -352,6 +398,7 @@ begin
   appended := 0;
   port_used := false;
   popped := false;
+  matched := 0;
   undefine next_walk;
   undefine next_data;
   undefine next_lookup;
@@ -361,11 +408,12 @@ begin
     found := lookup.found;
     if found != 0 then
       if !(entries[found - 1].live & entries[found - 1].dgram = lookup.frag.dgram
-           & !complete(found - 1)) then
+           & !settled[found - 1]) then
         found := 0;
       end;
     end;
     if found != 0 then
+      assert !all_taken[found - 1] "first beat counted into an entry whose REENTRYs were all taken";
       counted := found;
     else
       for o : Entry do
@@ -417,8 +465,10 @@ begin
       e := d.entry;
       assert entries[e].live "REENTRY for a free entry";
       assert entries[e].opening = d.seq "REENTRY for an entry that was reopened";
-      entries[e].reentries := entries[e].reentries + 1;
-      d.index := entries[e].reentries;
+      if WEAKEN = 9 then
+        entries[e].reentries := entries[e].reentries + 1;
+      end;
+      matched := e + 1;
       if WEAKEN = 1
          | (!(exists o : Entry do match_2.before[o] end)
             & (WEAKEN = 6 | entries[e].re_head = 0)) then
@@ -493,7 +543,7 @@ begin
           next_walk.list := REENTRY_LIST;
           next_walk.slot := entries[o].re_head;
         elsif entries[o].re_head = 0 & (settled[o] | (WEAKEN = 8 & complete(o)))
-              & entries[o].pl_head != 0
+              & entries[o].pl_head != 0 & !held_back[o]
               & entries[o].pl_head != s then
           next_walk.entry := o;
           next_walk.list := PLAIN_LIST;
@@ -514,7 +564,7 @@ begin
 
   -- free the oldest entry once complete with both lists empty
   for o : Entry do
-    if freed = 0 & entries[o].live & oldest(o) & settled[o]
+    if freed = 0 & entries[o].live & oldest(o) & settled[o] & !held_back[o]
        & entries[o].re_head = 0 & entries[o].pl_head = 0 & appended != o + 1
        & counted != o + 1 then
       freed := o + 1;
@@ -537,6 +587,7 @@ begin
     entries[e].counted := 1;
     entries[e].covered := 0;
     entries[e].packets := 0;
+    entries[e].taken := 0;
     entries[e].reentries := 0;
     entries[e].released := 0;
     entries[e].re_head := 0;
@@ -561,6 +612,8 @@ begin
   end;
 
   -- advance the match stages, forwarding this cycle's entry updates
+  last_match := matched;
+  port_count := 0;
   if !stall then
     forward(next_match, opened, freed);
     match_2 := match_1;
@@ -568,6 +621,9 @@ begin
     match_1 := next_match;
     desc_port := desc_pin;
     undefine desc_pin;
+    if !isundefined(desc_port.kind) & desc_port.kind = REENTRY then
+      port_count := desc_port.entry + 1;
+    end;
   else
     forward(match_2, opened, freed);
     forward(match_1, opened, freed);

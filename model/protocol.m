@@ -17,7 +17,9 @@ const
   -- acceptance at any later time, 5 REENTRY passes held REENTRYs of its entry,
   -- 6 held REENTRYs drained only by arrival, 7 REENTRY presented ahead of a
   -- PLAIN that the parser could already present, 8 first beat counted into a
-  -- complete entry.
+  -- complete entry, 9 REENTRY counted when it is matched instead of when it
+  -- is taken, 10 PLAIN drain and free while a REENTRY of the entry waits to be
+  -- matched, 11 aged entry freed once drained instead of once complete.
   WEAKEN      : 0;
 
 type
@@ -43,14 +45,19 @@ type
     entry : Entry;
   end;
 
+  -- An aged entry drains with bit 62 and then retires: it leaves its flow's
+  -- order but keeps its number until it is complete.
   EntryState : record
     live      : boolean;
+    aged      : boolean;
+    retired   : boolean;
     flow      : Flow;
     dgram     : Dgram;
     opening   : Seq;
     counted   : Count;
     covered   : Count;
     packets   : Count;
+    taken     : Count;
     reentries : Count;
     released  : Count;
     re_head   : Link;
@@ -92,6 +99,9 @@ var
   detached     : Link;
   detached_tail: Link;
 
+  -- one entry ages per run
+  aged_once    : boolean;
+
   -- release record, per flow
   last_seq     : array [Flow] of Seq;
   last_index   : array [Flow] of Count;
@@ -124,16 +134,35 @@ begin
   return forall s : Slot do slot_used[s] end;
 end;
 
+-- live and still in its flow's order
+function active(e : Entry) : boolean;
+begin
+  return entries[e].live & !entries[e].retired;
+end;
+
 function oldest(e : Entry) : boolean;
 begin
   return !exists o : Entry do
-    entries[o].live & entries[o].flow = entries[e].flow & entries[o].opening < entries[e].opening
+    active(o) & entries[o].flow = entries[e].flow & entries[o].opening < entries[e].opening
   end;
 end;
 
 function complete(e : Entry) : boolean;
 begin
   return entries[e].covered = entries[e].counted & entries[e].reentries = entries[e].packets;
+end;
+
+-- complete by the REENTRY descriptors taken at the port, as the interface defines it
+function complete_at_port(e : Entry) : boolean;
+begin
+  return entries[e].covered = entries[e].counted & entries[e].taken = entries[e].packets;
+end;
+
+-- a REENTRY of the entry taken and not yet matched
+function inbound(e : Entry) : boolean;
+begin
+  return WEAKEN != 10 & !isundefined(desc_port.kind) & desc_port.kind = REENTRY
+       & desc_port.entry = e;
 end;
 
 -- check order and count on the way out
@@ -221,7 +250,9 @@ var found : boolean;
 begin
   found := false;
   for e : Entry do
-    if !found & entries[e].live & entries[e].dgram = f.dgram & (WEAKEN = 8 | !complete(e)) then
+    if !found & entries[e].live & !entries[e].aged & entries[e].dgram = f.dgram
+       & (WEAKEN = 8 | !complete(e)) then
+      assert WEAKEN = 8 | !complete_at_port(e) "first beat counted into an entry whose REENTRYs were all taken";
       entries[e].counted := entries[e].counted + 1;
       in_slice[e] := in_slice[e] + 1;
       found := true;
@@ -230,12 +261,15 @@ begin
   for e : Entry do
     if !found & !entries[e].live then
       entries[e].live := true;
+      entries[e].aged := false;
+      entries[e].retired := false;
       entries[e].flow := dgram_flow(f.dgram);
       entries[e].dgram := f.dgram;
       entries[e].opening := f.seq;
       entries[e].counted := 1;
       entries[e].covered := 0;
       entries[e].packets := 0;
+      entries[e].taken := 0;
       entries[e].reentries := 0;
       entries[e].released := 0;
       entries[e].re_head := 0;
@@ -282,6 +316,7 @@ begin
   end;
   detached := 0;
   detached_tail := 0;
+  aged_once := false;
   for f : Flow do
     last_seq[f] := 0;
     last_index[f] := 0;
@@ -338,7 +373,8 @@ begin
   end;
 end;
 
--- parser answers a returned packet with a REENTRY
+-- Parser answers a returned packet with a REENTRY, which counts into its
+-- entry as the port takes it.
 ruleset e : Entry do
   rule "present REENTRY"
     returned[e] > 0 & isundefined(desc_port.kind) & (WEAKEN = 7 | !plain_presentable())
@@ -350,6 +386,11 @@ ruleset e : Entry do
     desc_port.seq := entries[e].opening;
     desc_port.entry := e;
     returned[e] := returned[e] - 1;
+    entries[e].taken := entries[e].taken + 1;
+    if WEAKEN != 9 then
+      entries[e].reentries := entries[e].reentries + 1;
+    end;
+    desc_port.index := entries[e].taken;
   end;
 end;
 
@@ -428,7 +469,7 @@ begin
     target := 0;
     best := 0;
     for o : Entry do
-      if entries[o].live & entries[o].flow = d.flow
+      if active(o) & entries[o].flow = d.flow
          & (WEAKEN = 3 | entries[o].opening < d.seq) & entries[o].opening >= best then
         target := o + 1;
         best := entries[o].opening;
@@ -446,9 +487,12 @@ begin
     e := d.entry;
     assert entries[e].live "REENTRY for a free entry";
     assert entries[e].opening = d.seq "REENTRY for an entry that was reopened";
-    entries[e].reentries := entries[e].reentries + 1;
-    d.index := entries[e].reentries;
-    if WEAKEN = 1
+    if WEAKEN = 9 then
+      entries[e].reentries := entries[e].reentries + 1;
+    end;
+    if entries[e].retired then
+      release(d, true);
+    elsif WEAKEN = 1
        | (oldest(e) & (WEAKEN = 5 | entries[e].re_head = 0)) then
       release(d, false);
     elsif hold_full() then
@@ -459,15 +503,29 @@ begin
   end;
 end;
 
--- oldest entry drains REENTRY list, then PLAIN list once complete, then frees
+-- One entry may age out, at any time while it is live. Two ageings in one
+-- run made the checks of weakened rules too long.
+ruleset e : Entry do
+  rule "age entry"
+    entries[e].live & !aged_once
+  ==>
+  begin
+    entries[e].aged := true;
+    aged_once := true;
+  end;
+end;
+
+-- Oldest entry drains REENTRY list, then PLAIN list once complete or aged, then
+-- frees, or retires if aged and not yet complete. An aged entry releases with
+-- bit 62.
 ruleset e : Entry do
   rule "drain REENTRY"
-    WEAKEN != 6 & entries[e].live & oldest(e) & entries[e].re_head != 0
+    WEAKEN != 6 & active(e) & oldest(e) & entries[e].re_head != 0
   ==>
   var s : Slot;
   begin
     s := entries[e].re_head;
-    release(slots[s].desc, false);
+    release(slots[s].desc, entries[e].aged);
     entries[e].re_head := slots[s].next;
     if entries[e].re_head = 0 then
       entries[e].re_tail := 0;
@@ -476,13 +534,13 @@ ruleset e : Entry do
   end;
 
   rule "drain PLAIN"
-    entries[e].live & oldest(e) & entries[e].re_head = 0 & complete(e) & entries[e].pl_head != 0
-    & WEAKEN != 2
+    active(e) & oldest(e) & entries[e].re_head = 0 & (complete(e) | entries[e].aged)
+    & entries[e].pl_head != 0 & !inbound(e) & WEAKEN != 2
   ==>
   var s : Slot;
   begin
     s := entries[e].pl_head;
-    release(slots[s].desc, false);
+    release(slots[s].desc, entries[e].aged);
     entries[e].pl_head := slots[s].next;
     if entries[e].pl_head = 0 then
       entries[e].pl_tail := 0;
@@ -491,15 +549,35 @@ ruleset e : Entry do
   end;
 
   rule "free entry"
-    entries[e].live & oldest(e) & entries[e].re_head = 0 & complete(e) & entries[e].pl_head = 0
+    active(e) & oldest(e) & entries[e].re_head = 0 & complete(e) & entries[e].pl_head = 0
+    & !inbound(e)
+  ==>
+  begin
+    free_entry(e);
+  end;
+
+  rule "retire aged entry"
+    active(e) & entries[e].aged & oldest(e) & entries[e].re_head = 0 & !complete(e)
+    & entries[e].pl_head = 0 & !inbound(e)
+  ==>
+  begin
+    if WEAKEN = 11 then
+      free_entry(e);
+    else
+      entries[e].retired := true;
+    end;
+  end;
+
+  rule "free retired entry"
+    entries[e].live & entries[e].retired & complete(e) & !inbound(e)
   ==>
   begin
     free_entry(e);
   end;
 
   rule "free entry at walk start"
-    WEAKEN = 2 & entries[e].live & oldest(e) & entries[e].re_head = 0 & complete(e)
-    & entries[e].pl_head != 0 & detached = 0
+    WEAKEN = 2 & active(e) & oldest(e) & entries[e].re_head = 0 & complete(e)
+    & entries[e].pl_head != 0 & !inbound(e) & detached = 0
   ==>
   begin
     detached := entries[e].pl_head;
@@ -545,7 +623,8 @@ invariant "one owner per slot"
 invariant "one open entry per datagram"
   forall e : Entry do
     forall o : Entry do
-      (e != o & entries[e].live & entries[o].live & !complete(e) & !complete(o))
+      (e != o & entries[e].live & entries[o].live & !entries[e].aged & !entries[o].aged
+       & !complete(e) & !complete(o))
         -> entries[e].dgram != entries[o].dgram
     end
   end;

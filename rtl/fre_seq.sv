@@ -600,8 +600,9 @@ module fre_seq
 
   // REENTRY count at the pins
 
-  // Eight places cover the REENTRY descriptors from the count to the last match stage: two
-  // in the port register and three in the match stages.
+  // At most five REENTRY descriptors lie between the count and the end of the last match
+  // stage, two in the port register and three in the match stages. Eight places keep the
+  // pointers to whole bits.
   localparam int INBOUND_DEPTH = 8;
   localparam int INBOUND_W     = $clog2(INBOUND_DEPTH);
 

@@ -157,6 +157,22 @@ returned. The descriptor input never waits on a condition that only a later
 descriptor can clear. If the hold memory is full, a descriptor that should be
 held is released at once with its order-break bit set.
 
+A REENTRY counts into its entry in the cycle after the pins take it, ahead of
+the port register and the match, so that a first beat taken in the same
+cycle or later sees the entry complete. The entry numbers of REENTRY
+descriptors between that count and the last match stage stand in a queue of
+eight places, and while a REENTRY for an entry is in it, the entry drains no
+PLAIN descriptor and does not free. ``RELEASED`` and ``ORDER_BREAKS`` count
+from a register at the ``rel_*`` pins.
+
+Entry ages are kept in epochs of half a ``TIMEOUT``, and a wrap of the epoch
+phase carries at most one half tick into the next epoch, so an epoch never
+runs short after ``TIMEOUT`` is lowered. An aged entry that has drained and
+left its flow is retired, not freed, until it is complete: its number is not
+given out again while a packet that carries it can leave a slice or its
+REENTRY can come. A retired entry counts as taken for ``STATUS`` and for the
+reserve of four free entries.
+
 Registers and APB
 ~~~~~~~~~~~~~~~~~
 
@@ -460,7 +476,9 @@ RC-6, a core reset in the middle of a packet
    packet cut by the reset, restarts ``frag_*`` at a first beat, and sends no
    REENTRY for a packet returned before the reset. A stray REENTRY that still
    arrives for an entry that is not live is released at once with its
-   order-break bit set.
+   order-break bit set. The count at the pins does not compare the flow hash,
+   so a stray REENTRY that names a live entry is counted into it, and if that
+   entry then ages out, it keeps its number until a core reset.
 
 Clocks
 ------
@@ -662,7 +680,12 @@ pointer, counter, credit and timer, and every register that reaches an output
 while that output is idle. Data registers (payload pipelines, queue and FIFO
 storage, stored keys and headers) have no reset, since they are read only
 while a control flop with a reset says that they hold something. This saves
-one gate on each of several thousand flops per slice. The core reset
+one gate on each of several thousand flops per slice. A synchronous reset
+reaches its flop only at the next edge, so each handshake output of a port
+(``frag_tready``, ``desc_ready``, ``dgram_tvalid``, ``rel_valid``,
+``apb_pready`` and ``apb_pslverr``) is its flop ANDed with its unit's
+synchronized reset, which is 0 from the moment the reset falls, also at
+power-up. The core reset
 synchronizer is built six times, both of its stages each time, once for each
 of the ingress, the egress, the two port registers together, the sequencer,
 the register block and the slices. Each copy drives the reset tree of its own

@@ -42,7 +42,8 @@ that live in the core domain (``TIMEOUT``, ``SCRATCH``) return to their reset
 values.
 
 An APB reset alone returns the APB slave to idle and leaves the core domain
-untouched. While ``apb_presetn`` is low, ``apb_pready`` is 0. See `APB3`_ for the access in the first cycle after either reset.
+untouched. While ``apb_presetn`` is low, ``apb_pready`` and ``apb_pslverr``
+are 0. See `APB3`_ for the access in the first cycle after either reset.
 
 Fragment stream in (``frag_*``)
 -------------------------------
@@ -244,7 +245,9 @@ relies on the following parser rules.
 1. A PLAIN descriptor is presented no earlier than the cycle after the first
    beat of every fragment with a lower sequence number has been accepted.
 2. A REENTRY descriptor is sent for every packet returned on ``dgram_*``,
-   with the pending entry from its ``dgram_tuser``, once.
+   with the pending entry from its ``dgram_tuser``, once. It may come any
+   time after the packet's last beat; until it comes, its entry stays
+   allocated, also after ageing (see `Pending entries`_).
 3. After a core reset the parser abandons every packet cut by the reset on
    both streams, starts ``frag_*`` at a first beat, and sends no REENTRY for a
    packet returned before the reset.
@@ -267,8 +270,12 @@ then hold the same flow hash and identification. The entry number
 travels with the fragment and comes back in ``dgram_tuser``.
 
 An entry is complete when every fragment counted into it has been returned or
-dropped and a REENTRY has arrived for every packet returned. It then
-releases what it holds (below), and frees when nothing is held.
+dropped and a REENTRY has arrived for every packet returned. A REENTRY has
+arrived when ``desc_*`` takes it, even while it waits behind a full release
+queue, so a first beat taken in the same cycle or later opens a new entry.
+The entry then releases what it holds (below), and frees when nothing is
+held, but not before every REENTRY that names it has passed the release
+decision.
 
 ``frag_tready`` is held at 0 while fewer than four entries are free, so that
 every accepted first beat finds an entry. To keep the table from filling with
@@ -278,8 +285,15 @@ expired early, one request per tick of 256 cycles: its slice returns what it
 holds as pieces, as on a timeout. An entry still live after twice
 ``TIMEOUT`` (and at most two and a half times ``TIMEOUT`` and 64 cycles,
 since entry ages are kept in steps of half a ``TIMEOUT`` and checked one
-entry per cycle) releases everything it holds with
-bit 62 set, once it is the oldest entry of its flow, and frees.
+entry per cycle) ages out. If ``TIMEOUT`` changes during the entry's life,
+it ages out between twice the smallest and two and a half times the largest
+``TIMEOUT`` in force since it opened (rounded up to a tick), and 64 cycles.
+An aged entry takes no more fragments. Once it is the oldest entry of its
+flow it releases everything it holds with bit 62 set and leaves the flow,
+but it keeps its number until it is complete, because a packet that carries
+the number may still leave a slice and its REENTRY may still come. A REENTRY
+for it is released at once with bit 62 set. Ageing therefore needs no bound
+on the delay of a REENTRY.
 
 Release order
 ~~~~~~~~~~~~~
@@ -302,7 +316,7 @@ datagram of an entry standing at its opening number. You see the following.
    * - REENTRY, otherwise
      - held in its entry, behind the earlier REENTRY descriptors of that
        entry and ahead of its PLAIN descriptors
-   * - REENTRY, its entry is not live
+   * - REENTRY, its entry is not live, or has aged out
      - released at once with bit 62 set
    * - any descriptor to be held while the hold memory (64 descriptors) is
        full
@@ -388,22 +402,23 @@ wrap, and clear on a core reset.
      - ``FRAGMENTS``
      - RO
      - 0
-     - fragments accepted on ``frag_*``
+     - fragments accepted on ``frag_*``, counted at a fragment's first beat
    * - 0x014
      - ``DESCRIPTORS``
      - RO
      - 0
-     - descriptors accepted on ``desc_*``
+     - descriptors accepted on ``desc_*``, counted at acceptance
    * - 0x018
      - ``RELEASED``
      - RO
      - 0
-     - descriptors released on ``rel_*``
+     - descriptors released on ``rel_*``, counted at the transfer
    * - 0x01C
      - ``ORDER_BREAKS``
      - RO
      - 0
-     - descriptors released with bit 62 set
+     - descriptors released with bit 62 set, counted at the transfer on
+       ``rel_*``
    * - 0x020
      - ``AGED_OUT``
      - RO
@@ -430,15 +445,16 @@ wrap, and clear on a core reset.
    * - 0x00
      - ``ASSEMBLED``
      - RO
-     - datagrams returned assembled
+     - datagrams returned assembled, counted as the packet's last beat leaves
+       the slice, a few cycles before ``dgram_*``
    * - 0x04
      - ``PIECES``
      - RO
-     - unassembled pieces returned
+     - unassembled pieces returned, counted as for ``ASSEMBLED``
    * - 0x08
      - ``BYPASSED``
      - RO
-     - fragments bypassed
+     - fragments bypassed, counted as for ``ASSEMBLED``
    * - 0x0C
      - ``DROPPED``
      - RO

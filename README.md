@@ -30,7 +30,18 @@ a copy of the ingress launch and timeout registers for each half of the
 strip (`8ee2d22`), `dgram_tready` off the egress skid entries' gate
 enables (`e676ce7`, `a494200`), and the register read-back collected in
 two chains along the strip (`2b13c11`, a setup miss of 605 ps on global
-routes). The strip keeps its outline of 988.5 by
+routes). After layout, six faults found at the block's ports were mended in
+the top's RTL, each with a test that fails on the RTL before it: every
+handshake output of a port is gated with its unit's synchronized reset, so
+that no transfer completes at the first edge of a reset (`d7089cf`); the
+empty slots that follow a packet of unknown length are dropped from the
+egress's slot count, so that the next packet leaves as consecutive beats
+(`d35214f`); `RELEASED` and `ORDER_BREAKS` count the transfers on `rel_*`
+(`92652a0`); ageing keeps its bounds after `TIMEOUT` is lowered (`58efa5b`);
+a REENTRY counts into its entry when the pins take it (`7c5bd7f`); and an
+aged entry keeps its number until it is complete (`af72e3e`). The record is
+*Reset edges, egress slots and the pending entries* in `runs/`. The slice's
+RTL is unchanged by them. The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -116,6 +127,20 @@ floorplan (specification: *Floorplan after the first full pass*):
   global routes of the placement, before and after, the read-back's worst
   endpoint went from -605.1 to -148.3 ps (runs top-p3 and top-f4t, on the
   placed slice's views).
+- **Slew and load at the slice pins** (record *Slew and load at the slice
+  pins*): the slice's timing views carry the kit's 320 ps slew limit as
+  their default and on every signal input, and each output carries the load
+  limit of the cell that drives it less the wire inside the slice (81.9 to
+  92.2 fF), so that the top's repair and sign-off's electrical check judge
+  the slice pins (`0badcde`). The top's placement repairs slew again once its
+  setup repair is legalized (`fb2ec60`). On views of the placed slice no
+  slice data input is over 320 ps after placement (worst 313.3 ps, run
+  top-sl2), where the earlier flow left 52 over, up to 368.6 ps (run
+  top-sl0). Flat timing judges every slice pin for slew and load and fails
+  on any pin over its limit (`d1af9c2`). The check stays open in
+  `signoff/pending` (`slice_pin_limits`): it has run only on placed
+  databases, where the test nets are not yet buffered, and not on a routed
+  top.
 - **Slice sign-off** (run slice-s2e2): 28 checks pass, setup +26.0 ps at
   SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. Built again
   from synthesis on other machines (runs slice-r1 and slice-r2, the latter

@@ -410,9 +410,13 @@ they are estimates.
        a flow check that reports the arrival at every slice bus pin against
        600 ps at SS, after placement and after the tree, and fails on a
        miss.
-     - That check on the placed top, seen to fail on run top-pins-place-1
-       (planned). Flat timing of the routed levels
-       (``scripts/flat_timing.tcl`` in ``make signoff``).
+     - The slice's views carry the 320 ps limit on every signal input and
+       a load limit on every output, and flat timing
+       (``scripts/flat_timing.tcl`` in ``make signoff``) fails on any slice
+       pin over its slew or load limit, seen to fail on a bad input; on the
+       placed top of run top-sl2 no data input is over the limit (record
+       *Slew and load at the slice pins*). The arrival check against 600 ps
+       is not written; flat timing's setup check stands in for it.
 
    * - DR-25
      - The slice's constraints assume that its inputs change no earlier than

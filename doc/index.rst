@@ -542,10 +542,10 @@ the tree builder had put the 598 registers right under the root gate 77 ps
 after the median at SS, and the SRAM clock pins from 47 ps before to 31 ps
 after it at FF; balanced, the registers lie between 465 and 519 ps at SS
 (median 488 ps) and the SRAM pins between 465 and 488 ps, at the tree stage
-with estimated wires (run slice-balanced-1). The two
-levels are also timed flat
-(``scripts/flat_timing.tcl``), because sign-off times the top against the
-slice's timing view.
+with estimated wires (run slice-balanced-1). The two levels are also timed
+flat (``scripts/flat_timing.tcl``), because sign-off times the top against
+the slice's timing view. Flat timing reports setup and hold, and the slew
+and load at every slice pin against the slice views' limits.
 
 The far slice sits about 300 um from the centre registers, and repeated wire
 on M6 with the AND-OR stages in the channels covers that in about 530 ps

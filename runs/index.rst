@@ -803,6 +803,36 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - 
 
+   * - slice-r3
+     - *Reset edges, egress slots and the pending entries*
+     - ``fre_slice`` of 2544069 built again from synthesis on a new machine (8 threads)
+     - sign-off, SIGNOFF PASS (29 checks), on the bench of the repaired top RTL
+     - +26.0 (sign-off), as slice-r1; hold +9.6 ps at FF; 13.27 mW; IR 0.24%
+     - 
+     - 
+     - none
+     - 0 violations after the ECO's full re-route
+     - as slice-r1
+   * - top-p4
+     - *Reset edges, egress slots and the pending entries*
+     - ``pauillac_fre`` of 99bb166 on the views of the placed slice-r3, CUGR on the placement
+     - placement, global route of the placement; the tree stopped with FLW-0776 (the placed slice's views have no clock tree arc)
+     - -458.9 on global routes, ideal clocks, as top-f4t
+     - -5,459.5 on global routes
+     - 
+     - 9,457 nets over capacity, wire overflow 981 (CUGR), as top-f4t
+     - not run
+     - 
+   * - top-h1
+     - *Reset edges, egress slots and the pending entries*
+     - ``pauillac_fre`` of 217d84a (the repaired RTL; later commits change no RTL but a comment) on the final views of slice-r3, committed flow (8 threads)
+     - tree, stopped in its setup repair when the session ended
+     - -3.04 placed; -224.0 after the tree; -55.0 after 40 repair iterations
+     - -33,599 after the tree (1,649 endpoints); -16,439 after 40 iterations
+     - not reached
+     - not run
+     - not run
+     - 
 Function runs
 -------------
 
@@ -832,3 +862,9 @@ Function runs
      - protocol 549,995 states in 11 to 13 s, pipeline 867,334 states in
        60 to 72 s, no error; 15 of 16 weakened variants give a
        counterexample
+   * - ``signoff run --only design,bench``, top, on the repaired RTL (twelve
+       runs, the new one ``sequencer``)
+     - pass; latency 18 cycles, 256 Gb/s in and out
+   * - ``make model`` on the repaired RTL
+     - protocol 3,816,025 states in 114 s, pipeline 1,127,822 states in
+       89 s, no error

@@ -12,7 +12,9 @@ slice `fre_slice` placed eight times.
 The slice `fre_slice` is signed off (`signoff run signoff/fre_slice.toml`
 gives SIGNOFF PASS on run slice-s2e2, record *Slice closure on the new
 floorplan*, and again on run slice-r2, built from the sources on a new
-machine, record *Read-back chains in the channels*); the top `pauillac_fre`
+machine, record *Read-back chains in the channels*, and on run slice-r3,
+again on a new machine and with the bench of the repaired top RTL, record
+*Reset edges, egress slots and the pending entries*); the top `pauillac_fre`
 is not. The slice's RTL is frozen at commit `2544069`. Since the first full
 pass it has taken five changes, each called for by a report: the slices'
 egress buses collected along the strip (`55485a7`, the first routed top), a
@@ -41,7 +43,12 @@ egress's slot count, so that the next packet leaves as consecutive beats
 a REENTRY counts into its entry when the pins take it (`7c5bd7f`); and an
 aged entry keeps its number until it is complete (`af72e3e`). The record is
 *Reset edges, egress slots and the pending entries* in `runs/`. The slice's
-RTL is unchanged by them. The strip keeps its outline of 988.5 by
+RTL is unchanged by them, and the slice was signed off again with the
+repaired bench (run slice-r3). The top has not yet been laid out to the end
+with them: on the committed flow its tree read -224.0 ps before repair
+(-590.9 ps on `2b13c11`), and the run was stopped in the tree's setup
+repair at -55.0 ps (run top-h1), so every layout figure of the top below
+comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -181,7 +188,7 @@ it](runs/pauillac_fre_gaps_routed.png)
 | flops behind a clock gate | at least 95% | 99.63% (slice 99.91% on the final netlist of run slice-r1, top 98.27% on its netlist after the tree, run top-t2s) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
 | memory BIST on the final netlists | every bank passes March C- | pass at both levels, gate-level without delays, from two random starts and from all ones, on the top of run top-balanced-1 with the slices of runs slice-lean-1 and slice-balanced-1 | `make handoff-mbist` |
-| four-state outputs after reset | no unknown control output | none, 835 core edges | `scripts/four_state.sh` on the RTL at commit 55485a7 |
+| four-state outputs after reset | no unknown control output | none, 835 core edges and 83 APB edges | `scripts/four_state.sh` on the RTL at commit 9718bd2 |
 
 Figures on placement-stage netlists are estimates until the project's checks
 run on the routed databases of the frozen RTL (`make signoff`).

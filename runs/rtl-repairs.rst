@@ -186,7 +186,7 @@ and read -224.0 ps before its repair, with TNS -33,599 ps over 1,649
 endpoints, against -590.9 ps and -28,431 ps on top-f4 of ``2b13c11``. Its
 setup repair on the worst fifth of those endpoints reached -55.0 ps (TNS
 -16,439 ps) after 40 iterations in about 13 minutes, about 18 s an
-iteration where top-f4 took under 4, and the session ended there. The
+iteration where top-f4 took under 4, and the run was stopped there. The
 reason for the slower iterations was not looked into. No global route,
 detailed route or sign-off of the repaired top has run, and the timed paths
 that the gates on the handshake outputs add have not been read.

@@ -185,9 +185,13 @@ and the top's registers (16,620 from 431.6 to 530.8 ps, median 477.2 ps)
 and read -224.0 ps before its repair, with TNS -33,599 ps over 1,649
 endpoints, against -590.9 ps and -28,431 ps on top-f4 of ``2b13c11``. Its
 setup repair on the worst fifth of those endpoints reached -55.0 ps (TNS
--16,439 ps) after 40 iterations in about 13 minutes, about 18 s an
-iteration where top-f4 took under 4, and the run was stopped there. The
-reason for the slower iterations was not looked into. No global route,
+-16,439 ps) after 40 iterations in about 13 minutes and -44.28 ps (TNS
+-13,085 ps) after 190 iterations in 45 minutes, where top-f4 took under
+4 s an iteration, and the run was stopped there. From iteration 100 on the
+worst endpoint stayed at ``u_seq.match3_select[1]`` (-44.28 ps), a
+register of the sequencer's match path, whose select now also takes the
+entries that leave their flow; its path was not read. The reason for the
+slower iterations was not looked into. No global route,
 detailed route or sign-off of the repaired top has run, and the timed paths
 that the gates on the handshake outputs add have not been read.
 

@@ -47,7 +47,7 @@ RTL is unchanged by them, and the slice was signed off again with the
 repaired bench (run slice-r3). The top has not yet been laid out to the end
 with them: on the committed flow its tree read -224.0 ps before repair
 (-590.9 ps on `2b13c11`), and the run was stopped in the tree's setup
-repair at -55.0 ps (run top-h1), so every layout figure of the top below
+repair at -44.28 ps after 190 iterations (run top-h1), so every layout figure of the top below
 comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 

@@ -826,13 +826,14 @@ not measured before routing. Areas are standard cells and macros.
    * - top-h1
      - *Reset edges, egress slots and the pending entries*
      - ``pauillac_fre`` of 217d84a (the repaired RTL; later commits change no RTL but a comment) on the final views of slice-r3, committed flow (8 threads)
-     - tree, stopped in its setup repair when the session ended
+     - tree, stopped in its setup repair
      - -3.04 placed; -224.0 after the tree; -44.28 after 190 repair iterations
      - -33,599 after the tree (1,649 endpoints); -13,085 after 190 iterations
      - not reached
      - not run
      - not run
      - 
+
 Function runs
 -------------
 

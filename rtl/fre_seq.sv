@@ -339,11 +339,13 @@ module fre_seq
                            & ~inbound_vector;
   assign free_onehot    = free_candidate_valid ? decode(free_candidate) : '0;
   assign free_valid     = |(free_ready_vector & free_onehot & ~match3_guard);
-  assign leave_valid    = |(free_ready_vector & ~row_retired & free_onehot & ~match3_guard);
-  assign number_valid   = |(free_ready_vector & (row_retired | row_complete) & free_onehot & ~match3_guard);
-  assign leave_vector   = leave_valid ? free_onehot : '0;
-  assign retire_vector  = (leave_valid && !number_valid) ? free_onehot : '0;
-  assign free_vector    = number_valid ? free_onehot : '0;
+  // The candidate is one-hot, so each vector is formed bit by bit, and the lookup that
+  // forwards the leaving entry waits for no reduction over the table.
+  assign leave_vector   = free_ready_vector & ~row_retired & free_onehot & ~match3_guard;
+  assign free_vector    = free_ready_vector & (row_retired | row_complete) & free_onehot & ~match3_guard;
+  assign retire_vector  = leave_vector & ~free_vector;
+  assign leave_valid    = |leave_vector;
+  assign number_valid   = |free_vector;
   assign free_next      = lowest_one(free_ready_vector & ~free_onehot);
   assign free_youngest  = |(row_youngest & free_onehot);
   assign free_successor = select_index(free_onehot, row_next_entry);

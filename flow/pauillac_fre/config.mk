@@ -116,10 +116,12 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # (runs: First detailed route of the top, Gaps in the top's M7 straps). It
 # works to margins beyond the difference that sign-off's extraction found
 # in the slice (global_route_margins.tcl), repairs setup on the worst fifth
-# of the failing endpoints as the tree stage does, and hold in rounds.
+# of the failing endpoints as the tree stage does, for at most 250
+# iterations (about half an hour), and hold in rounds.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
 export GRT_TNS_END_PERCENT = 20
+export GRT_SETUP_MAX_ITERATIONS = 250
 export REPAIR_MAX_BUFFER_PERCENT = 4
 export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 25

@@ -447,11 +447,7 @@ if { [env_var_equals SKIP_CTS_FINISH_REPAIR 1] } {
   }
   # The tree before its repair is kept, so that a later run can start there.
   write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-  if { [info exists ::env(CTS_SETUP_MAX_ITERATIONS)] } {
-    repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_MAX_ITERATIONS)
-  } else {
-    repair_timing_helper -setup
-  }
+  repair_timing_helper -setup
   report_worst_slack -max
   report_tns
   if { [env_var_equals CTS_HOLD_ROUNDS 1] } {

@@ -88,12 +88,11 @@ export CTS_HOLD_ROUNDS = 1
 # all of them it took 97 minutes and 696 iterations after the tree
 # of run top-t9k (460 endpoints, TNS -11,258 to -300 ps, worst slack
 # -64.1 ps from the 43rd iteration on), and -max_iterations 300 did not
-# stop it at 300 in all. On the repaired RTL of run top-h2 it went from
-# -268.8 to -50.1 ps in its first 100 iterations (about 10 minutes) and to
-# -46.7 ps in the next 31 (about 20 minutes), so it runs with
-# -max_iterations 100.
+# stop it at 300 in all, nor -max_iterations 100 at 100 on the repaired
+# RTL (run top-h3). There it went from -268.8 to -50.1 ps in its first
+# 100 iterations (about 10 minutes) and then stood at -46.7 ps at up to
+# 50 s an iteration (runs top-h2 and top-h3).
 export CTS_TNS_END_PERCENT = 20
-export CTS_SETUP_MAX_ITERATIONS = 100
 # The egress collection's centre register takes the far slices' beats after
 # half the strip in one cycle. After the tree it missed setup by 155.3 ps,
 # while the paths that it launches had 360.7 ps to spare and the paths into
@@ -120,12 +119,10 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # (runs: First detailed route of the top, Gaps in the top's M7 straps). It
 # works to margins beyond the difference that sign-off's extraction found
 # in the slice (global_route_margins.tcl), repairs setup on the worst fifth
-# of the failing endpoints as the tree stage does, with -max_iterations
-# 150, and hold in rounds.
+# of the failing endpoints as the tree stage does, and hold in rounds.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
 export GRT_TNS_END_PERCENT = 20
-export GRT_SETUP_MAX_ITERATIONS = 150
 export REPAIR_MAX_BUFFER_PERCENT = 4
 export GRT_SETUP_MARGIN = 25
 export GRT_HOLD_MARGIN = 25

@@ -78,15 +78,8 @@ grt_repair_report "After design repair"
 if { [info exists ::env(GRT_TNS_END_PERCENT)] } {
   set ::env(TNS_END_PERCENT) $::env(GRT_TNS_END_PERCENT)
 }
-# Its iterations took 7 to 8 s each on the global routes, and in run top-g4
-# its worst endpoint stood still for the last 20 of 55 minutes, so
-# GRT_SETUP_MAX_ITERATIONS bounds them.
 global_route -start_incremental
-if { [info exists ::env(GRT_SETUP_MAX_ITERATIONS)] } {
-  repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_MAX_ITERATIONS)
-} else {
-  repair_timing_helper -setup
-}
+repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

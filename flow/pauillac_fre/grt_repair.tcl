@@ -52,8 +52,15 @@ grt_repair_report "After global routing"
 # run top-p4). The held nets are then repaired on placement estimates.
 global_route -start_incremental
 set held_nets {}
-while { [catch {repair_design_helper} message] } {
-  if { ![regexp {RSZ-0074.* net '([^']+)'} $message -> held_net] || $held_net in $held_nets
+while { 1 } {
+  # the error's message is only its number, so the net is read from the log
+  utl::teeStringBegin
+  set failed [catch {repair_design_helper} message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {RSZ-0074[^\n]* net '([^']+)'} $log -> held_net] || $held_net in $held_nets
        || [llength $held_nets] >= 50 } {
     error $message
   }

@@ -833,6 +833,36 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - not run
      - 
+   * - top-h2
+     - *Reset edges, egress slots and the pending entries*
+     - ``pauillac_fre`` of 6ad070e (leave, retire and free vectors bit by bit) on the final views of slice-r3, committed flow (8 threads)
+     - tree, stopped in its setup repair
+     - -0.77 placed; -268.8 after the tree; -50.1 after 100 repair iterations, -46.7 after 131
+     - -16,474 after the tree (606 endpoints)
+     - not reached
+     - not run
+     - not run
+     - 
+   * - top-h3
+     - *Reset edges, egress slots and the pending entries*
+     - top-h2's placement, tree stage with ``-max_iterations 100`` (11d585c)
+     - tree, as top-h2 iteration by iteration; the repair went on past iteration 100
+     - -44.7 at iteration 128, -42.9 at 168
+     - 
+     - not reached
+     - not run
+     - not run
+     - 
+   * - top-gp1
+     - *Reset edges, egress slots and the pending entries*
+     - top-h2's placement, CUGR and design repair on the global routes with held nets (script of the run)
+     - global route of the placement; design repair stopped after 17 minutes in an incremental route
+     - -221.6 on global routes, ideal clocks, before repair
+     - -8,831.2
+     - 
+     - 10,148 nets over capacity, wire overflow 984 (CUGR); 17,738 slew violators
+     - not run
+     - 
 
 Function runs
 -------------
@@ -869,3 +899,11 @@ Function runs
    * - ``make model`` on the repaired RTL
      - protocol 3,816,025 states in 114 s, pipeline 1,127,822 states in
        89 s, no error
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, top, and
+       ``make four-state`` at ``6ad070e``
+     - pass; 16 of 16, 9 of 9, mutants 28 of 30 and 19 of 20 (survivors
+       18, 21 and control 101); 835 core and 83 APB edges
+   * - Yosys equivalence of the sequencer before and after ``6ad070e`` (a
+       script of that record's run, not a check of the project)
+     - all 44,866 points proven in 55 min; a copy with
+       ``retire_vector = leave_vector`` left 128 unproven

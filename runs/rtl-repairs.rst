@@ -195,9 +195,125 @@ slower iterations was not looked into. No global route,
 detailed route or sign-off of the repaired top has run, and the timed paths
 that the gates on the handshake outputs add have not been read.
 
+The sequencer's paths after the tree
+------------------------------------
+
+Read on top-h1's placement (ideal clocks, placement parasitics, SS), the
+path into ``u_seq.match3_select[1]`` had 51.5 ps to spare, and after the
+tree and 190 repair iterations it read -44.28 ps. It ran from ``u_seq.opened`` through the reduction of
+the leave condition over the 64 entries and its broadcast back to every
+entry (a BUFx6f with a fan-out of 22 after an AOI21). Commit ``6ad070e``
+forms the leave, retire and free vectors bit by bit from the one-hot
+candidate, so that the lookup waits for no reduction. The function is
+unchanged: Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``, on
+the sequencer flattened with its memory as flops and its clock gates'
+latches made synchronous by ``async2sync``) proved all 44,866 points of
+the sequencer before and after it equal in 55 minutes, and left 128
+unproven, ``retire_en`` of every entry among them, on a copy with
+``retire_vector = leave_vector``. The script, with the sequencer of
+``6ad070e~1`` renamed ``fre_seq_gold`` and the project's models of the clock
+gate cell and the register file read first, is not a check of the
+project::
+
+    read_slang <models, rtl/fre_pkg.sv, fre_clock_gate.sv, fre_sram_tp.sv,
+               seq_entry.sv, seq_release_queue.sv, fre_seq.sv>
+               fre_seq_gold.sv --top fre_seq --top fre_seq_gold
+    proc; opt_clean; memory; opt_clean; async2sync
+    equiv_make fre_seq_gold fre_seq equiv
+    hierarchy -top equiv
+    equiv_simple; equiv_induct; equiv_status -assert The top bench (16 of 16), coverage (9 of 9),
+mutants (28 of 30 and 19 of 20, the same survivors) and four-state (835
+core and 83 APB edges) pass on it.
+
+Run top-h2 took ``6ad070e`` through the committed flow of that commit (8
+threads, final views of slice-r3). Placement ended at -0.77 ps (+0.61 ps
+before the second design repair, which inserted 53 buffers on 27 nets).
+The tree levelled the top's registers as in top-h1 (16,620 from 438.8 to
+531.1 ps, median 486.0 ps) and read -268.8 ps before its repair, with TNS
+-16,474 ps over 606 endpoints (top-h1: -224.0 ps, -33,599 ps, 1,649
+endpoints); the worst endpoint is now the enable of a clone of an
+ingress clock gate. The setup repair reached -50.1 ps after 100
+iterations in about 10 minutes and -46.7 ps after 131 in about 30, and
+the run was stopped. Run top-h3 repeated it with ``-max_iterations 100``
+(``11d585c``): its figures are the same iteration by iteration, and the
+repair went on past iteration 100 at up to 50 s an iteration (-44.7 ps at
+iteration 128), so that option was taken out of the flow again
+(``9f18ab7``). The worst endpoints of the stalled repair are all in the
+sequencer: ``u_seq.match2_next_lower[13]``, ``plain_held`` of entry 12
+and ``plain_head[3]`` of entry 49.
+
+On top-h2's placement the path into ``u_seq.match2_next_lower[13]`` misses
+by 4.6 ps with ideal clocks: from ``u_seq.match3_valid`` through three
+buffers (fan-out up to 20), a NAND3 with a 158.8 ps slew and 14 more
+cells to the lookup's forwarding of the entry opened in the same cycle;
+``u_seq.match3_select[1]`` now has 23.1 ps, on a path from
+``u_seq.opened``. So the change removed the path that top-h1 stalled on,
+but the sequencer's match and drain paths all stand within a few ps of
+the clock at placement, read 45 to 96 ps worse after the tree and its
+repair (these two endpoints in top-h1 and top-h2), and the tree's repair
+does not win that back. Why the tree costs these paths so much was
+not read.
+
+Design repair on the global routes (run top-gp1)
+------------------------------------------------
+
+The top's repair after global routing had fallen back to placement
+estimates for every net at its first RSZ-0074, and those can't see a
+route's length (top-p4). ``7ff5f2a`` and
+``7d9d95f`` hold only the nets that stop it (their names read from the
+log, since the error's message carries only its number) and run it again
+on the global routes. Run top-gp1 tried that on top-h2's placement (a
+script of this run, not in the flow: CUGR, then the same loop; ideal
+clocks; 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CUGR of the placement, ideal clocks
+     - setup at SS (ps)
+     - TNS (ps)
+     - slew violators
+     - nets over capacity
+     - wire overflow
+   * - top-p4 (``99bb166``, views of the placed slice-r3)
+     - -458.9
+     - -5,459.5
+     - not counted
+     - 9,457
+     - 981
+   * - top-gp1 (``6ad070e``, final views with the pin limits)
+     - -221.6
+     - -8,831.2
+     - 17,738
+     - 10,148
+     - 984
+
+The worst endpoints on these routes are the egress centre register (-221.6
+ps with ideal clocks; the tree clocks it 100 ps late), the read-back
+register ``u_regs.slice_rdata_q[7]`` (-125.7 ps), the ``plain_held``
+registers of the pending entries (-54 to -63 ps) and ``cfg_timeout[6]``
+into slice 7 (-57.3 ps), where ``cfg_timeout[7]`` was the worst at
+-458.9 ps in top-p4. That path was not read; besides the RTL, the views'
+pin limits and the second design repair after placement lie between the
+two runs.
+
+The loop held six nets in turn (``u_ingress.port_slice[1]``,
+``seq_rel_data[14]``, ``seq_rel_data[35]``, ``fl_hash[5]`` and two
+placement buffer nets, each with a route that misses one of its pins),
+and each new attempt went further through the drivers, about 100 nets
+repaired in all. The seventh attempt then stood for over 17 minutes at
+the same driver, half-way through the design: a stack trace showed it in
+FastRoute's maze routing of the nets that the repair had changed
+(``GlobalRouter::updateDirtyRoutes`` under ``updateParasitics``), the
+same incremental route that had not ended in run top-g5. The run was
+stopped there. So on this placement, with over 10,000 nets over capacity,
+no repair that routes its changes incrementally is practicable, and the
+top's congestion has to come down before its global-route stage can
+repair it.
+
 What was not run
 ----------------
 
-The top's tree stage of the repaired RTL did not finish, and nothing after
-it ran. Gate-level simulation and the
+The top's tree stage of the repaired RTL did not finish in any run, and
+nothing after it ran on a tree. Gate-level simulation and the
 crossing check of the top need its layout and did not run.

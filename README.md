@@ -47,8 +47,12 @@ RTL is unchanged by them, and the slice was signed off again with the
 repaired bench (run slice-r3). The top has not yet been laid out to the end
 with them: on the committed flow its tree read -224.0 ps before repair
 (-590.9 ps on `2b13c11`), and the run was stopped in the tree's setup
-repair at -44.28 ps after 190 iterations (run top-h1), so every layout figure of the top below
-comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
+repair at -44.28 ps after 190 iterations (run top-h1). The sequencer's
+leave, retire and free vectors are now formed bit by bit (`6ad070e`, the
+same function, proved equal by Yosys's equivalence passes), which removed
+that path, but the tree's repair then stalled at -46.7 ps on other
+sequencer paths (runs top-h2 and top-h3). So every layout figure of the
+top below comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -125,9 +129,16 @@ floorplan (specification: *Floorplan after the first full pass*):
   stood at the slices' clock pins in the egress band; in the control band
   (`93510f5`) every hop routes at about its length, and the same placement's
   tree reads -525.1 ps setup (TNS -14,218 ps against -16,105 ps) and
-  -33.8 ps hold on CUGR's routes (run top-f5). The repair after global
-  routing has not yet run to its end, nor its hold rounds on global routes
-  (runs top-g5, top-g7).
+  -33.8 ps hold on CUGR's routes (run top-f5). Its design repair now holds
+  only the nets whose routes miss a pin (RSZ-0074) and judges the rest on
+  their routes (`7ff5f2a`, `7d9d95f`). On the placement of the repaired RTL
+  (run top-gp1, ideal clocks) CUGR's routes read -221.6 ps with 10,148 nets
+  over capacity and 17,738 slew violators; the repair held six nets and
+  then stood for over 17 minutes in FastRoute's incremental route of its
+  changes, half-way through the drivers, and was stopped. The repair after
+  global routing has not yet run to its end, nor its hold rounds on global
+  routes (runs top-g5, top-g7, top-gp1): with this congestion no
+  incremental route of a repair's changes has ended.
 - **Register read-back** (record *Read-back chains in the channels*): the
   slices' answers are ORed in two chains along the strip, each stage in the
   channel beside its slice, as the egress collection is (`2b13c11`). On

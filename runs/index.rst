@@ -846,11 +846,11 @@ not measured before routing. Areas are standard cells and macros.
    * - top-h3
      - *Reset edges, egress slots and the pending entries*
      - top-h2's placement, tree stage with ``-max_iterations 100`` (11d585c)
-     - tree, as top-h2 iteration by iteration; the repair went on past iteration 100
-     - -44.7 at iteration 128, -42.9 at 168
-     - 
-     - not reached
-     - not run
+     - tree, as top-h2 iteration by iteration; the repair went on past iteration 100 and ended; CUGR of the tree (top-h3g)
+     - -44.7 at iteration 128, -42.9 at 179; +1.16 after the repair's last phase (490 Vt swaps, 67 min); -437.6 on CUGR's routes
+     - 0 after the repair; -11,070 on CUGR's routes
+     - 3,871 endpoints under 10 ps at FF to none in five rounds, 5,453 cells, +7.31 ps; -51.0 ps on CUGR's routes
+     - 13,922 nets over capacity, wire overflow 1,404 (CUGR)
      - not run
      - 
    * - top-gp1
@@ -861,6 +861,16 @@ not measured before routing. Areas are standard cells and macros.
      - -8,831.2
      - 
      - 10,148 nets over capacity, wire overflow 984 (CUGR); 17,738 slew violators
+     - not run
+     - 
+   * - top-gp2
+     - *Reset edges, egress slots and the pending entries*
+     - as top-gp1 without ``global_route -start_incremental``
+     - design repair stopped at the same driver, in the same maze route
+     - as top-gp1
+     - 
+     - 
+     - as top-gp1
      - not run
      - 
 

@@ -240,7 +240,14 @@ repair went on past iteration 100 at up to 50 s an iteration (-44.7 ps at
 iteration 128), so that option was taken out of the flow again
 (``9f18ab7``). The worst endpoints of the stalled repair are all in the
 sequencer: ``u_seq.match2_next_lower[13]``, ``plain_held`` of entry 12
-and ``plain_head[3]`` of entry 49.
+and ``plain_head[3]`` of entry 49. Top-h3 was left to run: after 179
+iterations at -42.9 ps the repair's last phase swapped 490 cells to a
+faster Vt and ended at +1.16 ps (TNS 0), 67 minutes in all; the hold
+rounds then took 3,871 endpoints under 10 ps at FF to none in five rounds
+with 5,453 delay cells, worst hold +7.31 ps, and the tree stage ended
+after 1 h 52 min. So the repaired RTL meets setup and hold after its tree
+on placement parasitics, with ``-max_iterations 100``, which the flow at
+``9f18ab7`` no longer passes (not run without it to the end).
 
 On top-h2's placement the path into ``u_seq.match2_next_lower[13]`` misses
 by 4.6 ps with ideal clocks: from ``u_seq.match3_valid`` through three
@@ -250,8 +257,9 @@ cells to the lookup's forwarding of the entry opened in the same cycle;
 ``u_seq.opened``. So the change removed the path that top-h1 stalled on,
 but the sequencer's match and drain paths all stand within a few ps of
 the clock at placement, read 45 to 96 ps worse after the tree and its
-repair (these two endpoints in top-h1 and top-h2), and the tree's repair
-does not win that back. Why the tree costs these paths so much was
+repair (these two endpoints in top-h1 and top-h2), and the repair's
+iterations win little of that back; in top-h3 its last phase, Vt swaps,
+did. Why the tree costs these paths so much was
 not read.
 
 Design repair on the global routes (run top-gp1)
@@ -307,13 +315,30 @@ FastRoute's maze routing of the nets that the repair had changed
 (``GlobalRouter::updateDirtyRoutes`` under ``updateParasitics``), the
 same incremental route that had not ended in run top-g5. The run was
 stopped there. So on this placement, with over 10,000 nets over capacity,
-no repair that routes its changes incrementally is practicable, and the
-top's congestion has to come down before its global-route stage can
-repair it.
+no repair that routes its changes incrementally is practicable. Run
+top-gp2 ran the same loop without ``global_route -start_incremental``: it
+held the same six nets and stopped at the same driver, and a stack trace
+showed the same FastRoute maze route, called from the parasitics update of
+``repair_design`` itself. The top's congestion has to come down before its
+global-route stage can repair it.
+
+Run top-h3g read top-h3's finished tree on CUGR's routes (propagated
+clocks, SS): setup -437.6 ps (TNS -11,070 ps), hold -51.0 ps, with 13,922
+nets over capacity and a wire overflow of 1,404 (top-f5: -525.1 ps,
+-33.8 ps, 13,769 and 1,740). The worst path is again ``cfg_timeout[6]`` into
+slice 7: a BUFx2 of the placement drives 69.7 fF to the first channel
+repeater, 494.2 ps of wire, as in top-p4. Then come the egress centre
+register (-377.2 ps), ``cfg_timeout`` into slices 6, 5, 0 and 1 (-366.1 to
+-124.9 ps), the sequencer's capture gate enable and ``cmp_ready`` (-164.9
+and -152.8 ps) and the read-back register (-132.5 ps). The script stopped
+with STA-0562 at a hold total that it asked for with a wrong option, after
+these figures.
 
 What was not run
 ----------------
 
-The top's tree stage of the repaired RTL did not finish in any run, and
-nothing after it ran on a tree. Gate-level simulation and the
+The top's tree stage of the repaired RTL finished once (top-h3, with
+``-max_iterations 100``); its global-route stage, detailed route and
+sign-off did not run, since the repair on global routes does not end on
+this congestion (top-gp1, top-gp2). Gate-level simulation and the
 crossing check of the top need its layout and did not run.

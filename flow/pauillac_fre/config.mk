@@ -90,8 +90,9 @@ export CTS_HOLD_ROUNDS = 1
 # -64.1 ps from the 43rd iteration on), and -max_iterations 300 did not
 # stop it at 300 in all, nor -max_iterations 100 at 100 on the repaired
 # RTL (run top-h3). There it went from -268.8 to -50.1 ps in its first
-# 100 iterations (about 10 minutes) and then stood at -46.7 ps at up to
-# 50 s an iteration (runs top-h2 and top-h3).
+# 100 iterations (about 10 minutes), stood at -46.7 to -42.9 ps up to
+# iteration 179 at up to 50 s an iteration, and its last phase, 490 Vt
+# swaps, then took it to +1.16 ps (67 minutes in all).
 export CTS_TNS_END_PERCENT = 20
 # The egress collection's centre register takes the far slices' beats after
 # half the strip in one cycle. After the tree it missed setup by 155.3 ps,

@@ -50,9 +50,13 @@ with them: on the committed flow its tree read -224.0 ps before repair
 repair at -44.28 ps after 190 iterations (run top-h1). The sequencer's
 leave, retire and free vectors are now formed bit by bit (`6ad070e`, the
 same function, proved equal by Yosys's equivalence passes), which removed
-that path, but the tree's repair then stalled at -46.7 ps on other
-sequencer paths (runs top-h2 and top-h3). So every layout figure of the
-top below comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
+that path; the tree's repair then stood at -46.7 to -42.9 ps on other
+sequencer paths for about an hour and its last phase, 490 Vt swaps, ended
+it at +1.16 ps, with hold +7.31 ps after 5,453 delay cells (runs top-h2
+and top-h3). On CUGR's routes that tree reads setup -437.6 ps and hold
+-51.0 ps (run top-h3g), and it has not been through the global-route
+stage, the detailed router or sign-off. So every routed figure of the top
+below comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
 197.7 um (0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
@@ -135,7 +139,8 @@ floorplan (specification: *Floorplan after the first full pass*):
   (run top-gp1, ideal clocks) CUGR's routes read -221.6 ps with 10,148 nets
   over capacity and 17,738 slew violators; the repair held six nets and
   then stood for over 17 minutes in FastRoute's incremental route of its
-  changes, half-way through the drivers, and was stopped. The repair after
+  changes, half-way through the drivers, and was stopped (without the
+  incremental mode the same, run top-gp2). The repair after
   global routing has not yet run to its end, nor its hold rounds on global
   routes (runs top-g5, top-g7, top-gp1): with this congestion no
   incremental route of a repair's changes has ended.

@@ -246,7 +246,8 @@ faster Vt and ended at +1.16 ps (TNS 0), 67 minutes in all; the hold
 rounds then took 3,871 endpoints under 10 ps at FF to none in five rounds
 with 5,453 delay cells, worst hold +7.31 ps, and the tree stage ended
 after 1 h 52 min. So the repaired RTL meets setup and hold after its tree
-on placement parasitics, with ``-max_iterations 100``, which the flow at
+on placement parasitics (picture of that database, ``scripts/layout_image.tcl``
+at 1,400 pixels: ``pauillac_fre_repaired_cts.png``), with ``-max_iterations 100``, which the flow at
 ``9f18ab7`` no longer passes (not run without it to the end).
 
 On top-h2's placement the path into ``u_seq.match2_next_lower[13]`` misses

@@ -863,6 +863,16 @@ not measured before routing. Areas are standard cells and macros.
      - 10,148 nets over capacity, wire overflow 984 (CUGR); 17,738 slew violators
      - not run
      - 
+   * - top-h3s
+     - *Reset edges, egress slots and the pending entries*
+     - top-h3's tree on CUGR's routes, setup repair by sizing and Vt swaps only (script of the run)
+     - stopped after 20 iterations in FastRoute's incremental maze route
+     - -437.6 to -352.1 on CUGR's routes
+     - -11,070 to -10,752 on CUGR's routes
+     - 
+     - as top-h3g
+     - not run
+     - 
    * - top-gp2
      - *Reset edges, egress slots and the pending entries*
      - as top-gp1 without ``global_route -start_incremental``

@@ -335,6 +335,16 @@ and -152.8 ps) and the read-back register (-132.5 ps). The script stopped
 with STA-0562 at a hold total that it asked for with a wrong option, after
 these figures.
 
+Run top-h3s then repaired setup on those routes with sizing and Vt swaps
+alone (``repair_timing -setup -sequence "sizeup,vt_swap" -skip_buffering
+-skip_gate_cloning -skip_buffer_removal -repair_tns 100``, 430 endpoints),
+which add no net. In 20 iterations it took the worst from -437.6 to
+-352.1 ps (``cfg_timeout[6]`` to -379.1 ps after 10), with 19 cells
+resized; then it stood for over ten minutes, and a stack trace showed the
+same FastRoute maze route under its parasitics update. It was stopped. So
+even a resized cell sends its nets back to the incremental router, and on
+this congestion that does not end.
+
 What was not run
 ----------------
 

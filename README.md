@@ -143,7 +143,8 @@ floorplan (specification: *Floorplan after the first full pass*):
   incremental mode the same, run top-gp2). The repair after
   global routing has not yet run to its end, nor its hold rounds on global
   routes (runs top-g5, top-g7, top-gp1): with this congestion no
-  incremental route of a repair's changes has ended.
+  incremental route of a repair's changes has ended, even of a repair by
+  sizing alone (run top-h3s).
 - **Register read-back** (record *Read-back chains in the channels*): the
   slices' answers are ORed in two chains along the strip, each stage in the
   channel beside its slice, as the egress collection is (`2b13c11`). On

@@ -221,9 +221,11 @@ project::
     proc; opt_clean; memory; opt_clean; async2sync
     equiv_make fre_seq_gold fre_seq equiv
     hierarchy -top equiv
-    equiv_simple; equiv_induct; equiv_status -assert The top bench (16 of 16), coverage (9 of 9),
-mutants (28 of 30 and 19 of 20, the same survivors) and four-state (835
-core and 83 APB edges) pass on it.
+    equiv_simple; equiv_induct; equiv_status -assert
+
+The top bench (16 of 16), coverage (9 of 9), mutants (28 of 30 and 19 of
+20, the same survivors) and four-state (835 core and 83 APB edges) pass
+on it.
 
 Run top-h2 took ``6ad070e`` through the committed flow of that commit (8
 threads, final views of slice-r3). Placement ended at -0.77 ps (+0.61 ps

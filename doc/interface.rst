@@ -285,9 +285,10 @@ expired early, one request per tick of 256 cycles: its slice returns what it
 holds as pieces, as on a timeout. An entry still live after twice
 ``TIMEOUT`` (and at most two and a half times ``TIMEOUT`` and 64 cycles,
 since entry ages are kept in steps of half a ``TIMEOUT`` and checked one
-entry per cycle) ages out. If ``TIMEOUT`` changes during the entry's life,
-it ages out between twice the smallest and two and a half times the largest
-``TIMEOUT`` in force since it opened (rounded up to a tick), and 64 cycles.
+entry per cycle) ages out; ``TIMEOUT`` 0 and 1 age as 2. If ``TIMEOUT``
+changes during the entry's life, it ages out between twice the smallest and
+two and a half times the largest ``TIMEOUT`` in force since it opened
+(rounded up to a tick), and 64 cycles.
 An aged entry takes no more fragments. Once it is the oldest entry of its
 flow it releases everything it holds with bit 62 set and leaves the flow,
 but it keeps its number until it is complete, because a packet that carries

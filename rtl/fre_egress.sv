@@ -19,6 +19,9 @@ module fre_egress
   input  logic [NUM_SLICES-1:0]               eg_last,
   input  logic [NUM_SLICES-1:0][USER_W-1:0]   eg_user,
 
+  // packet completions still on their way to the pending table
+  input  logic [NUM_SLICES-1:0]               cmp_pending,
+
   // datagram port
   output logic                                dgram_tvalid,
   input  logic                                dgram_tready,
@@ -68,18 +71,25 @@ module fre_egress
   logic slot_arrive_q;
 
   // centre register
-  logic              centre_valid_q;
-  logic [BEAT_W-1:0] centre_beat_q;
+  logic               centre_valid_q;
+  logic [BEAT_W-1:0]  centre_beat_q;
+  logic [SLICE_W-1:0] centre_slice_q;
+  logic               centre_first_q;
+  logic               arrived_last_q;
 
   // skid buffer
   logic [BEAT_W-1:0]       buffer_beat [BUFFER_DEPTH];
+  logic [SLICE_W-1:0]      buffer_slice [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_wait;
   logic [POINTER_W-1:0]    write_pointer_q;
   logic [POINTER_W-1:0]    read_pointer_q;
   logic [FILL_W-1:0]      buffer_count_q;
 
   // port register
-  logic              port_valid_q;
-  logic [BEAT_W-1:0] port_beat_q;
+  logic               port_valid_q;
+  logic [BEAT_W-1:0]  port_beat_q;
+  logic [SLICE_W-1:0] port_slice_q;
+  logic               port_hold_q;
 
   // collect the slices' output registers
   // Bits 47:40 of dgram_tuser are always zero, so they are not carried. The
@@ -88,10 +98,11 @@ module fre_egress
   // kept, so that synthesis leaves one OR stage per slice for the placer to
   // put beside that slice, and one bus, not one per slice, crosses each
   // slice on its way to the centre.
-  localparam int WORD_W = BEAT_W + 1;
+  localparam int WORD_W = BEAT_W + SLICE_W + 1;
   localparam int HALF   = NUM_SLICES / 2;
-  logic              collect_valid;
-  logic [BEAT_W-1:0] collect_beat;
+  logic               collect_valid;
+  logic [SLICE_W-1:0] collect_slice;
+  logic [BEAT_W-1:0]  collect_beat;
   logic [NUM_SLICES-1:0][WORD_W-1:0] slice_word;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_word
@@ -99,8 +110,9 @@ module fre_egress
     logic [USER_W-1:0] slice_user;
     /* verilator lint_on UNUSEDSIGNAL */
     assign slice_user        = eg_user[slice];
-    assign slice_word[slice] = {eg_valid[slice], slice_user[USER_W-1:USER_TUNNEL_LSB],
-                                slice_user[ZERO_LSB-1:0], eg_last[slice], eg_keep[slice], eg_data[slice]};
+    assign slice_word[slice] = {eg_valid[slice], (eg_valid[slice] ? SLICE_W'(slice) : SLICE_W'(0)),
+                                slice_user[USER_W-1:USER_TUNNEL_LSB], slice_user[ZERO_LSB-1:0],
+                                eg_last[slice], eg_keep[slice], eg_data[slice]};
   end
 
   for (genvar stage = 0; stage < HALF; stage++) begin : g_chain
@@ -114,7 +126,7 @@ module fre_egress
       assign east_link = g_chain[stage-1].east_link | slice_word[NUM_SLICES-1-stage];
     end
   end
-  assign {collect_valid, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
+  assign {collect_valid, collect_slice, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
 
   // end of the current packet
   logic centre_last;
@@ -190,7 +202,7 @@ module fre_egress
   logic buffer_read;
 
   assign buffer_empty = buffer_count_q == '0;
-  assign port_free    = !port_valid_q || dgram_tready;
+  assign port_free    = !port_valid_q || (!port_hold_q && dgram_tready);
   assign pass_through = centre_valid_q && buffer_empty && port_free;
   assign buffer_read  = !buffer_empty && port_free;
   assign buffer_write = centre_valid_q && !pass_through;
@@ -309,8 +321,27 @@ module fre_egress
   end
 
   always_ff @(posedge centre_clk) begin
-    centre_beat_q <= collect_beat;
+    centre_beat_q  <= collect_beat;
+    centre_slice_q <= collect_slice;
   end
+
+  // mark the first beat of each packet
+  always_ff @(posedge centre_clk) begin
+    if (!rst_n) begin
+      centre_first_q <= 1'b0;
+      arrived_last_q <= 1'b1;
+    end else if (slot_arrive_q && collect_valid) begin
+      centre_first_q <= arrived_last_q;
+      arrived_last_q <= collect_beat[DATA_W + KEEP_W];
+    end
+  end
+
+  // A first beat waits at the port register while its slice has a packet completion on the
+  // way to the pending table. The flag is taken here, before the slice can post the
+  // completion of its next packet, and the port only waits for the flag to fall.
+  logic centre_wait;
+
+  assign centre_wait = centre_first_q && cmp_pending[centre_slice_q];
 
   // skid buffer entries
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer
@@ -330,14 +361,32 @@ module fre_egress
       .gated_clk   (entry_clk)
     );
 
-    logic [BEAT_W-1:0] beat_q;
+    logic [BEAT_W-1:0]  beat_q;
+    logic [SLICE_W-1:0] slice_q;
+    logic               wait_q;
 
     always_ff @(posedge entry_clk) begin
-      beat_q <= centre_beat_q;
+      beat_q  <= centre_beat_q;
+      slice_q <= centre_slice_q;
+      wait_q  <= centre_wait;
     end
 
-    assign buffer_beat[index] = beat_q;
+    assign buffer_beat[index]  = beat_q;
+    assign buffer_slice[index] = slice_q;
+    assign buffer_wait[index]  = wait_q;
   end
+
+  // hold a waiting first beat in the port register
+  // dgram_tready only selects between the two outcomes, which are formed from registers.
+  logic [SLICE_W-1:0] load_slice;
+  logic               load_wait;
+  logic               hold_if_free;
+  logic               hold_if_stay;
+
+  assign load_slice   = buffer_empty ? centre_slice_q : buffer_slice[read_pointer_q];
+  assign load_wait    = buffer_empty ? centre_wait : buffer_wait[read_pointer_q];
+  assign hold_if_free = (centre_valid_q || !buffer_empty) && load_wait && cmp_pending[load_slice];
+  assign hold_if_stay = port_valid_q && port_hold_q && cmp_pending[port_slice_q];
 
   // skid buffer pointers and port valid
   always_ff @(posedge port_valid_clk) begin
@@ -346,7 +395,9 @@ module fre_egress
       read_pointer_q  <= '0;
       buffer_count_q  <= '0;
       port_valid_q    <= 1'b0;
+      port_hold_q     <= 1'b0;
     end else begin
+      port_hold_q <= port_free ? hold_if_free : hold_if_stay;
       if (buffer_write) begin
         write_pointer_q <= write_pointer_q + POINTER_W'(1);
       end
@@ -363,11 +414,11 @@ module fre_egress
   // port register, from the buffer first to keep order
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
-      port_beat_q <= '0;
-    end else if (buffer_empty) begin
-      port_beat_q <= centre_beat_q;
+      port_beat_q  <= '0;
+      port_slice_q <= '0;
     end else begin
-      port_beat_q <= buffer_beat[read_pointer_q];
+      port_beat_q  <= buffer_empty ? centre_beat_q : buffer_beat[read_pointer_q];
+      port_slice_q <= load_slice;
     end
   end
 
@@ -375,10 +426,10 @@ module fre_egress
 
   // Valid is gated with the synchronized reset, which falls with core_rst_n
   // but reaches port_valid_q only at the next edge, so that no beat leaves
-  // at that edge.
+  // at that edge, and with the hold of a first beat.
   assign eg_grant     = grant_q;
   assign eg_slot      = slot_q;
-  assign dgram_tvalid = port_valid_q && rst_n;
+  assign dgram_tvalid = port_valid_q && !port_hold_q && rst_n;
   assign dgram_tdata  = port_beat_q[0 +: DATA_W];
   assign dgram_tkeep  = port_beat_q[DATA_W +: KEEP_W];
   assign dgram_tlast  = port_beat_q[DATA_W + KEEP_W];

@@ -33,6 +33,7 @@ module fre_seq
   input  logic [NUM_SLICES-1:0][ENTRY_W-1:0] cmp_entry,
   input  logic [NUM_SLICES-1:0][COUNT_W-1:0] cmp_frags,
   input  logic [NUM_SLICES-1:0][PKTS_W-1:0]  cmp_pkts,
+  output logic [NUM_SLICES-1:0]              cmp_pending,
 
   // early expiry
   output logic                               evict_valid,
@@ -249,8 +250,11 @@ module fre_seq
 
   // Count a hit into an entry that is neither complete nor aged, or else open the picked free
   // entry. A complete entry may already have released PLAIN descriptors numbered after the
-  // fragment, so the fragment must stand at its own opening number.
-  assign hit_vector  = {NUM_ENTRIES{look_valid}} & key_vector & row_live & ~row_aged & ~row_complete;
+  // fragment, so the fragment must stand at its own opening number. An aged entry still takes
+  // the fragment while fragments counted into it are not yet returned, because a slice may
+  // store it with a datagram that carries the aged entry's number.
+  assign hit_vector  = {NUM_ENTRIES{look_valid}} & key_vector & row_live & ~row_complete
+                     & (~row_aged | row_frags_pending);
   assign lookup_hit  = |hit_vector;
   assign hit_entry   = encode(hit_vector);
   assign open_now    = look_valid && !lookup_hit && pick_valid;
@@ -329,8 +333,8 @@ module fre_seq
   // retires instead and keeps its number until it is complete, since a packet that carries
   // the number may still leave a slice and its REENTRY may still come.
   // The candidate is picked a cycle ahead, so the last descriptor drained from it is already
-  // in the release queue. A lookup never counts into a complete or aged entry, so no count
-  // meets a free. Neither step is taken while the last match stage selects the entry, so
+  // in the release queue. A lookup never counts into a complete entry, so no count meets a
+  // free. Neither step is taken while the last match stage selects the entry, so
   // that the hold decision never depends on it, nor while a REENTRY that names the entry is
   // on its way from the pins to that stage.
   assign free_ready_vector = ((row_live & ~row_retired & row_oldest & (row_complete | row_aged)
@@ -949,6 +953,34 @@ module fre_seq
 
   // drop completions to an entry that is not live
   assign completion_vector = apply_valid ? (decode(apply_entry) & row_live) : '0;
+
+  // packet completions on their way to the table
+  // A slice posts a packet's completion as it asks for its egress slot, and the completion
+  // can wait behind those of seven other slices. The egress holds the packet's first beat
+  // while its slice has one on the way, so that the entry is complete, as the lookup sees
+  // it, before the packet's REENTRY can be taken. The flag is set from the pins, since a
+  // completion may wait there for the capture stage.
+  logic [NUM_SLICES-1:0] post_arrive;
+  logic [NUM_SLICES-1:0] buffer_post;
+  logic [NUM_SLICES-1:0] apply_post_q;
+  logic [NUM_SLICES-1:0] post_pending_q;
+
+  for (genvar port = 0; port < NUM_SLICES; port++) begin : g_post
+    assign post_arrive[port] = cmp_valid[port] && (cmp_pkts[port] != '0);
+    assign buffer_post[port] = (buffer_pkts_negated[port] != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_post_q   <= '0;
+      post_pending_q <= '0;
+    end else begin
+      apply_post_q   <= grant & buffer_post;
+      post_pending_q <= post_arrive | (post_pending_q & ~apply_post_q);
+    end
+  end
+
+  assign cmp_pending = post_pending_q;
 
   // ageing and early expiry
 

@@ -102,6 +102,7 @@ module pauillac_fre
   logic [NUM_SLICES-1:0][ENTRY_W-1:0]  cmp_entry;
   logic [NUM_SLICES-1:0][COUNT_W-1:0]  cmp_frags;
   logic [NUM_SLICES-1:0][PKTS_W-1:0]   cmp_pkts;
+  logic [NUM_SLICES-1:0]               cmp_pending;
   logic                                evict_valid;
   logic [ENTRY_W-1:0]                  evict_entry;
 
@@ -192,6 +193,7 @@ module pauillac_fre
     .eg_keep      (eg_keep),
     .eg_last      (eg_last),
     .eg_user      (eg_user),
+    .cmp_pending  (cmp_pending),
     .dgram_tvalid (dgram_tvalid),
     .dgram_tready (dgram_tready),
     .dgram_tdata  (dgram_tdata),
@@ -260,6 +262,7 @@ module pauillac_fre
     .cmp_entry       (cmp_entry),
     .cmp_frags       (cmp_frags),
     .cmp_pkts        (cmp_pkts),
+    .cmp_pending     (cmp_pending),
     .evict_valid     (evict_valid),
     .evict_entry     (evict_entry),
     .timer_tick      (timer_tick),

@@ -65,10 +65,12 @@ module fre_egress
   logic [1:0]            arm_delay_q;
   logic [LEN_W-1:0]      slots_left_q;
 
-  // slot pipeline
-  logic slot_q;
-  logic slot_slice_q;
-  logic slot_arrive_q;
+  // slot pipeline, with the slice that each slot serves
+  logic               slot_q;
+  logic               slot_slice_q;
+  logic               slot_arrive_q;
+  logic [SLICE_W-1:0] slot_slice_index_q;
+  logic [SLICE_W-1:0] slot_arrive_index_q;
 
   // centre register
   logic               centre_valid_q;
@@ -98,11 +100,10 @@ module fre_egress
   // kept, so that synthesis leaves one OR stage per slice for the placer to
   // put beside that slice, and one bus, not one per slice, crosses each
   // slice on its way to the centre.
-  localparam int WORD_W = BEAT_W + SLICE_W + 1;
+  localparam int WORD_W = BEAT_W + 1;
   localparam int HALF   = NUM_SLICES / 2;
-  logic               collect_valid;
-  logic [SLICE_W-1:0] collect_slice;
-  logic [BEAT_W-1:0]  collect_beat;
+  logic              collect_valid;
+  logic [BEAT_W-1:0] collect_beat;
   logic [NUM_SLICES-1:0][WORD_W-1:0] slice_word;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_word
@@ -110,9 +111,8 @@ module fre_egress
     logic [USER_W-1:0] slice_user;
     /* verilator lint_on UNUSEDSIGNAL */
     assign slice_user        = eg_user[slice];
-    assign slice_word[slice] = {eg_valid[slice], (eg_valid[slice] ? SLICE_W'(slice) : SLICE_W'(0)),
-                                slice_user[USER_W-1:USER_TUNNEL_LSB], slice_user[ZERO_LSB-1:0],
-                                eg_last[slice], eg_keep[slice], eg_data[slice]};
+    assign slice_word[slice] = {eg_valid[slice], slice_user[USER_W-1:USER_TUNNEL_LSB],
+                                slice_user[ZERO_LSB-1:0], eg_last[slice], eg_keep[slice], eg_data[slice]};
   end
 
   for (genvar stage = 0; stage < HALF; stage++) begin : g_chain
@@ -126,7 +126,7 @@ module fre_egress
       assign east_link = g_chain[stage-1].east_link | slice_word[NUM_SLICES-1-stage];
     end
   end
-  assign {collect_valid, collect_slice, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
+  assign {collect_valid, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
 
   // end of the current packet
   logic centre_last;
@@ -311,6 +311,25 @@ module fre_egress
     end
   end
 
+  // follow each slot's slice to the centre
+  // A slot serves the packet of the last grant, which is registered with the packet's first
+  // slot, so the slot's beat reaches the centre register with the slice that it came from.
+  logic [SLICE_W-1:0] serving_slice;
+
+  always_comb begin
+    serving_slice = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (last_grant_q[slice]) begin
+        serving_slice = serving_slice | SLICE_W'(slice);
+      end
+    end
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    slot_slice_index_q  <= serving_slice;
+    slot_arrive_index_q <= slot_slice_index_q;
+  end
+
   // centre register
   always_ff @(posedge centre_clk) begin
     if (!rst_n) begin
@@ -322,7 +341,7 @@ module fre_egress
 
   always_ff @(posedge centre_clk) begin
     centre_beat_q  <= collect_beat;
-    centre_slice_q <= collect_slice;
+    centre_slice_q <= slot_arrive_index_q;
   end
 
   // mark the first beat of each packet

@@ -153,8 +153,19 @@ entries* and *Release order*.
 
 The slices post a completion for each packet that they return and each
 fragment that they drop, with the count of fragments covered and packets
-returned. The descriptor input never waits on a condition that only a later
-descriptor can clear. If the hold memory is full, a descriptor that should be
+returned. A slice posts a packet's completion as it asks for the packet's
+egress slot, and the completion reaches the table through a capture stage, a
+buffer and a round-robin grant of one a cycle over the eight slices, so it
+can wait behind seven others. The sequencer keeps a flag for each slice
+while a completion with a nonzero packet count is on this way, from the pins
+to the apply stage (``cmp_pending``). The egress takes the flag of a
+packet's slice as the first beat enters the centre register, before the
+slice can post the completion of its next packet, and holds that beat in the
+port register until the flag falls. The entry is thus complete, as the
+lookup sees it, before the packet's REENTRY can be taken. In the latency
+run the flag falls two cycles before the beat reaches the port. The
+descriptor input never waits on a condition that only a later descriptor can
+clear. If the hold memory is full, a descriptor that should be
 held is released at once with its order-break bit set.
 
 A REENTRY counts into its entry in the cycle after the pins take it, ahead of
@@ -171,7 +182,11 @@ runs short after ``TIMEOUT`` is lowered. An aged entry that has drained and
 left its flow is retired, not freed, until it is complete: its number is not
 given out again while a packet that carries it can leave a slice or its
 REENTRY can come. A retired entry counts as taken for ``STATUS`` and for the
-reserve of four free entries.
+reserve of four free entries. An aged entry still takes a first beat while
+fragments counted into it are not yet returned (``frags_pending``), because
+a slice stores a fragment with its datagram's context whatever entry the
+lookup gives it, and posts the context's fragments to the entry that the
+context opened with.
 
 Registers and APB
 ~~~~~~~~~~~~~~~~~

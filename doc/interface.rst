@@ -201,7 +201,10 @@ a bypassed fragment.
 
 The pieces of one context leave in order of their offset. A packet leaves as
 consecutive beats, with ``dgram_tvalid`` gaps only inside a bypassed
-fragment that is longer than four beats.
+fragment that is longer than four beats. Its first beat can wait with
+``dgram_tvalid`` low for some cycles when several slices finish packets at
+once, until the pending table has counted the packet as returned (*Pending
+entries*).
 
 Descriptors in (``desc_*``) and release out (``rel_*``)
 -------------------------------------------------------
@@ -272,7 +275,12 @@ travels with the fragment and comes back in ``dgram_tuser``.
 An entry is complete when every fragment counted into it has been returned or
 dropped and a REENTRY has arrived for every packet returned. A REENTRY has
 arrived when ``desc_*`` takes it, even while it waits behind a full release
-queue, so a first beat taken in the same cycle or later opens a new entry.
+queue, so a first beat taken in the same cycle or later opens a new entry. A
+packet's first beat leaves ``dgram_*`` only after the table has counted the
+packet as returned. Note that a fragment dropped as a duplicate while its
+datagram is read out can be reported to the table after the datagram's
+packet, so for some cycles after the last REENTRY the entry can still take a
+first beat of its flow hash and identification.
 The entry then releases what it holds (below), and frees when nothing is
 held, but not before every REENTRY that names it has passed the release
 decision.
@@ -289,7 +297,12 @@ entry per cycle) ages out; ``TIMEOUT`` 0 and 1 age as 2. If ``TIMEOUT``
 changes during the entry's life, it ages out between twice the smallest and
 two and a half times the largest ``TIMEOUT`` in force since it opened
 (rounded up to a tick), and 64 cycles.
-An aged entry takes no more fragments. Once it is the oldest entry of its
+An aged entry takes no more fragments once every fragment counted into it
+has been returned or dropped. Until then a first beat of its flow hash and
+identification still counts into it, because a datagram counted into it may
+still be collecting in a slice, which stores the fragment with that
+datagram. Such a datagram carries the aged entry's number, and its REENTRY
+completes the aged entry. Once the aged entry is the oldest entry of its
 flow it releases everything it holds with bit 62 set and leaves the flow,
 but it keeps its number until it is complete, because a packet that carries
 the number may still leave a slice and its REENTRY may still come. A REENTRY

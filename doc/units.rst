@@ -176,6 +176,10 @@ A slice raises ``eg_req`` for an assembled datagram or unassembled piece
 only once every unit is written and its first beats are in the egress FIFO,
 so it can fill every slot that follows the grant. A completion is posted no
 later than the cycle of the ``eg_req`` for the first packet that it covers.
+The top relies on this: it holds a packet's first beat in its port register
+while ``cmp_pending`` of the packet's slice, taken as the beat enters the
+centre register, stands. It knows each beat's slice from the slot that
+fetched it.
 
 Completions
 ~~~~~~~~~~~
@@ -234,6 +238,11 @@ Pending table ``fre_seq``
      - in
      - 8 x 6, 8 x 9, 8 x 3
      - completions
+   * - ``cmp_pending``
+     - out
+     - 8
+     - registered, to ``fre_egress``; per slice, a completion with a nonzero
+       ``cmp_pkts`` is between the pins and the apply stage
    * - ``evict_valid``, ``evict_entry``
      - out
      - 1, 6
@@ -269,9 +278,11 @@ that the queue names as a vector.
 
 An entry leaves its flow once it is the oldest, holds nothing, and is
 complete or aged out, and its successor is promoted. A complete entry is then
-free. An aged entry that is not yet complete retires: it takes no fragment
-and no descriptor of its flow, while completions and REENTRY descriptors still
-count into it, and a REENTRY that names it is released at once with bit 62.
+free. An aged entry that is not yet complete retires: it takes no descriptor
+of its flow, while completions and REENTRY descriptors still count into it,
+and a REENTRY that names it is released at once with bit 62. From the cycle
+it ages, an entry takes a first beat only while fragments counted into it are
+not yet returned.
 Its number returns to the free list once it is complete, so it counts as
 taken in ``status_free`` and ``fl_room`` until then.
 

@@ -121,8 +121,17 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # works to margins beyond the difference that sign-off's extraction found
 # in the slice (global_route_margins.tcl), repairs setup on the worst fifth
 # of the failing endpoints as the tree stage does, and hold in rounds.
+# On this floorplan none of its steps has ended: FastRoute's incremental
+# route of the nets that a repair changes, even by sizing alone, stands in
+# its maze route for as long as it was let run (runs: Reset edges, egress
+# slots and the pending entries, top-gp1, top-gp2 and top-h3s). So the
+# global-route stage writes CUGR's routes with no repair unless
+# TOP_GRT_REPAIR is 1, and the routed top keeps the tree stage's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+TOP_GRT_REPAIR ?= 0
+ifeq ($(TOP_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
+endif
 export GRT_TNS_END_PERCENT = 20
 export REPAIR_MAX_BUFFER_PERCENT = 4
 export GRT_SETUP_MARGIN = 25

@@ -76,8 +76,7 @@ module fre_egress
   logic               centre_valid_q;
   logic [BEAT_W-1:0]  centre_beat_q;
   logic [SLICE_W-1:0] centre_slice_q;
-  logic               centre_first_q;
-  logic               arrived_last_q;
+  logic               after_last_q;
 
   // skid buffer
   logic [BEAT_W-1:0]       buffer_beat [BUFFER_DEPTH];
@@ -345,13 +344,13 @@ module fre_egress
   end
 
   // mark the first beat of each packet
+  // The flag follows the centre register, not the collection, so that the chain's last links
+  // keep their single load.
   always_ff @(posedge centre_clk) begin
     if (!rst_n) begin
-      centre_first_q <= 1'b0;
-      arrived_last_q <= 1'b1;
-    end else if (slot_arrive_q && collect_valid) begin
-      centre_first_q <= arrived_last_q;
-      arrived_last_q <= collect_beat[DATA_W + KEEP_W];
+      after_last_q <= 1'b1;
+    end else if (centre_valid_q) begin
+      after_last_q <= centre_last;
     end
   end
 
@@ -360,7 +359,7 @@ module fre_egress
   // completion of its next packet, and the port only waits for the flag to fall.
   logic centre_wait;
 
-  assign centre_wait = centre_first_q && cmp_pending[centre_slice_q];
+  assign centre_wait = after_last_q && cmp_pending[centre_slice_q];
 
   // skid buffer entries
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer

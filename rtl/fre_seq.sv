@@ -813,6 +813,7 @@ module fre_seq
   // completions
 
   logic [NUM_SLICES-1:0]              buffer_valid;
+  logic [NUM_SLICES-1:0]              capture_post;
   logic [NUM_SLICES-1:0][ENTRY_W-1:0] buffer_entry;
   logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_frags_negated;
   logic [NUM_SLICES-1:0][PKTS_W:0]    buffer_pkts_negated;
@@ -908,6 +909,7 @@ module fre_seq
     assign buffer_entry[port]         = entry_q;
     assign buffer_frags_negated[port] = frags_negated_q;
     assign buffer_pkts_negated[port]  = pkts_negated_q;
+    assign capture_post[port]         = capture_valid[port] && (capture_pkts_q != '0);
   end
 
   always_comb begin
@@ -958,29 +960,31 @@ module fre_seq
   // A slice posts a packet's completion as it asks for its egress slot, and the completion
   // can wait behind those of seven other slices. The egress holds the packet's first beat
   // while its slice has one on the way, so that the entry is complete, as the lookup sees
-  // it, before the packet's REENTRY can be taken. The flag is set from the pins, since a
-  // completion may wait there for the capture stage.
-  logic [NUM_SLICES-1:0] post_arrive;
+  // it, before the packet's REENTRY can be taken. A slice can post its next packet's
+  // completion before the last one is applied, so the flag is formed from every stage that
+  // can hold one: the pins (a cycle late, through a register, since a completion may wait
+  // there for the capture stage), the capture stage, the buffer and the apply stage.
   logic [NUM_SLICES-1:0] buffer_post;
+  logic [NUM_SLICES-1:0] pins_post_q;
   logic [NUM_SLICES-1:0] apply_post_q;
-  logic [NUM_SLICES-1:0] post_pending_q;
 
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_post
-    assign post_arrive[port] = cmp_valid[port] && (cmp_pkts[port] != '0);
     assign buffer_post[port] = (buffer_pkts_negated[port] != '0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      apply_post_q   <= '0;
-      post_pending_q <= '0;
+      pins_post_q  <= '0;
+      apply_post_q <= '0;
     end else begin
-      apply_post_q   <= grant & buffer_post;
-      post_pending_q <= post_arrive | (post_pending_q & ~apply_post_q);
+      for (int port = 0; port < NUM_SLICES; port++) begin
+        pins_post_q[port] <= cmp_valid[port] && (cmp_pkts[port] != '0);
+      end
+      apply_post_q <= grant & buffer_post;
     end
   end
 
-  assign cmp_pending = post_pending_q;
+  assign cmp_pending = pins_post_q | capture_post | (buffer_valid & buffer_post) | apply_post_q;
 
   // ageing and early expiry
 

@@ -201,7 +201,7 @@ it](runs/pauillac_fre_gaps_routed.png)
 | clock, slice, SS 0.63 V 100 C | 1.0 GHz | +26.0 ps setup at SS, +9.6 ps hold at FF in sign-off on the routed slice (SIGNOFF PASS) | *Slice closure on the new floorplan* in runs/, run slice-s2e2 at commit 2544069 |
 | clock, top, SS 0.63 V 100 C | 1.0 GHz | -1,365 ps setup (4,455 endpoints) and -369 ps hold at FF in sign-off on the routed top, built without timing repair and with 3,025 routing violations left; flat timing across both levels -1,450.9 ps setup at SS, -384.3 ps hold at FF (open) | *First pass: full sign-off and what it found* in runs/, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
-| egress while draining | at least 240 Gb/s | 254.9 Gb/s (256 Gb/s before the completion hold of `9d34514`) | bench `test=throughput` on the RTL at `a916f4f` |
+| egress while draining | at least 240 Gb/s | 253.5 Gb/s (256 Gb/s before the completion hold of `9d34514`) | bench `test=throughput` on the RTL at `8c891fb` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
 | size, top's own logic | at most 144,000 cells (about 72,000 planned) | 71,072 cells after synthesis of the RTL at `75d2eb3` (`signoff run --only size` passes) | run top-pins-place-1 |
 | size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |

@@ -1240,27 +1240,9 @@ table updates and the list walk cycle by cycle. Both check ownership of
 entries and list slots, that each descriptor is released once, the per-flow
 order, and freedom from deadlock.
 
-.. list-table::
-   :header-rows: 1
-
-   * - model
-     - size
-     - states
-     - run time (4 threads)
-     - result
-   * - protocol
-     - 1 flow, 2 datagrams of 2 fragments, 2 PLAIN, 2 entries, 2 hold slots
-     - 549,995
-     - 11 to 13 s
-     - no error; every descriptor released (liveness)
-   * - pipeline
-     - the same, cycle by cycle
-     - 867,334
-     - 60 to 72 s
-     - no error; progress checked by an invariant
-
-The sizes, the decisions the models forced, each counterexample and what the
-models leave out are given in *Model checking of the reentry ordering*.
+The sizes, the state counts and run times, the decisions the models forced,
+each counterexample and what the models leave out are given in *Model
+checking of the reentry ordering*.
 
 Outline at RTL freeze
 ---------------------

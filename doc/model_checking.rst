@@ -5,10 +5,10 @@ The ordering rules of the reentry sequencer were model-checked in Murphi
 (Rumur) before ``fre_seq`` was written. Two models are kept in ``model/``:
 
 ``protocol.m``
-   The messages between the parser, the ingress lookup, the slices, the
-   parser's answers and the sequencer, and the ageing of an entry. Each step
-   is one message taken in whole, in any order the rules allow. A message
-   that the receiving state does not expect is an error.
+   The messages between the parser, the ingress lookup, the slice contexts,
+   the egress, the parser's answers and the sequencer, and the ageing of an
+   entry. Each step is one message taken in whole, in any order the rules
+   allow. A message that the receiving state does not expect is an error.
 
 ``pipeline.m``
    ``fre_seq`` cycle by cycle: the two-stage fragment lookup, the three match
@@ -33,10 +33,12 @@ What is checked
    * - ownership
      - an entry is freed only with no fragment in a slice, no completion or
        returned packet in flight and no descriptor held, also after it has
-       aged out; a REENTRY must find its entry live with the same opening
-       number; a first beat never counts into an entry for which the port
-       has taken a REENTRY for every packet returned; every used slot of the
-       hold memory is reached from exactly one list
+       aged out; a slice never posts more fragments to an entry than were
+       counted into it; at most one entry at a time takes the first beats of
+       a datagram; a REENTRY must find its entry live with the same opening
+       number; a first beat never counts into an entry that is complete at
+       the ports (decision 13); every used slot of the hold memory is reached
+       from exactly one list
    * - data
      - every descriptor is released exactly once; a second release, a
        REENTRY released for a free entry and an entry freed with held
@@ -59,12 +61,19 @@ Sizes and results
 Both models use one flow, the smallest size at which datagrams and PLAIN
 descriptors collide: two datagrams of two fragments each, two PLAIN
 descriptors, two pending entries and two hold slots, so eight sequence
-numbers at most. Completions may cover one fragment (drop), or all the
-fragments that a slice holds for the entry as one to two packets
-(assembled, pieces, bypass or timeout). In the protocol model one entry
-may age out at any time while it is live. It then drains with bit 62 once it
-is the oldest of its flow, leaves its flow, and keeps its number until it is
-complete. The runs below use four threads.
+numbers at most.
+
+In the protocol model a first beat travels from the lookup to its slice with
+its entry number. The slice stores it in the context of its datagram, drops
+it, or returns it alone as a bypassed packet. A context keeps the entry of
+the fragment that opened it, and later fragments of the datagram are stored
+in it whatever entry the lookup gave them. A context returns everything it
+holds as one or two packets (assembled, pieces or timeout) and posts them to
+its own entry, while a dropped or bypassed fragment posts to the entry it
+carries. A packet leaves, and its REENTRY can come, once its completion has
+been applied. One entry may age out at any time while it is live. It then
+drains with bit 62 once it is the oldest of its flow, leaves its flow, and
+keeps its number until it is complete. The runs below use four threads.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +84,9 @@ complete. The runs below use four threads.
      - time
      - result
    * - ``protocol``
-     - 3,816,025
-     - 13,344,850
-     - 106 s
+     - 2,926,403
+     - 10,815,116
+     - 107 s
      - no error
    * - ``pipeline``
      - 1,127,822
@@ -90,6 +99,13 @@ PLAIN descriptors, three entries) passed 47 million states without an error,
 but did not finish in seven minutes and was stopped, so independence of
 flows is shown only by the rules, which never compare descriptors of
 different flows.
+
+With two entries and a reserve of one, a first beat is accepted only while an
+entry is free. A beat therefore never counts into a live entry while both
+entries are live, which a larger table allows. A run of ``protocol`` that
+also accepts such a beat passed 6,926,018 states without an error in 268 s on
+four threads, which is too close to the limit for ``make model``. Only the
+run of P5 keeps this acceptance.
 
 Assumed timing of ``fre_seq``
 -----------------------------
@@ -163,8 +179,8 @@ lookup finds an entry.
 Decisions
 ---------
 
-The models needed these choices. The first three close gaps in the contract
-and must go into the interface and unit descriptions.
+The models needed these choices. Decisions 1 to 3, 12 and 13 close gaps in
+the contract and must go into the interface and unit descriptions.
 
 1. **Parser rule for REENTRY descriptors.** A REENTRY may pass only a PLAIN
    descriptor that rule 1 still holds back. Otherwise a PLAIN numbered
@@ -222,12 +238,35 @@ and must go into the interface and unit descriptions.
     is then released for a free entry (P10, Q10).
 11. **An aged entry keeps its number until it is complete.** Once it is the
     oldest of its flow and has drained, it retires: it leaves its flow, so
-    its successor is promoted, but takes no fragment or descriptor of its
-    flow. Completions and REENTRY descriptors still count into it, and a
-    REENTRY that names it is released at once with bit 62. Freed once
-    drained, the entry can open again while a packet that carries its number
-    is still in a slice or its REENTRY still to come (P11). Ageing therefore
-    needs no bound on the delay of a REENTRY.
+    its successor is promoted, and takes no descriptor of its flow and no
+    first beat beyond those of decision 12. Completions and REENTRY
+    descriptors still count into it, and a REENTRY that names it is released
+    at once with bit 62. Freed once drained, the entry can open again while a
+    packet that carries its number is still in a slice or its REENTRY still
+    to come (P11). Ageing therefore needs no bound on the delay of a REENTRY.
+12. **An aged entry takes first beats while its fragments are uncovered.**
+    A first beat counts into a live entry of its flow hash and identification
+    that is not complete and either has not aged, or has aged with fragments
+    counted into it that applied completions do not yet cover. A slice
+    stores the fragment in its datagram's context and posts it with the rest
+    of the context to the entry that opened the context. If the aged entry
+    refused the fragment, the table would count it into a new entry, the aged
+    entry would get one fragment more than it counted, and neither entry
+    would complete (P12).
+13. **A packet leaves only once its completion is applied.** The egress holds
+    the first beat of a packet while a packet completion of its slice is on
+    its way to the table, so the lookup sees the entry complete by the time
+    the packet's REENTRY can be taken. Without the hold, a first beat taken
+    with or after the REENTRY is counted into the entry that the REENTRY
+    completed (P13). The hold covers packet completions only. A slice posts a
+    packet's completion ahead of its queued drops, so the completion of a
+    dropped fragment can still be on its way when a REENTRY is taken, and a
+    first beat taken then still counts into the entry, a window that
+    *Interface* states under *Pending entries*. The check of completeness at
+    the ports therefore counts a packet as soon as it has left but a drop
+    only once its completion is applied. Counted when posted, a drop fails
+    the check in five steps: a fragment is dropped, and the next first beat
+    of its datagram is counted into the entry before the drop is applied.
 
 Counterexamples
 ---------------
@@ -244,8 +283,8 @@ P1. REENTRY released on arrival overtakes a held PLAIN (DR-3).
    1. First beat of datagram D0 #1 accepted, entry E0 opens at #1.
    2. PLAIN #2 arrives and is held in the list of E0.
    3. First beat of D1 #3 accepted, entry E1 opens at #3.
-   4. The slice returns that fragment as a piece, and its REENTRY arrives
-      while E0 is still waiting for the second fragment of D0.
+   4. The slice returns that fragment alone. Once its completion is applied,
+      its REENTRY arrives while E0 is still waiting for the fragment of D0.
 
    Without the rule, the REENTRY of D1 is released ahead of PLAIN #2. The
    correct release order is D0's packets, PLAIN #2, then D1.
@@ -278,14 +317,13 @@ P4. Lookup made later than at its fixed delay.
    Correct: D0, then PLAIN #2.
 
 P5. REENTRY descriptors of one entry out of arrival order.
-   1. D0 #1 opens E0, D1 #2 opens E1, and the second fragment of D1 #3 is
-      numbered.
-   2. D1's first fragment returns as a piece. Its REENTRY (first of E1)
-      arrives while E0 is live and is held in E1.
-   3. D0's fragment is dropped, E0 completes and frees, so E1 is the
-      oldest.
-   4. D1's second fragment returns as a piece, and its REENTRY (second of
-      E1) arrives.
+   1. D0 #1 opens E0 and D1 #2 opens E1. The first beat of D1 #3 is accepted
+      while no entry is free and counted into E1, which this run allows.
+   2. The slice returns both fragments of D1 as packets, and their
+      completion is applied.
+   3. The first REENTRY of E1 arrives while E0 is live and is held in E1.
+      The port takes the second.
+   4. E0 ages out and retires, so E1 is the oldest.
 
    Without the arrival-order rule, the second REENTRY is released at once,
    ahead of the first that E1 still holds. Correct: the first, then the
@@ -294,7 +332,7 @@ P5. REENTRY descriptors of one entry out of arrival order.
 P6. Held REENTRY descriptors drained only on arrival.
    A REENTRY held in an entry that is not the oldest is never released once
    the older entry frees, and the entry never frees (the liveness property
-   fails after 22 steps). Correct: the held REENTRY is released as soon as
+   fails after 25 steps). Correct: the held REENTRY is released as soon as
    its entry becomes the oldest.
 
 P7. REENTRY presented ahead of a presentable PLAIN (decision 1).
@@ -320,8 +358,8 @@ P8. First beat counted into a complete entry (decision 2).
 P9. REENTRY counted only when it is matched (decision 9).
    1. First beat of D0 #1 opens E0, and the second first beat of D0 #2 is
       numbered.
-   2. The slice returns #1 as a piece, and the port takes its REENTRY, which
-      waits to be matched.
+   2. The slice returns #1, its completion is applied, and the port takes
+      its REENTRY, which waits to be matched.
    3. The first beat of #2 is accepted and counted into E0, because E0 does
       not yet count the REENTRY.
 
@@ -346,19 +384,48 @@ P11. Aged entry freed once drained (decision 11).
    Correct: E0 retires and keeps its number until the slice's packet and its
    REENTRY have come back (run ``sequencer``).
 
+P12. Aged entry refuses a late fragment of its datagram (decision 12).
+   1. First beat of D0 #1 opens E0, and the slice stores it in a new context
+      of D0, which carries E0.
+   2. E0 ages out.
+   3. The first beat of D0 #2 is accepted and, since E0 has aged, opens E1.
+   4. The slice stores #2 in the context of D0, which returns both
+      fragments to E0.
+
+   E0 then covers two fragments but counted one, and E1 never sees its
+   fragment, so neither entry completes. Correct: #2 counts into E0, which
+   still has #1 uncovered, and every entry is free once the REENTRY of the
+   packet has been taken (run ``sequencer``, parts S8.0 to S8.2).
+
+P13. Packet returned before its completion is applied (decision 13).
+   1. First beat of D0 #1 opens E0, and the second first beat of D0 #2 is
+      numbered.
+   2. The slice returns #1 as a bypassed packet, which leaves while its
+      completion is still on its way to the table. The port takes its
+      REENTRY.
+   3. The first beat of #2 is accepted. The table does not yet see E0
+      complete and counts #2 into it.
+
+   Correct: the egress holds the packet until its completion is applied, so
+   E0 is complete when its REENTRY is taken and #2 opens a new entry at #2
+   (run ``sequencer``, parts S7 with eight slices' completions at once and
+   S9 with two completions of one slice queued).
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
 The pipeline model removes the same rules at cycle level, plus two of its
 own (Q7 and Q8). Q1 to Q4 repeat P1 to P4, and Q9 and Q10 repeat P9 and
-P10, with cycle timing. The pipeline model has no ageing, so P11 has no
-pipeline case. The rule of P5 gives no counterexample at this size: the walk
-drains a held REENTRY within two cycles of its entry becoming the oldest, and
-a second REENTRY of the same entry needs a further first beat, which waits
-for a free entry. P5 is therefore left to the protocol model. Their traces
-are in ``build/model`` after ``make -C model counterexamples``, which
-searches with one thread to get the shortest trace and took 15 minutes for
-all variants of both models.
+P10, with cycle timing. The pipeline model has no ageing and no slice
+contexts, and returns a packet together with its completion, so P11 to P13
+have no pipeline case. The rule of P5 gives no counterexample at this size:
+the walk drains a held REENTRY within two cycles of its entry becoming the
+oldest, and a second REENTRY of the same entry needs a further first beat,
+which waits for a free entry. P5 is therefore left to the protocol model.
+Their traces are in ``build/model`` after ``make -C model counterexamples``,
+which searches with one thread to get the shortest trace and took 16
+minutes for all variants of both models. The run of P6 explores the whole
+protocol model on that one thread, in about 200 s.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +437,7 @@ all variants of both models.
      - check that fails
    * - P1, Q1
      - REENTRY waits while an older entry of its flow is live
-     - 10
+     - 11
      - 12
      - release ahead of a held lower number
    * - P2, Q2
@@ -380,12 +447,12 @@ all variants of both models.
      - release ahead of a held lower number
    * - P3, Q3
      - opening-number compare
-     - 8
+     - 9
      - 10
      - release ahead of a held lower number
    * - P4, Q4
      - lookup at a fixed delay after acceptance
-     - 9
+     - 10
      - 13
      - sequence order
    * - Q5
@@ -400,17 +467,17 @@ all variants of both models.
      - sequence order
    * - P6
      - held REENTRY descriptors drain when the entry is the oldest
-     - 22
+     - 25
      -
      - liveness
    * - P7
      - parser rule of decision 1
-     - 8
+     - 9
      -
      - sequence order
    * - P8
      - first beat counts only into an incomplete entry
-     - 13
+     - 14
      -
      - sequence order
    * - Q7
@@ -438,6 +505,16 @@ all variants of both models.
      - 4
      -
      - entry freed with a fragment in a slice
+   * - P12
+     - aged entry takes first beats while its fragments are uncovered
+     - 8
+     -
+     - more fragments posted than counted
+   * - P13
+     - packet leaves once its completion is applied
+     - 6
+     -
+     - first beat counted into an entry complete at the ports
 
 Three pipeline cases give bench timing that the protocol cases do not:
 
@@ -501,10 +578,18 @@ What the models leave out
   modulo 2^16.
 - More than one flow in the pipeline model, and more than one flow in a run
   of the protocol model that finishes (see above).
-- Several completions in one cycle. The pipeline model takes at most one
-  completion per cycle, and completions and their packets reach the parser
-  together, so a REENTRY never arrives before its completion there. The
-  protocol model allows that order.
+- Several completions in one cycle, and the order of one slice's
+  completions. The pipeline model takes at most one completion per cycle.
+  The protocol model applies everything posted to an entry in one step, so a
+  drop posted before a packet of the same entry is applied with it. In both
+  models a packet leaves only once its completion is applied. The egress
+  does this with one flag per slice, set while a packet completion of that
+  slice is on its way to the table, and the flag is not modelled.
+- Datagrams that share flow hash and identification but differ in key. The
+  model's datagram is the table's key, and a slice holds at most one context
+  for it at a time.
+- A first beat that counts into a live entry while no entry is free, except
+  in the run of P5 (see `Sizes and results`_).
 - Hold memory full. With two slots, the flagged release is reached in the
   protocol model, but no case checks the ``ORDER_BREAKS`` count.
 - Core reset.

@@ -10,7 +10,7 @@ MODELS  := protocol pipeline
 
 # Rule 6 of the pipeline model gives no counterexample at its size, because a
 # second REENTRY of one entry needs a free entry first (see the model-checking chapter of the specification).
-protocol_WEAKEN := 1 2 3 4 5 6 7 8 9 10 11
+protocol_WEAKEN := 1 2 3 4 5 6 7 8 9 10 11 12 13
 pipeline_WEAKEN := 1 2 3 4 5 7 8 9 10
 
 RUMUR_FLAGS := --deadlock-detection off --colour off
@@ -58,7 +58,7 @@ counterexamples: | $(BUILD)
 	      echo "$$name: FAIL, no result within $(LIMIT) s"; status=1; \
 	    else \
 	      steps=$$(grep -c -E "^Rule .* fired" $(BUILD)/$$name.log); \
-	      reason=$$(grep -m1 -E "Assertion failed|Invariant .* failed|violated" $(BUILD)/$$name.log \
+	      reason=$$(grep -m1 -i -E "assertion failed|invariant .* failed|violated" $(BUILD)/$$name.log \
 	                | sed -e "s/^[[:space:]]*//" -e "s/.*: //"); \
 	      echo "$$name: counterexample in $$steps steps: $$reason"; \
 	    fi; \

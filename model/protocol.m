@@ -19,7 +19,9 @@ const
   -- PLAIN that the parser could already present, 8 first beat counted into a
   -- complete entry, 9 REENTRY counted when it is matched instead of when it
   -- is taken, 10 PLAIN drain and free while a REENTRY of the entry waits to be
-  -- matched, 11 aged entry freed once drained instead of once complete.
+  -- matched, 11 aged entry freed once drained instead of once complete,
+  -- 12 aged entry takes no fragment while its datagram still collects, 13
+  -- packet returned before its completion is applied.
   WEAKEN      : 0;
 
 type
@@ -86,11 +88,21 @@ var
   lookup_wait  : Fragment;
   desc_port    : Desc;
 
-  -- slices, completions and returned packets, per entry
-  in_slice     : array [Entry] of Count;
+  -- first beats on their way to a slice, by datagram and entry
+  to_slice     : array [Dgram] of array [Entry] of Count;
+
+  -- one slice context per datagram, with the entry that opened it
+  ctx_frags    : array [Dgram] of Count;
+  ctx_entry    : array [Dgram] of Entry;
+
+  -- completions posted and not applied, and returned packets, per entry
   cmp_frags    : array [Entry] of Count;
   cmp_packets  : array [Entry] of Count;
   returned     : array [Entry] of Count;
+
+  -- packets returned ahead of their completion (WEAKEN 13 only)
+  early_frags  : array [Entry] of Count;
+  early_packets: array [Entry] of Count;
 
   -- sequencer
   entries      : array [Entry] of EntryState;
@@ -152,10 +164,20 @@ begin
   return entries[e].covered = entries[e].counted & entries[e].reentries = entries[e].packets;
 end;
 
--- complete by the REENTRY descriptors taken at the port, as the interface defines it
+-- Complete by what has left and arrived at the ports, as the interface defines
+-- it. A packet that has left counts even if its completion is not yet applied.
+-- A drop counts only once applied, because a slice posts a packet's completion
+-- ahead of its queued drops.
 function complete_at_port(e : Entry) : boolean;
 begin
-  return entries[e].covered = entries[e].counted & entries[e].taken = entries[e].packets;
+  return entries[e].covered + early_frags[e] = entries[e].counted
+       & entries[e].taken = entries[e].packets + early_packets[e];
+end;
+
+-- fragments counted and not yet covered by applied completions
+function uncovered(e : Entry) : boolean;
+begin
+  return entries[e].covered < entries[e].counted;
 end;
 
 -- a REENTRY of the entry taken and not yet matched
@@ -233,9 +255,18 @@ begin
   entries[e].pl_tail := s;
 end;
 
+-- fragment or packet in flight that carries the entry
+function in_flight(e : Entry) : boolean;
+begin
+  return cmp_frags[e] != 0 | returned[e] != 0
+       | exists d : Dgram do
+           to_slice[d][e] != 0 | (ctx_frags[d] != 0 & ctx_entry[d] = e)
+         end;
+end;
+
 procedure free_entry(e : Entry);
 begin
-  assert in_slice[e] = 0 & cmp_frags[e] = 0 & returned[e] = 0 "entry freed with packets in flight";
+  assert !in_flight(e) "entry freed with packets in flight";
   assert entries[e].re_head = 0 & entries[e].pl_head = 0 "entry freed with descriptors held";
   assert entries[e].released = entries[e].reentries "entry freed before its REENTRY descriptors left";
   undefine entries[e];
@@ -244,19 +275,34 @@ end;
 
 -- A first beat counts only into an entry that is not yet complete, and opens a
 -- new entry otherwise, because a complete entry may already have released
--- PLAIN descriptors numbered before this fragment.
-procedure lookup(f : Fragment);
-var found : boolean;
+-- PLAIN descriptors numbered before this fragment. An aged entry still takes
+-- the beat while fragments counted into it are uncovered, because a slice
+-- context may hold them and will store the fragment with that entry.
+function taker(d : Dgram) : Target;
+var found : Target;
 begin
-  found := false;
+  found := 0;
   for e : Entry do
-    if !found & entries[e].live & !entries[e].aged & entries[e].dgram = f.dgram
-       & (WEAKEN = 8 | !complete(e)) then
-      assert WEAKEN = 8 | !complete_at_port(e) "first beat counted into an entry whose REENTRYs were all taken";
-      entries[e].counted := entries[e].counted + 1;
-      in_slice[e] := in_slice[e] + 1;
-      found := true;
+    if found = 0 & entries[e].live & entries[e].dgram = d & (WEAKEN = 8 | !complete(e))
+       & (!entries[e].aged | (WEAKEN != 12 & uncovered(e))) then
+      found := e + 1;
     end;
+  end;
+  return found;
+end;
+
+-- count a first beat into its entry, or open one
+procedure lookup(f : Fragment);
+var
+  hit   : Target;
+  found : boolean;
+begin
+  hit := taker(f.dgram);
+  found := hit != 0;
+  if found then
+    assert WEAKEN = 8 | !complete_at_port(hit - 1) "first beat counted into an entry whose REENTRYs were all taken";
+    entries[hit - 1].counted := entries[hit - 1].counted + 1;
+    to_slice[f.dgram][hit - 1] := to_slice[f.dgram][hit - 1] + 1;
   end;
   for e : Entry do
     if !found & !entries[e].live then
@@ -276,11 +322,26 @@ begin
       entries[e].re_tail := 0;
       entries[e].pl_head := 0;
       entries[e].pl_tail := 0;
-      in_slice[e] := in_slice[e] + 1;
+      to_slice[f.dgram][e] := to_slice[f.dgram][e] + 1;
       found := true;
     end;
   end;
   assert found "first beat accepted with no free entry";
+end;
+
+-- slice posts a completion for its entry
+procedure post(e : Entry; frags : Count; packets : Count);
+begin
+  assert entries[e].live "completion for a free entry";
+  assert entries[e].covered + cmp_frags[e] + frags <= entries[e].counted
+    "completion posts more fragments than were counted into its entry";
+  cmp_frags[e] := cmp_frags[e] + frags;
+  cmp_packets[e] := cmp_packets[e] + packets;
+  if WEAKEN = 13 & packets > 0 then
+    returned[e] := returned[e] + packets;
+    early_frags[e] := early_frags[e] + frags;
+    early_packets[e] := early_packets[e] + packets;
+  end;
 end;
 
 -- lower-numbered first beat not yet accepted
@@ -302,11 +363,19 @@ begin
   undefine frag_port;
   undefine lookup_wait;
   undefine desc_port;
+  for d : Dgram do
+    for e : Entry do
+      to_slice[d][e] := 0;
+    end;
+    ctx_frags[d] := 0;
+    undefine ctx_entry[d];
+  end;
   for e : Entry do
-    in_slice[e] := 0;
     cmp_frags[e] := 0;
     cmp_packets[e] := 0;
     returned[e] := 0;
+    early_frags[e] := 0;
+    early_packets[e] := 0;
     undefine entries[e];
     entries[e].live := false;
   end;
@@ -394,9 +463,14 @@ ruleset e : Entry do
   end;
 end;
 
--- ingress accepts a first beat and looks it up
+-- Ingress accepts a first beat and looks it up. The P5 run also accepts a beat
+-- that counts into a live entry while no entry is free, as a larger table
+-- would, because only then can one entry return two packets while an older
+-- entry holds its first REENTRY. The other runs leave it out, because the full
+-- model then takes close to the time limit.
 rule "accept first beat"
-  !isundefined(frag_port.seq) & isundefined(lookup_wait.seq) & free_entries() >= RESERVE
+  !isundefined(frag_port.seq) & isundefined(lookup_wait.seq)
+  & (free_entries() >= RESERVE | (WEAKEN = 5 & taker(frag_port.dgram) != 0))
 ==>
 begin
   if WEAKEN = 4 then
@@ -415,30 +489,53 @@ begin
   undefine lookup_wait;
 end;
 
--- slice drops or bypasses one fragment, or returns what it holds
-ruleset e : Entry do
+-- A slice stores a fragment in its datagram's context, which keeps the entry of
+-- the fragment that opened it, whatever entry the lookup gave later ones. A
+-- dropped or bypassed fragment posts to its own entry.
+ruleset d : Dgram; e : Entry do
+  rule "slice stores fragment"
+    to_slice[d][e] > 0
+  ==>
+  begin
+    to_slice[d][e] := to_slice[d][e] - 1;
+    if ctx_frags[d] = 0 then
+      ctx_entry[d] := e;
+    end;
+    ctx_frags[d] := ctx_frags[d] + 1;
+  end;
+
   rule "slice drops fragment"
-    in_slice[e] > 0
+    to_slice[d][e] > 0
   ==>
   begin
-    in_slice[e] := in_slice[e] - 1;
-    cmp_frags[e] := cmp_frags[e] + 1;
+    to_slice[d][e] := to_slice[d][e] - 1;
+    post(e, 1, 0);
+  end;
+
+  rule "slice bypasses fragment"
+    to_slice[d][e] > 0
+  ==>
+  begin
+    to_slice[d][e] := to_slice[d][e] - 1;
+    post(e, 1, 1);
   end;
 end;
 
-ruleset e : Entry; k : 1..FRAGS do
-  rule "slice returns packets"
-    in_slice[e] >= k
+-- context returns everything it holds, to its own entry
+ruleset d : Dgram; k : 1..FRAGS do
+  rule "slice returns context"
+    ctx_frags[d] >= k
   ==>
   begin
-    cmp_frags[e] := cmp_frags[e] + in_slice[e];
-    cmp_packets[e] := cmp_packets[e] + k;
-    returned[e] := returned[e] + k;
-    in_slice[e] := 0;
+    post(ctx_entry[d], ctx_frags[d], k);
+    ctx_frags[d] := 0;
+    undefine ctx_entry[d];
   end;
 end;
 
--- sequencer counts a completion
+-- The sequencer applies an entry's completions. The egress holds a packet until
+-- its completion is applied, so that the lookup sees the entry complete by the
+-- time its REENTRY can be taken.
 ruleset e : Entry do
   rule "completion"
     cmp_frags[e] > 0
@@ -447,8 +544,13 @@ ruleset e : Entry do
     assert entries[e].live "completion for a free entry";
     entries[e].covered := entries[e].covered + cmp_frags[e];
     entries[e].packets := entries[e].packets + cmp_packets[e];
+    if WEAKEN != 13 then
+      returned[e] := returned[e] + cmp_packets[e];
+    end;
     cmp_frags[e] := 0;
     cmp_packets[e] := 0;
+    early_frags[e] := 0;
+    early_packets[e] := 0;
   end;
 end;
 
@@ -623,8 +725,9 @@ invariant "one owner per slot"
 invariant "one open entry per datagram"
   forall e : Entry do
     forall o : Entry do
-      (e != o & entries[e].live & entries[o].live & !entries[e].aged & !entries[o].aged
-       & !complete(e) & !complete(o))
+      (e != o & entries[e].live & entries[o].live & !complete(e) & !complete(o)
+       & (!entries[e].aged | (WEAKEN != 12 & uncovered(e)))
+       & (!entries[o].aged | (WEAKEN != 12 & uncovered(o))))
         -> entries[e].dgram != entries[o].dgram
     end
   end;

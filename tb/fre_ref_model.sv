@@ -32,11 +32,11 @@ package fre_ref_model;
   localparam int ENTRY_SLACK = 32;
 
   // The model counts an entry complete when its last REENTRY is accepted or
-  // its last fragment is dropped. The design counts a REENTRY at once, but a
-  // drop, and the packet count of a completion, reach it some cycles later.
-  // A first beat of the same datagram within this window after the drop, or
-  // after the entry's last packet, may still be counted into the entry, and
-  // the model then settles it from the returned packet.
+  // its last fragment is dropped. The design counts a REENTRY at once, and
+  // the packet count of a completion before the packet leaves dgram_*, but a
+  // drop reaches it some cycles later. A first beat of the same datagram
+  // within this window after the drop may still be counted into the entry,
+  // and the model then settles it from the returned packet.
   localparam int COMPLETE_WINDOW = 24;
 
   // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out
@@ -78,7 +78,7 @@ package fre_ref_model;
     longint      quiet_cycle;
     longint      number_cycle;
     longint      complete_at;
-    longint      return_cycle;
+    longint      drop_cycle;
     bit          reentry_last;
     int          age_low;
     int          age_high;
@@ -107,7 +107,7 @@ package fre_ref_model;
       quiet_cycle       = -1;
       number_cycle      = -1;
       complete_at       = -1;
-      return_cycle      = -1;
+      drop_cycle        = -1;
       reentry_last      = 0;
       age_low           = 0;
       age_high          = 0;
@@ -520,14 +520,44 @@ package fre_ref_model;
       return count;
     endfunction
 
+    // Some fragment counted into the entry is stored in a context that can
+    // neither expire nor be hit by an early expiry yet.
+    function bit collecting(fre_entry entry, longint cycle);
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          fre_context ctx;
+          ctx = contexts[s][c];
+          if (ctx.state != CTX_COLLECT || ctx.evictable || cycle >= ctx.expiry_low)
+            continue;
+          foreach (ctx.absorbed[i])
+            if (entry_by_id[ctx.absorbed[i].entry_id] == entry)
+              return 1;
+        end
+      return 0;
+    endfunction
+
+    // An entry that is not done takes the first beats of its flow hash and
+    // identification. So does an aged entry while a fragment counted into it
+    // is still in a slice, because the slice may store the beat's fragment
+    // with a datagram that carries the aged entry's number.
+    function bit takes_fragments(fre_entry entry, longint cycle);
+      return !entry.done() || (entry.aged && collecting(entry, cycle));
+    endfunction
+
     // A first beat taken in the cycle of the REENTRY that completes an entry,
-    // or later, finds the entry complete, unless the completion of its last
-    // packet may still be on its way. After a drop the design may take longer.
+    // or later, finds the entry complete, unless a drop of it may still be on
+    // its way. An aged entry that may still be in a slice may take the beat
+    // too, because the slice posts a packet's completion a few cycles before
+    // the packet leaves dgram_*.
     function bit may_be_twin(fre_entry entry, longint cycle);
-      if (entry.aged || entry.complete_cycle < 0)
+      bit dropped_lately;
+      dropped_lately = entry.drop_cycle >= 0 && cycle - entry.drop_cycle <= COMPLETE_WINDOW;
+      if (entry.aged)
+        return entry.in_slice() || dropped_lately;
+      if (entry.complete_cycle < 0)
         return 0;
       if (entry.reentry_last)
-        return entry.return_cycle >= 0 && cycle - entry.return_cycle <= COMPLETE_WINDOW;
+        return dropped_lately;
       return cycle - entry.complete_cycle <= COMPLETE_WINDOW;
     endfunction
 
@@ -546,7 +576,7 @@ package fre_ref_model;
       foreach (entries[i]) begin
         if (entries[i].hash != hash || entries[i].ident != ident)
           continue;
-        if (!entries[i].done()) begin
+        if (takes_fragments(entries[i], cycle)) begin
           found = entries[i];
           break;
         end
@@ -570,10 +600,11 @@ package fre_ref_model;
       frag.entry_id = found.id;
     endfunction
 
-    // The design counted the fragments of an ambiguous entry into its
-    // complete twin, which therefore must not have released a PLAIN yet.
+    // The design counted the fragments of an ambiguous entry into its twin.
+    // A complete twin therefore must not have released a PLAIN yet, while an
+    // aged one has left its flow.
     function void merge_entry(fre_entry entry, fre_entry twin, longint cycle);
-      if (twin.plains_released > 0)
+      if (!twin.aged && twin.plains_released > 0)
         error($sformatf("cycle %0d: a fragment was counted into entry %0d after that entry had released %0d PLAIN descriptors",
                         cycle, twin.number, twin.plains_released));
       twin.fragments         += entry.fragments;
@@ -581,8 +612,8 @@ package fre_ref_model;
       twin.returned          += entry.returned;
       twin.reentries_arrived += entry.reentries_arrived;
       twin.held              += entry.held;
-      if (entry.return_cycle > twin.return_cycle)
-        twin.return_cycle = entry.return_cycle;
+      if (entry.drop_cycle > twin.drop_cycle)
+        twin.drop_cycle = entry.drop_cycle;
       foreach (outstanding[k]) begin
         if (outstanding[k].entry == entry)
           outstanding[k].entry = twin;
@@ -631,6 +662,7 @@ package fre_ref_model;
 
     function void drop(fre_fragment frag, int slice, longint cycle);
       dropped[slice].add();
+      entry_by_id[frag.entry_id].drop_cycle = cycle;
       resolve(frag, cycle);
       decision = "dropped";
     endfunction
@@ -1117,7 +1149,6 @@ package fre_ref_model;
                         number, entry.number));
       end
       entry.returned++;
-      entry.return_cycle = cycle;
       update_quiet(entry, cycle);
 
       // settle the outcome

@@ -147,6 +147,7 @@ module pauillac_fre_tb;
   int           reentry_delay_max   = 0;
   string        withhold_prefixes[$];
   bit           accepted_labels[string];
+  fre_fragment  send_on_return[string];
   logic         desc_valid_next     = 1'b0;
   logic [63:0]  desc_data_next      = '0;
 
@@ -173,6 +174,7 @@ module pauillac_fre_tb;
     longint first_valid;
     longint last;
     int     beats;
+    int     entry;
     string  label;
   } packet_record_t;
   packet_record_t packet_log[$];
@@ -477,10 +479,17 @@ module pauillac_fre_tb;
         record.first_valid = dgram_valid_cycle;
         record.last        = cycle;
         record.beats       = dgram_beats;
+        record.entry       = dgram_user[37:32];
         record.label       = (item != null) ? item.label : "";
         packet_log.push_back(record);
         if (item != null)
           make_reentry(item, dgram_user);
+
+        // send a fragment held for this packet
+        if (item != null && send_on_return.exists(item.label)) begin
+          send_fragment(send_on_return[item.label]);
+          send_on_return.delete(item.label);
+        end
         dgram_open        = 1'b0;
         dgram_valid_cycle = -1;
       end
@@ -522,6 +531,7 @@ module pauillac_fre_tb;
     foreach (opening[s])
       opening[s] = 0;
     entry_openers = 0;
+    send_on_return.delete();
     model.reset();
   endfunction
 
@@ -877,6 +887,22 @@ module pauillac_fre_tb;
       if (packet_log[i].label == label)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // cycle of the last beat of a returned packet, -1 if none
+  function automatic longint return_cycle(string label);
+    foreach (packet_log[i])
+      if (packet_log[i].label == label)
+        return packet_log[i].last;
+    return -1;
+  endfunction
+
+  // entry number that a returned packet carried in dgram_tuser, -1 if none
+  function automatic int returned_entry(string label);
+    foreach (packet_log[i])
+      if (packet_log[i].label == label)
+        return packet_log[i].entry;
+    return -1;
   endfunction
 
   function automatic fre_desc find_release(string label);
@@ -2823,6 +2849,17 @@ module pauillac_fre_tb;
     return twin;
   endfunction
 
+  // same flow hash and addresses, a tunnel that steers the key to a slice
+  function automatic fre_flow twin_in_slice(fre_flow flow, logic [15:0] ident, int slice);
+    fre_flow twin;
+    twin = twin_flow(flow, ident);
+    for (int attempt = 0; attempt < 256 && slice_of(twin.key(ident)) != slice; attempt++)
+      twin.tunnel = rng.next();
+    if (slice_of(twin.key(ident)) != slice || twin.tunnel == flow.tunnel)
+      fail($sformatf("no tunnel steers identification %04x of the flow to slice %0d", ident, slice));
+    return twin;
+  endfunction
+
   function automatic int entry_number(fre_fragment frag);
     return model.entry_by_id[frag.entry_id].number;
   endfunction
@@ -3090,12 +3127,342 @@ module pauillac_fre_tb;
     expect_unflagged('{"R(S6 cx)", "S6 cxp", "R(S6 ca)", "S6 cap"}, "S6");
   endtask
 
+  // Every slice returns a one-beat piece on the same tick. The egress last
+  // served slice k, so the piece of slice k+1 leaves first, and a drop in
+  // slice k+1 last moved the completion round robin, so its completion is
+  // granted last. A first beat of the piece's flow hash and identification,
+  // taken with the piece's REENTRY, must open an entry of its own.
+  task automatic sequencer_completion_trail(int slice);
+    fre_flow     trail_flows[NUM_SLICES];
+    fre_fragment openers[NUM_SLICES];
+    fre_fragment followers[NUM_SLICES];
+    fre_fragment list[$];
+    fre_fragment bypassed;
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_flow     other;
+    fre_desc     reentry;
+    string       name;
+    string       plain;
+    int          next;
+    int          first_slice;
+    longint      tick_seen;
+    longint      start;
+    longint      left;
+    longint      first_left;
+    longint      last_left;
+    name = $sformatf("S7.%0d", slice);
+    next = (slice + 1) % NUM_SLICES;
+    note($sformatf("pieces of every slice on one tick after the egress served slice %0d, each followed by a first beat of its flow hash and identification",
+                   slice));
+    wait_quiet(4000);
+    set_timeout(2);
+
+    // learn the tick phase from a piece returned at its timer
+    flow = new(rng);
+    datagram = make_datagram(flow, 16, {name, " t"});
+    cut(datagram, '{8, 8}, list);
+    send_fragment(list[0]);
+    wait_returned({name, " t/0"}, 1200);
+    tick_seen = return_cycle({name, " t/0"});
+
+    // let a bypassed packet leave from slice k
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 8, slice, {name, " v"});
+    bypassed = datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+    bypassed.label = {name, " v"};
+    send_fragment(bypassed);
+    wait_accepted_reentry({"R(", name, " v)"}, 400);
+    wait_accepted_reentry({"R(", name, " t/0)"}, 400);
+
+    // A piece leaves a few tens of cycles after its tick, so first beats
+    // taken 100 cycles after one lie well inside a tick, and the eight
+    // contexts that they open expire together.
+    start = tick_seen + 100;
+    while (start < cycle + 16)
+      start += TICK_CYCLES;
+    log_start = release_log.size();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      trail_flows[s] = new(rng);
+      datagram = datagram_in_slice(trail_flows[s], 16, s, $sformatf("%s d%0d", name, s));
+      cut(datagram, '{8, 8}, list);
+      openers[s] = list[0];
+      openers[s].not_before = start;
+      send_fragment(openers[s]);
+
+      // hold a datagram of the piece's flow hash and identification
+      other = twin_flow(trail_flows[s], datagram.ident);
+      other.tunnel = trail_flows[s].tunnel;
+      other.source = ~trail_flows[s].source;
+      datagram = make_datagram(other, 8, $sformatf("%s n%0d", name, s));
+      cut(datagram, '{8}, list);
+      followers[s] = list[0];
+      send_on_return[openers[s].label] = followers[s];
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      void'(send_plain(trail_flows[s].hash, $sformatf("%s p%0d", name, s)));
+
+    // drop a copy in slice k+1
+    send_fragment(openers[next].duplicate());
+
+    // wait for the new datagrams
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_returned(followers[s].label, 1200);
+    first_slice = -1;
+    first_left  = 0;
+    last_left   = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      left = return_cycle(openers[s].label);
+      if (first_slice < 0 || left < first_left) begin
+        first_slice = s;
+        first_left  = left;
+      end
+      if (left > last_left)
+        last_left = left;
+    end
+    note($sformatf("pieces left from cycle %0d to %0d, the first from slice %0d", first_left, last_left, first_slice));
+    if (first_slice != next || last_left - first_left > 64)
+      fail($sformatf("%s: the pieces did not leave together with the piece of slice %0d first", name, next));
+
+    // check the entry that each new datagram carried
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (followers[s].first_cycle != return_cycle(openers[s].label) + 1)
+        fail($sformatf("%s: the first beat of %s was taken at cycle %0d, not in the cycle after the piece's last beat",
+                       name, followers[s].label, followers[s].first_cycle));
+      if (returned_entry(followers[s].label) == returned_entry(openers[s].label))
+        fail($sformatf("%s: %s, taken with the REENTRY of the piece of slice %0d, came back with that piece's entry %0d",
+                       name, followers[s].label, s, returned_entry(openers[s].label)));
+    end
+    wait_quiet(4000);
+
+    // check each flow's order
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      plain = $sformatf("%s p%0d", name, s);
+      reentry = find_release({"R(", openers[s].label, ")"});
+      if (reentry == null || reentry.accept_cycle != followers[s].first_cycle)
+        fail($sformatf("%s: the REENTRY of the piece of slice %0d was not taken with the first beat of %s",
+                       name, s, followers[s].label));
+      check_flow_order(trail_flows[s].hash, '{{"R(", openers[s].label, ")"}, plain, {"R(", followers[s].label, ")"}},
+                       $sformatf("%s slice %0d", name, s), log_start);
+      expect_unflagged('{plain, {"R(", followers[s].label, ")"}}, $sformatf("%s slice %0d", name, s));
+    end
+  endtask
+
+  localparam int SHARE_TIMEOUT = 8;
+
+  // Datagram A opens entry E and a PLAIN is held in it. A's piece leaves at
+  // its timer, with its REENTRY held back. Datagram B of the same flow hash
+  // and identification but another key counts into E, and its last fragment
+  // follows once E has aged out. E must take that fragment, B must come back
+  // with E, and E must free once both REENTRYs are taken.
+  task automatic aged_shared_round(string name, int count);
+    fre_flow     flow;
+    fre_flow     twin;
+    fre_fragment first_a[$];
+    fre_fragment first_b[$];
+    fre_fragment last_b[$];
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_desc     desc;
+    string       label;
+    logic [31:0] aged_before;
+    logic [31:0] status;
+    longint      share_delay;
+    share_delay = 19 * SHARE_TIMEOUT * TICK_CYCLES / 10;
+    note($sformatf("%s: %0d flows at a time, each with an aged entry that a collecting datagram shares", name, count));
+    apb_read(ADDR_AGED_OUT, aged_before);
+    log_start = release_log.size();
+    withhold_prefixes = '{{name, " "}};
+
+    // open E with A's first fragment and hold a PLAIN in it
+    for (int i = 0; i < count; i++) begin
+      flow = new(rng);
+      datagram = datagram_in_slice(flow, 16, i % NUM_SLICES, $sformatf("%s a%0d", name, i));
+      cut(datagram, '{8, 8}, list);
+      first_a.push_back(list[0]);
+      send_fragment(list[0]);
+      void'(plain_after(flow.hash, $sformatf("%s p%0d", name, i), list[0], 1));
+      twin = twin_in_slice(flow, datagram.ident, i % NUM_SLICES);
+      datagram = make_datagram(twin, 16, $sformatf("%s b%0d", name, i));
+      cut(datagram, '{8, 8}, list);
+      first_b.push_back(list[0]);
+      last_b.push_back(list[1]);
+    end
+
+    // wait for A's pieces, whose REENTRY descriptors are held back
+    foreach (first_a[i])
+      wait_returned(first_a[i].label, 3000);
+
+    // Count B's first fragment into E at 1.9 TIMEOUT. E can't age before
+    // twice TIMEOUT, and B's context still collects when E has aged out by
+    // two and a half.
+    foreach (first_b[i]) begin
+      first_b[i].not_before = first_a[i].first_cycle + share_delay;
+      send_fragment(first_b[i]);
+    end
+    foreach (first_b[i])
+      wait_first_beat(first_b[i], int'(share_delay));
+
+    // send B's last fragment once E has aged out
+    foreach (last_b[i]) begin
+      label = $sformatf("%s p%0d", name, i);
+      wait_release(label, 2500);
+      if (!find_release(label).flagged)
+        fail($sformatf("%s: %s left its aged entry without bit 62", name, label));
+      send_fragment(last_b[i]);
+    end
+    apb_expect(ADDR_AGED_OUT, aged_before + count, 32'hFFFF_FFFF, {name, " AGED_OUT"});
+
+    // check that B comes back with E
+    foreach (first_b[i]) begin
+      wait_returned(first_b[i].label, 1000);
+      if (returned_entry(first_b[i].label) != returned_entry(first_a[i].label))
+        fail($sformatf("%s: %s came back with entry %0d, the piece of %s with entry %0d", name, first_b[i].label,
+                       returned_entry(first_b[i].label), first_a[i].label, returned_entry(first_a[i].label)));
+    end
+
+    // send every REENTRY, each released at once with bit 62
+    withhold_prefixes = {};
+    release_withheld();
+    foreach (first_a[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        label = {"R(", (k == 0) ? first_a[i].label : first_b[i].label, ")"};
+        wait_release(label, 400);
+        desc = find_release(label);
+        if (!desc.flagged)
+          fail($sformatf("%s: %s of an aged entry left without bit 62", name, label));
+        if (desc.release_cycle - desc.accept_cycle > PROMPT_CYCLES)
+          fail($sformatf("%s: %s of an aged entry left %0d cycles after it was taken", name, label,
+                         desc.release_cycle - desc.accept_cycle));
+      end
+    end
+
+    // check the table with nothing in flight
+    wait_quiet(4000, 1'b0);
+    apb_read(ADDR_STATUS, status);
+    note($sformatf("%s: STATUS shows %0d free entries and %0d held descriptors", name, status[6:0], status[14:8]));
+    if (status[6:0] != NUM_ENTRIES || status[14:8] != 0)
+      fail($sformatf("%s: STATUS shows %0d free entries and %0d held descriptors with nothing in flight",
+                     name, status[6:0], status[14:8]));
+
+    // check that a new datagram is still taken
+    flow = new(rng);
+    datagram = make_datagram(flow, 40, {name, " f"});
+    cut(datagram, '{40}, list);
+    send_fragment(list[0]);
+    wait_returned({name, " f/0"}, 400);
+    wait_quiet(2000, 1'b0);
+  endtask
+
+  task automatic sequencer_aged_shared();
+    note("aged entries shared with collecting datagrams, one flow, then two rounds of sixteen");
+    set_timeout(SHARE_TIMEOUT);
+    aged_shared_round("S8.0", 1);
+    aged_shared_round("S8.1", 16);
+    aged_shared_round("S8.2", 16);
+  endtask
+
+  // Two one-beat packets of one slice leave back to back while the other
+  // seven slices keep the completion round robin busy with drops, so the
+  // completion of the second packet is still queued behind the drops when the
+  // first one's is applied. A first beat of the second packet's flow hash and
+  // identification, taken with its REENTRY, must open an entry of its own.
+  task automatic sequencer_queued_completions(int slice);
+    fre_fragment openers[NUM_SLICES];
+    fre_fragment lasts[NUM_SLICES];
+    fre_fragment packets[2];
+    fre_fragment follower;
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_flow     other;
+    fre_desc     reentry;
+    string       name;
+    name = $sformatf("S9.%0d", slice);
+    note($sformatf("two packets of slice %0d back to back while the other slices post drops", slice));
+    wait_quiet(4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    log_start = release_log.size();
+
+    // open a datagram in every other slice
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s == slice)
+        continue;
+      flow = new(rng);
+      datagram = datagram_in_slice(flow, 16, s, $sformatf("%s d%0d", name, s));
+      cut(datagram, '{8, 8}, list);
+      openers[s] = list[0];
+      lasts[s]   = list[1];
+      send_fragment(openers[s]);
+    end
+    foreach (openers[s])
+      if (s != slice)
+        wait_first_beat(openers[s], 200);
+    wait_cycles(40);
+
+    // drop copies around two bypassed packets of the slice
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (s != slice)
+        send_fragment(openers[s].duplicate());
+    for (int k = 0; k < 2; k++) begin
+      flow = new(rng);
+      datagram = datagram_in_slice(flow, 8, slice, $sformatf("%s b%0d", name, k));
+      packets[k] = datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+      packets[k].label = $sformatf("%s b%0d", name, k);
+      send_fragment(packets[k]);
+    end
+    void'(plain_after(flow.hash, {name, " p"}, packets[1], 1));
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (s != slice)
+          send_fragment(openers[s].duplicate());
+
+    // hold a datagram of the second packet's flow hash and identification
+    other = twin_flow(flow, datagram.ident);
+    other.tunnel = flow.tunnel;
+    other.source = ~flow.source;
+    datagram = make_datagram(other, 8, {name, " n"});
+    cut(datagram, '{8}, list);
+    follower = list[0];
+    send_on_return[packets[1].label] = follower;
+
+    // check the entry that the new datagram carried
+    wait_returned(follower.label, 1000);
+    note($sformatf("packets left at cycles %0d and %0d, the new datagram's first beat was taken at %0d",
+                   return_cycle(packets[0].label), return_cycle(packets[1].label), follower.first_cycle));
+    if (return_cycle(packets[1].label) - return_cycle(packets[0].label) > 8)
+      fail($sformatf("%s: the two packets of slice %0d did not leave together", name, slice));
+    if (follower.first_cycle != return_cycle(packets[1].label) + 1)
+      fail($sformatf("%s: the first beat of %s was taken at cycle %0d, not in the cycle after the packet's last beat",
+                     name, follower.label, follower.first_cycle));
+    if (returned_entry(follower.label) == returned_entry(packets[1].label))
+      fail($sformatf("%s: %s, taken with the REENTRY of %s, came back with that packet's entry %0d",
+                     name, follower.label, packets[1].label, returned_entry(packets[1].label)));
+
+    // complete the other datagrams and check the flow's order
+    foreach (lasts[s])
+      if (s != slice)
+        send_fragment(lasts[s]);
+    wait_quiet(4000);
+    reentry = find_release({"R(", packets[1].label, ")"});
+    if (reentry == null || reentry.accept_cycle != follower.first_cycle)
+      fail($sformatf("%s: the REENTRY of %s was not taken with the first beat of %s", name, packets[1].label,
+                     follower.label));
+    check_flow_order(flow.hash, '{{"R(", packets[1].label, ")"}, {name, " p"}, {"R(", follower.label, ")"}},
+                     name, log_start);
+    expect_unflagged('{{name, " p"}, {"R(", follower.label, ")"}}, name);
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
     sequencer_port_reentry();
     sequencer_timeout_lowered();
     sequencer_aged_number();
+    sequencer_completion_trail(2);
+    sequencer_completion_trail(7);
+    sequencer_queued_completions(4);
+    sequencer_aged_shared();
   endtask
 
   // run selection

@@ -1,0 +1,130 @@
+Completions ahead of the REENTRY, and aged entries shared with a collecting datagram
+====================================================================================
+
+Two faults of the pending table were left by the repairs of *Reset edges,
+egress slots and the pending entries*. Both were seen at the block's ports
+with legal input. A third, of the same cause as the first, was found by
+reasoning while the protocol model was extended, and shown in the bench
+before it was mended. All three are mended in the top's own units. The
+slice's RTL did not change.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair (commit)
+   * - a first beat taken with, or after, the REENTRY of a packet was counted
+       into the entry that the REENTRY completed, and the held PLAIN of the
+       flow left after the new datagram's REENTRY, without bit 62
+     - a slice posts a packet's completion as it asks for its slot, and the
+       completion passes a capture stage, a buffer, a round-robin grant of
+       one a cycle over the eight slices and an apply stage; behind seven
+       others it reached the table after the packet had left and its
+       REENTRY had been taken
+     - ``fre_seq`` flags each slice with a packet completion on its way
+       (``cmp_pending``), and ``fre_egress`` holds a packet's first beat in
+       its port register while the flag of its slice, taken at the centre
+       register, stands (``9d34514``, ``a916f4f``, ``918485d``)
+   * - the same, for the second of two packets of one slice
+     - the flag was set from the pins and cleared by the apply of any
+       packet completion of the slice, so the first packet's apply cleared
+       it while the second's completion still waited in the buffer
+     - the flag is the OR of a register of the pins and the capture,
+       buffer and apply stages, each holding a completion with a nonzero
+       packet count (``8c891fb``)
+   * - an aged entry shared with a datagram that still collected never
+       freed, nor did the entry that the datagram's late fragment opened;
+       with sixteen such flows in two rounds the table ran out of entries
+     - the aged entry took no more fragments, so the late fragment opened a
+       new entry, while the slice stored it in the datagram's context and
+       posted it to the aged entry with the rest of the context
+     - an aged entry still takes a first beat while fragments counted into
+       it are not returned (``frags_pending``); the datagram carries the
+       aged entry's number and its REENTRY completes that entry
+       (``9d34514``)
+
+The slice number of each beat first rode the collection chain in three more
+bits. The chain's links for those bits were then driven by no OR gate, and
+the placement of the chain's stages stopped (``FLW-0782``, first placement
+of run top3). The slice now follows each slot through the slot pipeline. In
+a scratch copy that compared it with the slice whose ``eg_valid`` was set,
+it matched on all 13,190 beats of seven bench runs. The first-beat flag,
+taken from the collection, made synthesis buffer the chain's last valid link
+(``FLW-0782`` again, second placement), so it follows the centre register.
+
+Tests
+-----
+
+Run ``sequencer`` has three new parts, each failing on the RTL before its
+mend:
+
+.. code-block:: text
+
+   S7 (before 9d34514): BENCH FAIL cycle 16703: assembled datagram of S7.2 n3/0 carries entry 3, which a live entry of flow 2ebfc6a4 held when the packet's entry opened
+   S8 (before 9d34514): BENCH FAIL S8.0: STATUS shows 62 free entries and 0 held descriptors with nothing in flight
+   S9 (sequencer of 918485d): BENCH FAIL cycle 17987: assembled datagram of S9.4 n/0 carries entry 8, which a live entry of flow bed4fc95 held when the packet's entry opened
+
+S7 follows the faults' input for slices k = 2 and 7: a bypassed packet sets
+the egress's round robin to slice k, eight one-fragment-short datagrams
+open one per slice with a PLAIN each, a duplicate in slice k+1 moves the
+completion grant past it, and at the expiry tick each piece's REENTRY is
+taken with a first beat of its flow hash and identification. S8 runs one
+flow and then two rounds of sixteen at ``TIMEOUT`` 8 (on the RTL before the
+mend the first round of sixteen ends with 32 free entries). S9 sends two
+one-beat packets of one slice while the seven others post drops. The
+reference model lets an aged entry take a first beat while one of its
+fragments may still be collecting.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top bench, 12 runs, on ``8c891fb`` with the new parts
+     - pass; latency 18 cycles, 256.0 Gb/s in, 253.5 Gb/s out over the
+       drain (256.0 before the hold)
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` on
+       ``bdeaa5d`` (the RTL of ``8c891fb`` and the new parts)
+     - pass; bench 16 of 16; 99.94% lines, 99.71% branches; 28 of 30 and
+       19 of 20 mutants caught (survivors 18, 21 and control 101, the same
+       as on the RTL before these mends)
+   * - ``make model``
+     - protocol 2,926,403 states in 94 s, pipeline 1,127,822 states in
+       85 s, no error; new counterexamples P12 (8 steps) and P13 (6 steps)
+   * - four-state, on ``9d34514``
+     - pass, 835 core edges and 83 APB edges
+
+The protocol model now keeps a slice context per datagram, which posts to
+the entry it opened with, and lets a packet leave only once its completion
+is applied (*Model checking of the reentry ordering*, decisions 12 and 13).
+
+Weaknesses found
+----------------
+
+- A fragment dropped as a duplicate while its datagram is read out can be
+  reported after the datagram's packet completion, because a slice posts
+  the packet's completion ahead of its queued drops. A first beat taken in
+  that window after the last REENTRY still counts into the entry (stated
+  in *Interface*, *Pending entries*; the hold covers packet completions
+  only, and a change would be in the slice).
+- Run ``order`` with seed 6 fails with "fragment C5/1 needs a context while
+  one may be freeing" on this RTL and on the RTL before the mends: the
+  run's stimulus can send a fragment into a slice whose contexts may all be
+  taken. Sign-off runs the default seed, which passes.
+- The hold can delay a first beat for another packet of the same slice
+  whose completion joined the flag, since the flag is per slice. The egress
+  over the drain of run ``throughput`` fell from 256.0 to 253.5 Gb/s.
+
+Layout
+------
+
+See the runs table (run top3): the top's layout with these repairs and
+those of *Reset edges, egress slots and the pending entries* is built by
+the committed flow.

@@ -151,7 +151,9 @@ floorplan (specification: *Floorplan after the first full pass*):
   global routing has not yet run to its end, nor its hold rounds on global
   routes (runs top-g5, top-g7, top-gp1): with this congestion no
   incremental route of a repair's changes has ended, even of a repair by
-  sizing alone (run top-h3s).
+  sizing alone (run top-h3s). The global-route stage therefore now writes
+  CUGR's routes without it (`TOP_GRT_REPAIR=1` runs it as before), and the
+  routed top keeps the tree stage's repair on placement parasitics.
 - **Register read-back** (record *Read-back chains in the channels*): the
   slices' answers are ORed in two chains along the strip, each stage in the
   channel beside its slice, as the egress collection is (`2b13c11`). On

@@ -125,6 +125,36 @@ Weaknesses found
 Layout
 ------
 
-See the runs table (run top3): the top's layout with these repairs and
-those of *Reset edges, egress slots and the pending entries* is built by
-the committed flow.
+Run top3 builds the top of ``8c891fb``, with these repairs and those of
+*Reset edges, egress slots and the pending entries*, by the committed flow
+on the final views of slice-r3 (8 threads). Its first two placements
+stopped at the egress OR-stage check (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - +0.55 ps after placement repair
+   * - tree, before repair
+     - -269.0 ps, 888 failing endpoints (top-h3: -268.8 ps, 606)
+   * - tree's setup repair
+     - +0.36 ps after 475 iterations in 7,185 s; it stood at -26.6 to
+       -24.5 ps from iteration 160 to about 300 on sequencer paths
+       (``plain_held``, ``next_q`` of the hold list, ``match2_next_lower``)
+   * - hold rounds
+     - 4,240 endpoints under 10 ps at FF to none in five rounds, 6,310
+       cells; setup -0.21 ps (TNS -0.28 ps), hold +8.60 ps
+   * - global route (CUGR, no repair)
+     - 16,015 nets over capacity, wire overflow 2,226, 14 minutes
+   * - detailed route
+     - TOP3_DRT
+
+The global-route stage no longer runs the top's repair after global
+routing. Each of its steps had stood in FastRoute's incremental maze route
+(runs top-gp1, top-gp2, top-h3s). On top-h3's tree the stage as committed
+ran in 24 minutes (run top-h3-grt). A script that compared the route
+length of the worst paths' nets on CUGR's routes with their pins' bounding
+box read lengths from ``grt::route_layer_lengths`` that could not be right
+(a 97 um net at 12 um), so it gave no figure.

@@ -883,6 +883,26 @@ not measured before routing. Areas are standard cells and macros.
      - as top-gp1
      - not run
      - 
+   * - top-h3-grt
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - top-h3's tree through the global-route stage of be3202e (no repair after global routing)
+     - global route, 24 minutes
+     - 
+     - 
+     - 
+     - 14,356 nets over capacity, wire overflow 1,608 (CUGR, with the test nets buffered)
+     - 
+     - 
+   * - top3
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of 8c891fb (every RTL repair) on the final views of slice-r3, committed flow (8 threads)
+     - TOP3_STAGE
+     - +0.55 placed; -269.0 after the tree; +0.36 after its repair (475 iterations, 7,185 s); -0.21 after the hold rounds
+     - -16,535 after the tree (888 endpoints); -0.28 after the hold rounds
+     - 4,240 endpoints under 10 ps at FF to none in five rounds, 6,310 cells, +8.60 ps
+     - 16,015 nets over capacity, wire overflow 2,226 (CUGR)
+     - TOP3_DRC
+     - 
 
 Function runs
 -------------

@@ -149,7 +149,9 @@ stopped at the egress OR-stage check (above).
    * - global route (CUGR, no repair)
      - 16,015 nets over capacity, wire overflow 2,226, 14 minutes
    * - detailed route
-     - TOP3_DRT
+     - stopped in its first iteration, at 40% with 4,921 violations after
+       35 minutes and 33.9 GB on 8 threads, to end the session (top-r5 on the
+       RTL before the repairs finished in six iterations, 1 h 31 min)
 
 The global-route stage no longer runs the top's repair after global
 routing. Each of its steps had stood in FastRoute's incremental maze route

@@ -896,12 +896,12 @@ not measured before routing. Areas are standard cells and macros.
    * - top3
      - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
      - ``pauillac_fre`` of 8c891fb (every RTL repair) on the final views of slice-r3, committed flow (8 threads)
-     - TOP3_STAGE
+     - detailed route, stopped in its first iteration at 40% (35 minutes, 33.9 GB) to end the session
      - +0.55 placed; -269.0 after the tree; +0.36 after its repair (475 iterations, 7,185 s); -0.21 after the hold rounds
      - -16,535 after the tree (888 endpoints); -0.28 after the hold rounds
      - 4,240 endpoints under 10 ps at FF to none in five rounds, 6,310 cells, +8.60 ps
      - 16,015 nets over capacity, wire overflow 2,226 (CUGR)
-     - TOP3_DRC
+     - router: 4,921 violations at 40% of iteration 0
      - 
 
 Function runs

@@ -61,10 +61,14 @@ that path; the tree's repair then stood at -46.7 to -42.9 ps on other
 sequencer paths for about an hour and its last phase, 490 Vt swaps, ended
 it at +1.16 ps, with hold +7.31 ps after 5,453 delay cells (runs top-h2
 and top-h3). On CUGR's routes that tree reads setup -437.6 ps and hold
--51.0 ps (run top-h3g), and it has not been through the global-route
-stage, the detailed router or sign-off. So every routed figure of the top
-below comes from the RTL before the repairs. The strip keeps its outline of 988.5 by
-197.7 um (0.195 mm2, 5:1).
+-51.0 ps (run top-h3g). With every repair, at `8c891fb`, the committed
+flow's tree read -269.0 ps before repair and +0.36 ps after it (475
+iterations, 2 hours), and -0.21 ps setup and +8.60 ps hold after 6,310
+hold cells, on placement parasitics; CUGR then left 16,015 nets over
+capacity and a wire overflow of 2,226 (run top3). Its detailed route was stopped in the first iteration. So no
+routed figure of the top below comes from the repaired RTL, and the top is
+not signed off. The strip keeps its outline of 988.5 by 197.7 um
+(0.195 mm2, 5:1).
 
 The first full pass of both levels is complete (records *Balanced clock
 tree* and *First pass: full sign-off and what it found* in `runs/`). It

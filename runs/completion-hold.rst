@@ -122,6 +122,44 @@ Weaknesses found
   whose completion joined the flag, since the flag is per slice. The egress
   over the drain of run ``throughput`` fell from 256.0 to 253.5 Gb/s.
 
+Surviving mutants
+-----------------
+
+The three mutants that survive every run were applied by hand to copies of
+the RTL at ``bdeaa5d`` and the twelve bench runs repeated. Every run passed
+on every copy, and a trace of every port output in every core cycle matched
+the unchanged RTL's in all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no bench run sees it
+   * - 18, slice 0's root gate enable stuck at 1
+     - slice 0's root clock runs in every cycle (8,118 rising edges in the
+       ``idle`` run, 41 on the RTL)
+     - only clock activity changes, which no port shows; a check of the
+       root clock in ``idle`` caught it, but sign-off's design check fails a
+       bench that reaches inside the design, so the check is not in the
+       bench. The idle power ratio on the final netlists covers the
+       behaviour.
+   * - 21, the hold memory's write clock inverted
+     - each write lands half a cycle early
+     - equivalent: the write enable, address and data come from rising-edge
+       flops, and the registered read never takes the slot written in the
+       same cycle (a popped list's head, its successor or the free list's
+       head, which are disjoint; 107 cycles with an append and a pop
+       together in the runs, none on one slot)
+   * - control 101, no reset of ``u_store.s4_op_q`` in slice 3
+     - the register starts unknown
+     - equivalent: it is read only as ``s4_valid_q & !s4_op_q``, and
+       ``s4_valid_q`` keeps its reset and rises at the edge that loads
+       ``s4_op_q``
+
+Sign-off's own proof that a mutant changes no output did not finish on
+these, so they stay counted as survivors; both draws pass their bars.
+
 Layout
 ------
 

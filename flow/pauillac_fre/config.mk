@@ -131,6 +131,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
+else
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_report.tcl
 endif
 export GRT_TNS_END_PERCENT = 20
 export REPAIR_MAX_BUFFER_PERCENT = 4

@@ -1573,11 +1573,25 @@ module pauillac_fre_tb;
     fre_datagram datagram;
     fre_flow     flow;
     int          slice;
+    int          drawn;
     bit          stalled;
     int          waited;
     note("P4 PLAIN in the cycle after a first beat that waits for a slice credit");
     flow    = flows[3];
     slice   = rng.range(0, NUM_SLICES - 1);
+    drawn   = slice;
+
+    // Move on to a slice with every context free. A context that an earlier
+    // case left unassembled stays busy until its timer expires, so the sixth
+    // datagram would be bypassed and its second fragment would then need a
+    // context while the five completed ones free.
+    for (int step = 0; step < NUM_SLICES && model.busy_contexts(slice, cycle) > 0; step++)
+      slice = (slice + 1) % NUM_SLICES;
+    if (model.busy_contexts(slice, cycle) > 0)
+      fail("P4: no slice has every context free");
+    else if (slice != drawn)
+      note($sformatf("slice %0d has busy contexts, slice %0d is used", drawn, slice));
+
     stalled = 1'b0;
     dgram_hold = 1'b1;
     for (int i = 0; i < 44 && !stalled; i++) begin

@@ -137,6 +137,10 @@ package fre_packet;
     bit           opens_entry;
     longint       not_before;
 
+    // model decision at the first beat
+    string        decision;
+    int           stored_slice;
+
     function new();
       not_before     = 0;
       first_cycle    = -1;
@@ -146,6 +150,8 @@ package fre_packet;
       label          = "";
       opens_slice    = -1;
       opens_entry    = 0;
+      decision       = "";
+      stored_slice   = -1;
     endfunction
 
     // Same packet sent again, as a duplicate

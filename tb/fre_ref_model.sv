@@ -901,6 +901,7 @@ package fre_ref_model;
       if (offset == 0 || ctx.header.size() == 0)
         ctx.header = frag.bytes[0:HEADER_BYTES-1];
       ctx.absorbed.push_back(frag);
+      frag.stored_slice = ctx.slice;
       decision = $sformatf("stored in slice %0d context %0d, %0d holes", ctx.slice, ctx.index, ctx.holes_first.size());
       if (ctx.holes_first.size() == 0 && ctx.end_byte >= 0) begin
         complete(ctx, frag, cycle);

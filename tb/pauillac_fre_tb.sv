@@ -273,6 +273,7 @@ module pauillac_fre_tb;
       frag.first_accepted = 1'b1;
       model.first_beat(frag, cycle);
       model.fragment_arrived(frag, cycle);
+      frag.decision = model.decision;
       if (trace)
         $display("[%0d] trace: %s %s", cycle, frag.label, model.decision);
       if (frag.opens_entry && entry_openers > 0)
@@ -1569,6 +1570,7 @@ module pauillac_fre_tb;
     fre_fragment frag;
     fre_fragment list[$];
     fre_fragment pending[$];
+    fre_fragment firsts[$];
     fre_datagram datagrams[$];
     fre_datagram datagram;
     fre_flow     flow;
@@ -1600,6 +1602,7 @@ module pauillac_fre_tb;
       datagrams.push_back(datagram);
       pending.push_back(list[1]);
       frag = list[0];
+      firsts.push_back(frag);
       send_fragment(frag);
       void'(plain_after(flow.hash, $sformatf("CP%0d", i), frag, 1));
       waited = 0;
@@ -1614,6 +1617,22 @@ module pauillac_fre_tb;
     note($sformatf("slice %0d stalled after %0d fragments", slice, datagrams.size() - 1));
     wait_cycles(20);
     dgram_hold = 1'b0;
+
+    // Check that the model stored every first fragment in this slice before
+    // any second fragment goes out. A bypassed one would leave its second
+    // fragment needing a context while the five completed ones free.
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      if (i >= firsts.size())
+        fail($sformatf("P4: only %0d first fragments were sent to slice %0d, %0d are needed",
+                       firsts.size(), slice, NUM_CONTEXTS));
+      else if (!firsts[i].first_accepted)
+        fail($sformatf("P4: first fragment %s was not accepted before the second fragments", firsts[i].label));
+      else if (firsts[i].stored_slice != slice)
+        fail($sformatf("P4: first fragment %s was not stored in a context of slice %0d, the model decided \"%s\"",
+                       firsts[i].label, slice, firsts[i].decision));
+    end
+    if (!failed)
+      note($sformatf("first fragments C0/0 to C%0d/0 hold contexts of slice %0d", NUM_CONTEXTS - 1, slice));
 
     // complete the datagrams that hold a context
     for (int i = 0; i < NUM_CONTEXTS && i < pending.size(); i++)

@@ -114,10 +114,29 @@ Weaknesses found
   that window after the last REENTRY still counts into the entry (stated
   in *Interface*, *Pending entries*; the hold covers packet completions
   only, and a change would be in the slice).
-- Run ``order`` with seed 6 fails with "fragment C5/1 needs a context while
-  one may be freeing" on this RTL and on the RTL before the mends: the
-  run's stimulus can send a fragment into a slice whose contexts may all be
-  taken. Sign-off runs the default seed, which passes.
+- Run ``order`` failed on seeds 6, 8, 17, 19 and 26 (of 1 to 30) with
+  "fragment C5/1 needs a context while one may be freeing", on this RTL and
+  on the RTL before the mends. The design's behaviour was legal in each: the
+  credit case P4 drew a slice in which an earlier case's unassembled context
+  was still busy, so its sixth datagram was bypassed and its second fragment
+  arrived while the other five contexts were freeing, where the model can't
+  tell whether the slice stores it. P4 now moves on to a slice whose
+  contexts are all free in the model (``6f622ec``) and checks, before the
+  second fragments, that the model stored all six first fragments in that
+  slice (``bef95d6``). With the selection taken out, seed 6 stops at that
+  check ("first fragment C5/0 was not stored in a context of slice 4, the
+  model decided bypassed (no free context)"). All 30 seeds of ``order``,
+  and seeds 1 to 30 of ten more runs (300 runs), pass on ``6f622ec``.
+- Sign-off runs each bench run at the default seed of its name, so a miss
+  on another seed shows only in a sweep by hand, as above. The bench reads
+  its seed from ``+seed=N``.
+- The directed cases of ``order`` run on the same cycles for every seed and
+  inherit the contexts that earlier cases leave busy (an unassembled
+  context keeps its slice until its timer expires at ``TIMEOUT`` 16).
+  Seeds vary only hashes, slices and sizes there.
+- The model's ``busy_contexts`` query frees the contexts that it finds
+  free, so it changes the model's state. The bench calls it only at the
+  current cycle, where that is harmless.
 - The hold can delay a first beat for another packet of the same slice
   whose completion joined the flag, since the flag is per slice. The egress
   over the drain of run ``throughput`` fell from 256.0 to 253.5 Gb/s.

@@ -22,7 +22,7 @@ SLICE_VIEWS = $(FLOW_WORK)/views/fre_slice
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views
 .PHONY: slice-check slice-ci slice-timing
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing
 .PHONY: flow-test
 
 # slice stages
@@ -119,6 +119,9 @@ top-place: $(TOP_VIEWS_TARGET)
 
 top-cts: $(TOP_VIEWS_TARGET)
 	$(TOP) cts FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
+top-grt: $(TOP_VIEWS_TARGET)
+	$(TOP) grt FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
 top-route: $(TOP_VIEWS_TARGET)
 	$(TOP) route FRE_SLICE_VIEWS=$(SLICE_VIEWS)

@@ -903,6 +903,16 @@ not measured before routing. Areas are standard cells and macros.
      - 16,015 nets over capacity, wire overflow 2,226 (CUGR)
      - router: 4,921 violations at 40% of iteration 0
      - 
+   * - slice-r4
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``fre_slice`` of 2544069 built again from synthesis on a new machine (8 threads, 2 hours to its views)
+     - sign-off, SIGNOFF PASS (29 checks with the lock), on the bench of ``fcf0e8c``
+     - +26.0 (sign-off), as slice-r1 to slice-r3; ECO +12.2 to +35.4; hold +9.6 ps at FF; 13.27 mW; IR 0.24%
+     - 
+     - 
+     - none
+     - 0 violations after the ECO's full re-route
+     - as slice-r1
 
 Function runs
 -------------

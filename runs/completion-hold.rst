@@ -217,3 +217,100 @@ ran in 24 minutes (run top-h3-grt). A script that compared the route
 length of the worst paths' nets on CUGR's routes with their pins' bounding
 box read lengths from ``grt::route_layer_lengths`` that could not be right
 (a 97 um net at 12 um), so it gave no figure.
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive into this work, so both levels were built
+again from the sources at 8 threads. Run slice-r4 (``make -f flow/Makefile
+slice-views``, 2 hours) repeated slice-r1 to slice-r3 exactly: the ECO took
+setup from +12.2 to +35.4 ps, the full route after it ended with no
+violation, and ``signoff run signoff/fre_slice.toml -j 4`` gave SIGNOFF PASS
+in 32 minutes::
+
+    PASS  slack        36 of 36 items passed, 1075 s
+    PASS  drc          3 of 3 items passed, 1712 s
+    PASS  mutants      2 of 2 items passed, 1918 s
+    figures: ... power_mw=13.268 period_ns=1 setup_slack_ns=0.026019 hold_slack_ns=0.009643 ...
+    SIGNOFF PASS fre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock was compared in a run of its own from the checkout (``--only
+lock``, pass). Mutants 28 of 30 and 18 of 20, lines 99.9% and branches
+99.5%, static drop 0.24% (1.7 mV).
+
+Run top4 builds the top of ``fcf0e8c`` (the top RTL of ``8c891fb``) on
+slice-r4's views with the committed flow, which now reports the slack and
+the worst paths on CUGR's parasitics at the end of the global-route stage
+(``flow/pauillac_fre/grt_report.tcl``, reports only). It repeated top3 to the
+picosecond up to its global route, and the global-route stage ended in
+14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - +0.55 ps after placement repair
+   * - tree, before repair
+     - -269.0 ps, 888 failing endpoints
+   * - tree's setup repair
+     - +0.36 ps in 6,273 s (top3: 7,185 s for the same iterations)
+   * - hold rounds
+     - 4,240 endpoints to none in five rounds, 6,310 cells; setup -0.21 ps
+       (TNS -0.28 ps), hold +8.60 ps
+   * - global route (CUGR, no repair)
+     - 16,015 nets over capacity, wire overflow 2,226
+   * - timing on CUGR's routes
+     - setup -441.5 ps (TNS -21,773 ps, 835 endpoints), hold -44.5 ps
+       (TNS -6,300 ps, 400 endpoints), 678 slew violations
+
+The worst path is a copy of ``TIMEOUT`` for the east half, into slice 7.
+The placement repair left a BUFx2 in the centre to drive the net to the
+first channel repeater, which CUGR routes at 73.7 fF::
+
+     2   73.7  309.7   84.5 1300.4 v place18364/Y (BUFx2_ASAP7_75t_L)
+              1107.2  364.8 1665.2 v strip_repeater_4133/A (BUFx6f_ASAP7_75t_L)
+                            -441.5   slack (VIOLATED)
+
+The next worst are the egress collection into the centre register (-302.5
+ps from slice 7), the register read-back (-216.0 ps) and the egress slot
+count (-186.3 ps). The detailed route of this global route has not run.
+
+Bus hops on CUGR's routes
+-------------------------
+
+A session on top4's placed database (ideal clocks, reports only) timed the
+placement estimates and then CUGR's routes of the same placement. Worst
+setup went from +0.26 ps to -149.9 ps (TNS -5,993 ps). The two worst
+endpoints are bits of the egress collection's centre register fed from
+slice 0, and each hop from channel to channel there reads about three
+times its estimated wire::
+
+    placement, u_slice_7 to centre_beat_q[187]
+       18.5   29.1   40.2  145.6 v strip_repeater_1212/Y (BUFx6f_ASAP7_75t_L)
+              85.6   26.4  172.0 v _093466__first/A (OR2x6_ASAP7_75t_L)
+    CUGR, u_slice_0 to centre_beat_q[187]
+       60.8   28.6   39.7  140.4 v strip_repeater_1558/Y (BUFx6f_ASAP7_75t_L)
+             801.0  267.1  407.5 v _093121__first/A (OR2x6_ASAP7_75t_L)
+
+The net ``strip_net_1558`` joins two channel cells 99 um apart at the same
+height (105, 47 um to 204, 47 um). CUGR's guide takes it up the channel on
+M3 to the north band (y = 176 um), across slice 1 on M6 and back down the
+next channel on M3, about 370 um. Of the 7,196 bus nets between channel
+cells (repeaters, OR stages and chain links), 294 have guides that span
+over 60 um in height, most with pins at 43 to 80 um and hops between
+x = 100 and 300 um or 700 and 900 um. A count of M6 guides in each gcell row over slice 1 shows where:
+at x = 130 um the egress band's rows carry 1 to 7 of the 8 tracks that
+CUGR counts, at x = 180 to 203 um, where the hops come into the channel,
+most rows carry all 8. The crowding is at the channels' mouths on M6, not
+across the band.
+
+A trial placement with the egress heights spread from 1 to 110 um in place
+of 1 to 85 um (``strip_buses.tcl``, run top-x1, the same flow otherwise)
+cut the bus nets with such guides from 294 to 186 and CUGR's overflow from
+11,110 nets and 1,272 wire overflow to 10,592 and 1,125, but its worst
+setup on CUGR's routes was -175.5 ps (TNS -5,640 ps), again on a bit of the
+egress collection's centre register, against -149.9 ps (TNS -5,993 ps).
+The change is not in the flow. The channel mouths of the egress band are
+open in ``signoff/pending`` (``global_route_overflow_pauillac_fre``).

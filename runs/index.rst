@@ -913,6 +913,36 @@ not measured before routing. Areas are standard cells and macros.
      - none
      - 0 violations after the ECO's full re-route
      - as slice-r1
+   * - top4-pg
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - placement of top4, CUGR's routes with ideal clocks (a session of reports only)
+     - global route of the placement
+     - +0.26 on placement estimates; -149.9 on CUGR's routes (egress collection from slice 0)
+     - -5,993 on CUGR's routes
+     - 
+     - 11,110 nets over capacity, wire overflow 1,272 (CUGR); 294 bus nets routed through another band
+     - not run
+     - 
+   * - top-x1
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of ``56ef75d`` with the egress heights spread from 1 to 110 um (trial, not in the flow), placement and CUGR's routes with ideal clocks
+     - global route of the placement
+     - -3.47 on placement estimates; -175.5 on CUGR's routes
+     - -5,640 on CUGR's routes
+     - 
+     - 10,592 nets over capacity, wire overflow 1,125 (CUGR); 186 bus nets routed through another band
+     - not run
+     - 
+   * - top4
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of ``fcf0e8c`` (the top RTL of 8c891fb) on the final views of slice-r4, committed flow (8 threads)
+     - global route (the flow's global-route stage, no repair)
+     - +0.55 placed; -269.0 after the tree; +0.36 after its repair (6,273 s); -0.21 after the hold rounds, as top3; -441.5 on CUGR's routes
+     - -0.28 after the hold rounds; -21,773 on CUGR's routes
+     - 4,240 endpoints under 10 ps at FF to none in five rounds, 6,310 cells, +8.60 ps, as top3; -44.5 ps (TNS -6,300 ps, 400 endpoints) on CUGR's routes
+     - 16,015 nets over capacity, wire overflow 2,226, as top3 (CUGR)
+     - not run
+     - 
 
 Function runs
 -------------

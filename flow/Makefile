@@ -22,7 +22,7 @@ SLICE_VIEWS = $(FLOW_WORK)/views/fre_slice
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views
 .PHONY: slice-check slice-ci slice-timing
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check top-timing
 .PHONY: flow-test
 
 # slice stages
@@ -126,7 +126,27 @@ top-grt: $(TOP_VIEWS_TARGET)
 top-route: $(TOP_VIEWS_TARGET)
 	$(TOP) route FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
-top-final: $(TOP_VIEWS_TARGET)
+# ECO on the routed top, as on the slice
+# Nets that the repair changes are timed on placement estimates, and setup
+# repair works on the worst fifth of the failing endpoints, as the tree stage
+# does.
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_NET_PARASITICS=placement ECO_TNS_END_PERCENT=20
+
+top-eco: top-route
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile TOP_VIEWS_TARGET= $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl \
+	  $(FLOW_DIR)/eco_route.tcl
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  CORNERS="$(ECO_CORNERS)" $(TOP_ECO_SETTINGS) FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(TOP) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  CORNERS="$(ECO_CORNERS)" FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+TOP_ECO_TARGET ?= top-eco
+
+top-final: $(TOP_VIEWS_TARGET) $(TOP_ECO_TARGET)
 	$(TOP) finish FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
 top-check:

@@ -17,6 +17,15 @@ set_propagated_clock [all_clocks]
 # at the slow corner and the same clock pin over its limit as sign-off did.
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 
+# With ECO_NET_PARASITICS = placement, the nets that the repair changes are
+# estimated from their placement. The top's hops between channels run up to
+# 200 um, and timed with no wire they would look clean. Estimating every net
+# before reading the extraction stopped the repair with EST-0104.
+set placement_estimates [expr {[info exists ::env(ECO_NET_PARASITICS)] && $::env(ECO_NET_PARASITICS) == "placement"}]
+if { $placement_estimates } {
+  est::set_parasitics_src placement
+}
+
 # Return the worst slew (ps) at a pin in one corner.
 proc corner_slew { pin corner } {
   set scenes [list [sta::find_scene $corner]]
@@ -59,6 +68,9 @@ proc report_eco { stage } {
 }
 
 report_eco "before"
+report_checks -path_delay max -corner slow -group_path_count 20 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
 
 # remember the placement and the connections
 remove_fillers
@@ -84,11 +96,14 @@ foreach net [$block getNets] {
 }
 
 # track the nets that the edits below change
-# Unchanged nets keep their extracted parasitics, and a changed net is timed
-# without its wire (EST-0027), which the margins must cover. Estimating the
-# changed nets from the global route and reading the extraction over the
-# rest stopped the first repair with EST-0104.
-global_route -start_incremental
+# Unchanged nets keep their extracted parasitics, and without placement
+# estimates a changed net is timed without its wire (EST-0027), which the
+# margins must cover. Estimating the changed nets from the global route and
+# reading the extraction over the rest stopped the first repair with
+# EST-0104.
+if { !$placement_estimates } {
+  global_route -start_incremental
+}
 
 # split slow clock nets
 # A clock sink over the slew limit sits on a leaf whose load or wire is too
@@ -188,7 +203,14 @@ split_clock_nets $clock_bound
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # repair setup, then hold
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# ECO_TNS_END_PERCENT, where set, limits the repair to the worst part of
+# the failing endpoints, as the top's tree stage does.
+set setup_args [list -setup_margin $::env(ECO_SETUP_MARGIN)]
+if { [info exists ::env(ECO_TNS_END_PERCENT)] } {
+  lappend setup_args -repair_tns $::env(ECO_TNS_END_PERCENT)
+}
+repair_timing -setup {*}$setup_args
+report_eco "after setup repair"
 
 # Hold repair can stall on a few endpoints and go on adding a buffer an
 # iteration, so it is bounded, and RSZ-0060 at the bound keeps its work.

@@ -314,3 +314,70 @@ setup on CUGR's routes was -175.5 ps (TNS -5,640 ps), again on a bit of the
 egress collection's centre register, against -149.9 ps (TNS -5,993 ps).
 The change is not in the flow. The channel mouths of the egress band are
 open in ``signoff/pending`` (``global_route_overflow_pauillac_fre``).
+
+Detailed route of top4
+----------------------
+
+Run top4-r took top4's global route through the flow's route stage
+(``make -f flow/Makefile top-route``, 8 threads). The router ended with no
+violation and no antenna violation in 1 h 47 min, at a peak of 44.0 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 25,810
+     - 2,049
+     - 1,058
+     - 40
+     - 9
+     - 9
+     - 0
+
+Extracted with the platform's rules and cut resistances (``eco_extract.tcl``),
+the routed top reads -377.1 ps setup at SS, hold -32.3 ps at FF, -36.9 ps at
+TT and -43.0 ps at SS, 752 slew violations, and 44 clock pins over 60 ps at
+TT. The routes keep CUGR's detours. After the repair of slew alone (224
+buffers on 688 nets), the worst path is a bit of the egress collection from
+slice 0, whose three hops from channel to channel take 373, 435 and 280 ps,
+each on a net of 50 to 61 fF::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         1    7.2   37.0  549.1  963.1 v u_slice_0/eg_keep[23] (fre_slice)
+         1   53.4   18.8   35.4  998.4 v strip_repeater_1660/Y (BUFx6f_ASAP7_75t_L)
+         1   61.4   54.6  373.4 1371.8 v _093029__first/Y (OR2x6_ASAP7_75t_L)
+         1   50.6   62.8  434.7 1806.5 v _093029__second/Y (OR2x6_ASAP7_75t_L)
+         1    9.2   44.2  279.7 2086.2 v _093719_/Y (OR2x6_ASAP7_75t_L)
+                                  -326.2   slack (VIOLATED)
+
+The picture shows the routed top of top4-r (``scripts/layout_image.tcl`` with
+``ROUTING=1``).
+
+.. image:: pauillac_fre_top4_routed.png
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO stage (``top-eco``) runs the slice's ECO scripts on the routed
+top. The slice's ECO times a changed net with no wire, which on the top's
+hops of up to 200 um would hide the misses, so with
+``ECO_NET_PARASITICS=placement`` the changed nets are estimated from their
+placement while every other net keeps its extraction. Estimating every net
+before reading the extraction stopped the first repair with EST-0104;
+setting the estimator's source to placement after reading it did not.
+
+On top4-r the stage split 21 clock leaves and repaired slew (692 nets) to
+-326.2 ps. Its setup repair then had 2,962 endpoints under the 30 ps margin
+(TNS -43,244 ps) and had not ended its first ten iterations after 23
+minutes, so it was stopped. The routed top needs its detours removed at
+global routing before a post-route ECO can close it, since an ECO routes the
+top again from CUGR and meets the same channel mouths. The ECO stage and
+its re-route have not yet run to the end on the top.

@@ -943,6 +943,26 @@ not measured before routing. Areas are standard cells and macros.
      - 16,015 nets over capacity, wire overflow 2,226, as top3 (CUGR)
      - not run
      - 
+   * - top4-r
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - global route of top4, the flow's route stage (8 threads)
+     - detailed route, extraction
+     - -377.1 after extraction (sign-off's rules)
+     - not read
+     - -32.3 ps at FF, -36.9 ps at TT, -43.0 ps at SS after extraction
+     - 16,015 nets over capacity, wire overflow 2,226 (CUGR, as top4)
+     - 0 after iteration 6 (25,810 after iteration 0), no antenna violation, 1 h 47 min, 44.0 GB
+     - 
+   * - top4-eco
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - the top's ECO stage (top-eco) on the routed top4-r, changed nets on placement estimates
+     - stopped in setup repair
+     - -377.1 before; -326.2 after slew repair (224 buffers on 688 nets)
+     - -43,244 over the 2,962 endpoints under the 30 ps margin
+     - not reached
+     - 
+     - not run
+     - 
 
 Function runs
 -------------

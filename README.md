@@ -48,9 +48,11 @@ mouths (record *Completions ahead of the REENTRY, and aged entries shared
 with a collecting datagram*, *Bus hops on CUGR's routes*). After the tree,
 CUGR's routes read -441.5 ps setup (835 endpoints) and -44.5 ps hold (400
 endpoints), the worst on a BUFx2 in the centre that drives 73.7 fF to the
-first channel repeater of a `TIMEOUT` copy (run top4). The top
-has not yet been routed in detail with the repaired RTL. A detailed route
-on the RTL before the repairs ended with no violation (run top-r5).
+first channel repeater of a `TIMEOUT` copy (run top4). Routed in detail,
+top4 ended with no violation, and extracted it reads -377.1 ps setup and
+-32.3 ps hold at FF, its hops still on CUGR's detours (run top4-r). The
+top's post-route ECO stage was stopped in its setup repair on that
+database (run top4-eco).
 
 Every open item stands in `signoff/pending`, with the run that measured it.
 The main ones are the top's timing on its routes, its routing and its
@@ -122,7 +124,7 @@ exactly at a fixed thread count, and the records' runs use 8
 | `make bench` | the bench runs, coverage and mutants on the RTL at both levels |
 | `make model` | the Murphi models of the reentry ordering (outside CI) |
 | `make slice-views` | the slice from synthesis through its ECO stage to GDS, and its abstract and timing views for the top (about 2 hours on 8 threads) |
-| `make top-grt`, `make top-final` | the top to its global route, or to its final database and GDS, on the slice's views |
+| `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top on the slice's views to its global route, its detailed route, its post-route ECO and full re-route, or its final database and GDS |
 | `make handoff` | after `make signoff`: the hand-off views of both levels (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC per mode, timing, IR and power reports) from the final databases and sign-off runs, each read back once, with a manifest of runs and commits |
 | `make handoff-cases`, `make handoff-mbist`, `make handoff-image` | the hand-off's read-backs on damaged views, the memory BIST on the final gate-level netlists, and a picture of the routed top |
 

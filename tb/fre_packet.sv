@@ -137,6 +137,9 @@ package fre_packet;
     bit           opens_entry;
     longint       not_before;
 
+    // sent to meet its complete context before the context frees
+    bit           ahead_of_free;
+
     // model decision at the first beat
     string        decision;
     int           stored_slice;
@@ -150,6 +153,7 @@ package fre_packet;
       label          = "";
       opens_slice    = -1;
       opens_entry    = 0;
+      ahead_of_free  = 0;
       decision       = "";
       stored_slice   = -1;
     endfunction

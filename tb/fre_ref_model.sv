@@ -961,7 +961,10 @@ package fre_ref_model;
             collect(ctx, frag, key, cycle, offset, size, more);
           end
           CTX_COMPLETE: begin
-            if (ctx.completer.last_cycle < 0 || frag.first_cycle > ctx.completer.last_cycle + DROP_WINDOW)
+            // A fragment that the testbench times ahead of the free is dropped
+            // also while the datagram leaves, and the test checks the timing.
+            if (!frag.ahead_of_free
+                && (ctx.completer.last_cycle < 0 || frag.first_cycle > ctx.completer.last_cycle + DROP_WINDOW))
               undefined($sformatf("fragment %s arrives while its complete context may be sending", frag.label));
             drop(frag, slice, cycle);
           end

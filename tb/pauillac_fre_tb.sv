@@ -3486,6 +3486,166 @@ module pauillac_fre_tb;
     expect_unflagged('{{name, " p"}, {"R(", follower.label, ")"}}, name);
   endtask
 
+  // cycles from the first beat of a 2,048-byte datagram's first fragment to
+  // its last beat on dgram_*, as S10.0 measures them on an idle block
+  longint late_drop_span = -1;
+
+  // Copies of a datagram's first fragment, the last taken a few cycles
+  // before the datagram's last beat leaves, meet the complete context and are
+  // dropped. A first beat of the datagram's flow hash and identification,
+  // taken with the datagram's REENTRY, must open an entry of its own, and the
+  // PLAIN held behind the datagram must leave right after its REENTRY.
+  task automatic late_drop_case(string name, int slice, int lead, int copies, longint not_before,
+                                bit queue_next);
+    fre_fragment list[$];
+    fre_fragment copy[$];
+    fre_fragment next;
+    fre_fragment follower;
+    fre_datagram datagram;
+    fre_datagram twin_datagram;
+    fre_datagram next_datagram;
+    fre_flow     flow;
+    fre_flow     other;
+    fre_desc     reentry;
+    string       label;
+    string       plain;
+    longint      first_valid;
+    longint      left;
+    log_start = release_log.size();
+
+    // send a datagram of two 1,024-byte fragments and a PLAIN behind it
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 2048, slice, {name, " d"});
+    cut(datagram, '{1024, 1024}, list);
+    list[0].not_before = not_before;
+    send_all(list);
+    label = list[0].label;
+    plain = {name, " p"};
+    void'(plain_after(flow.hash, plain, list[1], 1));
+
+    // hold a datagram of the flow hash and identification for the REENTRY
+    other = twin_flow(flow, datagram.ident);
+    other.tunnel = flow.tunnel;
+    other.source = ~flow.source;
+    twin_datagram = make_datagram(other, 8, {name, " n"});
+    follower = twin_datagram.fragment(0, 8, 1'b0, rng);
+    follower.label = {name, " n"};
+    send_on_return[label] = follower;
+
+    // wait for the datagram's first beat on dgram_*
+    while (dgram_valid_cycle < 0)
+      @(posedge core_clk);
+    first_valid = dgram_valid_cycle;
+
+    // queue a bypassed packet of the slice behind the datagram
+    if (queue_next) begin
+      flow = new(rng);
+      next_datagram = datagram_in_slice(flow, 8, slice, {name, " q"});
+      next = next_datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+      next.label = {name, " q"};
+      send_fragment(next);
+    end
+
+    // time the copies from the datagram's first beat on dgram_*, one a cycle
+    for (int k = 0; k < copies; k++) begin
+      copy.push_back(datagram.fragment(0, 8, 1'b1, rng));
+      copy[k].label         = $sformatf("%s c%0d", name, k);
+      copy[k].ahead_of_free = 1'b1;
+      copy[k].not_before    = first_valid + (HEADER_BYTES + 2048 + BEAT_BYTES - 1) / BEAT_BYTES - 1
+                            - lead - (copies - 1) + k - 1;
+      send_fragment(copy[k]);
+    end
+
+    // check the timing and the entry that the new datagram carried
+    wait_returned(follower.label, 1000);
+    left = return_cycle(label);
+    late_drop_span = left - list[0].first_cycle;
+    note($sformatf("%s: datagram left from cycle %0d to %0d, last copy taken at %0d, new datagram at %0d", name,
+                   first_valid, left, copy[copies - 1].first_cycle, follower.first_cycle));
+    foreach (copy[k])
+      if (left - copy[k].first_cycle != lead + copies - 1 - k)
+        fail($sformatf("%s: %s was taken %0d cycles before the datagram's last beat, not %0d", name, copy[k].label,
+                       left - copy[k].first_cycle, lead + copies - 1 - k));
+    if (follower.first_cycle != left + 1)
+      fail($sformatf("%s: the first beat of %s was taken at cycle %0d, not in the cycle after the datagram's last beat",
+                     name, follower.label, follower.first_cycle));
+    if (returned_entry(follower.label) == returned_entry(label))
+      fail($sformatf("%s: %s, taken with the REENTRY of %s, came back with that datagram's entry %0d",
+                     name, follower.label, label, returned_entry(label)));
+
+    // check the flow's order
+    wait_quiet(4000);
+    reentry = find_release({"R(", label, ")"});
+    if (reentry == null || reentry.accept_cycle != follower.first_cycle)
+      fail($sformatf("%s: the REENTRY of %s was not taken with the first beat of %s", name, label, follower.label));
+    check_flow_order(datagram.flow.hash, '{{"R(", label, ")"}, plain, {"R(", follower.label, ")"}}, name, log_start);
+    expect_unflagged('{{"R(", label, ")"}, plain, {"R(", follower.label, ")"}}, name);
+  endtask
+
+  task automatic sequencer_late_drop(int slice, int lead);
+    note($sformatf("S10.0: copy of a first fragment in slice %0d, taken %0d cycles before its datagram's last beat",
+                   slice, lead));
+    wait_quiet(4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    late_drop_case("S10.0", slice, lead, 1, 0, 1'b0);
+  endtask
+
+  // The same with four copies, while the seven other slices post completions
+  // of pieces that expire on one tick and a bypassed packet of the slice
+  // waits behind the datagram. The first copy's drop reaches the completion
+  // port a few cycles either side of the pieces' completions. The completion
+  // round robin last served the datagram's slice, so its drops are granted
+  // last, the slice's completion port waits, and the bypassed packet's
+  // completion is posted ahead of the last drop.
+  task automatic sequencer_late_drop_crowded(int slice, int lead);
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       name;
+    longint      tick_left;
+    longint      base;
+    longint      last;
+    note("S10: the same while the other slices post on one tick and the slice's next packet waits");
+    wait_quiet(4000);
+    set_timeout(2);
+
+    // learn the tick phase from a piece returned at its timer
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 16, (slice + 1) % NUM_SLICES, "S10 t");
+    cut(datagram, '{8, 8}, list);
+    send_fragment(list[0]);
+    wait_returned("S10 t/0", 1200);
+    tick_left = return_cycle("S10 t/0");
+    wait_quiet(4000);
+
+    // A piece's completion reaches the completion port 6 cycles before its
+    // only beat leaves dgram_*, and a drop's 10 cycles after the copy is taken.
+    // The offset is that of the first copy's drop.
+    for (int offset = -2; offset <= 3; offset++) begin
+      name = $sformatf("S10.%0d", offset + 3);
+      note($sformatf("%s: the first copy's drop %0d cycles after the pieces' completions", name, offset));
+      base = tick_left;
+      while (base < cycle + 16)
+        base += TICK_CYCLES;
+
+      // A piece leaves a few tens of cycles after its tick, so first beats
+      // taken 100 cycles after one open contexts that expire together.
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (s == slice)
+          continue;
+        flow = new(rng);
+        datagram = datagram_in_slice(flow, 16, s, $sformatf("%s e%0d", name, s));
+        cut(datagram, '{8, 8}, list);
+        list[0].not_before = base + 100;
+        send_fragment(list[0]);
+      end
+
+      // place the datagram's last beat so that the copy's drop meets them
+      last = base + 2 * TICK_CYCLES - 6 - 10 + lead + 3 + offset;
+      late_drop_case(name, slice, lead, 4, last - late_drop_span - 1, 1'b1);
+    end
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
@@ -3496,6 +3656,15 @@ module pauillac_fre_tb;
     sequencer_completion_trail(7);
     sequencer_queued_completions(4);
     sequencer_aged_shared();
+
+    // Run S10 only with +late_drop. It fails until the slice reports a drop
+    // against a complete context before the datagram's REENTRY can be taken.
+    if ($test$plusargs("late_drop")) begin
+      sequencer_late_drop(3, 10);
+      sequencer_late_drop_crowded(3, 10);
+    end else begin
+      note("S10 is left out, since it fails on this RTL (+late_drop runs it)");
+    end
   endtask
 
   // run selection

@@ -113,7 +113,8 @@ Weaknesses found
   the packet's completion ahead of its queued drops. A first beat taken in
   that window after the last REENTRY still counts into the entry (stated
   in *Interface*, *Pending entries*; the hold covers packet completions
-  only, and a change would be in the slice).
+  only, and a change would be in the slice). Part S10 of run ``sequencer``
+  shows it (*Drops behind the REENTRY*, below).
 - Run ``order`` failed on seeds 6, 8, 17, 19 and 26 (of 1 to 30) with
   "fragment C5/1 needs a context while one may be freeing", on this RTL and
   on the RTL before the mends. The design's behaviour was legal in each: the
@@ -314,3 +315,116 @@ setup on CUGR's routes was -175.5 ps (TNS -5,640 ps), again on a bit of the
 egress collection's centre register, against -149.9 ps (TNS -5,993 ps).
 The change is not in the flow. The channel mouths of the egress band are
 open in ``signoff/pending`` (``global_route_overflow_pauillac_fre``).
+
+Drops behind the REENTRY
+------------------------
+
+A fragment that meets its datagram's context complete is dropped, and the
+slice reports the drop from its drop queue, behind any packet completion
+that it posts. A copy that comes while the datagram is read out is counted
+into the datagram's entry, because the entry still waits for its REENTRY,
+and its drop can reach the table after that REENTRY has been taken. A first
+beat of the same flow hash and identification taken with the REENTRY then
+counts into the entry, and a PLAIN held in the entry leaves after the new
+datagram's REENTRY. The hold of the first beat covers packet completions
+only, and the copy comes long after the first beat has left.
+
+Part S10 of run ``sequencer`` shows it. S10.0 sends a datagram of two
+1,024-byte fragments to slice 3 with a PLAIN behind it, a copy of the first
+8 bytes of its first fragment taken 10 cycles before its last beat leaves
+``dgram_*``, and a one-beat datagram of the same flow hash and
+identification (another key) taken with the REENTRY. S10.1 to S10.6 send
+four copies in consecutive cycles, the last again 10 cycles before the last
+beat, while the seven other slices post piece completions on one tick and a
+bypassed packet of slice 3 waits behind the datagram. The first copy's drop
+reaches the completion port from 2 cycles before to 3 cycles after the
+pieces' completions. S10 fails on this RTL (``9be4b24``, the RTL of
+``c85cceb``), so the run leaves it out unless ``+late_drop`` is given:
+
+.. code-block:: text
+
+   BENCH FAIL S10.0: S10.0 n, taken with the REENTRY of S10.0 d/0, came back with that datagram's entry 0
+
+A scratch copy of the RTL that prints the completions gives these cycles for
+S10.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 277
+     - the copy's first beat is taken
+   * - 279
+     - the copy is counted into entry 0
+   * - 284
+     - the copy meets the complete context in S3 and is dropped; in the same
+       cycle the slice frees the context and loads the datagram's last beat
+   * - 285
+     - the drop enters the drop queue
+   * - 287
+     - the drop is at the completion port; the last beat is on ``dgram_*``
+   * - 288
+     - the REENTRY and the new datagram's first beat are taken
+   * - 289
+     - the REENTRY is counted; the drop is granted
+   * - 290
+     - the drop is applied, written at the end of the cycle; the new
+       datagram's lookup reads entry 0 incomplete
+
+A copy taken one cycle later reaches S3 after the free and comes back as a
+bypassed fragment. Copies taken 11, 12, 20, 31, 45 and 60 cycles before the
+last beat pass S10.0. In the scratch copy, with S10.0 at 11 cycles and the
+checks left to run on, S10.1 to S10.6 failed with the last copy taken 10 to
+16 cycles before the last beat, S10.1 to S10.4 at 18 and none at 20. In
+S10.3 the last drop waited behind the seven pieces, the three other drops
+and the bypassed packet's completion, which the slice posted ahead of it,
+and was applied 11 cycles after the new datagram's lookup.
+
+The top's own units can't close this window. The last drop is decided in
+the cycle in which the context frees, and that can be the cycle in which the
+slice loads the last beat (cycle t). The last beat is on ``dgram_*`` at t+3,
+the REENTRY and a first beat can be taken at t+4, and that beat's lookup
+reads the table at t+6. The drop reaches the completion port at t+3 at the
+earliest, later when the slice posts its next packet first or the port waits
+for ``cmp_ready``. The top would have to write it into the table by the end
+of t+5, two register stages after the port and with up to seven grants to
+other slices ahead, against three stages today (capture, buffer and apply).
+There is also nothing left to hold: beats after the first may not wait, and
+the REENTRY counts when the pins take it. Nor can the lookup wait for the
+drop, because until it arrives a dropped copy can't be told from one that
+meets the free one cycle later and comes back with the entry's number, as a
+bypassed fragment or in a context of its own, so that the new first beat
+must count into the entry.
+
+A repair must take these drops off the completion port. A context can report
+every fragment dropped against it: a duplicate dropped while the context
+collects adds to the fragment count of its first packet completion, and a
+fragment dropped against the complete context is counted in the context and
+carried on the packet's last beat (``eg_user`` bits 47:40, zero at the
+pins), with a fragment that reaches S3 in the cycle of the free taken as
+meeting the free. The top then applies the count when the last beat is in
+the centre register (t+2), ahead of the completion grant, so it reaches the
+table before the lookup at t+6 whatever the other slices post. A drop
+whose beat carries another entry than its context, after that entry has aged
+out, still needs the drop queue. The repair changes the slice's RTL, frozen
+at ``2544069``, so the slice must be built and signed off again. It has not
+been made, and S10 stands in ``signoff/pending`` (``late_drop_order``) until
+it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on ``9be4b24``
+     - result
+   * - ``signoff run signoff/pauillac_fre.toml --only design,bench,coverage -j 2``
+     - pass; bench 16 of 16 with S10 left out; latency 18 cycles, 256.0 Gb/s
+       in, 253.5 Gb/s out over the drain; 99.94% lines, 99.71% branches
+   * - ``signoff run signoff/pauillac_fre.toml --only mutants -j 2``
+     - pass; 28 of 30 and 19 of 20 caught, survivors 18, 21 and control 101
+       as above
+   * - run ``sequencer`` with ``+late_drop``
+     - fails at S10.0 with the line above
+   * - ``make model``
+     - protocol 2,926,403 states in 106 s, pipeline 1,127,822 states in
+       132 s on two threads, no error (the models are unchanged)

@@ -22,9 +22,9 @@ The slice's RTL is frozen at `2544069`. Built from synthesis on four
 machines at 8 threads (runs slice-r1 to slice-r4), it gave the same
 sign-off figures each time.
 
-The top's RTL carries every repair of the faults that were found at the
-block's ports after the first layouts. Each has a test in the bench that
-fails on the RTL before it.
+The top's RTL carries the repairs of the faults that were found at the
+block's ports after the first layouts, except one whose repair needs the
+slice's RTL. Each has a test in the bench that fails on the RTL before it.
 
 | fault | repair | record |
 |---|---|---|
@@ -36,6 +36,7 @@ fails on the RTL before it.
 | an aged entry was freed while its piece still waited in a slice | an aged entry is retired, not freed, until it is complete (`af72e3e`) | same |
 | a packet's completion could trail its REENTRY | a first beat waits in the egress port register while a packet completion of its slice is on its way (`9d34514`, `a916f4f`, `918485d`, `8c891fb`) | *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
 | an aged entry shared with a datagram that still collects never freed | an aged entry takes a fragment while fragments counted into it are in a slice (`9d34514`) | same |
+| a copy dropped against its complete context while the datagram left could reach the table after the datagram's REENTRY | not repaired, since the top alone can't close the window and the slice must report such drops with the packet. Part S10 of run `sequencer` (`9be4b24`) fails, and runs only with `+late_drop` | same, *Drops behind the REENTRY* |
 
 After its tree the top is 0.21 ps short of setup on placement
 parasitics, and far short on its routes. Its flow repairs setup after placement and after the tree,

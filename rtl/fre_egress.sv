@@ -22,6 +22,11 @@ module fre_egress
   // packet completions still on their way to the pending table
   input  logic [NUM_SLICES-1:0]               cmp_pending,
 
+  // fragments dropped against a context, from its last beat
+  output logic                                drop_valid,
+  output logic [ENTRY_W-1:0]                  drop_entry,
+  output logic [USER_DROPS_W-1:0]             drop_count,
+
   // datagram port
   output logic                                dgram_tvalid,
   input  logic                                dgram_tready,
@@ -31,8 +36,8 @@ module fre_egress
   output logic [USER_W-1:0]                   dgram_tuser
 );
 
-  localparam int ZERO_LSB     = USER_OUTCOME_LSB + 2;
-  localparam int ZERO_W       = USER_TUNNEL_LSB - ZERO_LSB;
+  localparam int ZERO_LSB     = USER_DROPS_LSB;
+  localparam int ZERO_W       = USER_DROPS_W;
   localparam int KEPT_USER_W  = USER_W - ZERO_W;
   localparam int BEAT_W       = DATA_W + KEEP_W + 1 + KEPT_USER_W;
   localparam int BUFFER_DEPTH = 4;
@@ -76,6 +81,7 @@ module fre_egress
   logic               centre_valid_q;
   logic [BEAT_W-1:0]  centre_beat_q;
   logic [SLICE_W-1:0] centre_slice_q;
+  logic [ZERO_W-1:0]  centre_drops_q;
   logic               after_last_q;
 
   // skid buffer
@@ -93,24 +99,24 @@ module fre_egress
   logic               port_hold_q;
 
   // collect the slices' output registers
-  // Bits 47:40 of dgram_tuser are always zero, so they are not carried. The
+  // Bits 47:40 of eg_user carry a context's drops on its last beat. They stop
+  // at the centre register, and dgram_tuser has zero in their place. The
   // slices stand in a row with the centre between slices 3 and 4, so each
   // half is ORed as a chain from its outermost slice inward. Each link is
   // kept, so that synthesis leaves one OR stage per slice for the placer to
   // put beside that slice, and one bus, not one per slice, crosses each
   // slice on its way to the centre.
-  localparam int WORD_W = BEAT_W + 1;
+  localparam int WORD_W = BEAT_W + ZERO_W + 1;
   localparam int HALF   = NUM_SLICES / 2;
   logic              collect_valid;
+  logic [ZERO_W-1:0] collect_drops;
   logic [BEAT_W-1:0] collect_beat;
   logic [NUM_SLICES-1:0][WORD_W-1:0] slice_word;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_word
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [USER_W-1:0] slice_user;
-    /* verilator lint_on UNUSEDSIGNAL */
     assign slice_user        = eg_user[slice];
-    assign slice_word[slice] = {eg_valid[slice], slice_user[USER_W-1:USER_TUNNEL_LSB],
+    assign slice_word[slice] = {eg_valid[slice], slice_user[ZERO_LSB +: ZERO_W], slice_user[USER_W-1:USER_TUNNEL_LSB],
                                 slice_user[ZERO_LSB-1:0], eg_last[slice], eg_keep[slice], eg_data[slice]};
   end
 
@@ -125,7 +131,7 @@ module fre_egress
       assign east_link = g_chain[stage-1].east_link | slice_word[NUM_SLICES-1-stage];
     end
   end
-  assign {collect_valid, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
+  assign {collect_valid, collect_drops, collect_beat} = g_chain[HALF-1].west_link | g_chain[HALF-1].east_link;
 
   // end of the current packet
   logic centre_last;
@@ -340,7 +346,45 @@ module fre_egress
 
   always_ff @(posedge centre_clk) begin
     centre_beat_q  <= collect_beat;
+    centre_drops_q <= collect_drops;
     centre_slice_q <= slot_arrive_index_q;
+  end
+
+  // register the drops for the pending table
+  // The table takes them ahead of the slices' completions and writes them in
+  // the cycle after the last beat is on dgram_*, so that a first beat taken
+  // with the packet's REENTRY finds them applied.
+  logic report;
+  logic report_clk;
+  logic report_data_clk;
+
+  assign report = centre_valid_q && centre_drops_q != '0;
+
+  fre_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report || drop_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  fre_clock_gate u_report_data_gate (
+    .clk         (clk),
+    .enable      (report),
+    .test_enable (scan_en),
+    .gated_clk   (report_data_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= report;
+    end
+  end
+
+  always_ff @(posedge report_data_clk) begin
+    drop_entry <= centre_beat_q[DATA_W + KEEP_W + 1 + USER_ENTRY_LSB +: ENTRY_W];
+    drop_count <= centre_drops_q;
   end
 
   // mark the first beat of each packet

@@ -36,6 +36,8 @@ package fre_pkg;
   localparam int USER_SEQ_LSB     = 32;
   localparam int USER_ENTRY_LSB   = 32;
   localparam int USER_OUTCOME_LSB = 38;
+  localparam int USER_DROPS_LSB   = 40;
+  localparam int USER_DROPS_W     = 8;
   localparam int USER_TUNNEL_LSB  = 48;
 
   // outcome codes on dgram_tuser

@@ -35,6 +35,11 @@ module fre_seq
   input  logic [NUM_SLICES-1:0][PKTS_W-1:0]  cmp_pkts,
   output logic [NUM_SLICES-1:0]              cmp_pending,
 
+  // drops reported with a context's last beat
+  input  logic                               drop_valid,
+  input  logic [ENTRY_W-1:0]                 drop_entry,
+  input  logic [USER_DROPS_W-1:0]            drop_count,
+
   // early expiry
   output logic                               evict_valid,
   output logic [ENTRY_W-1:0]                 evict_entry,
@@ -813,6 +818,7 @@ module fre_seq
   // completions
 
   logic [NUM_SLICES-1:0]              buffer_valid;
+  logic [NUM_SLICES-1:0]              buffer_request;
   logic [NUM_SLICES-1:0]              capture_post;
   logic [NUM_SLICES-1:0][ENTRY_W-1:0] buffer_entry;
   logic [NUM_SLICES-1:0][COUNT_W-1:0] buffer_frags_negated;
@@ -866,10 +872,13 @@ module fre_seq
   end
 
   // Grant one buffered completion per cycle, round robin. The mask register holds the ports
-  // after the last grant, so the grant needs no carry chain.
-  assign grant_above = buffer_valid & grant_mask;
-  assign grant       = (|grant_above) ? (grant_above & ~ports_after(grant_above))
-                                      : (buffer_valid & ~ports_after(buffer_valid));
+  // after the last grant, so the grant needs no carry chain. A drop report from the egress
+  // takes the apply stage in place of the grant, so that it reaches the table before the
+  // REENTRY of its packet can count; the completions wait a cycle in their buffers.
+  assign buffer_request = drop_valid ? '0 : buffer_valid;
+  assign grant_above    = buffer_request & grant_mask;
+  assign grant          = (|grant_above) ? (grant_above & ~ports_after(grant_above))
+                                         : (buffer_request & ~ports_after(buffer_request));
 
   for (genvar port = 0; port < NUM_SLICES; port++) begin : g_buffer
     fre_clock_gate u_capture_gate (
@@ -935,22 +944,28 @@ module fre_seq
       if (|grant) begin
         grant_mask <= ports_after(grant);
       end
-      apply_valid <= |grant;
+      apply_valid <= (|grant) || drop_valid;
     end
   end
 
   fre_clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (|grant),
+    .enable      ((|grant) || drop_valid),
     .test_enable (scan_en),
     .gated_clk   (apply_clk)
   );
 
   // widen the packet amount by its sign
   always_ff @(posedge apply_clk) begin
-    apply_entry         <= grant_entry;
-    apply_frags_negated <= grant_frags_negated;
-    apply_pkts_negated  <= {{(COUNT_W-PKTS_W-1){grant_pkts_negated[PKTS_W]}}, grant_pkts_negated};
+    if (drop_valid) begin
+      apply_entry         <= drop_entry;
+      apply_frags_negated <= -COUNT_W'(drop_count);
+      apply_pkts_negated  <= '0;
+    end else begin
+      apply_entry         <= grant_entry;
+      apply_frags_negated <= grant_frags_negated;
+      apply_pkts_negated  <= {{(COUNT_W-PKTS_W-1){grant_pkts_negated[PKTS_W]}}, grant_pkts_negated};
+    end
   end
 
   // drop completions to an entry that is not live

@@ -180,6 +180,10 @@ module pauillac_fre
   );
 
   // datagram egress
+  logic                    drop_valid;
+  logic [ENTRY_W-1:0]      drop_entry;
+  logic [USER_DROPS_W-1:0] drop_count;
+
   fre_egress u_egress (
     .clk          (core_clk),
     .rst_n        (rst_n[RESET_EGRESS]),
@@ -194,6 +198,9 @@ module pauillac_fre
     .eg_last      (eg_last),
     .eg_user      (eg_user),
     .cmp_pending  (cmp_pending),
+    .drop_valid   (drop_valid),
+    .drop_entry   (drop_entry),
+    .drop_count   (drop_count),
     .dgram_tvalid (dgram_tvalid),
     .dgram_tready (dgram_tready),
     .dgram_tdata  (dgram_tdata),
@@ -263,6 +270,9 @@ module pauillac_fre
     .cmp_frags       (cmp_frags),
     .cmp_pkts        (cmp_pkts),
     .cmp_pending     (cmp_pending),
+    .drop_valid      (drop_valid),
+    .drop_entry      (drop_entry),
+    .drop_count      (drop_count),
     .evict_valid     (evict_valid),
     .evict_entry     (evict_entry),
     .timer_tick      (timer_tick),

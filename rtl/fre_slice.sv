@@ -136,6 +136,7 @@ module fre_slice
   logic [NUM_CONTEXTS-1:0][7:0]          ctx_end;
   logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail;
   logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags;
+  logic [NUM_CONTEXTS-1:0][USER_DROPS_W-1:0] ctx_drops;
   logic                                  expire_valid;
   logic [CTX_W-1:0]                      expire_ctx;
   logic [3:0]                            contexts_used;
@@ -159,6 +160,7 @@ module fre_slice
   logic [31:0]             s3_hash;
   logic [15:0]             s3_tunnel;
   logic [ENTRY_W-1:0]      s3_entry;
+  logic                    s3_entry_same;
   logic [103:0]            s3_key;
   logic                    s3_route;
   logic                    s3_alloc;
@@ -199,6 +201,7 @@ module fre_slice
     .take           (take),
     .ctx_valid      (ctx_valid),
     .ctx_key        (ctx_key),
+    .ctx_entry      (ctx_entry),
     .ctx_hole_valid (ctx_hole_valid),
     .ctx_hole_first (ctx_hole_first),
     .ctx_hole_last  (ctx_hole_last),
@@ -225,6 +228,7 @@ module fre_slice
     .s3_hash        (s3_hash),
     .s3_tunnel      (s3_tunnel),
     .s3_entry       (s3_entry),
+    .s3_entry_same  (s3_entry_same),
     .s3_key         (s3_key),
     .s3_route       (s3_route),
     .s3_alloc       (s3_alloc),
@@ -273,6 +277,7 @@ module fre_slice
     .s3_flags       (s3_data[55:54]),
     .s3_hash        (s3_hash),
     .s3_entry       (s3_entry),
+    .s3_entry_same  (s3_entry_same),
     .s3_key         (s3_key),
     .s3_route       (s3_route),
     .s3_alloc       (s3_alloc),
@@ -321,6 +326,7 @@ module fre_slice
     .ctx_end        (ctx_end),
     .ctx_tail       (ctx_tail),
     .ctx_frags      (ctx_frags),
+    .ctx_drops      (ctx_drops),
     .expire_valid   (expire_valid),
     .expire_ctx     (expire_ctx),
     .contexts_used  (contexts_used),
@@ -343,8 +349,6 @@ module fre_slice
   logic [ENTRY_W-1:0]                bypass_entry;
   logic                              bypass_full;
   logic                              drop_push;
-  logic [ENTRY_W-1:0]                drop_entry;
-  logic                              drop_full;
   logic [NUM_BANKS-1:0]              read_valid;
   logic [NUM_BANKS-1:0][7:0]         read_addr;
   logic [NUM_BANKS-1:0][63:0]        read_data;
@@ -388,8 +392,6 @@ module fre_slice
     .bypass_entry   (bypass_entry),
     .bypass_full    (bypass_full),
     .drop_push      (drop_push),
-    .drop_entry     (drop_entry),
-    .drop_full      (drop_full),
     .read_valid     (read_valid),
     .read_addr      (read_addr),
     .read_data      (read_data),
@@ -425,9 +427,6 @@ module fre_slice
     .bypass_tunnel  (bypass_tunnel),
     .bypass_entry   (bypass_entry),
     .bypass_full    (bypass_full),
-    .drop_push      (drop_push),
-    .drop_entry     (drop_entry),
-    .drop_full      (drop_full),
     .ctx_done       (ctx_done),
     .ctx_key        (ctx_key),
     .ctx_hash       (ctx_hash),
@@ -442,6 +441,7 @@ module fre_slice
     .ctx_end        (ctx_end),
     .ctx_tail       (ctx_tail),
     .ctx_frags      (ctx_frags),
+    .ctx_drops      (ctx_drops),
     .job_done       (job_done),
     .job_done_ctx   (job_done_ctx),
     .read_valid     (read_valid),

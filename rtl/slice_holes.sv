@@ -21,6 +21,7 @@ module slice_holes
   input  logic [1:0]                            s3_flags,
   input  logic [31:0]                           s3_hash,
   input  logic [ENTRY_W-1:0]                    s3_entry,
+  input  logic                                  s3_entry_same,
   input  logic [103:0]                          s3_key,
   input  logic                                  s3_route,
   input  logic                                  s3_alloc,
@@ -77,6 +78,7 @@ module slice_holes
   output logic [NUM_CONTEXTS-1:0][7:0]          ctx_end,
   output logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail,
   output logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags,
+  output logic [NUM_CONTEXTS-1:0][USER_DROPS_W-1:0] ctx_drops,
   output logic                                  expire_valid,
   output logic [CTX_W-1:0]                      expire_ctx,
   output logic [3:0]                            contexts_used,
@@ -97,6 +99,7 @@ module slice_holes
   logic [NUM_CONTEXTS-1:0]      timer_moves;
   logic [NUM_CONTEXTS-1:0]      state_moves;
   logic [NUM_CONTEXTS-1:0]      due_moves;
+  logic [NUM_CONTEXTS-1:0]      drops_full;
 
   // register the strip inputs at the slice edge
   // The tick and eviction flags run on the free clock, so the root gate need
@@ -207,6 +210,8 @@ module slice_holes
   logic       store;
   logic       duplicate;
   logic       unassembled;
+  logic       freeing;
+  logic       countable;
   logic       drop;
 
   assign frag    = s3_valid & !s3_op & s3_first;
@@ -237,7 +242,15 @@ module slice_holes
   assign store       = collect & fits & in_hole & !beyond_data & !fifth_hole;
   assign duplicate   = collect & fits & !(|overlap);
   assign unassembled = collect & !store & !duplicate;
-  assign drop        = duplicate | (use_ctx & (state_cur == ST_DONE));
+
+  // A context counts the fragments dropped against it, and its last packet
+  // reports them with its last beat. A fragment is bypassed instead when the
+  // count is full, when its beat carries another entry (its context's entry
+  // aged out after the context completed), or when it meets the context in
+  // the cycle of the free, since the last beat can be loaded in that cycle.
+  assign freeing   = job_done & (job_done_ctx == s3_ctx);
+  assign countable = s3_entry_same & !(|(drops_full & s3_ctx_onehot)) & !freeing;
+  assign drop      = countable & (duplicate | (use_ctx & (state_cur == ST_DONE)));
 
   // cut the hole
   logic [3:0] spare;
@@ -286,6 +299,21 @@ module slice_holes
 
   assign upd_valid = collect;
   assign complete  = !(|upd_hole_valid) & upd_end_known;
+
+  // count the drop
+  logic [USER_DROPS_W-1:0] drops_sel;
+  logic [USER_DROPS_W-1:0] upd_drops;
+
+  always_comb begin
+    drops_sel = '0;
+    for (int index = 0; index < NUM_CONTEXTS; index++) begin
+      if (s3_ctx_onehot[index]) begin
+        drops_sel = drops_sel | ctx_drops[index];
+      end
+    end
+  end
+
+  assign upd_drops = s3_alloc ? '0 : drops_sel + USER_DROPS_W'(drop);
 
   // next state of the S3 context
   logic       op;
@@ -342,6 +370,7 @@ module slice_holes
     logic               alloc_here;
     logic               header_here;
     logic               dyn_here;
+    logic               drops_here;
     logic               done_here;
     logic               evict_here;
     logic               expirable;
@@ -355,6 +384,9 @@ module slice_holes
     logic               clk_key;
     logic               clk_header;
     logic               clk_dyn;
+    logic               clk_drops;
+    logic [USER_DROPS_W-1:0] drops_q;
+    logic               drops_full_q;
     logic               clk_state;
     logic               clk_timer;
     logic [103:0]       key_q;
@@ -376,6 +408,7 @@ module slice_holes
     assign alloc_here  = !hold & hit & frag & s3_alloc;
     assign header_here = alloc_here | (!hold & hit & store & (s3_frag_first == 8'd0));
     assign dyn_here    = !hold & hit & collect;
+    assign drops_here  = !hold & hit & use_ctx;
     assign done_here   = job_done & (job_done_ctx == CTX_W'(index));
     assign expirable   = (state_q[index] == ST_COLLECT) | (state_q[index] == ST_UNASM_SEND)
                        | (state_q[index] == ST_UNASM_IDLE);
@@ -439,6 +472,27 @@ module slice_holes
       end_q        <= upd_end;
       tail_q       <= upd_tail;
     end
+
+    // drops, written for every fragment routed to the context
+    fre_clock_gate u_drops_gate (
+      .clk         (clk_root),
+      .enable      (drops_here | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_drops)
+    );
+
+    always_ff @(posedge clk_drops) begin
+      if (!rst_n) begin
+        drops_q      <= '0;
+        drops_full_q <= 1'b0;
+      end else begin
+        drops_q      <= upd_drops;
+        drops_full_q <= &upd_drops;
+      end
+    end
+
+    assign ctx_drops[index]  = drops_q;
+    assign drops_full[index] = drops_full_q;
 
     // state and pending early expiry
     always_comb begin

@@ -25,6 +25,7 @@ module slice_match
   // context registers
   input  logic [NUM_CONTEXTS-1:0]              ctx_valid,
   input  logic [NUM_CONTEXTS-1:0][103:0]       ctx_key,
+  input  logic [NUM_CONTEXTS-1:0][ENTRY_W-1:0] ctx_entry,
   input  logic [NUM_CONTEXTS-1:0][3:0]         ctx_hole_valid,
   input  logic [NUM_CONTEXTS-1:0][3:0][7:0]    ctx_hole_first,
   input  logic [NUM_CONTEXTS-1:0][3:0][7:0]    ctx_hole_last,
@@ -55,6 +56,7 @@ module slice_match
   output logic [31:0]                          s3_hash,
   output logic [15:0]                          s3_tunnel,
   output logic [ENTRY_W-1:0]                   s3_entry,
+  output logic                                 s3_entry_same,
   output logic [103:0]                         s3_key,
   output logic                                 s3_route,
   output logic                                 s3_alloc,
@@ -191,6 +193,16 @@ module slice_match
     end
   end
 
+  // compare the beat's entry with the one its context opened with
+  logic [NUM_CONTEXTS-1:0] entry_equal;
+  logic                    entry_same;
+
+  for (genvar index = 0; index < NUM_CONTEXTS; index++) begin : g_entry
+    assign entry_equal[index] = (ctx_entry[index] == s2_entry_q);
+  end
+
+  assign entry_same = (|(key_equal & entry_equal)) | (forward_open & (s3_entry == s2_entry_q));
+
   // select the holes as S3 leaves them
   logic [3:0]         sel_hole_valid;
   logic [3:0][7:0]    sel_hole_first;
@@ -270,6 +282,7 @@ module slice_match
     s3_hash       <= s2_hash_q;
     s3_tunnel     <= s2_tunnel_q;
     s3_entry      <= s2_entry_q;
+    s3_entry_same <= entry_same;
     s3_key        <= s2_key;
     s3_route      <= s2_route & !s2_op_q;
     s3_alloc      <= s2_alloc & s2_first_q & !s2_op_q;

@@ -25,11 +25,6 @@ module slice_read
   input  logic [ENTRY_W-1:0]                    bypass_entry,
   output logic                                  bypass_full,
 
-  // dropped fragments
-  input  logic                                  drop_push,
-  input  logic [ENTRY_W-1:0]                    drop_entry,
-  output logic                                  drop_full,
-
   // context registers
   input  logic [NUM_CONTEXTS-1:0]               ctx_done,
   input  logic [NUM_CONTEXTS-1:0][103:0]        ctx_key,
@@ -45,6 +40,7 @@ module slice_read
   input  logic [NUM_CONTEXTS-1:0][7:0]          ctx_end,
   input  logic [NUM_CONTEXTS-1:0][2:0]          ctx_tail,
   input  logic [NUM_CONTEXTS-1:0][COUNT_W-1:0]  ctx_frags,
+  input  logic [NUM_CONTEXTS-1:0][USER_DROPS_W-1:0] ctx_drops,
   output logic                                  job_done,
   output logic [CTX_W-1:0]                      job_done_ctx,
 
@@ -81,7 +77,6 @@ module slice_read
   localparam int JOB_DEPTH    = 8;
   localparam int BYPASS_DEPTH = 4;
   localparam int FIFO_DEPTH   = 4;
-  localparam int DROP_DEPTH   = 4;
   localparam int PKT_DEPTH    = 2;
 
   // Magnitude compares are written as trees: a plain <= maps to a ripple of
@@ -138,8 +133,8 @@ module slice_read
     job_has_bypass_q[job_wr_q] <= job_has_bypass;
   end
 
-  // jobs_waiting_q and drops_waiting_q repeat a count != 0 from flops of
-  // their own for the root gate, away from the count's other loads.
+  // jobs_waiting_q repeats a count != 0 from a flop of its own for the root
+  // gate, away from the count's other loads.
   assign job_count_next = (job_push & !job_pop) ? job_count_q + 4'd1
                         : (job_pop & !job_push) ? job_count_q - 4'd1 : job_count_q;
 
@@ -291,50 +286,6 @@ module slice_read
 
   assign bypass_full = (bp_count_q == 3'(BYPASS_DEPTH));
 
-  // drop queue
-  logic [DROP_DEPTH-1:0][ENTRY_W-1:0] drop_entry_q;
-  logic [1:0]                         drop_wr_q;
-  logic [1:0]                         drop_rd_q;
-  logic [2:0]                         drop_count_q;
-  logic [2:0]                         drop_count_next;
-  logic                               drops_waiting_q;
-  logic                               drop_pop;
-  logic                               clk_drop;
-
-  fre_clock_gate u_drop_gate (
-    .clk         (clk_root),
-    .enable      (drop_push),
-    .test_enable (scan_en),
-    .gated_clk   (clk_drop)
-  );
-
-  always_ff @(posedge clk_drop) begin
-    drop_entry_q[drop_wr_q] <= drop_entry;
-  end
-
-  assign drop_count_next = (drop_push & !drop_pop) ? drop_count_q + 3'd1
-                         : (drop_pop & !drop_push) ? drop_count_q - 3'd1 : drop_count_q;
-
-  always_ff @(posedge clk_root) begin
-    if (!rst_n) begin
-      drop_wr_q       <= '0;
-      drop_rd_q       <= '0;
-      drop_count_q    <= '0;
-      drops_waiting_q <= 1'b0;
-    end else begin
-      drop_count_q    <= drop_count_next;
-      drops_waiting_q <= (drop_count_next != '0);
-      if (drop_push) begin
-        drop_wr_q <= drop_wr_q + 2'd1;
-      end
-      if (drop_pop) begin
-        drop_rd_q <= drop_rd_q + 2'd1;
-      end
-    end
-  end
-
-  assign drop_full = (drop_count_q == 3'(DROP_DEPTH));
-
   // planner states
   typedef enum logic [2:0] {
     P_IDLE,
@@ -372,6 +323,7 @@ module slice_read
   logic [PKT_DEPTH-1:0]                pq_cmp_q;
   logic [PKT_DEPTH-1:0][COUNT_W-1:0]   pq_frags_q;
   logic [PKT_DEPTH-1:0][PKTS_W-1:0]    pq_pkts_q;
+  logic [PKT_DEPTH-1:0][USER_DROPS_W-1:0] pq_drops_q;
   logic                                pq_wr_q;
   logic                                pq_rd_q;
   logic [1:0]                          pq_count_q;
@@ -882,6 +834,24 @@ module slice_read
     assign pq_cmp_q[slot]    = cmp_q;
     assign pq_frags_q[slot]  = frags_q;
     assign pq_pkts_q[slot]   = pkts_q;
+
+    // Clear the drops on the push and take the context's count as its job
+    // ends, which is the free. The last packet pushed is the job's last.
+    logic       clk_drops;
+    logic [USER_DROPS_W-1:0] drops_q;
+
+    fre_clock_gate u_drops_gate (
+      .clk         (clk_root),
+      .enable      ((pq_push & (pq_wr_q == 1'(slot))) | (job_done & (pq_wr_q != 1'(slot)))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_drops)
+    );
+
+    always_ff @(posedge clk_drops) begin
+      drops_q <= pq_push ? '0 : ctx_drops[view_ctx];
+    end
+
+    assign pq_drops_q[slot] = drops_q;
   end
 
   always_ff @(posedge clk_root) begin
@@ -1103,6 +1073,15 @@ module slice_read
   end
   assign load_bytes = cur_bypass_q ? bp_bytes_q[bp_rd_q] : fifo_bytes_q[fifo_rd_q];
 
+  // report the context's drops on its last beat
+  // A job can end in the cycle that loads its last beat, so its count is then
+  // taken from the context directly.
+  logic [USER_DROPS_W-1:0] head_drops;
+  logic [USER_DROPS_W-1:0] last_drops;
+
+  assign head_drops = (job_done & (pq_rd_q != pq_wr_q)) ? ctx_drops[view_ctx] : pq_drops_q[pq_rd_q];
+  assign last_drops = (load_last & !cur_bypass_q) ? head_drops : '0;
+
   fre_clock_gate u_out_gate (
     .clk         (clk_root),
     .enable      (load | eg_valid_q | !rst_n),
@@ -1121,7 +1100,7 @@ module slice_read
       eg_valid_q <= load;
       eg_data_q  <= load ? load_data : '0;
       eg_last_q  <= load & load_last;
-      eg_user_q  <= load ? cur_user_q : '0;
+      eg_user_q  <= load ? {cur_user_q[USER_W-1:USER_TUNNEL_LSB], last_drops, cur_user_q[USER_DROPS_LSB-1:0]} : '0;
       for (int lane = 0; lane < KEEP_W; lane++) begin
         eg_keep_q[lane] <= load & (lane < load_bytes);
       end
@@ -1134,28 +1113,21 @@ module slice_read
   assign eg_last  = eg_last_q;
   assign eg_user  = eg_user_q;
 
-  // completion register; the egress post goes ahead of drops
+  // completion register
   logic               cmp_valid_q;
   logic [ENTRY_W-1:0] cmp_entry_q;
   logic [COUNT_W-1:0] cmp_frags_q;
   logic [PKTS_W-1:0]  cmp_pkts_q;
 
-  logic               drop_want;
   logic               cmp_load;
   logic [ENTRY_W-1:0] cmp_entry_next;
   logic [COUNT_W-1:0] cmp_frags_next;
   logic [PKTS_W-1:0]  cmp_pkts_next;
 
-  assign drop_want = !post_want & (drop_count_q != '0);
-  assign drop_pop  = drop_want & cmp_free;
-  assign cmp_load  = post_want | drop_want;
+  assign cmp_load = post_want;
 
   always_comb begin
-    if (!post_want) begin
-      cmp_entry_next = drop_entry_q[drop_rd_q];
-      cmp_frags_next = COUNT_W'(1);
-      cmp_pkts_next  = '0;
-    end else if (egress_q == E_IDLE) begin
+    if (egress_q == E_IDLE) begin
       cmp_entry_next = head_cmp_entry;
       cmp_frags_next = head_cmp_frags;
       cmp_pkts_next  = head_cmp_pkts;
@@ -1210,12 +1182,12 @@ module slice_read
   // Each term is a state in which a gate below the root can open or a root
   // register can change: the planner busy or a job waiting, the read stages,
   // a packet waiting to start, a posting, a grant or a slot while sending, the
-  // output register, a completion held or a drop waiting. Pushes from S4 ask
+  // output register or a completion held. Pushes from S4 ask
   // through the store's request. A completion that waits for cmp_ready keeps
   // the root open through cmp_valid_q, so cmp_ready stays out of the enable.
   assign wake = plan_busy_q | jobs_waiting_q | a_valid_q | b_valid_q
               | ((egress_q == E_IDLE) & (pq_count_q != '0)) | (egress_q == E_POST)
               | ((egress_q == E_REQ) & grant_q) | ((egress_q == E_SEND) & slot_q)
-              | eg_valid_q | cmp_valid_q | drops_waiting_q;
+              | eg_valid_q | cmp_valid_q;
 
 endmodule

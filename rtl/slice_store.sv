@@ -42,10 +42,8 @@ module slice_store
   output logic [ENTRY_W-1:0]           bypass_entry,
   input  logic                         bypass_full,
 
-  // dropped fragments
+  // dropped fragments, for the counter
   output logic                         drop_push,
-  output logic [ENTRY_W-1:0]           drop_entry,
-  input  logic                         drop_full,
 
   // bank reads and memory BIST
   input  logic [NUM_BANKS-1:0]         read_valid,
@@ -300,7 +298,6 @@ module slice_store
 
   assign hold = s4_valid_q & (|(bank_touch & queue_stuck)
                             | (bypass_now & bypass_full)
-                            | (drop_now & drop_full)
                             | (job_now & job_full));
 
   assign job_offer      = job_now;
@@ -317,8 +314,7 @@ module slice_store
   assign bypass_tunnel = s4_tunnel_q;
   assign bypass_entry  = s4_entry_q;
 
-  assign drop_push  = go & drop_now;
-  assign drop_entry = s4_entry_q;
+  assign drop_push = go & drop_now;
 
   // advance the packet state
   always_ff @(posedge clk_s4) begin

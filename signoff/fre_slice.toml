@@ -80,11 +80,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "no logic of the RTL reads test_mode: scan_en alone switches the scan flops and the clock gates' test enables (a weakness of the scan interface, listed in the specification, Interface, Scan)"
 
-[[allow]]
-what = "constant_output"
-names = ["eg_user[40]", "eg_user[41]", "eg_user[42]", "eg_user[43]", "eg_user[44]", "eg_user[45]", "eg_user[46]", "eg_user[47]"]
-reason = "dgram_tuser bits 47:40 are zero on every beat (Interface, Datagram stream out), and a slice's eg_user is copied to it"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -32,11 +32,11 @@ package fre_ref_model;
   localparam int ENTRY_SLACK = 32;
 
   // The model counts an entry complete when its last REENTRY is accepted or
-  // its last fragment is dropped. The design counts a REENTRY at once, and
-  // the packet count of a completion before the packet leaves dgram_*, but a
-  // drop reaches it some cycles later. A first beat of the same datagram
-  // within this window after the drop may still be counted into the entry,
-  // and the model then settles it from the returned packet.
+  // its last fragment is resolved. The design counts a REENTRY at once, and
+  // a slice reports its packets and drops before the packet leaves dgram_*,
+  // so an entry completed by a REENTRY is exact. One completed otherwise may
+  // still take a first beat within this window, and the model then settles
+  // it from the returned packet.
   localparam int COMPLETE_WINDOW = 24;
 
   // Entry ages are kept in steps of half a TIMEOUT, so an entry ages out
@@ -78,7 +78,6 @@ package fre_ref_model;
     longint      quiet_cycle;
     longint      number_cycle;
     longint      complete_at;
-    longint      drop_cycle;
     bit          reentry_last;
     int          age_low;
     int          age_high;
@@ -107,7 +106,6 @@ package fre_ref_model;
       quiet_cycle       = -1;
       number_cycle      = -1;
       complete_at       = -1;
-      drop_cycle        = -1;
       reentry_last      = 0;
       age_low           = 0;
       age_high          = 0;
@@ -545,19 +543,14 @@ package fre_ref_model;
     endfunction
 
     // A first beat taken in the cycle of the REENTRY that completes an entry,
-    // or later, finds the entry complete, unless a drop of it may still be on
-    // its way. An aged entry that may still be in a slice may take the beat
-    // too, because the slice posts a packet's completion a few cycles before
-    // the packet leaves dgram_*.
+    // or later, finds the entry complete. An aged entry that may still be in a
+    // slice may take the beat too, because the slice posts a packet's
+    // completion a few cycles before the packet leaves dgram_*.
     function bit may_be_twin(fre_entry entry, longint cycle);
-      bit dropped_lately;
-      dropped_lately = entry.drop_cycle >= 0 && cycle - entry.drop_cycle <= COMPLETE_WINDOW;
       if (entry.aged)
-        return entry.in_slice() || dropped_lately;
-      if (entry.complete_cycle < 0)
+        return entry.in_slice();
+      if (entry.complete_cycle < 0 || entry.reentry_last)
         return 0;
-      if (entry.reentry_last)
-        return dropped_lately;
       return cycle - entry.complete_cycle <= COMPLETE_WINDOW;
     endfunction
 
@@ -612,8 +605,6 @@ package fre_ref_model;
       twin.returned          += entry.returned;
       twin.reentries_arrived += entry.reentries_arrived;
       twin.held              += entry.held;
-      if (entry.drop_cycle > twin.drop_cycle)
-        twin.drop_cycle = entry.drop_cycle;
       foreach (outstanding[k]) begin
         if (outstanding[k].entry == entry)
           outstanding[k].entry = twin;
@@ -662,9 +653,25 @@ package fre_ref_model;
 
     function void drop(fre_fragment frag, int slice, longint cycle);
       dropped[slice].add();
-      entry_by_id[frag.entry_id].drop_cycle = cycle;
       resolve(frag, cycle);
       decision = "dropped";
+    endfunction
+
+    // A slice drops a fragment against its context only when the fragment's
+    // entry is the one that the context opened with, and bypasses it
+    // otherwise (the context's entry aged out before this fragment came).
+    function void drop_against(fre_context ctx, fre_fragment frag, key_t key, longint cycle);
+      fre_entry own;
+      fre_entry opened;
+      own    = entry_by_id[frag.entry_id];
+      opened = entry_by_id[ctx.entry_id];
+      if (own == opened) begin
+        drop(frag, ctx.slice, cycle);
+        return;
+      end
+      if (own.twin == opened)
+        undefined($sformatf("fragment %s may or may not carry the entry of its context", frag.label));
+      bypass(frag, key, ctx.slice, cycle, "another entry than its context's");
     endfunction
 
     // rebuild length, flags and checksum
@@ -855,7 +862,7 @@ package fre_ref_model;
         return;
       end
       if (ctx.all_received(first, last)) begin
-        drop(frag, ctx.slice, cycle);
+        drop_against(ctx, frag, key, cycle);
         return;
       end
       hole = ctx.hole_of(first, last);
@@ -966,7 +973,7 @@ package fre_ref_model;
             if (!frag.ahead_of_free
                 && (ctx.completer.last_cycle < 0 || frag.first_cycle > ctx.completer.last_cycle + DROP_WINDOW))
               undefined($sformatf("fragment %s arrives while its complete context may be sending", frag.label));
-            drop(frag, slice, cycle);
+            drop_against(ctx, frag, key, cycle);
           end
           CTX_UNASSEMBLED: begin
             // A fragment past 2 KB is bypassed whether it meets this context,

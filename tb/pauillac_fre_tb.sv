@@ -1482,7 +1482,7 @@ module pauillac_fre_tb;
   // holds that one fragment only.
   task automatic order_p2_p8();
     fre_fragment held[$];
-    fre_fragment dropped;
+    fre_fragment copy;
     fre_fragment later;
     fre_datagram datagram;
     fre_flow     owner;
@@ -1490,6 +1490,7 @@ module pauillac_fre_tb;
     fre_desc     first;
     fre_desc     second;
     string       name;
+    longint      at;
     owner = new(rng);
     flow  = new(rng);
     datagram = make_datagram(owner, 64, "K");
@@ -1497,43 +1498,55 @@ module pauillac_fre_tb;
     send_fragment(held[0]);
     wait_first_beat(held[0], 200);
 
-    // The walk starts a few cycles after the drop completes, at a time that
-    // only the design knows, so the second PLAIN is swept across it.
-    note("P2 PLAINs behind an entry completed by a dropped fragment, swept over 8 cycles");
+    // A copy of K's stored fragment with another flow hash opens an entry of
+    // its own, and the slice returns it, because the copy's entry is not its
+    // context's. The walk starts a few cycles after the copy's REENTRY, at a
+    // time that only the design knows, so the second PLAIN is swept across it.
+    note("P2 PLAINs behind an entry completed by a returned copy's REENTRY, swept over 8 cycles");
     for (int k = 1; k <= 8; k++) begin
       log_start = release_log.size();
       name = $sformatf("P2 %0d", k);
-      dropped = held[0].duplicate();
-      dropped.tuser[31:0] = flow.hash;
-      dropped.label = {name, " drop"};
-      send_fragment(dropped);
-      void'(plain_after(flow.hash, {name, " a"}, dropped, 1));
-      void'(plain_after(flow.hash, {name, " b"}, dropped, 1 + k));
+      copy = held[0].duplicate();
+      copy.tuser[31:0] = flow.hash;
+      copy.label = {name, " copy"};
+      withhold_prefixes = '{copy.label};
+      send_fragment(copy);
+      void'(plain_after(flow.hash, {name, " a"}, copy, 1));
+      wait_returned(copy.label, 400);
+      withhold_prefixes = {};
+      at = cycle + 4;
+      release_withheld({"R(", copy.label, ")"}, at);
+      second = send_plain(flow.hash, {name, " b"});
+      second.not_before = at + k - 1;
       wait_release({name, " b"}, 400);
-      check_flow_order(flow.hash, '{{name, " a"}, {name, " b"}}, name, log_start);
-      expect_unflagged('{{name, " a"}, {name, " b"}}, name);
+      check_flow_order(flow.hash, '{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}}, name, log_start);
+      expect_unflagged('{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}}, name);
       wait_cycles(COMPLETE_WINDOW + 8);
     end
 
-    // Either outcome is correct, depending on whether the design had seen the
-    // entry complete. The model settles it from the release order.
-    note("P8 first beat of the datagram after its entry completed by a drop, swept over 14 cycles");
+    // Either outcome is correct, depending on whether the first beat came
+    // before the REENTRY. The model settles it from the release order.
+    note("P8 first beat of the flow around the REENTRY that completes its entry, swept over 14 cycles");
     for (int k = 1; k <= 14; k++) begin
       log_start = release_log.size();
       name = $sformatf("P8 %0d", k);
-      dropped = held[0].duplicate();
-      dropped.tuser[31:0] = flow.hash;
-      dropped.label = {name, " drop"};
+      copy = held[0].duplicate();
+      copy.tuser[31:0] = flow.hash;
+      copy.label = {name, " copy"};
+      withhold_prefixes = '{copy.label};
+      send_fragment(copy);
+      first = plain_after(flow.hash, {name, " a"}, copy, 1);
+      wait_returned(copy.label, 400);
+      withhold_prefixes = {};
+      at = cycle + 8;
+      release_withheld({"R(", copy.label, ")"}, at);
       later = bypass_fragment(flow, datagram.ident, {name, " late"});
-      dropped.not_before = cycle + 2;
-      later.not_before   = cycle + 2 + k;
-      send_fragment(dropped);
-      first = plain_after(flow.hash, {name, " a"}, dropped, 1);
+      later.not_before = at - 4 + k;
       send_fragment(later);
       second = plain_after(flow.hash, {name, " b"}, later, 1);
       wait_release({name, " b"}, 600);
-      expect_unflagged('{{name, " a"}, {name, " b"}, {"R(", name, " late)"}}, name);
-      check_flow_order(flow.hash, '{"*", "*", {name, " b"}}, name, log_start);
+      expect_unflagged('{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}, {"R(", name, " late)"}}, name);
+      check_flow_order(flow.hash, '{{"R(", copy.label, ")"}, "*", "*", {name, " b"}}, name, log_start);
       wait_cycles(COMPLETE_WINDOW + 8);
     end
     send_fragment(held[1]);
@@ -3592,11 +3605,9 @@ module pauillac_fre_tb;
 
   // The same with four copies, while the seven other slices post completions
   // of pieces that expire on one tick and a bypassed packet of the slice
-  // waits behind the datagram. The first copy's drop reaches the completion
-  // port a few cycles either side of the pieces' completions. The completion
-  // round robin last served the datagram's slice, so its drops are granted
-  // last, the slice's completion port waits, and the bypassed packet's
-  // completion is posted ahead of the last drop.
+  // waits behind the datagram. The datagram's drops reach the pending table's
+  // apply stage while the pieces' completions are granted to it, so the drops
+  // must take the stage ahead of them.
   task automatic sequencer_late_drop_crowded(int slice, int lead);
     fre_fragment list[$];
     fre_datagram datagram;
@@ -3619,11 +3630,13 @@ module pauillac_fre_tb;
     wait_quiet(4000);
 
     // A piece's completion reaches the completion port 6 cycles before its
-    // only beat leaves dgram_*, and a drop's 10 cycles after the copy is taken.
-    // The offset is that of the first copy's drop.
-    for (int offset = -2; offset <= 3; offset++) begin
-      name = $sformatf("S10.%0d", offset + 3);
-      note($sformatf("%s: the first copy's drop %0d cycles after the pieces' completions", name, offset));
+    // only beat leaves dgram_*, and the pieces are granted one a cycle from 2
+    // cycles later. The datagram's drops take the apply stage in the cycle in
+    // which its last beat is on dgram_*. The offset counts the pieces granted
+    // before the drops come.
+    for (int offset = 0; offset <= 5; offset++) begin
+      name = $sformatf("S10.%0d", offset + 1);
+      note($sformatf("%s: the datagram's drops after %0d of the pieces' completions", name, offset));
       base = tick_left;
       while (base < cycle + 16)
         base += TICK_CYCLES;
@@ -3640,8 +3653,8 @@ module pauillac_fre_tb;
         send_fragment(list[0]);
       end
 
-      // place the datagram's last beat so that the copy's drop meets them
-      last = base + 2 * TICK_CYCLES - 6 - 10 + lead + 3 + offset;
+      // place the datagram's last beat so that its drops meet them
+      last = base + 2 * TICK_CYCLES - 6 + 2 + offset;
       late_drop_case(name, slice, lead, 4, last - late_drop_span - 1, 1'b1);
     end
   endtask
@@ -3656,15 +3669,8 @@ module pauillac_fre_tb;
     sequencer_completion_trail(7);
     sequencer_queued_completions(4);
     sequencer_aged_shared();
-
-    // Run S10 only with +late_drop. It fails until the slice reports a drop
-    // against a complete context before the datagram's REENTRY can be taken.
-    if ($test$plusargs("late_drop")) begin
-      sequencer_late_drop(3, 10);
-      sequencer_late_drop_crowded(3, 10);
-    end else begin
-      note("S10 is left out, since it fails on this RTL (+late_drop runs it)");
-    end
+    sequencer_late_drop(3, 11);
+    sequencer_late_drop_crowded(3, 11);
   endtask
 
   // run selection

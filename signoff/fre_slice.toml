@@ -51,6 +51,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# The slice's own bench drives its ports directly, to see what the top's
+# bench can't: the drop count on a context's last beat (eg_user bits 47:40),
+# which stops at the top's centre register.
+[[extra_bench]]
+top = "fre_slice_tb"
+files = ["tb/fre_slice_tb.sv"]
+plusargs = ["+test=drops"]
+timescale = "1ns/1ps"
+
 # SRAM power for static IR
 # The specification gives 3 mW at full access rate and 0.1 mW disabled, so a
 # bank draws 0.1 + 2.9 x duty mW. The busiest bank's enable duty in the

@@ -1477,9 +1477,9 @@ module pauillac_fre_tb;
     check_flow_order(flow.hash, '{"R(P6d/0)", "R(P6b)"}, "P6", log_start);
   endtask
 
-  // Entry completed by a dropped fragment. The drop is made with a duplicate
-  // of a stored fragment that carries another flow hash, so that the entry
-  // holds that one fragment only.
+  // Entry of one fragment, made with a duplicate of a stored fragment that
+  // carries another flow hash. Its entry is not its context's, so the slice
+  // returns it, and its REENTRY completes the entry.
   task automatic order_p2_p8();
     fre_fragment held[$];
     fre_fragment copy;
@@ -2747,7 +2747,7 @@ module pauillac_fre_tb;
 
   // Each slice holds four one-beat datagrams behind a held dgram_tready and a
   // fifth that collects. Its duplicates are dropped while the datagrams leave
-  // back to back, so every slice posts completions faster than they are taken.
+  // back to back, and the fifth reports them on its last beat.
   task automatic completion_burst();
     fre_fragment openers[$];
     fre_fragment lasts[$];
@@ -2755,7 +2755,7 @@ module pauillac_fre_tb;
     fre_fragment copy;
     fre_fragment first_copy;
     fre_datagram datagram;
-    note("completions from every slice at once, from datagrams leaving and from drops");
+    note("completions from every slice at once, and drops counted in the collecting contexts");
     dgram_hold = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -3173,10 +3173,9 @@ module pauillac_fre_tb;
     expect_unflagged('{"R(S6 cx)", "S6 cxp", "R(S6 ca)", "S6 cap"}, "S6");
   endtask
 
-  // Every slice returns a one-beat piece on the same tick. The egress last
-  // served slice k, so the piece of slice k+1 leaves first, and a drop in
-  // slice k+1 last moved the completion round robin, so its completion is
-  // granted last. A first beat of the piece's flow hash and identification,
+  // Every slice returns a one-beat piece on the same tick. The egress and the
+  // completion round robin last served slice k, so the piece of slice k+1
+  // leaves first, and its piece also reports a copy dropped in its context. A first beat of the piece's flow hash and identification,
   // taken with the piece's REENTRY, must open an entry of its own.
   task automatic sequencer_completion_trail(int slice);
     fre_flow     trail_flows[NUM_SLICES];
@@ -3248,7 +3247,7 @@ module pauillac_fre_tb;
     for (int s = 0; s < NUM_SLICES; s++)
       void'(send_plain(trail_flows[s].hash, $sformatf("%s p%0d", name, s)));
 
-    // drop a copy in slice k+1
+    // drop a copy in slice k+1, which its piece reports
     send_fragment(openers[next].duplicate());
 
     // wait for the new datagrams
@@ -3409,9 +3408,7 @@ module pauillac_fre_tb;
   endtask
 
   // Two one-beat packets of one slice leave back to back while the other
-  // seven slices keep the completion round robin busy with drops, so the
-  // completion of the second packet is still queued behind the drops when the
-  // first one's is applied. A first beat of the second packet's flow hash and
+  // seven slices drop copies, which their datagrams report later. A first beat of the second packet's flow hash and
   // identification, taken with its REENTRY, must open an entry of its own.
   task automatic sequencer_queued_completions(int slice);
     fre_fragment openers[NUM_SLICES];
@@ -3425,7 +3422,7 @@ module pauillac_fre_tb;
     fre_desc     reentry;
     string       name;
     name = $sformatf("S9.%0d", slice);
-    note($sformatf("two packets of slice %0d back to back while the other slices post drops", slice));
+    note($sformatf("two packets of slice %0d back to back while the other slices drop copies", slice));
     wait_quiet(4000);
     set_timeout(TIMEOUT_DEFAULT);
     log_start = release_log.size();

@@ -69,11 +69,15 @@ it, or returns it alone as a bypassed packet. A context keeps the entry of
 the fragment that opened it, and later fragments of the datagram are stored
 in it whatever entry the lookup gave them. A context returns everything it
 holds as one or two packets (assembled, pieces or timeout) and posts them to
-its own entry, while a dropped or bypassed fragment posts to the entry it
-carries. A packet leaves, and its REENTRY can come, once its completion has
+its own entry, while a bypassed fragment posts to the entry it carries. A
+fragment is dropped only against a context of its datagram that opened with
+the fragment's entry. The context counts the drop and reports it with what it
+returns, or, once it has returned and until its completion is applied, adds
+it to that completion. A context that has returned stores nothing more until
+then. A packet leaves, and its REENTRY can come, once its completion has
 been applied. One entry may age out at any time while it is live. It then
 drains with bit 62 once it is the oldest of its flow, leaves its flow, and
-keeps its number until it is complete. The runs below use four threads.
+keeps its number until it is complete. The runs below use six threads.
 
 .. list-table::
    :header-rows: 1
@@ -84,14 +88,14 @@ keeps its number until it is complete. The runs below use four threads.
      - time
      - result
    * - ``protocol``
-     - 2,926,403
-     - 10,815,116
-     - 107 s
+     - 1,469,486
+     - 5,090,050
+     - 41 s
      - no error
    * - ``pipeline``
      - 1,127,822
      - 7,472,244
-     - 88 s
+     - 44 s
      - no error
 
 A two-flow run of ``protocol`` before it had ageing (three datagrams, three
@@ -253,20 +257,22 @@ the contract and must go into the interface and unit descriptions.
     refused the fragment, the table would count it into a new entry, the aged
     entry would get one fragment more than it counted, and neither entry
     would complete (P12).
-13. **A packet leaves only once its completion is applied.** The egress holds
-    the first beat of a packet while a packet completion of its slice is on
-    its way to the table, so the lookup sees the entry complete by the time
-    the packet's REENTRY can be taken. Without the hold, a first beat taken
-    with or after the REENTRY is counted into the entry that the REENTRY
-    completed (P13). The hold covers packet completions only. A slice posts a
-    packet's completion ahead of its queued drops, so the completion of a
-    dropped fragment can still be on its way when a REENTRY is taken, and a
-    first beat taken then still counts into the entry, a window that
-    *Interface* states under *Pending entries*. The check of completeness at
-    the ports therefore counts a packet as soon as it has left but a drop
-    only once its completion is applied. Counted when posted, a drop fails
-    the check in five steps: a fragment is dropped, and the next first beat
-    of its datagram is counted into the entry before the drop is applied.
+13. **A packet leaves only once its completion is applied, and a drop is
+    reported with its context's packets.** The egress holds the first beat
+    of a packet while a packet completion of its slice is on its way to the
+    table, so the lookup sees the entry complete by the time the packet's
+    REENTRY can be taken. Without the hold, a first beat taken with or after
+    the REENTRY is counted into the entry that the REENTRY completed (P13).
+    A fragment dropped against a context is counted in the context and
+    carried on the last beat of its last packet, and the top applies the
+    count ahead of the completion grant, so it reaches the table before that
+    packet's REENTRY can be taken. A fragment that its context can't report
+    to its own entry is bypassed. The check of completeness at the ports
+    therefore counts a packet as soon as it has left and a drop as soon as
+    the slice makes it, and a REENTRY that completes its entry at the ports
+    must find no drop of that entry on its way to the table. With drops
+    reported by completions of their own, which a slice can post behind its
+    packet's, the check fails in nine steps (P14).
 
 Counterexamples
 ---------------
@@ -292,8 +298,9 @@ P1. REENTRY released on arrival overtakes a held PLAIN (DR-3).
 P2. Entry freed at the start of its list walk (DR-4).
    1. First beat of D0 #1 accepted, E0 opens. PLAIN #2 and PLAIN #3 are
       numbered.
-   2. PLAIN #2 arrives and is held in E0. The slice drops the fragment and
-      completes it, so E0 is complete with PLAIN #2 in its list.
+   2. PLAIN #2 arrives and is held in E0. The slice returns the fragment as
+      a bypassed packet and its REENTRY arrives, so E0 is complete with
+      PLAIN #2 in its list.
    3. E0 is freed as its walk starts, and PLAIN #3 then arrives.
 
    Without the rule, PLAIN #3 finds no live entry and is released ahead of
@@ -332,7 +339,7 @@ P5. REENTRY descriptors of one entry out of arrival order.
 P6. Held REENTRY descriptors drained only on arrival.
    A REENTRY held in an entry that is not the oldest is never released once
    the older entry frees, and the entry never frees (the liveness property
-   fails after 25 steps). Correct: the held REENTRY is released as soon as
+   fails after 22 steps). Correct: the held REENTRY is released as soon as
    its entry becomes the oldest.
 
 P7. REENTRY presented ahead of a presentable PLAIN (decision 1).
@@ -348,8 +355,9 @@ P7. REENTRY presented ahead of a presentable PLAIN (decision 1).
 P8. First beat counted into a complete entry (decision 2).
    1. First beat of D0 #1 opens E0. PLAIN #2 is numbered, then the second
       first beat of D0 #3.
-   2. PLAIN #2 arrives and is held in E0. The slice drops fragment #1, so E0
-      is complete, drains PLAIN #2 and is about to free.
+   2. PLAIN #2 arrives and is held in E0. The slice returns fragment #1 as a
+      bypassed packet and its REENTRY arrives, so E0 is complete, drains
+      PLAIN #2 and is about to free.
    3. The first beat of #3 is accepted and counted into E0. It returns as a
       piece and its REENTRY stands at #1, behind PLAIN #2 already released.
 
@@ -411,21 +419,35 @@ P13. Packet returned before its completion is applied (decision 13).
    (run ``sequencer``, parts S7 with eight slices' completions at once and
    S9 with two completions of one slice queued).
 
+P14. Drop reported behind its context's packet (decision 13).
+   1. The first beats of D0 #1 and #2 are accepted and counted into E0.
+   2. The slice stores #1 in a new context and drops #2 against it, but
+      keeps the drop in a queue of its own.
+   3. The context returns #1 as one packet, whose completion is applied, and
+      the port takes its REENTRY. E0 is complete at the ports, while the
+      table still waits for the drop.
+
+   Correct: the context counts the drop and reports it with its packet, so
+   E0 is complete in the table when the REENTRY is taken (run
+   ``sequencer``, part S10, and the slice's own bench).
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
 The pipeline model removes the same rules at cycle level, plus two of its
 own (Q7 and Q8). Q1 to Q4 repeat P1 to P4, and Q9 and Q10 repeat P9 and
 P10, with cycle timing. The pipeline model has no ageing and no slice
-contexts, and returns a packet together with its completion, so P11 to P13
-have no pipeline case. The rule of P5 gives no counterexample at this size:
+contexts, and returns a packet together with its completion, so P11 to P14
+have no pipeline case. Its completion of fragments without a packet stands
+for the drop count that a last beat carries, which ``fre_seq`` applies in
+the same apply stage. The rule of P5 gives no counterexample at this size:
 the walk drains a held REENTRY within two cycles of its entry becoming the
 oldest, and a second REENTRY of the same entry needs a further first beat,
 which waits for a free entry. P5 is therefore left to the protocol model.
 Their traces are in ``build/model`` after ``make -C model counterexamples``,
-which searches with one thread to get the shortest trace and took 16
+which searches with one thread to get the shortest trace and took 11
 minutes for all variants of both models. The run of P6 explores the whole
-protocol model on that one thread, in about 200 s.
+protocol model on that one thread, in about 90 s.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +464,7 @@ protocol model on that one thread, in about 200 s.
      - release ahead of a held lower number
    * - P2, Q2
      - entry stays live until its list is empty
-     - 11
+     - 13
      - 9
      - release ahead of a held lower number
    * - P3, Q3
@@ -467,7 +489,7 @@ protocol model on that one thread, in about 200 s.
      - sequence order
    * - P6
      - held REENTRY descriptors drain when the entry is the oldest
-     - 25
+     - 22
      -
      - liveness
    * - P7
@@ -477,7 +499,7 @@ protocol model on that one thread, in about 200 s.
      - sequence order
    * - P8
      - first beat counts only into an incomplete entry
-     - 14
+     - 16
      -
      - sequence order
    * - Q7
@@ -515,6 +537,11 @@ protocol model on that one thread, in about 200 s.
      - 6
      -
      - first beat counted into an entry complete at the ports
+   * - P14
+     - drop reported with its context's packets
+     - 9
+     -
+     - REENTRY completes its entry at the ports while a drop is on its way
 
 Three pipeline cases give bench timing that the protocol cases do not:
 
@@ -580,11 +607,18 @@ What the models leave out
   of the protocol model that finishes (see above).
 - Several completions in one cycle, and the order of one slice's
   completions. The pipeline model takes at most one completion per cycle.
-  The protocol model applies everything posted to an entry in one step, so a
-  drop posted before a packet of the same entry is applied with it. In both
-  models a packet leaves only once its completion is applied. The egress
-  does this with one flag per slice, set while a packet completion of that
-  slice is on its way to the table, and the flag is not modelled.
+  The protocol model applies everything posted to an entry in one step. In
+  both models a packet leaves only once its completion is applied. The
+  egress does this with one flag per slice, set while a packet completion of
+  that slice is on its way to the table, and the flag is not modelled, nor
+  is the cycle in which the top applies a last beat's drop count.
+- The time between a completion's apply and the free of its context. In the
+  protocol model a context that has returned frees when its completion is
+  applied. In the design it stays until its last beat is loaded, so a
+  fragment whose lookup found the entry aged and covered can still meet it,
+  and the slice bypasses it because its entry is not the context's. The
+  slice's own bench (case D3) and the reference model of the top's bench
+  cover that case.
 - Datagrams that share flow hash and identification but differ in key. The
   model's datagram is the table's key, and a slice holds at most one context
   for it at a time.

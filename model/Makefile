@@ -10,7 +10,7 @@ MODELS  := protocol pipeline
 
 # Rule 6 of the pipeline model gives no counterexample at its size, because a
 # second REENTRY of one entry needs a free entry first (see the model-checking chapter of the specification).
-protocol_WEAKEN := 1 2 3 4 5 6 7 8 9 10 11 12 13
+protocol_WEAKEN := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 pipeline_WEAKEN := 1 2 3 4 5 7 8 9 10
 
 RUMUR_FLAGS := --deadlock-detection off --colour off

@@ -21,7 +21,8 @@ const
   -- is taken, 10 PLAIN drain and free while a REENTRY of the entry waits to be
   -- matched, 11 aged entry freed once drained instead of once complete,
   -- 12 aged entry takes no fragment while its datagram still collects, 13
-  -- packet returned before its completion is applied.
+  -- packet returned before its completion is applied, 14 drop reported by a
+  -- completion of its own, which the slice may post behind the packet's.
   WEAKEN      : 0;
 
 type
@@ -91,9 +92,19 @@ var
   -- first beats on their way to a slice, by datagram and entry
   to_slice     : array [Dgram] of array [Entry] of Count;
 
-  -- one slice context per datagram, with the entry that opened it
+  -- one slice context per datagram, with the entry that opened it, the
+  -- fragments dropped against it while it collects, and whether it has
+  -- returned what it holds and waits for its packets to leave
   ctx_frags    : array [Dgram] of Count;
+  ctx_drops    : array [Dgram] of Count;
+  ctx_done     : array [Dgram] of boolean;
   ctx_entry    : array [Dgram] of Entry;
+
+  -- drops made and not yet applied, those of them in posted completions, and
+  -- those waiting in the slice for a completion of their own (WEAKEN 14 only)
+  dropped      : array [Entry] of Count;
+  cmp_drops    : array [Entry] of Count;
+  queued_drops : array [Entry] of Count;
 
   -- completions posted and not applied, and returned packets, per entry
   cmp_frags    : array [Entry] of Count;
@@ -165,12 +176,11 @@ begin
 end;
 
 -- Complete by what has left and arrived at the ports, as the interface defines
--- it. A packet that has left counts even if its completion is not yet applied.
--- A drop counts only once applied, because a slice posts a packet's completion
--- ahead of its queued drops.
+-- it. A packet that has left counts even if its completion is not yet applied,
+-- and so does a fragment once the slice has dropped it.
 function complete_at_port(e : Entry) : boolean;
 begin
-  return entries[e].covered + early_frags[e] = entries[e].counted
+  return entries[e].covered + early_frags[e] + dropped[e] = entries[e].counted
        & entries[e].taken = entries[e].packets + early_packets[e];
 end;
 
@@ -258,7 +268,7 @@ end;
 -- fragment or packet in flight that carries the entry
 function in_flight(e : Entry) : boolean;
 begin
-  return cmp_frags[e] != 0 | returned[e] != 0
+  return cmp_frags[e] != 0 | returned[e] != 0 | queued_drops[e] != 0
        | exists d : Dgram do
            to_slice[d][e] != 0 | (ctx_frags[d] != 0 & ctx_entry[d] = e)
          end;
@@ -344,6 +354,16 @@ begin
   end;
 end;
 
+-- add drops to the entry's posted completion
+procedure post_drops(e : Entry; frags : Count);
+begin
+  assert entries[e].live "drops reported to a free entry";
+  assert entries[e].covered + cmp_frags[e] + frags <= entries[e].counted
+    "drops report more fragments than were counted into their entry";
+  cmp_frags[e] := cmp_frags[e] + frags;
+  cmp_drops[e] := cmp_drops[e] + frags;
+end;
+
 -- lower-numbered first beat not yet accepted
 function fragments_before(s : Seq) : boolean;
 begin
@@ -368,9 +388,14 @@ begin
       to_slice[d][e] := 0;
     end;
     ctx_frags[d] := 0;
+    ctx_drops[d] := 0;
+    ctx_done[d] := false;
     undefine ctx_entry[d];
   end;
   for e : Entry do
+    dropped[e] := 0;
+    cmp_drops[e] := 0;
+    queued_drops[e] := 0;
     cmp_frags[e] := 0;
     cmp_packets[e] := 0;
     returned[e] := 0;
@@ -460,6 +485,8 @@ ruleset e : Entry do
       entries[e].reentries := entries[e].reentries + 1;
     end;
     desc_port.index := entries[e].taken;
+    assert dropped[e] = 0 | !complete_at_port(e)
+      "REENTRY completes its entry at the ports while a drop of it is on its way to the table";
   end;
 end;
 
@@ -491,10 +518,14 @@ end;
 
 -- A slice stores a fragment in its datagram's context, which keeps the entry of
 -- the fragment that opened it, whatever entry the lookup gave later ones. A
--- dropped or bypassed fragment posts to its own entry.
+-- context that has returned what it holds stores nothing until its packets
+-- have left. A bypassed fragment posts to its own entry. A fragment is dropped
+-- only against a context of its own entry, which reports the drop with its
+-- packets: counted in the context while it collects, or added to its posted
+-- completion once it has returned.
 ruleset d : Dgram; e : Entry do
   rule "slice stores fragment"
-    to_slice[d][e] > 0
+    to_slice[d][e] > 0 & !ctx_done[d]
   ==>
   begin
     to_slice[d][e] := to_slice[d][e] - 1;
@@ -505,11 +536,18 @@ ruleset d : Dgram; e : Entry do
   end;
 
   rule "slice drops fragment"
-    to_slice[d][e] > 0
+    to_slice[d][e] > 0 & (ctx_frags[d] > 0 | ctx_done[d]) & ctx_entry[d] = e
   ==>
   begin
     to_slice[d][e] := to_slice[d][e] - 1;
-    post(e, 1, 0);
+    dropped[e] := dropped[e] + 1;
+    if WEAKEN = 14 then
+      queued_drops[e] := queued_drops[e] + 1;
+    elsif ctx_done[d] then
+      post_drops(e, 1);
+    else
+      ctx_drops[d] := ctx_drops[d] + 1;
+    end;
   end;
 
   rule "slice bypasses fragment"
@@ -524,12 +562,28 @@ end;
 -- context returns everything it holds, to its own entry
 ruleset d : Dgram; k : 1..FRAGS do
   rule "slice returns context"
-    ctx_frags[d] >= k
+    ctx_frags[d] >= k & !ctx_done[d]
   ==>
   begin
     post(ctx_entry[d], ctx_frags[d], k);
+    if ctx_drops[d] > 0 then
+      post_drops(ctx_entry[d], ctx_drops[d]);
+    end;
     ctx_frags[d] := 0;
-    undefine ctx_entry[d];
+    ctx_drops[d] := 0;
+    ctx_done[d] := true;
+  end;
+end;
+
+-- with WEAKEN 14, the slice posts a drop on its own, at any later time
+ruleset e : Entry do
+  rule "slice posts queued drop"
+    queued_drops[e] > 0
+  ==>
+  begin
+    queued_drops[e] := queued_drops[e] - 1;
+    post(e, 1, 0);
+    cmp_drops[e] := cmp_drops[e] + 1;
   end;
 end;
 
@@ -547,10 +601,18 @@ ruleset e : Entry do
     if WEAKEN != 13 then
       returned[e] := returned[e] + cmp_packets[e];
     end;
+    dropped[e] := dropped[e] - cmp_drops[e];
+    cmp_drops[e] := 0;
     cmp_frags[e] := 0;
     cmp_packets[e] := 0;
     early_frags[e] := 0;
     early_packets[e] := 0;
+    for d : Dgram do
+      if ctx_done[d] & ctx_entry[d] = e then
+        ctx_done[d] := false;
+        undefine ctx_entry[d];
+      end;
+    end;
   end;
 end;
 

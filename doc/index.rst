@@ -61,7 +61,8 @@ Each slice has six contexts (see *Sizes set after the first synthesis*). A
 context holds the key, four hole descriptors
 (first and last 8-byte unit), a timer, the header of the first fragment to
 arrive (replaced by that of the fragment at offset 0), the total length once
-the last fragment has been seen, its pending entry and a fragment count.
+the last fragment has been seen, its pending entry, a fragment count and a
+count of the fragments dropped against it.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +152,9 @@ descriptors and a list of PLAIN descriptors, both in arrival order. The
 release rules seen at the ports are in *Interface*, sections *Pending
 entries* and *Release order*.
 
-The slices post a completion for each packet that they return and each
-fragment that they drop, with the count of fragments covered and packets
-returned. A slice posts a packet's completion as it asks for the packet's
-egress slot, and the completion reaches the table through a capture stage, a
+The slices post a completion for each packet that they return, with the
+count of fragments covered and packets returned. A slice posts a packet's
+completion as it asks for the packet's egress slot, and the completion reaches the table through a capture stage, a
 buffer and a round-robin grant of one a cycle over the eight slices, so it
 can wait behind seven others. The sequencer keeps a flag for each slice
 while a completion with a nonzero packet count is on this way, from the pins
@@ -163,8 +163,12 @@ packet's slice as the first beat enters the centre register, before the
 slice can post the completion of its next packet, and holds that beat in the
 port register until the flag falls. The entry is thus complete, as the
 lookup sees it, before the packet's REENTRY can be taken. In the latency
-run the flag falls two cycles before the beat reaches the port. The
-descriptor input never waits on a condition that only a later descriptor can
+run the flag falls two cycles before the beat reaches the port. A fragment
+dropped against a context is counted in the context instead of being posted,
+and the context's last packet carries the count on its last beat. The egress
+passes the count from the centre register to the sequencer, which applies it
+ahead of the completions, so that it is in the table before the REENTRY of
+that packet can be taken. The descriptor input never waits on a condition that only a later descriptor can
 clear. If the hold memory is full, a descriptor that should be
 held is released at once with its order-break bit set.
 
@@ -223,11 +227,11 @@ Units
      - APB3 slave, clock-domain handshake, registers, counters, register bus
    * - ``slice_match``, ``slice_holes``
      - slice
-     - key compare, context state, hole update
+     - key compare, context state, hole update, drop counts
    * - ``slice_store``, ``slice_read``
      - slice
      - realignment, write queues, bank arbitration, header rebuild, egress
-       FIFO
+       FIFO, drop count on the last beat
    * - ``slice_regs``, ``fre_mbist``
      - slice
      - counters, timers, memory BIST (March C-) over the eight banks
@@ -596,8 +600,8 @@ beat landed or queued in the input buffer, a credit to return, a valid S2,
 S3 or S4 stage, an expiry waiting between packets, a unit waiting in a bank's
 write queue, the egress planner busy or a job queued, a read in flight, a
 packet waiting to start, being posted or granted, a slot while a packet is
-sent, the output or completion register holding a value, a drop waiting, a
-register access or a BIST. The root can therefore open in a cycle in which
+sent, the output or completion register holding a value, a register access
+or a BIST. The root can therefore open in a cycle in which
 nothing below it changes, for example while a beat waits in S4. A timer tick
 asks for the root while any context is open. A due flag can change only in
 the cycle after a tick or a change of the timeout, and the expiry request
@@ -619,10 +623,12 @@ The flags of the landing register and the request, and the registered
 ``clk``. The root gate opens in the cycle after one of them is set, so the top
 needs no wake signal ahead of a beat or a grant.
 
-In the egress, the job queue and the drop queue are clocked by gates opened by
-their push, each packet-queue slot by its own push, the head job's copy of
-its context by the copy, the packet being sent by its start, and the
-completion register by a completion or drop being posted.
+In the egress, the job queue is clocked by a gate opened by its push, each
+packet-queue slot by its own push, its drop count by that push or the end of
+its job, the head job's copy of its context by the copy, the packet being
+sent by its start, and the completion register by a completion being
+posted. Each context's drop count opens for every fragment routed to the
+context.
 
 The top gates its stages and the rows of the pending table in the same way.
 Each slice's completion capture register is clocked only when a completion

@@ -162,6 +162,14 @@ the slice number. Within the slice the fragment meets one of the following.
    * - the context's timer expires before completion
      - the context returns what it holds as pieces, then frees
 
+A context counts the fragments dropped against it and reports them to the
+pending table with its last packet (*Pending entries*). It counts at most
+255. A fragment that would be dropped is bypassed instead when its context
+has already counted 255, or when the pending entry of its first beat is not
+the one that the context opened with. The second case arises only when the
+context's entry aged out after the context completed, or when fragments of
+one datagram carry different flow hashes.
+
 A context's timer counts ticks of 256 ``core_clk`` cycles from the context's
 opening. It expires when it reaches ``TIMEOUT``, and a context already older
 than a newly written ``TIMEOUT`` expires at once. An expiry, timed or early,
@@ -277,10 +285,8 @@ dropped and a REENTRY has arrived for every packet returned. A REENTRY has
 arrived when ``desc_*`` takes it, even while it waits behind a full release
 queue, so a first beat taken in the same cycle or later opens a new entry. A
 packet's first beat leaves ``dgram_*`` only after the table has counted the
-packet as returned. Note that a fragment dropped as a duplicate while its
-datagram is read out can be reported to the table after the datagram's
-packet, so for some cycles after the last REENTRY the entry can still take a
-first beat of its flow hash and identification.
+packet as returned, and the fragments dropped against a context are counted
+by the time the REENTRY of the context's last packet can be taken.
 The entry then releases what it holds (below), and frees when nothing is
 held, but not before every REENTRY that names it has passed the release
 decision.

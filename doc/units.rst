@@ -124,7 +124,9 @@ reads ``slice_id``; sign-off's structure check lists it as an unread input.
    * - ``eg_valid``, ``eg_data``, ``eg_keep``, ``eg_last``, ``eg_user``
      - out
      - 1, 256, 32, 1, 64
-     - output register; all zero when the slice is not sending
+     - output register; all zero when the slice is not sending. ``eg_user``
+       is ``dgram_tuser`` of the beat, except bits 47:40 (see
+       `Completions`_)
    * - ``cmp_valid``, ``cmp_ready``
      - out, in
      - 1
@@ -184,10 +186,29 @@ fetched it.
 Completions
 ~~~~~~~~~~~
 
-Every fragment that enters a slice is covered by exactly one completion: a
-datagram or set of pieces covers all the fragments absorbed into the context;
-a bypassed fragment is a completion of one fragment and one packet; a dropped
-fragment one fragment and no packet. Completions of one entry may be merged.
+Every fragment that enters a slice is covered exactly once. A datagram or set
+of pieces is a completion that covers all the fragments stored in the
+context, and a bypassed fragment is a completion of one fragment and one
+packet. A fragment dropped against a context is counted in the context
+(``slice_holes``), and the context's last packet carries the count on its
+last beat in ``eg_user[47:40]``, which is 0 on every other beat. Every
+completion therefore returns at least one packet. Completions of one entry
+may be merged.
+
+``slice_read`` takes the count into the packet queue in the cycle in which
+the context's job ends, which is the cycle of the free, or straight from the
+context when the last beat is loaded in that cycle. A fragment that meets its
+context in S3 in that cycle is bypassed, because a drop counted then would
+miss the last beat. The count stops at 255, and a fragment that would be
+dropped while it is full is bypassed, as is one whose first beat carries
+another entry than the context's (``slice_match`` compares the two in S2 and
+registers the result). ``fre_egress`` registers a nonzero count with the
+beat's entry from the centre register, and ``fre_seq`` applies it in place of
+the next completion grant (``drop_valid``, ``drop_entry``, ``drop_count``).
+With cycle ``t`` the cycle in which the slice loads the last beat, the beat
+is on ``dgram_*`` in ``t+3``, the count is written into the table at the end
+of ``t+4``, and a first beat taken with the REENTRY in ``t+4`` reads the
+table in ``t+6``.
 
 Pending table ``fre_seq``
 -------------------------
@@ -243,6 +264,12 @@ Pending table ``fre_seq``
      - 8
      - registered, to ``fre_egress``; per slice, a completion with a nonzero
        ``cmp_pkts`` is between the pins and the apply stage
+   * - ``drop_valid``, ``drop_entry``, ``drop_count``
+     - in
+     - 1, 6, 8
+     - from ``fre_egress``: the drop count of a last beat that was in the
+       centre register in the cycle before, and its entry; applied in place
+       of that cycle's completion grant
    * - ``evict_valid``, ``evict_entry``
      - out
      - 1, 6

@@ -3656,6 +3656,73 @@ module pauillac_fre_tb;
     end
   endtask
 
+  // A three-beat datagram collects three drops while dgram_tready is held and
+  // a packet of the next slice fills the port's buffer, so its job ends, and
+  // its count waits in the packet queue, while the slice plans a one-beat
+  // datagram behind it. The PLAIN behind the first datagram leaves only if
+  // its drops reach its entry. With flip set, a bypassed packet goes first,
+  // so that the datagram takes the other place of the queue.
+  task automatic sequencer_drops_queued(int slice, bit flip);
+    fre_fragment list[$];
+    fre_fragment behind[$];
+    fre_fragment copy;
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       name;
+    name = $sformatf("S11.%0d%s", slice, flip ? "b" : "a");
+    note($sformatf("%s: drops of a held datagram while the slice plans the next one", name));
+    wait_quiet(4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    log_start = release_log.size();
+    if (flip) begin
+      flow = new(rng);
+      datagram = datagram_in_slice(flow, 8, slice, {name, " v"});
+      copy = datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+      copy.label = {name, " v"};
+      send_fragment(copy);
+      wait_returned(copy.label, 400);
+    end
+
+    // fill the port's buffer with a seven-beat bypassed packet
+    dgram_hold = 1'b1;
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 192, (slice + 1) % NUM_SLICES, {name, " x"});
+    copy = datagram.fragment(0, 192, 1'b1, rng, 5, 6);
+    copy.label = {name, " x"};
+    send_fragment(copy);
+    wait_first_beat(copy, 200);
+    wait_cycles(30);
+
+    // a 64-byte datagram behind it, and a PLAIN behind the datagram
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 64, slice, {name, " d"});
+    cut(datagram, '{32, 32}, list);
+    send_all(list);
+    void'(plain_after(flow.hash, {name, " p"}, list[1], 1));
+    wait_first_beat(list[1], 400);
+
+    // copies that meet the complete context
+    for (int k = 0; k < 3; k++) begin
+      copy = datagram.fragment(0, 8, 1'b1, rng);
+      copy.label         = $sformatf("%s c%0d", name, k);
+      copy.ahead_of_free = 1'b1;
+      send_fragment(copy);
+    end
+    wait_first_beat(copy, 200);
+
+    // a one-beat datagram of the same slice behind it
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 8, slice, {name, " e"});
+    cut(datagram, '{8}, behind);
+    send_all(behind);
+    wait_first_beat(behind[0], 200);
+    wait_cycles(30);
+    dgram_hold = 1'b0;
+    wait_quiet(4000);
+    check_flow_order(list[0].tuser[31:0], '{{"R(", name, " d/0)"}, {name, " p"}}, name, log_start);
+    expect_unflagged('{{"R(", name, " d/0)"}, {name, " p"}}, name);
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
@@ -3668,6 +3735,10 @@ module pauillac_fre_tb;
     sequencer_aged_shared();
     sequencer_late_drop(3, 11);
     sequencer_late_drop_crowded(3, 11);
+    for (int flip = 0; flip < 2; flip++) begin
+      sequencer_drops_queued(1, flip);
+      sequencer_drops_queued(6, flip);
+    end
   endtask
 
   // run selection

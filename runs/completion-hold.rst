@@ -114,7 +114,7 @@ Weaknesses found
   that window after the last REENTRY still counts into the entry (stated
   in *Interface*, *Pending entries*; the hold covers packet completions
   only, and a change would be in the slice). Part S10 of run ``sequencer``
-  shows it (*Drops behind the REENTRY*, below).
+  shows it. It is repaired in *Drops behind the REENTRY*, below.
 - Run ``order`` failed on seeds 6, 8, 17, 19 and 26 (of 1 to 30) with
   "fragment C5/1 needs a context while one may be freeing", on this RTL and
   on the RTL before the mends. The design's behaviour was legal in each: the
@@ -319,34 +319,23 @@ open in ``signoff/pending`` (``global_route_overflow_pauillac_fre``).
 Drops behind the REENTRY
 ------------------------
 
-A fragment that meets its datagram's context complete is dropped, and the
-slice reports the drop from its drop queue, behind any packet completion
-that it posts. A copy that comes while the datagram is read out is counted
-into the datagram's entry, because the entry still waits for its REENTRY,
-and its drop can reach the table after that REENTRY has been taken. A first
-beat of the same flow hash and identification taken with the REENTRY then
-counts into the entry, and a PLAIN held in the entry leaves after the new
-datagram's REENTRY. The hold of the first beat covers packet completions
-only, and the copy comes long after the first beat has left.
+A fragment that meets its datagram's context complete is dropped. Before
+this repair the slice reported the drop from a drop queue, behind any packet
+completion that it posted. A copy that came while the datagram was read out
+was counted into the datagram's entry, because the entry still waited for
+its REENTRY, and its drop could reach the table after that REENTRY had been
+taken. A first beat of the same flow hash and identification taken with the
+REENTRY then counted into the entry, and a PLAIN held in the entry left after
+the new datagram's REENTRY. The hold of the first beat covered packet
+completions only, and the copy came long after the first beat had left.
 
 Part S10 of run ``sequencer`` shows it. S10.0 sends a datagram of two
 1,024-byte fragments to slice 3 with a PLAIN behind it, a copy of the first
-8 bytes of its first fragment taken 10 cycles before its last beat leaves
+8 bytes of its first fragment taken a few cycles before its last beat leaves
 ``dgram_*``, and a one-beat datagram of the same flow hash and
-identification (another key) taken with the REENTRY. S10.1 to S10.6 send
-four copies in consecutive cycles, the last again 10 cycles before the last
-beat, while the seven other slices post piece completions on one tick and a
-bypassed packet of slice 3 waits behind the datagram. The first copy's drop
-reaches the completion port from 2 cycles before to 3 cycles after the
-pieces' completions. S10 fails on this RTL (``9be4b24``, the RTL of
-``c85cceb``), so the run leaves it out unless ``+late_drop`` is given:
-
-.. code-block:: text
-
-   BENCH FAIL S10.0: S10.0 n, taken with the REENTRY of S10.0 d/0, came back with that datagram's entry 0
-
-A scratch copy of the RTL that prints the completions gives these cycles for
-S10.0.
+identification (another key) taken with the REENTRY. A scratch copy of the
+RTL of ``9be4b24`` that printed the completions gave these cycles for a
+copy taken 10 cycles before the last beat.
 
 .. list-table::
    :header-rows: 1
@@ -372,59 +361,209 @@ S10.0.
      - the drop is applied, written at the end of the cycle; the new
        datagram's lookup reads entry 0 incomplete
 
-A copy taken one cycle later reaches S3 after the free and comes back as a
-bypassed fragment. Copies taken 11, 12, 20, 31, 45 and 60 cycles before the
-last beat pass S10.0. In the scratch copy, with S10.0 at 11 cycles and the
-checks left to run on, S10.1 to S10.6 failed with the last copy taken 10 to
-16 cycles before the last beat, S10.1 to S10.4 at 18 and none at 20. In
-S10.3 the last drop waited behind the seven pieces, the three other drops
-and the bypassed packet's completion, which the slice posted ahead of it,
-and was applied 11 cycles after the new datagram's lookup.
+The top alone can't close this window. With ``t`` the cycle in which the
+slice loads the last beat, the beat is on ``dgram_*`` in ``t+3``, the REENTRY
+and a first beat can be taken in ``t+4``, and that beat's lookup reads the
+table in ``t+6``. A drop decided in ``t`` reaches the completion port in
+``t+3`` at the earliest, later when the slice posts its next packet first or
+the port waits for ``cmp_ready``, and the top would need to apply it within
+two register stages with up to seven grants to other slices ahead. Nor can
+the lookup wait, because until the drop arrives a dropped copy can't be told
+from one that meets the free and comes back.
 
-The top's own units can't close this window. The last drop is decided in
-the cycle in which the context frees, and that can be the cycle in which the
-slice loads the last beat (cycle t). The last beat is on ``dgram_*`` at t+3,
-the REENTRY and a first beat can be taken at t+4, and that beat's lookup
-reads the table at t+6. The drop reaches the completion port at t+3 at the
-earliest, later when the slice posts its next packet first or the port waits
-for ``cmp_ready``. The top would have to write it into the table by the end
-of t+5, two register stages after the port and with up to seven grants to
-other slices ahead, against three stages today (capture, buffer and apply).
-There is also nothing left to hold: beats after the first may not wait, and
-the REENTRY counts when the pins take it. Nor can the lookup wait for the
-drop, because until it arrives a dropped copy can't be told from one that
-meets the free one cycle later and comes back with the entry's number, as a
-bypassed fragment or in a context of its own, so that the new first beat
-must count into the entry.
+Repair
+~~~~~~
 
-A repair must take these drops off the completion port. A context can report
-every fragment dropped against it: a duplicate dropped while the context
-collects adds to the fragment count of its first packet completion, and a
-fragment dropped against the complete context is counted in the context and
-carried on the packet's last beat (``eg_user`` bits 47:40, zero at the
-pins), with a fragment that reaches S3 in the cycle of the free taken as
-meeting the free. The top then applies the count when the last beat is in
-the centre register (t+2), ahead of the completion grant, so it reaches the
-table before the lookup at t+6 whatever the other slices post. A drop
-whose beat carries another entry than its context, after that entry has aged
-out, still needs the drop queue. The repair changes the slice's RTL, frozen
-at ``2544069``, so the slice must be built and signed off again. It has not
-been made, and S10 stands in ``signoff/pending`` (``late_drop_order``) until
-it is.
+The drops now travel with the data, which nothing overtakes.
 
 .. list-table::
    :header-rows: 1
 
-   * - check on ``9be4b24``
+   * - unit
+     - change
+   * - ``slice_holes``
+     - each context counts the fragments dropped against it (8 bits),
+       duplicates while it collects and copies that meet it complete
+   * - ``slice_read``
+     - the count is taken into the packet queue as the context's job ends,
+       which is the free, or straight from the context when the last beat is
+       loaded in that cycle, and leaves on the last beat of the context's
+       last packet in ``eg_user[47:40]``; the drop queue and its completions
+       are gone
+   * - ``slice_holes``, ``slice_match``
+     - a fragment that would be dropped is bypassed instead when it is in S3
+       in the cycle of the free, when the count is full (255), or when its
+       beat carries another entry than its context's (a flag registered in
+       S2)
+   * - ``fre_egress``
+     - carries bits 47:40 to the centre register and registers a nonzero
+       count with the beat's entry; ``dgram_tuser[47:40]`` stays 0
+   * - ``fre_seq``
+     - gives that report the apply stage in place of the cycle's completion
+       grant
+
+The count is written into the table at the end of ``t+4``, a cycle before
+the lookup of a first beat taken with the REENTRY needs it, whatever the
+other slices post. Each bypass case closes a path on which a dropped
+fragment would otherwise escape the count. A copy in S3 in the cycle of the
+free would be counted after the last beat took the count. A full counter
+would wrap. A copy whose beat carries another entry, which happens when the
+context's entry aged out after the context completed or when fragments of
+one datagram carry different flow hashes, would be reported to the wrong
+entry, and sending it through a drop queue instead would leave the same
+trailing window for its own entry. Bypassed, each comes back as a packet
+with its own entry, under the first-beat hold. The latest copy that is still
+dropped is now taken 11 cycles before the last beat, where it was 10.
+
+Tests
+~~~~~
+
+S10 runs by default. S10.0 takes its copy 11 cycles before the datagram's
+last beat. S10.1 to S10.6 send four copies, the last again 11 cycles before
+the last beat, while the seven other slices post piece completions on one
+tick and a bypassed packet of slice 3 waits behind the datagram. They place
+the datagram's drop report after 0 to 5 grants of the pieces' completions,
+so the report always meets buffered completions. On the slice RTL before the
+repair the run fails at S10.1 (S10.0 passes there at 11 cycles)::
+
+   BENCH FAIL S10.1: S10.1 n, taken with the REENTRY of S10.1 d/0, came back with that datagram's entry 7
+
+The slice's own bench (``tb/fre_slice_tb.sv``, an extra bench of
+``signoff/fre_slice.toml``) reads ``eg_user[47:40]``, which the top's bench
+can't see. Each case below was run alone (``+case=D1`` and so on) on the
+slice RTL of ``da007f7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - result on the RTL before the repair
+   * - D1
+     - three copies against a complete context are counted on its last beat
+     - ``BENCH FAIL D1: the datagram's last beat reports 0 drops in eg_user[47:40], not 3``
+   * - D2
+     - a duplicate while the context collects is counted the same way
+     - ``BENCH FAIL D2: the datagram's last beat reports 0 drops in eg_user[47:40], not 1``
+   * - D3
+     - a copy with another entry comes back bypassed with its own entry
+     - ``BENCH FAIL D3: 1 of 2 packets came back``
+   * - D4
+     - the count stops at 255 and the 256th copy comes back
+     - ``BENCH FAIL D4: 1 of 2 packets came back``
+   * - D5
+     - one copy a case, from 6 cycles before the grant to 10 after: counted
+       up to 1 after, returned from 2 after, never lost
+     - ``BENCH FAIL D5.0: the datagram's last beat reports 0 drops in eg_user[47:40], not 1``
+   * - D6
+     - with ``cmp_ready`` held, a second packet is not offered to the egress
+     - passes; it covers the wait for the completion port, which only the
+       drops used to load
+
+With the free-cycle rule taken out of the repaired RTL, D5 fails at the copy
+that reaches S3 in the cycle of the free::
+
+   BENCH FAIL D5.8: the datagram's last beat reports 0 drops in eg_user[47:40], not 1
+
+Part S11 of run ``sequencer`` keeps a datagram's count in the packet queue.
+A three-beat datagram collects three drops while ``dgram_tready`` is held
+and a seven-beat packet of the next slice fills the port's buffer, so its
+job ends while the slice plans a one-beat datagram behind it. The PLAIN
+behind the first datagram leaves only if the count reaches its entry. It
+runs in slices 1 and 6, with the datagram in each place of the queue. It was
+written for control mutant 96 of the top's first draw (below).
+
+Run ``order`` made an entry of one dropped fragment in cases P2 and P8, with
+a copy of a stored fragment that carries another flow hash. Such a copy now
+comes back, so P2 sweeps the second PLAIN and P8 the first beat around the
+copy's REENTRY. The reference model bypasses a fragment whose entry is not
+its context's, and no longer lets a drop arrive late after the last
+REENTRY.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on ``9cbb0db`` (output folder)
      - result
-   * - ``signoff run signoff/pauillac_fre.toml --only design,bench,coverage -j 2``
-     - pass; bench 16 of 16 with S10 left out; latency 18 cycles, 256.0 Gb/s
-       in, 253.5 Gb/s out over the drain; 99.94% lines, 99.71% branches
-   * - ``signoff run signoff/pauillac_fre.toml --only mutants -j 2``
-     - pass; 28 of 30 and 19 of 20 caught, survivors 18, 21 and control 101
-       as above
-   * - run ``sequencer`` with ``+late_drop``
-     - fails at S10.0 with the line above
-   * - ``make model``
-     - protocol 2,926,403 states in 106 s, pipeline 1,127,822 states in
-       132 s on two threads, no error (the models are unchanged)
+   * - ``signoff run signoff/fre_slice.toml --only design,bench,coverage -j 3``
+       (``slice-final``)
+     - pass; bench 15 of 15; lines 99.88%, branches 99.49% (99.5% and
+       98.0% by the top's bench alone); latency 18 cycles, 256.0 Gb/s in,
+       253.5 Gb/s out over the drain
+   * - ``signoff run signoff/pauillac_fre.toml --only design,bench,coverage
+       -j 3`` (``top-final``)
+     - pass; bench 16 of 16; lines 99.75%, branches 98.86% (99.94% and
+       99.71% before the repair); same figures
+   * - ``signoff run signoff/fre_slice.toml --only mutants -j 3``
+       (``slice-mut2``)
+     - pass; 28 of 30 and 18 of 20 caught; survivors 5 and 20, control 96
+       and 102 (below)
+   * - ``signoff run signoff/pauillac_fre.toml --only mutants -j 3``
+       (``top-mut2``)
+     - pass; 28 of 30 and 19 of 20 caught; survivors 18, 21 and control
+       101, the same as before the repair
+   * - ``make model BUILD=... THREADS=3`` (``model2``)
+     - protocol 1,469,486 states in 50 s, pipeline 1,127,822 states in
+       92 s, no error
+   * - ``make -C model counterexamples`` (``model1``)
+     - every variant gives its counterexample, P14 in nine steps
+       (*Model checking of the reentry ordering*, decision 13)
+   * - ``scripts/four_state.sh``
+     - pass, 835 core edges and 83 APB edges
+
+The top's first mutant run, on ``7dd1e88``, left control mutant 96 alive:
+the drop-count gate of packet-queue slot 0 in slice 6 held open, so that the
+slot follows the planner's context and is cleared by the next push. The
+bench then had no case in which a count waited in the queue past the end of
+its job, since a long datagram's last beat is loaded in the cycle of the
+free. S11 was written for it. With that change made in every slice, S11.1a
+fails::
+
+   BENCH FAIL traffic did not drain in 4000 cycles: 0 packets expected, 1 descriptors outstanding, 0 live entries, 0 collecting contexts; waiting for   PLAIN seq 0161 S11.1a p
+
+The slice's four survivors change no port. Survivor 5 drops the reset of
+the S2 valid, operation and packet flags, which the open S2 gate clears in
+reset all the same (the packet flag keeps its value until the first beat
+after reset, which no expiry can precede). Survivors 20, 96 and 102 keep
+the planner's root request, the tick request or the planner's clock gate
+open longer, which only clock activity shows. Sign-off's proof did not
+finish on them, and a bench may not probe the clocks.
+
+Latency and throughput are unchanged, because the count rides on a beat
+that leaves anyway and the report takes the apply stage for one cycle per
+packet that carries drops.
+
+Neither level has been laid out with this repair. The slice's RTL changed,
+so its sign-off of ``2544069`` no longer applies: the slice must be built
+again from synthesis and signed off, and the top laid out on its new views.
+Timing of the new paths (the entry flag into S3, the drop decision and
+counter, the count into the output register, and the report's select at
+the apply stage) has not been measured.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+- Parts S7 and S9 and the throughput run's completion burst used copies
+  dropped against collecting contexts to load or steer the completion
+  grant. Such copies are now counted in their contexts, so S7 no longer
+  grants the completion of the first slice to leave last, S9's second
+  completion no longer waits behind drops, and the burst no longer fills the
+  completion ports. The parts pass and check their outcomes, but the cases
+  of ``9d34514`` and ``8c891fb`` now run with less contention, and the
+  top's bench reaches no packet that waits for its completion port
+  (``E_POST`` in ``slice_read``, the six branches that the top's coverage
+  misses). The slice's bench reaches it (D6). Stimulus that loads the grant
+  with packet completions and drop reports is not written.
+- The collection chain carries eight more bits on every link, into an
+  egress band that CUGR already overflows at the channel mouths
+  (``global_route_overflow_pauillac_fre``).
+- A context can now keep up to 255 dropped fragments uncovered in its entry
+  until its last beat, on top of up to 256 stored ones, while the entry's
+  fragment count has 9 bits. With 256 one-unit fragments stored and 255
+  drops counted, one more copy still on its way to S3 makes 512, which the
+  count reads as 0. Bypassing at a lower count would bound it.
+- The slice's extra bench counts for coverage and mutants but not at a
+  release, where the top's bench alone binds.

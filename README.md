@@ -11,20 +11,24 @@ slice `fre_slice` placed eight times.
 
 ## Status
 
-The slice is signed off and the top is not.
+Neither level is signed off on the present RTL. The slice was signed off on
+its RTL of `2544069`, which changed at `8230933`, and must be built and
+signed off again. The top is not signed off.
 
 | level | state | run and record |
 |---|---|---|
-| `fre_slice` | `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +26.0 ps at SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
+| `fre_slice` | on the RTL of `2544069`, `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +26.0 ps at SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. The RTL of `8230933` passes the slice's design, bench, coverage and mutant checks and has not been built | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Drops behind the REENTRY* |
 | `pauillac_fre` | not signed off. The committed flow has not yet routed the top with the RTL repairs below to the end, so it has no sign-off run on this RTL | runs top3 and top4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
 
-The slice's RTL is frozen at `2544069`. Built from synthesis on four
-machines at 8 threads (runs slice-r1 to slice-r4), it gave the same
-sign-off figures each time.
+The slice's RTL of `2544069`, built from synthesis on four machines at 8
+threads (runs slice-r1 to slice-r4), gave the same sign-off figures each
+time. Its RTL changed at `8230933`, so the slice figures below are of
+`2544069` until the slice is built and signed off again.
 
-The top's RTL carries the repairs of the faults that were found at the
-block's ports after the first layouts, except one whose repair needs the
-slice's RTL. Each has a test in the bench that fails on the RTL before it.
+The RTL carries the repairs of the faults that were found at the block's
+ports after the first layouts. Each has a test in the bench that fails on
+the RTL before it. The last of them changed the slice as well as the top,
+and neither level has been laid out with it.
 
 | fault | repair | record |
 |---|---|---|
@@ -36,7 +40,7 @@ slice's RTL. Each has a test in the bench that fails on the RTL before it.
 | an aged entry was freed while its piece still waited in a slice | an aged entry is retired, not freed, until it is complete (`af72e3e`) | same |
 | a packet's completion could trail its REENTRY | a first beat waits in the egress port register while a packet completion of its slice is on its way (`9d34514`, `a916f4f`, `918485d`, `8c891fb`) | *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
 | an aged entry shared with a datagram that still collects never freed | an aged entry takes a fragment while fragments counted into it are in a slice (`9d34514`) | same |
-| a copy dropped against its complete context while the datagram left could reach the table after the datagram's REENTRY | not repaired, since the top alone can't close the window and the slice must report such drops with the packet. Part S10 of run `sequencer` (`9be4b24`) fails, and runs only with `+late_drop` | same, *Drops behind the REENTRY* |
+| a copy dropped against its complete context while the datagram left could reach the table after the datagram's REENTRY | a context counts the fragments dropped against it, its last packet carries the count on its last beat, and the top applies it ahead of the completion grant (`2751138`, `8230933`) | same, *Drops behind the REENTRY* |
 
 After its tree the top is 0.21 ps short of setup on placement
 parasitics, and far short on its routes. Its flow repairs setup after placement and after the tree,
@@ -88,7 +92,7 @@ them](runs/fre_slice_closure_routed.png)
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +26.0 ps setup at SS, +9.6 ps hold at FF in sign-off on the routed slice (SIGNOFF PASS) | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +26.0 ps setup at SS, +9.6 ps hold at FF in sign-off on the routed slice of the RTL of `2544069` (SIGNOFF PASS); the present slice RTL has not been built | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
 | clock, top, SS 0.63 V 100 C | 1.0 GHz | not measured on the repaired RTL's routes. After its tree the committed flow reads +0.36 ps setup before and -0.21 ps after its hold rounds, and +8.60 ps hold, on placement parasitics. CUGR's routes of its placement read -149.9 ps with ideal clocks. After the tree, CUGR's routes read -441.5 ps setup and -44.5 ps hold (run top4). The last sign-off of a routed top, on an earlier floorplan and RTL and with no timing repair, read -1,365 ps setup and -369 ps hold (open) | runs top4 and top4-pg, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*; *First pass: full sign-off and what it found*, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 253.5 Gb/s | bench `test=throughput` under `signoff run --only bench` |

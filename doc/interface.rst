@@ -164,8 +164,8 @@ the slice number. Within the slice the fragment meets one of the following.
 
 A context counts the fragments dropped against it and reports them to the
 pending table with its last packet (*Pending entries*). It counts at most
-255. A fragment that would be dropped is bypassed instead when its context
-has already counted 255, or when the pending entry of its first beat is not
+127. A fragment that would be dropped is bypassed instead when its context
+has already counted 127, or when the pending entry of its first beat is not
 the one that the context opened with. The second case arises only when the
 context's entry aged out after the context completed, or when fragments of
 one datagram carry different flow hashes.

@@ -199,7 +199,7 @@ may be merged.
 the context's job ends, which is the cycle of the free, or straight from the
 context when the last beat is loaded in that cycle. A fragment that meets its
 context in S3 in that cycle is bypassed, because a drop counted then would
-miss the last beat. The count stops at 255, and a fragment that would be
+miss the last beat. The count stops at 127, and a fragment that would be
 dropped while it is full is bypassed, as is one whose first beat carries
 another entry than the context's (``slice_match`` compares the two in S2 and
 registers the result). ``fre_egress`` registers a nonzero count with the

@@ -301,6 +301,10 @@ module slice_holes
   assign complete  = !(|upd_hole_valid) & upd_end_known;
 
   // count the drop
+  // The count stops at 127. A context holds at most 256 fragments, so its
+  // stored fragments and its drops not yet reported stay well inside the
+  // entry's 9-bit fragment count, with room for the fragments still on their
+  // way to S3.
   logic [USER_DROPS_W-1:0] drops_sel;
   logic [USER_DROPS_W-1:0] upd_drops;
 
@@ -487,7 +491,7 @@ module slice_holes
         drops_full_q <= 1'b0;
       end else begin
         drops_q      <= upd_drops;
-        drops_full_q <= &upd_drops;
+        drops_full_q <= &upd_drops[USER_DROPS_W-2:0];
       end
     end
 

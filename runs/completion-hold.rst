@@ -392,7 +392,7 @@ The drops now travel with the data, which nothing overtakes.
        are gone
    * - ``slice_holes``, ``slice_match``
      - a fragment that would be dropped is bypassed instead when it is in S3
-       in the cycle of the free, when the count is full (255), or when its
+       in the cycle of the free, when the count is full (127), or when its
        beat carries another entry than its context's (a flag registered in
        S2)
    * - ``fre_egress``
@@ -449,7 +449,7 @@ slice RTL of ``da007f7``.
      - a copy with another entry comes back bypassed with its own entry
      - ``BENCH FAIL D3: 1 of 2 packets came back``
    * - D4
-     - the count stops at 255 and the 256th copy comes back
+     - the count stops at 127 and the 128th copy comes back
      - ``BENCH FAIL D4: 1 of 2 packets came back``
    * - D5
      - one copy a case, from 6 cycles before the grant to 10 after: counted
@@ -560,10 +560,14 @@ Weaknesses found
 - The collection chain carries eight more bits on every link, into an
   egress band that CUGR already overflows at the channel mouths
   (``global_route_overflow_pauillac_fre``).
-- A context can now keep up to 255 dropped fragments uncovered in its entry
+- A context keeps the fragments dropped against it uncovered in its entry
   until its last beat, on top of up to 256 stored ones, while the entry's
-  fragment count has 9 bits. With 256 one-unit fragments stored and 255
-  drops counted, one more copy still on its way to S3 makes 512, which the
-  count reads as 0. Bypassing at a lower count would bound it.
+  fragment count has 9 bits. With the count stopping at 255, 256 one-unit
+  fragments stored, 255 drops counted and one more copy on its way to S3
+  made 512, which the count reads as 0. The count now stops at 127, which
+  leaves 128 fragments of room for those on their way to S3. The bound
+  holds for one context; an entry that several datagrams share (an aged
+  entry that takes another datagram's first beat) adds their counts, as it
+  did before this repair.
 - The slice's extra bench counts for coverage and mutants but not at a
   release, where the top's bench alone binds.

@@ -400,23 +400,23 @@ module fre_slice_tb;
     check_dropped("D3");
   endtask
 
-  // The count stops at 255, and a copy that finds it full comes back.
+  // The count stops at 127, and a copy that finds it full comes back.
   task automatic case_full();
-    start_case("D4", "256 copies against one complete context");
+    start_case("D4", "128 copies against one complete context");
     grant_hold = 1'b1;
     send_datagram(16'h0404, 6'd11);
     wait_request("D4");
-    repeat (256)
+    repeat (128)
       send_fragment(16'h0404, 0, 8, 1'b1, 6'd11, 0);
     while (beats.size() > 0)
       @(posedge clk);
     wait_cycles(30);
     grant_hold = 1'b0;
     wait_packets("D4", 2);
-    check_datagram("D4", packets[0], 11, 255);
+    check_datagram("D4", packets[0], 11, 127);
     check_bypassed("D4", packets[1], 11, HEADER_BYTES + 8);
     check_completions("D4", '{'{11, 2, 1, 0}, '{11, 1, 1, 0}});
-    drops_counted += 255;
+    drops_counted += 127;
     check_dropped("D4");
   endtask
 

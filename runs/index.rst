@@ -963,6 +963,16 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - not run
      - 
+   * - top-p5
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of ``79f3c72`` on the views of slice-r4 (comparison only), committed flow (4 threads)
+     - placement
+     - +1.52 after placement repair
+     - not read
+     - 
+     - 
+     - not run
+     - 
 
 Function runs
 -------------

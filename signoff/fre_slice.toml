@@ -51,6 +51,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# The slice's own bench drives its ports directly, to see what the top's
+# bench can't: the drop count on a context's last beat (eg_user bits 47:40),
+# which stops at the top's centre register.
+[[extra_bench]]
+top = "fre_slice_tb"
+files = ["tb/fre_slice_tb.sv"]
+plusargs = ["+test=drops"]
+timescale = "1ns/1ps"
+
 # SRAM power for static IR
 # The specification gives 3 mW at full access rate and 0.1 mW disabled, so a
 # bank draws 0.1 + 2.9 x duty mW. The busiest bank's enable duty in the
@@ -79,11 +88,6 @@ reason = "the top decodes each slice's register select (rb_sel), so no logic of 
 what = "unread_input"
 names = ["test_mode"]
 reason = "no logic of the RTL reads test_mode: scan_en alone switches the scan flops and the clock gates' test enables (a weakness of the scan interface, listed in the specification, Interface, Scan)"
-
-[[allow]]
-what = "constant_output"
-names = ["eg_user[40]", "eg_user[41]", "eg_user[42]", "eg_user[43]", "eg_user[44]", "eg_user[45]", "eg_user[46]", "eg_user[47]"]
-reason = "dgram_tuser bits 47:40 are zero on every beat (Interface, Datagram stream out), and a slice's eg_user is copied to it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1477,12 +1477,12 @@ module pauillac_fre_tb;
     check_flow_order(flow.hash, '{"R(P6d/0)", "R(P6b)"}, "P6", log_start);
   endtask
 
-  // Entry completed by a dropped fragment. The drop is made with a duplicate
-  // of a stored fragment that carries another flow hash, so that the entry
-  // holds that one fragment only.
+  // Entry of one fragment, made with a duplicate of a stored fragment that
+  // carries another flow hash. Its entry is not its context's, so the slice
+  // returns it, and its REENTRY completes the entry.
   task automatic order_p2_p8();
     fre_fragment held[$];
-    fre_fragment dropped;
+    fre_fragment copy;
     fre_fragment later;
     fre_datagram datagram;
     fre_flow     owner;
@@ -1490,6 +1490,7 @@ module pauillac_fre_tb;
     fre_desc     first;
     fre_desc     second;
     string       name;
+    longint      at;
     owner = new(rng);
     flow  = new(rng);
     datagram = make_datagram(owner, 64, "K");
@@ -1497,43 +1498,55 @@ module pauillac_fre_tb;
     send_fragment(held[0]);
     wait_first_beat(held[0], 200);
 
-    // The walk starts a few cycles after the drop completes, at a time that
-    // only the design knows, so the second PLAIN is swept across it.
-    note("P2 PLAINs behind an entry completed by a dropped fragment, swept over 8 cycles");
+    // A copy of K's stored fragment with another flow hash opens an entry of
+    // its own, and the slice returns it, because the copy's entry is not its
+    // context's. The walk starts a few cycles after the copy's REENTRY, at a
+    // time that only the design knows, so the second PLAIN is swept across it.
+    note("P2 PLAINs behind an entry completed by a returned copy's REENTRY, swept over 8 cycles");
     for (int k = 1; k <= 8; k++) begin
       log_start = release_log.size();
       name = $sformatf("P2 %0d", k);
-      dropped = held[0].duplicate();
-      dropped.tuser[31:0] = flow.hash;
-      dropped.label = {name, " drop"};
-      send_fragment(dropped);
-      void'(plain_after(flow.hash, {name, " a"}, dropped, 1));
-      void'(plain_after(flow.hash, {name, " b"}, dropped, 1 + k));
+      copy = held[0].duplicate();
+      copy.tuser[31:0] = flow.hash;
+      copy.label = {name, " copy"};
+      withhold_prefixes = '{copy.label};
+      send_fragment(copy);
+      void'(plain_after(flow.hash, {name, " a"}, copy, 1));
+      wait_returned(copy.label, 400);
+      withhold_prefixes = {};
+      at = cycle + 4;
+      release_withheld({"R(", copy.label, ")"}, at);
+      second = send_plain(flow.hash, {name, " b"});
+      second.not_before = at + k - 1;
       wait_release({name, " b"}, 400);
-      check_flow_order(flow.hash, '{{name, " a"}, {name, " b"}}, name, log_start);
-      expect_unflagged('{{name, " a"}, {name, " b"}}, name);
+      check_flow_order(flow.hash, '{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}}, name, log_start);
+      expect_unflagged('{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}}, name);
       wait_cycles(COMPLETE_WINDOW + 8);
     end
 
-    // Either outcome is correct, depending on whether the design had seen the
-    // entry complete. The model settles it from the release order.
-    note("P8 first beat of the datagram after its entry completed by a drop, swept over 14 cycles");
+    // Either outcome is correct, depending on whether the first beat came
+    // before the REENTRY. The model settles it from the release order.
+    note("P8 first beat of the flow around the REENTRY that completes its entry, swept over 14 cycles");
     for (int k = 1; k <= 14; k++) begin
       log_start = release_log.size();
       name = $sformatf("P8 %0d", k);
-      dropped = held[0].duplicate();
-      dropped.tuser[31:0] = flow.hash;
-      dropped.label = {name, " drop"};
+      copy = held[0].duplicate();
+      copy.tuser[31:0] = flow.hash;
+      copy.label = {name, " copy"};
+      withhold_prefixes = '{copy.label};
+      send_fragment(copy);
+      first = plain_after(flow.hash, {name, " a"}, copy, 1);
+      wait_returned(copy.label, 400);
+      withhold_prefixes = {};
+      at = cycle + 8;
+      release_withheld({"R(", copy.label, ")"}, at);
       later = bypass_fragment(flow, datagram.ident, {name, " late"});
-      dropped.not_before = cycle + 2;
-      later.not_before   = cycle + 2 + k;
-      send_fragment(dropped);
-      first = plain_after(flow.hash, {name, " a"}, dropped, 1);
+      later.not_before = at - 4 + k;
       send_fragment(later);
       second = plain_after(flow.hash, {name, " b"}, later, 1);
       wait_release({name, " b"}, 600);
-      expect_unflagged('{{name, " a"}, {name, " b"}, {"R(", name, " late)"}}, name);
-      check_flow_order(flow.hash, '{"*", "*", {name, " b"}}, name, log_start);
+      expect_unflagged('{{"R(", copy.label, ")"}, {name, " a"}, {name, " b"}, {"R(", name, " late)"}}, name);
+      check_flow_order(flow.hash, '{{"R(", copy.label, ")"}, "*", "*", {name, " b"}}, name, log_start);
       wait_cycles(COMPLETE_WINDOW + 8);
     end
     send_fragment(held[1]);
@@ -2734,7 +2747,7 @@ module pauillac_fre_tb;
 
   // Each slice holds four one-beat datagrams behind a held dgram_tready and a
   // fifth that collects. Its duplicates are dropped while the datagrams leave
-  // back to back, so every slice posts completions faster than they are taken.
+  // back to back, and the fifth reports them on its last beat.
   task automatic completion_burst();
     fre_fragment openers[$];
     fre_fragment lasts[$];
@@ -2742,7 +2755,7 @@ module pauillac_fre_tb;
     fre_fragment copy;
     fre_fragment first_copy;
     fre_datagram datagram;
-    note("completions from every slice at once, from datagrams leaving and from drops");
+    note("completions from every slice at once, and drops counted in the collecting contexts");
     dgram_hold = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -3160,10 +3173,9 @@ module pauillac_fre_tb;
     expect_unflagged('{"R(S6 cx)", "S6 cxp", "R(S6 ca)", "S6 cap"}, "S6");
   endtask
 
-  // Every slice returns a one-beat piece on the same tick. The egress last
-  // served slice k, so the piece of slice k+1 leaves first, and a drop in
-  // slice k+1 last moved the completion round robin, so its completion is
-  // granted last. A first beat of the piece's flow hash and identification,
+  // Every slice returns a one-beat piece on the same tick. The egress and the
+  // completion round robin last served slice k, so the piece of slice k+1
+  // leaves first, and its piece also reports a copy dropped in its context. A first beat of the piece's flow hash and identification,
   // taken with the piece's REENTRY, must open an entry of its own.
   task automatic sequencer_completion_trail(int slice);
     fre_flow     trail_flows[NUM_SLICES];
@@ -3235,7 +3247,7 @@ module pauillac_fre_tb;
     for (int s = 0; s < NUM_SLICES; s++)
       void'(send_plain(trail_flows[s].hash, $sformatf("%s p%0d", name, s)));
 
-    // drop a copy in slice k+1
+    // drop a copy in slice k+1, which its piece reports
     send_fragment(openers[next].duplicate());
 
     // wait for the new datagrams
@@ -3396,9 +3408,7 @@ module pauillac_fre_tb;
   endtask
 
   // Two one-beat packets of one slice leave back to back while the other
-  // seven slices keep the completion round robin busy with drops, so the
-  // completion of the second packet is still queued behind the drops when the
-  // first one's is applied. A first beat of the second packet's flow hash and
+  // seven slices drop copies, which their datagrams report later. A first beat of the second packet's flow hash and
   // identification, taken with its REENTRY, must open an entry of its own.
   task automatic sequencer_queued_completions(int slice);
     fre_fragment openers[NUM_SLICES];
@@ -3412,7 +3422,7 @@ module pauillac_fre_tb;
     fre_desc     reentry;
     string       name;
     name = $sformatf("S9.%0d", slice);
-    note($sformatf("two packets of slice %0d back to back while the other slices post drops", slice));
+    note($sformatf("two packets of slice %0d back to back while the other slices drop copies", slice));
     wait_quiet(4000);
     set_timeout(TIMEOUT_DEFAULT);
     log_start = release_log.size();
@@ -3486,6 +3496,233 @@ module pauillac_fre_tb;
     expect_unflagged('{{name, " p"}, {"R(", follower.label, ")"}}, name);
   endtask
 
+  // cycles from the first beat of a 2,048-byte datagram's first fragment to
+  // its last beat on dgram_*, as S10.0 measures them on an idle block
+  longint late_drop_span = -1;
+
+  // Copies of a datagram's first fragment, the last taken a few cycles
+  // before the datagram's last beat leaves, meet the complete context and are
+  // dropped. A first beat of the datagram's flow hash and identification,
+  // taken with the datagram's REENTRY, must open an entry of its own, and the
+  // PLAIN held behind the datagram must leave right after its REENTRY.
+  task automatic late_drop_case(string name, int slice, int lead, int copies, longint not_before,
+                                bit queue_next);
+    fre_fragment list[$];
+    fre_fragment copy[$];
+    fre_fragment next;
+    fre_fragment follower;
+    fre_datagram datagram;
+    fre_datagram twin_datagram;
+    fre_datagram next_datagram;
+    fre_flow     flow;
+    fre_flow     other;
+    fre_desc     reentry;
+    string       label;
+    string       plain;
+    longint      first_valid;
+    longint      left;
+    log_start = release_log.size();
+
+    // send a datagram of two 1,024-byte fragments and a PLAIN behind it
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 2048, slice, {name, " d"});
+    cut(datagram, '{1024, 1024}, list);
+    list[0].not_before = not_before;
+    send_all(list);
+    label = list[0].label;
+    plain = {name, " p"};
+    void'(plain_after(flow.hash, plain, list[1], 1));
+
+    // hold a datagram of the flow hash and identification for the REENTRY
+    other = twin_flow(flow, datagram.ident);
+    other.tunnel = flow.tunnel;
+    other.source = ~flow.source;
+    twin_datagram = make_datagram(other, 8, {name, " n"});
+    follower = twin_datagram.fragment(0, 8, 1'b0, rng);
+    follower.label = {name, " n"};
+    send_on_return[label] = follower;
+
+    // wait for the datagram's first beat on dgram_*
+    while (dgram_valid_cycle < 0)
+      @(posedge core_clk);
+    first_valid = dgram_valid_cycle;
+
+    // queue a bypassed packet of the slice behind the datagram
+    if (queue_next) begin
+      flow = new(rng);
+      next_datagram = datagram_in_slice(flow, 8, slice, {name, " q"});
+      next = next_datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+      next.label = {name, " q"};
+      send_fragment(next);
+    end
+
+    // time the copies from the datagram's first beat on dgram_*, one a cycle
+    for (int k = 0; k < copies; k++) begin
+      copy.push_back(datagram.fragment(0, 8, 1'b1, rng));
+      copy[k].label         = $sformatf("%s c%0d", name, k);
+      copy[k].ahead_of_free = 1'b1;
+      copy[k].not_before    = first_valid + (HEADER_BYTES + 2048 + BEAT_BYTES - 1) / BEAT_BYTES - 1
+                            - lead - (copies - 1) + k - 1;
+      send_fragment(copy[k]);
+    end
+
+    // check the timing and the entry that the new datagram carried
+    wait_returned(follower.label, 1000);
+    left = return_cycle(label);
+    late_drop_span = left - list[0].first_cycle;
+    note($sformatf("%s: datagram left from cycle %0d to %0d, last copy taken at %0d, new datagram at %0d", name,
+                   first_valid, left, copy[copies - 1].first_cycle, follower.first_cycle));
+    foreach (copy[k])
+      if (left - copy[k].first_cycle != lead + copies - 1 - k)
+        fail($sformatf("%s: %s was taken %0d cycles before the datagram's last beat, not %0d", name, copy[k].label,
+                       left - copy[k].first_cycle, lead + copies - 1 - k));
+    if (follower.first_cycle != left + 1)
+      fail($sformatf("%s: the first beat of %s was taken at cycle %0d, not in the cycle after the datagram's last beat",
+                     name, follower.label, follower.first_cycle));
+    if (returned_entry(follower.label) == returned_entry(label))
+      fail($sformatf("%s: %s, taken with the REENTRY of %s, came back with that datagram's entry %0d",
+                     name, follower.label, label, returned_entry(label)));
+
+    // check the flow's order
+    wait_quiet(4000);
+    reentry = find_release({"R(", label, ")"});
+    if (reentry == null || reentry.accept_cycle != follower.first_cycle)
+      fail($sformatf("%s: the REENTRY of %s was not taken with the first beat of %s", name, label, follower.label));
+    check_flow_order(datagram.flow.hash, '{{"R(", label, ")"}, plain, {"R(", follower.label, ")"}}, name, log_start);
+    expect_unflagged('{{"R(", label, ")"}, plain, {"R(", follower.label, ")"}}, name);
+  endtask
+
+  task automatic sequencer_late_drop(int slice, int lead);
+    note($sformatf("S10.0: copy of a first fragment in slice %0d, taken %0d cycles before its datagram's last beat",
+                   slice, lead));
+    wait_quiet(4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    late_drop_case("S10.0", slice, lead, 1, 0, 1'b0);
+  endtask
+
+  // The same with four copies, while the seven other slices post completions
+  // of pieces that expire on one tick and a bypassed packet of the slice
+  // waits behind the datagram. The datagram's drops reach the pending table's
+  // apply stage while the pieces' completions are granted to it, so the drops
+  // must take the stage ahead of them.
+  task automatic sequencer_late_drop_crowded(int slice, int lead);
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       name;
+    longint      tick_left;
+    longint      base;
+    longint      last;
+    note("S10: the same while the other slices post on one tick and the slice's next packet waits");
+    wait_quiet(4000);
+    set_timeout(2);
+
+    // learn the tick phase from a piece returned at its timer
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 16, (slice + 1) % NUM_SLICES, "S10 t");
+    cut(datagram, '{8, 8}, list);
+    send_fragment(list[0]);
+    wait_returned("S10 t/0", 1200);
+    tick_left = return_cycle("S10 t/0");
+    wait_quiet(4000);
+
+    // A piece's completion reaches the completion port 6 cycles before its
+    // only beat leaves dgram_*, and the pieces are granted one a cycle from 2
+    // cycles later. The datagram's drops take the apply stage in the cycle in
+    // which its last beat is on dgram_*. The offset counts the pieces granted
+    // before the drops come.
+    for (int offset = 0; offset <= 5; offset++) begin
+      name = $sformatf("S10.%0d", offset + 1);
+      note($sformatf("%s: the datagram's drops after %0d of the pieces' completions", name, offset));
+      base = tick_left;
+      while (base < cycle + 16)
+        base += TICK_CYCLES;
+
+      // A piece leaves a few tens of cycles after its tick, so first beats
+      // taken 100 cycles after one open contexts that expire together.
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (s == slice)
+          continue;
+        flow = new(rng);
+        datagram = datagram_in_slice(flow, 16, s, $sformatf("%s e%0d", name, s));
+        cut(datagram, '{8, 8}, list);
+        list[0].not_before = base + 100;
+        send_fragment(list[0]);
+      end
+
+      // place the datagram's last beat so that its drops meet them
+      last = base + 2 * TICK_CYCLES - 6 + 2 + offset;
+      late_drop_case(name, slice, lead, 4, last - late_drop_span - 1, 1'b1);
+    end
+  endtask
+
+  // A three-beat datagram collects three drops while dgram_tready is held and
+  // a packet of the next slice fills the port's buffer, so its job ends, and
+  // its count waits in the packet queue, while the slice plans a one-beat
+  // datagram behind it. The PLAIN behind the first datagram leaves only if
+  // its drops reach its entry. With flip set, a bypassed packet goes first,
+  // so that the datagram takes the other place of the queue.
+  task automatic sequencer_drops_queued(int slice, bit flip);
+    fre_fragment list[$];
+    fre_fragment behind[$];
+    fre_fragment copy;
+    fre_datagram datagram;
+    fre_flow     flow;
+    string       name;
+    name = $sformatf("S11.%0d%s", slice, flip ? "b" : "a");
+    note($sformatf("%s: drops of a held datagram while the slice plans the next one", name));
+    wait_quiet(4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    log_start = release_log.size();
+    if (flip) begin
+      flow = new(rng);
+      datagram = datagram_in_slice(flow, 8, slice, {name, " v"});
+      copy = datagram.fragment(0, 8, 1'b1, rng, 5, 6);
+      copy.label = {name, " v"};
+      send_fragment(copy);
+      wait_returned(copy.label, 400);
+    end
+
+    // fill the port's buffer with a seven-beat bypassed packet
+    dgram_hold = 1'b1;
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 192, (slice + 1) % NUM_SLICES, {name, " x"});
+    copy = datagram.fragment(0, 192, 1'b1, rng, 5, 6);
+    copy.label = {name, " x"};
+    send_fragment(copy);
+    wait_first_beat(copy, 200);
+    wait_cycles(30);
+
+    // a 64-byte datagram behind it, and a PLAIN behind the datagram
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 64, slice, {name, " d"});
+    cut(datagram, '{32, 32}, list);
+    send_all(list);
+    void'(plain_after(flow.hash, {name, " p"}, list[1], 1));
+    wait_first_beat(list[1], 400);
+
+    // copies that meet the complete context
+    for (int k = 0; k < 3; k++) begin
+      copy = datagram.fragment(0, 8, 1'b1, rng);
+      copy.label         = $sformatf("%s c%0d", name, k);
+      copy.ahead_of_free = 1'b1;
+      send_fragment(copy);
+    end
+    wait_first_beat(copy, 200);
+
+    // a one-beat datagram of the same slice behind it
+    flow = new(rng);
+    datagram = datagram_in_slice(flow, 8, slice, {name, " e"});
+    cut(datagram, '{8}, behind);
+    send_all(behind);
+    wait_first_beat(behind[0], 200);
+    wait_cycles(30);
+    dgram_hold = 1'b0;
+    wait_quiet(4000);
+    check_flow_order(list[0].tuser[31:0], '{{"R(", name, " d/0)"}, {name, " p"}}, name, log_start);
+    expect_unflagged('{{"R(", name, " d/0)"}, {name, " p"}}, name);
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
@@ -3496,6 +3733,12 @@ module pauillac_fre_tb;
     sequencer_completion_trail(7);
     sequencer_queued_completions(4);
     sequencer_aged_shared();
+    sequencer_late_drop(3, 11);
+    sequencer_late_drop_crowded(3, 11);
+    for (int flip = 0; flip < 2; flip++) begin
+      sequencer_drops_queued(1, flip);
+      sequencer_drops_queued(6, flip);
+    end
   endtask
 
   // run selection

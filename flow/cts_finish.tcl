@@ -367,16 +367,23 @@ if { [llength $::block_clock_pins] > 0 } {
 }
 
 # clock chosen registers late
-# CTS_LATE_REGISTERS names an instance pattern and a delay in ps. Each leaf
-# net that clocks such registers gets a chain of buffers in front of them,
-# so that they capture later than the tree would have them.
+# CTS_LATE_REGISTERS names instance patterns and then a delay in ps. Each
+# leaf net that clocks such registers gets a chain of buffers in front of
+# them, so that they capture later than the tree would have them.
 if { [info exists ::env(CTS_LATE_REGISTERS)] } {
-  lassign $::env(CTS_LATE_REGISTERS) late_pattern late_ps
+  set late_patterns [lrange $::env(CTS_LATE_REGISTERS) 0 end-1]
+  set late_ps [lindex $::env(CTS_LATE_REGISTERS) end]
   set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set core [$block getCoreArea]
   set late_pins [dict create]
   foreach inst [$block getInsts] {
-    if { ![string match $late_pattern [$inst getName]] } {
+    set matched 0
+    foreach late_pattern $late_patterns {
+      if { [string match $late_pattern [$inst getName]] } {
+        set matched 1
+      }
+    }
+    if { !$matched } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -386,11 +393,11 @@ if { [info exists ::env(CTS_LATE_REGISTERS)] } {
     }
   }
   if { [dict size $late_pins] == 0 } {
-    utl::error FLW 805 "No register clock pin matches $late_pattern."
+    utl::error FLW 805 "No register clock pin matches $late_patterns."
   }
 
   # build every chain to the delay at about 25 ps a stage
-  set late_timer_pins [get_pins -of_objects [get_cells -hierarchical $late_pattern] -filter "lib_pin_name==CLK"]
+  set late_timer_pins [get_pins -of_objects [get_cells -hierarchical $late_patterns] -filter "lib_pin_name==CLK"]
   set before [mean_arrival $late_timer_pins]
   set stages [expr {max(1, int(round($late_ps / 25.0)))}]
   set late_buffers 0
@@ -428,7 +435,7 @@ if { [info exists ::env(CTS_LATE_REGISTERS)] } {
   estimate_parasitics -placement
   set after [mean_arrival $late_timer_pins]
   utl::info FLW 806 [format "Clocked %d registers of %s late on %d nets with %d buffers: mean arrival %.1f ps, was %.1f ps." \
-    [llength $late_timer_pins] $late_pattern [dict size $late_pins] $late_buffers $after $before]
+    [llength $late_timer_pins] [join $late_patterns ", "] [dict size $late_pins] $late_buffers $after $before]
 }
 
 # free the hold buffers

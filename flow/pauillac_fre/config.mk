@@ -98,8 +98,9 @@ export CTS_TNS_END_PERCENT = 20
 # half the strip in one cycle. After the tree it missed setup by 155.3 ps,
 # while the paths that it launches had 360.7 ps to spare and the paths into
 # it 68.0 ps of hold at the fast corner (run top-t2s), so it is clocked about
-# 100 ps late (cts_finish.tcl).
-export CTS_LATE_REGISTERS = u_egress.centre_beat_q* 100
+# 100 ps late (cts_finish.tcl). The drop counts that ride the same chain
+# stop in a register beside it, which is clocked late with it.
+export CTS_LATE_REGISTERS = u_egress.centre_beat_q* u_egress.centre_drops_q* 100
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -514,6 +514,14 @@ Checks
    * - ``scripts/four_state.sh``
      - pass, 835 core edges and 83 APB edges
 
+On ``79f3c72`` (the count stopping at 127, a change in ``slice_holes`` and
+case D4 alone), both levels' ``--only design,bench,coverage -j 4`` and the
+slice's ``--only mutants -j 6`` passed again with the same figures: bench 15
+of 15 and 16 of 16, lines 99.88% and 99.75%, branches 99.49% and 98.86%,
+latency 18 cycles, 256.0 and 253.5 Gb/s, slice mutants 28 of 30 and 18 of
+20 with the same survivors. The top's mutants, the models and the
+four-state run were not repeated on it.
+
 The top's first mutant run, on ``7dd1e88``, left control mutant 96 alive:
 the drop-count gate of packet-queue slot 0 in slice 6 held open, so that the
 slot follows the planner's context and is cleared by the next push. The

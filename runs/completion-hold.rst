@@ -519,8 +519,10 @@ case D4 alone), both levels' ``--only design,bench,coverage -j 4`` and the
 slice's ``--only mutants -j 6`` passed again with the same figures: bench 15
 of 15 and 16 of 16, lines 99.88% and 99.75%, branches 99.49% and 98.86%,
 latency 18 cycles, 256.0 and 253.5 Gb/s, slice mutants 28 of 30 and 18 of
-20 with the same survivors. The top's mutants, the models and the
-four-state run were not repeated on it.
+20 with the same survivors. The top's ``--only mutants -j 4`` passed (28 of
+30, survivors 18 and 21, every control mutant caught or set aside by rule),
+and ``make model`` passed (protocol 1,469,486 states in 53 s, pipeline
+1,127,822 states in 136 s). The four-state run was not repeated on it.
 
 The top's first mutant run, on ``7dd1e88``, left control mutant 96 alive:
 the drop-count gate of packet-queue slot 0 in slice 6 held open, so that the
@@ -660,3 +662,22 @@ The register that takes the counts at the centre stands on the chain's end,
 as the centre register does, so the tree stage clocks it late with that
 register (``CTS_LATE_REGISTERS``). The tree and routes of this RTL have not
 run.
+
+Slice build of the drop counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run slice-r5 built the slice of ``79f3c72`` from synthesis with the
+committed flow (``make -f flow/Makefile slice-views``, 8 threads). Its first
+detailed route ended with no violation after its iteration 7, as slice-r4's
+did. Extracted, it read -4.7 ps setup at SS (slice-r4: +12.2 ps) and
++2.4 ps hold at FF (+4.7 ps), with no slew violation and no clock pin over
+the limit. The ECO stage took setup to +30.0 ps and hold at FF to +11.0 ps
+(slice-r4: +35.4 and +12.9 ps) with 552 new or changed cells; its hold
+repair stopped at its buffer bound (RSZ-0060), as the stage allows.
+The full re-route after the ECO ended with no violation after its
+iteration 7 and, extracted, reads +14.4 ps setup at SS and +4.5 ps hold at
+FF (slice-r4: +26.0 and +8.9 ps). The final stage, the views and the
+slice's sign-off had not run when the session ended, so the slice of this
+RTL is not signed off. Flat timing took 4 to 6 ps of hold from a block
+inside a top against the block alone on this kit, which +4.5 ps may not
+cover.

@@ -963,6 +963,16 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - not run
      - 
+   * - slice-r5
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``fre_slice`` of ``79f3c72`` (the drop counts), committed flow from synthesis (8 threads)
+     - ECO and its re-route; final stage, views and sign-off not run
+     - -4.7 routed before the ECO; +30.0 after its repair; +14.4 after its re-route
+     - not read
+     - +2.4 ps at FF routed; +11.0 ps after the ECO's repair; +4.5 ps after its re-route
+     - 
+     - 0 after iteration 7 of the first route and of the ECO's re-route
+     - 
    * - top-p5
      - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
      - ``pauillac_fre`` of ``79f3c72`` on the views of slice-r4 (comparison only), committed flow (4 threads)

@@ -17,7 +17,7 @@ built and signed off again. The top is not signed off.
 
 | level | state | run and record |
 |---|---|---|
-| `fre_slice` | on the RTL of `2544069`, `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +26.0 ps at SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. The RTL of `79f3c72` passes the slice's design, bench, coverage and mutant checks and has not been built | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Drops behind the REENTRY* |
+| `fre_slice` | on the RTL of `2544069`, `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +26.0 ps at SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. The RTL of `79f3c72` passes the slice's design, bench, coverage and mutant checks, and built through its ECO and full re-route it reads +14.4 ps setup at SS and +4.5 ps hold at FF (run slice-r5); it has no final stage, views or sign-off yet | runs slice-r4 and slice-r5, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Drops behind the REENTRY* |
 | `pauillac_fre` | not signed off. The top with every repair but the last (the top RTL of `8c891fb`) was routed in detail with no violation and is not met on its routes; the present RTL has been placed only | runs top3, top4, top4-r and top-p5, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
 
 The slice's RTL of `2544069`, built from synthesis on four machines at 8

@@ -54,6 +54,20 @@ export SCAN_CHAINS = core_clk:0,1,2 apb_pclk:3
 # placement (strip_buses.tcl) and released after it (strip_release.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pauillac_fre/strip_buses.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pauillac_fre/strip_release.tcl
+# Heights of the buses' channel cells (strip_buses.tcl). The egress OR
+# stages stand from 1 to 89 um, folded about the egress pin line (45.0 um),
+# and the ingress repeaters from 110 to 196 um, clear of the egress band and
+# across the ingress pin line (153.0 um). On CUGR's routes of the placed top
+# with ideal clocks, the committed heights before (egress 1 to 85 um in bit
+# order, ingress repeaters at their pins' height) read -248.4 ps (TNS
+# -2,282 ps) with 266 egress and 419 ingress bus nets routed through another
+# band; these read -19.7 ps (TNS -492 ps), worst in the sequencer, with 185
+# and 142 (runs top-gs0 and top-gs4).
+export STRIP_EGRESS_LOW = 1.0
+export STRIP_EGRESS_HIGH = 89.0
+export STRIP_EGRESS_ORDER = fold
+export STRIP_INGRESS_LOW = 110.0
+export STRIP_INGRESS_HIGH = 196.0
 export PLACE_DENSITY = 0.48
 export GPL_ROUTABILITY_DRIVEN = 0
 

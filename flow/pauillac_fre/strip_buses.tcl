@@ -104,18 +104,27 @@ proc ::strip::slice_pin_height { net } {
 # in the channel east of slice k; the east chain is mirrored. The last stage
 # of each half stands at the centre's edge.
 # Each bit of the collection keeps one height from the first stage to the
-# centre, spread over the egress band from 1 to 85 um, so that its links
-# cross the slices on M6 at that height and never climb a channel. With the
-# stages ranked by height among all channel cells, the links jogged up to
-# 80 um inside the 10 um channels, whose vertical tracks then overflowed
-# (run top-t2s).
-set ::strip::egress_low [expr {[$core yMin] + round(1.0 * $dbu)}]
-set ::strip::egress_high [expr {[$core yMin] + round(85.0 * $dbu)}]
-proc ::strip::egress_height { bit width } {
-  variable egress_low
-  variable egress_high
-  return [expr {$egress_low + round(($egress_high - $egress_low) * ($bit + 0.5) / $width)}]
+# centre, so that its links cross the slices on M6 at that height and never
+# climb a channel. With the stages ranked by height among all channel cells,
+# the links jogged up to 80 um inside the 10 um channels, whose vertical
+# tracks then overflowed (run top-t2s). The heights stand evenly from
+# STRIP_EGRESS_LOW to STRIP_EGRESS_HIGH. In linear order bit k takes the k-th
+# height, so that a slice's westmost pins met the lowest heights and their
+# nets from the pin line to the channel ran up to 134 um; CUGR then filled
+# the rows beside the pin line at the channels' mouths and routed about 300
+# bus nets through another band (runs top4-pg, top-gs0). In fold order the
+# bits whose pins lie farthest from their stage's channel take the heights
+# nearest the pin line, so that their pin nets run straight along it, and
+# the pins nearest the channel take the heights farthest from it (run
+# top-gs2).
+foreach name {STRIP_EGRESS_LOW STRIP_EGRESS_HIGH STRIP_EGRESS_ORDER} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 794 "$name is not set."
+  }
 }
+set ::strip::egress_low [expr {[$core yMin] + round($::env(STRIP_EGRESS_LOW) * $dbu)}]
+set ::strip::egress_high [expr {[$core yMin] + round($::env(STRIP_EGRESS_HIGH) * $dbu)}]
+set ::strip::egress_order $::env(STRIP_EGRESS_ORDER)
 set stage_x [dict create]
 foreach stage {1 2 3} {
   set west_box [[lindex $slices $stage] getBBox]
@@ -146,6 +155,64 @@ foreach net [$block getNets] {
 if { $link_width == 0 } {
   utl::error FLW 788 "No link net of the egress collection found."
 }
+# each bit's height, from the distance of its slice pin to the stage
+set offsets [dict create]
+set pin_line ""
+foreach net [$block getNets] {
+  if { ![regexp {g_chain\\?\[([0-9]+)\\?\]\.(west|east)_link\\?\[([0-9]+)\\?\]} [$net getName] -> stage side bit] || $stage == 0 } {
+    continue
+  }
+  set own [lindex $slices [expr {$side == "west" ? $stage : 7 - $stage}]]
+  foreach pin [$net getITerms] {
+    if { ![$pin isOutputSignal] } {
+      continue
+    }
+    foreach input [[$pin getInst] getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+        continue
+      }
+      foreach other [[$input getNet] getITerms] {
+        if { [$other getInst] == $own } {
+          lassign [::strip::centre_of [$other getBBox]] px py
+          set box [$own getBBox]
+          set distance [expr {$side == "west" ? [$box xMax] - $px : $px - [$box xMin]}]
+          dict set offsets $side $bit $distance
+          set pin_line $py
+        }
+      }
+    }
+  }
+}
+array set ::strip::heights {}
+foreach side {west east} {
+  set candidates {}
+  for { set bit 0 } { $bit < $link_width } { incr bit } {
+    lappend candidates [expr {$::strip::egress_low + round(($::strip::egress_high - $::strip::egress_low) * ($bit + 0.5) / $link_width)}]
+  }
+  if { $::strip::egress_order == "linear" } {
+    for { set bit 0 } { $bit < $link_width } { incr bit } {
+      set ::strip::heights($side,$bit) [lindex $candidates $bit]
+    }
+  } elseif { $::strip::egress_order == "fold" } {
+    if { ![dict exists $offsets $side] || [dict size [dict get $offsets $side]] != $link_width } {
+      utl::error FLW 796 "Not every egress bit of the $side chain has a slice pin."
+    }
+    set ranked [lmap h $candidates {list [expr {abs($h - $pin_line)}] $h}]
+    set ranked [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {lindex $item 1}]
+    set bits {}
+    dict for {bit distance} [dict get $offsets $side] {
+      lappend bits [list $distance $bit]
+    }
+    set bits [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $bits]]
+    foreach item $bits h $ranked {
+      set ::strip::heights($side,[lindex $item 1]) $h
+    }
+  } else {
+    utl::error FLW 797 "Unknown egress order $::strip::egress_order."
+  }
+}
+utl::info FLW 798 "Egress heights from [expr {double($::strip::egress_low) / $dbu}] to [expr {double($::strip::egress_high) / $dbu}] um in $::strip::egress_order order, pin line at [expr {double($pin_line) / $dbu}] um."
+
 foreach net [$block getNets] {
   if { ![regexp {g_chain\\?\[([0-9]+)\\?\]\.(west|east)_link\\?\[([0-9]+)\\?\]} [$net getName] -> stage side bit] || $stage == 0 } {
     continue
@@ -163,7 +230,7 @@ foreach net [$block getNets] {
   if { ![string match OR* $master_name] } {
     utl::error FLW 782 "The egress link [$net getName] is driven by $master_name, not an OR gate."
   }
-  set height [::strip::egress_height $bit $link_width]
+  set height $::strip::heights($side,$bit)
   set inputs {}
   foreach pin [$driver getITerms] {
     if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
@@ -378,6 +445,43 @@ proc ::strip::is_clock_net { net } {
   return 0
 }
 
+# heights of the ingress bus's repeaters
+# Each ingress bit's repeaters take one height from STRIP_INGRESS_LOW to
+# STRIP_INGRESS_HIGH, the bits in the order of their slice pins from west to
+# east, so that its hops run straight across the slices on M6 and its drops
+# to the pins climb on M7. At the height of the pins that they drive, three
+# to a row, the repeaters stood within about 16 um of the pin line, and CUGR
+# routed about 400 ingress nets through another band (runs top-gs0, top-gs2,
+# top-gs4). Every other repeater takes the height of the pins that it
+# drives.
+array set ::strip::ingress_height {}
+foreach name {STRIP_INGRESS_LOW STRIP_INGRESS_HIGH} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 794 "$name is not set."
+  }
+}
+set ingress_low [expr {[$core yMin] + round($::env(STRIP_INGRESS_LOW) * $dbu)}]
+set ingress_high [expr {[$core yMin] + round($::env(STRIP_INGRESS_HIGH) * $dbu)}]
+set slice [lindex $slices 0]
+set ingress_pins {}
+foreach pin [$slice getITerms] {
+  set name [[$pin getMTerm] getName]
+  if { [regexp {^ing_} $name] && [$pin getNet] != "NULL" } {
+    lappend ingress_pins [list [lindex [::strip::centre_of [$pin getBBox]] 0] $name]
+  }
+}
+set ingress_pins [lsort -integer -index 0 $ingress_pins]
+set count [llength $ingress_pins]
+if { $count == 0 } {
+  utl::error FLW 800 "No ingress pin found on [$slice getName]."
+}
+set rank 0
+foreach item $ingress_pins {
+  set ::strip::ingress_height([lindex $item 1]) [expr {$ingress_low + round(($ingress_high - $ingress_low) * ($rank + 0.5) / $count)}]
+  incr rank
+}
+utl::info FLW 799 "Ingress repeaters of $count bits from $::env(STRIP_INGRESS_LOW) to $::env(STRIP_INGRESS_HIGH) um."
+
 # cut the nets that cross a channel
 set repeaters 0
 set cut_nets 0
@@ -442,6 +546,7 @@ foreach net [$block getNets] {
       lassign $::strip::region($channel) low high
       set beyond {}
       set heights {}
+      set ingress_y ""
       set pinned 0
       foreach item $side_sinks {
         set x [lindex $item 0]
@@ -452,12 +557,18 @@ foreach net [$block getNets] {
           if { $y != "" } {
             lappend heights $y
           }
+          if { ![string match *dbBTerm* $sink] && [[[$sink getInst] getMaster] getName] == "fre_slice" \
+                 && [info exists ::strip::ingress_height([[$sink getMTerm] getName])] } {
+            set ingress_y $::strip::ingress_height([[$sink getMTerm] getName])
+          }
           if { ![string match *dbBTerm* $sink] && [info exists ::strip::pinned([[$sink getInst] getName])] } {
             set pinned 1
           }
         }
       }
-      if { [llength $heights] > 0 } {
+      if { $ingress_y != "" } {
+        set y $ingress_y
+      } elseif { [llength $heights] > 0 } {
         set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
       } elseif { $driver_y != "" } {
         set y $driver_y

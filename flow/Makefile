@@ -52,7 +52,7 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_CAP
 	ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_SLEW_CORNER=typ ECO_CLOCK_SLEW_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1
 
 slice-eco: slice-route
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(SLICE_RESULTS)/5_5_slew.odb
 
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl \
 	  $(FLOW_DIR)/eco_route.tcl
@@ -61,6 +61,19 @@ $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_
 	  CORNERS="$(ECO_CORNERS)" $(ECO_SETTINGS)
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  CORNERS="$(ECO_CORNERS)"
+
+# Slew repair after the ECO's full re-route, which changes every wire: nets
+# whose slew comes within 10% of the cells' 320 ps limit on the re-routed
+# slice's extraction are repaired, and only their nets are routed again
+# (eco_slew.tcl). Its result takes the place of 5_route.odb. On run slice-r6
+# the re-route took a net of 118 loads to 317 ps at SS, which sign-off read
+# as 326 ps at FF; routed again in full after a repair at a 20% margin, the
+# slice lost 23 ps of setup (run slice-r7).
+SLEW_SETTINGS = ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
+
+$(SLICE_RESULTS)/5_5_slew.odb: $(SLICE_RESULTS)/5_4_eco.odb $(FLOW_DIR)/eco_slew.tcl
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew \
+	  CORNERS="$(ECO_CORNERS)" $(SLEW_SETTINGS)
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 # SLICE_ECO_TARGET= leaves the ECO out, for a final stage on the routed

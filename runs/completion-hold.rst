@@ -681,3 +681,166 @@ slice's sign-off had not run when the session ended, so the slice of this
 RTL is not signed off. Flat timing took 4 to 6 ps of hold from a block
 inside a top against the block alone on this kit, which +4.5 ps may not
 cover.
+
+Bus heights on CUGR's routes
+----------------------------
+
+Runs top-gs0 to top-gs5 placed the present top RTL on views of the placed
+slice of ``79f3c72`` (``SLICE_VIEW_STAGE=3_place``, the same abstract and
+ports as the routed slice), each with the committed flow but for the
+heights of the buses' channel cells (2 threads each), and then routed the
+placement with CUGR in a scratch session: the global-route stage's layer
+settings and router with ideal clocks, but without its pin access step,
+which took 20 minutes at 2 threads and changes CUGR's result (top-gs0 with
+it: -136.2 ps, TNS -5,054 ps). A bus net counts as routed through another
+band when it spans more than 50 um along the strip, has a pin on a channel
+cell or a slice, and its guides reach more than 20 um above or below its
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - egress OR stages
+     - ingress repeaters
+     - worst setup (ps), endpoint
+     - TNS (ps)
+     - nets over capacity, wire overflow
+     - egress, ingress, other nets through another band
+   * - top-gs0
+     - 1 to 85 um, bit order (the flow before)
+     - at their pins' height (about 137 to 169 um)
+     - -248.4, ``centre_beat_q[227]`` from slice 0
+     - -2,282
+     - 9,217, 776
+     - 266, 419, 29
+   * - top-gs1
+     - 1 to 130 um, bit order
+     - as top-gs0
+     - -205.4, slice 0's ingress pin from ``g_launch[0].data_q[111]``
+     - -2,651
+     - 9,106, 734
+     - 189, 411, 48
+   * - top-gs2
+     - 1 to 89 um, folded about the pin line
+     - as top-gs0
+     - -110.4, slice 0's ingress pin from ``g_launch[0].last_q``; the
+       egress at -41.2
+     - -1,009
+     - 9,366, 754
+     - 153, 414, 32
+   * - top-gs3
+     - 1 to 130 um, folded
+     - as top-gs0
+     - -596.6, slice 0's ingress pin from ``g_launch[0].user_q[12]``
+     - -5,205
+     - 9,789, 838
+     - 129, 450, 56
+   * - top-gs4
+     - 1 to 89 um, folded
+     - 110 to 196 um in the order of their pins
+     - -19.7, ``u_seq.fl_room`` (sequencer); no bus path among the 20
+       worst
+     - -492
+     - 9,451, 851
+     - 185, 142, 52
+   * - top-gs5
+     - 1 to 89 um, folded
+     - 125 to 196 um
+     - -56.6, ``u_seq.match2_flow[12]`` (sequencer)
+     - -5,120
+     - 9,108, 912
+     - 208, 175, 23
+
+In top-gs0 the egress band's rows at the channels' mouths carried 7 or 8
+nets of CUGR's 8 from 35 to 65 um, and 3 to 6 above 66 um (x = 180 to
+201 um, over slice 1). A slice's egress pins stand in one line at 45.0 um,
+in bit order from west to east, and in bit order the westmost pins met the
+lowest OR stages, so that their nets ran up to 90 um along the strip and
+44 um down to the channel; the placement's repair buffered many of them,
+putting the buffer in the channel west of the slice, so that the buffered
+net crossed the whole slice again (the worst path of top-gs0 with pin
+access, ``u_slice_1/eg_data[9]`` to a BUFx3 at x = 109.6 um and back 94 um
+east to its OR stage, 486.7 ps of wire on CUGR's detour). Folded, the pins
+farthest from their stage's channel take the heights nearest the pin line,
+so that their nets run straight along it, and the pins nearest the channel
+climb or fall at the channel's mouth. The ingress repeaters stood three to
+a row at their pins' height, so that about 360 hops of each slice crossed
+it within 16 um of the ingress pin line; from 110 to 196 um each bit keeps
+its height across the strip and climbs to its pin on M7. The control band
+between 89 and 110 um keeps the slices' control pins and the clock trunk.
+
+The six runs differ in one placement each, and CUGR's result moves by
+tens of picoseconds between runs that differ little (top-gs4 and top-gs5);
+the ingress count falls from about 415 to 142 with the repeaters spread,
+and the egress count from 266 to 129 to 185 when folded. The flow takes
+top-gs4's heights (``STRIP_EGRESS_*`` and ``STRIP_INGRESS_*`` in the top's
+settings).
+
+Slice sign-off of the drop counts
+---------------------------------
+
+Run slice-r6 built the slice of ``79f3c72`` from synthesis again with the
+committed flow on a new machine (``make -f flow/Makefile slice-views``, 8
+threads, 2 h 0 min to its views), and matched slice-r5 at every figure that
+both logged: -4.7 ps setup at SS and +2.4 ps hold at FF extracted after the
+first route, +30.0 and +11.0 ps after the ECO's repair with 552 cells, and
++14.4 and +4.5 ps after its full re-route. ``signoff run
+signoff/fre_slice.toml -j 4`` on it (28 min) failed in two checks:
+
+- electrical: 34 pins over the 320 ps slew limit at FF in both modes, worst
+  ``_41709_/B`` at 325.9 ps. All 34 hang on one net of 118 loads,
+  ``net5406``, driven by a BUFx10 that the placement put in (``place5407``).
+  On the first route's extraction the net reached 266.4 ps at SS, under the
+  ECO's slew margin of 10% (288 ps), so the ECO left it alone; its full
+  re-route took it to 316.9 ps at SS (met by 3.1 ps), which sign-off read as
+  325.9 ps at FF. The flow's own extraction gives 284.4 ps at its fast
+  corner. On the re-routed slice no other net came within 10% of the limit
+  at any corner.
+- record: the wire length, 341,490 um, is more than 2% over the figure
+  recorded for the slice of ``2544069`` (332,420 um).
+
+Every other check passed, among them setup +11.7 ps at SS and hold +4.2 ps
+at FF in sign-off's timing, bench 15 of 15, coverage, mutants (28 of 30 and
+18 of 20, the same survivors), LVS, DRC and IR drop.
+
+Two repairs were tried from slice-r6's databases:
+
+- Run slice-r7 ran the ECO stage again with a slew margin of 20% (256 ps),
+  6 threads. The repair found 11 nets over 256 ps and put in 9 buffers, and
+  the stage changed 567 cells where slice-r6 changed 552. Its full re-route
+  ended with no violation but read -8.9 ps setup at SS and +2.5 ps hold at
+  FF (slice-r6: +14.4 and +4.5 ps), so it was not signed off. A copy with
+  the hold repair's buffer bound doubled put in 1,004 hold buffers in place
+  of 502 and raised hold at FF before the re-route only from +11.0 to
+  +12.5 ps; it was stopped.
+- Run slice-r8 added a stage after the ECO's re-route
+  (``flow/eco_slew.tcl``): it reads the re-routed slice's extraction,
+  repairs slew on the nets within 10% of the limit, and routes only the nets
+  that it touched. On slice-r6 it put one buffer on ``net5406`` and routed
+  ``net5406`` and the new net (no violation, no antenna violation); the
+  extraction after it reads setup +13.3 ps at SS and hold +4.5 ps at FF, as
+  before it (the ECO stage's own reading of the re-routed slice was
+  +14.4 ps setup), no slew violation, and 41 pin edges within 10% of the
+  limit where there were 148. The stage took 18 minutes at 6 threads, 11 of
+  them in the detailed route (17.9 GB).
+
+``signoff run signoff/fre_slice.toml -j 5 --record`` on slice-r8 gives
+SIGNOFF PASS in 23 minutes: setup +11.7 ps at SS and hold +4.2 ps at FF,
+no slew or load over its limit, static drop 0.21% on VDD and 0.24% on VSS,
+LVS and the DRC deck clean (on 40 of the die's 200 windows, the check's
+draw), bench 15 of 15, coverage, and mutants 28 of 30 and 18 of 20 with the
+survivors above. ``runs/signoff.csv`` holds its figures, written by that
+run. The views of slice-r8 differ from those of slice-r6 by at most 0.23 ps
+in any arc, and their abstracts are the same.
+
+Hold at FF inside the slice, +4.2 ps, is less than the 4 to 6 ps that flat
+timing took from a block inside its top on this kit. The top's flat timing
+has not run on this slice, and may show hold misses inside the slices.
+
+The routed slice of run slice-r8 (``scripts/layout_image.tcl`` with
+``ROUTING=1``, ``QT_QPA_PLATFORM=offscreen``, reduced with ``convert -resize
+400x -colors 64``): the SRAM rows north and south with their access
+channels, and the logic band between them.
+
+.. image:: fre_slice_signed_routed.png

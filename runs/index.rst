@@ -983,6 +983,47 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - not run
      - 
+   * - top-gs0 to top-gs5
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of ``c2ff189`` on views of the placed slice of ``79f3c72``, committed flow but for the buses' heights (2 threads each)
+     - placement, then CUGR with ideal clocks in a scratch session (no pin access step)
+     - -248.4 (top-gs0, the heights before) to -19.7 (top-gs4, the heights taken) on CUGR's routes
+     - -2,282 to -492 on CUGR's routes
+     - 
+     - 9,217 nets over capacity, wire overflow 776 (top-gs0); 9,451, 851 (top-gs4); 266 egress and 419 ingress bus nets through another band (top-gs0), 185 and 142 (top-gs4)
+     - not run
+     - 
+   * - slice-r6
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``fre_slice`` of ``79f3c72``, committed flow of ``c2ff189`` from synthesis (8 threads, 2 h 0 min)
+     - views; ``signoff run`` SIGNOFF FAIL (electrical, record)
+     - -4.7 routed; +30.0 after the ECO's repair; +14.4 after its re-route; +11.7 in sign-off
+     - not read
+     - +2.4 ps at FF routed; +11.0 ps after the ECO's repair; +4.5 ps after its re-route; +4.2 ps in sign-off
+     - 
+     - 0 after iteration 7 of the first route and of the ECO's re-route; 34 pins over the slew limit at FF in sign-off (325.9 ps, one net)
+     - 7,313.8 (sign-off's cell area)
+   * - slice-r7
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - slice-r6's routed database, its ECO stage again with a slew margin of 20% (6 threads)
+     - ECO and its full re-route
+     - +30.0 after the ECO's repair; -8.9 after its re-route
+     - not read
+     - +11.0 ps at FF after the repair; +2.5 ps after the re-route
+     - 
+     - 0 after the re-route
+     - 
+   * - slice-r8
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - slice-r6's re-routed database, the slew repair stage (``flow/eco_slew.tcl``, 6 threads), final stage and views
+     - ``signoff run --record``: SIGNOFF PASS
+     - +13.3 before and after the stage (flow's extraction); +11.7 in sign-off
+     - not read
+     - +4.5 ps at FF before and after the stage; +4.2 ps in sign-off
+     - 
+     - 0 (one buffer, two nets routed again); no slew violation
+     - 7,314.1 (sign-off's cell area)
+
 
 Function runs
 -------------

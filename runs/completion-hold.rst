@@ -844,3 +844,62 @@ The routed slice of run slice-r8 (``scripts/layout_image.tcl`` with
 channels, and the logic band between them.
 
 .. image:: fre_slice_signed_routed.png
+
+Top on the signed-off slice
+---------------------------
+
+Run top-r6 laid out the top RTL of ``79f3c72`` with the committed flow of
+``071841c`` (the new bus heights) on the views of slice-r6, from synthesis
+to its global route (``make -f flow/Makefile top-grt TOP_VIEWS_TARGET=
+NUM_CORES=8``, 2 h 40 min). Those views differ from slice-r8's by at most
+0.23 ps in any arc, with the same abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - +0.42 ps after its repair (placement parasitics); 2,124 egress OR
+       stages and 4,188 repeaters in the channels, as in top-p5
+   * - CUGR of the placement, ideal clocks, no pin access (scratch session)
+     - -37.5 ps (TNS -3,759 ps, 221 endpoints), worst in the sequencer; 8,861
+       nets over capacity, wire overflow 721; 180 egress, 195 ingress and 64
+       other bus nets through another band (top-gs0: 266, 419, 29)
+   * - tree, before its repair
+     - -120.3 ps (TNS -20,821 ps, 603 endpoints); top4: -269.0 ps, 888
+       endpoints
+   * - tree, after setup repair (7,163 s) and five hold rounds
+     - setup +0.00 ps, TNS 0; 3,910 endpoints under 10 ps at FF to none,
+       5,853 delay cells, hold +9.52 ps (placement parasitics); the stage
+       took 2 h 21 min at 5.7 GB
+   * - global route (CUGR with pin access, the flow's stage, no repair)
+     - setup -255.9 ps (TNS -23,312 ps, 928 endpoints), hold -63.4 ps (TNS
+       -9,454 ps, 445 endpoints), 420 slew violations; 12,919 nets over
+       capacity, wire overflow 1,091 (top4: -441.5 ps, -44.5 ps, 16,015 and
+       2,226); 9 min
+
+The worst paths on CUGR's routes are no longer the egress collection's
+hops. They are the ingress broadcast into the far slices (``g_launch[0]``
+into slice 0 at -255.8 ps, ``g_launch[1]`` into slice 7 at -142.9 ps) and
+the sequencer (``buffer_valid[4]`` to ``apply_entry[0]`` at -217.6 ps,
+``match3_select[0]`` to the entries at -99.0 ps). On the worst, the launch
+register stands at x = 558 um in the centre and its inverter drives 131 um
+west (94.5 ps of wire; in CUGR's route of the placement its guides stay on
+M1 to M4) to a
+BUFx3 that the placement's repair put in, whose BUFx2 then drives 52.2 fF
+across slice 3 to the first channel repeater (138.7 ps of wire, 509 ps of
+slew); each hop after it across a slice takes 113 ps of wire on a BUFx6f.
+The launch register's clock arrives at 976.2 ps, 520 ps of it in the delay
+chain ahead of the top's tree, and slice 0's clock pin at 316.7 ps.
+
+SLVT share (``scripts/vt_share.tcl``) on slice-r8's final database and
+top-r6's global-route database: 5.3% of the slice's cells, 8.5% of the
+top's own, 6.0% of the whole design (limit 28%).
+
+The top has not been routed in detail on this RTL, and no layout of the top
+has passed sign-off. The next steps are a repair of these paths at or before
+global routing (the far slices' ingress launch and the placement's weak
+buffers on the first hops, and the sequencer in the centre), then the
+flow's detailed route (1 h 47 min and 44 GB on top4-r), its post-route ECO,
+and sign-off.

@@ -1023,6 +1023,16 @@ not measured before routing. Areas are standard cells and macros.
      - 
      - 0 (one buffer, two nets routed again); no slew violation
      - 7,314.1 (sign-off's cell area)
+   * - top-r6
+     - *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*
+     - ``pauillac_fre`` of ``79f3c72``, committed flow of ``071841c`` on the views of slice-r6 (8 threads)
+     - global route (the flow's global-route stage, no repair)
+     - +0.42 placed; -37.5 on CUGR's routes of the placement (ideal clocks); -120.3 after the tree; +0.00 after its repair (7,163 s) and hold rounds; -255.9 on CUGR's routes
+     - 0 after the hold rounds; -23,312 on CUGR's routes
+     - 3,910 endpoints under 10 ps at FF to none in five rounds, 5,853 cells, +9.52 ps; -63.4 ps (TNS -9,454 ps, 445 endpoints) on CUGR's routes
+     - 12,919 nets over capacity, wire overflow 1,091 (CUGR)
+     - not run
+     - 
 
 
 Function runs

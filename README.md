@@ -11,24 +11,27 @@ slice `fre_slice` placed eight times.
 
 ## Status
 
-Neither level is signed off on the present RTL. The slice was signed off on
-its RTL of `2544069`, which changed at `8230933` and `79f3c72`, and must be
-built and signed off again. The top is not signed off.
+The slice is signed off on the present RTL. The top is not signed off: no
+layout of the top has passed sign-off, and the present top RTL has been laid
+out through its clock tree and global route only.
 
 | level | state | run and record |
 |---|---|---|
-| `fre_slice` | on the RTL of `2544069`, `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +26.0 ps at SS, hold +9.6 ps at FF, static drop 0.24%, DRC and LVS clean. The RTL of `79f3c72` passes the slice's design, bench, coverage and mutant checks, and built through its ECO and full re-route it reads +14.4 ps setup at SS and +4.5 ps hold at FF (run slice-r5); it has no final stage, views or sign-off yet | runs slice-r4 and slice-r5, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Drops behind the REENTRY* |
-| `pauillac_fre` | not signed off. The top with every repair but the last (the top RTL of `8c891fb`) was routed in detail with no violation and is not met on its routes; the present RTL has been placed only | runs top3, top4, top4-r and top-p5, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
+| `fre_slice` | on the RTL of `79f3c72` (the present RTL), `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +11.7 ps at SS, hold +4.2 ps at FF, static drop 0.24%, DRC and LVS clean, bench 15 of 15, mutants 28 of 30 and 18 of 20 | run slice-r8, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Slice sign-off of the drop counts* |
+| `pauillac_fre` | not signed off. The present top RTL, on the views of the signed-off slice, meets setup and hold after its tree on placement parasitics and reads -255.9 ps setup and -63.4 ps hold on CUGR's routes (run top-r6); it has not been routed in detail. The last top routed in detail (the top RTL of `8c891fb`, run top4-r) read -377.1 ps setup and -32.3 ps hold at FF extracted and was never signed off | runs top4-r and top-r6, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice* |
 
-The slice's RTL of `2544069`, built from synthesis on four machines at 8
-threads (runs slice-r1 to slice-r4), gave the same sign-off figures each
-time. Its RTL changed at `8230933` and `79f3c72`, so the slice figures below are of
-`2544069` until the slice is built and signed off again.
+The slice of the present RTL, built from synthesis on this machine (run
+slice-r6), gave the same figures as run slice-r5 on another up to its
+ECO's re-route. Its sign-off then failed on one net's slew, which the flow's
+slew repair after the re-route (`flow/eco_slew.tcl`) mends on the touched
+nets alone (run slice-r8). The slice's RTL of `2544069` was signed off before
+(runs slice-r1 to slice-r4).
 
 The RTL carries the repairs of the faults that were found at the block's
 ports after the first layouts. Each has a test in the bench that fails on
-the RTL before it. The last of them changed the slice as well as the top,
-and neither level has been laid out with it.
+the RTL before it. The last of them changed the slice as well as the top.
+The slice is signed off with all of them; the top has been laid out with
+them through its global route only.
 
 | fault | repair | record |
 |---|---|---|
@@ -42,22 +45,26 @@ and neither level has been laid out with it.
 | an aged entry shared with a datagram that still collects never freed | an aged entry takes a fragment while fragments counted into it are in a slice (`9d34514`) | same |
 | a copy dropped against its complete context while the datagram left could reach the table after the datagram's REENTRY | a context counts the fragments dropped against it, its last packet carries the count on its last beat, and the top applies it ahead of the completion grant (`2751138`, `8230933`, `79f3c72`) | same, *Drops behind the REENTRY* |
 
-On the RTL of `8c891fb`, after its tree the top is 0.21 ps short of setup on placement
-parasitics, and far short on its routes. Its flow repairs setup after placement and after the tree,
-and hold after the tree, all on placement estimates. The global-route
-stage runs no repair, since FastRoute's incremental route of a repair's
-changes has not ended on the top's congestion in any run. CUGR routes
-about 300 of the bus hops between channels through another band, about
-370 um for a 99 um hop, where the egress band's M6 is full at the channel
-mouths (record *Completions ahead of the REENTRY, and aged entries shared
-with a collecting datagram*, *Bus hops on CUGR's routes*). After the tree,
-CUGR's routes read -441.5 ps setup (835 endpoints) and -44.5 ps hold (400
-endpoints), the worst on a BUFx2 in the centre that drives 73.7 fF to the
-first channel repeater of a `TIMEOUT` copy (run top4). Routed in detail,
-top4 ended with no violation, and extracted it reads -377.1 ps setup and
--32.3 ps hold at FF, its hops still on CUGR's detours (run top4-r). The
-top's post-route ECO stage was stopped in its setup repair on that
-database (run top4-eco).
+The top of the present RTL (run top-r6) meets its tree on placement
+parasitics: -120.3 ps before the tree's repair, +0.00 ps after it and after
+the hold rounds, hold +9.52 ps at FF. Its flow repairs setup after
+placement and after the tree, and hold after the tree, all on placement
+estimates; the global-route stage runs no repair, since FastRoute's
+incremental route of a repair's changes has not ended on the top's
+congestion in any run. The egress OR stages now stand folded about the
+egress pin line and the ingress repeaters spread from 110 to 196 um, which
+took the bus nets that CUGR routes through another band from 266 egress and
+419 ingress to 180 and 195 on the placement (runs top-gs0 and top-r6,
+record *Completions ahead of the REENTRY, and aged entries shared with a
+collecting datagram*, *Bus hops on CUGR's routes*, *Bus heights on CUGR's
+routes*). On CUGR's routes after the tree the top reads -255.9 ps setup
+(928 endpoints) and -63.4 ps hold (445 endpoints), against -441.5 ps and
+-44.5 ps for the top RTL of `8c891fb` (run top4); the worst paths are now
+the ingress broadcast into the far slices and the sequencer, not the
+egress collection (*Top on the signed-off slice*). The top has not been
+routed in detail on this RTL; the last top routed in detail, of the top
+RTL of `8c891fb`, ended with no violation and read -377.1 ps setup and
+-32.3 ps hold at FF extracted (run top4-r).
 
 Every open item stands in `signoff/pending`, with the run that measured it.
 The main ones are the top's timing on its routes, its routing and its
@@ -75,8 +82,8 @@ collection's OR stages stand in them.
 | item | how it is built | record |
 |---|---|---|
 | slice outline and pins | 90.936 um wide, SRAM rows north and south with 10 um access channels and the logic band between them; the ingress bus as 361 M5 pins along the band's north edge and the egress bus as 354 along its south edge | *Slice pins over the SRAM rows* |
-| slice flow | the committed flow to detailed route, then an ECO on the extracted routes (`flow/eco.tcl`) and a full route again (`flow/eco_route.tcl`) | *Slice closure on the new floorplan* |
-| top buses | the egress OR stages and a repeater for every net that crosses a channel are placed in the channels before global placement (`flow/pauillac_fre/strip_buses.tcl`); the register read-back is ORed in two chains along the strip in the same way | *Top buses in the channels, and the top's first tree on the new floorplan*, *Read-back chains in the channels* |
+| slice flow | the committed flow to detailed route, then an ECO on the extracted routes (`flow/eco.tcl`), a full route again (`flow/eco_route.tcl`), and a slew repair on the re-routed slice's extraction that routes only the nets it touched (`flow/eco_slew.tcl`) | *Slice closure on the new floorplan*, *Slice sign-off of the drop counts* |
+| top buses | the egress OR stages and a repeater for every net that crosses a channel are placed in the channels before global placement (`flow/pauillac_fre/strip_buses.tcl`); each egress bit keeps one height from 1 to 89 um, the bits whose slice pins lie farthest from their stage's channel nearest the egress pin line, and each ingress bit's repeaters one height from 110 to 196 um; the register read-back is ORed in two chains along the strip in the same way | *Top buses in the channels, and the top's first tree on the new floorplan*, *Read-back chains in the channels*, *Bus heights on CUGR's routes* |
 | top clock | the slices get a trunk of their own in the control band, the top's tree starts after a delay that meets the slices' insertion delay, and clock gates of more than 40 sinks are copied for their register groups (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`) | *Balanced clock tree*, *Straight strip hops and clock gate copies* |
 | top repair | setup after placement and after the tree on the worst fifth of the failing endpoints, hold after the tree in rounds of one delay cell an endpoint (`flow/hold_batch.tcl`) | *First detailed route of the top*, *Reset edges, egress slots and the pending entries* |
 | top global route | CUGR, with no repair after it: FastRoute's incremental route of a repair's changes has not ended on this congestion in any run (`TOP_GRT_REPAIR=1` runs `flow/pauillac_fre/grt_repair.tcl`) | *Gaps in the top's M7 straps*, *Reset edges, egress slots and the pending entries* |
@@ -94,21 +101,21 @@ them](runs/fre_slice_closure_routed.png)
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +26.0 ps setup at SS, +9.6 ps hold at FF in sign-off on the routed slice of the RTL of `2544069` (SIGNOFF PASS); the present slice RTL has not been built | run slice-r4, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram* |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | not measured on the repaired RTL's routes. After its tree the committed flow reads +0.36 ps setup before and -0.21 ps after its hold rounds, and +8.60 ps hold, on placement parasitics. CUGR's routes of its placement read -149.9 ps with ideal clocks. After the tree, CUGR's routes read -441.5 ps setup and -44.5 ps hold (run top4). The last sign-off of a routed top, on an earlier floorplan and RTL and with no timing repair, read -1,365 ps setup and -369 ps hold (open) | runs top4 and top4-pg, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*; *First pass: full sign-off and what it found*, run top-balanced-1 |
+| clock, slice, SS 0.63 V 100 C | 1.0 GHz | +11.7 ps setup at SS, +4.2 ps hold at FF in sign-off on the routed slice of the present RTL (SIGNOFF PASS) | run slice-r8, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Slice sign-off of the drop counts* |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | not met on routes. On the present RTL, after its tree, +0.00 ps setup and +9.52 ps hold on placement parasitics, and -255.9 ps setup and -63.4 ps hold on CUGR's routes (run top-r6); not routed in detail. The last sign-off of a routed top, on an earlier floorplan and RTL and with no timing repair, read -1,365 ps setup and -369 ps hold (open) | run top-r6, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice*; *First pass: full sign-off and what it found*, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 253.5 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
 | size, top's own logic | at most 144,000 cells (about 72,000 planned) | 71,072 cells after synthesis of the RTL at `75d2eb3` (`signoff run --only size` passes) | run top-pins-place-1 |
-| size, slice | at most 54,000 cells (27,000 estimated) | 39,346 cells after synthesis of the RTL at `e864569`, 41,325 placed instances with taps; the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
-| SLVT share of cells | at most 28% | 4.4% slice (final database, run slice-r1), 9.0% top (after its tree, run top-t2s), 5.3% whole design | `scripts/vt_share.tcl` on those databases |
-| static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | slice 0.24% (1.7 mV); top 5.16% VDD and 3.39% VSS on the first pass's grid (open, run top-balanced-1), 0.97% and 0.91% on the present grid on a placed top with estimated activity (run top-grid-2) | `signoff run --only ir`, *Top grid from the bumps* |
+| size, slice | at most 54,000 cells (27,000 estimated) | 39,679 cells after synthesis of the present RTL (run slice-r8; 39,346 at `e864569`, with 41,325 placed instances with taps); the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
+| SLVT share of cells | at most 28% | 5.3% slice (final database, run slice-r8), 8.5% top (global-route database, run top-r6), 6.0% whole design | `scripts/vt_share.tcl` on those databases |
+| static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | slice 0.24% (1.7 mV, run slice-r8); top 5.16% VDD and 3.39% VSS on the first pass's grid (open, run top-balanced-1), 0.97% and 0.91% on the present grid on a placed top with estimated activity (run top-grid-2) | `signoff run --only ir`, *Top grid from the bumps* |
 | idle standard-cell power | at most 15% of full load | 13.8% (7.3 of 53.1 mW) with the final slice of run slice-r1 and the top of run top-t2s after its tree (placement parasitics, no timing repair); an estimate until the top is routed (open) | `scripts/power/run_power.sh`, record *Top buses in the channels, and the top's first tree on the new floorplan* |
 | 25% load standard-cell power | at most 45% of full load | 35.1% (18.6 mW) on the same netlists (open) | `scripts/power/run_power.sh`, same record |
 | flops behind a clock gate | at least 95% | 99.63% (slice 99.91% on the final netlist of run slice-r1, top 98.27% on its netlist after the tree, run top-t2s) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
 | memory BIST on the final netlists | every bank passes March C- | pass at both levels, gate-level without delays, from two random starts and from all ones, on the top of run top-balanced-1 with the slices of runs slice-lean-1 and slice-balanced-1 | `make handoff-mbist` |
-| four-state outputs after reset | no unknown control output | none, 835 core edges and 83 APB edges | `scripts/four_state.sh` on the RTL at commit 9718bd2 |
+| four-state outputs after reset | no unknown control output | none, 835 core edges and 83 APB edges | `scripts/four_state.sh` on the RTL at commit c2ff189 |
 
 Figures on netlists from before routing are estimates until the project's
 checks run on the routed databases (`make signoff`).

@@ -895,7 +895,11 @@ chain ahead of the top's tree, and slice 0's clock pin at 316.7 ps.
 
 SLVT share (``scripts/vt_share.tcl``) on slice-r8's final database and
 top-r6's global-route database: 5.3% of the slice's cells, 8.5% of the
-top's own, 6.0% of the whole design (limit 28%).
+top's own, 6.0% of the whole design (limit 28%). Clock-gating share
+(``scripts/power/gating_share.sh``) on slice-r8's final netlist and
+top-r6's netlist after global route: 78,216 of 78,288 flops in the eight slices and
+16,392 of 16,772 in the top behind a clock gate, 99.52% in all (at least
+95%).
 
 The top has not been routed in detail on this RTL, and no layout of the top
 has passed sign-off. The next steps are a repair of these paths at or before

@@ -770,6 +770,14 @@ it within 16 um of the ingress pin line; from 110 to 196 um each bit keeps
 its height across the strip and climbs to its pin on M7. The control band
 between 89 and 110 um keeps the slices' control pins and the clock trunk.
 
+Two scratch sessions on top-gs0's placement, with the pin access step, first
+lowered M6's capacity by 90% in a band of 2 and of 4 um either side of each
+slice's egress pin line (``set_global_routing_region_adjustment``), to steer
+the pin nets off the line. CUGR's result was the same as without, to the
+picosecond (-136.2 ps, TNS -5,054 ps, 9,412 nets over capacity), so CUGR
+does not read region adjustments here, and the heights were changed
+instead.
+
 The six runs differ in one placement each, and CUGR's result moves by
 tens of picoseconds between runs that differ little (top-gs4 and top-gs5);
 the ingress count falls from about 415 to 142 with the repeaters spread,

@@ -909,6 +909,12 @@ top-r6's netlist after global route: 78,216 of 78,288 flops in the eight slices 
 16,392 of 16,772 in the top behind a clock gate, 99.52% in all (at least
 95%).
 
+The picture shows top-r6's global-route database (``scripts/layout_image.tcl``
+without ``ROUTING``, reduced with ``convert -resize 1000x -colors 64``): the
+centre's cells between four slices either side, and the channel cells.
+
+.. image:: pauillac_fre_r6_grt.png
+
 The top has not been routed in detail on this RTL, and no layout of the top
 has passed sign-off. The next steps are a repair of these paths at or before
 global routing (the far slices' ingress launch and the placement's weak

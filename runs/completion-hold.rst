@@ -909,6 +909,16 @@ top-r6's netlist after global route: 78,216 of 78,288 flops in the eight slices 
 16,392 of 16,772 in the top behind a clock gate, 99.52% in all (at least
 95%).
 
+Power ratios (``scripts/power/run_power.sh`` on the same two netlists,
+given no parasitics, so that wire capacitance is left out; 28 min):
+full load 41.537 mW of standard cells (145.252 mW with the SRAMs), idle
+7.419 mW or 17.9% of full load, **over the 15% limit**, and 25% load
+16.020 mW or 38.6% (limit 45%). In the top at idle the clock tree takes
+2.552 mW and the slices' clock trunk 0.871 mW. With placement parasitics on
+the earlier netlists of runs slice-r1 and top-t2s (no hold cells, no timing
+repair) the idle share was 13.8%. The ratio on final netlists with
+extracted parasitics has not been measured, and the idle share is open.
+
 The picture shows top-r6's global-route database (``scripts/layout_image.tcl``
 without ``ROUTING``, reduced with ``convert -resize 1000x -colors 64``): the
 centre's cells between four slices either side, and the channel cells.

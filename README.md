@@ -110,8 +110,8 @@ them](runs/fre_slice_closure_routed.png)
 | size, slice | at most 54,000 cells (27,000 estimated) | 39,679 cells after synthesis of the present RTL (run slice-r8; 39,346 at `e864569`, with 41,325 placed instances with taps); the whole design about 421,600 placed instances (8 slices and the top's 90,963) | runs slice-pins-1 and top-pins-place-1 |
 | SLVT share of cells | at most 28% | 5.3% slice (final database, run slice-r8), 8.5% top (global-route database, run top-r6), 6.0% whole design | `scripts/vt_share.tcl` on those databases |
 | static IR drop at 1.25x full load | at most 3% per rail (2.4% at full load: 1.8% for the top, 0.6% for the slice) | slice 0.24% (1.7 mV, run slice-r8); top 5.16% VDD and 3.39% VSS on the first pass's grid (open, run top-balanced-1), 0.97% and 0.91% on the present grid on a placed top with estimated activity (run top-grid-2) | `signoff run --only ir`, *Top grid from the bumps* |
-| idle standard-cell power | at most 15% of full load | 13.8% (7.3 of 53.1 mW) with the final slice of run slice-r1 and the top of run top-t2s after its tree (placement parasitics, no timing repair); an estimate until the top is routed (open) | `scripts/power/run_power.sh`, record *Top buses in the channels, and the top's first tree on the new floorplan* |
-| 25% load standard-cell power | at most 45% of full load | 35.1% (18.6 mW) on the same netlists (open) | `scripts/power/run_power.sh`, same record |
+| idle standard-cell power | at most 15% of full load | 17.9% (7.419 of 41.537 mW), over the limit, on the final slice of run slice-r8 and the top of run top-r6 after global route without wire capacitance (open); 13.8% with placement parasitics on the earlier netlists of runs slice-r1 and top-t2s | `scripts/power/run_power.sh`, record *Top on the signed-off slice* |
+| 25% load standard-cell power | at most 45% of full load | 38.6% (16.020 mW) on the same netlists without wire capacitance (open until the final netlists) | `scripts/power/run_power.sh`, same record |
 | flops behind a clock gate | at least 95% | 99.52% (slice 99.91% on the final netlist of run slice-r8, top 97.73% on its netlist after global route, run top-r6) | `scripts/power/gating_share.sh` |
 | SRAM enable duty | equals access duty | equal for all 65 SRAMs in the workload run of the RTL at commit 55485a7 (register file 4.222%) | `scripts/power/sram_duty.sh` |
 | memory BIST on the final netlists | every bank passes March C- | pass at both levels, gate-level without delays, from two random starts and from all ones, on the top of run top-balanced-1 with the slices of runs slice-lean-1 and slice-balanced-1 | `make handoff-mbist` |

@@ -161,7 +161,10 @@ while a completion with a nonzero packet count is on this way, from the pins
 to the apply stage (``cmp_pending``). The egress takes the flag of a
 packet's slice as the first beat enters the centre register, before the
 slice can post the completion of its next packet, and holds that beat in the
-port register until the flag falls. The entry is thus complete, as the
+port register until the flag falls. A first beat that waits in the skid
+buffer keeps the flag that it took at the centre register, and is held in
+the port register in the same way if its slice's flag still stands when it
+gets there. The entry is thus complete, as the
 lookup sees it, before the packet's REENTRY can be taken. In the latency
 run the flag falls two cycles before the beat reaches the port. A fragment
 dropped against a context is counted in the context instead of being posted,

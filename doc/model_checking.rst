@@ -416,8 +416,11 @@ P13. Packet returned before its completion is applied (decision 13).
 
    Correct: the egress holds the packet until its completion is applied, so
    E0 is complete when its REENTRY is taken and #2 opens a new entry at #2
-   (run ``sequencer``, parts S7 with eight slices' completions at once and
-   S9 with two completions of one slice queued).
+   (run ``sequencer``, part S12: three pieces of every slice, each with a
+   drop count, leave on one tick while ``dgram_tready`` falls in one cycle
+   of every three or four, so that first beats reach the port register
+   from the skid buffer while their completions wait behind the drop
+   reports).
 
 P14. Drop reported behind its context's packet (decision 13).
    1. The first beats of D0 #1 and #2 are accepted and counted into E0.

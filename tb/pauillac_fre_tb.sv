@@ -152,9 +152,13 @@ module pauillac_fre_tb;
   logic [63:0]  desc_data_next      = '0;
 
   // output stalls
+  // dgram_stall_period N > 0 takes dgram_tready low in every cycle whose
+  // number is a multiple of N, on top of the random stalls.
+  int           dgram_stall_period  = 0;
   int           dgram_stall_percent = 0;
   int           rel_stall_percent   = 0;
   bit           dgram_hold          = 1'b0;
+  longint       dgram_refused       = 0;
 
   // dgram monitor
   byte unsigned dgram_bytes[$];
@@ -448,6 +452,8 @@ module pauillac_fre_tb;
                           || dgram_tlast !== stalled_tlast || dgram_tuser !== stalled_tuser))
       model.error($sformatf("cycle %0d: dgram_* changed while dgram_tready was low", cycle));
     dgram_stalled = (dgram_tvalid === 1'b1) && !dgram_tready;
+    if (dgram_stalled)
+      dgram_refused++;
     stalled_tdata = dgram_tdata;
     stalled_tkeep = dgram_tkeep;
     stalled_tlast = dgram_tlast;
@@ -606,7 +612,8 @@ module pauillac_fre_tb;
     frag_tuser   <= frag_user_next;
     desc_valid   <= desc_valid_next;
     desc_data    <= desc_data_next;
-    dgram_tready <= !dgram_hold && !rng.chance(dgram_stall_percent);
+    dgram_tready <= !dgram_hold && !rng.chance(dgram_stall_percent)
+                    && !(dgram_stall_period > 0 && cycle % dgram_stall_period == 0);
     rel_ready    <= !rng.chance(rel_stall_percent);
   end
 
@@ -3723,6 +3730,109 @@ module pauillac_fre_tb;
     expect_unflagged('{{"R(", name, " d/0)"}, {name, " p"}}, name);
   endtask
 
+  // Three pieces of every slice expire on one tick, each from a context that
+  // dropped a copy of its fragment, so that the last beat of each carries a
+  // drop count, which takes the pending table's apply stage ahead of the
+  // completions. dgram_tready falls in every cycle whose number is a multiple
+  // of the period, so that first beats reach the port register from the skid
+  // buffer while completions of their slices are still on the way. A first beat of each piece's
+  // flow hash and identification, taken with the piece's REENTRY, must open
+  // an entry of its own.
+  task automatic sequencer_buffered_pieces(string name, int period);
+    localparam int ROUNDS = 3;
+    fre_fragment openers[$];
+    fre_fragment followers[$];
+    fre_fragment list[$];
+    fre_datagram datagram;
+    fre_flow     flow;
+    fre_flow     other;
+    fre_desc     reentry;
+    longint      tick_seen;
+    longint      start;
+    longint      left;
+    longint      first_left;
+    longint      last_left;
+    longint      refused;
+    note($sformatf("%s: %0d pieces with drops of every slice on one tick, dgram_tready low in one cycle of every %0d",
+                   name, ROUNDS, period));
+    wait_quiet(4000);
+    set_timeout(2);
+
+    // learn the tick phase from a piece returned at its timer
+    flow = new(rng);
+    datagram = make_datagram(flow, 16, {name, " t"});
+    cut(datagram, '{8, 8}, list);
+    send_fragment(list[0]);
+    wait_returned({name, " t/0"}, 1200);
+    tick_seen = return_cycle({name, " t/0"});
+
+    // First fragments taken from 100 cycles after a tick open contexts that
+    // expire together. Each copy is dropped while its context collects.
+    start = tick_seen + 100;
+    while (start < cycle + 16)
+      start += TICK_CYCLES;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        flow = new(rng);
+        datagram = datagram_in_slice(flow, 16, s, $sformatf("%s d%0d.%0d", name, s, round));
+        cut(datagram, '{8, 8}, list);
+        list[0].not_before = start;
+        send_fragment(list[0]);
+        send_fragment(list[0].duplicate());
+        openers.push_back(list[0]);
+
+        // hold a datagram of the piece's flow hash and identification
+        other = twin_flow(flow, datagram.ident);
+        other.tunnel = flow.tunnel;
+        other.source = ~flow.source;
+        datagram = make_datagram(other, 8, $sformatf("%s n%0d.%0d", name, s, round));
+        cut(datagram, '{8}, list);
+        followers.push_back(list[0]);
+        send_on_return[openers[$].label] = list[0];
+      end
+    end
+    dgram_stall_period = period;
+    refused = dgram_refused;
+    foreach (followers[i])
+      wait_returned(followers[i].label, 1600);
+    dgram_stall_period = 0;
+    refused = dgram_refused - refused;
+
+    // the pieces left as one stream against the dips
+    first_left = -1;
+    last_left  = -1;
+    foreach (openers[i]) begin
+      left = return_cycle(openers[i].label);
+      if (first_left < 0 || left < first_left)
+        first_left = left;
+      if (left > last_left)
+        last_left = left;
+    end
+    note($sformatf("%s: pieces left from cycle %0d to %0d, %0d cycles with dgram_tvalid high and dgram_tready low",
+                   name, first_left, last_left, refused));
+    if (last_left - first_left > 4 * openers.size())
+      fail($sformatf("%s: the pieces did not leave as one stream (cycles %0d to %0d)", name, first_left, last_left));
+    if (refused < openers.size() / period)
+      fail($sformatf("%s: dgram_tready was low with a beat waiting in only %0d cycles", name, refused));
+
+    // check the entry that each new datagram carried
+    foreach (openers[i]) begin
+      if (followers[i].first_cycle != return_cycle(openers[i].label) + 1)
+        fail($sformatf("%s: the first beat of %s was taken at cycle %0d, not in the cycle after the piece's last beat",
+                       name, followers[i].label, followers[i].first_cycle));
+      if (returned_entry(followers[i].label) == returned_entry(openers[i].label))
+        fail($sformatf("%s: %s, taken with the REENTRY of %s, came back with that piece's entry %0d",
+                       name, followers[i].label, openers[i].label, returned_entry(openers[i].label)));
+    end
+    wait_quiet(4000);
+    foreach (openers[i]) begin
+      reentry = find_release({"R(", openers[i].label, ")"});
+      if (reentry == null || reentry.accept_cycle != followers[i].first_cycle)
+        fail($sformatf("%s: the REENTRY of %s was not taken with the first beat of %s", name, openers[i].label,
+                       followers[i].label));
+    end
+  endtask
+
   task automatic test_sequencer();
     make_flows(2, 4);
     sequencer_counters();
@@ -3739,6 +3849,8 @@ module pauillac_fre_tb;
       sequencer_drops_queued(1, flip);
       sequencer_drops_queued(6, flip);
     end
+    sequencer_buffered_pieces("S12.3", 3);
+    sequencer_buffered_pieces("S12.4", 4);
   endtask
 
   // run selection

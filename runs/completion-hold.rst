@@ -565,8 +565,11 @@ Weaknesses found
   of ``9d34514`` and ``8c891fb`` now run with less contention, and the
   top's bench reaches no packet that waits for its completion port
   (``E_POST`` in ``slice_read``, the six branches that the top's coverage
-  misses). The slice's bench reaches it (D6). Stimulus that loads the grant
-  with packet completions and drop reports is not written.
+  misses). The slice's bench reaches it (D6). Part S12 (*First beats
+  through the port's buffer*) loads the grant with drop reports, so that
+  first beats wait for their completions again; no part fills the
+  completion ports, and ``E_POST`` is still not reached by the top's bench
+  (``make ci`` on ``313750a``).
 - The collection chain carries eight more bits on every link, into an
   egress band that CUGR already overflows at the channel mouths
   (``global_route_overflow_pauillac_fre``).
@@ -931,3 +934,67 @@ global routing (the far slices' ingress launch and the placement's weak
 buffers on the first hops, and the sequencer in the centre), then the
 flow's detailed route (1 h 47 min and 44 GB on top4-r), its post-route ECO,
 and sign-off.
+
+First beats through the port's buffer
+-------------------------------------
+
+A first beat that finds the port register busy waits in the egress's skid
+buffer, and each buffer entry keeps the completion flag that the beat took
+at the centre register. In the ``sequencer`` run before part S12, a monitor
+added to a scratch copy of ``fre_egress`` (not committed) saw no first beat
+whose slice's flag stood at the centre register: since dropped copies are
+counted in their contexts, nothing in the run loads the completion grant
+enough for a completion to trail its packet.
+
+Part S12 of run ``sequencer`` loads it. In S12.3 and S12.4, three pieces of
+every slice, each from a context that dropped a copy of its fragment,
+expire on one tick; each piece's last beat carries a drop count, which
+takes the pending table's apply stage ahead of the completions.
+``dgram_tready`` falls in every cycle whose number is a multiple of 3
+(S12.3) or 4 (S12.4), so that first beats reach the port register from the
+buffer. A first beat of each piece's flow hash and identification is taken
+with the piece's REENTRY, in the cycle after the piece's last beat, and must
+open an entry of its own. The part also checks that the 24 pieces left as
+one stream (cycles 40,748 to 40,806 in S12.3), that ``dgram_tready`` was low
+with a beat waiting (22 and 15 cycles), and that each REENTRY was taken with
+its follower's first beat.
+
+With the same scratch monitor, 10 first beats in each part took their
+slice's flag at the centre register, all 10 entered the buffer, and 2 of
+them reached the port register with the flag still standing and were held
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/pauillac_fre.toml --only design,bench`` on
+       ``313750a``
+     - pass, bench 16 of 16; run ``sequencer`` 3.3 s of simulation
+   * - the same with ``assign buffer_wait[index] = wait_q;`` removed from
+       ``fre_egress`` (scratch copy)
+     - fails in S12.3: "assembled datagram of S12.3 n5.0/0 carries entry 5,
+       which a live entry of flow 9d90196f held when the packet's entry
+       opened"
+   * - the same, with S12.3 taken out of the run
+     - fails in S12.4 with the same line at cycle 40,780
+   * - ``.ci/run`` (``make ci``) in a clean clone of ``313750a`` with an
+       empty HOME
+     - passed in 719 s; top: bench 16 of 16, lines 99.75%, branches
+       98.86%, mutants 28 of 30 (survivors 18 and 21) and 20 of 20 in
+       control logic (93 and 98 set aside by rule, 101 proved equivalent
+       by sign-off's proof in this run); slice: bench 15 of 15, mutants 28
+       of 30 and 18 of 20 (survivors 5, 20, control 96, 102, as before)
+   * - scratch runs of the same stimulus on seeds 2 to 5: three pieces per
+       slice with a dip every 3, 4 or 5 cycles, and two per slice with a
+       dip every 4 (16 runs of two cases each)
+     - the RTL passed all 16; with the line removed all 16 failed on the
+       reference model's entry check
+   * - scratch runs on seed 1, three cases each: a dip in every second
+       cycle (two or three pieces per slice), random dips of 30% (three or
+       four pieces per slice)
+     - with the line removed, no follower came back with its piece's entry
+       in the six cases with a dip every second cycle, and five followers
+       did in one of the six cases with random dips; so S12 uses dips every
+       3 and 4 cycles

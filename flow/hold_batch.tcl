@@ -12,6 +12,9 @@
 # A caller may set hold_parasitics to global_routing, for a design whose
 # nets are globally routed: each round then routes the changed nets again
 # (global_route -end_incremental) and times the design on those routes.
+# With hold_parasitics set to nets, the other nets keep the parasitics that
+# the caller gave them (a global-route ECO's), and each round estimates the
+# two nets of each inserted cell from their placement.
 # The cells and their nets are named hold_cell_N and hold_net_N, N above
 # every such name in the design, so that a later stage's rounds add to an
 # earlier's.
@@ -21,8 +24,8 @@ set hold_block [ord::get_db_block]
 if { ![info exists hold_parasitics] } {
   set hold_parasitics placement
 }
-if { $hold_parasitics ni {placement global_routing} } {
-  utl::error FLW 810 "hold_parasitics is $hold_parasitics; it takes placement or global_routing."
+if { $hold_parasitics ni {placement global_routing nets} } {
+  utl::error FLW 810 "hold_parasitics is $hold_parasitics; it takes placement, global_routing or nets."
 }
 
 # delay cells with their fast and slow delays (ps)
@@ -95,6 +98,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
 
   # insert each cell at its endpoint
   set inserted 0
+  set round_first $hold_serial
   foreach {iterm choice} $choices {
     set net [$iterm getNet]
     if { $net eq "NULL" } {
@@ -123,6 +127,12 @@ for { set round 1 } { $round <= 8 } { incr round } {
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     global_route -start_incremental
+  } elseif { $hold_parasitics == "nets" } {
+    for { set index $round_first } { $index < $hold_serial } { incr index } {
+      foreach pin_name {A Y} {
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins hold_cell_$index/$pin_name]]
+      }
+    }
   } else {
     estimate_parasitics -placement
   }

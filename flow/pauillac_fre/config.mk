@@ -144,11 +144,20 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # TOP_GRT_REPAIR is 1, and the routed top keeps the tree stage's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 TOP_GRT_REPAIR ?= 0
+TOP_GRT_ECO ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
+else ifeq ($(TOP_GRT_ECO),1)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_eco.tcl
 else
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_report.tcl
 endif
+# The global-route ECO (grt_eco.tcl) repairs on CUGR's routes with the nets
+# that it changes estimated from their placement, and routes the design
+# again with CUGR after each round, with no incremental route.
+export GRT_ECO_ROUNDS = 2
+export GRT_ECO_SETUP_MARGIN = 10
+export GRT_ECO_HOLD_MARGIN = 10
 export GRT_TNS_END_PERCENT = 20
 export REPAIR_MAX_BUFFER_PERCENT = 4
 export GRT_SETUP_MARGIN = 25

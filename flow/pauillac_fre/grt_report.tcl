@@ -13,7 +13,11 @@ utl::info FLW 831 [format "Global-route parasitics: %d slew and %d capacitance v
   [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 
 # write the worst paths of each kind
-set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
+# A caller may name the report (grt_report_name).
+if { ![info exists grt_report_name] } {
+  set grt_report_name 5_1_grt_timing.rpt
+}
+set report $::env(REPORTS_DIR)/$grt_report_name
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 \

@@ -24,6 +24,10 @@ set hold_block [ord::get_db_block]
 if { ![info exists hold_parasitics] } {
   set hold_parasitics placement
 }
+# A caller may repair hold at the slow corner too (hold_corners).
+if { ![info exists hold_corners] } {
+  set hold_corners fast
+}
 if { $hold_parasitics ni {placement global_routing nets} } {
   utl::error FLW 810 "hold_parasitics is $hold_parasitics; it takes placement, global_routing or nets."
 }
@@ -57,14 +61,20 @@ if { $hold_parasitics == "global_routing" } {
 for { set round 1 } { $round <= 8 } { incr round } {
   # read the failing endpoints
   # A later path search frees these paths, so only pins and slacks are kept.
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if { [get_property $pin is_port] } {
-      continue
+  set endpoints [dict create]
+  foreach corner $hold_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set name [get_full_name $pin]
+      if { ![dict exists $endpoints $name] } {
+        dict set endpoints $name [dict create pin $pin fast "" slow ""]
+      }
+      dict set endpoints $name $corner [expr {$hold_margin - [get_property $path slack]}]
     }
-    lappend endpoints $pin [get_property $path slack]
   }
 
   # choose a cell for each
@@ -72,8 +82,10 @@ for { set round 1 } { $round <= 8 } { incr round } {
   # new timing update at the next slack query.
   set choices {}
   set blocked 0
-  foreach {pin slack} $endpoints {
-    set need [expr {$hold_margin - $slack}]
+  dict for {endpoint need} $endpoints {
+    set pin [dict get $need pin]
+    set need_fast [dict get $need fast]
+    set need_slow [dict get $need slow]
     set room [get_property $pin slack_max]
     if { $room eq "" || $room eq "INF" } {
       set room 1e6
@@ -85,7 +97,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
         continue
       }
       set choice $name
-      if { $fast <= $need } {
+      if { ($need_fast ne "" && $fast <= $need_fast) || ($need_slow ne "" && $slow <= $need_slow) } {
         break
       }
     }
@@ -116,7 +128,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     incr hold_serial
     incr inserted
   }
-  utl::info FLW 808 "Hold round $round: [expr {[llength $endpoints] / 2}] endpoints under $hold_margin ps at the fast corner, $inserted delay cells in, $blocked left for lack of setup slack."
+  utl::info FLW 808 "Hold round $round: [dict size $endpoints] endpoints under $hold_margin ps at the [join $hold_corners { and }] corner, $inserted delay cells in, $blocked left for lack of setup slack."
   if { $inserted == 0 } {
     break
   }

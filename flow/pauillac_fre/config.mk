@@ -129,19 +129,17 @@ export FASTROUTE_TCL = $(FLOW_DIR)/pauillac_fre/fastroute.tcl
 # outline), so the top's global route uses CUGR.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
-# The repair after global routing is the top's own (grt_repair.tcl): the
-# flow's stopped with RSZ-0074 on a net whose CUGR route it could not read
-# as a tree, and its hold repair is the one that did not end after the tree
-# (runs: First detailed route of the top, Gaps in the top's M7 straps). It
-# works to margins beyond the difference that sign-off's extraction found
-# in the slice (global_route_margins.tcl), repairs setup on the worst fifth
-# of the failing endpoints as the tree stage does, and hold in rounds.
-# On this floorplan none of its steps has ended: FastRoute's incremental
-# route of the nets that a repair changes, even by sizing alone, stands in
-# its maze route for as long as it was let run (runs: Reset edges, egress
-# slots and the pending entries, top-gp1, top-gp2 and top-h3s). So the
-# global-route stage writes CUGR's routes with no repair unless
-# TOP_GRT_REPAIR is 1, and the routed top keeps the tree stage's repair.
+# The flow's repair after global routing routes the nets that it changes by
+# FastRoute's incremental route, which has not ended on the top's
+# congestion in any run, even for sizing alone (runs: Reset edges, egress
+# slots and the pending entries, top-gp1, top-gp2 and top-h3s), and so does
+# the top's older repair (grt_repair.tcl, TOP_GRT_REPAIR=1). The stage
+# repairs in grt_eco.tcl instead: the unchanged nets keep CUGR's
+# parasitics, the changed nets are estimated from placement, the changed
+# cells alone are legalized, and CUGR routes the whole design again after
+# each round. Hold is repaired at both corners, since the egress's late
+# centre register misses it at the slow one. TOP_GRT_ECO=0 leaves CUGR's
+# routes unrepaired, as the tree stage left them.
 export SKIP_INCREMENTAL_REPAIR = 1
 TOP_GRT_REPAIR ?= 0
 TOP_GRT_ECO ?= 1
@@ -152,9 +150,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_eco.tcl
 else
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_report.tcl
 endif
-# The global-route ECO (grt_eco.tcl) repairs on CUGR's routes with the nets
-# that it changes estimated from their placement, and routes the design
-# again with CUGR after each round, with no incremental route.
 export GRT_ECO_ROUNDS = 2
 export GRT_ECO_SETUP_MARGIN = 10
 export GRT_ECO_HOLD_MARGIN = 10

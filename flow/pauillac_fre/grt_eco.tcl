@@ -29,11 +29,12 @@ set eco_rounds $::env(GRT_ECO_ROUNDS)
 
 proc grt_eco_figures { label } {
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-  utl::info FLW 860 [format "Global-route ECO, %s: setup %.1f ps at slow (%d endpoints failing), hold %.1f ps at fast (%d failing), %d slew and %d capacitance violations." \
-    $label $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] \
+  set hold_fast [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  set hold_slow [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] min]}]
+  utl::info FLW 860 [format "Global-route ECO, %s: setup %.1f ps at slow (%d endpoints failing), hold %.1f ps at fast and %.1f ps at slow (%d failing), %d slew and %d capacitance violations." \
+    $label $setup [sta::endpoint_violation_count max] $hold_fast $hold_slow [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  return [list $setup $hold]
+  return [list $setup [expr {min($hold_fast, $hold_slow)}]]
 }
 
 # Return each instance's master and location.
@@ -105,7 +106,10 @@ for { set eco_round 1 } { $eco_round <= $eco_rounds } { incr eco_round } {
       lappend locked $inst
     }
   }
+  # Hold is judged at both corners: the egress's late centre register
+  # misses it at the slow one, where its clock delay grows most.
   set hold_parasitics nets
+  set hold_corners {fast slow}
   set ::env(HOLD_SLACK_MARGIN) $eco_hold_margin
   source $::env(FLOW_DIR)/hold_batch.tcl
   foreach inst $locked {

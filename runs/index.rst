@@ -1034,6 +1034,37 @@ not measured before routing. Areas are standard cells and macros.
      - not run
      - 
 
+   * - slice-r9
+     - *Repair on the top's global routes*
+     - ``fre_slice`` of ``79f3c72``, committed flow from synthesis (``make -f flow/Makefile slice-views``, 8 threads)
+     - ``signoff run``: SIGNOFF PASS
+     - -4.7 routed; +30.0 after the ECO's repair; +14.4 after its re-route; +13.3 after the slew stage; +11.7 in sign-off
+     - not read
+     - +4.5 ps at FF after the re-route; +4.2 ps in sign-off
+     - 
+     - 0 after the ECO's re-route
+     - 7,314.1 (sign-off's cell area)
+   * - top-r7
+     - *Repair on the top's global routes*
+     - ``pauillac_fre`` of ``79f3c72``, committed flow of ``455e8fa`` on the views of slice-r9 (8 threads)
+     - global route, stopped in the first round of its repair
+     - +0.42 placed; +0.00 after the tree's repair (4,671 s) and hold rounds; -255.85 on CUGR's routes; -170.0 after the design repair on them; -81.9 in the setup repair
+     - -23,312 on CUGR's routes
+     - +9.52 ps after the hold rounds; -63.4 ps at SS and -48.8 ps at FF on CUGR's routes (445 endpoints)
+     - 12,919 nets over capacity, wire overflow 1,091 (CUGR)
+     - not run
+     - 
+   * - top-r7n
+     - *Repair on the top's global routes*
+     - as top-r7 with no repair in the tree stage (``SKIP_CTS_FINISH_REPAIR=1``)
+     - global route, stopped by hand in the first round of its repair
+     - -336.8 on CUGR's routes after the tree; -261.0 after the design repair; -70.2 after 410 iterations of the setup repair (2 h)
+     - -66,893 on CUGR's routes; -25,897 in the setup repair
+     - -135.4 ps (2,134 endpoints) on CUGR's routes
+     - 12,590 nets over capacity, wire overflow 1,103 (CUGR)
+     - not run
+     - 
+
 
 Function runs
 -------------

@@ -17,14 +17,16 @@ out through its clock tree and global route only.
 
 | level | state | run and record |
 |---|---|---|
-| `fre_slice` | on the RTL of `79f3c72` (the present RTL), `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +11.7 ps at SS, hold +4.2 ps at FF, static drop 0.24%, DRC and LVS clean, bench 15 of 15, mutants 28 of 30 and 18 of 20 | run slice-r8, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Slice sign-off of the drop counts* |
-| `pauillac_fre` | not signed off. The present top RTL, on the views of the signed-off slice, meets setup and hold after its tree on placement parasitics and reads -255.9 ps setup and -63.4 ps hold on CUGR's routes (run top-r6); it has not been routed in detail. The last top routed in detail (the top RTL of `8c891fb`, run top4-r) read -377.1 ps setup and -32.3 ps hold at FF extracted and was never signed off | runs top4-r and top-r6, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice* |
+| `fre_slice` | on the RTL of `79f3c72` (the present RTL), `signoff run signoff/fre_slice.toml` gives SIGNOFF PASS: setup +11.7 ps at SS, hold +4.2 ps at FF, static drop 0.24%, DRC and LVS clean, bench 15 of 15, mutants 28 of 30 and 18 of 20 | runs slice-r8 and slice-r9 (built again from synthesis, the same figures), record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Slice sign-off of the drop counts*; *Repair on the top's global routes* |
+| `pauillac_fre` | not signed off. The present top RTL, on the views of the signed-off slice, meets setup and hold after its tree on placement parasitics and reads -255.9 ps setup and -63.4 ps hold at SS on CUGR's routes (runs top-r6 and top-r7); the global-route stage's repair on those routes has not finished a round, and the top has not been routed in detail. The last top routed in detail (the top RTL of `8c891fb`, run top4-r) read -377.1 ps setup and -32.3 ps hold at FF extracted and was never signed off | runs top4-r, top-r6 and top-r7, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice*; record *Repair on the top's global routes* |
 
 The slice of the present RTL, built from synthesis on this machine (run
 slice-r6), gave the same figures as run slice-r5 on another up to its
-ECO's re-route. Its sign-off then failed on one net's slew, which the flow's
-slew repair after the re-route (`flow/eco_slew.tcl`) mends on the touched
-nets alone (run slice-r8). The slice's RTL of `2544069` was signed off before
+ECO's re-route. Its sign-off then failed on one net's slew, which the
+flow's slew repair after the re-route (`flow/eco_slew.tcl`) mends on the
+touched nets alone (run slice-r8). Built again from synthesis with the
+committed flow (run slice-r9), the slice passed sign-off with the figures
+of slice-r8. The slice's RTL of `2544069` was signed off before
 (runs slice-r1 to slice-r4).
 
 The RTL carries the repairs of the faults that were found at the block's
@@ -49,16 +51,22 @@ The top of the present RTL (run top-r6) meets its tree on placement
 parasitics: -120.3 ps before the tree's repair, +0.00 ps after it and after
 the hold rounds, hold +9.52 ps at FF. Its flow repairs setup after
 placement and after the tree, and hold after the tree, all on placement
-estimates; the global-route stage runs no repair, since FastRoute's
-incremental route of a repair's changes has not ended on the top's
-congestion in any run. The egress OR stages now stand folded about the
+estimates. The global-route stage then repairs on CUGR's routes
+(`flow/pauillac_fre/grt_eco.tcl`): the nets that the repair changes are
+estimated from placement, and CUGR routes the whole design again after
+each round, since FastRoute's incremental route of a repair's changes has
+not ended on the top's congestion in any run. That repair has not yet
+finished a round on the top. In run top-r7, which repeated top-r6 to its
+CUGR routes, the first round's design repair took setup from -255.9 to
+-170.0 ps, and its setup repair was stopped at -81.9 ps when the session
+ended (record *Repair on the top's global routes*). The egress OR stages now stand folded about the
 egress pin line and the ingress repeaters spread from 110 to 196 um, which
 took the bus nets that CUGR routes through another band from 266 egress and
 419 ingress to 180 and 195 on the placement (runs top-gs0 and top-r6,
 record *Completions ahead of the REENTRY, and aged entries shared with a
 collecting datagram*, *Bus hops on CUGR's routes*, *Bus heights on CUGR's
 routes*). On CUGR's routes after the tree the top reads -255.9 ps setup
-(928 endpoints) and -63.4 ps hold (445 endpoints), against -441.5 ps and
+(928 endpoints) and -63.4 ps hold at SS (445 endpoints; -48.8 ps at FF), against -441.5 ps and
 -44.5 ps for the top RTL of `8c891fb` (run top4); the worst paths are now
 the ingress broadcast into the far slices and the sequencer, not the
 egress collection (*Top on the signed-off slice*). The top has not been
@@ -86,7 +94,7 @@ collection's OR stages stand in them.
 | top buses | the egress OR stages and a repeater for every net that crosses a channel are placed in the channels before global placement (`flow/pauillac_fre/strip_buses.tcl`); each egress bit keeps one height from 1 to 89 um, the bits whose slice pins lie farthest from their stage's channel nearest the egress pin line, and each ingress bit's repeaters one height from 110 to 196 um; the register read-back is ORed in two chains along the strip in the same way | *Top buses in the channels, and the top's first tree on the new floorplan*, *Read-back chains in the channels*, *Bus heights on CUGR's routes* |
 | top clock | the slices get a trunk of their own in the control band, the top's tree starts after a delay that meets the slices' insertion delay, and clock gates of more than 40 sinks are copied for their register groups (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`) | *Balanced clock tree*, *Straight strip hops and clock gate copies* |
 | top repair | setup after placement and after the tree on the worst fifth of the failing endpoints, hold after the tree in rounds of one delay cell an endpoint (`flow/hold_batch.tcl`) | *First detailed route of the top*, *Reset edges, egress slots and the pending entries* |
-| top global route | CUGR, with no repair after it: FastRoute's incremental route of a repair's changes has not ended on this congestion in any run (`TOP_GRT_REPAIR=1` runs `flow/pauillac_fre/grt_repair.tcl`) | *Gaps in the top's M7 straps*, *Reset edges, egress slots and the pending entries* |
+| top global route | CUGR, then rounds of repair on its routes with the changed nets estimated from placement and CUGR run again in full (`flow/pauillac_fre/grt_eco.tcl`); hold is judged at both corners; no incremental route, since FastRoute's has not ended on this congestion in any run | *Repair on the top's global routes*, *Reset edges, egress slots and the pending entries* |
 | top grid | M8 and M9 straps of both rails every 6 and 10 um from the bumps, denser over the register file; over the slices the M7 straps stop 1.5 um short of each pin line (`flow/pauillac_fre/pdn_pin_gaps.tcl`) | *Top grid from the bumps*, *Gaps in the top's M7 straps* |
 
 ![The routed top of run top-r5, on the RTL before the repairs: the strip
@@ -102,7 +110,7 @@ them](runs/fre_slice_closure_routed.png)
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock, slice, SS 0.63 V 100 C | 1.0 GHz | +11.7 ps setup at SS, +4.2 ps hold at FF in sign-off on the routed slice of the present RTL (SIGNOFF PASS) | run slice-r8, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Slice sign-off of the drop counts* |
-| clock, top, SS 0.63 V 100 C | 1.0 GHz | not met on routes. On the present RTL, after its tree, +0.00 ps setup and +9.52 ps hold on placement parasitics, and -255.9 ps setup and -63.4 ps hold on CUGR's routes (run top-r6); not routed in detail. The last sign-off of a routed top, on an earlier floorplan and RTL and with no timing repair, read -1,365 ps setup and -369 ps hold (open) | run top-r6, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice*; *First pass: full sign-off and what it found*, run top-balanced-1 |
+| clock, top, SS 0.63 V 100 C | 1.0 GHz | not met on routes. On the present RTL, after its tree, +0.00 ps setup and +9.52 ps hold on placement parasitics, and -255.9 ps setup and -63.4 ps hold at SS on CUGR's routes (runs top-r6 and top-r7); the global-route stage's repair has not finished a round; not routed in detail. The last sign-off of a routed top, on an earlier floorplan and RTL and with no timing repair, read -1,365 ps setup and -369 ps hold (open) | runs top-r6 and top-r7, record *Completions ahead of the REENTRY, and aged entries shared with a collecting datagram*, *Top on the signed-off slice*; *Repair on the top's global routes*; *First pass: full sign-off and what it found*, run top-balanced-1 |
 | fragment throughput | at least 240 Gb/s | 256 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | egress while draining | at least 240 Gb/s | 253.5 Gb/s | bench `test=throughput` under `signoff run --only bench` |
 | reentry latency | at most 18 cycles | 18 cycles | bench `test=latency` |
@@ -136,7 +144,7 @@ exactly at a fixed thread count, and the records' runs use 8
 | `make bench` | the bench runs, coverage and mutants on the RTL at both levels |
 | `make model` | the Murphi models of the reentry ordering (outside CI) |
 | `make slice-views` | the slice from synthesis through its ECO stage to GDS, and its abstract and timing views for the top (about 2 hours on 8 threads) |
-| `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top on the slice's views to its global route, its detailed route, its post-route ECO and full re-route, or its final database and GDS |
+| `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top on the slice's views to its global route with the repair on CUGR's routes (hours: its first round has not finished in any run), its detailed route, its post-route ECO and full re-route, or its final database and GDS |
 | `make handoff` | after `make signoff`: the hand-off views of both levels (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC per mode, timing, IR and power reports) from the final databases and sign-off runs, each read back once, with a manifest of runs and commits |
 | `make handoff-cases`, `make handoff-mbist`, `make handoff-image` | the hand-off's read-backs on damaged views, the memory BIST on the final gate-level netlists, and a picture of the routed top |
 

@@ -133,10 +133,37 @@ top-place: $(TOP_VIEWS_TARGET)
 top-cts: $(TOP_VIEWS_TARGET)
 	$(TOP) cts FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
+# repair on CUGR's routes
+# Each round repairs setup with the slow corner alone, then hold at both
+# corners, each step routing the design again with CUGR; a last step routes
+# the repaired design and writes the guides and 5_1_grt.odb, which the
+# detailed route reads. TOP_GRT_ECO=0 leaves CUGR's routes as the stage
+# wrote them.
+TOP_GRT_ECO ?= 1
+TOP_GRT_ECO_ROUNDS ?= 2
+GRT_ECO = $(TOP) run RUN_SCRIPT=$(FLOW_DIR)/pauillac_fre/grt_eco.tcl FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+
 top-grt: $(TOP_VIEWS_TARGET)
 	$(TOP) grt FRE_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(if $(filter 1,$(TOP_GRT_ECO)),$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile TOP_VIEWS_TARGET= \
+	  $(TOP_RESULTS)/5_1_grt_eco.stamp)
 
-top-route: $(TOP_VIEWS_TARGET)
+$(TOP_RESULTS)/5_1_grt_eco.stamp: $(TOP_RESULTS)/5_1_grt.odb $(FLOW_DIR)/pauillac_fre/grt_eco.tcl \
+	  $(FLOW_DIR)/hold_batch.tcl
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_cugr.odb
+	input=5_1_grt_cugr.odb; \
+	for round in $$(seq $(TOP_GRT_ECO_ROUNDS)); do \
+	  $(GRT_ECO) RUN_LOG_NAME_STEM=5_1_grt_eco_setup_$$round CORNERS=slow GRT_ECO_STEP=setup \
+	    GRT_ECO_INPUT=$$input GRT_ECO_OUTPUT=5_1_grt_setup_$$round.odb || exit 1; \
+	  $(GRT_ECO) RUN_LOG_NAME_STEM=5_1_grt_eco_hold_$$round GRT_ECO_STEP=hold \
+	    GRT_ECO_INPUT=5_1_grt_setup_$$round.odb GRT_ECO_OUTPUT=5_1_grt_hold_$$round.odb || exit 1; \
+	  input=5_1_grt_hold_$$round.odb; \
+	done; \
+	$(GRT_ECO) RUN_LOG_NAME_STEM=5_1_grt_eco_route GRT_ECO_STEP=route GRT_ECO_INPUT=$$input \
+	  GRT_ECO_OUTPUT=5_1_grt.odb
+	touch $@
+
+top-route: top-grt
 	$(TOP) route FRE_SLICE_VIEWS=$(SLICE_VIEWS)
 
 # ECO on the routed top, as on the slice

@@ -5,11 +5,14 @@ The top's tree stage repairs setup and hold on placement parasitics, and
 on CUGR's routes the same database reads -255.9 ps (run top-r6). The
 flow's own repair at the global-route stage routes each changed net again
 by FastRoute's incremental route, which has never ended on the top. The
-stage now repairs as the post-route ECO does (``flow/pauillac_fre/grt_eco.tcl``):
-the unchanged nets keep the parasitics of CUGR's routes, each net that the
-repair changes is estimated from its placement, only the changed cells are
-legalized, and CUGR then routes the whole design again before the next
-round. No round has finished on the top yet.
+repair on CUGR's routes now works as the post-route ECO does
+(``flow/pauillac_fre/grt_eco.tcl``): the unchanged nets keep the parasitics
+of CUGR's routes, each net that the repair changes is estimated from its
+placement, and only the changed cells are legalized. It runs after the
+global-route stage in steps of its own (``make top-grt``), each of which
+routes the whole design with CUGR first: per round a setup step with the
+slow corner alone and a hold step at both corners, then a last route
+step. No round has finished on the top yet.
 
 Mechanics on the slice
 ----------------------
@@ -23,7 +26,14 @@ every net estimated from placement. A second ``global_route`` in the same
 session ran. The first version let the hold rounds legalize every cell,
 which moved clock buffers, and hold fell from 25.0 to 13.2 ps on the new
 routes. With every cell but the delay cells locked during the hold rounds,
-it fell to 17.3 ps, and the second round brought it back.
+it fell to 17.3 ps, and after a second round to 15.6 ps. Each new route
+took 8 to 10 ps from the hold that the rounds had reached on estimates,
+so the hold margin of the repair on CUGR's routes (10 ps) may not hold on
+the next route; this is open. The committed steps, each a session of its
+own (setup with the slow corner alone, hold, route), ran on the same copy
+in 17 minutes on 6 threads: setup +18.7 to +21.2 ps, 6,327 delay cells to
+25.0 ps of hold at FF and 31.3 ps at SS on estimates, and +19.0 ps setup
+and 21.1 ps hold at FF on the last step's routes.
 
 Hold at the slow corner
 -----------------------
@@ -94,11 +104,35 @@ placement's repair drives 73.2 fF, which took 406.5 ps of wire and a
 1,219.5 ps slew. The three channel repeaters after it take 47 to 169 ps
 each. The design repair on the routes took the run to -261.0 ps.
 
+Setup repair with one corner
+----------------------------
+
+Runs top-r7 and top-r7n repaired inside the global-route stage, with both
+corners loaded. A scratch session on top-r7's database before its repair,
+routed again with CUGR and with the slow corner alone, read the same
+-255.85 ps and -169.98 ps after the design repair, and its setup repair
+then took 110 iterations in ten minutes, while top-r7's took 35 in the same
+ten minutes (iterations 170 to 205; it had taken about 30 minutes for
+iterations 30 to 140 with the local CI alongside). So the setup step now
+runs with the slow corner alone, and the hold step loads both.
+
+Routes read back from the database
+----------------------------------
+
+The ECO writes CUGR's routes before its first round (``5_1_grt_cugr.odb``).
+Read back in a session of its own, that database timed on
+``estimate_parasitics -global_routing`` gave -83.2 ps, not -255.85 ps, with
+over 1,000 EST-0026 warnings ("Missing route to pin", first on the
+placement's buffers and the delay cells). The clock nets lost most of their
+wire: the launch register of ``g_launch[0]`` was clocked at 867.2 ps
+against 976 ps in the stage, and slice 0's clock pin at 203.5 ps against
+316.7 ps. So a scratch session that times a saved global route of the top
+must route it again first.
+
 Not done
 --------
 
 No round of the global-route ECO has finished on the top, so its result
 on CUGR's routes, the detailed route, the post-route ECO and the top's
-sign-off are open. The next run is the global-route stage of top-r7 from
-its tree database (``make -f flow/Makefile top-grt TOP_VIEWS_TARGET=
-NUM_CORES=8``, which starts from ``4_cts.odb``), run alone.
+sign-off are open. The next run is ``make -f flow/Makefile top-grt
+TOP_VIEWS_TARGET= NUM_CORES=8`` from top-r7's tree database, run alone.

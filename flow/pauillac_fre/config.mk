@@ -133,24 +133,16 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # FastRoute's incremental route, which has not ended on the top's
 # congestion in any run, even for sizing alone (runs: Reset edges, egress
 # slots and the pending entries, top-gp1, top-gp2 and top-h3s), and so does
-# the top's older repair (grt_repair.tcl, TOP_GRT_REPAIR=1). The stage
-# repairs in grt_eco.tcl instead: the unchanged nets keep CUGR's
-# parasitics, the changed nets are estimated from placement, the changed
-# cells alone are legalized, and CUGR routes the whole design again after
-# each round. Hold is repaired at both corners, since the egress's late
-# centre register misses it at the slow one. TOP_GRT_ECO=0 leaves CUGR's
-# routes unrepaired, as the tree stage left them.
+# the top's older repair (grt_repair.tcl, TOP_GRT_REPAIR=1). So the stage
+# writes CUGR's routes with a report, and the repair on those routes runs
+# after it in steps of its own (grt_eco.tcl, top-grt in flow/Makefile).
 export SKIP_INCREMENTAL_REPAIR = 1
 TOP_GRT_REPAIR ?= 0
-TOP_GRT_ECO ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_repair.tcl
-else ifeq ($(TOP_GRT_ECO),1)
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_eco.tcl
 else
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pauillac_fre/grt_report.tcl
 endif
-export GRT_ECO_ROUNDS = 2
 export GRT_ECO_SETUP_MARGIN = 10
 export GRT_ECO_HOLD_MARGIN = 10
 export GRT_TNS_END_PERCENT = 20

@@ -51,15 +51,17 @@ The top of the present RTL (run top-r6) meets its tree on placement
 parasitics: -120.3 ps before the tree's repair, +0.00 ps after it and after
 the hold rounds, hold +9.52 ps at FF. Its flow repairs setup after
 placement and after the tree, and hold after the tree, all on placement
-estimates. The global-route stage then repairs on CUGR's routes
-(`flow/pauillac_fre/grt_eco.tcl`): the nets that the repair changes are
-estimated from placement, and CUGR routes the whole design again after
-each round, since FastRoute's incremental route of a repair's changes has
-not ended on the top's congestion in any run. That repair has not yet
+estimates. A repair on CUGR's routes follows the global-route stage
+(`flow/pauillac_fre/grt_eco.tcl`): the nets that it changes are estimated
+from placement, and each of its steps routes the whole design again with
+CUGR, since FastRoute's incremental route of a repair's changes has not
+ended on the top's congestion in any run. That repair has not yet
 finished a round on the top. In run top-r7, which repeated top-r6 to its
-CUGR routes, the first round's design repair took setup from -255.9 to
--170.0 ps, and its setup repair was stopped at -81.9 ps when the session
-ended (record *Repair on the top's global routes*). The egress OR stages now stand folded about the
+CUGR routes and repaired inside the global-route stage with both corners
+loaded, the design repair took setup from -255.9 to -170.0 ps, and the
+setup repair was stopped at -63.4 ps. The setup step now loads the slow
+corner alone, which ran about three times faster (record *Repair on the
+top's global routes*). The egress OR stages now stand folded about the
 egress pin line and the ingress repeaters spread from 110 to 196 um, which
 took the bus nets that CUGR routes through another band from 266 egress and
 419 ingress to 180 and 195 on the placement (runs top-gs0 and top-r6,
@@ -94,7 +96,7 @@ collection's OR stages stand in them.
 | top buses | the egress OR stages and a repeater for every net that crosses a channel are placed in the channels before global placement (`flow/pauillac_fre/strip_buses.tcl`); each egress bit keeps one height from 1 to 89 um, the bits whose slice pins lie farthest from their stage's channel nearest the egress pin line, and each ingress bit's repeaters one height from 110 to 196 um; the register read-back is ORed in two chains along the strip in the same way | *Top buses in the channels, and the top's first tree on the new floorplan*, *Read-back chains in the channels*, *Bus heights on CUGR's routes* |
 | top clock | the slices get a trunk of their own in the control band, the top's tree starts after a delay that meets the slices' insertion delay, and clock gates of more than 40 sinks are copied for their register groups (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`) | *Balanced clock tree*, *Straight strip hops and clock gate copies* |
 | top repair | setup after placement and after the tree on the worst fifth of the failing endpoints, hold after the tree in rounds of one delay cell an endpoint (`flow/hold_batch.tcl`) | *First detailed route of the top*, *Reset edges, egress slots and the pending entries* |
-| top global route | CUGR, then rounds of repair on its routes with the changed nets estimated from placement and CUGR run again in full (`flow/pauillac_fre/grt_eco.tcl`); hold is judged at both corners; no incremental route, since FastRoute's has not ended on this congestion in any run | *Repair on the top's global routes*, *Reset edges, egress slots and the pending entries* |
+| top global route | CUGR, then rounds of repair on its routes, each step a session that routes the whole design again with CUGR, with the changed nets estimated from placement (`flow/pauillac_fre/grt_eco.tcl`): setup with the slow corner alone, hold at both corners; no incremental route, since FastRoute's has not ended on this congestion in any run | *Repair on the top's global routes*, *Reset edges, egress slots and the pending entries* |
 | top grid | M8 and M9 straps of both rails every 6 and 10 um from the bumps, denser over the register file; over the slices the M7 straps stop 1.5 um short of each pin line (`flow/pauillac_fre/pdn_pin_gaps.tcl`) | *Top grid from the bumps*, *Gaps in the top's M7 straps* |
 
 ![The routed top of run top-r5, on the RTL before the repairs: the strip

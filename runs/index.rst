@@ -1048,7 +1048,7 @@ not measured before routing. Areas are standard cells and macros.
      - *Repair on the top's global routes*
      - ``pauillac_fre`` of ``79f3c72``, committed flow of ``455e8fa`` on the views of slice-r9 (8 threads)
      - global route, stopped in the first round of its repair
-     - +0.42 placed; +0.00 after the tree's repair (4,671 s) and hold rounds; -255.85 on CUGR's routes; -170.0 after the design repair on them; -81.9 in the setup repair
+     - +0.42 placed; +0.00 after the tree's repair (4,671 s) and hold rounds; -255.85 on CUGR's routes; -170.0 after the design repair on them; -51.4 after 270 iterations of the setup repair (1 h 32 min), stopped
      - -23,312 on CUGR's routes
      - +9.52 ps after the hold rounds; -63.4 ps at SS and -48.8 ps at FF on CUGR's routes (445 endpoints)
      - 12,919 nets over capacity, wire overflow 1,091 (CUGR)

@@ -74,8 +74,8 @@ on 8 threads each, side by side.
        -63.4 ps at SS and -48.8 ps at FF (445 endpoints), 420 slew
        violations, 12,919 nets over capacity, as top-r6. ECO round 1:
        design repair -170.0 ps (665 endpoints), 64 slew violations; setup
-       repair on 203 of 1,019 endpoints at -81.9 ps after 80 iterations
-       (35 min), stopped
+       repair on 203 of 1,019 endpoints at -51.4 ps (TNS -16,014 ps) after
+       270 iterations (1 h 32 min), stopped
    * - top-r7n
      - as top-r7 with ``SKIP_CTS_FINISH_REPAIR=1`` (no repair in the tree
        stage)

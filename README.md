@@ -59,7 +59,7 @@ ended on the top's congestion in any run. That repair has not yet
 finished a round on the top. In run top-r7, which repeated top-r6 to its
 CUGR routes and repaired inside the global-route stage with both corners
 loaded, the design repair took setup from -255.9 to -170.0 ps, and the
-setup repair was stopped at -63.4 ps. The setup step now loads the slow
+setup repair was stopped at -51.4 ps. The setup step now loads the slow
 corner alone, which ran about three times faster (record *Repair on the
 top's global routes*). The egress OR stages now stand folded about the
 egress pin line and the ingress repeaters spread from 110 to 196 um, which
